@@ -1,0 +1,458 @@
+ORUST-RAU specification
+=======================
+
+ORUST-RAU is the ring attention unit of an LLM training and prefill
+accelerator. One instance holds a shard of 64 queries of 64 dimensions and
+computes causal attention for them while key and value tiles stream past it
+on a ring. It forwards every flit within four cycles, stores the tiles that
+it needs in one of two fill banks, and returns for each pass the normalized
+output in BF16 and a log-sum-exp in FP32 per query. The die carries 512
+instances in eight rings of 64.
+
+The block is one flat ASAP7 macro with a single clock ``clk`` at 943 ps
+(1.06 GHz), eight SRAM macros and about 50,000 standard cells. The ring link
+and its credit protocol are specified in the note *ORUST-RAU ring link*; the
+ports are listed in *ORUST-RAU interface*.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``LANES``
+     - 16
+     - products per cycle in each dot engine (8 or 16, one value for both)
+   * - queries
+     - 64
+     - queries in the shard, query index ``q`` = 0 to 63
+   * - dimensions
+     - 64
+     - head dimension, index ``d`` = 0 to 63
+   * - keys per tile
+     - 64
+     - key index within a tile ``k`` = 0 to 63
+   * - positions
+     - 24 bits
+     - token positions, unsigned
+   * - steps per pass
+     - 1 to 16,384
+     - tiles in one pass
+
+``LANES`` was set from the first synthesis (see the run records). A step
+takes 262,144 / ``LANES`` cycles: 16,384 at 16 lanes.
+
+Operation
+---------
+
+A *pass* computes attention of the shard against a sequence of tiles. The
+host loads the shard's query vectors (Q) over the host port, then the ring
+delivers a configuration flit addressed to this instance and the pass's
+tiles, one tile per *step*. Step ``s`` carries 64 keys and their values at
+key positions ``key_pos(s)`` to ``key_pos(s) + 63``.
+
+For each tile that is not fully masked, the instance computes for every
+query the 64 scores, updates the running row maximum and row sum, forms
+probabilities and adds their product with V into the output accumulator O,
+rescaled for the change in maximum. This is the usual online softmax of
+flash attention. After the last computed step of the pass, O is divided by
+the row sum, rounded to BF16 and drained to the host with the log-sum-exp.
+Tiles that are fully masked for this shard are forwarded and cost only
+their 256 ring cycles.
+
+Positions and masking
+~~~~~~~~~~~~~~~~~~~~~
+
+The configuration gives ``query_base``, ``key_base``, ``key_step``,
+``span``, ``steps`` and ``causal``. A ``span`` of 0 stands for 2^24.
+
+* Query ``q`` has position ``query_base + q`` (25-bit sum, no wrap).
+* ``key_pos(0) = key_base``. ``key_pos(s+1) = key_pos(s) + key_step``,
+  less ``span`` when that sum is ``span`` or more. This equals
+  ``(key_base + s * key_step) mod span`` and describes a ring that wraps
+  across devices exactly.
+* Key ``k`` of step ``s`` has position ``key_pos(s) + k`` (25-bit sum).
+* With ``causal`` set, key ``k`` is masked for query ``q`` when its
+  position is greater than the query's. With ``causal`` clear nothing is
+  masked.
+
+The mask class of a step follows from ``key_pos(s)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - condition (``causal`` set)
+     - handling
+   * - none
+     - ``key_pos(s) + 63 <= query_base``, or ``causal`` clear
+     - computed, no key masked
+   * - partial
+     - otherwise
+     - computed, keys masked one by one
+   * - all
+     - ``key_pos(s) > query_base + 63``
+     - skipped: forwarded, no bank, no compute
+
+A configuration is invalid when ``steps`` is 0 or more than 16,384, when
+``key_base`` is not below ``span``, or when ``key_step`` is more than
+``span``. A pass with an invalid configuration is forwarded and reported as
+invalid.
+
+The first computed step of a pass is the first step whose class is not
+*all*; the last computed step is the last such step. Both are derived from
+the pass's configuration, so masked steps may fall at either end of a pass.
+A pass with no computed step is *empty*.
+
+Numerics
+--------
+
+Every result is bit-exact against the reference model. The formats are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - layout
+     - use
+   * - E4M3
+     - sign, 4-bit exponent (bias 7), 3-bit mantissa; no infinity; NaN is
+       ``S.1111.111``; largest finite 448
+     - Q, K, V, probabilities
+   * - FP32
+     - IEEE 754 binary32
+     - scores, max, sum, O, log-sum-exp
+   * - BF16
+     - sign, 8-bit exponent, 7-bit mantissa
+     - outputs
+
+E4M3 decode
+~~~~~~~~~~~
+
+For a byte with exponent field ``e`` and mantissa field ``m``, the
+significand is ``sig = 8 + m`` when ``e`` is not 0 and ``sig = m`` when it
+is 0; the effective exponent is ``x = max(e, 1)``. The value is
+``(-1)^S * sig * 2^(x - 10)``. This covers subnormals (``e = 0``) and
+normals alike. ``e = 15, m = 7`` is NaN.
+
+Dot product
+~~~~~~~~~~~
+
+Both engines compute ``sum over 64 terms of a_i * b_i`` for E4M3 ``a`` and
+``b``, exactly, and round once.
+
+* The product of two E4M3 values is ``sig_a * sig_b * 2^(x_a + x_b - 20)``.
+  In a fixed-point field whose LSB is 2^-18 it is the 8-bit integer
+  ``sig_a * sig_b`` shifted left by ``x_a + x_b - 2`` (0 to 28), with sign
+  ``S_a xor S_b``. Its magnitude is below 2^36.
+* The 64 products are summed exactly as a 43-bit two's-complement integer
+  ``A`` (the sum is below 2^42 in magnitude). The order of addition does not
+  matter.
+* The result is ``A * 2^-18`` rounded to FP32, round to nearest, ties to
+  even. A zero sum gives +0. Every nonzero result is a normal number
+  (2^-18 at least, below 2^24).
+* If any of the 128 operands is NaN the result is the canonical NaN
+  ``0x7FC00000``.
+
+The QK engine takes ``a`` from Q and ``b`` from K over the 64 dimensions and
+gives the score ``s(q, k)``. The PV engine takes ``a`` from V and ``b`` from
+the probabilities over the 64 keys of the tile and gives ``pv(q, d)``. A NaN
+in V therefore reaches the output of its dimension even where the key's
+probability is 0.
+
+FP32 arithmetic
+~~~~~~~~~~~~~~~
+
+Softmax and merge use FP32 addition, subtraction, multiplication and
+maximum. Addition, subtraction and multiplication follow IEEE 754 with round
+to nearest, ties to even, with these rules:
+
+* A subnormal operand is taken as zero of its sign.
+* The exact result is rounded to a 24-bit significand with unbounded
+  exponent. If the rounded magnitude is below 2^-126 the result is zero of
+  the result's sign. If it is 2^128 or more the result is infinity.
+* A NaN operand, infinity minus infinity and zero times infinity give the
+  canonical NaN ``0x7FC00000``.
+* An exact zero sum of operands of opposite sign is +0; (-0) + (-0) is -0.
+
+``max(a, b)`` is NaN if either operand is NaN, otherwise the larger value,
+with -0 below +0 and -infinity below every number.
+
+Softmax
+~~~~~~~
+
+The constant ``C`` is log2(e)/8 rounded to FP32, ``0x3E38AA3B``. For query
+``q`` in a computed step, with ``m_old`` and ``l_old`` its row maximum and
+row sum before the step:
+
+1. ``t = max`` of ``s(q, k)`` over the unmasked keys; -infinity if every key
+   is masked.
+2. ``m_new = max(m_old, t)``.
+3. For each unmasked key, ``x_k = (s(q, k) - m_new) * C`` (subtraction, then
+   multiplication, each rounded) and ``p_k = e4m3(exp2(x_k))``. A masked key
+   has ``p_k = 0`` (``0x00``).
+4. The step's row sum ``r`` is the exact sum of the 64 values ``p_k``,
+   converted to FP32 (exact: each ``p_k`` is a multiple of 2^-9 and at most
+   1, so the sum fits 16 bits). It is NaN if any ``p_k`` is NaN.
+5. The rescale factor ``alpha`` is +0 when ``m_old`` is -infinity, and
+   ``exp2((m_old - m_new) * C)`` otherwise.
+6. ``l_new = l_old * alpha + r`` (multiplication, then addition, each
+   rounded).
+
+On the first computed step of a pass ``m_old`` is taken as -infinity and
+``l_old`` as +0, without reading the stored values, so ``alpha`` is +0,
+``m_new = t`` and ``l_new = r``.
+
+exp2
+~~~~
+
+``exp2`` takes an FP32 input ``x`` that is never positive; its sign is
+ignored. It uses a table of 65 entries and linear interpolation.
+
+* Table: ``T[j] = round(2^(-j/64) * 2^23)`` for ``j`` = 0 to 64, 24-bit
+  unsigned (``T[0]`` = 8,388,608, ``T[64]`` = 4,194,304).
+* If ``x`` is NaN the result is ``0x7FC00000``. If ``|x|`` is 126 or more
+  (infinity included) the result is +0.
+* Otherwise ``u = floor(|x| * 2^16)``, a 23-bit integer. ``n = u >> 16``
+  (0 to 125), ``j = u[15:10]``, ``f = u[9:0]``.
+* ``y = T[j] - floor(((T[j] - T[j+1]) * f + 512) / 1024)``.
+* If ``y`` is 2^23 the result has exponent field ``127 - n`` and mantissa 0.
+  Otherwise (2^22 < ``y`` < 2^23) it has exponent field ``126 - n`` and
+  mantissa ``(y - 2^22) * 2``. The result is exact in FP32 and never
+  subnormal.
+
+E4M3 rounding of probabilities
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``e4m3(y)`` rounds an FP32 value to E4M3, round to nearest, ties to even,
+with subnormals (step 2^-9 below 2^-6) and saturation: a magnitude that
+rounds above 448 gives 448 of its sign. NaN gives ``0x7F``. A zero or a
+value that rounds to zero gives a zero of its sign. Probabilities are never
+negative.
+
+Merge
+~~~~~
+
+For each query and dimension of a computed step:
+
+* ``O_new = O_old * alpha + pv(q, d)`` (multiplication, then addition, each
+  rounded).
+* On the first computed step of a pass, ``O_new = pv(q, d)`` and O is not
+  read.
+
+The stored maximum and sum become ``m_new`` and ``l_new``.
+
+Final results
+~~~~~~~~~~~~~
+
+After the last computed step of a pass, with ``m`` and ``l`` the final row
+maximum and sum of query ``q``:
+
+* Output ``o(q, d) = O(q, d) / l`` rounded to BF16, round to nearest, ties
+  to even (one rounding of the exact quotient). A result below 2^-126 in
+  magnitude after rounding is zero of its sign, an overflow is infinity, and
+  a NaN operand gives ``0x7FC0``.
+* If ``l`` is +0 (every key of the pass masked for this query) the outputs
+  are +0 (``0x0000``) and the log-sum-exp is -infinity (``0xFF800000``).
+* Log-sum-exp ``lse(q) = m * 0.125 + log2(l) * LN2`` with ``LN2`` =
+  ``0x3F317218`` (ln 2 rounded to FP32): multiplication by 0.125, the log2
+  below, multiplication by ``LN2`` and the addition, each rounded as above.
+  It is the natural log of the sum of ``exp(s/8)`` over the keys seen,
+  within the accuracy of the tables. It is NaN if ``m`` or ``l`` is NaN.
+
+log2 uses a table of 65 entries and linear interpolation:
+
+* Table: ``L[j] = round(log2(1 + j/64) * 2^24)`` for ``j`` = 0 to 64
+  (``L[64]`` = 2^24).
+* ``l`` is a positive normal FP32 number with unbiased exponent ``E`` and
+  mantissa field ``M`` (23 bits). ``j = M[22:17]``, ``f = M[16:7]``.
+* ``z = L[j] + floor(((L[j+1] - L[j]) * f + 512) / 1024)``.
+* ``log2(l)`` is ``E + z * 2^-24``, a signed fixed-point number, rounded to
+  FP32, ties to even.
+
+An empty pass (no computed step) gives +0 for every output and -infinity
+for every log-sum-exp. An invalid pass gives zeros in every output and
+log-sum-exp beat and says so in its status beat.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - address
+     - word
+   * - Q shard (``u_q_sram``)
+     - fakeram_256x128
+     - ``4q + c``
+     - dimensions ``16c`` to ``16c+15`` of query ``q``; element ``i`` in bits ``[8i+7:8i]``
+   * - K banks A, B (``u_k_sram_a``, ``u_k_sram_b``)
+     - fakeram_256x128
+     - ``64c + k``
+     - dimensions ``16c`` to ``16c+15`` of key ``k``
+   * - V banks A, B (``u_v_sram_a``, ``u_v_sram_b``)
+     - fakeram_256x128
+     - ``4d + g``
+     - keys ``16g`` to ``16g+15`` of dimension ``d`` (dim-major)
+   * - O accumulators (``u_o_sram_lo``, ``u_o_sram_hi``)
+     - fakeram7_256x256
+     - ``4q + w`` in each
+     - eight FP32 of query ``q``: dimensions ``8w`` to ``8w+7`` (lo) and
+       ``32 + 8w`` to ``39 + 8w`` (hi); element ``i`` in bits ``[32i+31:32i]``
+   * - row max and sum (``u_stat_rf``)
+     - fakeregfile_64x64 (1R1W)
+     - ``q``
+     - max in bits ``[31:0]``, sum in ``[63:32]``
+
+A K bank and the V bank of the same letter form one *fill bank*. Key flit
+``i`` of a tile (``i`` = 0 to 127) carries K words ``2i`` (data bits
+``[127:0]``) and ``2i+1`` (bits ``[255:128]``); value flit ``i`` carries V
+words ``2i`` and ``2i+1`` the same way. So a key flit holds two keys'
+16-dimension slices and a value flit holds 32 keys of one dimension.
+
+The read data of every macro is registered inside the unit that uses it,
+after its E4M3 decode where there is one, so that the SRAM stage carries the
+wire to the logic. The SRAM Liberty views are typical-only; every timing
+figure that rests on them is an estimate and sign-off derates them by 10%.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module (instance)
+     - job
+   * - ring port
+     - ``rau_ring_port`` (``u_ring``)
+     - input FIFO, four-cycle pass-through, configuration decode, framing,
+       fill-bank writes and tags, pass records, credits, link
+       resynchronization
+   * - host port
+     - ``rau_host_port`` (``u_host``)
+     - Q shard load (256 beats), result beats out
+   * - step scheduler
+     - ``rau_scheduler`` (``u_sched``)
+     - pass and step sequencing, bank ownership, SRAM read addresses,
+       masks, interlocks
+   * - QK engine
+     - ``rau_dot_engine`` (``u_qk``)
+     - one score per 64 / ``LANES`` cycles
+   * - softmax
+     - ``rau_softmax`` (``u_softmax``)
+     - mask, row max, score buffer, exp2, E4M3 probabilities, row sum,
+       double-buffered probability vector
+   * - PV engine
+     - ``rau_dot_engine`` (``u_pv``)
+     - one ``pv(q, d)`` per 64 / ``LANES`` cycles
+   * - merge and drain
+     - ``rau_merge`` (``u_merge``)
+     - O rescale and add, final divide, log-sum-exp, result beats
+   * - wrappers
+     - ``rau_sram_256x128``, ``rau_sram_256x256``, ``rau_regfile_64x64``,
+       ``rau_clock_gate``, ``rau_reset_sync``
+     - every macro, clock gate and synchronizer
+
+Step pipeline
+~~~~~~~~~~~~~
+
+A computed step runs the 64 queries in order through both engines.
+
+* QK, query ``q``: for each key ``k`` and chunk ``c`` the scheduler reads
+  Q word ``4q + c`` and K word ``64c + k`` (one pair a cycle at 16 lanes,
+  each word for two cycles at 8). 64 scores take 256 cycles at 16 lanes.
+* Softmax collects the 64 scores of query ``q``, then runs the 64
+  probabilities and ``alpha`` through one exp2 path at one result a cycle,
+  into one half of the probability vector.
+* PV, query ``q``: when the probabilities of ``q`` are complete, for each
+  dimension ``d`` and key group ``g`` the scheduler reads V word ``4d + g``
+  and the probability group ``g`` of ``q``. PV runs about one query behind
+  QK, using the other half of the probability vector.
+* Merge takes ``pv(q, d)`` and ``alpha``, and updates O word by word.
+
+Both engines take exactly 8 cycles from the SRAM read to the FP32 result
+register. Stage boundaries inside the engines are set by delay, not by
+function. The engines are throughput-bound, so a computed step takes 16,384
+cycles plus the fill of the pipeline, and consecutive steps overlap: QK
+starts the next step as soon as it has finished the last query of the
+current one, when the next bank is full.
+
+A fill bank is released when both engines have finished reading it.
+
+Pass sequencing and interlocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Each pass uses exactly one Q shard, in order. ``host_in_ready`` is high
+  while the Q memory is free; it falls with the 256th beat of a shard and
+  rises again after that pass's last Q read, or, for an empty or invalid
+  pass, once the pass has ended and its shard is loaded.
+* The first computed step of a pass waits for its 256th Q beat.
+* The first computed step of a pass also waits until the drain of the
+  previous pass has read all O words and the row maximum and sum, because
+  it writes them without reading.
+* Results drain in pass order. A pass drains after its last computed step,
+  while any remaining masked tiles pass on the ring. An empty or invalid
+  pass drains once it has ended and its shard is loaded.
+
+Results
+~~~~~~~
+
+Each pass drains 529 beats on ``host_out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - contents
+   * - 0
+     - status: bit 0 valid, bit 1 framing error, bit 2 configuration
+       missing or invalid, bit 3 empty pass, bits ``[31:16]`` computed steps,
+       bits ``[63:48]`` pass number since reset; other bits 0
+   * - 1 to 512
+     - beat ``1 + 8q + w``: outputs ``o(q, 8w)`` to ``o(q, 8w+7)``, element
+       ``i`` in bits ``[16i+15:16i]``
+   * - 513 to 528
+     - beat ``513 + i``: ``lse(4i)`` to ``lse(4i+3)``, element ``j`` in bits
+       ``[32j+31:32j]``
+
+The host loads a shard as 256 beats on ``host_in``: beat ``i`` is Q word
+``i``.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It clears a two-flop synchronizer
+(the only flops with an asynchronous reset). The synchronizer's output
+passes two more plain flops before it is distributed, so the internal reset
+asserts and releases on clock edges and both are timed paths. Every other
+register is reset synchronously.
+
+* ``ring_in_credit``, ``ring_out_valid``, ``host_in_ready`` and
+  ``host_out_valid`` are low from the third rising edge of ``clk`` after
+  ``rst_n`` falls until reset ends, and no port accepts a transfer in that
+  time. The clock runs during reset.
+* The internal reset ends on the fourth rising edge after ``rst_n`` rises.
+* Every clock-gate enable is forced on while reset is held, so gated
+  registers see the reset.
+* With ``scan_mode`` high the internal reset comes straight from the
+  ``rst_n`` pin, so that capture can control it.
+* A reset clears the pass records, fill banks, Q shard state and results in
+  progress. Flits inside the instance are dropped; the ring link then
+  resynchronizes with each neighbour as *ORUST-RAU ring link* states before
+  the instance sends or grants again.
+
+Clocking and test
+-----------------
+
+There is one clock, ``clk``, entering at the centre of the south edge. Every
+register bank with an enable is clock-gated by ``rau_clock_gate`` (an
+integrated clock gate whose test enable is ``scan_en``). Every register is a
+scan flop in one of 16 chains, stitched by location after placement and
+shifted at 100 MHz with ``scan_en`` high; the two synchronizer flops stay
+out of the chains.
