@@ -1,0 +1,311 @@
+// Next-pass configuration copy, pass records and key position tracking of the ring port.
+module rau_ring_pass
+  import rau_pkg::*;
+(
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               scan_en,
+
+  // CONFIGURATION FLIT FOR THIS INSTANCE
+  input  logic               config_write,
+  input  logic [127:0]       config_data,
+
+  // PASS EVENTS FROM FRAMING
+  input  logic               pass_start,      // first flit of a pass, a record is free
+  input  logic               pass_fail,       // framing error in the running pass
+  input  logic               pass_finish,     // last flit of the running pass
+  input  logic               copy_clear,      // framing error anywhere
+  input  logic               tile_start,      // first flit of a later tile of the running pass
+
+  // SCHEDULER
+  output pass_record_t [1:0] pass_record,
+  input  logic [1:0]         pass_release,
+
+  // RUNNING PASS
+  output logic               start_valid,     // the copy can start a pass
+  output logic               start_partial,   // class of step 0 from the copy
+  output logic               start_masked,
+  output logic [POS_W-1:0]   start_key_pos,
+  output logic               tile_partial,    // class of the next tile of the running pass
+  output logic               tile_masked,
+  output logic [POS_W-1:0]   tile_key_pos,
+  output logic [STEP_W-1:0]  final_step,
+  output logic               record_free,     // the record for the next pass start is free
+  output logic               start_slot,      // record of the next pass start
+  output logic               slot             // record of the running pass
+);
+
+  // KEY POSITION ARITHMETIC
+  // Positions stay below span, so one conditional subtraction wraps the sum.
+  function automatic logic [POS_W-1:0] advance(input logic [POS_W-1:0] position,
+                                               input logic [POS_W-1:0] step,
+                                               input logic [POS_W:0]   span);
+    logic [POS_W:0]   sum;
+    logic [POS_W+1:0] wrapped;
+    sum = {1'b0, position} + {1'b0, step};
+    wrapped = {1'b0, sum} - {1'b0, span};
+    return wrapped[POS_W+1] ? sum[POS_W-1:0] : wrapped[POS_W-1:0];
+  endfunction
+
+  function automatic logic all_masked(input logic [POS_W-1:0] key_pos,
+                                      input logic [POS_W-1:0] query_base,
+                                      input logic             causal);
+    return causal && ({1'b0, key_pos} > {1'b0, query_base} + 25'd63);
+  endfunction
+
+  function automatic logic unmasked(input logic [POS_W-1:0] key_pos,
+                                    input logic [POS_W-1:0] query_base,
+                                    input logic             causal);
+    return !causal || ({1'b0, key_pos} + 25'd63 <= {1'b0, query_base});
+  endfunction
+
+  // NEXT-PASS COPY
+  logic              copy_valid;
+  logic [POS_W-1:0]  copy_query_base;
+  logic [POS_W-1:0]  copy_key_base;
+  logic [POS_W-1:0]  copy_key_step;
+  logic [POS_W-1:0]  copy_span_field;
+  logic [15:0]       copy_steps;
+  logic              copy_causal;
+  logic [POS_W:0]    copy_span;
+  logic              copy_clk;
+
+  rau_clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(config_write || reset),
+    .test_enable(scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_query_base <= config_data[CFG_QUERY_BASE_LSB +: POS_W];
+    copy_key_base <= config_data[CFG_KEY_BASE_LSB +: POS_W];
+    copy_key_step <= config_data[CFG_KEY_STEP_LSB +: POS_W];
+    copy_span_field <= config_data[CFG_SPAN_LSB +: POS_W];
+    copy_steps <= config_data[CFG_STEPS_LSB +: 16];
+    copy_causal <= config_data[CFG_CAUSAL_BIT];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      copy_valid <= 1'b0;
+    end else if (config_write) begin
+      copy_valid <= 1'b1;
+    end else if (pass_start || copy_clear) begin
+      copy_valid <= 1'b0;
+    end
+  end
+
+  // A span field of 0 stands for 2^24.
+  assign copy_span = {copy_span_field == '0, copy_span_field};
+
+  assign start_valid = copy_valid
+                    && copy_steps != 16'd0
+                    && copy_steps <= 16'd16384
+                    && {1'b0, copy_key_base} < copy_span
+                    && {1'b0, copy_key_step} <= copy_span;
+  assign start_key_pos = copy_key_base;
+  assign start_masked = all_masked(copy_key_base, copy_query_base, copy_causal);
+  assign start_partial = !start_masked && !unmasked(copy_key_base, copy_query_base, copy_causal);
+
+  // RUNNING PASS
+  logic [POS_W-1:0]  run_query_base;
+  logic              run_causal;
+  logic [POS_W-1:0]  run_key_step;
+  logic [POS_W:0]    run_span;
+  logic              run_clk;
+  logic              start_accepted;
+
+  // A framing error on the pass start flit clears the copy before it is sampled.
+  assign start_accepted = pass_start && start_valid && !copy_clear;
+
+  rau_clock_gate u_run_gate (
+    .clk(clk),
+    .enable(start_accepted || reset),
+    .test_enable(scan_en),
+    .gated_clk(run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    run_query_base <= copy_query_base;
+    run_causal <= copy_causal;
+    run_key_step <= copy_key_step;
+    run_span <= copy_span;
+    final_step <= STEP_W'(copy_steps - 16'd1);
+  end
+
+  // Position of the next tile, one tile ahead of framing.
+  logic tile_clk;
+
+  rau_clock_gate u_tile_gate (
+    .clk(clk),
+    .enable(start_accepted || tile_start || reset),
+    .test_enable(scan_en),
+    .gated_clk(tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
+    if (start_accepted) begin
+      tile_key_pos <= advance(copy_key_base, copy_key_step, copy_span);
+    end else begin
+      tile_key_pos <= advance(tile_key_pos, run_key_step, run_span);
+    end
+  end
+
+  assign tile_masked = all_masked(tile_key_pos, run_query_base, run_causal);
+  assign tile_partial = !tile_masked && !unmasked(tile_key_pos, run_query_base, run_causal);
+
+  // LAST COMPUTED STEP SEARCH
+  // One step a cycle from the pass start, so the result is known long before
+  // the first computed step of the pass can finish.
+  logic              search_busy;
+  logic [STEP_W-1:0] search_step;
+  logic [POS_W-1:0]  search_key_pos;
+  logic              search_computed;
+  logic              search_done;
+  logic              search_clk;
+
+  assign search_computed = search_busy && !all_masked(search_key_pos, run_query_base, run_causal);
+  assign search_done = search_busy && search_step == final_step;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      search_busy <= 1'b0;
+    end else if (start_accepted) begin
+      search_busy <= 1'b1;
+    end else if (search_done || pass_fail) begin
+      search_busy <= 1'b0;
+    end
+  end
+
+  rau_clock_gate u_search_gate (
+    .clk(clk),
+    .enable(start_accepted || search_busy || reset),
+    .test_enable(scan_en),
+    .gated_clk(search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
+    if (start_accepted) begin
+      search_step <= '0;
+      search_key_pos <= copy_key_base;
+    end else begin
+      search_step <= search_step + 1'b1;
+      search_key_pos <= advance(search_key_pos, run_key_step, run_span);
+    end
+  end
+
+  // PASS RECORDS
+  logic        next_slot;
+  logic [15:0] pass_number;
+
+  assign record_free = !pass_record[next_slot].busy;
+  assign start_slot = next_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_slot <= 1'b0;
+      slot <= 1'b0;
+      pass_number <= '0;
+    end else if (pass_start) begin
+      next_slot <= !next_slot;
+      slot <= next_slot;
+      pass_number <= pass_number + 1'b1;
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_record
+    logic              starting;
+    logic              running;
+    logic              busy;
+    logic              ended;
+    logic              framing_error;
+    logic              config_error;
+    logic              searched;
+    logic              computed;
+    logic [STEP_W-1:0] last_step;
+    logic [15:0]       number;
+    logic [POS_W-1:0]  query_base;
+    logic              causal;
+    logic              fixed_clk;
+    logic              step_clk;
+
+    assign starting = pass_start && next_slot == 1'(entry);
+    assign running = slot == 1'(entry);
+
+    // FLAGS
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        busy <= 1'b0;
+        ended <= 1'b0;
+        framing_error <= 1'b0;
+        config_error <= 1'b0;
+        searched <= 1'b0;
+        computed <= 1'b0;
+      end else if (starting) begin
+        busy <= 1'b1;
+        ended <= !start_accepted;
+        framing_error <= 1'b0;
+        config_error <= !start_accepted;
+        searched <= !start_accepted;
+        computed <= 1'b0;
+      end else begin
+        if (pass_release[entry]) begin
+          busy <= 1'b0;
+        end
+        if (running && (pass_finish || pass_fail)) begin
+          ended <= 1'b1;
+        end
+        if (running && pass_fail) begin
+          framing_error <= 1'b1;
+        end
+        if (running && (search_done || pass_fail)) begin
+          searched <= 1'b1;
+        end
+        if (running && search_computed) begin
+          computed <= 1'b1;
+        end
+      end
+    end
+
+    // PASS FIELDS
+    rau_clock_gate u_fixed_gate (
+      .clk(clk),
+      .enable(starting || reset),
+      .test_enable(scan_en),
+      .gated_clk(fixed_clk)
+    );
+
+    always_ff @(posedge fixed_clk) begin
+      number <= pass_number;
+      query_base <= copy_query_base;
+      causal <= copy_causal;
+    end
+
+    // LAST COMPUTED STEP
+    rau_clock_gate u_step_gate (
+      .clk(clk),
+      .enable((running && search_computed) || reset),
+      .test_enable(scan_en),
+      .gated_clk(step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      last_step <= search_step;
+    end
+
+    assign pass_record[entry] = '{
+      busy: busy,
+      ended: ended,
+      framing_error: framing_error,
+      config_error: config_error,
+      searched: searched,
+      computed: computed,
+      last_step: last_step,
+      number: number,
+      query_base: query_base,
+      causal: causal
+    };
+  end
+
+endmodule
