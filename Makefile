@@ -1,0 +1,39 @@
+# ORUST-RAU block build: RTL checks, layout stages, sign-off and hand-off views.
+# Every result lands under build/, which may be a link to a cache folder.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD := build
+DESIGN_TOP := rau
+SIGNOFF_CONFIG := signoff/rau.toml
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include model/murphi/model.mk
+
+.PHONY: help ci rtl-checks signoff-early signoff signoff-full tables views clean
+
+help:
+	@echo "make ci            what CI runs: lock, design, bench and mutants; flow to global placement; equivalence; early sign-off; floorplan check"
+	@echo "make signoff       whole rebuild to GDS, then the sign-off command and the project's own checks"
+	@echo "make model         the ring link protocol models (outside CI)"
+	@echo "make views         hand-off views: GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC"
+
+# GENERATED TABLES
+tables:
+	python3 scripts/gen_tables.py --check rtl/rau_tables_pkg.sv
+
+# CI
+ci:
+	bash scripts/ci_steps.sh
+
+rtl-checks:
+	mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/rtl
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,166 @@
+ORUST-RAU interface
+===================
+
+ORUST-RAU has one clock and three interfaces: the ring input on the west
+edge, the ring output on the east edge and the host port on the south edge.
+This note lists every port and states what is seen at them, including the
+outcome wherever two requests can meet on one resource. The numerics and
+the pass semantics are in *ORUST-RAU specification*; the flit types, credit
+rules and link resynchronization are in *ORUST-RAU ring link*.
+
+Ports
+-----
+
+Every output is driven straight from a register, and every input is
+registered before it fans out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - south, centre
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - asynchronous reset, active low
+   * - ``ring_in_valid``, ``ring_in_type``, ``ring_in_data``
+     - in
+     - 1, 4, 256
+     - west
+     - flit from the previous instance
+   * - ``ring_in_credit``
+     - out
+     - 1
+     - west
+     - one-cycle pulse: one credit returned to the previous instance
+   * - ``ring_out_valid``, ``ring_out_type``, ``ring_out_data``
+     - out
+     - 1, 4, 256
+     - east
+     - flit to the next instance
+   * - ``ring_out_credit``
+     - in
+     - 1
+     - east
+     - one-cycle pulse: one credit from the next instance
+   * - ``host_in_valid``, ``host_in_data``
+     - in
+     - 1, 128
+     - south, under Q
+     - Q shard beat
+   * - ``host_in_ready``
+     - out
+     - 1
+     - south, under Q
+     - the beat is taken when valid and ready are both high
+   * - ``host_out_valid``, ``host_out_data``
+     - out
+     - 1, 128
+     - south, under the O memories
+     - result beat
+   * - ``host_out_ready``
+     - in
+     - 1
+     - south, under the O memories
+     - the beat is taken when valid and ready are both high
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable; also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - south
+     - test mode: internal reset from the ``rst_n`` pin
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - south
+     - the 16 scan chains
+
+In the system ``scan_en`` and ``scan_mode`` are low.
+
+Host port
+---------
+
+The host port is valid/ready in both directions. A beat is taken in a cycle
+where valid and ready are both high. ``host_in_valid`` and
+``host_out_ready`` may change at any time; ``host_out_valid`` stays high
+and ``host_out_data`` stable until the beat is taken.
+
+* **Q load.** A shard is 256 beats; beat ``i`` is Q word ``i`` (query
+  ``i / 4``, dimensions ``16 (i mod 4)`` to ``16 (i mod 4) + 15``). The
+  shards are used by the passes in order, one each.
+* **Q ready.** ``host_in_ready`` is high while the Q memory is free. It
+  falls in the cycle after the 256th beat is taken and stays low until the
+  pass that uses the shard has read Q for the last time, or, for an empty or
+  invalid pass, until that pass has ended. A beat offered while it is low
+  waits; it is never taken and never overwrites the loaded shard.
+* **Results.** Each pass gives 529 beats in pass order: a status beat, 512
+  output beats and 16 log-sum-exp beats, as *ORUST-RAU specification*,
+  section Results, lays them out. A pass's beats follow each other with no
+  other pass's beat between them. While ``host_out_ready`` is low, the drain
+  stops and the next pass's first computed step waits until the drain has
+  read all of the previous pass's O words and statistics; the ring then
+  stops by credit, as the ring link note describes, and no result is lost or
+  overwritten.
+
+Ring ports
+----------
+
+Flits on ``ring_in`` are taken in every cycle that ``ring_in_valid`` is high;
+the previous instance sends only with a credit. Every flit that is not a
+configuration flit for this instance leaves on ``ring_out`` exactly four
+cycles after it arrived, when the next instance has a credit, in arrival
+order, with its type and data unchanged, except that a forwarded
+configuration flit carries its hop count less one. A configuration flit
+with hop count 0 is consumed and does not leave. RESYNC flits take part in
+the link resynchronization only and are never forwarded.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two configuration flits for this instance before one pass start
+     - the later one replaces the earlier; the pass uses the later one
+   * - a configuration flit for this instance during a pass
+     - it is held for the next pass; the running pass keeps its own
+       sampled configuration
+   * - a pass start with no configuration flit since the last pass start
+       or since reset
+     - the pass is forwarded unwritten and reported invalid (status bit 2)
+   * - a Q beat offered while a pass still needs the loaded shard
+     - not taken (``host_in_ready`` low) until the shard is released
+   * - a tile for a full fill bank
+     - cannot happen: credits are withheld at the last free bank, so the
+       previous instance stops at the end of the tile
+   * - a pass start when both pass records are busy
+     - cannot happen: credits are withheld at the last tile of a pass when
+       no record will be free
+   * - a drain and the next pass's first computed step on the O memories
+     - the step waits until the drain has read every O word and the
+       statistics
+   * - a framing error in a pass
+     - the pass is forwarded unwritten from then on, its remaining steps
+       are not computed, and it is reported invalid (status bit 1); the next
+       pass start resumes normal operation
+   * - ``rst_n`` low while transfers are in progress
+     - from the third edge no port takes a transfer and every valid, ready
+       and credit output is low; flits and results inside are dropped
+   * - a transfer in the first cycle after reset ends
+     - the host port takes a Q beat if ``host_in_ready`` is high; ring
+       flits are dropped until the link resynchronization completes

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Runs each CI step in order, keeps going after a failure, and ends with one count line.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+run_step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# TOOLS PRESENT
+run_step tools bash -c 'for t in signoff verilator openroad python3 make klayout; do command -v $t >/dev/null || { echo "missing: $t"; exit 1; }; done'
+
+# RTL
+run_step tables make --no-print-directory tables
+run_step rtl-checks make --no-print-directory rtl-checks
+
+# LAYOUT THROUGH GLOBAL PLACEMENT
+run_step place make --no-print-directory place
+run_step eqcheck make --no-print-directory eqcheck
+run_step early make --no-print-directory signoff-early
+run_step floorplan make --no-print-directory check-floorplan
+
+echo
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
