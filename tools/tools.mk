@@ -1,0 +1,29 @@
+# TOOLS
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL   ?= laypnr
+STA_TOOL   ?= openroad
+EQUIV_TOOL ?= eqcheck
+THREADS    ?= 8
+
+# SYNTHESIS
+SYNTH_EFFORT ?= high
+synth_env = DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	SIGNOFF_DIR=$(SIGNOFF_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(if $(RAU_PARAMETERS),RAU_PARAMETERS="$(RAU_PARAMETERS)")
+SYNTH_CMD = @mkdir -p $(SYNTH_DIR) && $(synth_env) $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# LAYOUT
+# A stage is one script in one session; its log keeps the stage's name.
+pnr_run = @mkdir -p $(FLOW_DIR) && $(flow_env) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(2) \
+	> $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+
+# CHECKS
+CHECK_RUN = $(STA_TOOL) -threads $(THREADS) -no_splash -exit
+
+# EQUIVALENCE
+EQUIV_CMD = @$(flow_env) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
+	EQUIV_DIR=$(FLOW_DIR)/eqcheck NETLIST=$(PLACE_NETLIST) tools/eqcheck.sh
