@@ -1,0 +1,222 @@
+source flow/setup.tcl
+source flow/settings.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_TOP)
+read_constraints $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(PNR_DONT_USE)
+
+set block [ord::get_db_block]
+set site_width 0.054
+set row_height 0.270
+
+proc master_area {master} {
+    return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# CORE SIZE
+# Flops are counted as their scan twins, since the swap below turns each DFFHQN into an SDFH.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_$flavour]
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set rows [expr {int(ceil(sqrt($core_area / 2.0) / $row_height))}]
+set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+puts [format "cells %.0f um2 as scan flops, macros %.0f um2, %.0f%% of the core" \
+          $cell_area $macro_area [expr {100 * $utilization}]]
+puts [format "core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
+          $core_width $core_height $rows $sites \
+          [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+
+initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+align_tracks
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+
+# MACRO ROW
+# The SRAM pins lie on one long edge. Each macro stands upright under the north core edge,
+# mirrored (MX, pins west) or turned (R180, pins east) so that its clock, address and control
+# pins come to the south end, next to the logic band. Backs abut with a small gap.
+proc macro_of {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        stage_error "$pattern names [llength $found] macros"
+    }
+    return [lindex $found 0]
+}
+
+set macro_row {
+    u_k_sram_a.* R180 channel
+    u_k_sram_b.* MX   channel
+    u_q_sram.*   MX   back
+    u_v_sram_a.* R180 channel
+    u_v_sram_b.* MX   back
+    u_o_sram_lo.* R180 channel
+    u_o_sram_hi.* MX  none
+}
+set row_width 0.0
+foreach {pattern orientation after} $macro_row {
+    set inst [macro_of $pattern]
+    set row_width [expr {$row_width + [um [[$inst getMaster] getWidth]]}]
+    if {$after eq "channel"} {
+        set row_width [expr {$row_width + $macro_channel}]
+    } elseif {$after eq "back"} {
+        set row_width [expr {$row_width + $macro_back_gap}]
+    }
+}
+
+# The ring input strip holds the input FIFO, so it takes the larger share of what the row leaves.
+set strips [expr {$core_width - $row_width}]
+set west_strip [expr {$site_width * round($strips * $west_strip_share / $site_width)}]
+if {$west_strip < $least_strip || $strips - $west_strip < $least_strip} {
+    stage_error [format "the macro row (%.1f um) leaves %.1f um for the ring strips" $row_width $strips]
+}
+puts [format "macro row %.2f um, ring input strip %.2f um, ring output strip %.2f um" \
+          $row_width $west_strip [expr {$strips - $west_strip}]]
+
+set x [expr {$core_left + $west_strip}]
+set channels {}
+foreach {pattern orientation after} $macro_row {
+    set inst [macro_of $pattern]
+    set master [$inst getMaster]
+    set width [um [$master getWidth]]
+    set height [um [$master getHeight]]
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height}]] \
+        -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width}]
+    if {$after eq "channel"} {
+        lappend channels [list $x [expr {$core_top - $height}] [expr {$x + $macro_channel}] $core_top]
+        set x [expr {$x + $macro_channel}]
+    } elseif {$after eq "back"} {
+        set x [expr {$x + $macro_back_gap}]
+    }
+}
+
+# SUPPLY STRAP PITCH
+# A rail between two M9 straps is fed from both ends through a single-cut stack from M9 to M1
+# (about 98 ohm). Each rail carries the current of the two rows that share it, here at
+# 1.6 W/mm2. The pitch is the largest that keeps rail and stacks within their share of the
+# 2% drop budget.
+set supply 0.7
+set watts_per_um2 1.6e-6
+set rail_ohm_per_um [expr {1.268 / 0.018}]
+set stack_ohm 98.0
+set amps_per_um [expr {$watts_per_um2 * 2 * $row_height / $supply}]
+set allowed [expr {$rail_drop_share * 0.02 * $supply}]
+set rail_term [expr {$amps_per_um * $rail_ohm_per_um / 8}]
+set stack_term [expr {$amps_per_um * $stack_ohm}]
+set longest [expr {(-$stack_term + sqrt($stack_term ** 2 + 4 * $rail_term * $allowed)) / (2 * $rail_term)}]
+
+# Every SRAM must also have straps of both nets over it and its halo, for its M8 straps to land.
+set narrowest 1e9
+foreach {pattern orientation after} $macro_row {
+    set narrowest [expr {min($narrowest, [um [[[macro_of $pattern] getMaster] getWidth]])}]
+}
+set reach [expr {$narrowest + 2 * $macro_halo - $strap_width}]
+set strap_pitch [expr {2 * $row_height * floor(min($longest, $reach) / (2 * $row_height))}]
+puts [format "rail %.3g A/um, %.1f mV allowed: longest pitch %.2f um, narrowest macro %.2f um" \
+          $amps_per_um [expr {1000 * $allowed}] $longest $narrowest]
+puts [format "M9 pitch %.2f um: %.2f mV in the rail, %.2f mV in the stacks" $strap_pitch \
+          [expr {1000 * $rail_term * $strap_pitch ** 2}] [expr {1000 * $stack_term * $strap_pitch}]]
+
+# REGISTER FILE
+# It sits on the south core edge under the join of the V and O pairs, between softmax and
+# merge, with its pins facing west into the logic band. It is narrower than the strap pitch,
+# so it is centred on a pair of M9 straps.
+set register_file [macro_of u_stat_rf.*]
+set v_back [macro_of u_v_sram_b.*]
+set rf_width [um [[$register_file getMaster] getWidth]]
+set first_strap [expr {$core_left + $strap_pitch / 2}]
+set pair_middle [expr {$strap_width * 1.5}]
+set straps [expr {round(([um [[$v_back getBBox] xMax]] - $first_strap - $pair_middle) / $strap_pitch)}]
+set rf_centre [expr {$first_strap + $straps * $strap_pitch + $pair_middle}]
+set rf_x [expr {$site_width * round(($rf_centre - $rf_width / 2) / $site_width)}]
+place_macro -macro_name [$register_file getName] -location [list $rf_x $core_bottom] -orientation R0 -exact
+$register_file setPlacementStatus FIRM
+
+# ROWS, TAPS AND CHANNEL MOUTHS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The channels carry every SRAM bus into the logic band. Global placement keeps their
+# mouths free for the wires that turn there, and legalization may still use them.
+foreach box $channels {
+    lassign $box left bottom right top
+    create_blockage -region [list $left [expr {$bottom - $channel_mouth / 2}] \
+                                  $right [expr {$bottom + $channel_mouth / 2}]] -soft
+}
+
+# PINS
+proc span_of {pattern} {
+    set box [[macro_of $pattern] getBBox]
+    return [list [um [$box xMin]] [um [$box xMax]]]
+}
+proc ports_named {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_name $port]
+        }
+    }
+    return $names
+}
+
+set die_centre [expr {($core_left + $core_right) / 2}]
+place_pin -pin_name clk -layer M5 -location [list $die_centre 0] -force_to_die_boundary
+
+set_io_pin_constraint -pin_names [ports_named {ring_in_*}] -region left:*
+set_io_pin_constraint -pin_names [ports_named {ring_out_*}] -region right:*
+
+lassign [span_of u_k_sram_b.*] - q_left
+lassign [span_of u_q_sram.*] - q_right
+set_io_pin_constraint -pin_names [ports_named {host_in_*}] -region bottom:$q_left-$q_right
+
+lassign [span_of u_o_sram_lo.*] o_left
+lassign [span_of u_o_sram_hi.*] - o_right
+set_io_pin_constraint -pin_names [ports_named {host_out_*}] -region bottom:$o_left-$o_right
+
+set test_half [expr {$test_pin_span / 2}]
+set_io_pin_constraint -pin_names [ports_named {rst_n scan_*}] \
+    -region bottom:[expr {$die_centre - $test_half}]-[expr {$die_centre + $test_half}]
+
+place_pins -hor_layers M4 -ver_layers M5
+
+# POWER GRID
+source flow/pdn.tcl
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
+# CHECKS
+source flow/macro_check.tcl
+
+write_db $::env(FLOORPLAN_ODB)
+write_def $::env(FLOORPLAN_DEF)

@@ -1,0 +1,104 @@
+# DESIGN
+DESIGN_TOP   ?= rau
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+FUNC_SDC     := constraints/rau_func.sdc
+SHIFT_SDC    := constraints/rau_shift.sdc
+SYNTH_DIR    ?= build/synth
+FLOW_DIR     ?= build/flow
+
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_NAMES  := fakeram_256x128 fakeram7_256x256 fakeregfile_64x64
+MACRO_LEFS   := $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+MACRO_LIBS   := $(foreach name,$(MACRO_NAMES),$(LIB_DIR)/$(name).lib)
+corner_libs   = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+SLOW_LIBS    := $(call corner_libs,SS)
+FAST_LIBS    := $(call corner_libs,FF)
+SIGNOFF_DIR  ?= /opt/signoff
+
+# CELLS
+# Flops without a scan twin, latches and scan flops stay out of synthesis, so that every register
+# maps to DFFHQN. The kit's slivers stay out throughout, as they crowd the pins.
+SYNTH_DONT_USE := DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+PNR_DONT_USE   := DFFHQx4_* DFFLQx4_* DFFLQN* DFFHQN* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*
+
+# RESULTS
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN_TOP).v
+FLOORPLAN_ODB  := $(FLOW_DIR)/2_floorplan.odb
+FLOORPLAN_DEF  := $(FLOW_DIR)/2_floorplan.def
+PLACE_ODB      := $(FLOW_DIR)/3_place.odb
+PLACE_DEF      := $(FLOW_DIR)/3_place.def
+PLACED_DEF     := $(PLACE_DEF)
+PLACE_NETLIST  := $(FLOW_DIR)/3_place.v
+
+flow_env = DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \
+	CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
+	MACRO_LIBS="$(MACRO_LIBS)" PNR_DONT_USE="$(PNR_DONT_USE)" FUNC_SDC=$(FUNC_SDC) \
+	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_DIR=$(FLOW_DIR) FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACE_ODB=$(PLACE_ODB) PLACE_DEF=$(PLACE_DEF) \
+	PLACE_NETLIST=$(PLACE_NETLIST)
+
+# STAMPS
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a
+# stage runs again on new content, not on a new file time.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@printf '%s\n' $(1) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-test eqcheck FORCE
+
+# SYNTHESIS
+$(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/flow.mk FORCE
+	$(call stamp,"$(SYNTH_DONT_USE)" "$(RAU_PARAMETERS)")
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	$(SYNTH_CMD)
+
+synth: $(SYNTH_NETLIST)
+
+# FLOORPLAN
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/macro_check.tcl
+
+$(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) FORCE
+	$(call stamp,"$(PNR_DONT_USE)")
+
+$(FLOORPLAN_ODB): $(FLOW_DIR)/floorplan.stamp
+	$(call pnr_run,floorplan,flow/floorplan.tcl)
+
+floorplan: $(FLOORPLAN_ODB)
+
+# PLACEMENT
+PLACE_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/macro_check.tcl flow/reports.tcl
+
+$(FLOW_DIR)/place.stamp: $(FLOORPLAN_ODB) $(FUNC_SDC) $(PLACE_SCRIPTS) FORCE
+	$(call stamp,"$(PNR_DONT_USE)")
+
+$(PLACE_ODB): $(FLOW_DIR)/place.stamp
+	$(call pnr_run,place,flow/place.tcl)
+
+place: $(PLACE_ODB)
+
+# CHECKS
+early: $(PLACE_DEF)
+	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACE_DEF)
+
+check-floorplan: $(PLACE_DEF)
+	@$(flow_env) $(CHECK_RUN) checks/floorplan_check.tcl > $(FLOW_DIR)/floorplan_check.log 2>&1; status=$$?; \
+	grep -v '^\[INFO\|^read ' $(FLOW_DIR)/floorplan_check.log; exit $$status
+
+eqcheck: $(PLACE_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIV_CMD)
+
+# The floorplan check must fail on a turned SRAM and on a missing layout.
+check-floorplan-test: $(PLACE_DEF)
+	@$(flow_env) checks/floorplan_check_test.sh $(CHECK_RUN) checks/floorplan_check.tcl
+
+$(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_ODB)
