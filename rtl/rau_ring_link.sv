@@ -28,6 +28,10 @@ module rau_ring_link
   // the sender's snapshot to the RESYNC in the input register. Grants in
   // this window are missing from the snapshot.
   localparam int WINDOW = 7;
+
+  // Gap between RESYNC flits. The first one also waits this long after reset,
+  // because pulses cleared from the credit registers by the reset lie inside
+  // the receiver's window for two cycles.
   localparam int RESYNC_GAP = 8;
 
   // RECEIVING LINK
@@ -85,7 +89,7 @@ module rau_ring_link
       credit_east <= 1'b0;
       credit_middle <= 1'b0;
       credits <= '0;
-      resync_wait <= '0;
+      resync_wait <= 4'(RESYNC_GAP - 1);
     end else begin
       credit_east <= ring_out_credit;
       credit_middle <= credit_east;
