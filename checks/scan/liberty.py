@@ -35,6 +35,60 @@ class Cell:
     def is_flop(self):
         return any(kind == 'ff' for kind, _, _ in self.storage)
 
+    def inversion(self):
+        """0 for a buffer, 1 for an inverter, None for any other cell."""
+        if not hasattr(self, '_inversion'):
+            self._inversion = self._find_inversion()
+        return self._inversion
+
+    def _find_inversion(self):
+        inputs = self.inputs()
+        outputs = self.outputs()
+        if self.storage or len(inputs) != 1 or len(outputs) != 1:
+            return None
+        function = self.pins[outputs[0]].get('function')
+        if not function:
+            return None
+        tree = parse_expression(function)
+        results = tuple(evaluate(tree, {inputs[0]: value}) for value in (0, 1))
+        return {(0, 1): 0, (1, 0): 1}.get(results)
+
+    def scan_outputs(self):
+        """For a scan flop, each output pin and whether it inverts the value shifted in at SI."""
+        if not hasattr(self, '_scan_outputs'):
+            self._scan_outputs = self._find_scan_outputs()
+        return self._scan_outputs
+
+    def _find_scan_outputs(self):
+        if 'SI' not in self.pins or 'SE' not in self.pins:
+            return None
+        flops = [entry for entry in self.storage if entry[0] == 'ff']
+        if len(flops) != 1:
+            return None
+        _, names, attributes = flops[0]
+        next_state = parse_expression(attributes['next_state'])
+        others = [pin for pin in self.inputs() if pin not in ('SI', 'SE')]
+        result = {}
+        for pin in self.outputs():
+            output = parse_expression(self.pins[pin]['function'])
+            seen = set()
+            for shifted in (0, 1):
+                for other in range(1 << len(others)):
+                    values = {name: (other >> index) & 1 for index, name in enumerate(others)}
+                    values.update(SI=shifted, SE=1)
+                    state = evaluate(next_state, values)
+                    stored = {names[0]: state}
+                    if len(names) > 1:
+                        stored[names[1]] = 1 - state
+                    seen.add((shifted, evaluate(output, stored)))
+            if seen == {(0, 0), (1, 1)}:
+                result[pin] = 0
+            elif seen == {(0, 1), (1, 0)}:
+                result[pin] = 1
+            else:
+                raise LibertyError(f'{self.name}: output {pin} does not follow SI in shift')
+        return result
+
     def async_pins(self):
         pins = set()
         for kind, _, attributes in self.storage:
@@ -132,7 +186,7 @@ def expression_names(text):
     return [value for kind, value in expression_tokens(text) if kind == 'name' and not value.startswith("1'b")]
 
 
-def to_verilog(text):
+def parse_expression(text):
     tokens = expression_tokens(text)
     position = 0
 
@@ -141,24 +195,26 @@ def to_verilog(text):
 
     def take():
         nonlocal position
+        if position >= len(tokens):
+            raise LibertyError(f'cannot read expression: {text}')
         position += 1
         return tokens[position - 1]
 
     def primary():
-        kind, value = take() if position < len(tokens) else (None, None)
+        kind, value = take()
         if kind == 'name':
-            result = value
+            result = ('name', value)
         elif value == '(':
-            result = '(' + disjunction() + ')'
+            result = disjunction()
             if take()[1] != ')':
                 raise LibertyError(f'unbalanced expression: {text}')
         elif value == '!':
-            result = '~' + primary()
+            result = ('not', primary())
         else:
             raise LibertyError(f'cannot read expression: {text}')
         while peek() == ('symbol', "'"):
             take()
-            result = '~' + result
+            result = ('not', result)
         return result
 
     def conjunction():
@@ -172,26 +228,58 @@ def to_verilog(text):
                 terms.append(primary())
             else:
                 break
-        return '(' + ' & '.join(terms) + ')' if len(terms) > 1 else terms[0]
+        return ('and', terms) if len(terms) > 1 else terms[0]
 
     def exclusive():
         terms = [conjunction()]
         while peek() == ('symbol', '^'):
             take()
             terms.append(conjunction())
-        return '(' + ' ^ '.join(terms) + ')' if len(terms) > 1 else terms[0]
+        return ('xor', terms) if len(terms) > 1 else terms[0]
 
     def disjunction():
         terms = [exclusive()]
         while peek()[1] in ('+', '|'):
             take()
             terms.append(exclusive())
-        return '(' + ' | '.join(terms) + ')' if len(terms) > 1 else terms[0]
+        return ('or', terms) if len(terms) > 1 else terms[0]
 
     result = disjunction()
     if position != len(tokens):
         raise LibertyError(f'cannot read expression: {text}')
     return result
+
+
+OPERATORS = {'and': ' & ', 'or': ' | ', 'xor': ' ^ '}
+
+
+def render(tree):
+    kind, value = tree
+    if kind == 'name':
+        return value
+    if kind == 'not':
+        return '~' + render(value)
+    return '(' + OPERATORS[kind].join(render(term) for term in value) + ')'
+
+
+def evaluate(tree, values):
+    kind, value = tree
+    if kind == 'name':
+        if value.startswith("1'b"):
+            return int(value[3:])
+        return values[value]
+    if kind == 'not':
+        return 1 - evaluate(value, values)
+    results = [evaluate(term, values) for term in value]
+    if kind == 'and':
+        return int(all(results))
+    if kind == 'or':
+        return int(any(results))
+    return sum(results) % 2
+
+
+def to_verilog(text):
+    return render(parse_expression(text))
 
 
 # MODELS
