@@ -1,0 +1,109 @@
+# PROJECT CHECKS
+# Included by the Makefile or run alone (make -f tools/checks.mk), so each include is guarded.
+ifeq ($(origin SYNTH_CMD),undefined)
+include tools/tools.mk
+endif
+ifeq ($(origin FUNC_SDC),undefined)
+include flow/flow.mk
+endif
+
+CHECKS_DIR       ?= build/checks
+CHECK_THREADS    ?= 4
+STITCHED_NETLIST ?= $(PLACE_NETLIST)
+CHECK_NETLISTS   ?= $(SYNTH_NETLIST) $(STITCHED_NETLIST)
+MACRO_MODELS     := $(wildcard model/macros/*.sv)
+CHECK_CELLS       = --liberty $(SLOW_LIBS) --macros $(MACRO_NAMES) --physical 'TAPCELL*' 'FILLER*' 'DECAP*'
+
+# The checks fill in {files}, {top} and {plusargs}. The design's own assertions stay out of the
+# reset run, because they fire on the unknown state before the first reset.
+SCAN_SIM  = poppy sim --threads $(CHECK_THREADS) -nospecify -f {files} --top {top} {plusargs}
+RESET_SIM = poppy sim --threads $(CHECK_THREADS) -nospecify --no-assert -f {files} --top {top} {plusargs}
+
+# Each negative test expects the check to fail with the given line, then to fail on a missing file.
+# expect_failure: log, pattern, command
+define expect_failure
+	@if $(3) > $(1) 2>&1; then echo "FAIL: the check passed on a damaged input, see $(1)"; exit 1; fi
+	@grep -q -e $(2) $(1) || { echo "FAIL: the check failed without naming the damage, see $(1)"; exit 1; }
+	@grep '^FAIL' $(1) | head -3; grep -v '^FAIL' $(1) | grep -m 1 -e $(2) || true
+endef
+
+.PHONY: checks checks-test check-async-flops check-async-flops-test check-vt check-vt-test \
+	check-scan-shift check-scan-shift-test check-reset-x check-reset-x-test
+
+checks: check-async-flops check-vt check-scan-shift check-reset-x
+
+checks-test: check-async-flops-test check-vt-test check-scan-shift-test check-reset-x-test
+
+# ASYNCHRONOUS FLOPS
+check-async-flops:
+	@python3 checks/async_flops.py $(CHECK_NETLISTS) $(CHECK_CELLS) --allowed u_reset --expected 2
+
+check-async-flops-test:
+	@mkdir -p $(CHECKS_DIR)/async_flops_test
+	@sed '0,/^ *DFFHQNx[0-9]_ASAP7_75t_\([A-Z]*\) \\u_host/s//DFFASRHQNx1_ASAP7_75t_\1 \\u_host/' \
+		$(SYNTH_NETLIST) > $(CHECKS_DIR)/async_flops_test/damaged.v
+	@! cmp -s $(SYNTH_NETLIST) $(CHECKS_DIR)/async_flops_test/damaged.v
+	$(call expect_failure,$(CHECKS_DIR)/async_flops_test/damaged.log,'outside: u_host',\
+		python3 checks/async_flops.py $(CHECKS_DIR)/async_flops_test/damaged.v $(CHECK_CELLS))
+	$(call expect_failure,$(CHECKS_DIR)/async_flops_test/missing.log,'could not run',\
+		python3 checks/async_flops.py $(CHECKS_DIR)/async_flops_test/missing.v $(CHECK_CELLS))
+	@echo "PASS check-async-flops-test: the check failed on a reset flop in u_host and on a missing netlist"
+
+# THRESHOLD VOLTAGE SHARE
+check-vt:
+	@python3 checks/vt_share.py $(CHECK_NETLISTS) $(CHECK_CELLS) --limit 32
+
+check-vt-test:
+	@mkdir -p $(CHECKS_DIR)/vt_share_test
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(SYNTH_NETLIST) > $(CHECKS_DIR)/vt_share_test/damaged.v
+	$(call expect_failure,$(CHECKS_DIR)/vt_share_test/damaged.log,'^FAIL vt_share',\
+		python3 checks/vt_share.py $(CHECKS_DIR)/vt_share_test/damaged.v $(CHECK_CELLS) --limit 32)
+	$(call expect_failure,$(CHECKS_DIR)/vt_share_test/missing.log,'could not run',\
+		python3 checks/vt_share.py $(CHECKS_DIR)/vt_share_test/missing.v $(CHECK_CELLS) --limit 32)
+	@echo "PASS check-vt-test: the check failed on an all-SLVT copy and on a missing netlist"
+
+# SCAN SHIFT
+check-scan-shift:
+	@python3 checks/scan_shift.py $(STITCHED_NETLIST) $(CHECK_CELLS) --models $(MACRO_MODELS) \
+		--chains 16 --outside 2 --simulator '$(SCAN_SIM)' --folder $(CHECKS_DIR)/scan_shift
+
+check-scan-shift-test:
+	@mkdir -p $(CHECKS_DIR)/scan_shift_test
+	@python3 checks/scan_shift_damage.py $(STITCHED_NETLIST) $(CHECKS_DIR)/scan_shift_test/swapped.v \
+		--damage swap $(CHECK_CELLS)
+	$(call expect_failure,$(CHECKS_DIR)/scan_shift_test/swapped.log,'expected [0-9]* - 2',\
+		python3 checks/scan_shift.py $(CHECKS_DIR)/scan_shift_test/swapped.v $(CHECK_CELLS) \
+		--models $(MACRO_MODELS) --simulator '$(SCAN_SIM)' --folder $(CHECKS_DIR)/scan_shift_test/swapped)
+	@python3 checks/scan_shift_damage.py $(STITCHED_NETLIST) $(CHECKS_DIR)/scan_shift_test/unshifted.v \
+		--damage shift-enable $(CHECK_CELLS)
+	$(call expect_failure,$(CHECKS_DIR)/scan_shift_test/unshifted.log,'chains shifted wrong bits',\
+		python3 checks/scan_shift.py $(CHECKS_DIR)/scan_shift_test/unshifted.v $(CHECK_CELLS) \
+		--models $(MACRO_MODELS) --simulator '$(SCAN_SIM)' --folder $(CHECKS_DIR)/scan_shift_test/unshifted)
+	$(call expect_failure,$(CHECKS_DIR)/scan_shift_test/missing.log,'could not run',\
+		python3 checks/scan_shift.py $(CHECKS_DIR)/scan_shift_test/missing.v $(CHECK_CELLS) \
+		--models $(MACRO_MODELS) --simulator '$(SCAN_SIM)' --folder $(CHECKS_DIR)/scan_shift_test/missing)
+	@echo "PASS check-scan-shift-test: the check failed on swapped scan inputs, a flop held out of shift and a missing netlist"
+
+# RESET IN FOUR STATES
+check-reset-x:
+	@status=0; \
+	python3 checks/reset_xcheck.py $(RTL_FILES) $(CHECK_CELLS) --models $(MACRO_MODELS) \
+		--simulator '$(RESET_SIM)' --folder $(CHECKS_DIR)/reset_x/rtl || status=1; \
+	for netlist in $(CHECK_NETLISTS); do \
+		python3 checks/reset_xcheck.py $$netlist --netlist $(CHECK_CELLS) --models $(MACRO_MODELS) \
+			--simulator '$(RESET_SIM)' --folder $(CHECKS_DIR)/reset_x/$$(basename $$netlist .v) || status=1; \
+	done; \
+	exit $$status
+
+# The damaged copy of the host port loses the reset of host_out_valid.
+check-reset-x-test:
+	@mkdir -p $(CHECKS_DIR)/reset_x_test
+	@sed '/^ *host_out_valid <= 1.b0;/d' rtl/rau_host_port.sv > $(CHECKS_DIR)/reset_x_test/rau_host_port.sv
+	@! cmp -s rtl/rau_host_port.sv $(CHECKS_DIR)/reset_x_test/rau_host_port.sv
+	$(call expect_failure,$(CHECKS_DIR)/reset_x_test/damaged.log,'host_out_valid=x',\
+		python3 checks/reset_xcheck.py $(subst rtl/rau_host_port.sv,$(CHECKS_DIR)/reset_x_test/rau_host_port.sv,$(RTL_FILES)) \
+		$(CHECK_CELLS) --models $(MACRO_MODELS) --simulator '$(RESET_SIM)' --folder $(CHECKS_DIR)/reset_x_test/damaged)
+	$(call expect_failure,$(CHECKS_DIR)/reset_x_test/missing.log,'could not run',\
+		python3 checks/reset_xcheck.py $(CHECKS_DIR)/reset_x_test/missing.v --netlist $(CHECK_CELLS) \
+		--models $(MACRO_MODELS) --simulator '$(RESET_SIM)' --folder $(CHECKS_DIR)/reset_x_test/missing)
+	@echo "PASS check-reset-x-test: the check failed on the RTL without the reset of host_out_valid and on a missing netlist"
