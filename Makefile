@@ -11,8 +11,9 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
+-include tools/checks.mk
 
-.PHONY: help ci rtl-checks signoff-early signoff signoff-full tables views clean
+.PHONY: help ci rtl-checks signoff tables views clean
 
 help:
 	@echo "make ci            what CI runs: lock, design, bench and mutants; flow to global placement; equivalence; early sign-off; floorplan check"
@@ -31,9 +32,6 @@ ci:
 rtl-checks:
 	mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/rtl
-
-signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -34,8 +34,11 @@ run_step rtl-checks make --no-print-directory rtl-checks
 # LAYOUT THROUGH GLOBAL PLACEMENT
 run_step place make --no-print-directory place
 run_step eqcheck make --no-print-directory eqcheck
-run_step early make --no-print-directory signoff-early
+run_step early make --no-print-directory early
 run_step floorplan make --no-print-directory check-floorplan
+run_step async-flops make --no-print-directory check-async-flops
+run_step vt-share make --no-print-directory check-vt
+run_step scan-shift make --no-print-directory check-scan-shift
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
