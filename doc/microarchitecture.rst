@@ -50,17 +50,21 @@ Dot engine
    module rau_dot_engine (
      input  logic         clk,
      input  logic         reset,
+     input  logic         scan_en,
      input  logic         read_valid,    // operand words read in this cycle
      input  logic         read_first,    // first read of a sum
      input  logic         read_last,     // last read of a sum
      input  logic         read_upper,    // LANES = 8: elements 8 to 15 of the word
      input  logic [127:0] word_a,        // in the cycle after the read
      input  logic [127:0] word_b,
-     output logic         result_valid,  // cycle r + 8 for a read_last in cycle r
+     output logic         result_valid,  // cycle r + 9 for a read_last in cycle r
      output logic [31:0]  result
    );
 
-At 16 lanes a sum takes four reads (``read_first`` on the first,
+The SRAM samples the address of a read in cycle ``r`` at edge ``r``; the
+engine's register stages ``stage1_`` to ``stage8_`` load at edges ``r + 1``
+to ``r + 8``, so ``result_valid`` is high in cycle ``r + 9``
+(``rau_pkg::ENGINE_LATENCY``). At 16 lanes a sum takes four reads (``read_first`` on the first,
 ``read_last`` on the fourth). At 8 lanes it takes eight, each word read
 twice, first with ``read_upper`` low. ``result`` is held until the next
 ``result_valid``.

@@ -376,9 +376,12 @@ A computed step runs the 64 queries in order through both engines.
   QK, using the other half of the probability vector.
 * Merge takes ``pv(q, d)`` and ``alpha``, and updates O word by word.
 
-Both engines take exactly 8 cycles from the SRAM read to the FP32 result
-register. Stage boundaries inside the engines are set by delay, not by
-function. The engines are throughput-bound, so a computed step takes 16,384
+Both engines take exactly 8 cycles from the SRAM read to the FP32 result:
+the SRAM samples the read address on one clock edge, and the engine's eight
+register stages load on the eight edges that follow. Stage 1 carries the
+SRAM's output wire into the lanes and the E4M3 decode. Stage boundaries are
+set by delay, not by function, so that the worst setup slack of the eight
+stages lies within 50 ps. The engines are throughput-bound, so a computed step takes 16,384
 cycles plus the fill of the pipeline, and consecutive steps overlap: QK
 starts the next step as soon as it has finished the last query of the
 current one, when the next bank is full.

@@ -38,6 +38,9 @@ package rau_pkg;
   parameter logic [31:0] FP32_EIGHTH = 32'h3E00_0000;
   parameter logic [15:0] BF16_NAN = 16'h7FC0;
 
+  // ENGINE LATENCY
+  parameter int ENGINE_LATENCY = 9;     // read cycle to result cycle: eight register stages
+
   // ARITHMETIC LATENCIES
   parameter int FP32_ADD_LATENCY = 2;   // rau_fp32_add
   parameter int FP32_MUL_LATENCY = 2;   // rau_fp32_mul
