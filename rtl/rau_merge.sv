@@ -44,7 +44,8 @@ module rau_merge
 );
 
   localparam int O_WAIT = 3;                         // PV arrival to O word
-  localparam int TO_ADD = O_WAIT + FP32_MUL_LATENCY;
+  localparam int TO_ADD = O_WAIT + 1 + FP32_MUL_LATENCY;
+  localparam int TO_QUOTIENT = BF16_DIVIDE_LATENCY + 1;
   localparam int TO_LAND = TO_ADD + FP32_ADD_LATENCY;
   localparam int LSE_LATENCY = LOG2_LATENCY + FP32_MUL_LATENCY + FP32_ADD_LATENCY;
   localparam int SLOTS = 3;
@@ -154,14 +155,29 @@ module rau_merge
   // RESCALE AND ADD
   // The first computed step adds pv to -0 instead of the product, which
   // gives pv exactly: pv is never subnormal and its NaN is canonical.
+  logic [31:0] old_element;
+  logic [31:0] old_alpha;
   logic [31:0] scaled;
   logic [31:0] addend;
   logic [31:0] merged;
+  logic        element_clk;
+
+  rau_clock_gate u_element_gate (
+    .clk(clk),
+    .enable(update_valid[O_WAIT] || reset),
+    .test_enable(scan_en),
+    .gated_clk(element_clk)
+  );
+
+  always_ff @(posedge element_clk) begin
+    old_element <= o_word[32*update_dim[O_WAIT][2:0] +: 32];
+    old_alpha <= alpha[update_half[O_WAIT]];
+  end
 
   rau_fp32_mul u_rescale (
     .clk(clk),
-    .a(o_word[32*update_dim[O_WAIT][2:0] +: 32]),
-    .b(alpha[update_half[O_WAIT]]),
+    .a(old_element),
+    .b(old_alpha),
     .product(scaled)
   );
 
@@ -410,7 +426,8 @@ module rau_merge
 
   // DRAIN ELEMENT SIDEBAND
   // An element is issued in cycle 0, its memories are read in cycle 1 and
-  // their data is registered for cycle 3, where the divide or log2 starts.
+  // their data is registered for cycle 3, where log2 starts and the divide
+  // operands are selected.
   logic       element_valid [1:3];
   logic       element_lse [1:3];
   logic       element_last [1:3];
@@ -450,29 +467,45 @@ module rau_merge
   logic        divide_start;
   logic        divide_zero;
   logic [15:0] quotient;
-  logic        divide_valid [1:BF16_DIVIDE_LATENCY];
-  logic        divide_last [1:BF16_DIVIDE_LATENCY];
-  logic        divide_forced [1:BF16_DIVIDE_LATENCY];
-  logic [1:0]  divide_slot [1:BF16_DIVIDE_LATENCY];
+  logic        divide_valid [1:TO_QUOTIENT];
+  logic        divide_last [1:TO_QUOTIENT];
+  logic        divide_forced [1:TO_QUOTIENT];
+  logic [1:0]  divide_slot [1:TO_QUOTIENT];
+
+  logic [31:0] dividend;
+  logic [31:0] divisor;
+  logic        operand_clk;
 
   assign divide_start = element_valid[3] && !element_lse[3];
   assign divide_zero = drain_invalid || drain_empty || final_sum == 32'd0;
 
+  rau_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(divide_start || reset),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    dividend <= o_word[32*element_index[3] +: 32];
+    divisor <= final_sum;
+  end
+
   rau_bf16_divide u_divide (
     .clk(clk),
-    .dividend(o_word[32*element_index[3] +: 32]),
-    .divisor(final_sum),
+    .dividend(dividend),
+    .divisor(divisor),
     .quotient(quotient)
   );
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int stage = 1; stage <= BF16_DIVIDE_LATENCY; stage++) begin
+      for (int stage = 1; stage <= TO_QUOTIENT; stage++) begin
         divide_valid[stage] <= 1'b0;
       end
     end else begin
       divide_valid[1] <= divide_start;
-      for (int stage = 2; stage <= BF16_DIVIDE_LATENCY; stage++) begin
+      for (int stage = 2; stage <= TO_QUOTIENT; stage++) begin
         divide_valid[stage] <= divide_valid[stage-1];
       end
     end
@@ -482,7 +515,7 @@ module rau_merge
     divide_last[1] <= element_last[3];
     divide_forced[1] <= divide_zero;
     divide_slot[1] <= element_slot[3];
-    for (int stage = 2; stage <= BF16_DIVIDE_LATENCY; stage++) begin
+    for (int stage = 2; stage <= TO_QUOTIENT; stage++) begin
       divide_last[stage] <= divide_last[stage-1];
       divide_forced[stage] <= divide_forced[stage-1];
       divide_slot[stage] <= divide_slot[stage-1];
@@ -610,9 +643,9 @@ module rau_merge
   logic         lse_land;
   logic [15:0]  divide_result;
 
-  assign divide_land = divide_valid[BF16_DIVIDE_LATENCY];
+  assign divide_land = divide_valid[TO_QUOTIENT];
   assign lse_land = lse_valid[LSE_LATENCY];
-  assign divide_result = divide_forced[BF16_DIVIDE_LATENCY] ? 16'd0 : quotient;
+  assign divide_result = divide_forced[TO_QUOTIENT] ? 16'd0 : quotient;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic         divide_here;
@@ -621,7 +654,7 @@ module rau_merge
     logic [127:0] stored;
     logic         slot_clk;
 
-    assign divide_here = divide_land && divide_slot[BF16_DIVIDE_LATENCY] == slot;
+    assign divide_here = divide_land && divide_slot[TO_QUOTIENT] == slot;
     assign lse_here = lse_land && lse_slot[LSE_LATENCY] == slot;
     assign status_here = status_load && alloc_slot == slot;
 
@@ -655,7 +688,7 @@ module rau_merge
         end else if (beat_taken && head_slot == slot) begin
           slot_busy[slot] <= 1'b0;
         end
-        if (status_here || (divide_here && divide_last[BF16_DIVIDE_LATENCY]) || (lse_here && lse_last[LSE_LATENCY])) begin
+        if (status_here || (divide_here && divide_last[TO_QUOTIENT]) || (lse_here && lse_last[LSE_LATENCY])) begin
           slot_full[slot] <= 1'b1;
           slot_final[slot] <= lse_here && lse_final[LSE_LATENCY];
         end else if (beat_taken && head_slot == slot) begin

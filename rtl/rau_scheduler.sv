@@ -61,7 +61,6 @@ module rau_scheduler
 );
 
   localparam int READ_W = $clog2(CHUNKS);
-  localparam int ENGINE_LATENCY = 8;
   localparam logic [READ_W-1:0] LAST_READ = READ_W'(CHUNKS - 1);
 
   // Word index of a read count: at 8 lanes every word is read twice.
