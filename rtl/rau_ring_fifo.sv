@@ -59,6 +59,14 @@ module rau_ring_fifo
     assign entry_flit[entry] = flit;
   end
 
-  assign {head_type, head_data} = entry_flit[read_index];
+  // HEAD
+  always_comb begin
+    {head_type, head_data} = '0;
+    for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+      if (read_index == INDEX_W'(entry)) begin
+        {head_type, head_data} = {head_type, head_data} | entry_flit[entry];
+      end
+    end
+  end
 
 endmodule

@@ -155,7 +155,7 @@ module rau_ring_fill
   logic         hold_clk;
   logic [7:0]   flit_index;
 
-  assign flit_index = start_good ? 8'd0 : index;
+  assign flit_index = is_key_pass ? 8'd0 : index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -184,21 +184,25 @@ module rau_ring_fill
   // BANK WRITES
   // A key flit right after a key flit is either a framing error or a new
   // pass, so the input register wins and the abandoned upper word is lost.
-  logic key_lower;
-  logic value_lower;
+  // The word multiplexers follow the flit type alone, which keeps the mask
+  // class out of the wide paths. A key flit that is not written can then
+  // steer a pending upper word to its own address, but only in a tile that
+  // a framing error has already abandoned.
+  logic key_flit;
+  logic value_flit;
 
-  assign key_lower = write_flit && !flit_index[0];
-  assign value_lower = write_flit && flit_index[0];
+  assign key_flit = flit_valid && !is_value;
+  assign value_flit = flit_valid && is_value;
 
-  assign k_write = key_lower || (hold_valid && !hold_value);
-  assign k_write_bank = key_lower ? fill_bank : hold_bank;
-  assign k_write_address = key_lower ? {flit_index[7:1], 1'b0} : hold_address;
-  assign k_write_data = key_lower ? flit_data[127:0] : hold_data;
+  assign k_write = (write_flit && !flit_index[0]) || (hold_valid && !hold_value);
+  assign k_write_bank = key_flit ? fill_bank : hold_bank;
+  assign k_write_address = key_flit ? {flit_index[7:1], 1'b0} : hold_address;
+  assign k_write_data = key_flit ? flit_data[127:0] : hold_data;
 
-  assign v_write = value_lower || (hold_valid && hold_value);
-  assign v_write_bank = value_lower ? fill_bank : hold_bank;
-  assign v_write_address = value_lower ? {flit_index[7:1], 1'b0} : hold_address;
-  assign v_write_data = value_lower ? flit_data[127:0] : hold_data;
+  assign v_write = (write_flit && flit_index[0]) || (hold_valid && hold_value);
+  assign v_write_bank = value_flit ? fill_bank : hold_bank;
+  assign v_write_address = value_flit ? {flit_index[7:1], 1'b0} : hold_address;
+  assign v_write_data = value_flit ? flit_data[127:0] : hold_data;
 
   // BANK STATE
   // A bank is full once the upper word of its last value flit is written.

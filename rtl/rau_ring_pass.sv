@@ -64,7 +64,6 @@ module rau_ring_pass
   logic [POS_W-1:0]  copy_query_base;
   logic [POS_W-1:0]  copy_key_base;
   logic [POS_W-1:0]  copy_key_step;
-  logic [POS_W-1:0]  copy_span_field;
   logic [15:0]       copy_steps;
   logic              copy_causal;
   logic [POS_W:0]    copy_span;
@@ -77,13 +76,36 @@ module rau_ring_pass
     .gated_clk(copy_clk)
   );
 
+  // The checks and the class of step 0 are kept with the copy, so that no
+  // comparison lies between the pass start flit and the bank write.
+  logic           copy_ok;
+  logic           copy_masked;
+  logic           copy_partial;
+  logic [POS_W:0] config_span;
+
+  // A span field of 0 stands for 2^24.
+  assign config_span = {config_data[CFG_SPAN_LSB +: POS_W] == '0, config_data[CFG_SPAN_LSB +: POS_W]};
+
   always_ff @(posedge copy_clk) begin
     copy_query_base <= config_data[CFG_QUERY_BASE_LSB +: POS_W];
     copy_key_base <= config_data[CFG_KEY_BASE_LSB +: POS_W];
     copy_key_step <= config_data[CFG_KEY_STEP_LSB +: POS_W];
-    copy_span_field <= config_data[CFG_SPAN_LSB +: POS_W];
+    copy_span <= config_span;
     copy_steps <= config_data[CFG_STEPS_LSB +: 16];
     copy_causal <= config_data[CFG_CAUSAL_BIT];
+    copy_ok <= config_data[CFG_STEPS_LSB +: 16] != 16'd0
+            && config_data[CFG_STEPS_LSB +: 16] <= 16'd16384
+            && {1'b0, config_data[CFG_KEY_BASE_LSB +: POS_W]} < config_span
+            && {1'b0, config_data[CFG_KEY_STEP_LSB +: POS_W]} <= config_span;
+    copy_masked <= all_masked(config_data[CFG_KEY_BASE_LSB +: POS_W],
+                              config_data[CFG_QUERY_BASE_LSB +: POS_W],
+                              config_data[CFG_CAUSAL_BIT]);
+    copy_partial <= !all_masked(config_data[CFG_KEY_BASE_LSB +: POS_W],
+                                config_data[CFG_QUERY_BASE_LSB +: POS_W],
+                                config_data[CFG_CAUSAL_BIT])
+                 && !unmasked(config_data[CFG_KEY_BASE_LSB +: POS_W],
+                              config_data[CFG_QUERY_BASE_LSB +: POS_W],
+                              config_data[CFG_CAUSAL_BIT]);
   end
 
   always_ff @(posedge clk) begin
@@ -96,17 +118,10 @@ module rau_ring_pass
     end
   end
 
-  // A span field of 0 stands for 2^24.
-  assign copy_span = {copy_span_field == '0, copy_span_field};
-
-  assign start_valid = copy_valid
-                    && copy_steps != 16'd0
-                    && copy_steps <= 16'd16384
-                    && {1'b0, copy_key_base} < copy_span
-                    && {1'b0, copy_key_step} <= copy_span;
+  assign start_valid = copy_valid && copy_ok;
   assign start_key_pos = copy_key_base;
-  assign start_masked = all_masked(copy_key_base, copy_query_base, copy_causal);
-  assign start_partial = !start_masked && !unmasked(copy_key_base, copy_query_base, copy_causal);
+  assign start_masked = copy_masked;
+  assign start_partial = copy_partial;
 
   // RUNNING PASS
   logic [POS_W-1:0]  run_query_base;
@@ -152,8 +167,13 @@ module rau_ring_pass
     end
   end
 
-  assign tile_masked = all_masked(tile_key_pos, run_query_base, run_causal);
-  assign tile_partial = !tile_masked && !unmasked(tile_key_pos, run_query_base, run_causal);
+  // The class follows the position a cycle later, well before the next tile
+  // can start.
+  always_ff @(posedge clk) begin
+    tile_masked <= all_masked(tile_key_pos, run_query_base, run_causal);
+    tile_partial <= !all_masked(tile_key_pos, run_query_base, run_causal)
+                 && !unmasked(tile_key_pos, run_query_base, run_causal);
+  end
 
   // LAST COMPUTED STEP SEARCH
   // One step a cycle from the pass start, so the result is known long before
