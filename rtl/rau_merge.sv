@@ -227,11 +227,18 @@ module rau_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (land_last) begin
-      write_hi <= update_dim[TO_LAND][5];
-      write_address <= {update_query[TO_LAND], update_dim[TO_LAND][4:3]};
-    end
+  logic write_clk;
+
+  rau_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(land_last || reset),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_hi <= update_dim[TO_LAND][5];
+    write_address <= {update_query[TO_LAND], update_dim[TO_LAND][4:3]};
   end
 
   assign o_lo_write_data = o_new;
@@ -390,9 +397,13 @@ module rau_merge
   assign read_hi = read_update ? input_dim[5] : out_word[2];
   assign read_address = read_update ? {input_query, input_dim[4:3]} : {out_query, out_word[1:0]};
 
+  logic [7:0] o_address;
+
+  assign o_lo_address = o_address;
+  assign o_hi_address = o_address;
+
   always_ff @(posedge clk) begin
-    o_lo_address <= write_now ? write_address : read_address;
-    o_hi_address <= write_now ? write_address : read_address;
+    o_address <= write_now ? write_address : read_address;
     read_issued_hi <= read_hi;
     read_returned_hi <= read_issued_hi;
     drain_stat_address <= (drain_phase == DRAIN_LSE) ? {lse_group, lse_element} : out_query;
