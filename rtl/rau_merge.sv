@@ -279,6 +279,7 @@ module rau_merge
   logic [SLOTS-1:0] slot_full;
   logic [SLOTS-1:0] slot_final;
   logic         slot_free;
+  logic         head_final;
   logic         status_load;
   logic         out_issue;
   logic         lse_issue;
@@ -290,7 +291,14 @@ module rau_merge
   logic         drain_clk;
 
   assign beat_first = (out_issue && out_element == 3'd0) || (lse_issue && lse_element == 2'd0);
-  assign slot_free = !slot_busy[alloc_slot];
+  always_comb begin
+    slot_free = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (alloc_slot == 2'(slot)) begin
+        slot_free = !slot_busy[slot];
+      end
+    end
+  end
   assign status_load = drain_phase == DRAIN_STATUS && slot_free;
   assign out_issue = drain_phase == DRAIN_OUTPUT && (out_element != 3'd0 || (slot_free && !update_busy));
   assign lse_issue = drain_phase == DRAIN_LSE && (lse_element != 2'd0 || slot_free);
@@ -382,6 +390,8 @@ module rau_merge
       o_hi_write <= 1'b0;
       read_issued <= 1'b0;
       read_returned <= 1'b0;
+      read_issued_hi <= 1'b0;
+      read_returned_hi <= 1'b0;
       drain_stat_read <= 1'b0;
     end else begin
       o_lo_enable <= (read_now && !read_hi) || (write_now && !write_hi);
@@ -390,6 +400,8 @@ module rau_merge
       o_hi_write <= write_now && write_hi;
       read_issued <= read_now;
       read_returned <= read_issued;
+      read_issued_hi <= read_hi;
+      read_returned_hi <= read_issued_hi;
       drain_stat_read <= (read_drain && out_word == 3'd0) || (lse_issue && drain_reads);
     end
   end
@@ -404,8 +416,6 @@ module rau_merge
 
   always_ff @(posedge clk) begin
     o_address <= write_now ? write_address : read_address;
-    read_issued_hi <= read_hi;
-    read_returned_hi <= read_issued_hi;
     drain_stat_address <= (drain_phase == DRAIN_LSE) ? {lse_group, lse_element} : out_query;
   end
 
@@ -717,12 +727,22 @@ module rau_merge
       if (beat_taken) begin
         head_slot <= (head_slot == 2'(SLOTS - 1)) ? 2'd0 : head_slot + 2'd1;
       end
-      drain_done <= beat_taken && slot_final[head_slot];
+      drain_done <= beat_taken && head_final;
     end
   end
 
-  assign result_valid = slot_full[head_slot];
-  assign result_data = slot_data[head_slot];
+  always_comb begin
+    result_valid = 1'b0;
+    result_data = slot_data[0];
+    head_final = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (head_slot == 2'(slot)) begin
+        result_valid = slot_full[slot];
+        result_data = slot_data[slot];
+        head_final = slot_final[slot];
+      end
+    end
+  end
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -225,7 +225,6 @@ module rau_scheduler
     k_data_bank <= k_read_bank;
     qk_read_first <= qk_read == '0;
     qk_read_last <= qk_read == LAST_READ;
-    qk_read_upper <= (LANES == 8) && qk_read[0];
     score_side[0] <= {qk_query, qk_masked, qk_first};
     for (int stage = 1; stage <= ENGINE_LATENCY; stage++) begin
       score_side[stage] <= score_side[stage-1];
@@ -352,7 +351,6 @@ module rau_scheduler
     v_data_bank <= v_read_bank;
     pv_read_first <= pv_read == '0;
     pv_read_last <= pv_read == LAST_READ;
-    pv_read_upper <= (LANES == 8) && pv_read[0];
     prob_read_half <= pv_next_half;
     prob_read_group <= chunk(pv_read);
     pv_side[0] <= {pv_next_query, pv_next_half, step_first[step_read], step_slot[step_read]};
@@ -366,6 +364,18 @@ module rau_scheduler
   assign pv_first = pv_side[ENGINE_LATENCY][1];
   assign pass_computed_slot = pv_side[ENGINE_LATENCY][0];
   assign pass_computed = pass_side[ENGINE_LATENCY];
+
+  // UPPER HALF READS
+  // At 8 lanes each word is read twice, elements 0 to 7 first.
+  if (LANES == 8) begin : g_upper
+    always_ff @(posedge clk) begin
+      qk_read_upper <= qk_read[0];
+      pv_read_upper <= pv_read[0];
+    end
+  end else begin : g_no_upper
+    assign qk_read_upper = 1'b0;
+    assign pv_read_upper = 1'b0;
+  end
 
   // BANK RELEASE
   always_ff @(posedge clk) begin

@@ -336,14 +336,17 @@ module rau_softmax
   end
 
   // PROBABILITY VECTOR
-  // Each half shifts in one probability a cycle, so key k ends in byte k.
+  // Each half shifts in one probability a cycle, so key k ends in entry k.
+  // Probabilities are never negative, so their sign bits are not stored.
   logic        prob_write;
-  logic [7:0]  probability;
-  logic [511:0] prob_vector [2];
+  logic [6:0]  probability;
+  logic        sign_unused;               // E4M3 sign of a probability, always 0
+  logic [447:0] prob_vector [2];
   logic [1:0]  vector_clk;
 
   assign prob_write = side_valid[TO_PROB] && !side_alpha[TO_PROB];
-  assign probability = side_masked[TO_PROB] ? 8'h00 : rounded;
+  assign probability = side_masked[TO_PROB] ? 7'h00 : rounded[6:0];
+  assign sign_unused = rounded[7];
 
   for (genvar half = 0; half < 2; half++) begin : g_vector
     rau_clock_gate u_gate (
@@ -353,10 +356,10 @@ module rau_softmax
       .gated_clk(vector_clk[half])
     );
 
-    logic [511:0] stored;
+    logic [447:0] stored;
 
     always_ff @(posedge vector_clk[half]) begin
-      stored <= {probability, stored[511:8]};
+      stored <= {probability, stored[447:7]};
     end
 
     assign prob_vector[half] = stored;
@@ -371,8 +374,14 @@ module rau_softmax
     .gated_clk(word_clk)
   );
 
+  logic [111:0] prob_group;
+
   always_ff @(posedge word_clk) begin
-    prob_word <= prob_vector[prob_read_half][128*prob_read_group +: 128];
+    prob_group <= prob_vector[prob_read_half][112*prob_read_group +: 112];
+  end
+
+  for (genvar key = 0; key < 16; key++) begin : g_prob_word
+    assign prob_word[8*key +: 8] = {1'b0, prob_group[7*key +: 7]};
   end
 
   // ROW SUM
@@ -402,7 +411,7 @@ module rau_softmax
       row_sum_nan <= 1'b0;
     end else begin
       row_sum <= row_sum + term;
-      row_sum_nan <= row_sum_nan || probability[6:0] == 7'h7F;
+      row_sum_nan <= row_sum_nan || probability == 7'h7F;
     end
   end
 
