@@ -414,15 +414,22 @@ Each pass drains 529 beats on ``host_out``:
    * - beat
      - contents
    * - 0
-     - status: bit 0 valid, bit 1 framing error, bit 2 configuration
-       missing or invalid, bit 3 empty pass, bits ``[31:16]`` computed steps,
-       bits ``[63:48]`` pass number since reset; other bits 0
+     - status: bit 0 valid (no error), bit 1 framing error, bit 2
+       configuration missing or invalid, bit 3 empty pass (valid and no
+       computed step), bits ``[31:16]`` steps computed by this instance
+       (before the error, for a framing error), bits ``[63:48]`` pass number
+       since reset; other bits 0
    * - 1 to 512
      - beat ``1 + 8q + w``: outputs ``o(q, 8w)`` to ``o(q, 8w+7)``, element
        ``i`` in bits ``[16i+15:16i]``
    * - 513 to 528
      - beat ``513 + i``: ``lse(4i)`` to ``lse(4i+3)``, element ``j`` in bits
        ``[32j+31:32j]``
+
+The status is taken when the drain starts. A framing error found later, in
+masked tiles that follow the last computed step, does not change the
+results, which rest only on the tiles already computed; that pass is
+reported valid.
 
 The host loads a shard as 256 beats on ``host_in``: beat ``i`` is Q word
 ``i``.
