@@ -16,42 +16,45 @@ module rau_dot_engine
 );
 
   // STAGES
-  // Stage N registers are loaded at the end of cycle r + N - 1 for a read in
-  // cycle r, so stage 8 drives the result in cycle r + 8. Delays are slow
-  // corner estimates from trial synthesis, clock to data pin, before wires.
-  //   1  read strobes (the SRAM access itself)
-  //   2  SRAM wire, E4M3 decode, 4x4 product, shift by 0 to 7     340 + 490 ps
-  //   3  shift by whole bytes, ones' complement, sum of 4 lanes   810 ps
-  //   4  sum of the group sums                                     810 ps
-  //   5  43-bit accumulator                                        815 ps
-  //   6  magnitude, leading zero bytes                             805 ps
-  //   7  normalization, round decision, low 8 fraction bits        780 ps
-  //   8  high fraction bits, exponent, NaN and zero                785 ps
+  // For a read in cycle r the strobes are held at edge r and stage N loads at
+  // edge r + N, so the result is out in cycle r + 9.
+  //   1  SRAM wire, E4M3 decode, 4x4 product, shift by 0 to 3
+  //   2  shift by 0 to 28 in steps of 4, sum of 4 lanes, low 20 bits
+  //   3  high group sum bits, carry-save sum of the groups
+  //   4  partial sum
+  //   5  43-bit accumulator
+  //   6  magnitude, leading zero bytes
+  //   7  normalization, round decision, low 8 fraction bits
+  //   8  high fraction bits, exponent, NaN and zero
 
   localparam int GROUP_LANES = 4;
   localparam int GROUPS = LANES / GROUP_LANES;
   localparam int ACC_W = 43;                          // fixed point, LSB 2^-18
+  localparam int TERM_W = 11;                         // product shifted by 0 to 3
   localparam int GROUP_W = 39;                        // four products, signed
+  localparam int LOW_GROUP_W = 20;                    // group sum bits resolved in stage 2
+  localparam int HIGH_GROUP_W = GROUP_W - LOW_GROUP_W;
   localparam int PARTIAL_W = GROUP_W + $clog2(GROUPS);
   localparam int MAGNITUDE_W = ACC_W - 1;
   localparam int LOW_W = 8;                           // fraction bits rounded in stage 7
+  localparam int SLICES = 3;                          // copies of the stage 2 shift
 
-  // STAGE 1
-  logic [GROUPS-1:0] stage1_valid;
-  logic              stage1_first;
-  logic              stage1_last;
+  // READ STROBES
+  logic [GROUPS-1:0] read_held_valid;
+  logic              read_held_first;
+  logic              read_held_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage1_valid <= '0;
+      read_held_valid <= '0;
     end else begin
-      stage1_valid <= {GROUPS{read_valid}};
+      read_held_valid <= {GROUPS{read_valid}};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_first <= read_first;
-    stage1_last <= read_last;
+    read_held_first <= read_first;
+    read_held_last <= read_last;
   end
 
   if (LANES == 16) begin : g_full_word
@@ -62,55 +65,71 @@ module rau_dot_engine
     end
   end
 
-  // STAGE 2
-  logic [GROUPS-1:0] stage2_valid;
+  // STAGE 1 AND 2 CONTROL
+  logic [GROUPS-1:0] stage1_valid;
+  logic              stage1_first;
+  logic              stage1_last;
+  logic              stage2_valid;
   logic              stage2_first;
   logic              stage2_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      stage1_valid <= '0;
       stage2_valid <= '0;
     end else begin
-      stage2_valid <= stage1_valid;
+      stage1_valid <= read_held_valid;
+      stage2_valid <= stage1_valid[0];
     end
   end
 
   always_ff @(posedge clk) begin
+    stage1_first <= read_held_first;
+    stage1_last <= read_held_last;
     stage2_first <= stage1_first;
     stage2_last <= stage1_last;
   end
 
   // LANE GROUPS
-  // Stages 2 and 3 are built per group of four lanes, each group with its
-  // own clock gates and valid copy.
-  logic signed [GROUP_W-1:0] group_sum [GROUPS];
-  logic [GROUPS-1:0]         group_nan;
+  // Stages 1 and 2 are built per group of four lanes, each group with its
+  // own clock gates and valid copy. Stage 2 resolves the low bits of the
+  // group sum and leaves the high bits in carry-save form, modulo 2^39.
+  logic [LOW_GROUP_W-1:0]  group_low [GROUPS];
+  logic [1:0]              group_low_carry [GROUPS];
+  logic [HIGH_GROUP_W-1:0] group_sum [GROUPS];
+  logic [HIGH_GROUP_W-1:0] group_carry [GROUPS];
+  logic [GROUPS-1:0]  group_nan;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    logic                      stage2_clock;
-    logic [14:0]               stage2_term [GROUP_LANES];
-    logic [2:0][1:0]           stage2_coarse [GROUP_LANES];
-    logic [2:0]                stage2_negative [GROUP_LANES];
-    logic                      stage2_nan;
-    logic                      stage3_clock;
-    logic signed [GROUP_W-1:0] stage3_sum;
-    logic                      stage3_nan;
-    logic [GROUP_LANES-1:0]    lane_nan;
-    logic [GROUP_W-1:0]        aligned [GROUP_LANES];
-    logic [2:0]                negatives;
+    logic                            stage1_clock;
+    logic [TERM_W-1:0]               stage1_term [GROUP_LANES];
+    logic [SLICES-1:0][2:0]          stage1_coarse [GROUP_LANES];
+    logic [SLICES-1:0]               stage1_negative [GROUP_LANES];
+    logic                            stage1_nan;
+    logic                            stage2_clock;
+    logic [LOW_GROUP_W-1:0]          stage2_low;
+    logic [1:0]                      stage2_low_carry;
+    logic [HIGH_GROUP_W-1:0]         stage2_sum;
+    logic [HIGH_GROUP_W-1:0]         stage2_carry;
+    logic                            stage2_nan;
+    logic [GROUP_LANES-1:0]          lane_nan;
+    logic [GROUP_W-1:0]              aligned [GROUP_LANES];
+    logic [GROUP_W-1:0]              sum;
+    logic [GROUP_W-1:0]              carry;
+    logic [LOW_GROUP_W+1:0]          low;
+
+    rau_clock_gate u_stage1_gate (
+      .clk         (clk),
+      .enable      (read_held_valid[group] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (stage1_clock)
+    );
 
     rau_clock_gate u_stage2_gate (
       .clk         (clk),
       .enable      (stage1_valid[group] | reset),
       .test_enable (scan_en),
       .gated_clk   (stage2_clock)
-    );
-
-    rau_clock_gate u_stage3_gate (
-      .clk         (clk),
-      .enable      (stage2_valid[group] | reset),
-      .test_enable (scan_en),
-      .gated_clk   (stage3_clock)
     );
 
     for (genvar lane = 0; lane < GROUP_LANES; lane++) begin : g_lane
@@ -125,7 +144,6 @@ module rau_dot_engine
       logic [4:0]        exponent_b;
       logic [4:0]        shift;
       logic [7:0]        product;
-      logic [14:0]       fine;
 
       // At 8 lanes each word is read twice, lower elements first. Every
       // lane has its own copy of the select to bound its fanout.
@@ -133,14 +151,14 @@ module rau_dot_engine
         assign byte_a = word_a[8*ELEMENT +: 8];
         assign byte_b = word_b[8*ELEMENT +: 8];
       end else begin : g_select
-        logic stage1_upper;
+        logic read_held_upper;
 
         always_ff @(posedge clk) begin
-          stage1_upper <= read_upper;
+          read_held_upper <= read_upper;
         end
 
-        assign byte_a = stage1_upper ? word_a[8*(ELEMENT+LANES) +: 8] : word_a[8*ELEMENT +: 8];
-        assign byte_b = stage1_upper ? word_b[8*(ELEMENT+LANES) +: 8] : word_b[8*ELEMENT +: 8];
+        assign byte_a = read_held_upper ? word_a[8*(ELEMENT+LANES) +: 8] : word_a[8*ELEMENT +: 8];
+        assign byte_b = read_held_upper ? word_b[8*(ELEMENT+LANES) +: 8] : word_b[8*ELEMENT +: 8];
       end
 
       // E4M3 decode
@@ -152,56 +170,107 @@ module rau_dot_engine
       assign exponent_b = (field_b == 4'd0) ? 5'd1 : {1'b0, field_b};
       assign lane_nan[lane] = (byte_a[6:0] == 7'h7F) | (byte_b[6:0] == 7'h7F);
 
-      // Product 2^shift x sig_a x sig_b with a shift of 0 to 28. The three
-      // low shift bits are applied here, whole bytes in stage 3.
+      // Product 2^shift x sig_a x sig_b with a shift of 0 to 28. The two
+      // low shift bits are applied here, the rest in stage 2.
       assign shift = exponent_a + exponent_b - 5'd2;
       assign product = significand_a * significand_b;
-      assign fine = {7'd0, product} << shift[2:0];
 
-      always_ff @(posedge stage2_clock) begin
-        stage2_term[lane] <= fine;
-        stage2_coarse[lane] <= {3{~shift[4:3]}};
-        stage2_negative[lane] <= {3{byte_a[7] ^ byte_b[7]}};
+      always_ff @(posedge stage1_clock) begin
+        stage1_term[lane] <= TERM_W'({3'd0, product} << shift[1:0]);
+        stage1_coarse[lane] <= {SLICES{shift[4:2]}};
+        stage1_negative[lane] <= {SLICES{byte_a[7] ^ byte_b[7]}};
       end
 
-      // Shift left by 8 x (3 - coarse). A negative product enters as its
-      // ones' complement, and the missing one is added with the group sum.
-      // Each third of the shifter has its own copy of the shift and sign.
-      for (genvar slice = 0; slice < 3; slice++) begin : g_slice
-        assign aligned[lane][13*slice +: 13] = {13{stage2_negative[lane][slice]}} ^ 13'(({GROUP_W'(stage2_term[lane]), 24'd0} >> 8*stage2_coarse[lane][slice]) >> 13*slice);
+      // Shift by whole nibbles. A negative product enters as its ones'
+      // complement, and the missing one is added in the carry-save sum. Each
+      // third of the shifter has its own copy of the shift and sign.
+      for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+        assign aligned[lane][13*slice +: 13] = {13{stage1_negative[lane][slice]}} ^ 13'((GROUP_W'(stage1_term[lane]) << {stage1_coarse[lane][slice], 2'd0}) >> 13*slice);
       end
     end
+
+    always_ff @(posedge stage1_clock) begin
+      stage1_nan <= |lane_nan;
+    end
+
+    // Carry-save sum of the four lanes. The ones of lanes 0 and 1 fill the
+    // free low bits of the carries, those of lanes 2 and 3 enter the low sum.
+    always_comb begin
+      sum = aligned[0];
+      carry = aligned[1];
+      for (int lane = 2; lane < GROUP_LANES; lane++) begin
+        {sum, carry} = {sum ^ carry ^ aligned[lane], ((sum & carry) | (sum & aligned[lane]) | (carry & aligned[lane])) << 1};
+        carry[0] = stage1_negative[lane-2][0];
+      end
+    end
+
+    // Two low halves and two ones can carry 2 into the high half.
+    assign low = (LOW_GROUP_W+2)'(sum[LOW_GROUP_W-1:0]) + (LOW_GROUP_W+2)'(carry[LOW_GROUP_W-1:0]) + (LOW_GROUP_W+2)'(stage1_negative[2][0]) + (LOW_GROUP_W+2)'(stage1_negative[3][0]);
 
     always_ff @(posedge stage2_clock) begin
-      stage2_nan <= |lane_nan;
+      stage2_low <= low[LOW_GROUP_W-1:0];
+      stage2_low_carry <= low[LOW_GROUP_W+1:LOW_GROUP_W];
+      stage2_sum <= sum[GROUP_W-1:LOW_GROUP_W];
+      stage2_carry <= carry[GROUP_W-1:LOW_GROUP_W];
+      stage2_nan <= stage1_nan;
     end
 
-    always_comb begin
-      negatives = '0;
-      for (int lane = 0; lane < GROUP_LANES; lane++) begin
-        negatives = negatives + 3'(stage2_negative[lane][0]);
-      end
-    end
-
-    always_ff @(posedge stage3_clock) begin
-      stage3_sum <= aligned[0] + aligned[1] + aligned[2] + aligned[3] + GROUP_W'(negatives);
-      stage3_nan <= stage2_nan;
-    end
-
-    assign group_sum[group] = stage3_sum;
-    assign group_nan[group] = stage3_nan;
+    assign group_low[group] = stage2_low;
+    assign group_low_carry[group] = stage2_low_carry;
+    assign group_sum[group] = stage2_sum;
+    assign group_carry[group] = stage2_carry;
+    assign group_nan[group] = stage2_nan;
   end
 
   // STAGE 3
-  logic stage3_valid;
-  logic stage3_first;
-  logic stage3_last;
+  // The group sums are completed before they are sign-extended, then added
+  // across the groups in carry-save form, modulo 2^PARTIAL_W.
+  logic                 stage3_clock;
+  logic [PARTIAL_W-1:0] stage3_sum;
+  logic [PARTIAL_W-1:0] stage3_carry;
+  logic                 stage3_nan;
+  logic                 stage3_valid;
+  logic                 stage3_first;
+  logic                 stage3_last;
+  logic [PARTIAL_W-1:0] extended [GROUPS];
+  logic [PARTIAL_W-1:0] cross_sum;
+  logic [PARTIAL_W-1:0] cross_carry;
+
+  rau_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage2_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clock)
+  );
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_resolve
+    logic [HIGH_GROUP_W-1:0]   high;
+    logic signed [GROUP_W-1:0] resolved;
+
+    assign high = group_sum[group] + group_carry[group] + HIGH_GROUP_W'(group_low_carry[group]);
+    assign resolved = {high, group_low[group]};
+    assign extended[group] = PARTIAL_W'(resolved);
+  end
+
+  always_comb begin
+    cross_sum = extended[0];
+    cross_carry = extended[1];
+    for (int group = 2; group < GROUPS; group++) begin
+      {cross_sum, cross_carry} = {cross_sum ^ cross_carry ^ extended[group], ((cross_sum & cross_carry) | (cross_sum & extended[group]) | (cross_carry & extended[group])) << 1};
+    end
+  end
+
+  always_ff @(posedge stage3_clock) begin
+    stage3_sum <= cross_sum;
+    stage3_carry <= cross_carry;
+    stage3_nan <= |group_nan;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage3_valid <= 1'b0;
     end else begin
-      stage3_valid <= stage2_valid[0];
+      stage3_valid <= stage2_valid;
     end
   end
 
@@ -217,7 +286,6 @@ module rau_dot_engine
   logic                        stage4_valid;
   logic [1:0]                  stage4_first;
   logic                        stage4_last;
-  logic signed [PARTIAL_W-1:0] partial;
 
   rau_clock_gate u_stage4_gate (
     .clk         (clk),
@@ -226,16 +294,9 @@ module rau_dot_engine
     .gated_clk   (stage4_clock)
   );
 
-  always_comb begin
-    partial = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      partial = partial + PARTIAL_W'(group_sum[group]);
-    end
-  end
-
   always_ff @(posedge stage4_clock) begin
-    stage4_partial <= partial;
-    stage4_nan <= |group_nan;
+    stage4_partial <= stage3_sum + stage3_carry;
+    stage4_nan <= stage3_nan;
   end
 
   always_ff @(posedge clk) begin
