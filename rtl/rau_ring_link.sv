@@ -53,7 +53,7 @@ module rau_ring_link
 
   assign fits = {1'b0, upstream} + 5'(fifo_count) < 5'(FIFO_DEPTH);
   assign allowed = !limit_active || {5'b00000, upstream} < limit_count;
-  assign grant = link_ready && fits && allowed && !input_resync;
+  assign grant = link_ready && fits && allowed;
   assign resync_taken = input_resync && guard == 3'd0;
 
   always_ff @(posedge clk) begin
@@ -71,7 +71,7 @@ module rau_ring_link
       end
       if (resync_taken) begin
         link_ready <= 1'b1;
-        upstream <= input_snapshot + granted_late;
+        upstream <= input_snapshot + granted_late + {3'b000, grant};
       end else begin
         upstream <= upstream - {3'b000, input_valid && !input_resync && link_ready} + {3'b000, grant};
       end
