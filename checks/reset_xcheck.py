@@ -11,7 +11,7 @@ import liberty
 import netlist
 
 BENCH = os.path.join(HERE, 'reset_xcheck_tb.sv')
-CONTROL = ['ring_in_credit', 'ring_out_valid', 'ring_out_type', 'host_in_ready', 'host_out_valid', 'scan_out']
+CONTROL = ['ring_in_credit', 'ring_out_valid', 'ring_out_type', 'host_in_ready', 'host_out_valid']
 DATA = {'ring_out_data': 'ring_out_valid', 'host_out_data': 'host_out_valid'}
 
 

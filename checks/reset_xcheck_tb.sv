@@ -44,7 +44,9 @@ module reset_xcheck_tb;
   task automatic check_outputs(string phase);
     logic [7:0] control;
     control = {ring_in_credit, ring_out_valid, ring_out_type, host_in_ready, host_out_valid};
-    if ($isunknown(control) || $isunknown(scan_out)
+    // scan_out is left out: in functional mode it shows the last flop of each chain, which may
+    // hold data that reset does not clear, and it has a meaning only while shifting.
+    if ($isunknown(control)
         || (ring_out_valid === 1'b1 && $isunknown(ring_out_data))
         || (host_out_valid === 1'b1 && $isunknown(host_out_data))) begin
       unknowns++;

@@ -162,8 +162,13 @@ module rau_ring_port
     .gated_clk(middle_clk)
   );
 
+  // The type is a control output, so it is reset with the valid bit.
   always_ff @(posedge middle_clk) begin
-    ring_middle_type <= ring_launch_type;
+    if (reset) begin
+      ring_middle_type <= FLIT_IDLE;
+    end else begin
+      ring_middle_type <= ring_launch_type;
+    end
     ring_middle_data <= ring_launch_data;
   end
 
@@ -189,7 +194,11 @@ module rau_ring_port
   );
 
   always_ff @(posedge output_clk) begin
-    ring_output_type <= ring_middle_type;
+    if (reset) begin
+      ring_output_type <= FLIT_IDLE;
+    end else begin
+      ring_output_type <= ring_middle_type;
+    end
     ring_output_data <= ring_middle_data;
   end
 
