@@ -279,11 +279,16 @@ proc run_checks {} {
         }
     }
     expect {$off_enable == 0} scan/enable "$off_enable scan flops whose SE is not on scan_en"
+    # Only the two flops of the reset synchronizer that the raw reset clears stay off the chains.
+    set unscanned {}
     foreach inst [$block getInsts] {
-        if {[string match u_reset* [$inst getName]]} {
-            expect {![string match SDFH* [[$inst getMaster] getName]]} scan/synchronizer "[plain [$inst getName]] is on a chain"
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isSequential] && ![string match SDFH* $master] && ![string match ICG* $master]} {
+            lappend unscanned [plain [$inst getName]]
         }
     }
+    expect {[llength $unscanned] == 2 && [llength [lsearch -all -inline $unscanned u_reset.*]] == 2} scan/unscanned \
+        "flops off the chains: [lrange $unscanned 0 5]"
 }
 
 # Cells as placed, without taps, end caps and fill, and macros, over the core.

@@ -53,11 +53,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-test eqcheck FORCE
+.PHONY: synth floorplan place early check-floorplan check-floorplan-test eqcheck picture FORCE
 
 # SYNTHESIS
-$(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/flow.mk FORCE
-	$(call stamp,"$(SYNTH_DONT_USE)" "$(RAU_PARAMETERS)")
+$(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,"$(SYNTH_DONT_USE)" "$(SLOW_LIBS)" "$(MACRO_LIBS)" "$(RAU_PARAMETERS)")
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	$(SYNTH_CMD)
@@ -68,7 +68,7 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/macro_check.tcl
 
 $(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) FORCE
-	$(call stamp,"$(PNR_DONT_USE)")
+	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(MACRO_LIBS)")
 
 $(FLOORPLAN_ODB): $(FLOW_DIR)/floorplan.stamp
 	$(call pnr_run,floorplan,flow/floorplan.tcl)
@@ -79,7 +79,7 @@ floorplan: $(FLOORPLAN_ODB)
 PLACE_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/macro_check.tcl flow/reports.tcl
 
 $(FLOW_DIR)/place.stamp: $(FLOORPLAN_ODB) $(FUNC_SDC) $(PLACE_SCRIPTS) FORCE
-	$(call stamp,"$(PNR_DONT_USE)")
+	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(MACRO_LIBS)")
 
 $(PLACE_ODB): $(FLOW_DIR)/place.stamp
 	$(call pnr_run,place,flow/place.tcl)
@@ -96,6 +96,14 @@ check-floorplan: $(PLACE_DEF)
 
 eqcheck: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	$(EQUIV_CMD)
+
+# PICTURE
+PICTURE_PNG := $(FLOW_DIR)/3_place.png
+$(PICTURE_PNG): $(PLACE_DEF) flow/picture.tcl
+	@$(flow_env) PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	$(CHECK_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+
+picture: $(PICTURE_PNG)
 
 # The floorplan check must fail on a turned SRAM and on a missing layout.
 check-floorplan-test: $(PLACE_DEF)

@@ -74,79 +74,43 @@ dict for {unit pin} $worst_end {
 }
 
 # ENGINE STAGES
-# A stage is found by structure: stage 1 holds the engine registers that registers or macros
-# outside the engine load, and stage n + 1 those that stage n loads and no earlier stage holds.
-proc register_outputs {insts} {
-    set pins {}
-    foreach inst $insts {
-        foreach term [$inst getITerms] {
-            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-                lappend pins [sta::find_pin [plain [$inst getName]]/[[$term getMTerm] getName]]
-            }
-        }
-    }
-    return $pins
-}
-
-proc registers_reached {pins} {
-    set found {}
-    if {![llength $pins]} {
-        return $found
-    }
-    foreach pin [get_fanout -from $pins -endpoints_only] {
-        if {[get_property $pin name] in {SI SE}} {
-            continue
-        }
-        set inst [$::block findInst [get_full_name [get_property $pin instance]]]
-        if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
-            dict set found [plain [$inst getName]] $inst
-        }
-    }
-    return $found
-}
-
+# The RTL names each engine register after its pipeline stage (stage3_sum), so a stage's
+# worst slack is the worst at the data pins of its registers. Clock gates are no registers.
 set stages [open $reports/engine_stages.txt w]
 set fanouts [open $reports/engine_fanout.txt w]
 puts $stages [format "%-6s %6s %10s %10s" engine stage registers worst_ps]
 puts $fanouts [format "%-6s %-60s %6s" engine register loads]
 foreach engine $engines {
     set inside {}
-    set outside {}
+    set by_stage {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![$master isSequential] && ![$master isBlock]} {
+        set name [plain [$inst getName]]
+        if {![$master isSequential] || [string match ICG* [$master getName]] || [unit_of $name] ne $engine} {
             continue
         }
-        if {[unit_of [$inst getName]] eq $engine} {
-            dict set inside [plain [$inst getName]] $inst
-        } else {
-            lappend outside $inst
+        dict set inside $name $inst
+        if {![regexp {(?:^|\.)stage(\d+)_[^.]*$} $name -> stage]} {
+            set stage other
         }
+        dict lappend by_stage $stage $name
     }
-    set assigned {}
-    set sources [register_outputs $outside]
-    for {set stage 1} {$stage <= 12 && [llength $sources]} {incr stage} {
-        set members {}
-        dict for {name inst} [registers_reached $sources] {
-            if {[dict exists $inside $name] && ![dict exists $assigned $name]} {
-                dict set assigned $name $stage
-                lappend members $inst
-            }
-        }
-        if {![llength $members]} {
-            break
-        }
+    set worsts {}
+    foreach stage [lsort -dictionary [dict keys $by_stage]] {
         set worst 1e30
-        foreach inst $members {
-            foreach term [$inst getITerms] {
-                set key "[plain [$inst getName]]/[[$term getMTerm] getName]"
-                if {[dict exists $slack_at $key]} {
-                    set worst [expr {min($worst, [dict get $slack_at $key])}]
-                }
+        foreach name [dict get $by_stage $stage] {
+            if {[dict exists $slack_at $name/D]} {
+                set worst [expr {min($worst, [dict get $slack_at $name/D])}]
             }
         }
-        puts $stages [format "%-6s %6d %10d %10.1f" $engine $stage [llength $members] $worst]
-        set sources [register_outputs $members]
+        if {$stage ne "other" && $worst < 1e29} {
+            lappend worsts $worst
+        }
+        puts $stages [format "%-6s %6s %10d %10.1f" $engine $stage [llength [dict get $by_stage $stage]] $worst]
+    }
+    if {[llength $worsts]} {
+        puts $stages [format "%-6s spread %.1f ps between the stages' worst slacks" $engine \
+                          [expr {[tcl::mathfunc::max {*}$worsts] - [tcl::mathfunc::min {*}$worsts]}]]
     }
 
     # Loads are counted through the buffers and inverters that repair put in.

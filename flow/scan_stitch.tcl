@@ -1,7 +1,7 @@
 # SCAN CHAINS
 # The scan flops are cut by x into equal groups, one chain each, and every chain runs south
-# to north in bands, turning at each band's end. The reset synchronizer keeps its plain
-# flops, so no chain meets it.
+# to north in bands, turning at each band's end. The synchronizer's two flops with an
+# asynchronous clear have no scan twin and stay off the chains.
 set band_height 2.7
 set flops {}
 foreach inst [$block getInsts] {
@@ -64,6 +64,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set members [lsort -real -index 1 $members]
     set members [lsort -integer -index 2 $members]
+
+    # A chain must not end on a stage of the reset synchronizer, whose output would then
+    # leave by a scan output as well.
+    while {[string match u_reset.* [[lindex $members end 0] getName]] && [llength $members] > 1} {
+        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    }
 
     set scan_input [$block findBTerm "scan_in\[$chain\]"]
     set scan_output [$block findBTerm "scan_out\[$chain\]"]
