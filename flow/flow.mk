@@ -100,7 +100,7 @@ eqcheck: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 # PICTURE
 PICTURE_PNG := $(FLOW_DIR)/3_place.png
 $(PICTURE_PNG): $(PLACE_DEF) flow/picture.tcl
-	@$(flow_env) PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	@$(flow_env) PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 	$(CHECK_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
 picture: $(PICTURE_PNG)

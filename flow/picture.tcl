@@ -3,4 +3,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+# Cells are too small to show at this scale, so their density stands in for them, and the
+# rails and the supply mesh are left out.
+save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Layers/M1 false} -display_option {Layers/M8 false} \
+    -display_option {Layers/M9 false} -display_option {Layers/V8 false} \
+    -display_option {{Heat Maps/Placement Density} true} $::env(PICTURE_PNG)

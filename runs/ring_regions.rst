@@ -19,7 +19,7 @@ Failing from scan_en   0            321
 =====================  ===========  ===========
 
 The regions helped the output ports, but the FIFO in the strip moved the rest of the
-placement: the scan_en tree, which has 472 ps after its input delay, missed 321 register
+placement: the scan_en tree, which has 445 ps after its input delay and the uncertainty, missed 321 register
 enables by up to 36 ps, and the worst path became the V bank select from
 ``u_sched.v_data_bank`` into ``u_pv`` stage 1, whose AO32x1 drove a long wire with a slew of
 342 ps. We removed the regions. The ring's pass-through meets timing without them, and its
