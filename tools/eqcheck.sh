@@ -15,7 +15,7 @@ for lib in $SLOW_LIBS $MACRO_LIBS; do
 done
 # The RTL ties the scan outputs low and the layout drives them from the chains, so both
 # designs lose them, and scan_en is held at 0.
-gatesyn ref --top "$DESIGN_TOP" $libs --remove-port scan_out --findings "$work/in/findings.txt" \
+gatesyn ref --threads "$THREADS" --top "$DESIGN_TOP" $libs --remove-port scan_out --findings "$work/in/findings.txt" \
     -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log"; exit 1; }
 cp -r "$SYNTH_DIR/stages" "$work/in/stages"
 python3 - "$NETLIST" "$work/in/net.v" <<'PY'

@@ -60,4 +60,9 @@ foreach {flavour name} {L LVT R RVT SL SLVT} {
     puts $file [format "%s %d %.1f%%" $name [dict get $counts $flavour] [expr {100.0 * [dict get $counts $flavour] / $cells}]]
 }
 close $file
-puts "standard cells $cells, SLVT [format %.1f%% [expr {100.0 * [dict get $counts SL] / $cells}]]"
+set slvt [expr {100.0 * [dict get $counts SL] / $cells}]
+puts "standard cells $cells, SLVT [format %.1f%% $slvt]"
+if {$slvt > 32.0} {
+    puts "ERROR: SLVT is [format %.1f%% $slvt] of the cells, over 32%"
+    exit 1
+}

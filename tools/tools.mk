@@ -13,8 +13,11 @@ synth_env = DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SIGNOFF_DIR=$(SIGNOFF_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(if $(RAU_PARAMETERS),RAU_PARAMETERS="$(RAU_PARAMETERS)")
+# gatesyn only warns of a constraint that it can't run or that names nothing (SDC-002), so
+# the step fails on that warning itself.
 SYNTH_CMD = @mkdir -p $(SYNTH_DIR) && $(synth_env) $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	if grep 'SDC-002' $(SYNTH_DIR)/synth.log; then rm -f $(SYNTH_NETLIST); exit 1; fi
 
 # LAYOUT
 # A stage is one script in one session; its log keeps the stage's name.
