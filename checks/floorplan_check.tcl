@@ -24,7 +24,7 @@ proc run_checks {} {
     uplevel #0 source flow/settings.tcl
 
     # READ
-    foreach variable {TECH_LEF CELL_LEFS MACRO_LEFS PLACE_DEF FLOORPLAN_DEF} {
+    foreach variable {TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS FUNC_SDC PLACE_DEF FLOORPLAN_DEF} {
         if {![info exists ::env($variable)]} {
             error "$variable is not set"
         }
@@ -36,12 +36,17 @@ proc run_checks {} {
     }
 
     # PLACED DESIGN
+    # The stage's own reading of libraries and constraints stops on a constraint that names
+    # nothing and on an unconstrained endpoint.
+    uplevel #0 source flow/setup.tcl
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
     read_def $::env(PLACE_DEF)
     set block [ord::get_db_block]
+    read_constraints $::env(FUNC_SDC)
+    check_constrained
     set die [box_um [$block getDieArea]]
     set core [box_um [$block getCoreArea]]
     lassign $die die_left die_bottom die_right die_top
@@ -217,6 +222,20 @@ proc run_checks {} {
         expect 0 layers/[plain [$net getName]] "routed before the router runs"
     }
 
+    # SUPPLY CONNECTIONS
+    foreach net {VDD VSS} {
+        expect {![catch {check_power_grid -net $net}]} supply/$net "not in one piece with its pins"
+    }
+    set loose 0
+    foreach inst [$block getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+                incr loose
+            }
+        }
+    }
+    expect {$loose == 0} supply/pins "$loose supply pins on no net"
+
     # SCAN CHAINS
     set scan_flops {}
     foreach inst [$block getInsts] {
@@ -283,7 +302,8 @@ proc run_checks {} {
     set unscanned {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[[$inst getMaster] isSequential] && ![string match SDFH* $master] && ![string match ICG* $master]} {
+        if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] &&
+            ![string match SDFH* $master] && ![string match ICG* $master]} {
             lappend unscanned [plain [$inst getName]]
         }
     }

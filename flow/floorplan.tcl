@@ -8,6 +8,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN_TOP)
 read_constraints $::env(FUNC_SDC)
+check_constrained
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PNR_DONT_USE)
 

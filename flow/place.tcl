@@ -24,11 +24,7 @@ check_placement
 
 # CHECKS
 source flow/macro_check.tcl
-with_output_to_variable report {check_setup -verbose -unconstrained_endpoints}
-if {[string trim $report] ne ""} {
-    puts [join [lrange [split $report \n] 0 20] \n]
-    stage_error "unconstrained endpoints"
-}
+check_constrained
 
 write_db $::env(PLACE_ODB)
 write_def $::env(PLACE_DEF)

@@ -21,6 +21,16 @@ set summary [open $reports/summary.txt w]
 puts $summary [format "wns_ps %.1f" [worst_slack -max]]
 puts $summary [format "tns_ps %.1f" [total_negative_slack -max]]
 puts $summary [format "instances %d" [llength [$block getInsts]]]
+set flavours [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour] && [$master getType] eq "CORE"} {
+        dict incr flavours $flavour
+    }
+}
+set cells [expr {[dict get $flavours L] + [dict get $flavours R] + [dict get $flavours SL]}]
+puts $summary [format "cells %d, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%% (at most 32%%)" $cells \
+                   {*}[lmap flavour {L R SL} {expr {100.0 * [dict get $flavours $flavour] / $cells}}]]
 close $summary
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/worst_paths.txt
 

@@ -35,6 +35,14 @@ proc read_constraints {file} {
     }
 }
 
+proc check_constrained {} {
+    with_output_to_variable report {check_setup -verbose -unconstrained_endpoints}
+    if {[string trim $report] ne ""} {
+        puts [join [lrange [split $report \n] 0 20] \n]
+        stage_error "unconstrained endpoints"
+    }
+}
+
 proc um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
