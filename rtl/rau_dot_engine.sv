@@ -21,11 +21,11 @@ module rau_dot_engine
   //   1  SRAM wire, E4M3 decode, 4x4 product, shift by 0 to 3
   //   2  shift by 0 to 28 in steps of 4, sum of 4 lanes, low 20 bits
   //   3  high group sum bits, carry-save sum of the groups
-  //   4  partial sum
-  //   5  43-bit accumulator
-  //   6  magnitude, leading zero bytes
-  //   7  normalization, round decision, low 8 fraction bits
-  //   8  high fraction bits, exponent, NaN and zero
+  //   4  low half of the partial sum
+  //   5  accumulator in two halves with a pending carry
+  //   6  pending carry, magnitude
+  //   7  leading zeros, normalization, round decision
+  //   8  rounding increment, exponent, NaN and zero
 
   localparam int GROUP_LANES = 4;
   localparam int GROUPS = LANES / GROUP_LANES;
@@ -34,10 +34,11 @@ module rau_dot_engine
   localparam int GROUP_W = 39;                        // four products, signed
   localparam int LOW_GROUP_W = 20;                    // group sum bits resolved in stage 2
   localparam int HIGH_GROUP_W = GROUP_W - LOW_GROUP_W;
-  localparam int PARTIAL_W = GROUP_W + $clog2(GROUPS);
+  localparam int SPLIT = 22;                          // low half of the accumulator
+  localparam int HIGH_ACC_W = ACC_W - SPLIT;
   localparam int MAGNITUDE_W = ACC_W - 1;
-  localparam int LOW_W = 8;                           // fraction bits rounded in stage 7
-  localparam int SLICES = 3;                          // copies of the stage 2 shift
+  localparam int SLICES = 4;                          // copies of the stage 2 shift
+  localparam int SLICE_W = 10;
 
   // READ STROBES
   logic [GROUPS-1:0] read_held_valid;
@@ -185,7 +186,9 @@ module rau_dot_engine
       // complement, and the missing one is added in the carry-save sum. Each
       // third of the shifter has its own copy of the shift and sign.
       for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-        assign aligned[lane][13*slice +: 13] = {13{stage1_negative[lane][slice]}} ^ 13'((GROUP_W'(stage1_term[lane]) << {stage1_coarse[lane][slice], 2'd0}) >> 13*slice);
+        localparam int WIDTH = (slice == SLICES - 1) ? GROUP_W - SLICE_W * (SLICES - 1) : SLICE_W;
+
+        assign aligned[lane][SLICE_W*slice +: WIDTH] = {WIDTH{stage1_negative[lane][slice]}} ^ WIDTH'((GROUP_W'(stage1_term[lane]) << {stage1_coarse[lane][slice], 2'd0}) >> SLICE_W*slice);
       end
     end
 
@@ -224,17 +227,18 @@ module rau_dot_engine
 
   // STAGE 3
   // The group sums are completed before they are sign-extended, then added
-  // across the groups in carry-save form, modulo 2^PARTIAL_W.
+  // across the groups in carry-save form, modulo 2^43, so the pair can be
+  // split anywhere and its halves added apart.
   logic                 stage3_clock;
-  logic [PARTIAL_W-1:0] stage3_sum;
-  logic [PARTIAL_W-1:0] stage3_carry;
+  logic [ACC_W-1:0]     stage3_sum;
+  logic [ACC_W-1:0]     stage3_carry;
   logic                 stage3_nan;
   logic                 stage3_valid;
   logic                 stage3_first;
   logic                 stage3_last;
-  logic [PARTIAL_W-1:0] extended [GROUPS];
-  logic [PARTIAL_W-1:0] cross_sum;
-  logic [PARTIAL_W-1:0] cross_carry;
+  logic [ACC_W-1:0]     extended [GROUPS];
+  logic [ACC_W-1:0]     cross_sum;
+  logic [ACC_W-1:0]     cross_carry;
 
   rau_clock_gate u_stage3_gate (
     .clk         (clk),
@@ -249,7 +253,7 @@ module rau_dot_engine
 
     assign high = group_sum[group] + group_carry[group] + HIGH_GROUP_W'(group_low_carry[group]);
     assign resolved = {high, group_low[group]};
-    assign extended[group] = PARTIAL_W'(resolved);
+    assign extended[group] = ACC_W'(resolved);
   end
 
   always_comb begin
@@ -280,12 +284,17 @@ module rau_dot_engine
   end
 
   // STAGE 4
-  logic                        stage4_clock;
-  logic signed [PARTIAL_W-1:0] stage4_partial;
-  logic                        stage4_nan;
-  logic                        stage4_valid;
-  logic [1:0]                  stage4_first;
-  logic                        stage4_last;
+  // Only the low half of the pair is added here. The high half and the low
+  // carry go on to the accumulator.
+  logic                 stage4_clock;
+  logic [SPLIT-1:0]     stage4_low;
+  logic                 stage4_low_carry;
+  logic [HIGH_ACC_W-1:0] stage4_high_sum;
+  logic [HIGH_ACC_W-1:0] stage4_high_carry;
+  logic                 stage4_nan;
+  logic                 stage4_valid;
+  logic [3:0]           stage4_first;
+  logic                 stage4_last;
 
   rau_clock_gate u_stage4_gate (
     .clk         (clk),
@@ -295,7 +304,9 @@ module rau_dot_engine
   );
 
   always_ff @(posedge stage4_clock) begin
-    stage4_partial <= stage3_sum + stage3_carry;
+    {stage4_low_carry, stage4_low} <= (SPLIT+1)'(stage3_sum[SPLIT-1:0]) + (SPLIT+1)'(stage3_carry[SPLIT-1:0]);
+    stage4_high_sum <= stage3_sum[ACC_W-1:SPLIT];
+    stage4_high_carry <= stage3_carry[ACC_W-1:SPLIT];
     stage4_nan <= stage3_nan;
   end
 
@@ -307,21 +318,28 @@ module rau_dot_engine
     end
   end
 
-  // The clear of the accumulator reaches all 43 bits, so the first flag is
-  // held twice.
+  // The clear of the accumulator reaches all 44 bits, so the first flag is
+  // held four times.
   always_ff @(posedge clk) begin
-    stage4_first <= {2{stage3_first}};
+    stage4_first <= {4{stage3_first}};
     stage4_last <= stage3_last;
   end
 
   // STAGE 5
-  logic                    stage5_clock;
-  logic signed [ACC_W-1:0] stage5_acc;
-  logic [2:0]              stage5_negative;
-  logic                    stage5_nan;
-  logic                    stage5_done;
-  logic [ACC_W-1:0]        acc_kept;
-  logic [ACC_W-1:0]        acc_next;
+  // The accumulator is split at bit 22 and the carry out of the low half is
+  // held as a pending carry, which enters the high half one read later.
+  // The value is {stage5_high + stage5_pending, stage5_low}, modulo 2^43.
+  logic                   stage5_clock;
+  logic [SPLIT-1:0]       stage5_low;
+  logic [HIGH_ACC_W-1:0]  stage5_high;
+  logic                   stage5_pending;
+  logic                   stage5_nan;
+  logic                   stage5_done;
+  logic [SPLIT-1:0]       low_kept;
+  logic [HIGH_ACC_W-1:0]  high_kept;
+  logic                   pending_kept;
+  logic [HIGH_ACC_W-1:0]  high_sum;
+  logic [HIGH_ACC_W-1:0]  high_carry;
 
   rau_clock_gate u_stage5_gate (
     .clk         (clk),
@@ -330,16 +348,20 @@ module rau_dot_engine
     .gated_clk   (stage5_clock)
   );
 
-  assign acc_kept[21:0] = stage4_first[0] ? '0 : stage5_acc[21:0];
-  assign acc_kept[ACC_W-1:22] = stage4_first[1] ? '0 : stage5_acc[ACC_W-1:22];
+  assign low_kept[10:0] = stage4_first[0] ? '0 : stage5_low[10:0];
+  assign low_kept[SPLIT-1:11] = stage4_first[1] ? '0 : stage5_low[SPLIT-1:11];
+  assign high_kept[9:0] = stage4_first[2] ? '0 : stage5_high[9:0];
+  assign high_kept[HIGH_ACC_W-1:10] = stage4_first[3] ? '0 : stage5_high[HIGH_ACC_W-1:10];
+  assign pending_kept = stage5_pending & !stage4_first[3];
 
-  assign acc_next = acc_kept + ACC_W'(stage4_partial);
+  // The low carry of stage 4 fills the free bottom bit of the carries.
+  assign high_sum = high_kept ^ stage4_high_sum ^ stage4_high_carry;
+  assign high_carry = {((high_kept & stage4_high_sum) | (high_kept & stage4_high_carry) | (stage4_high_sum & stage4_high_carry)) << 1} | HIGH_ACC_W'(stage4_low_carry);
 
-  // The sign is held three more times for the magnitude in stage 6.
   always_ff @(posedge stage5_clock) begin
-    stage5_acc <= acc_next;
-    stage5_negative <= {3{acc_next[ACC_W-1]}};
-    stage5_nan <= stage4_nan | (stage5_nan & !stage4_first[1]);
+    {stage5_pending, stage5_low} <= (SPLIT+1)'(low_kept) + (SPLIT+1)'(stage4_low);
+    stage5_high <= high_sum + high_carry + HIGH_ACC_W'(pending_kept);
+    stage5_nan <= stage4_nan | (stage5_nan & !stage4_first[3]);
   end
 
   always_ff @(posedge clk) begin
@@ -353,15 +375,12 @@ module rau_dot_engine
   // STAGE 6
   logic                   stage6_clock;
   logic [MAGNITUDE_W-1:0] stage6_magnitude;
-  logic [3:0][2:0]        stage6_coarse;
   logic                   stage6_negative;
   logic                   stage6_nan;
-  logic                   stage6_zero;
   logic                   stage6_valid;
-  logic [MAGNITUDE_W-1:0] inverted;
+  logic [HIGH_ACC_W-1:0]  high_resolved;
+  logic [ACC_W-1:0]       total;
   logic [MAGNITUDE_W-1:0] magnitude;
-  logic [47:0]            padded;
-  logic [2:0]             coarse;
 
   rau_clock_gate u_stage6_gate (
     .clk         (clk),
@@ -371,28 +390,14 @@ module rau_dot_engine
   );
 
   // The sum is below 2^42 in magnitude, so the top bit is the sign alone.
-  assign inverted[13:0] = stage5_acc[13:0] ^ {14{stage5_negative[0]}};
-  assign inverted[27:14] = stage5_acc[27:14] ^ {14{stage5_negative[1]}};
-  assign inverted[41:28] = stage5_acc[41:28] ^ {14{stage5_negative[2]}};
-  assign magnitude = inverted + {41'd0, stage5_negative[0]};
-  assign padded = {magnitude, 6'd0};
-
-  // Leading-zero count in bytes, top byte first
-  always_comb begin
-    coarse = 3'd5;
-    for (int byte_index = 0; byte_index < 5; byte_index++) begin
-      if (padded[8*byte_index+8 +: 8] != 8'd0) begin
-        coarse = 3'(4 - byte_index);
-      end
-    end
-  end
+  assign high_resolved = stage5_high + HIGH_ACC_W'(stage5_pending);
+  assign total = {high_resolved, stage5_low};
+  assign magnitude = total[ACC_W-1] ? MAGNITUDE_W'(~total[MAGNITUDE_W-1:0]) + 1'b1 : total[MAGNITUDE_W-1:0];
 
   always_ff @(posedge stage6_clock) begin
     stage6_magnitude <= magnitude;
-    stage6_coarse <= {4{coarse}};
-    stage6_negative <= stage5_negative[2];
+    stage6_negative <= total[ACC_W-1];
     stage6_nan <= stage5_nan;
-    stage6_zero <= stage5_acc == '0;
   end
 
   always_ff @(posedge clk) begin
@@ -405,13 +410,15 @@ module rau_dot_engine
 
   // STAGE 7
   logic              stage7_clock;
-  logic [22-LOW_W:0] stage7_fraction_high;
-  logic [LOW_W:0]    stage7_fraction_low;
+  logic [22:0]       stage7_fraction;
+  logic [1:0]        stage7_round;
   logic [7:0]        stage7_exponent;
   logic              stage7_negative;
   logic              stage7_nan;
   logic              stage7_zero;
   logic              stage7_valid;
+  logic [47:0]       padded;
+  logic [2:0]        coarse;
   logic [47:0]       byte_aligned;
   logic [2:0]        fine;
   logic [46:0]       normal;
@@ -424,10 +431,19 @@ module rau_dot_engine
     .gated_clk   (stage7_clock)
   );
 
-  // Each quarter of the byte shifter has its own copy of the count.
-  for (genvar slice = 0; slice < 4; slice++) begin : g_byte_shift
-    assign byte_aligned[12*slice +: 12] = 12'(({stage6_magnitude, 6'd0} << {stage6_coarse[slice], 3'd0}) >> 12*slice);
+  assign padded = {stage6_magnitude, 6'd0};
+
+  // Leading-zero count in bytes, top byte first
+  always_comb begin
+    coarse = 3'd5;
+    for (int byte_index = 0; byte_index < 5; byte_index++) begin
+      if (padded[8*byte_index+8 +: 8] != 8'd0) begin
+        coarse = 3'(4 - byte_index);
+      end
+    end
   end
+
+  assign byte_aligned = padded << {coarse, 3'd0};
 
   always_comb begin
     fine = 3'd7;
@@ -444,14 +460,15 @@ module rau_dot_engine
   assign round_up = normal[23] & ((|normal[22:0]) | normal[24]);
 
   // A leading one at bit p of the sum has the value 2^(p - 18), biased
-  // exponent p + 109.
+  // exponent p + 109. The rounding increment is held twice, one copy for
+  // each half of the fraction.
   always_ff @(posedge stage7_clock) begin
-    stage7_fraction_high <= normal[46:24+LOW_W];
-    stage7_fraction_low <= {1'b0, normal[24+LOW_W-1:24]} + {{LOW_W{1'b0}}, round_up};
-    stage7_exponent <= 8'd150 - {2'd0, stage6_coarse[0], fine};
+    stage7_fraction <= normal[46:24];
+    stage7_round <= {2{round_up}};
+    stage7_exponent <= 8'd150 - {2'd0, coarse, fine};
     stage7_negative <= stage6_negative;
     stage7_nan <= stage6_nan;
-    stage7_zero <= stage6_zero;
+    stage7_zero <= stage6_magnitude == '0;
   end
 
   always_ff @(posedge clk) begin
@@ -466,7 +483,8 @@ module rau_dot_engine
   logic              stage8_clock;
   logic [31:0]       stage8_result;
   logic              stage8_valid;
-  logic [23-LOW_W:0] rounded_high;
+  logic [11:0]       rounded_low;
+  logic [11:0]       rounded_high;
 
   rau_clock_gate u_stage8_gate (
     .clk         (clk),
@@ -475,9 +493,9 @@ module rau_dot_engine
     .gated_clk   (stage8_clock)
   );
 
-  // The rounding increment is split between stages 7 and 8. A carry out of
-  // the fraction leaves it at zero and bumps the exponent.
-  assign rounded_high = {1'b0, stage7_fraction_high} + {{(23-LOW_W){1'b0}}, stage7_fraction_low[LOW_W]};
+  // A carry out of the fraction leaves it at zero and bumps the exponent.
+  assign rounded_low = stage7_fraction[11:0] + 12'(stage7_round[0]);
+  assign rounded_high = {1'b0, stage7_fraction[22:12]} + 12'(stage7_round[1] & (&stage7_fraction[11:0]));
 
   always_ff @(posedge stage8_clock) begin
     if (stage7_nan) begin
@@ -485,7 +503,7 @@ module rau_dot_engine
     end else if (stage7_zero) begin
       stage8_result <= '0;
     end else begin
-      stage8_result <= {stage7_negative, stage7_exponent + {7'd0, rounded_high[23-LOW_W]}, rounded_high[22-LOW_W:0], stage7_fraction_low[LOW_W-1:0]};
+      stage8_result <= {stage7_negative, stage7_exponent + {7'd0, rounded_high[11]}, rounded_high[10:0], rounded_low};
     end
   end
 
