@@ -21,9 +21,9 @@ module rau_dot_engine
   //   1  SRAM wire, E4M3 decode, 4x4 product, shift by 0 to 3
   //   2  shift by 0 to 28 in steps of 4, sum of 4 lanes, low 20 bits
   //   3  high group sum bits, carry-save sum of the groups
-  //   4  low half of the partial sum
-  //   5  accumulator in two halves with a pending carry
-  //   6  pending carry, magnitude
+  //   4  low third of the partial sum
+  //   5  accumulator in three parts with pending carries
+  //   6  pending carries, magnitude
   //   7  leading zeros, normalization, round decision
   //   8  rounding increment, exponent, NaN and zero
 
@@ -34,8 +34,10 @@ module rau_dot_engine
   localparam int GROUP_W = 39;                        // four products, signed
   localparam int LOW_GROUP_W = 20;                    // group sum bits resolved in stage 2
   localparam int HIGH_GROUP_W = GROUP_W - LOW_GROUP_W;
-  localparam int SPLIT = 22;                          // low half of the accumulator
-  localparam int HIGH_ACC_W = ACC_W - SPLIT;
+  localparam int LOW_ACC_W = 18;                      // accumulator parts
+  localparam int MIDDLE_ACC_W = 18;
+  localparam int UPPER_ACC_W = ACC_W - LOW_ACC_W;
+  localparam int TOP_ACC_W = UPPER_ACC_W - MIDDLE_ACC_W;
   localparam int MAGNITUDE_W = ACC_W - 1;
   localparam int SLICES = 4;                          // copies of the stage 2 shift
   localparam int SLICE_W = 10;
@@ -228,7 +230,7 @@ module rau_dot_engine
   // STAGE 3
   // The group sums are completed before they are sign-extended, then added
   // across the groups in carry-save form, modulo 2^43, so the pair can be
-  // split anywhere and its halves added apart.
+  // split anywhere and its parts added apart.
   logic                 stage3_clock;
   logic [ACC_W-1:0]     stage3_sum;
   logic [ACC_W-1:0]     stage3_carry;
@@ -284,17 +286,17 @@ module rau_dot_engine
   end
 
   // STAGE 4
-  // Only the low half of the pair is added here. The high half and the low
+  // Only the low third of the pair is added here. The rest and the low
   // carry go on to the accumulator.
-  logic                 stage4_clock;
-  logic [SPLIT-1:0]     stage4_low;
-  logic                 stage4_low_carry;
-  logic [HIGH_ACC_W-1:0] stage4_high_sum;
-  logic [HIGH_ACC_W-1:0] stage4_high_carry;
-  logic                 stage4_nan;
-  logic                 stage4_valid;
-  logic [3:0]           stage4_first;
-  logic                 stage4_last;
+  logic                   stage4_clock;
+  logic [LOW_ACC_W-1:0]   stage4_low;
+  logic                   stage4_low_carry;
+  logic [UPPER_ACC_W-1:0] stage4_upper_sum;
+  logic [UPPER_ACC_W-1:0] stage4_upper_carry;
+  logic                   stage4_nan;
+  logic                   stage4_valid;
+  logic [4:0]             stage4_first;
+  logic                   stage4_last;
 
   rau_clock_gate u_stage4_gate (
     .clk         (clk),
@@ -304,9 +306,9 @@ module rau_dot_engine
   );
 
   always_ff @(posedge stage4_clock) begin
-    {stage4_low_carry, stage4_low} <= (SPLIT+1)'(stage3_sum[SPLIT-1:0]) + (SPLIT+1)'(stage3_carry[SPLIT-1:0]);
-    stage4_high_sum <= stage3_sum[ACC_W-1:SPLIT];
-    stage4_high_carry <= stage3_carry[ACC_W-1:SPLIT];
+    {stage4_low_carry, stage4_low} <= (LOW_ACC_W+1)'(stage3_sum[LOW_ACC_W-1:0]) + (LOW_ACC_W+1)'(stage3_carry[LOW_ACC_W-1:0]);
+    stage4_upper_sum <= stage3_sum[ACC_W-1:LOW_ACC_W];
+    stage4_upper_carry <= stage3_carry[ACC_W-1:LOW_ACC_W];
     stage4_nan <= stage3_nan;
   end
 
@@ -318,28 +320,41 @@ module rau_dot_engine
     end
   end
 
-  // The clear of the accumulator reaches all 44 bits, so the first flag is
-  // held four times.
+  // The clear of the accumulator reaches all 45 bits, so the first flag is
+  // held five times.
   always_ff @(posedge clk) begin
-    stage4_first <= {4{stage3_first}};
+    stage4_first <= {5{stage3_first}};
     stage4_last <= stage3_last;
   end
 
   // STAGE 5
-  // The accumulator is split at bit 22 and the carry out of the low half is
-  // held as a pending carry, which enters the high half one read later.
-  // The value is {stage5_high + stage5_pending, stage5_low}, modulo 2^43.
+  // The accumulator is kept in three parts (bits 0 to 17, 18 to 35 and 36
+  // to 42) so that no carry runs further than 19 bits in one cycle. The
+  // carries out of the low and middle parts are held as pending carries and
+  // enter the next part one read later. The value is
+  // {stage5_top, stage5_middle, stage5_low} + 2^18 stage5_pending_low +
+  // 2^36 stage5_pending_middle, modulo 2^43.
   logic                   stage5_clock;
-  logic [SPLIT-1:0]       stage5_low;
-  logic [HIGH_ACC_W-1:0]  stage5_high;
-  logic                   stage5_pending;
+  logic [LOW_ACC_W-1:0]   stage5_low;
+  logic [MIDDLE_ACC_W-1:0] stage5_middle;
+  logic [TOP_ACC_W-1:0]   stage5_top;
+  logic                   stage5_pending_low;
+  logic                   stage5_pending_middle;
   logic                   stage5_nan;
   logic                   stage5_done;
-  logic [SPLIT-1:0]       low_kept;
-  logic [HIGH_ACC_W-1:0]  high_kept;
-  logic                   pending_kept;
-  logic [HIGH_ACC_W-1:0]  high_sum;
-  logic [HIGH_ACC_W-1:0]  high_carry;
+  logic [LOW_ACC_W-1:0]   low_kept;
+  logic [MIDDLE_ACC_W-1:0] middle_kept;
+  logic [TOP_ACC_W-1:0]   top_kept;
+  logic                   pending_low_kept;
+  logic                   pending_middle_kept;
+  logic [MIDDLE_ACC_W-1:0] middle_in_sum;
+  logic [MIDDLE_ACC_W-1:0] middle_in_carry;
+  logic [MIDDLE_ACC_W-1:0] middle_sum;
+  logic [MIDDLE_ACC_W-1:0] middle_majority;
+  logic [TOP_ACC_W-1:0]   top_in_sum;
+  logic [TOP_ACC_W-1:0]   top_in_carry;
+  logic [TOP_ACC_W-1:0]   top_sum;
+  logic [TOP_ACC_W-2:0]   top_majority;
 
   rau_clock_gate u_stage5_gate (
     .clk         (clk),
@@ -348,20 +363,31 @@ module rau_dot_engine
     .gated_clk   (stage5_clock)
   );
 
-  assign low_kept[10:0] = stage4_first[0] ? '0 : stage5_low[10:0];
-  assign low_kept[SPLIT-1:11] = stage4_first[1] ? '0 : stage5_low[SPLIT-1:11];
-  assign high_kept[9:0] = stage4_first[2] ? '0 : stage5_high[9:0];
-  assign high_kept[HIGH_ACC_W-1:10] = stage4_first[3] ? '0 : stage5_high[HIGH_ACC_W-1:10];
-  assign pending_kept = stage5_pending & !stage4_first[3];
+  assign low_kept[8:0] = stage4_first[0] ? '0 : stage5_low[8:0];
+  assign low_kept[LOW_ACC_W-1:9] = stage4_first[1] ? '0 : stage5_low[LOW_ACC_W-1:9];
+  assign middle_kept[8:0] = stage4_first[2] ? '0 : stage5_middle[8:0];
+  assign middle_kept[MIDDLE_ACC_W-1:9] = stage4_first[3] ? '0 : stage5_middle[MIDDLE_ACC_W-1:9];
+  assign top_kept = stage4_first[4] ? '0 : stage5_top;
+  assign pending_low_kept = stage5_pending_low & !stage4_first[4];
+  assign pending_middle_kept = stage5_pending_middle & !stage4_first[4];
 
-  // The low carry of stage 4 fills the free bottom bit of the carries.
-  assign high_sum = high_kept ^ stage4_high_sum ^ stage4_high_carry;
-  assign high_carry = {((high_kept & stage4_high_sum) | (high_kept & stage4_high_carry) | (stage4_high_sum & stage4_high_carry)) << 1} | HIGH_ACC_W'(stage4_low_carry);
+  // Carry-save sums of the middle and top parts. The low carry of stage 4
+  // fills the free bottom bit of the middle carries, and the carry out of
+  // the middle carry-save sum that of the top carries.
+  assign middle_in_sum = stage4_upper_sum[MIDDLE_ACC_W-1:0];
+  assign middle_in_carry = stage4_upper_carry[MIDDLE_ACC_W-1:0];
+  assign middle_sum = middle_kept ^ middle_in_sum ^ middle_in_carry;
+  assign middle_majority = (middle_kept & middle_in_sum) | (middle_kept & middle_in_carry) | (middle_in_sum & middle_in_carry);
+  assign top_in_sum = stage4_upper_sum[UPPER_ACC_W-1:MIDDLE_ACC_W];
+  assign top_in_carry = stage4_upper_carry[UPPER_ACC_W-1:MIDDLE_ACC_W];
+  assign top_sum = top_kept ^ top_in_sum ^ top_in_carry;
+  assign top_majority = (top_kept[TOP_ACC_W-2:0] & top_in_sum[TOP_ACC_W-2:0]) | (top_kept[TOP_ACC_W-2:0] & top_in_carry[TOP_ACC_W-2:0]) | (top_in_sum[TOP_ACC_W-2:0] & top_in_carry[TOP_ACC_W-2:0]);
 
   always_ff @(posedge stage5_clock) begin
-    {stage5_pending, stage5_low} <= (SPLIT+1)'(low_kept) + (SPLIT+1)'(stage4_low);
-    stage5_high <= high_sum + high_carry + HIGH_ACC_W'(pending_kept);
-    stage5_nan <= stage4_nan | (stage5_nan & !stage4_first[3]);
+    {stage5_pending_low, stage5_low} <= (LOW_ACC_W+1)'(low_kept) + (LOW_ACC_W+1)'(stage4_low);
+    {stage5_pending_middle, stage5_middle} <= (MIDDLE_ACC_W+1)'(middle_sum) + (MIDDLE_ACC_W+1)'({middle_majority[MIDDLE_ACC_W-2:0], stage4_low_carry}) + (MIDDLE_ACC_W+1)'(pending_low_kept);
+    stage5_top <= top_sum + {top_majority, middle_majority[MIDDLE_ACC_W-1]} + TOP_ACC_W'(pending_middle_kept);
+    stage5_nan <= stage4_nan | (stage5_nan & !stage4_first[4]);
   end
 
   always_ff @(posedge clk) begin
@@ -378,7 +404,7 @@ module rau_dot_engine
   logic                   stage6_negative;
   logic                   stage6_nan;
   logic                   stage6_valid;
-  logic [HIGH_ACC_W-1:0]  high_resolved;
+  logic [UPPER_ACC_W-1:0] upper_resolved;
   logic [ACC_W-1:0]       total;
   logic [MAGNITUDE_W-1:0] magnitude;
 
@@ -390,8 +416,8 @@ module rau_dot_engine
   );
 
   // The sum is below 2^42 in magnitude, so the top bit is the sign alone.
-  assign high_resolved = stage5_high + HIGH_ACC_W'(stage5_pending);
-  assign total = {high_resolved, stage5_low};
+  assign upper_resolved = {stage5_top, stage5_middle} + {(TOP_ACC_W-1)'(0), stage5_pending_middle, (MIDDLE_ACC_W-1)'(0), stage5_pending_low};
+  assign total = {upper_resolved, stage5_low};
   assign magnitude = total[ACC_W-1] ? MAGNITUDE_W'(~total[MAGNITUDE_W-1:0]) + 1'b1 : total[MAGNITUDE_W-1:0];
 
   always_ff @(posedge stage6_clock) begin
