@@ -50,7 +50,7 @@ var
   stale: boolean;                             -- sender reset, no fresh RESYNC taken yet
   smooth: boolean;                            -- full-rate stream so far
 
--- HELPERS
+-- FLIT COUNTS
 
 function empty_flit(): flit_t;
 var f: flit_t;
