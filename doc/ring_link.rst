@@ -3,10 +3,13 @@ Ring link
 
 The ring link carries key, value and configuration flits from one instance to
 the next, one flit a cycle, under credit flow control. Each link has a flit
-channel running east and a one-bit credit wire running west. This chapter gives
-the flit format, the input FIFO depth, the credit, admission and framing rules,
-and the link resynchronization after a lone reset. Every rule is numbered so
-that the RTL and the testbench can point to it.
+channel running east and a one-bit credit wire running west. The receiver
+holds an input FIFO of D = 10 entries and grants one credit per free entry.
+After a reset the two ends of a link agree on the credit count again through
+a RESYNC flit that carries the sender's count. Every rule below is numbered so
+that the RTL, the testbench and the models can point to it. Cycles are
+numbered as in the microarchitecture note: a signal "in cycle t" is driven
+during t and sampled at the edge that ends it.
 
 Signals
 -------
@@ -33,7 +36,7 @@ Flit types
 ====  ==========  ============  ======================================================
 Code  Name        Uses credit   Handling
 ====  ==========  ============  ======================================================
-0     IDLE        yes           reserved, forwarded if seen, never written
+0     IDLE        yes           forwarded, never written
 1     KEY         yes           key flit inside a tile
 2     KEY_TILE    yes           first key flit of a tile that is not the first of a pass
 3     KEY_PASS    yes           first key flit of the first tile of a pass
@@ -43,13 +46,14 @@ Code  Name        Uses credit   Handling
 7-15  reserved    yes           forwarded unchanged, never written
 ====  ==========  ============  ======================================================
 
-A tile is 256 flits: 128 key and 128 value flits, alternating, key first.
-CONFIG and RESYNC flits can sit between the flits of a tile. The order of all
-flits other than RESYNC is kept from instance to instance.
+A tile is 256 flits: 128 key and 128 value flits, alternating, key first. We
+call KEY, KEY_TILE, KEY_PASS and VALUE the tile flits, and KEY_TILE and
+KEY_PASS the tile starts. Other flits can sit between the flits of a tile.
+The order of all flits other than RESYNC is kept from instance to instance.
 
-A CONFIG flit carries its hop count in ``data[7:0]``. The remaining fields are
-given in the specification's configuration section. A RESYNC flit carries the
-sender's credit snapshot in ``data[3:0]``; ``data[255:4]`` is zero.
+A CONFIG flit carries its hop count in ``data[7:0]`` and the fields given in
+the specification's configuration section. A RESYNC flit carries the sender's
+credit count in ``data[3:0]``, and ``data[255:4]`` is zero.
 
 Pass-through pipeline
 ---------------------
@@ -59,33 +63,36 @@ From pins to pins a flit passes exactly four registers.
 ==========================  ================  =====================================
 Register                    Place             Note
 ==========================  ================  =====================================
-input register              west edge         write stage of the FIFO
-launch register             FIFO output       loaded from the input register when the FIFO is empty
+input register              west edge         loaded every cycle, write stage of the FIFO
+launch register             FIFO output       FIFO head, or the input flit when the FIFO is empty
 middle register             block centre
 output register             east edge         drives ``ring_out_*``
 ``credit_east``             east edge         captures ``ring_out_credit``
 ``credit_middle``           block centre      second stage of the credit crossing
 credit count                west end          0 to D, credits held toward the next instance
-``ring_in_credit``          west edge         credit pulse register
+``ring_in_credit``          west edge         grant register, drives the pin
+``upstream``                west end          receiver's count of credits held upstream
 ==========================  ================  =====================================
 
-A flit on ``ring_in`` in cycle t is in the input register in t+1, in the launch
-register in t+2 when the FIFO is empty and the count is non-zero, and on
+A flit on ``ring_in`` in cycle t is in the input register in t+1. If the FIFO
+is empty and the count is non-zero it is in the launch register in t+2 and on
 ``ring_out`` in t+4. A launched flit never stalls.
 
-The credit crossing has a fixed latency. A pulse on ``ring_out_credit`` in
-cycle y is in ``credit_east`` in y+1 and in ``credit_middle`` in y+2, and is
-added to the count at the end of y+2. A launch decision in y+3 can use it.
+A pulse on ``ring_out_credit`` in cycle y is in ``credit_east`` in y+1 and in
+``credit_middle`` in y+2, and is added to the count at the end of y+2. A launch
+decision in y+3 can use it.
 
 FIFO depth
 ----------
 
-We follow one credit around the loop at full rate. The receiver launches a flit
-in cycle x and loads its ``ring_in_credit`` register at the same edge.
+We follow one credit around the loop at full rate. The receiver decides a
+grant in cycle x from registered counts only, so the flit in its input
+register is still counted in ``upstream`` in that cycle.
 
 =====  =============================================
 Cycle  Where the credit is
 =====  =============================================
+x      receiver grant decision
 x+1    receiver ``ring_in_credit`` register
 x+2    sender ``credit_east``
 x+3    sender ``credit_middle``
@@ -93,48 +100,65 @@ x+4    sender count, used by the launch decision
 x+5    sender launch register, as a flit
 x+6    sender middle register
 x+7    sender output register
-x+8    receiver input register, launched again
+x+8    receiver input register, still in ``upstream``
+x+9    receiver grant decision again
 =====  =============================================
 
-The loop is eight cycles long and each stage holds one credit, so a stream of
-one flit a cycle needs eight credits. The input register always passes its flit
-on, to the launch register or into the FIFO, so it is not an entry.
+The loop is nine cycles long and each cycle holds one credit, so a stream of
+one flit a cycle needs nine credits. The receiver also grants nothing in a
+cycle in which a KEY_PASS flit or a framing error is in its input register
+(rule A5). When the KEY_PASS follows other flits without a gap, that cycle
+delays one credit, and the tenth credit covers it.
 
-* D = 8 entries. The plan's estimate of about 10 included margin that the fixed
-  latencies do not need.
-* The pipeline model checks that a full-rate stream never waits for credit with
-  D = 8, and finds the stream starved in the eighth cycle with D = 7.
+* D = 10 entries (``FIFO_DEPTH`` in the package).
+* The pipeline model checks that a full-rate stream with one pass start never
+  waits for credit with D = 10, and finds it starved with D = 9.
+* The receiver grants at most one credit a cycle, so after a held cycle the
+  spare credit stays with the receiver until the stream has a gap. A second
+  pass start before any gap costs the sender one cycle. Tiles of one link
+  are a step of compute apart in operation, so this does not occur there.
 * Tile admission needs D to be less than the 256 flits of a tile (rule A1).
 
 Credit rules
 ------------
 
-The receiver keeps ``upstream``, the credits held by the sender plus credit
-pulses and flits in flight toward it. Its FIFO occupancy counts stored flits
-only. The credits it still owes are D minus occupancy minus ``upstream``.
+The receiver keeps ``upstream``: the credits held by the sender, plus credit
+pulses and flits in flight toward it, plus the flit in its own input register.
+Its FIFO occupancy counts stored flits only.
 
 C1. After any reset the credit count is 0. An instance cannot tell a lone reset
-from a reset of the whole ring, so both start the same way (rule L3).
+from a reset of the whole ring, so both start the same way and ramp up through
+RESYNC (rule L3).
 
-C2. A sender launches any flit other than RESYNC only with a non-zero count and
-decrements the count in the same cycle. It launches whenever it has a flit and
-a credit.
+C2. A sender launches a flit other than RESYNC only in a cycle in which its
+count is non-zero, and decrements the count in that cycle. It launches
+whenever it has a flit (the FIFO head, or the input flit when the FIFO is
+empty) and a credit.
 
-C3. A pulse on ``ring_out_credit`` increments the count three cycles later, as
-given under pass-through pipeline.
+C3. A pulse on ``ring_out_credit`` in cycle y increments the count at the end
+of y+2.
 
-C4. A receiver that is ready (rule L2) and not withholding (rules A1, A2)
-pulses ``ring_in_credit`` in every cycle in which it owes a credit, and
-increments ``upstream`` for each pulse.
+C4. In cycle c a receiver grants a credit (``ring_in_credit`` high in c+1)
+when its link is ready (rule L2), ``upstream`` plus occupancy is less than D,
+and rules A1, A2 and A5 allow it. The decision uses only register values of
+cycle c, and at most one credit is granted a cycle.
 
-C5. Every valid flit other than RESYNC that reaches a ready receiver's input
-register decrements ``upstream``. Its FIFO entry is freed when the flit is
-launched. A flit that is consumed or dropped at the input register (a CONFIG
-with hop count 0, or a flit discarded under rule L6) frees its entry at once.
+C5. ``upstream`` goes up by one for each grant and down by one for each valid
+flit other than RESYNC in the input register of a ready receiver. A flit that
+is consumed at the input register (a CONFIG with hop count 0) or discarded
+under rule L6 takes no FIFO entry. A stored flit frees its entry when it is
+launched, and the freed entry can be granted in the next cycle.
 
-C6. A flit that arrives while ``upstream`` is 0, or a pulse that would take the
-count above D, is a protocol error. Neither can happen under these rules, and
-the testbench asserts both.
+C6. On a link where neither end is in reset, whose receiver is ready and has
+taken a RESYNC sent after the sender's last reset, every cycle satisfies
+
+   ``upstream`` = count + ``credit_east`` + ``credit_middle`` +
+   ``ring_in_credit`` + valid non-RESYNC flits in the sender's launch, middle
+   and output registers + a valid non-RESYNC flit in the input register
+
+and ``upstream`` plus occupancy is at most D. The testbench asserts both on
+every link every cycle, and asserts that no flit other than RESYNC arrives at
+a ready receiver whose ``upstream`` is 0.
 
 Configuration flits
 -------------------
@@ -144,41 +168,54 @@ input register and writes its fields into the next-pass copy. Every other
 instance forwards it with the count decremented by one.
 
 G2. The next-pass copy has a valid bit. It is set by a consumed CONFIG flit and
-cleared by reset, by sampling at a KEY_PASS flit, by a framing error (rule F3),
-and by a KEY_TILE flit that arrives while no pass is open.
+cleared by reset, by every KEY_PASS flit (whether or not a record takes it),
+by a framing error (rule F3), and by a KEY_TILE flit that arrives while no
+pass is open.
 
-The last clearing condition covers a lost pass start. If a reset upstream drops
+The last two conditions cover a lost pass start. If flits lost upstream include
 the KEY_PASS of pass N after this instance took pass N's configuration, the
-next KEY_PASS it sees is that of pass N+1, and pass N's configuration must not
-be used for it.
+next KEY_PASS it sees is that of a later pass, and pass N's configuration must
+not be used for it. The configuration of pass N+1 is therefore expected inside
+the last tile of pass N, after its tile start, or between the two passes. A
+CONFIG sent earlier is still taken in normal operation, but after a loss it
+may be cleared, and the pass is then reported invalid.
 
 Tile and pass admission
 -----------------------
 
-A tile that is not fully masked is written into a free fill bank as it passes.
-There are two banks. A fully masked tile takes no bank. Each pass holds one of
-two pass records from its KEY_PASS flit until its results, or its invalid
-report, have drained.
+A tile that is not fully masked is written into the next fill bank as it
+passes, and a fully masked tile takes no bank. The two banks and the two pass
+records are each used in strict alternation. A pass holds its record from its
+KEY_PASS flit until its results, or its invalid report, have drained. Below,
+the flits of a tile still to come are 256 minus the position of the tile flit
+expected next, so they include a tile flit that sits in the input register.
 
-A1. While no bank is free, a receiver that is filling a tile grants a credit
-only while ``upstream`` is less than the flits of that tile still to come. When
-it is not filling a tile and no bank is free, it grants none. Granting resumes
-when a bank is released.
+A1. While no bank is free, a receiver that is writing a tile grants a credit
+only while ``upstream`` is less than the flits of that tile still to come.
+While no bank is free and it is not writing a tile, it grants none.
 
-A2. During the last tile of a pass, masked or not, if the other pass record is
-still held, the receiver grants a credit only while ``upstream`` is less than
-the flits of that tile still to come. While no pass is open and no record is
-free, it grants none. Granting resumes when a record is released.
+A2. During the last tile of a pass, masked or not, if the next record is still
+held, the receiver grants only while ``upstream`` is less than the flits of
+that tile still to come. While no pass is open (after reset, after a pass has
+ended, after a framing error) and the next record is held, it grants none.
 
-A3. A KEY_PASS flit samples the next-pass copy into a free record. If the copy
-is not valid, the pass is forwarded unwritten and reported invalid.
+A3. A KEY_PASS flit that finds the next record free takes it and samples the
+next-pass copy into it. If the copy is not valid or holds an invalid
+configuration, the pass is forwarded unwritten and reported invalid with the
+configuration error bit.
 
-A4. A KEY_PASS flit that finds both records held is forwarded unwritten, and the
-instance raises its missed-pass status. The copy is cleared. This happens only
-when flits were lost upstream and the pass start came early (rule F3).
+A4. A KEY_PASS flit that finds the next record held is forwarded unwritten and
+takes no record, so the instance gives no result for that pass. It still
+clears the copy (rule G2) and advances the pass number, so the next result's
+pass number skips one and the host can see the missed pass. This happens only
+after flits were lost upstream and the pass start came early (rule F3).
+
+A5. In a cycle in which a KEY_PASS flit or a framing error is in the input
+register, the receiver grants no credit. The admission limits of the next
+cycle then see the record and bank that the flit took.
 
 With these rules the previous instance runs out of credit at the end of the
-tile (earlier if CONFIG flits are interleaved), so no flit of the next tile
+tile (earlier if other flits are interleaved), so no flit of the next tile
 arrives before a bank and a record are free, and no flit waits inside the
 instance for compute. Masked tiles that follow a tile that took the last bank
 wait for the bank as well, since the rule does not look ahead.
@@ -186,85 +223,112 @@ wait for the bank as well, since the rule does not look ahead.
 Framing
 -------
 
-F1. Inside a tile, flit position 0 must be KEY_PASS for the first tile of a
-pass and KEY_TILE for the others, odd positions must be VALUE and other even
-positions KEY. CONFIG, RESYNC, IDLE and reserved flits do not count.
+F1. Inside a tile, tile flit position 0 must be KEY_PASS for the first tile of
+a pass and KEY_TILE for the others, odd positions must be VALUE and other even
+positions KEY. Flits other than tile flits do not count.
 
 F2. A pass has the configured number of steps. The tile flit after its last
 tile must be a KEY_PASS.
 
-F3. On a mismatch the instance stops writing and computing the pass, forwards
-every flit unwritten, reports the pass invalid and clears the next-pass copy.
-A step that is already computing may finish, and its result is discarded. The
-flit that caused the error is then judged as a pass start: if it is a KEY_PASS,
-rules A3 and A4 apply to it.
+F3. On a mismatch the instance marks the record of the open pass, if any,
+ended with the framing error bit, stops writing (the bank being filled is given up) and forwards
+every flit unwritten up to the next KEY_PASS. It clears the next-pass copy. A
+step that is already computing may finish, and its result is discarded. If
+the flit that caused the error is a KEY_PASS, it is then judged as a pass
+start under rules A3 and A4. Since the copy was just cleared, that pass is
+reported invalid with the configuration error bit.
 
-F4. After a reset, flits ahead of the first KEY_PASS are forwarded unwritten and
-are not a framing error.
+F4. After a reset, tile flits ahead of the first KEY_PASS are forwarded
+unwritten (after rule L6 has discarded those ahead of the first tile start)
+and are not a framing error.
 
-A lone reset removes one contiguous run of flits from the stream, and rule L6
-makes that run end just before a tile start. Every downstream instance then sees
-either a tile start inside a tile (F1), a whole tile missing from a pass (F2,
-since the pass start comes early), or a pass start missing (F1 at the next tile
-start). The argument needs passes of at least two steps, so a pass of one step
-is not a legal configuration. It covers one loss per pass. Two resets upstream
-in the same pass can remove a whole pass, which framing cannot see.
+F5. A pass has at least two steps. A configuration with fewer is invalid
+(rule A3), as the specification states.
+
+A lone reset removes one contiguous run of tile flits from the stream. Rule L6
+makes that run end just before a tile start, and the run is shorter than a
+tile plus 2D+3 flits, because the sender toward the reset instance holds at
+most D credits. The run thus holds at most one tile start, and with two steps
+or more it can never hold a whole pass. Every downstream instance then sees a
+tile start inside a tile (F1), a whole tile missing from a pass (F1 or F2,
+since the pass start comes early), or a missing pass start (F2 at the KEY_TILE
+that follows), always before the damaged pass can end. With one-step passes a
+whole pass and the CONFIG flit of the next one could be lost together, and the
+pass after that would run with a stale configuration and be reported valid.
+Two resets upstream in the same pass can still remove a whole pass, which
+framing cannot see.
 
 Link resynchronization
 ----------------------
 
-We first considered letting the reset receiver signal the sender with a burst
-of D+2 pulses. A sender that has flits launches one flit for each pulse,
-and its count never rises above D, so the burst looks like ordinary credit
-return and the sender never learns of the reset. Nothing on a one-bit credit
-wire can tell a streaming sender apart from a receiver that is draining
+A burst of credit pulses from the reset receiver cannot do this job. A sender
+that has flits launches one flit for each pulse and its count never rises
+above D, so the burst looks like ordinary credit return. Nothing on a one-bit
+credit wire tells a streaming sender apart from a receiver that is draining
 normally. Instead the sender reports its own count in a RESYNC flit, and the
 receiver computes ``upstream`` from it.
 
-L1. Reset sets the credit count, ``credit_east``, ``credit_middle`` and the
-``ring_in_credit`` history to 0, empties the FIFO, clears the next-pass copy,
-the banks and the records, marks the link not ready and turns on the drop mode
-of rule L6.
+In the rules below r is the first cycle after the sender's reset and q the
+first cycle after the receiver's reset.
 
-L2. A receiver whose link is not ready grants no credit and drops every flit at
-the input register except RESYNC, without counting it.
+L1. Reset sets the credit count, ``credit_east``, ``credit_middle``,
+``ring_in_credit``, the grant history, ``upstream`` and the pass number to 0,
+empties the FIFO and the launch, middle and output registers, clears the
+next-pass copy, the banks and the records, marks the link not ready and turns
+on the drop mode of rule L6.
 
-L3. A sender launches a RESYNC in the first cycle after its reset is released,
-and after that in any cycle in which it has launched nothing, RESYNC included,
-for the previous 15 cycles. A RESYNC uses only cycles in which no other flit
-launches, needs no credit, is never written into the FIFO and is never
-forwarded. At most one is in flight on a link.
+L2. A receiver whose link is not ready grants no credit and discards every flit
+at the input register except RESYNC, without counting it.
 
-L4. The RESYNC snapshot is the count plus ``credit_east`` plus
-``credit_middle`` in the cycle of the launch decision. It counts every pulse
-that was on ``ring_out_credit`` before that cycle.
+L3. The sender has a RESYNC timer. Reset and every RESYNC launch load it with
+7, and it counts down by one each cycle to 0. While it is 0 the sender
+launches a RESYNC in every cycle in which it launches no other flit. The first
+RESYNC after a reset is thus decided in cycle r+7 or later, and an idle link
+carries one every 8 cycles. A RESYNC needs no credit, is never written into
+the FIFO and is never forwarded.
 
-L5. A receiver takes a RESYNC only if it has been out of reset for at least 4
-cycles, and ignores it otherwise. Taking it sets ``upstream`` to the snapshot
-plus the number of pulses its ``ring_in_credit`` register held in the current
-cycle and the four cycles before, and marks the link ready.
+L4. The RESYNC snapshot is the count in the cycle of the launch decision. It
+contains every grant that the receiver decided up to four cycles before that
+decision.
 
-L6. After its reset, once the link is ready, an instance discards every flit up
-to the first KEY_TILE or KEY_PASS and then forwards normally. Discarded flits
-are counted and free their entries at once (rule C5).
+L5. A receiver that has a RESYNC in its input register in cycle c takes it only
+if c is q+7 or later, and ignores it otherwise. Taking it sets ``upstream``
+in c+1 to the snapshot plus the grants the receiver decided in cycles c-7 to
+c, and marks the link ready from c+1.
+
+L6. After its reset, once the link is ready, an instance discards KEY and VALUE
+flits up to the first KEY_TILE or KEY_PASS. That tile start ends the drop mode
+and is handled normally. CONFIG and all other flits are handled normally
+during the drop mode. Discarded flits count under rule C5.
 
 L7. On a link that has had no reset, a RESYNC leaves ``upstream`` unchanged.
 The testbench asserts this on every RESYNC.
 
-The five register values in rule L5 are the pulses that the snapshot missed. A
-RESYNC decided in cycle x reaches the receiver's input register in x+4, and the
-snapshot counts pulses up to x-1. Rule L5's wait covers a receiver that granted
-a pulse just before a short reset, because the reset clears its record of that
-pulse.
+The eight grants of rule L5 are the ones that the snapshot missed. A RESYNC
+decided in cycle s reaches the receiver's input register in s+4, and a grant
+decided in g reaches the count at the end of g+3, so the snapshot holds grants
+up to s-4.
 
-After a reset of the receiver alone, the sender has at most D credits left, so
-it stops within D+2 cycles, and its RESYNCs then come every 16 cycles. The
-link is ready at most D+24 = 32 cycles after the release. After a reset of the
-sender alone, the receiver's ``upstream`` is too high until the sender's first
-RESYNC, so it under-grants for a few cycles and never overflows. When the whole
-ring is reset, every sender starts at 0 and sends its RESYNC at release, and
-the ring carries flits within about 30 cycles. An instance thus neither grants
-nor sends anything but RESYNC until both of its links are resynchronized.
+The two waits in rules L3 and L5 cover pulses that a reset destroys. A reset
+of the sender loses the grants decided up to r-2 in its crossing registers,
+so its first RESYNC must not be decided before r+2, or the receiver would add
+grants that never arrived. The timer gives r+7. A reset of the receiver that
+starts in cycle a clears its grant history, while the grant decided in a-1
+still reaches the sender. A RESYNC decided before a+3 misses that grant and
+would leave ``upstream`` one too low, so the receiver must not take a RESYNC
+before a+7, which q+6 guarantees because q is at least a+1. Rule L5 waits to
+q+7, one cycle of margin.
+
+After a reset of the receiver alone, the sender has at most D credits left,
+so it stops launching within D+4 cycles of the reset, and its RESYNC follows
+within 8 more cycles. The link is ready at most 2D+12 = 32 cycles after the
+release. After a reset of the sender alone, the receiver's ``upstream`` is too
+high until the sender's first RESYNC is taken in r+11, so it under-grants for
+a while and never overflows. When the whole ring is reset, every sender
+starts at 0 and sends its RESYNC in r+7. Every link is ready in r+12 and
+grants its first credit then, so no flit is lost and the first pass's
+configuration flits survive. An instance neither grants nor sends anything
+but RESYNC until both of its links are resynchronized.
 
 Protocol models
 ---------------
@@ -291,8 +355,8 @@ and a sink. A message that a state does not expect is an error. It checks:
 
 It uses D = 1, tiles of two flits and passes of two tiles, with two CONFIG
 flits per pass inside the last tile. Either instance can reset, at most twice in
-one run, and the framing checks are judged up to the first reset. It leaves
-out:
+one run, and the framing checks are judged up to the first reset. CONFIG flits
+pass the drop mode of rule L6. It leaves out:
 
 * pulses in flight on the source and sink links, which reach the sender at
   once (only the link between the two instances, where both ends reset, has
@@ -301,45 +365,29 @@ out:
   model covers;
 * free choice of masking: the first instance masks every tile of odd passes,
   the second masks none;
-* compute, drain and reporting, which are release events at any time.
+* compute, drain and reporting, which are release events at any time;
+* the one-cycle hold of rule A5 and the RESYNC timing, which the pipeline
+  model covers.
 
 The pipeline model (``model/murphi/ring_port.m``) follows one receiving instance
-and its upstream sender cycle by cycle with D = 8: the sender's count, both
-crossing registers, the three sender registers, the input register, the FIFO
-occupancy, ``upstream``, the pulse history and bank withholding. It checks
-conservation, overflow, the RESYNC arithmetic of rules L4, L5 and L7, and that
-a full-rate stream never waits for credit. It uses tiles of 10 flits, all
-unmasked, one reset of either side per run and one RESYNC in flight. It leaves
-out passes, records, framing, the sender's idle timer (a RESYNC may go in any
-idle cycle) and the downstream link (credit toward the next instance is a free
-input). It has no liveness property, because the verifier could not prove one
-on its state graph within the time limit.
-
-===========================  =============  =====  =========================================
-Run                          States         Time   Result
-===========================  =============  =====  =========================================
-ring_link                    2,936,387      86 s   no error, liveness proved
-ring_port                    5,290,734      70 s   no error
-ring_link, broken            3-step trace   < 1 s  credit pulse beyond depth
-ring_port, broken            12-step trace  < 1 s  credit conservation failed
-ring_port, D = 7, by hand    8-step trace   < 1 s  full-rate stream starved of credit
-ring_link, D = 2, by hand    11,326,997     125 s  no error, resets of the first instance
-ring_link, D = 2, by hand    9,574,327      97 s   no error, resets of the second instance
-===========================  =============  =====  =========================================
-
-The two runs at D = 2 use tiles of four flits, one reset per run and no liveness
-property. Together they run past the time limit, so ``make model`` leaves them
-out.
-
-In the broken message model a reset receiver grants its whole FIFO without
-waiting for the RESYNC. In the broken pipeline model the receiver adds one
-pulse too few (four register values instead of five).
+and its upstream sender cycle by cycle with the RTL's registers and D = 10:
+the sender's count, both crossing registers, the three sender registers, the
+input register, the FIFO occupancy, ``upstream``, the grant register and its
+seven-cycle history, the RESYNC wait of rule L5, the drop mode and bank
+withholding with the hold of rule A5. It checks rule C6, the RESYNC arithmetic
+of rules L4, L5 and L7, and that a full-rate stream with one pass start never
+waits for credit. It uses tiles of 12 flits, all unmasked, one reset of either
+side per run and one RESYNC in flight. The sender may send a RESYNC in any idle
+cycle from r+2 on, which includes the timer of rule L3. It leaves out records,
+framing and the downstream link (credit toward the next instance is a free
+input). It has no liveness property.
 
 Counterexamples and bench cases
 -------------------------------
 
 Each finding below changed a rule, and each is a case for the testbench. The
-first was found while choosing the mechanism, the others by the models.
+first was found while choosing the mechanism, the others by the models or by
+comparing the rules with the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -354,21 +402,32 @@ first was found while choosing the mechanism, the others by the models.
      - Three instances. The upstream sender streams with all D credits
        outstanding. Reset the middle instance for 3 cycles.
      - No FIFO overflow. The middle instance is ready within 32 cycles of the
-       release. The credit sum on both links equals D every cycle after that.
-       The damaged pass is reported invalid downstream.
+       release. Rule C6 holds on both links from then on. The damaged pass is
+       reported invalid downstream.
    * - resync_after_short_reset
      - L5
-     - The receiver pulses ``ring_in_credit``, is reset for one cycle, and a
-       RESYNC reaches it 2 cycles after the release.
-     - That RESYNC is ignored, the next one is taken, and the credit sum equals
-       D.
+     - The receiver grants a credit, is reset for one cycle, and the sender's
+       RESYNC reaches the input register 2 cycles after the release.
+     - That RESYNC is ignored, the next one is taken, and rule C6 holds.
+   * - resync_sender_reset
+     - L3, L4
+     - Reset the upstream sender alone for one cycle while it streams.
+     - The first RESYNC leaves the sender in r+7, the receiver never
+       over-grants, and rule C6 holds after it is taken.
+   * - full_rate_pass_start
+     - A5, FIFO depth
+     - The last tile of a pass followed without a gap by the first tile of
+       the next pass, sent at one flit a cycle.
+     - Both tiles leave in 512 consecutive cycles, every flit 4 cycles after
+       it entered.
    * - early_pass_start_no_record
-     - A4, F3
+     - A4, F3, G2
      - Downstream instance with the previous pass still draining
        (``host_out_ready`` low). Reset the middle instance during the last
        tile of pass N, so that pass N+1's KEY_PASS arrives early.
-     - Pass N reported invalid, pass N+1 forwarded unwritten with the
-       missed-pass status raised, no record overwritten, pass N+2 bit-exact.
+     - Pass N reported invalid, pass N+1 forwarded unwritten with no result,
+       no record overwritten, the copy cleared, the pass number of the next
+       result one higher than without the loss, pass N+2 bit-exact.
    * - lost_pass_start_stale_config
      - G2
      - A freshly reset instance takes pass N's CONFIG while waiting for a pass
@@ -376,6 +435,22 @@ first was found while choosing the mechanism, the others by the models.
        N+1's CONFIG for this instance.
      - Pass N+1 is reported invalid and never runs with pass N's
        configuration.
+   * - config_survives_ring_reset
+     - C1, L6
+     - Reset every instance at once, then send pass 0's CONFIG flits ahead
+       of its KEY_PASS.
+     - No flit is lost, and pass 0 is computed and bit-exact everywhere.
+   * - drop_to_tile_start
+     - L6
+     - Reset an instance for one cycle in the middle of a tile with a CONFIG
+       for a later instance following it.
+     - The KEY and VALUE flits up to the next tile start are missing
+       downstream, the CONFIG is not, and the downstream pass is reported
+       invalid.
+   * - one_step_pass
+     - F5
+     - A configuration with steps = 1.
+     - The pass is forwarded unwritten and reported invalid.
 
 The testbench also needs the cases that the models exercise without a failure:
 a lone reset of each neighbour while the downstream FIFO is full, while credits
