@@ -97,9 +97,9 @@ The mask class of a step follows from ``key_pos(s)``:
      - ``key_pos(s) > query_base + 63``
      - skipped: forwarded, no bank, no compute
 
-A configuration is invalid when ``steps`` is 0 or more than 16,384, when
-``key_base`` is not below ``span``, or when ``key_step`` is more than
-``span``. A pass with an invalid configuration is forwarded and reported as
+A configuration is invalid when ``steps`` is less than 2 or more than
+16,384, when ``key_base`` is not below ``span``, or when ``key_step`` is more
+than ``span``. A pass with an invalid configuration is forwarded and reported as
 invalid.
 
 The first computed step of a pass is the first step whose class is not
