@@ -1,0 +1,1144 @@
+`timescale 1ns / 1ps
+
+module rau_tb;
+
+  import rau_pkg::*;
+  import rau_model_pkg::*;
+  import rau_tb_pkg::*;
+
+  // Credit rules of the ring link note: D entries, and a pulse in cycle y
+  // counts for the launch decision in y + 3
+  localparam int DEPTH = 8;
+  localparam int CREDIT_LAG = 3;
+
+  // CLOCK
+  real  period_ns;
+  logic clk;
+  logic rst_n;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // DESIGN
+  logic         ring_in_valid;
+  logic [3:0]   ring_in_type;
+  logic [255:0] ring_in_data;
+  logic         ring_in_credit;
+  logic         ring_out_valid;
+  logic [3:0]   ring_out_type;
+  logic [255:0] ring_out_data;
+  logic         ring_out_credit;
+  logic         host_in_valid;
+  logic [127:0] host_in_data;
+  logic         host_in_ready;
+  logic         host_out_valid;
+  logic [127:0] host_out_data;
+  logic         host_out_ready;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  rau dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_type    (ring_in_type),
+    .ring_in_data    (ring_in_data),
+    .ring_in_credit  (ring_in_credit),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_type   (ring_out_type),
+    .ring_out_data   (ring_out_data),
+    .ring_out_credit (ring_out_credit),
+    .host_in_valid   (host_in_valid),
+    .host_in_data    (host_in_data),
+    .host_in_ready   (host_in_ready),
+    .host_out_valid  (host_out_valid),
+    .host_out_data   (host_out_data),
+    .host_out_ready  (host_out_ready),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  assign scan_en = 1'b0;
+  assign scan_mode = 1'b0;
+  assign scan_in = '0;
+
+  // RESET AS THE UNIT SEES IT
+  // Two synchronizer flops and two plain flops: the unit's registers are
+  // reset at an edge where reset_shadow was high before it.
+  logic sync_first;
+  logic sync_second;
+  logic hold_first;
+  logic reset_shadow;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_first <= 1'b0;
+      sync_second <= 1'b0;
+    end else begin
+      sync_first <= 1'b1;
+      sync_second <= sync_first;
+    end
+  end
+
+  always @(posedge clk) begin
+    hold_first <= !sync_second;
+    reset_shadow <= hold_first;
+  end
+
+  // BENCH STATE
+  string          test_name;
+  longint         edge_count;
+  longint         watchdog_edges;
+  int             errors;
+  bit             checks_on;      // first reset has ended
+  bit             reset_before;   // registers were reset at the previous edge
+  bit             ring_reset;     // neighbours are reset with the unit
+  bit             link_in_up;     // the unit has taken the upstream RESYNC
+  longint         released_edge;  // first edge after the last reset
+  longint         first_resync_edge;
+  int             ring_out_idle;
+  random_source   random;
+  ring_sender     sender;
+  ring_receiver   receiver;
+  ring_monitor    monitor;
+  rau_model       model;
+  flit_t          driven_flit;
+
+  // Host in
+  logic [127:0]   q_beats[$];
+  int             host_in_stall;
+  longint         beats_taken;     // since reset
+  longint         q_taken_edge;
+
+  // Host out
+  int             host_out_stall;
+  longint         host_out_hold_until;
+  bit             host_out_pending;
+  logic [127:0]   host_out_last;
+  logic [127:0]   result_beats[529];
+  int             result_count;
+  int             passes_checked;
+  int             mismatched_passes;
+
+  // Expected results in pass order
+  class pass_result;
+    logic [127:0] beats[529];
+  endclass
+  pass_result     expected_results[$];
+
+  // Ring-in observations for figures
+  longint         tile_start_edges[$];
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("BENCH FAIL %0d: %s", edge_count, text);
+    end
+  endfunction
+
+  // PER-EDGE MODELS AND CHECKS
+  always @(posedge clk) begin
+    bit     reset_now;
+    bit     credit_in;
+    bit     send_valid;
+    flit_t  send_flit;
+    flit_t  out_flit;
+    bit     credit_out;
+    bit     taken;
+
+    edge_count++;
+    reset_now = reset_shadow;
+
+    // Outputs must be quiet and known
+    if (reset_before) begin
+      if (ring_in_credit !== 1'b0 || ring_out_valid !== 1'b0 || host_in_ready !== 1'b0
+          || host_out_valid !== 1'b0) begin
+        fail($sformatf("port active in reset: credit %b ring_out_valid %b host_in_ready %b host_out_valid %b",
+                       ring_in_credit, ring_out_valid, host_in_ready, host_out_valid));
+      end
+    end
+    if (checks_on && $isunknown({ring_in_credit, ring_out_valid, host_in_ready, host_out_valid})) begin
+      fail($sformatf("unknown control output: credit %b ring_out_valid %b host_in_ready %b host_out_valid %b",
+                     ring_in_credit, ring_out_valid, host_in_ready, host_out_valid));
+    end
+    if (checks_on && ring_out_valid === 1'b1 && $isunknown(ring_out_type)) begin
+      fail("unknown ring_out_type with ring_out_valid");
+    end
+
+    // Reset released: this is the first edge of normal operation
+    if (!reset_now && reset_before) begin
+      checks_on = 1;
+      released_edge = edge_count;
+      first_resync_edge = edge_count + 3;
+      if (ring_reset) begin
+        sender.quiet_until = edge_count + 2;
+        receiver.released = edge_count;
+      end
+    end
+
+    // UPSTREAM LINK
+    credit_in = (ring_in_credit === 1'b1);
+    if (credit_in && !link_in_up && checks_on) begin
+      fail("credit granted upstream before the link was resynchronized");
+    end
+    if (ring_in_valid && !reset_now) begin
+      if (driven_flit.kind == FLIT_RESYNC) begin
+        // Taken once the unit has been out of reset for four cycles
+        if (edge_count + 1 - released_edge >= 4) begin
+          link_in_up = 1;
+        end
+      end else if (link_in_up) begin
+        monitor.arrive(driven_flit, edge_count);
+        if (driven_flit.kind == FLIT_KEY_TILE || driven_flit.kind == FLIT_KEY_PASS) begin
+          tile_start_edges.push_back(edge_count);
+        end
+      end
+    end
+    send_valid = 0;
+    send_flit = make_flit(FLIT_IDLE, '0);
+    if (!(reset_now && ring_reset)) begin
+      sender.cycle(edge_count, credit_in, send_valid, send_flit);
+    end
+    if (sender.total() > DEPTH) begin
+      fail($sformatf("upstream holds %0d credits, more than the FIFO depth", sender.total()));
+      sender.pulses--;
+    end
+    driven_flit <= send_flit;
+    ring_in_valid <= send_valid;
+    ring_in_type <= send_flit.kind;
+    ring_in_data <= send_flit.data;
+
+    // DOWNSTREAM LINK
+    if (ring_out_credit && !reset_now) begin
+      monitor.credit(edge_count);
+    end
+    if (checks_on && !reset_now && edge_count == first_resync_edge
+        && !(ring_out_valid === 1'b1 && ring_out_type == FLIT_RESYNC)) begin
+      fail("no RESYNC on ring_out three cycles after the release of reset");
+    end
+    if (ring_out_valid === 1'b1) begin
+      ring_out_idle = 0;
+    end else if (monitor.enabled && !reset_now) begin
+      ring_out_idle++;
+      if (ring_out_idle == 16) begin
+        fail("ring_out idle for 16 cycles without a RESYNC");
+      end
+    end
+    if (ring_out_valid === 1'b1 && ring_out_type == FLIT_RESYNC) begin
+      if (!monitor.enabled) begin
+        monitor.restart(edge_count, resync_count(ring_out_data));
+      end
+      monitor.observe(edge_count, 1'b0, ring_out_type, ring_out_data);
+    end else begin
+      monitor.observe(edge_count, ring_out_valid === 1'b1, ring_out_type, ring_out_data);
+    end
+    out_flit = make_flit(ring_out_type, ring_out_data);
+    credit_out = 0;
+    if (!(reset_now && ring_reset)) begin
+      if (!receiver.cycle(edge_count, ring_out_valid === 1'b1, out_flit, credit_out)) begin
+        fail($sformatf("downstream link, flit of type %0d: %s", ring_out_type, receiver.error));
+      end
+    end
+    ring_out_credit <= credit_out;
+
+    // HOST IN
+    taken = host_in_valid && host_in_ready === 1'b1;
+    if (host_in_ready === 1'b1 && q_taken_edge == edge_count - 1 && beats_taken % 256 == 0
+        && beats_taken != 0) begin
+      fail("host_in_ready still high in the cycle after the 256th beat");
+    end
+    if (host_in_ready === 1'b1 && beats_taken >= 256 && sender.marks_sent < beats_taken / 256
+        && !reset_now) begin
+      fail($sformatf("host_in_ready high while pass %0d may still read its shard", beats_taken / 256 - 1));
+    end
+    if (taken && !reset_now) begin
+      if (q_beats.size() != 0) begin
+        void'(q_beats.pop_front());
+      end
+      beats_taken++;
+      q_taken_edge = edge_count;
+    end
+    if (q_beats.size() != 0 && !(host_in_stall != 0 && random.chance(host_in_stall))) begin
+      host_in_valid <= 1'b1;
+      host_in_data <= q_beats[0];
+    end else begin
+      host_in_valid <= 1'b0;
+      host_in_data <= '0;
+    end
+
+    // HOST OUT
+    if (host_out_pending && !reset_now && !reset_before) begin
+      if (host_out_valid !== 1'b1 || host_out_data !== host_out_last) begin
+        fail("host_out_valid fell or host_out_data changed before the beat was taken");
+      end
+    end
+    host_out_pending = 0;
+    if (host_out_valid === 1'b1 && !reset_now) begin
+      if (host_out_ready) begin
+        collect_beat(host_out_data);
+      end else begin
+        host_out_pending = 1;
+        host_out_last = host_out_data;
+      end
+    end
+    if (edge_count < host_out_hold_until) begin
+      host_out_ready <= 1'b0;
+    end else begin
+      host_out_ready <= !(host_out_stall != 0 && random.chance(host_out_stall));
+    end
+
+    // Reset takes effect; outputs sampled at this edge still count
+    if (reset_now && !reset_before) begin
+      monitor.stop();
+      link_in_up = 0;
+      first_resync_edge = -1;
+      ring_out_idle = 0;
+      result_count = 0;
+      host_out_pending = 0;
+      expected_results.delete();
+      beats_taken = 0;
+      receiver.settled = 0;
+      if (ring_reset) begin
+        sender.reset_state(watchdog_edges);
+        receiver.reset_state(watchdog_edges);
+      end
+    end
+
+    reset_before = reset_now;
+
+    if (edge_count > watchdog_edges) begin
+      $display("BENCH FAIL watchdog: %0d edges", edge_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // RESULTS
+  function automatic string beat_text(int index, logic [127:0] beat);
+    if (index == 0) begin
+      return $sformatf("status valid %0d framing %0d config %0d empty %0d steps %0d pass %0d",
+                       beat[0], beat[1], beat[2], beat[3], beat[31:16], beat[63:48]);
+    end
+    if (index <= 512) begin
+      return $sformatf("query %0d dims %0d-%0d", (index - 1) / 8, 8 * ((index - 1) % 8),
+                       8 * ((index - 1) % 8) + 7);
+    end
+    return $sformatf("lse of queries %0d-%0d", 4 * (index - 513), 4 * (index - 513) + 3);
+  endfunction
+
+  function automatic void collect_beat(logic [127:0] beat);
+    pass_result expected;
+    int         shown;
+    int         wrong;
+    result_beats[result_count] = beat;
+    result_count++;
+    if (result_count < 529) begin
+      return;
+    end
+    result_count = 0;
+    if (expected_results.size() == 0) begin
+      fail("results of a pass that the bench did not send");
+      return;
+    end
+    expected = expected_results.pop_front();
+    shown = 0;
+    wrong = 0;
+    for (int i = 0; i < 529; i++) begin
+      if (result_beats[i] !== expected.beats[i]) begin
+        wrong++;
+        if (shown < 6) begin
+          $display("BENCH FAIL pass %0d beat %0d (%s): got %h expected %h", passes_checked, i,
+                   beat_text(i, expected.beats[i]), result_beats[i], expected.beats[i]);
+          shown++;
+        end
+      end
+    end
+    if (wrong != 0) begin
+      fail($sformatf("pass %0d: %0d of 529 result beats differ", passes_checked, wrong));
+      mismatched_passes++;
+    end else begin
+      $display("pass %0d: 529 beats match (%s)", passes_checked, beat_text(0, result_beats[0]));
+    end
+    passes_checked++;
+  endfunction
+
+  // STIMULUS
+  logic [127:0]   shard[256];
+  logic [255:0]   key_flits[128];
+  logic [255:0]   value_flits[128];
+  model_config_t  next_config;
+  bit             next_config_present;
+  model_config_t  pass_config;
+  bit             pass_config_present;
+  int             pass_index;       // passes started since reset
+  int             pass_tiles;       // tiles sent in the current pass
+  bit             pass_damaged;
+  int             passes_expected;  // passes with results still to come
+  int             tile_extra_position;
+  flit_t          tile_extra_flits[$];
+
+  task automatic next_edge();
+    @(negedge clk);
+  endtask
+
+  task automatic wait_edges(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void push_flit(flit_t flit);
+    sender.pending.push_back(flit);
+  endfunction
+
+  // Element setters in the memory layouts of the specification
+  function automatic void set_query(int query, int dim, logic [7:0] value);
+    shard[4 * query + dim / 16][8 * (dim % 16) +: 8] = value;
+  endfunction
+
+  function automatic void set_key(int key, int dim, logic [7:0] value);
+    int word;
+    word = 64 * (dim / 16) + key;
+    key_flits[word / 2][128 * (word % 2) + 8 * (dim % 16) +: 8] = value;
+  endfunction
+
+  function automatic void set_value(int key, int dim, logic [7:0] value);
+    int word;
+    word = 4 * dim + key / 16;
+    value_flits[word / 2][128 * (word % 2) + 8 * (key % 16) +: 8] = value;
+  endfunction
+
+  function automatic void random_shard(int low, int high);
+    for (int i = 0; i < 256; i++) begin
+      shard[i] = random.word(low, high);
+    end
+  endfunction
+
+  function automatic void random_tile(int low, int high);
+    for (int i = 0; i < 128; i++) begin
+      key_flits[i] = {random.word(low, high), random.word(low, high)};
+      value_flits[i] = {random.word(low, high), random.word(low, high)};
+    end
+  endfunction
+
+  function automatic void load_shard();
+    for (int i = 0; i < 256; i++) begin
+      q_beats.push_back(shard[i]);
+      model.load_q(i, shard[i]);
+    end
+  endfunction
+
+  function automatic void send_config(model_config_t cfg, int hop);
+    push_flit(make_flit(FLIT_CONFIG, config_data(cfg, 8'(hop))));
+    if (hop == 0) begin
+      next_config = cfg;
+      next_config_present = 1;
+    end
+  endfunction
+
+  function automatic void start_pass();
+    pass_config = next_config;
+    pass_config_present = next_config_present;
+    next_config_present = 0;
+    model.start_pass(pass_config, pass_config_present);
+    pass_tiles = 0;
+    pass_damaged = 0;
+  endfunction
+
+  // Last tile whose step is computed, -1 when none
+  function automatic int last_computed_step();
+    int last;
+    last = -1;
+    if (!pass_config_present || !config_valid(pass_config)) begin
+      return -1;
+    end
+    for (int step = 0; step < int'(pass_config.steps); step++) begin
+      if (step_class(pass_config, step) != 2) begin
+        last = step;
+      end
+    end
+    return last;
+  endfunction
+
+  // Queues the tile in key_flits and value_flits as the pass's next step.
+  // The shard may be released once the last computed tile has gone in, or
+  // for an empty pass its last tile, or for an invalid one its start.
+  function automatic void send_tile();
+    flit_t flit;
+    int    release_tile;
+    int    release_flit;
+    release_tile = last_computed_step();
+    release_flit = 255;
+    if (!pass_config_present || !config_valid(pass_config)) begin
+      release_tile = 0;
+      release_flit = 0;
+    end else if (release_tile < 0) begin
+      release_tile = int'(pass_config.steps) - 1;
+    end
+    for (int i = 0; i < 256; i++) begin
+      if (i == 0) begin
+        flit = make_flit(pass_tiles == 0 ? FLIT_KEY_PASS : FLIT_KEY_TILE, key_flits[0]);
+      end else if (i % 2 == 0) begin
+        flit = make_flit(FLIT_KEY, key_flits[i / 2]);
+      end else begin
+        flit = make_flit(FLIT_VALUE, value_flits[i / 2]);
+      end
+      if (pass_tiles == release_tile && i == release_flit && !pass_damaged) begin
+        flit.mark = pass_index + 1;
+      end
+      push_flit(flit);
+      if (i == tile_extra_position) begin
+        foreach (tile_extra_flits[extra]) begin
+          push_flit(tile_extra_flits[extra]);
+        end
+        tile_extra_flits.delete();
+        tile_extra_position = -1;
+      end
+    end
+    if (!pass_damaged) begin
+      model.tile(key_flits, value_flits);
+    end
+    pass_tiles++;
+  endfunction
+
+  // Queues the tile with count flits from first left out
+  function automatic void send_damaged_tile(int first, int count);
+    flit_t flit;
+    for (int i = 0; i < 256; i++) begin
+      if (i == 0) begin
+        flit = make_flit(pass_tiles == 0 ? FLIT_KEY_PASS : FLIT_KEY_TILE, key_flits[0]);
+      end else if (i % 2 == 0) begin
+        flit = make_flit(FLIT_KEY, key_flits[i / 2]);
+      end else begin
+        flit = make_flit(FLIT_VALUE, value_flits[i / 2]);
+      end
+      if (i == first + count && !pass_damaged) begin
+        flit.mark = pass_index + 1;
+      end
+      if (i < first || i >= first + count) begin
+        push_flit(flit);
+      end
+    end
+    if (!pass_damaged) begin
+      model.framing_error();
+    end
+    pass_damaged = 1;
+    pass_tiles++;
+  endfunction
+
+  // Queues the tile with a configuration flit after flit position, and a
+  // second one for another instance when hop is not 0
+  function automatic void insert_config_after(int position, model_config_t cfg, int own_hop,
+                                              model_config_t other, int other_hop);
+    tile_extra_position = position;
+    tile_extra_flits.delete();
+    tile_extra_flits.push_back(make_flit(FLIT_CONFIG, config_data(cfg, 8'(own_hop))));
+    if (other_hop != 0) begin
+      tile_extra_flits.push_back(make_flit(FLIT_CONFIG, config_data(other, 8'(other_hop))));
+    end
+    if (own_hop == 0) begin
+      next_config = cfg;
+      next_config_present = 1;
+    end
+  endfunction
+
+  function automatic void end_pass();
+    pass_result result;
+    result = new();
+    model.end_pass(result.beats);
+    expected_results.push_back(result);
+    passes_expected++;
+    pass_index++;
+  endfunction
+
+  // One whole pass of random tiles
+  task automatic run_pass(model_config_t cfg, int low, int high);
+    random_shard(low, high);
+    load_shard();
+    send_config(cfg, 0);
+    start_pass();
+    for (int step = 0; step < int'(cfg.steps); step++) begin
+      random_tile(low, high);
+      send_tile();
+    end
+    end_pass();
+  endtask
+
+  // SEQUENCING
+  task automatic wait_results(int timeout);
+    longint limit;
+    limit = edge_count + timeout;
+    while (passes_checked + mismatched_passes * 0 < passes_expected && edge_count < limit) begin
+      next_edge();
+    end
+    if (passes_checked < passes_expected) begin
+      fail($sformatf("%0d of %0d passes drained after %0d cycles", passes_checked, passes_expected,
+                     timeout));
+    end
+  endtask
+
+  task automatic wait_ring_idle(int timeout);
+    longint limit;
+    limit = edge_count + timeout;
+    while ((sender.pending.size() != 0 || monitor.expected.size() != 0) && edge_count < limit) begin
+      next_edge();
+    end
+    if (sender.pending.size() != 0 || monitor.expected.size() != 0) begin
+      fail($sformatf("ring not idle after %0d cycles: %0d flits unsent, %0d not forwarded",
+                     timeout, sender.pending.size(), monitor.expected.size()));
+    end
+  endtask
+
+  task automatic wait_link_up(int timeout);
+    longint limit;
+    limit = edge_count + timeout;
+    while (!(link_in_up && receiver.ready) && edge_count < limit) begin
+      next_edge();
+    end
+    if (!(link_in_up && receiver.ready)) begin
+      fail($sformatf("links not resynchronized after %0d cycles", timeout));
+    end
+  endtask
+
+  // What the unit drops in a reset, the bench forgets
+  function automatic void forget_passes();
+    model = new();
+    pass_index = 0;
+    pass_tiles = 0;
+    next_config_present = 0;
+    passes_expected = passes_checked;
+    q_beats.delete();
+    sender.marks_sent = 0;
+    foreach (sender.pending[i]) begin
+      sender.pending[i].mark = 0;
+    end
+  endfunction
+
+  // Reset of the unit, with its neighbours when whole_ring is set. The unit's
+  // registers are reset from the third edge on.
+  task automatic begin_reset(bit whole_ring);
+    ring_reset = whole_ring;
+    rst_n = 1'b0;
+    wait_edges(3);
+    forget_passes();
+  endtask
+
+  task automatic end_reset();
+    rst_n = 1'b1;
+    wait_edges(5);
+  endtask
+
+  task automatic apply_reset(bit whole_ring, int low_edges);
+    begin_reset(whole_ring);
+    if (low_edges > 3) begin
+      wait_edges(low_edges - 3);
+    end
+    end_reset();
+  endtask
+
+  // One cycle of rst_n low, right after the unit granted a credit, with a
+  // RESYNC on ring_in in the first cycle after the release, before the unit
+  // may take one
+  task automatic short_reset();
+    ring_reset = 0;
+    rst_n = 1'b0;
+    next_edge();
+    rst_n = 1'b1;
+    wait_edges(2);
+    forget_passes();
+    sender.resync_at = edge_count + 2;
+    wait_edges(3);
+  endtask
+
+  task automatic finish(int timeout);
+    wait_ring_idle(timeout);
+    wait_results(timeout);
+    wait_edges(40);
+    if (sender.total() != DEPTH || sender.pending.size() != 0) begin
+      fail($sformatf("upstream holds %0d credits at the end, not %0d", sender.total(), DEPTH));
+    end
+    if (receiver.upstream + receiver.fifo.size() != DEPTH || !receiver.settled) begin
+      fail($sformatf("downstream link not settled at the end: %0d credits out, %0d flits stored",
+                     receiver.upstream, receiver.fifo.size()));
+    end
+    if (monitor.errors != 0) begin
+      errors += monitor.errors;
+    end
+    if (expected_results.size() != 0 || result_count != 0) begin
+      fail($sformatf("%0d passes and %0d beats left over", expected_results.size(), result_count));
+    end
+    $display("summary: %0d passes checked, %0d flits forwarded, %0d edges", passes_checked,
+             monitor.forwarded, edge_count);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
+  // TESTS
+  task automatic test_basic();
+    watchdog_edges = 120000;
+    run_pass(make_config(4096, 0, 64, 0, 2, 0), 3, 9);
+    run_pass(make_config(70000, 640, 64, 0, 1, 0), 2, 10);
+    finish(100000);
+  endtask
+
+  task automatic test_masked();
+    watchdog_edges = 220000;
+
+    // Rows 0 to 9 see no key in the pass
+    run_pass(make_config(1000, 1010, 64, 0, 2, 1), 3, 9);
+
+    // Instance 0 of 64: the diagonal, then 63 masked tiles
+    run_pass(make_config(0, 0, 64, 0, 64, 1), 3, 9);
+
+    // Instance 31, scaled: one unmasked step, the diagonal, masked tiles
+    run_pass(make_config(1984, 1920, 64, 0, 6, 1), 3, 9);
+
+    // Instance 63, scaled: the diagonal is the last step; large maximum
+    run_pass(make_config(4032, 3968, 64, 0, 2, 1), 11, 14);
+
+    // Reverse order: masked, diagonal, unmasked
+    run_pass(make_config(8000, 8064, 24'hFF_FFC0, 0, 3, 1), 3, 9);
+    finish(100000);
+  endtask
+
+  task automatic test_config();
+    model_config_t other;
+    model_config_t first;
+    model_config_t second;
+    model_config_t third;
+    model_config_t fourth;
+    flit_t         extra;
+    watchdog_edges = 200000;
+    other = make_config(77, 5, 64, 1024, 9, 1);
+
+    // Other instances' configuration and this instance's own
+    send_config(other, 1);
+    send_config(other, 7);
+    send_config(other, 255);
+    run_pass(make_config(512, 0, 64, 0, 1, 0), 3, 9);
+
+    // Back to back with another query base and causal set; the next
+    // configuration arrives while step 0 computes
+    first = make_config(100, 64, 64, 0, 2, 1);
+    second = make_config(163, 227, 24'hFF_FFC0, 0, 3, 1);
+    random_shard(3, 9);
+    load_shard();
+    send_config(first, 0);
+    start_pass();
+    random_tile(3, 9);
+    send_tile();
+    random_tile(3, 9);
+    insert_config_after(60, second, 0, other, 3);
+    send_tile();
+    end_pass();
+
+    // A masked step, the diagonal and an unmasked step; the next
+    // configuration is written during step 2
+    third = make_config(2000, 1990, 64, 0, 1, 0);
+    random_shard(3, 9);
+    load_shard();
+    start_pass();
+    random_tile(3, 9);
+    send_tile();
+    random_tile(3, 9);
+    send_tile();
+    random_tile(3, 9);
+    insert_config_after(201, third, 0, other, 0);
+    send_tile();
+    end_pass();
+
+    random_shard(3, 9);
+    load_shard();
+    start_pass();
+    random_tile(3, 9);
+    send_tile();
+    end_pass();
+
+    // No configuration flit: forwarded and reported invalid
+    random_shard(3, 9);
+    load_shard();
+    start_pass();
+    random_tile(3, 9);
+    send_tile();
+    end_pass();
+
+    // Two configurations for one pass: the later one counts
+    fourth = make_config(300, 0, 64, 0, 1, 1);
+    send_config(make_config(5000, 0, 64, 0, 1, 0), 0);
+    run_pass(fourth, 3, 9);
+    finish(100000);
+  endtask
+
+  task automatic test_backpressure();
+    watchdog_edges = 200000;
+    receiver.drain_percent = 35;
+    host_in_stall = 40;
+    host_out_stall = 50;
+    fork
+      begin
+        // Long stretches without downstream credit
+        for (int stretch = 0; stretch < 8; stretch++) begin
+          wait_edges(2500);
+          receiver.withhold = 1;
+          wait_edges(3000);
+          receiver.withhold = 0;
+        end
+      end
+    join_none
+    sender.idle_percent = 10;
+    run_pass(make_config(9000, 0, 64, 0, 2, 0), 3, 9);
+    run_pass(make_config(20, 0, 64, 0, 1, 1), 3, 9);
+
+    // The host keeps host_out_ready low for 2,000 cycles from the first
+    // result beat while the next pass starts
+    while (passes_checked == 0 && result_count == 0 && edge_count < 150000) begin
+      next_edge();
+    end
+    host_out_hold_until = edge_count + 2000;
+    run_pass(make_config(600, 0, 64, 0, 1, 0), 3, 9);
+    finish(150000);
+  endtask
+
+  task automatic test_reset();
+    watchdog_edges = 330000;
+
+    // Whole-ring reset in mid-traffic. Every input stays active through the
+    // reset and in the first cycle after it.
+    run_pass(make_config(4096, 0, 64, 0, 2, 0), 3, 9);
+    wait_edges(3000);
+    begin_reset(1);
+    run_pass(make_config(128, 0, 64, 0, 1, 1), 3, 9);
+    wait_edges(4);
+    end_reset();
+    wait_results(40000);
+
+    // The unit alone for 3 cycles while upstream streams with every credit
+    // out; its flits in the first cycle after the reset are dropped
+    run_pass(make_config(8192, 0, 64, 0, 2, 0), 3, 9);
+    wait_edges(300);
+    apply_reset(0, 3);
+    wait_link_up(40);
+    wait_ring_idle(40000);
+
+    // The unit alone while the downstream FIFO is full
+    run_pass(make_config(256, 64, 64, 0, 1, 0), 3, 9);
+    wait_edges(200);
+    receiver.withhold = 1;
+    wait_edges(100);
+    apply_reset(0, 5);
+    wait_edges(200);
+    receiver.withhold = 0;
+    wait_link_up(100);
+    wait_ring_idle(40000);
+
+    // The unit alone while it withholds credit for its last free bank
+    run_pass(make_config(300, 0, 64, 0, 3, 0), 3, 9);
+    wait_edges(2000);
+    apply_reset(0, 4);
+    wait_link_up(100);
+    wait_ring_idle(40000);
+
+    // The unit alone while downstream withholds credit and upstream holds
+    // spares, then a one-cycle reset right after a grant with a RESYNC that
+    // arrives too early to be taken
+    run_pass(make_config(320, 0, 64, 0, 1, 1), 3, 9);
+    wait_edges(100);
+    receiver.grant_hold = 1;
+    wait_edges(100);
+    apply_reset(0, 4);
+    wait_edges(300);
+    receiver.grant_hold = 0;
+    wait_link_up(100);
+    wait_results(40000);
+    run_pass(make_config(330, 0, 64, 0, 1, 0), 3, 9);
+    wait_edges(200);
+    while (ring_in_credit !== 1'b1 && edge_count < watchdog_edges) begin
+      next_edge();
+    end
+    short_reset();
+    wait_link_up(100);
+    wait_ring_idle(40000);
+
+    // Each neighbour alone: upstream while idle, downstream while the unit
+    // streams to it
+    run_pass(make_config(5000, 0, 64, 0, 1, 0), 3, 9);
+    wait_results(40000);
+    wait_edges(50);
+    sender.reset_state(edge_count + 3);
+    wait_edges(100);
+    run_pass(make_config(640, 0, 64, 0, 2, 0), 3, 9);
+    wait_edges(400);
+    receiver.reset_state(edge_count + 1);
+    finish(100000);
+  endtask
+
+  task automatic test_framing();
+    model_config_t stale;
+    watchdog_edges = 200000;
+
+    // A freshly reset unit takes pass N's configuration, then pass N loses
+    // its first tile and pass N + 1 its configuration: pass N is never seen
+    // and pass N + 1 is invalid
+    stale = make_config(700, 0, 64, 0, 2, 0);
+    send_config(stale, 0);
+    random_tile(3, 9);
+    for (int i = 0; i < 256; i++) begin
+      push_flit(make_flit(i == 0 ? FLIT_KEY_TILE : (i % 2 == 0 ? FLIT_KEY : FLIT_VALUE),
+                          i % 2 == 0 ? key_flits[i / 2] : value_flits[i / 2]));
+    end
+    next_config_present = 0;
+    random_shard(3, 9);
+    load_shard();
+    start_pass();
+    for (int step = 0; step < 2; step++) begin
+      random_tile(3, 9);
+      send_tile();
+    end
+    end_pass();
+    run_pass(make_config(800, 0, 64, 0, 1, 0), 3, 9);
+
+    // Even loss in step 1, found at the start of step 2
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(4096, 0, 64, 0, 3, 0), 0);
+    start_pass();
+    random_tile(3, 9);
+    send_tile();
+    random_tile(3, 9);
+    send_damaged_tile(100, 14);
+    random_tile(3, 9);
+    send_tile();
+    end_pass();
+    run_pass(make_config(300, 0, 64, 0, 1, 0), 3, 9);
+
+    // Odd loss in step 0
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(4096, 0, 64, 0, 2, 0), 0);
+    start_pass();
+    random_tile(3, 9);
+    send_damaged_tile(40, 13);
+    random_tile(3, 9);
+    send_tile();
+    end_pass();
+    run_pass(make_config(600, 0, 64, 0, 1, 1), 3, 9);
+
+    // Lost configuration flit
+    random_shard(3, 9);
+    load_shard();
+    start_pass();
+    random_tile(3, 9);
+    send_tile();
+    end_pass();
+    run_pass(make_config(900, 0, 64, 0, 1, 0), 3, 9);
+    finish(100000);
+  endtask
+
+  task automatic test_numerics();
+    watchdog_edges = 160000;
+
+    // Unscaled Q. Queries 0 to 31 score exactly 1.0 or 0.0, so x is exactly
+    // -log2(e)/8; queries 32 to 62 add subnormal elements; query 63 and key
+    // dimension 3 are saturated.
+    for (int i = 0; i < 256; i++) begin
+      shard[i] = '0;
+    end
+    for (int query = 0; query < 64; query++) begin
+      set_query(query, 0, 8'h38);
+      if (query >= 32) begin
+        set_query(query, 1, 8'(query % 8));
+        set_query(query, 2, 8'(8'h80 | (query % 8)));
+      end
+    end
+    for (int dim = 0; dim < 64; dim++) begin
+      set_query(63, dim, dim % 2 == 0 ? 8'h7E : 8'hFE);
+    end
+    load_shard();
+    send_config(make_config(0, 0, 64, 0, 1, 0), 0);
+    start_pass();
+    random_tile(4, 8);
+    for (int key = 0; key < 64; key++) begin
+      set_key(key, 0, key % 2 == 0 ? 8'h38 : 8'h00);
+      set_key(key, 1, random.e4m3(1, 14));
+      set_key(key, 2, random.e4m3(1, 14));
+      set_key(key, 3, 8'h7E);
+    end
+    send_tile();
+    end_pass();
+
+    // NaN in V (dimension 7) and in Q (query 9)
+    random_shard(3, 9);
+    shard[4 * 9 + 0][8 * 4 +: 8] = 8'h7F;
+    load_shard();
+    send_config(make_config(0, 0, 64, 0, 1, 0), 0);
+    start_pass();
+    random_tile(3, 9);
+    set_value(5, 7, 8'hFF);
+    send_tile();
+    end_pass();
+
+    // NaN in K (key 3) and subnormal K elements
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(0, 0, 64, 0, 1, 0), 0);
+    start_pass();
+    random_tile(0, 9);
+    set_key(3, 2, 8'h7F);
+    send_tile();
+    end_pass();
+    finish(100000);
+  endtask
+
+  task automatic test_wrap();
+    watchdog_edges = 160000;
+
+    // Span of four tiles: masked, masked, unmasked, diagonal, masked
+    run_pass(make_config(64, 128, 64, 256, 5, 1), 3, 9);
+
+    // Span that is no power of two: masked, unmasked after the wrap, diagonal
+    run_pass(make_config(100, 256, 64, 320, 3, 1), 3, 9);
+    finish(100000);
+  endtask
+
+  task automatic test_passes();
+    watchdog_edges = 160000;
+
+    // Fully masked pass, a computed one right behind it while it drains,
+    // then two fully masked passes in a row. Every shard is offered at once,
+    // so the host tries to load each one early.
+    run_pass(make_config(0, 640, 64, 0, 3, 1), 3, 9);
+    run_pass(make_config(1000, 0, 64, 0, 1, 0), 3, 9);
+    run_pass(make_config(0, 640, 64, 0, 2, 1), 3, 9);
+    run_pass(make_config(64, 640, 64, 0, 1, 1), 3, 9);
+    run_pass(make_config(2000, 0, 64, 0, 1, 1), 3, 9);
+    finish(100000);
+  endtask
+
+  task automatic test_workload();
+    int     first;
+    longint interval;
+    longint step_cycles;
+    longint masked_cycles;
+    watchdog_edges = 260000;
+    $display("FIGURE lanes %0d", LANES);
+
+    // Six unmasked steps back to back, then the diagonal and nine masked tiles
+    run_pass(make_config(20000, 0, 64, 0, 6, 0), 3, 9);
+    first = tile_start_edges.size();
+    run_pass(make_config(0, 0, 64, 0, 10, 1), 3, 9);
+    finish_workload(first);
+  endtask
+
+  // The fill of tile s + 2 waits for the release of the bank of step s, so
+  // in a sustained run the interval between tile starts at ring_in is the
+  // step time.
+  task automatic finish_workload(int first_masked);
+    longint interval;
+    longint step_cycles;
+    longint masked_cycles;
+    wait_ring_idle(150000);
+    wait_results(100000);
+    step_cycles = 0;
+    for (int tile = 3; tile < 6 && tile < tile_start_edges.size(); tile++) begin
+      interval = tile_start_edges[tile] - tile_start_edges[tile - 1];
+      $display("unmasked tile %0d starts %0d cycles after tile %0d", tile, interval, tile - 1);
+      step_cycles = interval;
+    end
+    masked_cycles = 0;
+    for (int tile = first_masked + 3; tile < first_masked + 10 && tile < tile_start_edges.size(); tile++) begin
+      interval = tile_start_edges[tile] - tile_start_edges[tile - 1];
+      if (interval > masked_cycles) begin
+        masked_cycles = interval;
+      end
+    end
+    $display("FIGURE step_cycles %0d", step_cycles);
+    $display("FIGURE masked_step_cycles %0d", masked_cycles);
+    finish(1000);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "basic": test_basic();
+      "masked": test_masked();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "framing": test_framing();
+      "numerics": test_numerics();
+      "wrap": test_wrap();
+      "passes": test_passes();
+      "workload": test_workload();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  endtask
+
+  initial begin
+    longint unsigned seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "basic";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random = new(seed);
+    sender = new(DEPTH, random);
+    receiver = new(DEPTH, random);
+    monitor = new(0, CREDIT_LAG);
+    model = new();
+    edge_count = 0;
+    watchdog_edges = 400000;
+    errors = 0;
+    checks_on = 0;
+    reset_before = 0;
+    ring_reset = 1;
+    link_in_up = 0;
+    released_edge = 0;
+    first_resync_edge = -1;
+    ring_out_idle = 0;
+    host_in_stall = 0;
+    beats_taken = 0;
+    q_taken_edge = -10;
+    host_out_stall = 0;
+    host_out_hold_until = 0;
+    host_out_pending = 0;
+    result_count = 0;
+    passes_checked = 0;
+    mismatched_passes = 0;
+    next_config_present = 0;
+    pass_index = 0;
+    pass_tiles = 0;
+    pass_damaged = 0;
+    passes_expected = 0;
+    tile_extra_position = -1;
+    driven_flit = make_flit(FLIT_IDLE, '0);
+    ring_in_valid = 1'b0;
+    ring_in_type = '0;
+    ring_in_data = '0;
+    ring_out_credit = 1'b0;
+    host_in_valid = 1'b0;
+    host_in_data = '0;
+    host_out_ready = 1'b0;
+    rst_n = 1'b1;
+    wait_edges(2);
+    apply_reset(1, 6);
+    run_test();
+  end
+
+endmodule

@@ -1,0 +1,504 @@
+package rau_tb_pkg;
+
+  import rau_pkg::*;
+  import rau_model_pkg::*;
+
+  typedef struct {
+    logic [3:0]   kind;
+    logic [255:0] data;
+    int           mark;   // passes whose Q may be released once this flit is sent
+  } flit_t;
+
+  typedef struct {
+    flit_t  flit;
+    longint arrival;      // edge at which the unit took it from ring_in
+  } expected_flit_t;
+
+  // RANDOM SOURCE
+  // A private generator keeps every run the same in each simulator and
+  // independent of how the simulator seeds its own.
+  class random_source;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'hD1B5_4A32_D192_ED03;
+      if (state == 0) begin
+        state = 1;
+      end
+    endfunction
+
+    function longint unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state;
+    endfunction
+
+    function int below(int limit);
+      longint unsigned value;
+      value = next() % longint'(limit);
+      return int'(value);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    // E4M3 with an exponent field in [low, high], random sign, never NaN
+    function logic [7:0] e4m3(int low, int high);
+      logic [3:0] exponent;
+      logic [2:0] mantissa;
+      exponent = 4'(low + below(high - low + 1));
+      mantissa = 3'(below(8));
+      if (exponent == 4'd15 && mantissa == 3'd7) begin
+        mantissa = 3'd6;
+      end
+      return {1'(below(2)), exponent, mantissa};
+    endfunction
+
+    function logic [127:0] word(int low, int high);
+      logic [127:0] value;
+      for (int i = 0; i < 16; i++) begin
+        value[8*i +: 8] = e4m3(low, high);
+      end
+      return value;
+    endfunction
+  endclass
+
+  // FLITS AND CONFIGURATION
+  function automatic flit_t make_flit(logic [3:0] kind, logic [255:0] data);
+    flit_t flit;
+    flit.kind = kind;
+    flit.data = data;
+    flit.mark = 0;
+    return flit;
+  endfunction
+
+  function automatic logic [255:0] config_data(model_config_t cfg, logic [7:0] hop);
+    logic [255:0] data;
+    data = '0;
+    data[CFG_HOP_LSB +: 8] = hop;
+    data[CFG_QUERY_BASE_LSB +: 24] = cfg.query_base;
+    data[CFG_KEY_BASE_LSB +: 24] = cfg.key_base;
+    data[CFG_KEY_STEP_LSB +: 24] = cfg.key_step;
+    data[CFG_SPAN_LSB +: 24] = cfg.span;
+    data[CFG_STEPS_LSB +: 16] = cfg.steps;
+    data[CFG_CAUSAL_BIT] = cfg.causal;
+    return data;
+  endfunction
+
+  function automatic model_config_t make_config(int query_base, int key_base, int key_step,
+                                                int span, int steps, bit causal);
+    model_config_t cfg;
+    cfg.query_base = 24'(query_base);
+    cfg.key_base = 24'(key_base);
+    cfg.key_step = 24'(key_step);
+    cfg.span = 24'(span);
+    cfg.steps = 16'(steps);
+    cfg.causal = causal;
+    return cfg;
+  endfunction
+
+  // MASK CLASSES
+  // 0 none, 1 partial, 2 all
+  function automatic int step_class(model_config_t cfg, int step);
+    longint span;
+    longint position;
+    longint query_base;
+    span = (cfg.span == 0) ? 64'd16777216 : longint'(cfg.span);
+    position = (longint'(cfg.key_base) + longint'(step) * longint'(cfg.key_step)) % span;
+    query_base = longint'(cfg.query_base);
+    if (!cfg.causal || position + 63 <= query_base) begin
+      return 0;
+    end
+    if (position > query_base + 63) begin
+      return 2;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit config_valid(model_config_t cfg);
+    longint span;
+    span = (cfg.span == 0) ? 64'd16777216 : longint'(cfg.span);
+    return cfg.steps != 0 && cfg.steps <= 16384 && longint'(cfg.key_base) < span
+           && longint'(cfg.key_step) <= span;
+  endfunction
+
+  // RESYNC FLITS
+  function automatic logic [255:0] resync_data(int count);
+    logic [255:0] data;
+    data = '0;
+    data[3:0] = 4'(count);
+    return data;
+  endfunction
+
+  function automatic int resync_count(logic [255:0] data);
+    return int'(data[3:0]);
+  endfunction
+
+  // UPSTREAM NEIGHBOUR
+  // An instance's sending side seen from its output pins. The bench decides
+  // at edge e for wire cycle e + 1, which is the instance's launch decision
+  // in cycle e - 2. A credit pulse on the wire in cycle y reaches the count
+  // for the decision in y + 3, so here it can be spent from edge y + 5, and
+  // a RESYNC snapshot at edge e counts the pulses up to wire cycle e - 3.
+  class ring_sender;
+    int           depth;
+    flit_t        pending[$];
+    int           idle_percent;
+    bit           paused;
+    int           marks_sent;
+    longint       base;        // count after the last reset of this sender
+    longint       pulses;      // pulses taken since then
+    longint       sent;        // flits launched since then
+    longint       recent[$];   // wire cycles of the latest pulses
+    int           idle;        // decisions in a row with nothing launched
+    longint       quiet_until; // no decision before this edge
+    bit           resync_due;
+    longint       resync_at;   // a forced RESYNC at this edge, or -1
+    longint       resyncs_sent;
+    random_source random;
+
+    function new(int depth, random_source random);
+      this.depth = depth;
+      this.random = random;
+      idle_percent = 0;
+      paused = 0;
+      marks_sent = 0;
+      base = 0;
+      pulses = 0;
+      sent = 0;
+      idle = 0;
+      quiet_until = 0;
+      resync_due = 1;
+      resync_at = -1;
+      resyncs_sent = 0;
+    endfunction
+
+    // Reset of this sender, released so that its first decision is at edge first
+    function void reset_state(longint first);
+      base = 0;
+      pulses = 0;
+      sent = 0;
+      recent.delete();
+      idle = 0;
+      resync_due = 1;
+      quiet_until = first;
+      pending.delete();
+    endfunction
+
+    function longint pulses_before(longint cycle);
+      longint count;
+      count = pulses;
+      foreach (recent[i]) begin
+        if (recent[i] > cycle) begin
+          count--;
+        end
+      end
+      return count;
+    endfunction
+
+    // Credits held, pulses in flight included
+    function longint total();
+      return base + pulses - sent;
+    endfunction
+
+    function longint usable(longint at);
+      return base + pulses_before(at - 5) - sent;
+    endfunction
+
+    function longint snapshot(longint at);
+      return base + pulses_before(at - 3) - sent;
+    endfunction
+
+    function void cycle(longint at, bit credit, output bit valid, output flit_t flit);
+      valid = 0;
+      flit = make_flit(FLIT_IDLE, '0);
+      if (credit) begin
+        pulses++;
+        recent.push_back(at);
+      end
+      while (recent.size() != 0 && recent[0] < at - 8) begin
+        void'(recent.pop_front());
+      end
+      if (at < quiet_until) begin
+        return;
+      end
+
+      // Data flits first; a RESYNC only takes an idle cycle
+      if (!paused && pending.size() != 0 && usable(at) > 0 && at != resync_at
+          && !(idle_percent != 0 && random.chance(idle_percent))) begin
+        flit = pending.pop_front();
+        valid = 1;
+        sent++;
+        idle = 0;
+        if (flit.mark > marks_sent) begin
+          marks_sent = flit.mark;
+        end
+        return;
+      end
+      if (resync_due || idle >= 15 || at == resync_at) begin
+        flit = make_flit(FLIT_RESYNC, resync_data(int'(snapshot(at))));
+        valid = 1;
+        resync_due = 0;
+        resyncs_sent++;
+        idle = 0;
+        return;
+      end
+      idle++;
+    endfunction
+  endclass
+
+  // DOWNSTREAM NEIGHBOUR
+  // An instance's receiving side seen from its input pins: an input FIFO of
+  // D flits drained at a rate the test sets, and the credit rules. A flit
+  // sampled at edge w can leave the FIFO from edge w + 1; the pulse for a
+  // freed entry is driven at the same edge, for wire cycle w + 2.
+  typedef struct {
+    flit_t  flit;
+    longint arrival;
+  } stored_flit_t;
+
+  class ring_receiver;
+    int           depth;
+    stored_flit_t fifo[$];
+    int           upstream;    // credits held upstream or in flight
+    bit           ready;
+    bit           settled;     // no reset on the link since the last RESYNC
+    longint       released;    // first edge after this receiver's reset
+    longint       grants[$];   // wire cycles of the latest pulses
+    int           drain_percent;
+    bit           withhold;    // stop draining
+    bit           grant_hold;  // stop granting with entries free
+    longint       received;
+    longint       dropped;
+    longint       resyncs;
+    string        error;
+    random_source random;
+
+    function new(int depth, random_source random);
+      this.depth = depth;
+      this.random = random;
+      drain_percent = 100;
+      withhold = 0;
+      grant_hold = 0;
+      received = 0;
+      dropped = 0;
+      resyncs = 0;
+      reset_state(0);
+    endfunction
+
+    function void reset_state(longint first);
+      fifo.delete();
+      grants.delete();
+      upstream = 0;
+      ready = 0;
+      settled = 0;
+      released = first;
+    endfunction
+
+    function int grants_since(longint cycle);
+      int count;
+      count = 0;
+      foreach (grants[i]) begin
+        if (grants[i] >= cycle) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Returns 0 on a protocol error, described in error
+    function bit cycle(longint at, bit valid, flit_t flit, output bit credit);
+      stored_flit_t entry;
+      int           taken;
+      bit           fine;
+      fine = 1;
+      error = "";
+      credit = 0;
+
+      // Drain and grant for the next wire cycle
+      if (!withhold && fifo.size() != 0 && fifo[0].arrival < at
+          && (drain_percent >= 100 || random.chance(drain_percent))) begin
+        void'(fifo.pop_front());
+      end
+      if (ready && !grant_hold && fifo.size() + upstream < depth) begin
+        upstream++;
+        credit = 1;
+        grants.push_back(at + 1);
+      end
+      while (grants.size() != 0 && grants[0] < at - 8) begin
+        void'(grants.pop_front());
+      end
+
+      // Flit sampled at this edge
+      if (valid && flit.kind == FLIT_RESYNC) begin
+        if (at + 1 - released >= 4) begin
+          taken = resync_count(flit.data) + grants_since(at - 3);
+          if (settled && taken != upstream) begin
+            error = $sformatf("RESYNC on a settled link gives %0d credits upstream, %0d expected",
+                              taken, upstream);
+            fine = 0;
+          end
+          if (taken + fifo.size() > depth) begin
+            error = $sformatf("RESYNC gives %0d credits upstream with %0d flits stored", taken,
+                              fifo.size());
+            fine = 0;
+          end
+          upstream = taken;
+          ready = 1;
+          settled = 1;
+          resyncs++;
+        end
+      end else if (valid && !ready) begin
+        dropped++;
+      end else if (valid) begin
+        if (upstream == 0) begin
+          error = "flit arrived without credit";
+          fine = 0;
+        end else begin
+          upstream--;
+        end
+        if (fifo.size() >= depth) begin
+          error = "flit arrived with the FIFO full";
+          fine = 0;
+        end else begin
+          entry.flit = flit;
+          entry.arrival = at;
+          fifo.push_back(entry);
+          received++;
+        end
+      end
+      return fine;
+    endfunction
+  endclass
+
+  // PASS-THROUGH CHECK
+  // Predicts ring_out from ring_in: every forwarded flit is launched one
+  // edge after it arrives, or at the first later edge at which the launch
+  // stage is free and the unit holds a credit, and leaves three edges after
+  // launch. A credit pulse sampled at edge c counts from edge c + lag.
+  class ring_monitor;
+    int             base;     // credits the unit held at restart
+    int             lag;
+    expected_flit_t expected[$];
+    longint         credit_edges[$];
+    longint         usable_credits;
+    longint         emitted;
+    longint         last_launch;
+    bit             enabled;
+    bit             dropping;  // unit reset, no tile start taken since
+    int             errors;
+    longint         forwarded;
+
+    function new(int base, int lag);
+      this.lag = lag;
+      errors = 0;
+      forwarded = 0;
+      restart(0, base);
+      dropping = 0;
+    endfunction
+
+    // Called when the unit's downstream link starts again
+    function void restart(longint at, int base);
+      this.base = base;
+      expected.delete();
+      // Pulses from wire cycle at - 3 on are not in the snapshot
+      while (credit_edges.size() != 0 && credit_edges[0] < at - 3) begin
+        void'(credit_edges.pop_front());
+      end
+      usable_credits = 0;
+      emitted = 0;
+      last_launch = at;
+      enabled = 1;
+    endfunction
+
+    // The unit is reset: what is inside is lost and nothing leaves until
+    // its RESYNC flit
+    function void stop();
+      expected.delete();
+      credit_edges.delete();
+      enabled = 0;
+      dropping = 1;
+    endfunction
+
+    function void arrive(flit_t flit, longint at);
+      expected_flit_t entry;
+      if (flit.kind == FLIT_RESYNC) begin
+        return;
+      end
+      if (dropping && flit.kind != FLIT_KEY_PASS && flit.kind != FLIT_KEY_TILE) begin
+        return;
+      end
+      dropping = 0;
+      if (flit.kind == FLIT_CONFIG) begin
+        if (flit.data[CFG_HOP_LSB +: 8] == 8'd0) begin
+          return;
+        end
+        flit.data[CFG_HOP_LSB +: 8] = flit.data[CFG_HOP_LSB +: 8] - 8'd1;
+      end
+      entry.flit = flit;
+      entry.arrival = at;
+      expected.push_back(entry);
+    endfunction
+
+    function void credit(longint at);
+      credit_edges.push_back(at);
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= 20) begin
+        $display("BENCH FAIL ring_out: %s", text);
+      end
+    endfunction
+
+    // Output sampled at edge
+    function void observe(longint at, bit valid, logic [3:0] kind, logic [255:0] data);
+      longint launch;
+      longint earliest;
+      bit     has_credit;
+      launch = at - 3;
+      while (credit_edges.size() != 0 && credit_edges[0] + lag <= launch) begin
+        void'(credit_edges.pop_front());
+        usable_credits++;
+      end
+      has_credit = longint'(base) + usable_credits - emitted > 0;
+      if (!enabled) begin
+        if (valid) begin
+          fail($sformatf("flit of type %0d at edge %0d while the link is down", kind, at));
+        end
+        return;
+      end
+      if (valid) begin
+        if (expected.size() == 0) begin
+          fail($sformatf("unexpected flit of type %0d at edge %0d", kind, at));
+        end else begin
+          if (expected[0].flit.kind != kind || expected[0].flit.data != data) begin
+            fail($sformatf("edge %0d: type %0d data %h, expected type %0d data %h (arrived at edge %0d)",
+                           at, kind, data, expected[0].flit.kind, expected[0].flit.data,
+                           expected[0].arrival));
+          end else if (at < expected[0].arrival + 4) begin
+            fail($sformatf("edge %0d: flit arrived at edge %0d left early", at, expected[0].arrival));
+          end
+          void'(expected.pop_front());
+        end
+        emitted++;
+        forwarded++;
+        last_launch = launch;
+      end else if (expected.size() != 0) begin
+        earliest = expected[0].arrival + 1;
+        if (earliest < last_launch + 1) begin
+          earliest = last_launch + 1;
+        end
+        if (launch >= earliest && has_credit) begin
+          fail($sformatf("edge %0d: flit that arrived at edge %0d held although the unit had a credit",
+                         at, expected[0].arrival));
+          // Resume prediction after the first report
+          last_launch = launch;
+        end
+      end
+    endfunction
+  endclass
+
+endpackage
