@@ -92,7 +92,7 @@ early: $(PLACE_DEF)
 
 check-floorplan: $(PLACE_DEF)
 	@$(flow_env) $(CHECK_RUN) checks/floorplan_check.tcl > $(FLOW_DIR)/floorplan_check.log 2>&1; status=$$?; \
-	grep -v '^\[INFO\|^read ' $(FLOW_DIR)/floorplan_check.log; exit $$status
+	grep -v '^\[INFO\|^\[WARNING STA-1212\|^read ' $(FLOW_DIR)/floorplan_check.log; exit $$status
 
 eqcheck: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	$(EQUIV_CMD)
