@@ -18,7 +18,7 @@ TNS (ps)                              -14.9        0.0
 u_qk stage spread (ps)                263.4        49.3
 u_pv stage spread (ps)                141.4        91.4
 Engine registers over 24 loads        39           3
-SLVT after placement                  6.7%         8.1%
+SLVT after placement                  not counted  8.1%
 ====================================  ===========  ===========
 
 Every unit now meets setup at SS on estimated wires; the tightest is u_merge (2.7 ps, from
