@@ -2,7 +2,6 @@
 DESIGN_TOP   ?= rau
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 FUNC_SDC     := constraints/rau_func.sdc
-SHIFT_SDC    := constraints/rau_shift.sdc
 SYNTH_DIR    ?= build/synth
 FLOW_DIR     ?= build/flow
 
@@ -18,7 +17,6 @@ corner_libs   = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO
                   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
                   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
 SLOW_LIBS    := $(call corner_libs,SS)
-FAST_LIBS    := $(call corner_libs,FF)
 SIGNOFF_DIR  ?= /opt/signoff
 
 # CELLS
