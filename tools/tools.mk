@@ -24,6 +24,11 @@ SYNTH_CMD = @mkdir -p $(SYNTH_DIR) && $(synth_env) $(SYNTH_TOOL) tools/synth.tcl
 pnr_run = @mkdir -p $(FLOW_DIR) && $(flow_env) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(2) \
 	> $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 
+# CLOCK TREE
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. 25 ps keeps the
+# registers on port paths well inside signoff's 30 ps of the mean arrival.
+TREE_OPTIONS ?= -max_skew 25
+
 # CHECKS
 CHECK_RUN = $(STA_TOOL) -threads $(THREADS) -no_splash -exit
 
