@@ -17,7 +17,9 @@ corner_libs   = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO
                   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
                   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
 SLOW_LIBS    := $(call corner_libs,SS)
+FAST_LIBS    := $(call corner_libs,FF)
 SIGNOFF_DIR  ?= /opt/signoff
+PYTHON_EXE   ?= python3
 
 # CELLS
 # Flops without a scan twin, latches and scan flops stay out of synthesis, so that every register
@@ -33,13 +35,29 @@ PLACE_ODB      := $(FLOW_DIR)/3_place.odb
 PLACE_DEF      := $(FLOW_DIR)/3_place.def
 PLACED_DEF     := $(PLACE_DEF)
 PLACE_NETLIST  := $(FLOW_DIR)/3_place.v
+CTS_ODB        := $(FLOW_DIR)/4_cts.odb
+CTS_DEF        := $(FLOW_DIR)/4_cts.def
+CTS_NETLIST    := $(FLOW_DIR)/4_cts.v
+GRT_ODB        := $(FLOW_DIR)/5_1_grt.odb
+GRT_DEF        := $(FLOW_DIR)/5_1_grt.def
+ROUTE_ODB      := $(FLOW_DIR)/5_2_route.odb
+ROUTE_DEF      := $(FLOW_DIR)/5_2_route.def
+FINAL_ODB      := $(FLOW_DIR)/6_final.odb
+FINAL_DIR      := $(FLOW_DIR)/final
+FINAL_DEF      := $(FINAL_DIR)/$(DESIGN_TOP).def
+FINAL_NETLIST  := $(FINAL_DIR)/$(DESIGN_TOP).v
+FINAL_SPEF     := $(FINAL_DIR)/$(DESIGN_TOP).spef
+FINAL_GDS      := $(FINAL_DIR)/$(DESIGN_TOP).gds
 
 flow_env = DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \
-	CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
+	CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	MACRO_LIBS="$(MACRO_LIBS)" PNR_DONT_USE="$(PNR_DONT_USE)" FUNC_SDC=$(FUNC_SDC) \
 	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_DIR=$(FLOW_DIR) FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACE_ODB=$(PLACE_ODB) PLACE_DEF=$(PLACE_DEF) \
-	PLACE_NETLIST=$(PLACE_NETLIST)
+	PLACE_NETLIST=$(PLACE_NETLIST) CTS_ODB=$(CTS_ODB) CTS_DEF=$(CTS_DEF) CTS_NETLIST=$(CTS_NETLIST) \
+	GRT_ODB=$(GRT_ODB) GRT_DEF=$(GRT_DEF) ROUTE_ODB=$(ROUTE_ODB) ROUTE_DEF=$(ROUTE_DEF) \
+	FINAL_ODB=$(FINAL_ODB) FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) \
+	TREE_OPTIONS="$(TREE_OPTIONS)"
 
 # STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a
@@ -51,7 +69,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-test eqcheck picture FORCE
+.PHONY: synth floorplan place cts grt route final gds early check-floorplan check-floorplan-test eqcheck picture FORCE
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
@@ -84,6 +102,64 @@ $(PLACE_ODB): $(FLOW_DIR)/place.stamp
 
 place: $(PLACE_ODB)
 
+# CLOCK TREE
+CTS_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/cts.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl
+
+$(FLOW_DIR)/cts.stamp: $(PLACE_ODB) $(FUNC_SDC) $(CTS_SCRIPTS) FORCE
+	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)" "$(TREE_OPTIONS)")
+
+$(CTS_ODB): $(FLOW_DIR)/cts.stamp
+	$(call pnr_run,cts,flow/cts.tcl)
+
+cts: $(CTS_ODB)
+
+# GLOBAL ROUTE
+GRT_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/grt.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl
+
+$(FLOW_DIR)/grt.stamp: $(CTS_ODB) $(FUNC_SDC) $(GRT_SCRIPTS) FORCE
+	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)")
+
+$(GRT_ODB): $(FLOW_DIR)/grt.stamp
+	$(call pnr_run,grt,flow/grt.tcl)
+
+grt: $(GRT_ODB)
+
+# DETAILED ROUTE
+ROUTE_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/route.tcl
+
+$(FLOW_DIR)/route.stamp: $(GRT_ODB) $(FUNC_SDC) $(ROUTE_SCRIPTS) FORCE
+	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)")
+
+$(ROUTE_ODB): $(FLOW_DIR)/route.stamp
+	$(call pnr_run,route,flow/route.tcl)
+
+route: $(ROUTE_ODB)
+
+# FINAL
+FINAL_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/final.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl
+
+$(FLOW_DIR)/final.stamp: $(ROUTE_ODB) $(FUNC_SDC) $(FINAL_SCRIPTS) FORCE
+	$(call stamp,"$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)")
+
+$(FINAL_ODB): $(FLOW_DIR)/final.stamp
+	$(call pnr_run,final,flow/final.tcl)
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_ODB)
+
+final: $(FINAL_ODB)
+
+# GDS
+# The cells' own layouts replace their LEF views; the SRAMs have no layout in the kit and stay
+# black boxes.
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	@$(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(FINAL_DEF) \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-boxes $(MACRO_NAMES) \
+		--out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
+
+gds: $(FINAL_GDS)
+
 # CHECKS
 early: $(PLACE_DEF)
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACE_DEF)
@@ -101,7 +177,12 @@ $(PICTURE_PNG): $(PLACE_DEF) flow/picture.tcl
 	@$(flow_env) PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 	$(CHECK_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
-picture: $(PICTURE_PNG)
+ROUTED_PNG := $(FINAL_DIR)/$(DESIGN_TOP).png
+$(ROUTED_PNG): $(FINAL_DEF) flow/picture.tcl
+	@$(flow_env) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 PICTURE_DENSITY=0 QT_QPA_PLATFORM=offscreen \
+	$(CHECK_RUN) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
+
+picture: $(PICTURE_PNG) $(ROUTED_PNG)
 
 # The floorplan check must fail on a turned SRAM and on a missing layout.
 check-floorplan-test: $(PLACE_DEF)

@@ -1,5 +1,8 @@
 # Setup at the slow corner, with the derates and uncertainty of the constraints. Times in ps.
 set reports $::env(FLOW_DIR)/reports
+if {[info exists report_stage]} {
+    set reports $reports/$report_stage
+}
 file mkdir $reports
 set units {u_ring u_host u_sched u_qk u_pv u_softmax u_merge u_reset
            u_q_sram u_k_sram_a u_k_sram_b u_v_sram_a u_v_sram_b u_o_sram_lo u_o_sram_hi u_stat_rf}
@@ -20,6 +23,10 @@ proc unit_of {name} {
 set summary [open $reports/summary.txt w]
 puts $summary [format "wns_ps %.1f" [worst_slack -max]]
 puts $summary [format "tns_ps %.1f" [total_negative_slack -max]]
+if {[info exists ::clock_tree_built]} {
+    puts $summary [format "hold_ps %.1f" [worst_slack -min]]
+    puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+}
 puts $summary [format "instances %d" [llength [$block getInsts]]]
 set flavours [dict create L 0 R 0 SL 0]
 foreach inst [$block getInsts] {
@@ -33,6 +40,10 @@ puts $summary [format "cells %d, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%% (at most 32
                    {*}[lmap flavour {L R SL} {expr {100.0 * [dict get $flavours $flavour] / $cells}}]]
 close $summary
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/worst_paths.txt
+if {[info exists ::clock_tree_built]} {
+    report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/hold_paths.txt
+    report_clock_skew > $reports/clock_skew.txt
+}
 
 # SLACK BY ENDPOINT
 set slack_at {}

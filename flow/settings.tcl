@@ -27,3 +27,19 @@ set clock_layers M4-M7
 
 # SCAN
 set scan_chains 16
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_lead 25.0        ;# SRAM clock pins ahead of the mean register arrival, ps
+set hold_margin 10.0
+set macro_buffer_guess 20.0      ;# ps, before it is measured
+set tap_distance_cost 0.1        ;# ps per um of wire to the tap
+
+# GLOBAL ROUTE
+set route_adjustments {M2 0.15 M3-M7 0.2}
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

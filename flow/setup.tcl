@@ -1,6 +1,18 @@
 # LIBRARIES
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# From the clock tree on, a stage times SS and FF together. The SRAM views are typical only and
+# serve both corners.
+if {[info exists ::timing_corners]} {
+    define_corners ss ff
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner ss $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner ff $lib
+    }
+} else {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 # CONSTRAINTS

@@ -1,0 +1,173 @@
+# CLOCK ARRIVALS
+# Arrivals are taken midway between the early and the late rising edge, in ps, as the port
+# budgets count them.
+proc pin_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc is_clock_gate {pin} {
+    return [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]
+}
+
+proc register_arrivals {corner} {
+    set macros {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [string map {\\ {}} [$inst getName]]
+        }
+    }
+    set found {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        if {[get_full_name [get_cells -of_objects $pin]] in $macros || [is_clock_gate $pin]} {
+            continue
+        }
+        set arrival [pin_arrival $pin $corner]
+        if {$arrival ne ""} {
+            dict set found [get_full_name $pin] $arrival
+        }
+    }
+    return $found
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc mean_register_arrival {corner} {
+    return [mean_of [dict values [register_arrivals $corner]]]
+}
+
+# {net arrival x y} at the input and the output of every buffer of the tree
+proc clock_taps {corner} {
+    set taps {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || ![regexp {^BUF} [$master getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach pin {A Y} {
+            set net [[$inst findITerm $pin] getNet]
+            set arrival [pin_arrival [get_pins [$inst getName]/$pin] $corner]
+            if {$net ne "NULL" && $arrival ne ""} {
+                lappend taps $net $arrival $x $y
+            }
+        }
+    }
+    return $taps
+}
+
+proc macro_clock_terms {} {
+    set terms {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] eq "CLOCK"} {
+                lappend terms $term
+            }
+        }
+    }
+    return $terms
+}
+
+# Each SRAM clock pin against the registers that launch into its inputs, at both corners.
+proc report_clock_arrivals {file} {
+    set out [open $file w]
+    foreach corner $::timing_corners {
+        set registers [register_arrivals $corner]
+        set values [dict values $registers]
+        set mean [mean_of $values]
+        puts $out [format "corner %s: %d registers, mean %.1f ps, earliest %.1f, latest %.1f" $corner \
+                       [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        puts $out [format "  %-28s %10s %12s %10s %8s" pin arrival launchers launch_ps lead_ps]
+        foreach term [macro_clock_terms] {
+            set inst [$term getInst]
+            set name [$inst getName]
+            set pin [get_pins $name/[[$term getMTerm] getName]]
+            set inputs {}
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getSigType] ne "CLOCK"} {
+                    lappend inputs [get_pins $name/[[$input getMTerm] getName]]
+                }
+            }
+            set launch {}
+            foreach start [get_fanin -to $inputs -startpoints_only] {
+                set start_name [get_full_name $start]
+                if {[dict exists $registers $start_name]} {
+                    lappend launch [dict get $registers $start_name]
+                }
+            }
+            set arrival [pin_arrival $pin $corner]
+            if {![llength $launch] || $arrival eq ""} {
+                puts $out [format "  %-28s %10s" [get_full_name $pin] unclocked]
+                continue
+            }
+            set launch_mean [mean_of $launch]
+            puts $out [format "  %-28s %10.1f %12d %10.1f %8.1f" [get_full_name $pin] $arrival [llength $launch] \
+                           $launch_mean [expr {$launch_mean - $arrival}]]
+        }
+    }
+    close $out
+}
+
+# Hold buffers on SRAM input nets, traced back from each input through the cells that the
+# hold repair added.
+proc count_macro_hold_buffers {before file} {
+    set old [dict create]
+    foreach name $before {
+        dict set old $name 1
+    }
+    set added 0
+    foreach inst [$::block getInsts] {
+        if {![dict exists $old [$inst getName]]} {
+            incr added
+        }
+    }
+    set on_macros [dict create]
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+                continue
+            }
+            set net [$term getNet]
+            while {$net ne "NULL"} {
+                set driver NULL
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                if {$driver eq "NULL" || [dict exists $old [$driver getName]]} {
+                    break
+                }
+                dict set on_macros [$driver getName] [$inst getName]
+                set input [$driver findITerm A]
+                set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+            }
+        }
+    }
+    set out [open $file w]
+    puts $out "cells added by hold repair: $added"
+    puts $out "of them on SRAM input nets: [dict size $on_macros]"
+    set by_macro {}
+    dict for {buffer macro} $on_macros {
+        dict incr by_macro $macro
+    }
+    dict for {macro count} $by_macro {
+        puts $out [format "  %-24s %d" $macro $count]
+    }
+    close $out
+}

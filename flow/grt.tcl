@@ -1,0 +1,53 @@
+set timing_corners {ss ff}
+source flow/setup.tcl
+source flow/settings.tcl
+source flow/clock_arrival.tcl
+
+read_db $::env(CTS_ODB)
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $::env(PNR_DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports/5_1_grt
+file mkdir $reports
+
+# GLOBAL ROUTE
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "after global route: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# TIMING REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so this only proves that none apply.
+set antennas [check_antennas -report_file $reports/antennas.txt]
+if {$antennas > 0} {
+    stage_error "$antennas antenna violations after global route"
+}
+
+# CHECKS
+source flow/macro_check.tcl
+check_constrained
+
+write_db $::env(GRT_ODB)
+write_def $::env(GRT_DEF)
+
+# REPORTS
+estimate_parasitics -global_routing
+report_clock_arrivals $reports/arrivals.txt
+set report_stage 5_1_grt
+source flow/reports.tcl
