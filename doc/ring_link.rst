@@ -376,11 +376,28 @@ input register, the FIFO occupancy, ``upstream``, the grant register and its
 seven-cycle history, the RESYNC wait of rule L5, the drop mode and bank
 withholding with the hold of rule A5. It checks rule C6, the RESYNC arithmetic
 of rules L4, L5 and L7, and that a full-rate stream with one pass start never
-waits for credit. It uses tiles of 12 flits, all unmasked, one reset of either
+waits for credit. It uses tiles of 11 flits, all unmasked, one reset of either
 side per run and one RESYNC in flight. The sender may send a RESYNC in any idle
 cycle from r+2 on, which includes the timer of rule L3. It leaves out records,
 framing and the downstream link (credit toward the next instance is a free
 input). It has no liveness property.
+
+=============================  =============  =====  =========================================
+Run                            States         Time   Result
+=============================  =============  =====  =========================================
+ring_link                      3,304,925      92 s   no error, liveness proved
+ring_port                      17,295,237     176 s  no error
+ring_link, broken              3-step trace   < 1 s  credit pulse beyond depth
+ring_port, broken              18-step trace  < 1 s  RESYNC changed a consistent credit count
+ring_port, D = 9, by hand      20-step trace  101 s  full-rate stream starved of credit
+=============================  =============  =====  =========================================
+
+In the broken message model a reset receiver grants its whole FIFO without
+waiting for the RESYNC. In the broken pipeline model the receiver adds one
+grant too few (six history bits instead of seven). The pipeline model at
+D = 10 with tiles of 12 flits and CONFIG flits ran past the time limit, so
+CONFIG flits are left to the message model (a consumed CONFIG frees its
+entry exactly as a discarded flit does).
 
 Counterexamples and bench cases
 -------------------------------

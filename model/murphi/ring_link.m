@@ -61,7 +61,7 @@ var
   ready: array [receiver_t] of boolean;
 
   -- INSTANCES
-  dropping: array [instance_t] of boolean;       -- after reset, until a tile start
+  dropping: array [instance_t] of boolean;       -- after reset, KEY and VALUE until a tile start
   gap_pending: array [instance_t] of boolean;
   frame: array [instance_t] of frame_t;
   tile: array [instance_t] of tile_t;
@@ -503,12 +503,12 @@ ruleset r: receiver_t do
         sink_held := sink_held + 1;
         sink_check(f);
 
-      elsif dropping[r] & f.kind != KEY_PASS & f.kind != KEY_TILE then
+      elsif dropping[r] & (f.kind = KEY | f.kind = VALUE) then
         ever_dropped := true;
         gap_pending[r] := true;
 
       else
-        dropping[r] := false;
+        if f.kind = KEY_PASS | f.kind = KEY_TILE then dropping[r] := false; endif;
         if f.kind = CONFIG then
           if f.hop = 0 then
             copy_valid[r] := true;

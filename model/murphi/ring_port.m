@@ -1,23 +1,24 @@
 -- Ring port pipeline of one instance and its upstream sender, cycle by cycle.
 
 const
-  DEPTH: 8;               -- input FIFO entries, credits per link
-  TILE: 10;               -- flits per tile, more than DEPTH
-  HISTORY: 5;             -- credit register values a RESYNC must add
-  SETTLE: 4;              -- cycles out of reset before a RESYNC is taken
+  DEPTH: 10;              -- input FIFO entries, credits per link
+  TILE: 11;               -- flits per tile, more than DEPTH
+  WINDOW: 7;              -- earlier grants a RESYNC must add, besides the current one
+  SETTLE: 7;              -- cycles out of reset before a RESYNC is taken
+  SENDER_SETTLE: 2;       -- cycles out of reset before a RESYNC may be decided
   RESETS: 1;              -- lone resets in one run
-  BROKEN: 0;              -- 1: the receiver adds one pulse too few on RESYNC
+  BROKEN: 0;              -- 1: the receiver adds one grant too few on RESYNC
 
 type
   count_t: 0..DEPTH;
   index_t: 0..TILE - 1;
-  kind_t: enum { EMPTY, TILE_START, TILE_FLIT, CONFIG, RESYNC };
-  action_t: enum { IDLE, SEND_TILE, SEND_CONFIG, SEND_RESYNC };
+  kind_t: enum { EMPTY, PASS_START, TILE_START, TILE_FLIT, RESYNC };
+  action_t: enum { IDLE, SEND_TILE, SEND_PASS, SEND_RESYNC };
 
   flit_t: record
     kind: kind_t;
     snapshot: count_t;    -- RESYNC only
-    fresh: boolean;       -- RESYNC sent after the sender's last reset
+    fresh: boolean;       -- RESYNC decided after the sender's last reset
   end;
 
 var
@@ -29,19 +30,21 @@ var
   sender_middle: flit_t;
   sender_output: flit_t;
   sender_position: index_t;                   -- next tile flit to send
-  sender_reset: boolean;
+  sender_age: 0..SENDER_SETTLE;               -- cycles since the sender's reset
+  sender_reset: boolean;                      -- reset high in this cycle
+  pass_sent: boolean;                         -- one pass start per full-rate run
 
   -- RECEIVING INSTANCE
   input_flit: flit_t;                         -- input register
   fifo_count: count_t;
-  upstream: count_t;                          -- credits upstream plus in flight
+  upstream: count_t;                          -- credits upstream, in flight and the input flit
   credit_output: boolean;                     -- ring_in_credit register
-  credit_history: array [1..HISTORY - 1] of boolean;
+  grant_history: array [1..WINDOW] of boolean; -- grants of the last WINDOW cycles, newest first
   ready: boolean;
   dropping: boolean;
-  settled: 0..SETTLE;
-  receiver_reset: boolean;
-  tile_index: index_t;                        -- next flit of the tile
+  guard: 0..SETTLE;                           -- RESYNC ignored while non-zero
+  receiver_reset: boolean;                    -- reset high in this cycle
+  tile_index: index_t;                        -- position of the tile flit expected next
   filling: boolean;
   banks_full: 0..2;
 
@@ -63,7 +66,12 @@ end;
 
 function carries_credit(f: flit_t): boolean;
 begin
-  return f.kind = TILE_START | f.kind = TILE_FLIT | f.kind = CONFIG;
+  return f.kind != EMPTY & f.kind != RESYNC;
+end;
+
+function is_tile_start(f: flit_t): boolean;
+begin
+  return f.kind = PASS_START | f.kind = TILE_START;
 end;
 
 function flits_in_flight(): 0..4;
@@ -73,11 +81,16 @@ begin
   if carries_credit(sender_launch) then c := c + 1; endif;
   if carries_credit(sender_middle) then c := c + 1; endif;
   if carries_credit(sender_output) then c := c + 1; endif;
-  if carries_credit(input_flit) & !receiver_reset then c := c + 1; endif;
+  if carries_credit(input_flit) then c := c + 1; endif;
   return c;
 end;
 
--- The sender's idle timer is longer than the link, so at most one RESYNC
+function pulses_in_flight(): 0..3;
+begin
+  return (credit_east ? 1 : 0) + (credit_middle ? 1 : 0) + (credit_output ? 1 : 0);
+end;
+
+-- The sender's RESYNC timer is longer than the link, so at most one RESYNC
 -- is ever in flight.
 function resync_in_flight(): boolean;
 begin
@@ -85,15 +98,13 @@ begin
          | sender_output.kind = RESYNC | input_flit.kind = RESYNC;
 end;
 
-function pulses_to_add(): 0..HISTORY;
-var c: 0..HISTORY;
+function earlier_grants(): 0..WINDOW;
+var c: 0..WINDOW;
 begin
   c := 0;
-  if credit_output then c := c + 1; endif;
-  for i: 1..HISTORY - 1 do
-    if credit_history[i] then c := c + 1; endif;
+  for i: 1..WINDOW do
+    if grant_history[i] & (BROKEN = 0 | i < WINDOW) then c := c + 1; endif;
   endfor;
-  if BROKEN = 1 & credit_history[HISTORY - 1] then c := c - 1; endif;
   return c;
 end;
 
@@ -101,8 +112,10 @@ end;
 
 ruleset action: action_t; downstream: boolean; release: boolean; event: 0..2 do
   rule "clock"
-    (action != SEND_TILE & action != SEND_CONFIG | sender_credits > 0 & !sender_reset)
-    & (action != SEND_RESYNC | !sender_reset & !resync_in_flight())
+    (action != SEND_TILE & action != SEND_PASS | sender_credits > 0 & !sender_reset)
+    & (action != SEND_PASS | sender_position = 0 & !pass_sent)
+    & (action != SEND_RESYNC
+       | !sender_reset & sender_age = SENDER_SETTLE & !resync_in_flight())
     & (!release | banks_full > 0)
     & (event = 0 | resets_left > 0 | event = 1 & receiver_reset | event = 2 & sender_reset)
   ==>
@@ -110,12 +123,13 @@ ruleset action: action_t; downstream: boolean; release: boolean; event: 0..2 do
     arrival: flit_t;
     next_launch: flit_t;
     next_credits: count_t;
-    next_upstream: 0..DEPTH + HISTORY;
+    next_upstream: 0..DEPTH + WINDOW + 1;
     next_count: count_t;
+    live: boolean;
     forward: boolean;
     launched: boolean;
-    owed: 0..DEPTH;
     to_come: 0..TILE;
+    hold: boolean;
     withhold: boolean;
     grant: boolean;
     pulse: boolean;
@@ -123,9 +137,10 @@ ruleset action: action_t; downstream: boolean; release: boolean; event: 0..2 do
     if smooth then
       assert sender_credits > 0 "full-rate stream starved of credit";
     endif;
-    if action != SEND_TILE | !downstream | event != 0 then
+    if action != SEND_TILE & action != SEND_PASS | !downstream | event != 0 then
       smooth := false;
     endif;
+    if !smooth then pass_sent := true; endif;
     pulse := credit_output;
 
     -- SENDER LAUNCH DECISION
@@ -133,53 +148,70 @@ ruleset action: action_t; downstream: boolean; release: boolean; event: 0..2 do
     next_credits := sender_credits;
     if !sender_reset then
       switch action
-      case SEND_TILE:
-        next_launch.kind := (sender_position = 0) ? TILE_START : TILE_FLIT;
+      case SEND_TILE, SEND_PASS:
+        if action = SEND_PASS then
+          next_launch.kind := PASS_START;
+          pass_sent := true;
+        elsif sender_position = 0 then
+          next_launch.kind := TILE_START;
+        else
+          next_launch.kind := TILE_FLIT;
+        endif;
         next_credits := next_credits - 1;
         sender_position := (sender_position = TILE - 1) ? 0 : sender_position + 1;
-      case SEND_CONFIG:
-        next_launch.kind := CONFIG;
-        next_credits := next_credits - 1;
       case SEND_RESYNC:
         next_launch.kind := RESYNC;
         next_launch.fresh := true;
-        next_launch.snapshot := sender_credits
-                                + (credit_east ? 1 : 0) + (credit_middle ? 1 : 0);
+        next_launch.snapshot := sender_credits;
       endswitch;
       if credit_middle then
         assert next_credits < DEPTH "credit pulse beyond depth";
         next_credits := next_credits + 1;
       endif;
+      if sender_age < SENDER_SETTLE then sender_age := sender_age + 1; endif;
     endif;
-    -- RECEIVER INPUT STAGE
+
+    -- RECEIVER
     arrival := input_flit;
-    if ready then next_upstream := upstream; else next_upstream := 0; endif;
-    next_count := fifo_count;
-    forward := false;
     if !receiver_reset then
-      if arrival.kind = RESYNC then
-        if settled = SETTLE then
-          if ready & !stale then
-            assert arrival.snapshot + pulses_to_add() = upstream
-                   "RESYNC changed a consistent credit count";
-          endif;
-          next_upstream := arrival.snapshot + pulses_to_add();
-          assert next_upstream + fifo_count <= DEPTH "RESYNC count beyond depth";
-          ready := true;
-          if arrival.fresh then stale := false; endif;
+      live := ready & carries_credit(arrival);
+
+      -- Grant from the registers of this cycle only.
+      hold := live & (arrival.kind = PASS_START
+                      | is_tile_start(arrival) & filling & tile_index != 0);
+      to_come := TILE - tile_index;
+      withhold := banks_full + (filling ? 1 : 0) = 2
+                  & (!filling | upstream >= to_come);
+      if withhold then smooth := false; endif;
+      grant := ready & upstream + fifo_count < DEPTH & !hold & !withhold;
+
+      -- Upstream count
+      if arrival.kind = RESYNC & guard = 0 then
+        next_upstream := arrival.snapshot + earlier_grants() + (grant ? 1 : 0);
+        if ready & !stale then
+          assert next_upstream = upstream + (grant ? 1 : 0)
+                 "RESYNC changed a consistent credit count";
         endif;
-      elsif carries_credit(arrival) & ready then
-        assert upstream > 0 "flit arrived without credit";
-        next_upstream := next_upstream - 1;
-        if dropping & arrival.kind != TILE_START then
-          -- dropped at the input register, the slot is free again
-        elsif arrival.kind = CONFIG then
-          -- consumed here, never stored
+        assert next_upstream + fifo_count <= DEPTH "RESYNC count beyond depth";
+        ready := true;
+        if arrival.fresh then stale := false; endif;
+      elsif ready then
+        assert !live | upstream > 0 "flit arrived without credit";
+        next_upstream := upstream - (live ? 1 : 0) + (grant ? 1 : 0);
+      else
+        next_upstream := 0;
+      endif;
+
+      -- Input flit
+      forward := false;
+      if live then
+        if dropping & arrival.kind = TILE_FLIT then
+          -- discarded at the input register
         else
-          dropping := false;
+          if is_tile_start(arrival) then dropping := false; endif;
           forward := true;
-          if arrival.kind = TILE_START then
-            if tile_index != 0 then
+          if is_tile_start(arrival) then
+            if filling & tile_index != 0 then
               assert resets_left < RESETS "tile start inside a tile without a reset";
               filling := false;
             endif;
@@ -198,35 +230,29 @@ ruleset action: action_t; downstream: boolean; release: boolean; event: 0..2 do
         endif;
       endif;
 
-      -- FIFO AND LAUNCH
+      -- FIFO and launch
+      next_count := fifo_count;
       launched := downstream & (fifo_count > 0 | forward);
-      if forward then
-        if !launched | fifo_count > 0 then
-          assert next_count < DEPTH "input FIFO overflow";
-          next_count := next_count + 1;
-        endif;
+      if forward & (!launched | fifo_count > 0) then
+        assert next_count < DEPTH "input FIFO overflow";
+        next_count := next_count + 1;
       endif;
       if launched & fifo_count > 0 then
         next_count := next_count - 1;
       endif;
 
-      -- CREDIT RETURN
       if release then banks_full := banks_full - 1; endif;
-      if ready then owed := DEPTH - next_count - next_upstream; else owed := 0; endif;
-      to_come := TILE - tile_index;
-      withhold := banks_full + (filling ? 1 : 0) = 2
-                  & (!filling | next_upstream >= to_come);
-      if withhold then smooth := false; endif;
-      grant := ready & owed > 0 & !withhold;
-      for i := HISTORY - 1 to 2 by -1 do
-        credit_history[i] := credit_history[i - 1];
+      for i := WINDOW to 2 by -1 do
+        grant_history[i] := grant_history[i - 1];
       endfor;
-      credit_history[1] := credit_output;
+      grant_history[1] := grant;
       credit_output := grant;
-      if grant then next_upstream := next_upstream + 1; endif;
-      if ready then upstream := next_upstream; endif;
+      upstream := next_upstream;
       fifo_count := next_count;
-      if settled < SETTLE then settled := settled + 1; endif;
+      if ready then
+        assert upstream + fifo_count <= DEPTH "more credits than free entries";
+      endif;
+      if guard > 0 then guard := guard - 1; endif;
     endif;
 
     -- REGISTERS ADVANCE
@@ -239,23 +265,16 @@ ruleset action: action_t; downstream: boolean; release: boolean; event: 0..2 do
     sender_credits := next_credits;
 
     -- RESETS
-    if event = 1 then
-      if !receiver_reset then resets_left := resets_left - 1; endif;
-      receiver_reset := !receiver_reset;
-    endif;
-    if event = 2 then
-      if !sender_reset then resets_left := resets_left - 1; endif;
-      sender_reset := !sender_reset;
-    endif;
+    -- A reset high in this cycle clears the registers at its closing edge.
     if receiver_reset then
       input_flit := empty_flit();
       fifo_count := 0;
-      undefine upstream;
+      upstream := 0;
       credit_output := false;
-      for i: 1..HISTORY - 1 do credit_history[i] := false; endfor;
+      for i: 1..WINDOW do grant_history[i] := false; endfor;
       ready := false;
       dropping := true;
-      settled := 0;
+      guard := SETTLE;
       tile_index := 0;
       filling := false;
       banks_full := 0;
@@ -268,8 +287,17 @@ ruleset action: action_t; downstream: boolean; release: boolean; event: 0..2 do
       sender_middle := empty_flit();
       sender_output := empty_flit();
       sender_position := 0;
+      sender_age := 0;
       stale := true;
       if input_flit.kind = RESYNC then input_flit.fresh := false; endif;
+    endif;
+    if event = 1 then
+      if !receiver_reset then resets_left := resets_left - 1; endif;
+      receiver_reset := !receiver_reset;
+    endif;
+    if event = 2 then
+      if !sender_reset then resets_left := resets_left - 1; endif;
+      sender_reset := !sender_reset;
     endif;
   end;
 end;
@@ -285,15 +313,17 @@ begin
   sender_middle := empty_flit();
   sender_output := empty_flit();
   sender_position := 0;
+  sender_age := SENDER_SETTLE;
   sender_reset := false;
+  pass_sent := false;
   input_flit := empty_flit();
   fifo_count := 0;
   upstream := DEPTH;
   credit_output := false;
-  for i: 1..HISTORY - 1 do credit_history[i] := false; endfor;
+  for i: 1..WINDOW do grant_history[i] := false; endfor;
   ready := true;
   dropping := false;
-  settled := SETTLE;
+  guard := 0;
   receiver_reset := false;
   tile_index := 0;
   filling := false;
@@ -307,10 +337,8 @@ end;
 
 invariant "no more flits and credits on the link than FIFO entries"
   sender_reset | receiver_reset
-  | sender_credits + (credit_east ? 1 : 0) + (credit_middle ? 1 : 0)
-    + (credit_output ? 1 : 0) + flits_in_flight() + fifo_count <= DEPTH;
+  | sender_credits + pulses_in_flight() + flits_in_flight() + fifo_count <= DEPTH;
 
 invariant "credit conservation on a settled link"
   (!sender_reset & !receiver_reset & ready & !stale)
-  -> upstream = sender_credits + (credit_east ? 1 : 0) + (credit_middle ? 1 : 0)
-                + (credit_output ? 1 : 0) + flits_in_flight();
+  -> upstream = sender_credits + pulses_in_flight() + flits_in_flight();
