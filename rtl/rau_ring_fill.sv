@@ -23,6 +23,7 @@ module rau_ring_fill
   input  logic                  record_free,
   input  logic                  start_slot,
   input  logic                  slot,
+  output logic                  pass_flit,
   output logic                  pass_start,
   output logic                  pass_fail,
   output logic                  pass_finish,
@@ -98,10 +99,14 @@ module rau_ring_fill
 
   // A pass start with both records busy cannot follow a well-framed pass,
   // because credits are withheld at its last tile. It is skipped unrecorded.
-  assign pass_start = flit_valid && is_key_pass && record_free;
+  assign pass_flit = flit_valid && is_key_pass;
+  assign pass_start = pass_flit && record_free;
   assign start_good = pass_start && start_valid && !framing_error;
   assign pass_fail = framing_error && in_pass;
-  assign copy_clear = framing_error;
+
+  // A tile start seen with no pass open means a pass start was lost, and the
+  // copy may belong to that lost pass.
+  assign copy_clear = framing_error || (flit_valid && is_key_tile && !in_pass);
 
   assign tile_begin = in_tile && index == 8'd0;
   assign tile_start = tile_begin;

@@ -11,10 +11,11 @@ module rau_ring_pass
   input  logic [127:0]       config_data,
 
   // PASS EVENTS FROM FRAMING
+  input  logic               pass_flit,       // first flit of a pass, with or without a record
   input  logic               pass_start,      // first flit of a pass, a record is free
   input  logic               pass_fail,       // framing error in the running pass
   input  logic               pass_finish,     // last flit of the running pass
-  input  logic               copy_clear,      // framing error anywhere
+  input  logic               copy_clear,      // framing error, or a tile start with no pass open
   input  logic               tile_start,      // first flit of a later tile of the running pass
 
   // SCHEDULER
@@ -93,7 +94,8 @@ module rau_ring_pass
     copy_span <= config_span;
     copy_steps <= config_data[CFG_STEPS_LSB +: 16];
     copy_causal <= config_data[CFG_CAUSAL_BIT];
-    copy_ok <= config_data[CFG_STEPS_LSB +: 16] != 16'd0
+    // One-step passes are refused, because framing cannot see one lost whole.
+    copy_ok <= config_data[CFG_STEPS_LSB +: 16] >= 16'd2
             && config_data[CFG_STEPS_LSB +: 16] <= 16'd16384
             && {1'b0, config_data[CFG_KEY_BASE_LSB +: POS_W]} < config_span
             && {1'b0, config_data[CFG_KEY_STEP_LSB +: POS_W]} <= config_span;
@@ -113,7 +115,7 @@ module rau_ring_pass
       copy_valid <= 1'b0;
     end else if (config_write) begin
       copy_valid <= 1'b1;
-    end else if (pass_start || copy_clear) begin
+    end else if (pass_flit || copy_clear) begin
       copy_valid <= 1'b0;
     end
   end
@@ -226,10 +228,18 @@ module rau_ring_pass
     if (reset) begin
       next_slot <= 1'b0;
       slot <= 1'b0;
-      pass_number <= '0;
     end else if (pass_start) begin
       next_slot <= !next_slot;
       slot <= next_slot;
+    end
+  end
+
+  // A pass start without a record still takes a number, so that the host
+  // sees the missed pass as a gap.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_number <= '0;
+    end else if (pass_flit) begin
       pass_number <= pass_number + 1'b1;
     end
   end

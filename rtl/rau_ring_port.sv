@@ -60,14 +60,30 @@ module rau_ring_port
   logic         forward;
   logic [255:0] forward_data;
   logic         is_config;
+  logic         dropping;
+  logic         discard;
 
   assign is_config = ring_input_type == FLIT_CONFIG;
   assign input_resync = ring_input_valid && ring_input_type == FLIT_RESYNC;
   assign input_tile_start = ring_input_type == FLIT_KEY_PASS || ring_input_type == FLIT_KEY_TILE;
   assign input_live = ring_input_valid && link_ready && !input_resync;
-  assign input_tile = input_live && (input_tile_start || ring_input_type == FLIT_KEY || ring_input_type == FLIT_VALUE);
+  assign discard = dropping && (ring_input_type == FLIT_KEY || ring_input_type == FLIT_VALUE);
+  assign input_tile = input_live && !discard && (input_tile_start || ring_input_type == FLIT_KEY || ring_input_type == FLIT_VALUE);
   assign config_here = input_live && is_config && ring_input_data[CFG_HOP_LSB +: 8] == 8'd0;
-  assign forward = input_live && !config_here;
+  assign forward = input_live && !config_here && !discard;
+
+  // DROP MODE
+  // After reset, key and value flits are discarded up to the next tile
+  // start, so that a gap in the stream ends at a tile boundary for framing
+  // downstream. Configuration flits pass, which keeps them after a reset of
+  // the whole ring.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropping <= 1'b1;
+    end else if (input_live && input_tile_start) begin
+      dropping <= 1'b0;
+    end
+  end
 
   // A forwarded configuration flit carries its hop count less one.
   always_comb begin
@@ -230,6 +246,7 @@ module rau_ring_port
   );
 
   // PASS TRACKING
+  logic              pass_flit;
   logic              pass_start;
   logic              pass_fail;
   logic              pass_finish;
@@ -253,6 +270,7 @@ module rau_ring_port
     .scan_en(scan_en),
     .config_write(config_here),
     .config_data(ring_input_data[127:0]),
+    .pass_flit(pass_flit),
     .pass_start(pass_start),
     .pass_fail(pass_fail),
     .pass_finish(pass_finish),
@@ -292,6 +310,7 @@ module rau_ring_port
     .record_free(record_free),
     .start_slot(start_slot),
     .slot(slot),
+    .pass_flit(pass_flit),
     .pass_start(pass_start),
     .pass_fail(pass_fail),
     .pass_finish(pass_finish),
