@@ -417,8 +417,9 @@ Each pass drains 529 beats on ``host_out``:
      - status: bit 0 valid (no error), bit 1 framing error, bit 2
        configuration missing or invalid, bit 3 empty pass (valid and no
        computed step), bits ``[31:16]`` steps computed by this instance
-       (before the error, for a framing error), bits ``[63:48]`` pass number
-       since reset; other bits 0
+       (before the error, for a framing error), bits ``[63:48]`` pass number:
+       the count of pass starts seen since reset, so that a pass that got no
+       result leaves a gap; other bits 0
    * - 1 to 512
      - beat ``1 + 8q + w``: outputs ``o(q, 8w)`` to ``o(q, 8w+7)``, element
        ``i`` in bits ``[16i+15:16i]``
