@@ -6,9 +6,8 @@ module rau_tb;
   import rau_model_pkg::*;
   import rau_tb_pkg::*;
 
-  // Credit rules of the ring link note: D entries, and a pulse in cycle y
-  // counts for the launch decision in y + 3
-  localparam int DEPTH = 8;
+  // A credit pulse in cycle y counts for the launch decision in y + 3
+  localparam int DEPTH = FIFO_DEPTH;
   localparam int CREDIT_LAG = 3;
 
   // CLOCK
@@ -100,6 +99,7 @@ module rau_tb;
   // BENCH STATE
   string          test_name;
   longint         edge_count;
+  longint         trace_until;    // print the ring ports up to this edge
   longint         watchdog_edges;
   int             errors;
   bit             checks_on;      // first reset has ended
@@ -109,6 +109,7 @@ module rau_tb;
   longint         released_edge;  // first edge after the last reset
   longint         first_resync_edge;
   int             ring_out_idle;
+  bit             excess_reported;
   random_source   random;
   ring_sender     sender;
   ring_receiver   receiver;
@@ -141,9 +142,24 @@ module rau_tb;
   // Ring-in observations for figures
   longint         tile_start_edges[$];
 
+  // Shows the first three failures of each kind, a kind being the text
+  // without its numbers
+  int fail_kinds[string];
+
   function automatic void fail(string text);
+    string kind;
+    kind = "";
+    for (int i = 0; i < text.len() && kind.len() < 48; i++) begin
+      if (text[i] < "0" || text[i] > "9") begin
+        kind = {kind, string'(text[i])};
+      end
+    end
     errors++;
-    if (errors <= 40) begin
+    if (!fail_kinds.exists(kind)) begin
+      fail_kinds[kind] = 0;
+    end
+    fail_kinds[kind]++;
+    if (fail_kinds[kind] <= 3) begin
       $display("BENCH FAIL %0d: %s", edge_count, text);
     end
   endfunction
@@ -181,22 +197,29 @@ module rau_tb;
     if (!reset_now && reset_before) begin
       checks_on = 1;
       released_edge = edge_count;
-      first_resync_edge = edge_count + 3;
+      first_resync_edge = edge_count + 10;
       if (ring_reset) begin
         sender.quiet_until = edge_count + 2;
         receiver.released = edge_count;
       end
     end
 
+    if (edge_count < trace_until) begin
+      $display("trace %0d: reset %b in %b/%0d credit_up %b | out %b/%0d %h credit_down %b", edge_count,
+               reset_now, ring_in_valid, ring_in_type, ring_in_credit, ring_out_valid, ring_out_type,
+               ring_out_data[7:0], ring_out_credit);
+    end
+
     // UPSTREAM LINK
     credit_in = (ring_in_credit === 1'b1);
     if (credit_in && !link_in_up && checks_on) begin
-      fail("credit granted upstream before the link was resynchronized");
+      fail("credit granted upstream before the unit took a RESYNC");
     end
     if (ring_in_valid && !reset_now) begin
       if (driven_flit.kind == FLIT_RESYNC) begin
-        // Taken once the unit has been out of reset for four cycles
-        if (edge_count + 1 - released_edge >= 4) begin
+        // In the input register in the next cycle, taken from seven cycles
+        // after the release on
+        if (edge_count + 1 >= released_edge + 7) begin
           link_in_up = 1;
         end
       end else if (link_in_up) begin
@@ -212,7 +235,13 @@ module rau_tb;
       sender.cycle(edge_count, credit_in, send_valid, send_flit);
     end
     if (sender.total() > DEPTH) begin
-      fail($sformatf("upstream holds %0d credits, more than the FIFO depth", sender.total()));
+      // Report the first excess pulse of a run; later ones follow from it
+      if (!excess_reported) begin
+        fail($sformatf("upstream holds %0d credits, more than the FIFO depth", sender.total()));
+      end else begin
+        errors++;
+      end
+      excess_reported = 1;
       sender.pulses--;
     end
     driven_flit <= send_flit;
@@ -226,14 +255,14 @@ module rau_tb;
     end
     if (checks_on && !reset_now && edge_count == first_resync_edge
         && !(ring_out_valid === 1'b1 && ring_out_type == FLIT_RESYNC)) begin
-      fail("no RESYNC on ring_out three cycles after the release of reset");
+      fail("no RESYNC on ring_out ten cycles after the release of reset");
     end
     if (ring_out_valid === 1'b1) begin
       ring_out_idle = 0;
     end else if (monitor.enabled && !reset_now) begin
       ring_out_idle++;
-      if (ring_out_idle == 16) begin
-        fail("ring_out idle for 16 cycles without a RESYNC");
+      if (ring_out_idle == 8) begin
+        fail("ring_out idle for 8 cycles without a RESYNC");
       end
     end
     if (ring_out_valid === 1'b1 && ring_out_type == FLIT_RESYNC) begin
@@ -366,7 +395,8 @@ module rau_tb;
       end
     end
     if (wrong != 0) begin
-      fail($sformatf("pass %0d: %0d of 529 result beats differ", passes_checked, wrong));
+      fail($sformatf("pass %0d: %0d of 529 result beats differ; %s, expected %s", passes_checked, wrong,
+                     beat_text(0, result_beats[0]), beat_text(0, expected.beats[0])));
       mismatched_passes++;
     end else begin
       $display("pass %0d: 529 beats match (%s)", passes_checked, beat_text(0, result_beats[0]));
@@ -386,8 +416,13 @@ module rau_tb;
   int             pass_tiles;       // tiles sent in the current pass
   bit             pass_damaged;
   int             passes_expected;  // passes with results still to come
+  int             tile_starts_queued;
   int             tile_extra_position;
   flit_t          tile_extra_flits[$];
+
+  function automatic void note(string text);
+    $display("edge %0d: %s", edge_count, text);
+  endfunction
 
   task automatic next_edge();
     @(negedge clk);
@@ -398,6 +433,9 @@ module rau_tb;
   endtask
 
   function automatic void push_flit(flit_t flit);
+    if (flit.kind == FLIT_KEY_TILE || flit.kind == FLIT_KEY_PASS) begin
+      tile_starts_queued++;
+    end
     sender.pending.push_back(flit);
   endfunction
 
@@ -429,6 +467,11 @@ module rau_tb;
       key_flits[i] = {random.word(low, high), random.word(low, high)};
       value_flits[i] = {random.word(low, high), random.word(low, high)};
     end
+  endfunction
+
+  // One unmasked step, then a fully masked one
+  function automatic model_config_t single_step(int query_base);
+    return make_config(query_base, query_base - 63, 200, 0, 2, 1);
   endfunction
 
   function automatic void load_shard();
@@ -561,6 +604,13 @@ module rau_tb;
     pass_index++;
   endfunction
 
+  task automatic send_random_tiles(int count);
+    for (int tile = 0; tile < count; tile++) begin
+      random_tile(3, 9);
+      send_tile();
+    end
+  endtask
+
   // One whole pass of random tiles
   task automatic run_pass(model_config_t cfg, int low, int high);
     random_shard(low, high);
@@ -596,6 +646,12 @@ module rau_tb;
     if (sender.pending.size() != 0 || monitor.expected.size() != 0) begin
       fail($sformatf("ring not idle after %0d cycles: %0d flits unsent, %0d not forwarded",
                      timeout, sender.pending.size(), monitor.expected.size()));
+      $display("upstream holds %0d credits, %0d shard beats waiting, %0d of %0d passes drained, %0d of %0d tile starts sent",
+               sender.total(), q_beats.size(), passes_checked, passes_expected,
+               tile_start_edges.size(), tile_starts_queued);
+      if (sender.pending.size() != 0) begin
+        $display("next flit: type %0d", sender.pending[0].kind);
+      end
     end
   endtask
 
@@ -660,9 +716,10 @@ module rau_tb;
     wait_edges(3);
   endtask
 
-  task automatic finish(int timeout);
-    wait_ring_idle(timeout);
-    wait_results(timeout);
+  // Waits for the ring and the results up to the run's watchdog
+  task automatic finish(int margin);
+    wait_ring_idle(int'(watchdog_edges - edge_count) - margin);
+    wait_results(int'(watchdog_edges - edge_count) - margin);
     wait_edges(40);
     if (sender.total() != DEPTH || sender.pending.size() != 0) begin
       fail($sformatf("upstream holds %0d credits at the end, not %0d", sender.total(), DEPTH));
@@ -679,6 +736,9 @@ module rau_tb;
     end
     $display("summary: %0d passes checked, %0d flits forwarded, %0d edges", passes_checked,
              monitor.forwarded, edge_count);
+    foreach (fail_kinds[kind]) begin
+      $display("failures of one kind: %0d x %s", fail_kinds[kind], kind);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -691,8 +751,8 @@ module rau_tb;
   task automatic test_basic();
     watchdog_edges = 120000;
     run_pass(make_config(4096, 0, 64, 0, 2, 0), 3, 9);
-    run_pass(make_config(70000, 640, 64, 0, 1, 0), 2, 10);
-    finish(100000);
+    run_pass(make_config(70000, 640, 64, 0, 2, 0), 2, 10);
+    finish(1000);
   endtask
 
   task automatic test_masked();
@@ -712,7 +772,7 @@ module rau_tb;
 
     // Reverse order: masked, diagonal, unmasked
     run_pass(make_config(8000, 8064, 24'hFF_FFC0, 0, 3, 1), 3, 9);
-    finish(100000);
+    finish(1000);
   endtask
 
   task automatic test_config();
@@ -729,7 +789,7 @@ module rau_tb;
     send_config(other, 1);
     send_config(other, 7);
     send_config(other, 255);
-    run_pass(make_config(512, 0, 64, 0, 1, 0), 3, 9);
+    run_pass(make_config(512, 0, 64, 0, 2, 0), 3, 9);
 
     // Back to back with another query base and causal set; the next
     // configuration arrives while step 0 computes
@@ -748,7 +808,7 @@ module rau_tb;
 
     // A masked step, the diagonal and an unmasked step; the next
     // configuration is written during step 2
-    third = make_config(2000, 1990, 64, 0, 1, 0);
+    third = single_step(2000);
     random_shard(3, 9);
     load_shard();
     start_pass();
@@ -764,23 +824,21 @@ module rau_tb;
     random_shard(3, 9);
     load_shard();
     start_pass();
-    random_tile(3, 9);
-    send_tile();
+    send_random_tiles(2);
     end_pass();
 
     // No configuration flit: forwarded and reported invalid
     random_shard(3, 9);
     load_shard();
     start_pass();
-    random_tile(3, 9);
-    send_tile();
+    send_random_tiles(2);
     end_pass();
 
     // Two configurations for one pass: the later one counts
-    fourth = make_config(300, 0, 64, 0, 1, 1);
-    send_config(make_config(5000, 0, 64, 0, 1, 0), 0);
+    fourth = single_step(300);
+    send_config(make_config(5000, 0, 64, 0, 4, 0), 0);
     run_pass(fourth, 3, 9);
-    finish(100000);
+    finish(1000);
   endtask
 
   task automatic test_backpressure();
@@ -801,7 +859,7 @@ module rau_tb;
     join_none
     sender.idle_percent = 10;
     run_pass(make_config(9000, 0, 64, 0, 2, 0), 3, 9);
-    run_pass(make_config(20, 0, 64, 0, 1, 1), 3, 9);
+    run_pass(single_step(100), 3, 9);
 
     // The host keeps host_out_ready low for 2,000 cycles from the first
     // result beat while the next pass starts
@@ -809,8 +867,8 @@ module rau_tb;
       next_edge();
     end
     host_out_hold_until = edge_count + 2000;
-    run_pass(make_config(600, 0, 64, 0, 1, 0), 3, 9);
-    finish(150000);
+    run_pass(single_step(600), 3, 9);
+    finish(1000);
   endtask
 
   task automatic test_reset();
@@ -818,24 +876,26 @@ module rau_tb;
 
     // Whole-ring reset in mid-traffic. Every input stays active through the
     // reset and in the first cycle after it.
+    note("whole-ring reset while step 0 computes");
     run_pass(make_config(4096, 0, 64, 0, 2, 0), 3, 9);
     wait_edges(3000);
     begin_reset(1);
-    run_pass(make_config(128, 0, 64, 0, 1, 1), 3, 9);
+    run_pass(single_step(128), 3, 9);
     wait_edges(4);
     end_reset();
     wait_results(40000);
 
     // The unit alone for 3 cycles while upstream streams with every credit
     // out; its flits in the first cycle after the reset are dropped
+    note("unit reset for 3 cycles while upstream streams");
     run_pass(make_config(8192, 0, 64, 0, 2, 0), 3, 9);
     wait_edges(300);
     apply_reset(0, 3);
     wait_link_up(40);
     wait_ring_idle(40000);
 
-    // The unit alone while the downstream FIFO is full
-    run_pass(make_config(256, 64, 64, 0, 1, 0), 3, 9);
+    note("unit reset while the downstream FIFO is full");
+    run_pass(single_step(256), 3, 9);
     wait_edges(200);
     receiver.withhold = 1;
     wait_edges(100);
@@ -845,17 +905,15 @@ module rau_tb;
     wait_link_up(100);
     wait_ring_idle(40000);
 
-    // The unit alone while it withholds credit for its last free bank
+    note("unit reset while it withholds credit for its last free bank");
     run_pass(make_config(300, 0, 64, 0, 3, 0), 3, 9);
     wait_edges(2000);
     apply_reset(0, 4);
     wait_link_up(100);
     wait_ring_idle(40000);
 
-    // The unit alone while downstream withholds credit and upstream holds
-    // spares, then a one-cycle reset right after a grant with a RESYNC that
-    // arrives too early to be taken
-    run_pass(make_config(320, 0, 64, 0, 1, 1), 3, 9);
+    note("unit reset while downstream withholds credit");
+    run_pass(single_step(320), 3, 9);
     wait_edges(100);
     receiver.grant_hold = 1;
     wait_edges(100);
@@ -863,8 +921,14 @@ module rau_tb;
     wait_edges(300);
     receiver.grant_hold = 0;
     wait_link_up(100);
+    wait_ring_idle(40000);
+    run_pass(single_step(400), 3, 9);
     wait_results(40000);
-    run_pass(make_config(330, 0, 64, 0, 1, 0), 3, 9);
+
+    // A one-cycle reset right after a grant, with a RESYNC that arrives too
+    // early to be taken
+    note("one-cycle reset after a grant");
+    run_pass(single_step(330), 3, 9);
     wait_edges(200);
     while (ring_in_credit !== 1'b1 && edge_count < watchdog_edges) begin
       next_edge();
@@ -872,18 +936,20 @@ module rau_tb;
     short_reset();
     wait_link_up(100);
     wait_ring_idle(40000);
+    run_pass(single_step(5000), 3, 9);
+    wait_results(40000);
 
     // Each neighbour alone: upstream while idle, downstream while the unit
     // streams to it
-    run_pass(make_config(5000, 0, 64, 0, 1, 0), 3, 9);
-    wait_results(40000);
+    note("upstream neighbour reset");
     wait_edges(50);
     sender.reset_state(edge_count + 3);
     wait_edges(100);
-    run_pass(make_config(640, 0, 64, 0, 2, 0), 3, 9);
+    run_pass(single_step(640), 3, 9);
     wait_edges(400);
+    note("downstream neighbour reset");
     receiver.reset_state(edge_count + 1);
-    finish(100000);
+    finish(1000);
   endtask
 
   task automatic test_framing();
@@ -909,7 +975,7 @@ module rau_tb;
       send_tile();
     end
     end_pass();
-    run_pass(make_config(800, 0, 64, 0, 1, 0), 3, 9);
+    run_pass(single_step(800), 3, 9);
 
     // Even loss in step 1, found at the start of step 2
     random_shard(3, 9);
@@ -923,7 +989,7 @@ module rau_tb;
     random_tile(3, 9);
     send_tile();
     end_pass();
-    run_pass(make_config(300, 0, 64, 0, 1, 0), 3, 9);
+    run_pass(single_step(300), 3, 9);
 
     // Odd loss in step 0
     random_shard(3, 9);
@@ -935,17 +1001,16 @@ module rau_tb;
     random_tile(3, 9);
     send_tile();
     end_pass();
-    run_pass(make_config(600, 0, 64, 0, 1, 1), 3, 9);
+    run_pass(single_step(600), 3, 9);
 
     // Lost configuration flit
     random_shard(3, 9);
     load_shard();
     start_pass();
-    random_tile(3, 9);
-    send_tile();
+    send_random_tiles(2);
     end_pass();
-    run_pass(make_config(900, 0, 64, 0, 1, 0), 3, 9);
-    finish(100000);
+    run_pass(single_step(900), 3, 9);
+    finish(1000);
   endtask
 
   task automatic test_numerics();
@@ -968,7 +1033,7 @@ module rau_tb;
       set_query(63, dim, dim % 2 == 0 ? 8'h7E : 8'hFE);
     end
     load_shard();
-    send_config(make_config(0, 0, 64, 0, 1, 0), 0);
+    send_config(single_step(63), 0);
     start_pass();
     random_tile(4, 8);
     for (int key = 0; key < 64; key++) begin
@@ -978,29 +1043,32 @@ module rau_tb;
       set_key(key, 3, 8'h7E);
     end
     send_tile();
+    send_random_tiles(1);
     end_pass();
 
     // NaN in V (dimension 7) and in Q (query 9)
     random_shard(3, 9);
     shard[4 * 9 + 0][8 * 4 +: 8] = 8'h7F;
     load_shard();
-    send_config(make_config(0, 0, 64, 0, 1, 0), 0);
+    send_config(single_step(63), 0);
     start_pass();
     random_tile(3, 9);
     set_value(5, 7, 8'hFF);
     send_tile();
+    send_random_tiles(1);
     end_pass();
 
     // NaN in K (key 3) and subnormal K elements
     random_shard(3, 9);
     load_shard();
-    send_config(make_config(0, 0, 64, 0, 1, 0), 0);
+    send_config(single_step(63), 0);
     start_pass();
     random_tile(0, 9);
     set_key(3, 2, 8'h7F);
     send_tile();
+    send_random_tiles(1);
     end_pass();
-    finish(100000);
+    finish(1000);
   endtask
 
   task automatic test_wrap();
@@ -1011,7 +1079,7 @@ module rau_tb;
 
     // Span that is no power of two: masked, unmasked after the wrap, diagonal
     run_pass(make_config(100, 256, 64, 320, 3, 1), 3, 9);
-    finish(100000);
+    finish(1000);
   endtask
 
   task automatic test_passes();
@@ -1021,45 +1089,46 @@ module rau_tb;
     // then two fully masked passes in a row. Every shard is offered at once,
     // so the host tries to load each one early.
     run_pass(make_config(0, 640, 64, 0, 3, 1), 3, 9);
-    run_pass(make_config(1000, 0, 64, 0, 1, 0), 3, 9);
+    run_pass(single_step(1000), 3, 9);
     run_pass(make_config(0, 640, 64, 0, 2, 1), 3, 9);
-    run_pass(make_config(64, 640, 64, 0, 1, 1), 3, 9);
-    run_pass(make_config(2000, 0, 64, 0, 1, 1), 3, 9);
-    finish(100000);
+    run_pass(make_config(64, 640, 64, 0, 2, 1), 3, 9);
+    run_pass(single_step(2000), 3, 9);
+    finish(1000);
   endtask
 
   task automatic test_workload();
-    int     first;
-    longint interval;
-    longint step_cycles;
-    longint masked_cycles;
+    int first_unmasked;
+    int first_masked;
     watchdog_edges = 260000;
     $display("FIGURE lanes %0d", LANES);
 
     // Six unmasked steps back to back, then the diagonal and nine masked tiles
+    first_unmasked = tile_starts_queued;
     run_pass(make_config(20000, 0, 64, 0, 6, 0), 3, 9);
-    first = tile_start_edges.size();
+    first_masked = tile_starts_queued + 1;
     run_pass(make_config(0, 0, 64, 0, 10, 1), 3, 9);
-    finish_workload(first);
+    finish_workload(first_unmasked, first_masked);
   endtask
 
   // The fill of tile s + 2 waits for the release of the bank of step s, so
   // in a sustained run the interval between tile starts at ring_in is the
-  // step time.
-  task automatic finish_workload(int first_masked);
+  // step time. Masked tiles are timed from the second one on, since the
+  // first waits for the bank of the diagonal step.
+  task automatic finish_workload(int first_unmasked, int first_masked);
     longint interval;
     longint step_cycles;
     longint masked_cycles;
-    wait_ring_idle(150000);
-    wait_results(100000);
+    wait_ring_idle(int'(watchdog_edges - edge_count) - 2000);
+    wait_results(int'(watchdog_edges - edge_count) - 2000);
     step_cycles = 0;
-    for (int tile = 3; tile < 6 && tile < tile_start_edges.size(); tile++) begin
+    for (int tile = first_unmasked + 3; tile < first_unmasked + 6; tile++) begin
       interval = tile_start_edges[tile] - tile_start_edges[tile - 1];
-      $display("unmasked tile %0d starts %0d cycles after tile %0d", tile, interval, tile - 1);
+      $display("unmasked step %0d starts %0d cycles after step %0d", tile - first_unmasked,
+               interval, tile - first_unmasked - 1);
       step_cycles = interval;
     end
     masked_cycles = 0;
-    for (int tile = first_masked + 3; tile < first_masked + 10 && tile < tile_start_edges.size(); tile++) begin
+    for (int tile = first_masked + 1; tile < first_masked + 9; tile++) begin
       interval = tile_start_edges[tile] - tile_start_edges[tile - 1];
       if (interval > masked_cycles) begin
         masked_cycles = interval;
@@ -1097,6 +1166,9 @@ module rau_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("trace=%d", trace_until)) begin
+      trace_until = 0;
+    end
     random = new(seed);
     sender = new(DEPTH, random);
     receiver = new(DEPTH, random);
@@ -1112,6 +1184,7 @@ module rau_tb;
     released_edge = 0;
     first_resync_edge = -1;
     ring_out_idle = 0;
+    excess_reported = 0;
     host_in_stall = 0;
     beats_taken = 0;
     q_taken_edge = -10;
@@ -1127,6 +1200,7 @@ module rau_tb;
     pass_damaged = 0;
     passes_expected = 0;
     tile_extra_position = -1;
+    tile_starts_queued = 0;
     driven_flit = make_flit(FLIT_IDLE, '0);
     ring_in_valid = 1'b0;
     ring_in_type = '0;

@@ -120,7 +120,7 @@ package rau_tb_pkg;
   function automatic bit config_valid(model_config_t cfg);
     longint span;
     span = (cfg.span == 0) ? 64'd16777216 : longint'(cfg.span);
-    return cfg.steps != 0 && cfg.steps <= 16384 && longint'(cfg.key_base) < span
+    return cfg.steps >= 2 && cfg.steps <= 16384 && longint'(cfg.key_base) < span
            && longint'(cfg.key_step) <= span;
   endfunction
 
@@ -140,8 +140,8 @@ package rau_tb_pkg;
   // An instance's sending side seen from its output pins. The bench decides
   // at edge e for wire cycle e + 1, which is the instance's launch decision
   // in cycle e - 2. A credit pulse on the wire in cycle y reaches the count
-  // for the decision in y + 3, so here it can be spent from edge y + 5, and
-  // a RESYNC snapshot at edge e counts the pulses up to wire cycle e - 3.
+  // for the decision in y + 3, so here it counts from edge y + 5, and the
+  // RESYNC snapshot is that count.
   class ring_sender;
     int           depth;
     flit_t        pending[$];
@@ -152,9 +152,8 @@ package rau_tb_pkg;
     longint       pulses;      // pulses taken since then
     longint       sent;        // flits launched since then
     longint       recent[$];   // wire cycles of the latest pulses
-    int           idle;        // decisions in a row with nothing launched
+    int           timer;       // RESYNC timer
     longint       quiet_until; // no decision before this edge
-    bit           resync_due;
     longint       resync_at;   // a forced RESYNC at this edge, or -1
     longint       resyncs_sent;
     random_source random;
@@ -168,21 +167,19 @@ package rau_tb_pkg;
       base = 0;
       pulses = 0;
       sent = 0;
-      idle = 0;
-      quiet_until = 0;
-      resync_due = 1;
+      timer = 7;
+      quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
       resync_at = -1;
       resyncs_sent = 0;
     endfunction
 
-    // Reset of this sender, released so that its first decision is at edge first
+    // Reset of this sender; its first decision is at edge first
     function void reset_state(longint first);
       base = 0;
       pulses = 0;
       sent = 0;
       recent.delete();
-      idle = 0;
-      resync_due = 1;
+      timer = 7;
       quiet_until = first;
       pending.delete();
     endfunction
@@ -203,15 +200,12 @@ package rau_tb_pkg;
       return base + pulses - sent;
     endfunction
 
-    function longint usable(longint at);
+    function longint count(longint at);
       return base + pulses_before(at - 5) - sent;
     endfunction
 
-    function longint snapshot(longint at);
-      return base + pulses_before(at - 3) - sent;
-    endfunction
-
     function void cycle(longint at, bit credit, output bit valid, output flit_t flit);
+      int next_timer;
       valid = 0;
       flit = make_flit(FLIT_IDLE, '0);
       if (credit) begin
@@ -224,49 +218,47 @@ package rau_tb_pkg;
       if (at < quiet_until) begin
         return;
       end
+      next_timer = (timer == 0) ? 0 : timer - 1;
 
-      // Data flits first; a RESYNC only takes an idle cycle
-      if (!paused && pending.size() != 0 && usable(at) > 0 && at != resync_at
+      // Data flits first; a RESYNC only takes a cycle with no other launch
+      if (!paused && pending.size() != 0 && count(at) > 0 && at != resync_at
           && !(idle_percent != 0 && random.chance(idle_percent))) begin
         flit = pending.pop_front();
         valid = 1;
         sent++;
-        idle = 0;
         if (flit.mark > marks_sent) begin
           marks_sent = flit.mark;
         end
-        return;
-      end
-      if (resync_due || idle >= 15 || at == resync_at) begin
-        flit = make_flit(FLIT_RESYNC, resync_data(int'(snapshot(at))));
+      end else if (timer == 0 || at == resync_at) begin
+        flit = make_flit(FLIT_RESYNC, resync_data(int'(count(at))));
         valid = 1;
-        resync_due = 0;
         resyncs_sent++;
-        idle = 0;
-        return;
+        next_timer = 7;
       end
-      idle++;
+      timer = next_timer;
     endfunction
   endclass
 
   // DOWNSTREAM NEIGHBOUR
-  // An instance's receiving side seen from its input pins: an input FIFO of
-  // D flits drained at a rate the test sets, and the credit rules. A flit
-  // sampled at edge w can leave the FIFO from edge w + 1; the pulse for a
-  // freed entry is driven at the same edge, for wire cycle w + 2.
+  // An instance's receiving side seen from its input pins. The work at edge
+  // e is its cycle e: the flit sampled at the previous edge sits in the input
+  // register, the grant decided here is on the wire in e + 1, and a flit
+  // launched here frees its entry for the grant of the next cycle. The FIFO
+  // drains at a rate that the test sets.
   typedef struct {
+    bit     valid;
     flit_t  flit;
-    longint arrival;
-  } stored_flit_t;
+  } held_flit_t;
 
   class ring_receiver;
     int           depth;
-    stored_flit_t fifo[$];
-    int           upstream;    // credits held upstream or in flight
+    flit_t        fifo[$];
+    held_flit_t   held;        // input register
+    int           upstream;    // credits held upstream, in flight or in the input register
     bit           ready;
-    bit           settled;     // no reset on the link since the last RESYNC
-    longint       released;    // first edge after this receiver's reset
-    longint       grants[$];   // wire cycles of the latest pulses
+    bit           settled;     // no reset on the link since the last RESYNC taken
+    longint       released;    // first cycle after this receiver's reset
+    longint       grants[$];   // cycles of the latest grant decisions
     int           drain_percent;
     bit           withhold;    // stop draining
     bit           grant_hold;  // stop granting with entries free
@@ -291,6 +283,7 @@ package rau_tb_pkg;
     function void reset_state(longint first);
       fifo.delete();
       grants.delete();
+      held.valid = 0;
       upstream = 0;
       ready = 0;
       settled = 0;
@@ -310,65 +303,74 @@ package rau_tb_pkg;
 
     // Returns 0 on a protocol error, described in error
     function bit cycle(longint at, bit valid, flit_t flit, output bit credit);
-      stored_flit_t entry;
-      int           taken;
-      bit           fine;
+      int  next_upstream;
+      int  taken;
+      bit  fine;
+      bit  launched;
       fine = 1;
       error = "";
       credit = 0;
 
-      // Drain and grant for the next wire cycle
-      if (!withhold && fifo.size() != 0 && fifo[0].arrival < at
-          && (drain_percent >= 100 || random.chance(drain_percent))) begin
-        void'(fifo.pop_front());
+      if (upstream + fifo.size() > depth) begin
+        error = $sformatf("%0d credits upstream with %0d flits stored", upstream, fifo.size());
+        fine = 0;
       end
-      if (ready && !grant_hold && fifo.size() + upstream < depth) begin
-        upstream++;
+
+      // Grant from this cycle's registers
+      next_upstream = upstream;
+      if (ready && !grant_hold && upstream + fifo.size() < depth) begin
         credit = 1;
-        grants.push_back(at + 1);
+        next_upstream++;
+        grants.push_back(at);
       end
       while (grants.size() != 0 && grants[0] < at - 8) begin
         void'(grants.pop_front());
       end
 
-      // Flit sampled at this edge
-      if (valid && flit.kind == FLIT_RESYNC) begin
-        if (at + 1 - released >= 4) begin
-          taken = resync_count(flit.data) + grants_since(at - 3);
-          if (settled && taken != upstream) begin
-            error = $sformatf("RESYNC on a settled link gives %0d credits upstream, %0d expected",
-                              taken, upstream);
+      // Launch toward the next instance, the FIFO head or else the input flit
+      launched = !withhold && (drain_percent >= 100 || random.chance(drain_percent));
+      if (launched && fifo.size() != 0) begin
+        void'(fifo.pop_front());
+        launched = 0;
+      end
+
+      // Input register
+      if (held.valid && held.flit.kind == FLIT_RESYNC) begin
+        if (at >= released + 7) begin
+          taken = resync_count(held.flit.data) + grants_since(at - 7);
+          resyncs++;
+          if (settled && taken != next_upstream) begin
+            // Keep the true count so that one wrong snapshot is reported once
+            error = $sformatf("RESYNC with snapshot %0d on a settled link gives %0d credits upstream, %0d expected",
+                              resync_count(held.flit.data), taken, next_upstream);
             fine = 0;
-          end
-          if (taken + fifo.size() > depth) begin
+          end else if (taken + fifo.size() > depth) begin
             error = $sformatf("RESYNC gives %0d credits upstream with %0d flits stored", taken,
                               fifo.size());
             fine = 0;
+          end else begin
+            next_upstream = taken;
+            ready = 1;
+            settled = 1;
           end
-          upstream = taken;
-          ready = 1;
-          settled = 1;
-          resyncs++;
         end
-      end else if (valid && !ready) begin
+      end else if (held.valid && !ready) begin
         dropped++;
-      end else if (valid) begin
+      end else if (held.valid) begin
         if (upstream == 0) begin
           error = "flit arrived without credit";
           fine = 0;
         end else begin
-          upstream--;
+          next_upstream--;
         end
-        if (fifo.size() >= depth) begin
-          error = "flit arrived with the FIFO full";
-          fine = 0;
-        end else begin
-          entry.flit = flit;
-          entry.arrival = at;
-          fifo.push_back(entry);
-          received++;
+        received++;
+        if (!launched) begin
+          fifo.push_back(held.flit);
         end
       end
+      upstream = next_upstream;
+      held.valid = valid;
+      held.flit = flit;
       return fine;
     endfunction
   endclass
@@ -403,8 +405,8 @@ package rau_tb_pkg;
     function void restart(longint at, int base);
       this.base = base;
       expected.delete();
-      // Pulses from wire cycle at - 3 on are not in the snapshot
-      while (credit_edges.size() != 0 && credit_edges[0] < at - 3) begin
+      // Pulses from wire cycle at - 5 on are not in the snapshot
+      while (credit_edges.size() != 0 && credit_edges[0] < at - 5) begin
         void'(credit_edges.pop_front());
       end
       usable_credits = 0;
@@ -427,10 +429,12 @@ package rau_tb_pkg;
       if (flit.kind == FLIT_RESYNC) begin
         return;
       end
-      if (dropping && flit.kind != FLIT_KEY_PASS && flit.kind != FLIT_KEY_TILE) begin
+      if (dropping && (flit.kind == FLIT_KEY || flit.kind == FLIT_VALUE)) begin
         return;
       end
-      dropping = 0;
+      if (flit.kind == FLIT_KEY_PASS || flit.kind == FLIT_KEY_TILE) begin
+        dropping = 0;
+      end
       if (flit.kind == FLIT_CONFIG) begin
         if (flit.data[CFG_HOP_LSB +: 8] == 8'd0) begin
           return;
