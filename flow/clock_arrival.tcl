@@ -41,7 +41,31 @@ proc mean_register_arrival {corner} {
     return [mean_of [dict values [register_arrivals $corner]]]
 }
 
-# {net arrival x y} at the input and the output of every buffer of the tree
+# A tree buffer is free running when only buffers stand between it and the clock port.
+proc is_free_running {inst} {
+    while 1 {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set inst $driver
+    }
+}
+
+# {net arrival x y} at the input and the output of every free-running buffer of the tree. A
+# tap behind a clock gate would stop the SRAM's clock with the gate's registers.
 proc clock_taps {corner} {
     set taps {}
     foreach inst [$::block getInsts] {
@@ -50,7 +74,7 @@ proc clock_taps {corner} {
             continue
         }
         set output [$inst findITerm Y]
-        if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+        if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" || ![is_free_running $inst]} {
             continue
         }
         lassign [$inst getLocation] x y

@@ -38,8 +38,7 @@ source flow/clock_arrival.tcl
 # SRAM CLOCK BRANCHES
 # Each SRAM clock pin gets a buffer of its own, hung on the tree net whose arrival brings the pin
 # in a little ahead of the mean register arrival at SS. Hold into the SRAM inputs then needs few
-# buffers, and the read side has the slack to pay for it. The buffer's delay is first guessed,
-# then measured, and the tap chosen again with the measured delay.
+# buffers, and the read side has the slack to pay for it.
 set target [expr {[mean_register_arrival ss] - $macro_clock_lead}]
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set taps [clock_taps ss]
@@ -72,24 +71,38 @@ foreach term $macro_clock_pins {
     $branch setSigType CLOCK
     [$buffer findITerm Y] connect $branch
     $term connect $branch
-    lappend branches $term $buffer $arrival
+    lappend branches $term $buffer
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-foreach {term buffer arrival} $branches {
-    set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
-    set delay [expr {[pin_arrival $pin ss] - $arrival}]
-    lassign [$term getAvgXY] - pin_x pin_y
-    lassign [best_tap $pin_x $pin_y $delay] net
-    set input [$buffer findITerm A]
-    if {$net ne [$input getNet]} {
-        $input disconnect
-        $input connect $net
+# A tap far from its SRAM adds wire to the branch, so the choice is measured and made again
+# until every pin lands in its window.
+for {set round 0} {$round < $macro_clock_rounds} {incr round} {
+    set moved 0
+    foreach {term buffer} $branches {
+        set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        set input [$buffer findITerm A]
+        set arrival [pin_arrival $pin ss]
+        set lead [expr {$target + $macro_clock_lead - $arrival}]
+        if {$lead >= $macro_clock_lead - $macro_clock_window && $lead <= $macro_clock_lead + $macro_clock_window} {
+            continue
+        }
+        set tap_arrival [pin_arrival [get_pins [$buffer getName]/A] ss]
+        lassign [$term getAvgXY] - pin_x pin_y
+        lassign [best_tap $pin_x $pin_y [expr {$arrival - $tap_arrival}]] net
+        if {$net ne [$input getNet]} {
+            $input disconnect
+            $input connect $net
+            incr moved
+        }
+    }
+    estimate_parasitics -placement
+    if {!$moved} {
+        break
     }
 }
-estimate_parasitics -placement
 
 # PORT BUDGETS
 # The constraints are read again on the built tree, so that the port delays count from the mean

@@ -104,6 +104,8 @@ puts [format "macro row %.2f um, ring input strip %.2f um, ring output strip %.2
 
 set x [expr {$core_left + $west_strip}]
 set channels {}
+set row_edges {}
+set before strip
 foreach {pattern orientation after} $macro_row {
     set inst [macro_of $pattern]
     set master [$inst getMaster]
@@ -112,6 +114,13 @@ foreach {pattern orientation after} $macro_row {
     place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height}]] \
         -orientation $orientation -exact
     $inst setPlacementStatus FIRM
+    if {$before ne "back"} {
+        lappend row_edges [expr {$x - $macro_halo}]
+    }
+    if {$after ne "back"} {
+        lappend row_edges [expr {$x + $width + $macro_halo}]
+    }
+    set before $after
     set x [expr {$x + $width}]
     if {$after eq "channel"} {
         lappend channels [list $x [expr {$core_top - $height}] [expr {$x + $macro_channel}] $core_top]
@@ -148,6 +157,31 @@ puts [format "rail %.3g A/um, %.1f mV allowed: longest pitch %.2f um, narrowest 
 puts [format "M9 pitch %.2f um: %.2f mV in the rail, %.2f mV in the stacks" $strap_pitch \
           [expr {1000 * $rail_term * $strap_pitch ** 2}] [expr {1000 * $stack_term * $strap_pitch}]]
 
+# STRAP OFFSET
+# Where an M9 strap straddles the edge of an SRAM's halo that faces rows, the via stacks of the
+# rails there overlap the vias of the SRAM's own M8 straps. The offset, in whole sites, keeps
+# those edges as far from the straps of both nets as the pitch allows.
+set strap_offset 0.0
+set best_clearance -1e9
+for {set step 0} {$step * $site_width < $strap_pitch} {incr step} {
+    set offset [expr {$step * $site_width}]
+    set clearance 1e9
+    foreach edge $row_edges {
+        for {set centre [expr {$core_left + $offset}]} {$centre < $core_right + $strap_pitch} \
+            {set centre [expr {$centre + $strap_pitch}]} {
+            foreach strap [list $centre [expr {$centre + 2 * $strap_width}]] {
+                set clearance [expr {min($clearance, abs($edge - $strap) - $strap_width / 2)}]
+            }
+        }
+    }
+    if {$clearance > $best_clearance} {
+        set best_clearance $clearance
+        set strap_offset $offset
+    }
+}
+puts [format "M9 offset %.3f um: SRAM halo edges facing rows lie %.2f um or more from a strap" \
+          $strap_offset $best_clearance]
+
 # REGISTER FILE
 # It sits on the south core edge under the join of the V and O pairs, between softmax and
 # merge, with its pins facing west into the logic band. It is narrower than the strap pitch,
@@ -155,12 +189,24 @@ puts [format "M9 pitch %.2f um: %.2f mV in the rail, %.2f mV in the stacks" $str
 set register_file [macro_of u_stat_rf.*]
 set v_back [macro_of u_v_sram_b.*]
 set rf_width [um [[$register_file getMaster] getWidth]]
-set first_strap [expr {$core_left + $strap_pitch / 2}]
+set first_strap [expr {$core_left + $strap_offset}]
 set pair_middle [expr {$strap_width * 1.5}]
 set straps [expr {round(([um [[$v_back getBBox] xMax]] - $first_strap - $pair_middle) / $strap_pitch)}]
 set rf_centre [expr {$first_strap + $straps * $strap_pitch + $pair_middle}]
 set rf_x [expr {$site_width * round(($rf_centre - $rf_width / 2) / $site_width)}]
-place_macro -macro_name [$register_file getName] -location [list $rf_x $core_bottom] -orientation R0 -exact
+# Its M4 pins stand two tracks apart, so it is raised onto the first height that puts them on
+# the M4 tracks, which the router can reach only there.
+set pin_box [lindex [[lindex [[lindex [[$register_file getMaster] getMTerms] 0] getMPins] 0] getGeometry] 0]
+set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set rf_y ""
+foreach track [$m4_tracks getGridY] {
+    if {[um $track] >= $core_bottom + $pin_y - 1e-6} {
+        set rf_y [expr {[um $track] - $pin_y}]
+        break
+    }
+}
+place_macro -macro_name [$register_file getName] -location [list $rf_x $rf_y] -orientation R0 -exact
 $register_file setPlacementStatus FIRM
 
 # ROWS, TAPS AND CHANNEL MOUTHS

@@ -26,8 +26,32 @@ puts [format "after global route: setup %.1f ps, hold %.1f ps" [worst_slack -max
 # TIMING REPAIR
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# PORT BUFFERS
+# Repair may take out the buffer at a port, and every switching port must meet buffers or
+# inverters alone, so a buffer goes back wherever other logic meets a port.
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set logic 0
+    foreach term [$net getITerms] {
+        if {![regexp {^(BUF|INV|HB)} [[[$term getInst] getMaster] getName]] &&
+            ([$port getIoType] eq "INPUT" || [$term isOutputSignal])} {
+            incr logic
+        }
+    }
+    if {!$logic} {
+        continue
+    }
+    set name [string map {[ _ ] {}} [$port getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port -net_name ${name}_port
+    puts "buffer put back at [$port getName]"
+}
+
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -17,6 +17,9 @@ set rail_drop_share 0.5          ;# of the 2% budget, for rails and stacks
 set strap_width 1.6
 set macro_strap_pitch 2.4
 set macro_m8_pitch 10.0
+set stack_cut_pitch 0.114
+set stack_columns 4            ;# cuts across a strap, for M6 and M7 pads under 0.64 um
+set stack_rows 4
 
 # PLACEMENT
 set place_density 0.70
@@ -33,8 +36,12 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
-set macro_clock_lead 25.0        ;# SRAM clock pins ahead of the mean register arrival, ps
+set macro_clock_lead 35.0        ;# SRAM clock pins ahead of the mean register arrival at SS, ps
+set macro_clock_window 10.0      ;# ps either side of that lead
+set macro_clock_rounds 4
 set hold_margin 10.0
+set setup_margin 20.0            ;# ps at global route, for what extraction adds
+set port_buffer BUFx4_ASAP7_75t_R
 set macro_buffer_guess 20.0      ;# ps, before it is measured
 set tap_distance_cost 0.1        ;# ps per um of wire to the tap
 
@@ -42,4 +49,4 @@ set tap_distance_cost 0.1        ;# ps per um of wire to the tap
 set route_adjustments {M2 0.15 M3-M7 0.2}
 
 # FILL
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
