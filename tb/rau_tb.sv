@@ -394,12 +394,11 @@ module rau_tb;
         end
       end
     end
+    $display("pass %0d at edge %0d: %s", passes_checked, edge_count, beat_text(0, result_beats[0]));
     if (wrong != 0) begin
-      fail($sformatf("pass %0d: %0d of 529 result beats differ; %s, expected %s", passes_checked, wrong,
-                     beat_text(0, result_beats[0]), beat_text(0, expected.beats[0])));
+      fail($sformatf("pass %0d: %0d of 529 result beats differ, expected %s", passes_checked, wrong,
+                     beat_text(0, expected.beats[0])));
       mismatched_passes++;
-    end else begin
-      $display("pass %0d: 529 beats match (%s)", passes_checked, beat_text(0, result_beats[0]));
     end
     passes_checked++;
   endfunction
@@ -954,7 +953,9 @@ module rau_tb;
 
   task automatic test_framing();
     model_config_t stale;
-    watchdog_edges = 200000;
+    int            tail;
+    int            missed;
+    watchdog_edges = 260000;
 
     // A freshly reset unit takes pass N's configuration, then pass N loses
     // its first tile and pass N + 1 its configuration: pass N is never seen
@@ -1010,6 +1011,42 @@ module rau_tb;
     send_random_tiles(2);
     end_pass();
     run_pass(single_step(900), 3, 9);
+
+    // The upstream instance is reset in the last tile of pass N while pass
+    // N - 1 cannot drain, so the start of pass N + 1 arrives early and finds
+    // no free record: no result for it, and the pass number skips one. The
+    // missed pass takes no shard.
+    wait_results(int'(watchdog_edges - edge_count));
+    note("early pass start with no free record");
+    host_out_hold_until = edge_count + 40000;
+    run_pass(single_step(1100), 3, 9);
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(1200, 0, 64, 0, 2, 0), 0);
+    start_pass();
+    send_random_tiles(1);
+    random_tile(3, 9);
+    send_damaged_tile(256, 0);
+    end_pass();
+    tail = sender.pending.size();
+    random_shard(3, 9);
+    for (int i = 0; i < 256; i++) begin
+      model.load_q(i, shard[i]);
+    end
+    send_config(single_step(1300), 0);
+    sender.pending[sender.pending.size() - 1].mark = pass_index;
+    start_pass();
+    send_random_tiles(2);
+    missed = expected_results.size();
+    end_pass();
+    expected_results.delete(missed);
+    passes_expected--;
+    run_pass(single_step(1400), 3, 9);
+    tail = sender.pending.size() - tail;
+    while (sender.pending.size() > tail + 64 && edge_count < watchdog_edges) begin
+      next_edge();
+    end
+    sender.reset_in_tile(edge_count + 3);
     finish(1000);
   endtask
 

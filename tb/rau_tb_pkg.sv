@@ -184,6 +184,20 @@ package rau_tb_pkg;
       pending.delete();
     endfunction
 
+    // Reset of this sender in mid-tile: what it held of the tile is lost,
+    // up to the next flit that is not KEY or VALUE
+    function void reset_in_tile(longint first);
+      base = 0;
+      pulses = 0;
+      sent = 0;
+      recent.delete();
+      timer = 7;
+      quiet_until = first;
+      while (pending.size() != 0 && (pending[0].kind == FLIT_KEY || pending[0].kind == FLIT_VALUE)) begin
+        void'(pending.pop_front());
+      end
+    endfunction
+
     function longint pulses_before(longint cycle);
       longint count;
       count = pulses;
