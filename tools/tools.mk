@@ -21,7 +21,7 @@ SYNTH_CMD = @mkdir -p $(SYNTH_DIR) && $(synth_env) $(SYNTH_TOOL) tools/synth.tcl
 
 # LAYOUT
 # A stage is one script in one session; its log keeps the stage's name.
-pnr_run = @mkdir -p $(FLOW_DIR) && $(flow_env) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(2) \
+pnr_run = @mkdir -p $(FLOW_DIR) && $(flow_env) $(3) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(2) \
 	> $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 
 # CLOCK TREE
