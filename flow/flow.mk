@@ -69,7 +69,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts grt route final gds early check-floorplan check-floorplan-test eqcheck picture FORCE
+.PHONY: synth floorplan place cts grt route final gds views signoff early check-floorplan check-floorplan-test eqcheck picture FORCE
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
@@ -159,6 +159,38 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 		--out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
 
 gds: $(FINAL_GDS)
+
+# HAND-OFF VIEWS
+# The timing views come from constraints without set_driving_cell, since the clock port's driver
+# would be counted into every arc of the model.
+VIEWS_DIR := build/views
+VIEW_SDC  := $(VIEWS_DIR)/$(DESIGN_TOP)_views.sdc
+
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	@grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+	@! grep -q set_driving_cell $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEW_SDC) flow/views.tcl flow/setup.tcl
+	$(call pnr_run,views_ss,flow/views.tcl,VIEW_CORNER=ss VIEW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR))
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEW_SDC) flow/views.tcl flow/setup.tcl
+	$(call pnr_run,views_ff,flow/views.tcl,VIEW_CORNER=ff VIEW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR))
+
+views: $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib $(FINAL_GDS)
+	@cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
+# SIGN-OFF
+# The whole rebuild, the sign-off command and the project's own checks on the final netlist. A
+# failing check does not stop the others.
+signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+	@status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory check-async-flops check-vt check-scan-shift check-reset-x \
+		STITCHED_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
 
 # CHECKS
 early: $(PLACE_DEF)

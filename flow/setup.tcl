@@ -1,6 +1,6 @@
 # LIBRARIES
-# From the clock tree on, a stage times SS and FF together. The SRAM views are typical only and
-# serve both corners.
+# From the clock tree on, a stage times SS and FF together, and a hand-off view one of them
+# alone. The SRAM views are typical only and serve both corners.
 if {[info exists ::timing_corners]} {
     define_corners ss ff
     foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
@@ -8,6 +8,10 @@ if {[info exists ::timing_corners]} {
     }
     foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
         read_liberty -corner ff $lib
+    }
+} elseif {[info exists ::view_corner] && $::view_corner eq "ff"} {
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
     }
 } else {
     foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
