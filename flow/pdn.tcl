@@ -14,8 +14,8 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch [expr {2 * $row_he
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_width \
     -pitch $strap_pitch -offset $strap_offset
 # A stack sized to the whole strap leaves M7 pads 1.6 um wide, over the 0.64 um that the DRC deck
-# allows, and its V6 cuts 34 nm apart, under the 45 nm it asks. The cuts are spread and the
-# columns capped to keep both inside the rules.
+# allows, and its V6 cuts 34 nm apart, under the 45 nm it asks. Each stack is one cut wide, as
+# the rail drop estimate takes it.
 add_pdn_connect -grid core -layers {M1 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 
 # MACRO GRID
@@ -28,3 +28,26 @@ add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $s
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+# V1 KEEP-OUT
+# The DRC deck asks 30 nm corner to corner between V1 cuts whose M2 ends less than 5 nm past them,
+# a rule that the router does not know. A V1 blockage around each stack's cut keeps the cuts of
+# signal wires that far away.
+set v1_layer [[ord::get_db_tech] findLayer V1]
+set v1_reach [expr {round((0.009 + $v1_keepout) * [$block getDbUnitsPerMicron])}]
+set v1_blockages 0
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![string match via1_2_* [[$box getBlockVia] getName]]} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            odb::dbObstruction_create $block $v1_layer [expr {$x - $v1_reach}] [expr {$y - $v1_reach}] \
+                [expr {$x + $v1_reach}] [expr {$y + $v1_reach}]
+            incr v1_blockages
+        }
+    }
+}
+puts "$v1_blockages V1 blockages around the supply stacks"

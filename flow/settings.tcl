@@ -18,7 +18,8 @@ set strap_width 1.6
 set macro_strap_pitch 2.4
 set macro_m8_pitch 10.0
 set stack_cut_pitch 0.114
-set stack_columns 4            ;# cuts across a strap, for M6 and M7 pads under 0.64 um
+set stack_columns 1
+set v1_keepout 0.030           ;# corner to corner, from a stack's V1 cut
 set stack_rows 4
 
 # PLACEMENT
