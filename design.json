@@ -29,15 +29,59 @@
     "rtl/rau.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "rau_tb", "files": ["tb/rau_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=basic"]},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rau_tb",
+    "files": [
+      "model/rau_model_pkg.sv",
+      "tb/rau_tb_pkg.sv",
+      "tb/rau_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=basic",
+      "+test=masked",
+      "+test=config",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=framing",
+      "+test=numerics",
+      "+test=wrap",
+      "+test=passes",
+      "+test=workload"
+    ]
+  },
   "spec": "doc/spec.rst",
-  "model": null,
-  "macros": ["fakeram_256x128", "fakeram7_256x256", "fakeregfile_64x64"],
+  "model": "model/rau_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/rau_func.sdc"]},
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/rau_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

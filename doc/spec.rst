@@ -256,7 +256,7 @@ maximum and sum of query ``q``:
   magnitude after rounding is zero of its sign, an overflow is infinity, and
   a NaN operand gives ``0x7FC0``.
 * If ``l`` is +0 (every key of the pass masked for this query) the outputs
-  are +0 (``0x0000``) and the log-sum-exp is -infinity (``0xFF800000``).
+  are +0 (``0x0000``) whatever O holds (a NaN from V included) and the log-sum-exp is -infinity (``0xFF800000``).
 * Log-sum-exp ``lse(q) = m * 0.125 + log2(l) * LN2`` with ``LN2`` =
   ``0x3F317218`` (ln 2 rounded to FP32): multiplication by 0.125, the log2
   below, multiplication by ``LN2`` and the addition, each rounded as above.
@@ -417,7 +417,7 @@ Each pass drains 529 beats on ``host_out``:
      - status: bit 0 valid (no error), bit 1 framing error, bit 2
        configuration missing or invalid, bit 3 empty pass (valid and no
        computed step), bits ``[31:16]`` steps computed by this instance
-       (before the error, for a framing error), bits ``[63:48]`` pass number:
+       (0 for an invalid pass), bits ``[63:48]`` pass number:
        the count of pass starts seen since reset, so that a pass that got no
        result leaves a gap; other bits 0
    * - 1 to 512

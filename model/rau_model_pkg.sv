@@ -644,7 +644,7 @@ package rau_model_pkg;
       beats[0][1] = framing;
       beats[0][2] = config_error;
       beats[0][3] = empty;
-      beats[0][31:16] = 16'(steps_computed);
+      beats[0][31:16] = valid ? 16'(steps_computed) : 16'd0;
       beats[0][63:48] = 16'(pass_number);
       if (!valid)
         return;

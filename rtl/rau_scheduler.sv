@@ -514,6 +514,10 @@ module rau_scheduler
   assign status_valid = !status_framing && !status_config;
   assign status_empty = status_valid && !pass_record[drain_pass].computed;
 
+  // An invalid pass reports no steps, since how many it computed depends on when the error came.
+  logic [15:0] status_steps;
+  assign status_steps = status_valid ? 16'(step_count[drain_pass]) : 16'd0;
+
   rau_clock_gate u_status_gate (
     .clk(clk),
     .enable(drain_go || reset),
@@ -522,7 +526,7 @@ module rau_scheduler
   );
 
   always_ff @(posedge status_clk) begin
-    drain_status <= {pass_record[drain_pass].number, 16'd0, 16'(step_count[drain_pass]), 12'd0, status_empty, status_config, status_framing, status_valid};
+    drain_status <= {pass_record[drain_pass].number, 16'd0, status_steps, 12'd0, status_empty, status_config, status_framing, status_valid};
   end
 
 endmodule
