@@ -102,6 +102,36 @@ if {$west_strip < $least_strip || $strips - $west_strip < $least_strip} {
 puts [format "macro row %.2f um, ring input strip %.2f um, ring output strip %.2f um" \
           $row_width $west_strip [expr {$strips - $west_strip}]]
 
+# The SRAM pins on M4 stand two tracks apart, and the router reaches them only on the tracks.
+# Each macro moves by less than a track pitch, down or up, to put its pins there.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+proc put_pins_on_tracks {inst direction} {
+    set pin NULL
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
+            set pin $term
+            break
+        }
+    }
+    set box [$pin getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set shift ""
+    foreach track $::m4_tracks {
+        if {$direction < 0 && $track <= $pin_y} {
+            set shift [expr {$track - $pin_y}]
+        } elseif {$direction > 0 && $track >= $pin_y} {
+            set shift [expr {$track - $pin_y}]
+            break
+        }
+    }
+    if {$shift eq ""} {
+        stage_error "no M4 track for the pins of [$inst getName]"
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+}
+
 set x [expr {$core_left + $west_strip}]
 set channels {}
 set row_edges {}
@@ -113,6 +143,7 @@ foreach {pattern orientation after} $macro_row {
     set height [um [$master getHeight]]
     place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height}]] \
         -orientation $orientation -exact
+    put_pins_on_tracks $inst -1
     $inst setPlacementStatus FIRM
     if {$before ne "back"} {
         lappend row_edges [expr {$x - $macro_halo}]
@@ -194,19 +225,8 @@ set pair_middle [expr {$strap_width * 1.5}]
 set straps [expr {round(([um [[$v_back getBBox] xMax]] - $first_strap - $pair_middle) / $strap_pitch)}]
 set rf_centre [expr {$first_strap + $straps * $strap_pitch + $pair_middle}]
 set rf_x [expr {$site_width * round(($rf_centre - $rf_width / 2) / $site_width)}]
-# Its M4 pins stand two tracks apart, so it is raised onto the first height that puts them on
-# the M4 tracks, which the router can reach only there.
-set pin_box [lindex [[lindex [[lindex [[$register_file getMaster] getMTerms] 0] getMPins] 0] getGeometry] 0]
-set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-set rf_y ""
-foreach track [$m4_tracks getGridY] {
-    if {[um $track] >= $core_bottom + $pin_y - 1e-6} {
-        set rf_y [expr {[um $track] - $pin_y}]
-        break
-    }
-}
-place_macro -macro_name [$register_file getName] -location [list $rf_x $rf_y] -orientation R0 -exact
+place_macro -macro_name [$register_file getName] -location [list $rf_x $core_bottom] -orientation R0 -exact
+put_pins_on_tracks $register_file 1
 $register_file setPlacementStatus FIRM
 
 # ROWS, TAPS AND CHANNEL MOUTHS

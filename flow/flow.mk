@@ -144,7 +144,9 @@ $(FLOW_DIR)/final.stamp: $(ROUTE_ODB) $(FUNC_SDC) $(FINAL_SCRIPTS) FORCE
 $(FINAL_ODB): $(FLOW_DIR)/final.stamp
 	$(call pnr_run,final,flow/final.tcl)
 
-$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_ODB)
+# The stage writes these beside its database. The empty recipe has make look at their times
+# again, so that the GDS and the views follow a new layout.
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_ODB) ;
 
 final: $(FINAL_ODB)
 
@@ -220,4 +222,4 @@ picture: $(PICTURE_PNG) $(ROUTED_PNG)
 check-floorplan-test: $(PLACE_DEF)
 	@$(flow_env) checks/floorplan_check_test.sh $(CHECK_RUN) checks/floorplan_check.tcl
 
-$(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_ODB)
+$(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_ODB) ;
