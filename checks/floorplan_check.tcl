@@ -81,7 +81,9 @@ proc run_checks {} {
         set box [box_um [$inst getBBox]]
         dict set boxes $unit $box
         expect {[$inst getOrient] eq $orientation} macros/$unit/orientation "[$inst getOrient], not $orientation"
-        expect {abs([lindex $box 3] - $core_top) < 0.001} macros/$unit/row "not flush with the north core edge"
+        # The floorplan lowers each SRAM by less than an M4 track pitch to put its pins on the tracks.
+        set below [expr {$core_top - [lindex $box 3]}]
+        expect {$below > -0.001 && $below < 0.048} macros/$unit/row "not flush with the north core edge"
         expect {[$inst isFixed]} macros/$unit/fixed "not fixed"
     }
     set previous ""
