@@ -18,6 +18,17 @@ package rau_model_pkg;
   localparam logic [6:0] E4M3_LARGEST = 7'h7E;   // 448
   localparam int MAXIMUM_STEPS = 16384;
 
+  // LOOP BOUNDS
+  // The bounds are variables rather than constants, so that a compiled simulator keeps the
+  // loops as loops; unrolled, the model took minutes to compile.
+  int queries = 64;
+  int dimensions = 64;
+  int keys = 64;
+  int table_last = 64;
+  int flits = 128;
+  int words = 256;
+  int elements = 16;
+
   // REAL HELPERS
 
   // Exact for exponents -1022 to 1023.
@@ -326,7 +337,7 @@ package rau_model_pkg;
     logic [31:0] output_sum[64][64];
 
     function new();
-      for (int j = 0; j <= 64; j++) begin
+      for (int j = 0; j <= table_last; j++) begin
         exp2_table[j] = 32'(round_to_integer($pow(2.0, -j / 64.0) * 8388608.0));
         log2_table[j] = 32'(round_to_integer($ln(1.0 + j / 64.0) / $ln(2.0) * 16777216.0));
       end
@@ -469,7 +480,7 @@ package rau_model_pkg;
 
       item = new();
       item.key_position = position;
-      for (int i = 0; i < 128; i++) begin
+      for (int i = 0; i < flits; i++) begin
         item.key_word[2 * i] = key_flits[i][127:0];
         item.key_word[2 * i + 1] = key_flits[i][255:128];
         item.value_word[2 * i] = value_flits[i][127:0];
@@ -509,9 +520,9 @@ package rau_model_pkg;
     function void take_shard(rau_model_shard shard);
       logic [7:0] element;
       have_shard = 1;
-      for (int q = 0; q < 64; q++) begin
+      for (int q = 0; q < queries; q++) begin
         query_nan[q] = 0;
-        for (int d = 0; d < 64; d++) begin
+        for (int d = 0; d < dimensions; d++) begin
           element = shard.word[4 * q + d / 16][8 * (d % 16) +: 8];
           query_value[q][d] = e4m3_value(element);
           query_nan[q] |= e4m3_is_nan(element);
@@ -547,8 +558,8 @@ package rau_model_pkg;
       // TILE DECODE
       foreach (key_nan[k]) key_nan[k] = 0;
       foreach (value_nan[d]) value_nan[d] = 0;
-      for (int k = 0; k < 64; k++)
-        for (int d = 0; d < 64; d++) begin
+      for (int k = 0; k < keys; k++)
+        for (int d = 0; d < dimensions; d++) begin
           element = item.key_word[64 * (d / 16) + k][8 * (d % 16) +: 8];
           key_value[k][d] = e4m3_value(element);
           key_nan[k] |= e4m3_is_nan(element);
@@ -559,12 +570,12 @@ package rau_model_pkg;
 
       first = !first_done;
       first_done = 1;
-      for (int q = 0; q < 64; q++) begin
+      for (int q = 0; q < queries; q++) begin
 
         // SCORES AND MASK
         query_row = query_value[q];
         tile_max = FP32_NEGATIVE_INFINITY;
-        for (int k = 0; k < 64; k++) begin
+        for (int k = 0; k < keys; k++) begin
           key_row = key_value[k];
           score[k] = dot_product(query_row, key_row, query_nan[q] || key_nan[k]);
           masked[k] = pass_config.causal &&
@@ -579,7 +590,7 @@ package rau_model_pkg;
         new_max = fp32_maximum(old_max, tile_max);
         probability_total = 0.0;
         probability_nan = 0;
-        for (int k = 0; k < 64; k++) begin
+        for (int k = 0; k < keys; k++) begin
           if (masked[k])
             probability[k] = 8'h00;
           else
@@ -599,7 +610,7 @@ package rau_model_pkg;
         row_sum[q] = first ? step_sum : fp32_add(fp32_multiply(old_sum, alpha), step_sum);
 
         // OUTPUT ACCUMULATION
-        for (int d = 0; d < 64; d++) begin
+        for (int d = 0; d < dimensions; d++) begin
           product = dot_product(value_value[d], probability_value, value_nan[d] || probability_nan);
           if (first)
             output_sum[q][d] = product;
@@ -649,9 +660,9 @@ package rau_model_pkg;
       if (!valid)
         return;
 
-      for (int q = 0; q < 64; q++) begin
+      for (int q = 0; q < queries; q++) begin
         sum = first_done ? row_sum[q] : FP32_POSITIVE_ZERO;
-        for (int d = 0; d < 64; d++) begin
+        for (int d = 0; d < dimensions; d++) begin
           quotient = (sum == FP32_POSITIVE_ZERO) ? 16'h0000 : bf16_divide(output_sum[q][d], sum);
           beats[1 + 8 * q + d / 8][16 * (d % 8) +: 16] = quotient;
         end
@@ -720,8 +731,8 @@ package rau_model_pkg;
 
     function void load_shard(rau_model model);
       logic [127:0] word;
-      for (int i = 0; i < 256; i++) begin
-        for (int e = 0; e < 16; e++)
+      for (int i = 0; i < words; i++) begin
+        for (int e = 0; e < elements; e++)
           word[8 * e +: 8] = query[i / 4][16 * (i % 4) + e];
         model.load_q(i, word);
       end
@@ -731,12 +742,12 @@ package rau_model_pkg;
       logic [255:0] key_flits[128];
       logic [255:0] value_flits[128];
       logic [127:0] word;
-      for (int half = 0; half < 256; half++) begin
+      for (int half = 0; half < words; half++) begin
         // K word 64c + k, V word 4d + g
-        for (int e = 0; e < 16; e++)
+        for (int e = 0; e < elements; e++)
           word[8 * e +: 8] = key[t][half % 64][16 * (half / 64) + e];
         key_flits[half / 2][128 * (half % 2) +: 128] = word;
-        for (int e = 0; e < 16; e++)
+        for (int e = 0; e < elements; e++)
           word[8 * e +: 8] = value[t][16 * (half % 4) + e][half / 4];
         value_flits[half / 2][128 * (half % 2) +: 128] = word;
       end
@@ -809,8 +820,8 @@ package rau_model_pkg;
     span = (data.cfg.span == 0) ? (longint'(1) << 24) : longint'(data.cfg.span);
     largest_value = 0.0;
     for (int t = 0; t < data.tiles; t++)
-      for (int k = 0; k < 64; k++)
-        for (int d = 0; d < 64; d++) begin
+      for (int k = 0; k < keys; k++)
+        for (int d = 0; d < dimensions; d++) begin
           key_real[t][k][d] = reference_e4m3(data.key[t][k][d]);
           value_real[t][k][d] = reference_e4m3(data.value[t][k][d]);
           if (absolute(value_real[t][k][d]) > largest_value)
@@ -823,14 +834,14 @@ package rau_model_pkg;
     error_total = 0.0;
     error_count = 0;
 
-    for (int q = 0; q < 64; q++) begin
+    for (int q = 0; q < queries; q++) begin
       any = 0;
       maximum = 0.0;
       position = longint'(data.cfg.key_base);
       for (int t = 0; t < data.tiles; t++) begin
-        for (int k = 0; k < 64; k++) begin
+        for (int k = 0; k < keys; k++) begin
           score[t][k] = 0.0;
-          for (int d = 0; d < 64; d++)
+          for (int d = 0; d < dimensions; d++)
             score[t][k] += query_real[q][d] * key_real[t][k][d];
           unmasked[t][k] = !data.cfg.causal || position + longint'(k) <= longint'(data.cfg.query_base) + longint'(q);
           if (unmasked[t][k] && (!any || score[t][k] > maximum)) begin
@@ -842,7 +853,7 @@ package rau_model_pkg;
       end
 
       if (!any) begin
-        for (int d = 0; d < 64; d++)
+        for (int d = 0; d < dimensions; d++)
           check_bits($sformatf("%s o(%0d,%0d) fully masked", name, q, d),
                      64'(beats[1 + 8 * q + d / 8][16 * (d % 8) +: 16]), 64'h0, checks, failures);
         check_bits($sformatf("%s lse(%0d) fully masked", name, q),
@@ -854,15 +865,15 @@ package rau_model_pkg;
       foreach (expected[d])
         expected[d] = 0.0;
       for (int t = 0; t < data.tiles; t++)
-        for (int k = 0; k < 64; k++)
+        for (int k = 0; k < keys; k++)
           if (unmasked[t][k]) begin
             weight = $exp((score[t][k] - maximum) / 8.0);
             total += weight;
-            for (int d = 0; d < 64; d++)
+            for (int d = 0; d < dimensions; d++)
               expected[d] += weight * value_real[t][k][d];
           end
 
-      for (int d = 0; d < 64; d++) begin
+      for (int d = 0; d < dimensions; d++) begin
         quotient = beats[1 + 8 * q + d / 8][16 * (d % 8) +: 16];
         got = fp32_value({quotient, 16'h0});
         error = absolute(got - expected[d] / total) / largest_value;
@@ -924,7 +935,7 @@ package rau_model_pkg;
     // A table entry within about 1e-6 of a half would make the simulator's
     // $pow and $ln decide the rounding.
     distance = 1.0;
-    for (int j = 0; j <= 64; j++) begin
+    for (int j = 0; j <= table_last; j++) begin
       exact = $pow(2.0, -j / 64.0) * 8388608.0;
       if (absolute(exact - $floor(exact) - 0.5) < distance)
         distance = absolute(exact - $floor(exact) - 0.5);
@@ -1038,13 +1049,13 @@ package rau_model_pkg;
     data.cfg.causal = 0;
     foreach (data.query[q, d])
       data.query[q][d] = 8'h00;
-    for (int k = 0; k < 64; k++)
-      for (int d = 0; d < 64; d++)
+    for (int k = 0; k < keys; k++)
+      for (int d = 0; d < dimensions; d++)
         data.value[0][k][d] = 8'(8'h20 + d);
     data.run(model, beats);
     check_bits("hand pass status", 64'(beats[0]), {16'd0, 16'd0, 16'd1, 16'd1}, checks, failures);
-    for (int q = 0; q < 64; q++) begin
-      for (int d = 0; d < 64; d++) begin
+    for (int q = 0; q < queries; q++) begin
+      for (int d = 0; d < dimensions; d++) begin
         expected_value = fp32_round(e4m3_value(8'(8'h20 + d)));
         check_bits($sformatf("hand pass o(%0d,%0d)", q, d), 64'(beats[1 + 8 * q + d / 8][16 * (d % 8) +: 16]),
                    64'(expected_value[31:16]), checks, failures);
@@ -1121,8 +1132,8 @@ package rau_model_pkg;
     data.query[3][17] = 8'hFF;
     data.value[0][9][5] = 8'h7F;
     data.run(model, beats);
-    for (int q = 0; q < 64; q++)
-      for (int d = 0; d < 64; d++)
+    for (int q = 0; q < queries; q++)
+      for (int d = 0; d < dimensions; d++)
         if (q == 3 || d == 5)
           check_bits($sformatf("NaN o(%0d,%0d)", q, d), 64'(beats[1 + 8 * q + d / 8][16 * (d % 8) +: 16]),
                      64'h7FC0, checks, failures);
