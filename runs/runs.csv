@@ -5,3 +5,10 @@ grid-m8-core,supply_grid.rst,7bb04ac,floorplan,51220,,,,,,,284.31 x 142.56,faile
 place-1,first_placement.rst,7bb04ac,global placement,59945,-5.7,-14.9,,0.0998,,9289,284.31 x 142.56,within the -47 ps target
 place-ring-regions,ring_regions.rst,7bb04ac,global placement,60754,-164.4,-8556.1,,,,,284.31 x 142.56,not kept
 place-2,engine_accumulator.rst,f8b2764,global placement,60445,2.7,0.0,,,,9350,285.07 x 142.56,met; stage spreads 49.3 and 91.4 ps
+cts-nearest-tap,clock_tree.rst,f8b2764,clock tree,59227,16.4,0.0,9.0,,,,285.07 x 142.56,SRAM clocks -12.7 to 8.1 ps ahead at SS; 255 hold buffers on SRAM inputs
+cts-lead-30,clock_tree.rst,f8b2764,clock tree,58301,16.6,0.0,9.7,,,,285.07 x 142.56,SRAM clocks 31 to 47 ps ahead at SS; 115 hold buffers on SRAM inputs
+route-1,first_route.rst,f8b2764,detailed route,,27.9,0.0,10.1,0,1289,,285.07 x 142.56,failed: router violations at u_stat_rf and in the V channel
+route-2,first_signoff.rst,8ce1cf9,sign-off,60756,11.5,0.0,6.2,0,38995,10035,284.96 x 142.56,SIGNOFF FAIL: gated SRAM clock; supply stacks break four DRC rules; a bare input port
+route-3,first_signoff.rst,8ce1cf9,sign-off (layout checks),60484,47.3,0.0,4.9,0,8,,284.96 x 142.56,DRC V1.S.3 left at supply stacks; equiv and rtl pass
+route-4,sram_pin_tracks.rst,58ad2da,detailed route,61431,,,,0,,,284.80 x 142.83,failed: one more row put the SRAM pins off the M4 tracks
+route-5,first_signoff.rst,58ad2da,sign-off (layout checks),61603,43.7,0.0,8.9,0,0,10124,284.80 x 142.83,"slack, clocks, electrical, equiv, drc, lvs, routing, placement, grid and macros pass"
