@@ -104,6 +104,7 @@ module rau_tb;
   int             errors;
   bit             checks_on;      // first reset has ended
   bit             reset_before;   // registers were reset at the previous edge
+  bit             reset_driven;   // the bench has pulled rst_n low
   bit             ring_reset;     // neighbours are reset with the unit
   bit             link_in_up;     // the unit has taken the upstream RESYNC
   longint         released_edge;  // first edge after the last reset
@@ -175,7 +176,7 @@ module rau_tb;
     bit     taken;
 
     edge_count++;
-    reset_now = reset_shadow;
+    reset_now = reset_shadow === 1'b1 && reset_driven;
 
     // Outputs must be quiet and known
     if (reset_before) begin
@@ -350,7 +351,7 @@ module rau_tb;
     if (edge_count > watchdog_edges) begin
       $display("BENCH FAIL watchdog: %0d edges", edge_count);
       $display("BENCH FAIL");
-      $finish;
+      $finish(0);
     end
   end
 
@@ -684,6 +685,7 @@ module rau_tb;
   task automatic begin_reset(bit whole_ring);
     ring_reset = whole_ring;
     rst_n = 1'b0;
+    reset_driven = 1;
     wait_edges(3);
     forget_passes();
   endtask
@@ -743,7 +745,7 @@ module rau_tb;
     end else begin
       $display("BENCH FAIL (%0d errors)", errors);
     end
-    $finish;
+    $finish(0);
   endtask
 
   // TESTS
@@ -1190,7 +1192,7 @@ module rau_tb;
       "workload": test_workload();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
-        $finish;
+        $finish(0);
       end
     endcase
   endtask
@@ -1216,6 +1218,7 @@ module rau_tb;
     errors = 0;
     checks_on = 0;
     reset_before = 0;
+    reset_driven = 0;
     ring_reset = 1;
     link_in_up = 0;
     released_edge = 0;
