@@ -23,7 +23,9 @@ help:
 
 # GENERATED TABLES
 tables:
-	python3 scripts/gen_tables.py --check rtl/rau_tables_pkg.sv
+	mkdir -p $(BUILD)/tables
+	python3 scripts/gen_tables.py -o $(BUILD)/tables/rau_tables_pkg.sv
+	cmp rtl/rau_tables_pkg.sv $(BUILD)/tables/rau_tables_pkg.sv
 
 # CI
 ci:
