@@ -199,6 +199,7 @@ module rau_tb;
       checks_on = 1;
       released_edge = edge_count;
       first_resync_edge = edge_count + 10;
+      receiver.settle_from = edge_count + 11;
       if (ring_reset) begin
         sender.quiet_until = edge_count + 2;
         receiver.released = edge_count;
@@ -340,6 +341,7 @@ module rau_tb;
       expected_results.delete();
       beats_taken = 0;
       receiver.settled = 0;
+      receiver.settle_from = watchdog_edges;
       if (ring_reset) begin
         sender.reset_state(watchdog_edges);
         receiver.reset_state(watchdog_edges);
@@ -628,7 +630,7 @@ module rau_tb;
   task automatic wait_results(int timeout);
     longint limit;
     limit = edge_count + timeout;
-    while (passes_checked + mismatched_passes * 0 < passes_expected && edge_count < limit) begin
+    while (passes_checked < passes_expected && edge_count < limit) begin
       next_edge();
     end
     if (passes_checked < passes_expected) begin
@@ -873,7 +875,7 @@ module rau_tb;
   endtask
 
   task automatic test_reset();
-    watchdog_edges = 330000;
+    watchdog_edges = 360000;
 
     // Whole-ring reset in mid-traffic. Every input stays active through the
     // reset and in the first cycle after it.
@@ -938,6 +940,35 @@ module rau_tb;
     wait_link_up(100);
     wait_ring_idle(40000);
     run_pass(single_step(5000), 3, 9);
+    wait_results(40000);
+
+    // The unit alone while it withholds credit because the next pass
+    // record is still held by a pass that cannot drain. Configuration flits
+    // for another instance wait behind the two passes; a whole pass waiting
+    // there would be taken after the reset.
+    note("unit reset while a pass record is withheld");
+    host_out_hold_until = edge_count + 30000;
+    run_pass(single_step(700), 3, 9);
+    run_pass(single_step(800), 3, 9);
+    for (int i = 0; i < 40; i++) begin
+      send_config(single_step(i), 2);
+    end
+    wait_edges(20000);
+    if (sender.pending.size() != 40) begin
+      fail($sformatf("%0d flits passed a unit whose next pass record is held", 40 - sender.pending.size()));
+    end
+    apply_reset(0, 4);
+    host_out_hold_until = 0;
+    wait_link_up(100);
+    wait_ring_idle(40000);
+
+    // Both neighbours at once while the link is idle
+    note("both neighbours reset");
+    wait_edges(50);
+    sender.reset_state(edge_count + 3);
+    receiver.reset_state(edge_count + 1);
+    wait_edges(100);
+    run_pass(single_step(1000), 3, 9);
     wait_results(40000);
 
     // Each neighbour alone: upstream while idle, downstream while the unit

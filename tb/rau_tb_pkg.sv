@@ -271,6 +271,7 @@ package rau_tb_pkg;
     int           upstream;    // credits held upstream, in flight or in the input register
     bit           ready;
     bit           settled;     // no reset on the link since the last RESYNC taken
+    longint       settle_from; // RESYNCs decided before the sender's reset come earlier
     longint       released;    // first cycle after this receiver's reset
     longint       grants[$];   // cycles of the latest grant decisions
     int           drain_percent;
@@ -301,6 +302,7 @@ package rau_tb_pkg;
       upstream = 0;
       ready = 0;
       settled = 0;
+      settle_from = 0;
       released = first;
     endfunction
 
@@ -365,7 +367,7 @@ package rau_tb_pkg;
           end else begin
             next_upstream = taken;
             ready = 1;
-            settled = 1;
+            settled = at >= settle_from;
           end
         end
       end else if (held.valid && !ready) begin
