@@ -788,10 +788,14 @@ module rau_tb;
     watchdog_edges = 200000;
     other = make_config(77, 5, 64, 1024, 9, 1);
 
-    // Other instances' configuration and this instance's own
+    // Other instances' configuration and this instance's own, with an idle
+    // and two reserved flit types that are forwarded unchanged
     send_config(other, 1);
     send_config(other, 7);
     send_config(other, 255);
+    push_flit(make_flit(FLIT_IDLE, {random.word(0, 15), random.word(0, 15)}));
+    push_flit(make_flit(4'd7, {random.word(0, 15), random.word(0, 15)}));
+    push_flit(make_flit(4'd15, {random.word(0, 15), random.word(0, 15)}));
     run_pass(make_config(512, 0, 64, 0, 2, 0), 3, 9);
 
     // Back to back with another query base and causal set; the next
