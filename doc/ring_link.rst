@@ -52,7 +52,7 @@ KEY_PASS the tile starts. Other flits can sit between the flits of a tile.
 The order of all flits other than RESYNC is kept from instance to instance.
 
 A CONFIG flit carries its hop count in ``data[7:0]`` and the fields given in
-the specification's configuration section. A RESYNC flit carries the sender's
+*ORUST-RAU specification*, section Positions and masking. A RESYNC flit carries the sender's
 credit count in ``data[3:0]``, and ``data[255:4]`` is zero.
 
 Pass-through pipeline

@@ -97,6 +97,30 @@ The mask class of a step follows from ``key_pos(s)``:
      - ``key_pos(s) > query_base + 63``
      - skipped: forwarded, no bank, no compute
 
+A configuration flit carries these fields in its data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[7:0]``
+     - hop count
+   * - ``[31:8]``
+     - ``query_base``
+   * - ``[55:32]``
+     - ``key_base``
+   * - ``[79:56]``
+     - ``key_step``
+   * - ``[103:80]``
+     - ``span``
+   * - ``[119:104]``
+     - ``steps``
+   * - ``[120]``
+     - ``causal``
+
+The other bits are not read; a forwarded flit keeps them.
+
 A configuration is invalid when ``steps`` is less than 2 or more than
 16,384, when ``key_base`` is not below ``span``, or when ``key_step`` is more
 than ``span``. A pass with an invalid configuration is forwarded and reported as
