@@ -1,0 +1,77 @@
+ORUST-RAU integration notes
+===========================
+
+These notes are for the engineers who place ORUST-RAU instances on the die
+and close timing and power at the top. The figures come from the run
+records in ``runs/``; each names its run. Figures that rest on the SRAM
+views are estimates, because those views are typical-only.
+
+Views
+-----
+
+``make views`` writes the hand-off views under ``build/views``: the GDS,
+the LEF abstract, Liberty timing models at SS and at FF (each written in a
+session of its own, from constraints without driving cells, so that the fast
+view keeps the fast clock-to-output), the final netlist, SPEF at each
+corner and the SDC of both modes. None of these is committed; they are
+rebuilt from the repository.
+
+Outline and pins
+----------------
+
+The block is a rectangle of about 2:1, long side west to east. The core is
+285 x 143 um (see the placement records). The ring input pins are on the
+west edge and the ring output pins on the east edge, in bit order, so that
+two instances abut or face each other with straight wires. The host input
+pins sit on the south edge under the Q memory, the host output pins under
+the O memories, and ``clk`` at the centre of the south edge with ``rst_n``
+and the scan pins beside it.
+
+Signals use M1 to M7. The supply is on M8 and M9; the block's supply pins
+are its M9 straps (``VDD``, ``VSS``), at a pitch of 16.74 um.
+
+Clock
+-----
+
+The clock tree is built from the south-centre pin. In the first routed
+layouts the mean insertion delay at SS was about 229 ps and the skew at
+the registers 16 to 17 ps (see *First sign-off of the routed block* in
+``runs/``). A top-level tree should deliver ``clk`` to every instance with
+the same latency, since the ring ports of neighbours are timed against
+each other.
+
+Port timing
+-----------
+
+The ring ports are budgeted 330 ps of input and output delay and the host
+ports 470 ps, all counted from the mean clock arrival at the block's
+registers. Every output comes from a register and every input goes to a
+register; the host handshake inputs ``host_in_valid`` and ``host_out_ready``
+pass a few gates before their registers, because ``host_in_ready`` must fall
+in the cycle after the 256th beat and the output must run without bubbles.
+Wires between neighbouring instances must fit the rest of the period at SS.
+
+Reset
+-----
+
+``rst_n`` may be asserted for one instance alone with the ring live. The
+instance then drops the flits it holds, and the ring link resynchronizes
+with both neighbours as *ORUST-RAU ring link* states; the passes that lost
+flits are reported invalid by the instances downstream. ``rst_n`` needs no
+synchronization at the top.
+
+Test
+----
+
+The block has 16 scan chains between ``scan_in`` and ``scan_out``, shifted
+at 100 MHz with ``scan_en`` high and ``scan_mode`` high. The chains are
+balanced in length and hold every flop except the two reset synchronizer
+flops. In the system ``scan_en`` and ``scan_mode`` must be tied low.
+
+Power
+-----
+
+Static IR drop is held to 2% per rail inside the block, with SRAM power
+taken as 1.8 mW per 256x256, 1.2 mW per 256x128 and 0.4 mW for the 64x64.
+The drop at the top adds to the block's own, so the top's budget for its
+grid is what remains of the die's total.
