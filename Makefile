@@ -33,7 +33,7 @@ ci:
 
 rtl-checks:
 	mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/rtl
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rtl
 
 clean:
 	rm -rf $(BUILD)/*
