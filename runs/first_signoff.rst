@@ -70,25 +70,27 @@ corner spacing. The stacks are now one cut wide, as the rail drop estimate of th
 them, and each stack's V1 sits in a V1 blockage that reaches 30 nm past its corners. We then
 checked the layout of RTL 58ad2da (see the SRAM pin record for the move that it needed) with
 ``--only slack,electrical,clocks,equiv,drc,routing,lvs,placement,grid,macros``, and all ten
-checks passed.
+checks passed. The last layout, with the SRAM clock branches aimed 45 ps ahead, passed the same
+ten checks. The rest of the checks ran on the layout before it (same RTL, 35 ps aim), see below.
 
 ==============================  ==================  ==================
 Figure                          First run           Last layout
                                 (8ce1cf9)           (58ad2da)
 ==============================  ==================  ==================
-equiv, rtl                      fail (gated clock)  pass (equiv)
-Setup slack at SS (ps)          11.5                43.7
-Hold slack at FF (ps)           6.2                 8.9
-Clock skew (ps)                 17.3                16.3
-Port registers from the mean    10.6                9.1
+equiv, rtl                      fail (gated clock)  pass
+Setup slack at SS (ps)          11.5                33.4
+Hold slack at FF (ps)           6.2                 8.4
+Clock skew (ps)                 17.3                25.0
+Port registers from the mean    10.6                15.7
 (ps, limit 47)
+Clock slew at registers (ps)    31.8                25.3
 Ports without a buffer          1                   0
 DRC markers outside stock       38,995              0
 Router violations               0                   0
-Placed cells                    60,756              61,603
-Cell area (um2)                 10,035              10,124
+Placed cells                    60,756              61,377
+Cell area (um2)                 10,035              10,125
 Utilization                     56.7%               56.9%
-SLVT share of cells             8.1%                10.4%
+SLVT share of cells             8.1%                10.6%
 ==============================  ==================  ==================
 
 The DRC deck ran on 87 of the die's 435 windows of 10 um, as sign-off draws them.
@@ -102,16 +104,27 @@ Worst setup slack in ps of the registers named for each stage, on the router's o
 ==========  ======  ======  ======  ======  ======  ======  ======  ======  ======
 Engine      1       2       3       4       5       6       7       8       Spread
 ==========  ======  ======  ======  ======  ======  ======  ======  ======  ======
-u_qk        125.2   51.8    69.3    51.7    106.9   116.8   111.9   278.9   227.2
-u_pv        117.5   48.2    54.2    64.1    112.5   107.1   106.7   206.3   158.1
+u_qk        151.0   47.7    46.8    50.1    123.8   119.0   140.5   283.3   236.5
+u_pv        123.9   40.4    48.8    78.9    97.9    117.3   87.9    206.5   166.1
 ==========  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 These are from the layout of RTL 58ad2da. Both engines miss the 50 ps spread of the
-specification. Stage 1 gains the 30 to 35 ps by which the SRAM clocks lead, and stage 8, which
+specification. Stage 1 gains the 20 to 40 ps by which the SRAM clocks lead, and stage 8, which
 had 80 to 120 ps at placement, has far more room than the others once the repair at global route
 has worked on the paths with the least slack. Two registers of u_qk drive 25 loads, one over the
 limit of 24: ``g_group[3].stage1_coarse[1][3]`` and ``g_group[3].stage1_coarse[2][3]``. The
-reports after the clock tree are in build/flow/reports/4_cts (spread 250.0 and 190.5 ps there).
+reports after the clock tree are in build/flow/reports/4_cts (spread 256.1 and 186.9 ps there).
 
-Not run or not checked: IR drop, power and every check behind the testbench; the scan shift mode
-at the flow's repair (sign-off times it); the DRC deck outside the windows that it drew.
+The other checks, on the layout with the 35 ps aim, passed (lock, size, structure, design, crossings, bench,
+coverage, parasitics, corners, rtl, sdc, constrained, exceptions, goals), except these:
+
+* gatesim: every bench run fails on the synthesized and on the final netlist alike, with
+  ``BENCH FAIL 3: port active in reset: ... host_in_ready 1``, so the fault lies before layout.
+* power and ir: the workload fails on the final netlist in the same way, so no activity and no
+  IR drop were measured.
+* mutants: 83.3% caught (25 of 30) against 85%.
+* record: no row for the block in ``runs/signoff.csv`` yet.
+
+Not run or not checked: IR drop and power; the shift mode in the flow's own repair, which times
+the functional mode alone (sign-off gives shift 6.33 ns of setup slack at SS and 8.4 ps of hold
+at FF); the DRC deck outside the 87 windows that it drew.

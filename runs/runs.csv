@@ -11,4 +11,5 @@ route-1,first_route.rst,f8b2764,detailed route,,27.9,0.0,10.1,0,1289,,285.07 x 1
 route-2,first_signoff.rst,8ce1cf9,sign-off,60756,11.5,0.0,6.2,0,38995,10035,284.96 x 142.56,SIGNOFF FAIL: gated SRAM clock; supply stacks break four DRC rules; a bare input port
 route-3,first_signoff.rst,8ce1cf9,sign-off (layout checks),60484,47.3,0.0,4.9,0,8,,284.96 x 142.56,DRC V1.S.3 left at supply stacks; equiv and rtl pass
 route-4,sram_pin_tracks.rst,58ad2da,detailed route,61431,,,,0,,,284.80 x 142.83,failed: one more row put the SRAM pins off the M4 tracks
-route-5,first_signoff.rst,58ad2da,sign-off (layout checks),61603,43.7,0.0,8.9,0,0,10124,284.80 x 142.83,"slack, clocks, electrical, equiv, drc, lvs, routing, placement, grid and macros pass"
+route-5,first_signoff.rst,58ad2da,sign-off,61603,43.7,0.0,8.9,0,0,10124,284.80 x 142.83,"SIGNOFF FAIL: gatesim, power, ir, mutants and record; every layout check passes"
+route-6,first_signoff.rst,58ad2da,sign-off (layout checks),61377,33.4,0.0,8.4,0,0,10125,284.80 x 142.83,the ten layout checks pass; 48 hold buffers on SRAM inputs
