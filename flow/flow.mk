@@ -185,14 +185,14 @@ views: $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib $(FIN
 
 # SIGN-OFF
 # The whole rebuild, the sign-off command and the project's own checks on the final netlist. A
-# failing check does not stop the others.
+# failing check does not stop the others. The command has a line of its own, so that make -n
+# runs only the checks' dry run.
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
-	@status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory check-async-flops check-vt check-scan-shift check-reset-x \
-		STITCHED_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	exit $$status
+	@mkdir -p build/signoff && rm -f build/signoff/full.failed
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --out build/signoff/full || touch build/signoff/full.failed
+	@$(MAKE) --no-print-directory -k check-async-flops check-vt check-scan-shift check-reset-x check-floorplan \
+		STITCHED_NETLIST=$(FINAL_NETLIST)
+	@test ! -e build/signoff/full.failed
 
 # CHECKS
 early: $(PLACE_DEF)
