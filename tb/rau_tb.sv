@@ -1088,7 +1088,7 @@ module rau_tb;
   endtask
 
   task automatic test_numerics();
-    watchdog_edges = 160000;
+    watchdog_edges = 220000;
 
     // Unscaled Q. Queries 0 to 31 score exactly 1.0 or 0.0, so x is exactly
     // -log2(e)/8; queries 32 to 62 add subnormal elements; query 63 and key
@@ -1142,22 +1142,60 @@ module rau_tb;
     send_tile();
     send_random_tiles(1);
     end_pass();
+
+    // The old row sum times alpha rounds up to a power of two (0x410BB800 x
+    // 0x3EEA873E gives 8.0). Every query is 0.40625 in dimension 0 alone, so
+    // each score is that times the key's element in dimension 0.
+    for (int i = 0; i < 256; i++) begin
+      shard[i] = '0;
+    end
+    for (int query = 0; query < 64; query++) begin
+      set_query(query, 0, 8'h2D);
+    end
+    load_shard();
+    send_config(make_config(4096, 0, 64, 0, 2, 0), 0);
+    start_pass();
+    random_tile(3, 9);
+    for (int key = 0; key < 64; key++) begin
+      for (int dim = 0; dim < 64; dim++) begin
+        set_key(key, dim, 8'h00);
+      end
+      set_key(key, 0, key < 8 ? 8'h00 : 8'hFE);
+    end
+    set_key(7, 0, 8'hCC);
+    set_key(8, 0, 8'hE8);
+    set_key(9, 0, 8'hED);
+    set_key(10, 0, 8'h32);
+    send_tile();
+    random_tile(3, 9);
+    for (int key = 0; key < 64; key++) begin
+      for (int dim = 0; dim < 64; dim++) begin
+        set_key(key, dim, 8'h00);
+      end
+      set_key(key, 0, key == 20 ? 8'h58 : 8'hFE);
+    end
+    send_tile();
+    end_pass();
     finish(1000);
   endtask
 
   task automatic test_wrap();
-    watchdog_edges = 160000;
+    watchdog_edges = 260000;
 
     // Span of four tiles: masked, masked, unmasked, diagonal, masked
     run_pass(make_config(64, 128, 64, 256, 5, 1), 3, 9);
 
     // Span that is no power of two: masked, unmasked after the wrap, diagonal
     run_pass(make_config(100, 256, 64, 320, 3, 1), 3, 9);
+
+    // Step of two tiles over a span of six: unmasked, unmasked, diagonal,
+    // unmasked after the wrap
+    run_pass(make_config(256, 0, 128, 384, 4, 1), 3, 9);
     finish(1000);
   endtask
 
   task automatic test_passes();
-    watchdog_edges = 160000;
+    watchdog_edges = 360000;
 
     // Fully masked pass, a computed one right behind it while it drains,
     // then two fully masked passes in a row. Every shard is offered at once,
@@ -1167,6 +1205,27 @@ module rau_tb;
     run_pass(make_config(0, 640, 64, 0, 2, 1), 3, 9);
     run_pass(make_config(64, 640, 64, 0, 2, 1), 3, 9);
     run_pass(single_step(2000), 3, 9);
+    wait_results(int'(watchdog_edges - edge_count));
+
+    // Results held back from the start while the next passes finish, then
+    // drained with host_out_ready high in 30 to 40% of cycles. The second
+    // pass is not causal, so its late keys are computed.
+    host_out_hold_until = edge_count + 6000;
+    host_out_stall = 70;
+    run_pass(make_config(0, 640, 64, 0, 2, 1), 3, 9);
+    run_pass(make_config(0, 640, 64, 0, 2, 0), 3, 9);
+    run_pass(single_step(3000), 3, 9);
+    random_shard(3, 9);
+    load_shard();
+    start_pass();
+    send_random_tiles(2);
+    end_pass();
+    run_pass(single_step(3100), 3, 9);
+    wait_results(int'(watchdog_edges - edge_count));
+    host_out_stall = 60;
+    run_pass(single_step(3200), 3, 9);
+    run_pass(make_config(64, 0, 64, 0, 2, 0), 3, 9);
+    run_pass(single_step(3300), 3, 9);
     finish(1000);
   endtask
 
@@ -1210,6 +1269,11 @@ module rau_tb;
     end
     $display("FIGURE step_cycles %0d", step_cycles);
     $display("FIGURE masked_step_cycles %0d", masked_cycles);
+
+    // Masked tiles stream at one flit a cycle with credit always free
+    if (masked_cycles != 256) begin
+      fail($sformatf("masked step takes %0d cycles, not the 256 of its flits", masked_cycles));
+    end
     finish(1000);
   endtask
 
