@@ -105,6 +105,8 @@ module rau_tb;
   bit             checks_on;      // first reset has ended
   bit             reset_before;   // registers were reset at the previous edge
   bit             reset_driven;   // the bench has pulled rst_n low
+  longint         fall_edge;      // edges before rst_n last fell
+  bit             unit_reset_seen; // the unit's registers have been reset once
   bit             ring_reset;     // neighbours are reset with the unit
   bit             link_in_up;     // the unit has taken the upstream RESYNC
   longint         released_edge;  // first edge after the last reset
@@ -176,179 +178,190 @@ module rau_tb;
     bit     taken;
 
     edge_count++;
-    reset_now = reset_shadow === 1'b1 && reset_driven;
-
-    // Outputs must be quiet and known
-    if (reset_before) begin
-      if (ring_in_credit !== 1'b0 || ring_out_valid !== 1'b0 || host_in_ready !== 1'b0
-          || host_out_valid !== 1'b0) begin
-        fail($sformatf("port active in reset: credit %b ring_out_valid %b host_in_ready %b host_out_valid %b",
+    // The shadow's plain flops start unknown, so it is trusted from the third edge after rst_n
+    // fell, when the unit's registers are reset. Until its first reset has acted the unit's
+    // outputs are arbitrary and nothing is judged.
+    reset_now = reset_shadow === 1'b1 && reset_driven && edge_count >= fall_edge + 3;
+    if (unit_reset_seen) begin
+      // Outputs must be quiet and known
+      if (reset_before) begin
+        if (ring_in_credit !== 1'b0 || ring_out_valid !== 1'b0 || host_in_ready !== 1'b0
+            || host_out_valid !== 1'b0) begin
+          fail($sformatf("port active in reset: credit %b ring_out_valid %b host_in_ready %b host_out_valid %b",
+                         ring_in_credit, ring_out_valid, host_in_ready, host_out_valid));
+        end
+      end
+      if (checks_on && $isunknown({ring_in_credit, ring_out_valid, host_in_ready, host_out_valid})) begin
+        fail($sformatf("unknown control output: credit %b ring_out_valid %b host_in_ready %b host_out_valid %b",
                        ring_in_credit, ring_out_valid, host_in_ready, host_out_valid));
       end
-    end
-    if (checks_on && $isunknown({ring_in_credit, ring_out_valid, host_in_ready, host_out_valid})) begin
-      fail($sformatf("unknown control output: credit %b ring_out_valid %b host_in_ready %b host_out_valid %b",
-                     ring_in_credit, ring_out_valid, host_in_ready, host_out_valid));
-    end
-    if (checks_on && ring_out_valid === 1'b1 && $isunknown(ring_out_type)) begin
-      fail("unknown ring_out_type with ring_out_valid");
-    end
-
-    // Reset released: this is the first edge of normal operation
-    if (!reset_now && reset_before) begin
-      checks_on = 1;
-      released_edge = edge_count;
-      first_resync_edge = edge_count + 10;
-      receiver.settle_from = edge_count + 11;
-      if (ring_reset) begin
-        sender.quiet_until = edge_count + 2;
-        receiver.released = edge_count;
+      if (checks_on && ring_out_valid === 1'b1 && $isunknown(ring_out_type)) begin
+        fail("unknown ring_out_type with ring_out_valid");
       end
-    end
 
-    if (edge_count < trace_until) begin
-      $display("trace %0d: reset %b in %b/%0d credit_up %b | out %b/%0d %h credit_down %b", edge_count,
-               reset_now, ring_in_valid, ring_in_type, ring_in_credit, ring_out_valid, ring_out_type,
-               ring_out_data[7:0], ring_out_credit);
-    end
-
-    // UPSTREAM LINK
-    credit_in = (ring_in_credit === 1'b1);
-    if (credit_in && !link_in_up && checks_on) begin
-      fail("credit granted upstream before the unit took a RESYNC");
-    end
-    if (ring_in_valid && !reset_now) begin
-      if (driven_flit.kind == FLIT_RESYNC) begin
-        // In the input register in the next cycle, taken from seven cycles
-        // after the release on
-        if (edge_count + 1 >= released_edge + 7) begin
-          link_in_up = 1;
-        end
-      end else if (link_in_up) begin
-        monitor.arrive(driven_flit, edge_count);
-        if (driven_flit.kind == FLIT_KEY_TILE || driven_flit.kind == FLIT_KEY_PASS) begin
-          tile_start_edges.push_back(edge_count);
+      // Reset released: this is the first edge of normal operation
+      if (!reset_now && reset_before) begin
+        checks_on = 1;
+        released_edge = edge_count;
+        first_resync_edge = edge_count + 10;
+        receiver.settle_from = edge_count + 11;
+        if (ring_reset) begin
+          sender.quiet_until = edge_count + 2;
+          receiver.released = edge_count;
         end
       end
-    end
-    send_valid = 0;
-    send_flit = make_flit(FLIT_IDLE, '0);
-    if (!(reset_now && ring_reset)) begin
-      sender.cycle(edge_count, credit_in, send_valid, send_flit);
-    end
-    if (sender.total() > DEPTH) begin
-      // Report the first excess pulse of a run; later ones follow from it
-      if (!excess_reported) begin
-        fail($sformatf("upstream holds %0d credits, more than the FIFO depth", sender.total()));
+
+      if (edge_count < trace_until) begin
+        $display("trace %0d: reset %b in %b/%0d credit_up %b | out %b/%0d %h credit_down %b", edge_count,
+                 reset_now, ring_in_valid, ring_in_type, ring_in_credit, ring_out_valid, ring_out_type,
+                 ring_out_data[7:0], ring_out_credit);
+      end
+
+      // UPSTREAM LINK
+      credit_in = (ring_in_credit === 1'b1);
+      if (credit_in && !link_in_up && checks_on) begin
+        fail("credit granted upstream before the unit took a RESYNC");
+      end
+      if (ring_in_valid && !reset_now) begin
+        if (driven_flit.kind == FLIT_RESYNC) begin
+          // In the input register in the next cycle, taken from seven cycles
+          // after the release on
+          if (edge_count + 1 >= released_edge + 7) begin
+            link_in_up = 1;
+          end
+        end else if (link_in_up) begin
+          monitor.arrive(driven_flit, edge_count);
+          if (driven_flit.kind == FLIT_KEY_TILE || driven_flit.kind == FLIT_KEY_PASS) begin
+            tile_start_edges.push_back(edge_count);
+          end
+        end
+      end
+      send_valid = 0;
+      send_flit = make_flit(FLIT_IDLE, '0);
+      if (!(reset_now && ring_reset)) begin
+        sender.cycle(edge_count, credit_in, send_valid, send_flit);
+      end
+      if (sender.total() > DEPTH) begin
+        // Report the first excess pulse of a run; later ones follow from it
+        if (!excess_reported) begin
+          fail($sformatf("upstream holds %0d credits, more than the FIFO depth", sender.total()));
+        end else begin
+          errors++;
+        end
+        excess_reported = 1;
+        sender.pulses--;
+      end
+      driven_flit <= send_flit;
+      ring_in_valid <= send_valid;
+      ring_in_type <= send_flit.kind;
+      ring_in_data <= send_flit.data;
+
+      // DOWNSTREAM LINK
+      if (ring_out_credit && !reset_now) begin
+        monitor.credit(edge_count);
+      end
+      if (checks_on && !reset_now && edge_count == first_resync_edge
+          && !(ring_out_valid === 1'b1 && ring_out_type == FLIT_RESYNC)) begin
+        fail("no RESYNC on ring_out ten cycles after the release of reset");
+      end
+      if (ring_out_valid === 1'b1) begin
+        ring_out_idle = 0;
+      end else if (monitor.enabled && !reset_now) begin
+        ring_out_idle++;
+        if (ring_out_idle == 8) begin
+          fail("ring_out idle for 8 cycles without a RESYNC");
+        end
+      end
+      if (ring_out_valid === 1'b1 && ring_out_type == FLIT_RESYNC) begin
+        if (!monitor.enabled) begin
+          monitor.restart(edge_count, resync_count(ring_out_data));
+        end
+        monitor.observe(edge_count, 1'b0, ring_out_type, ring_out_data);
       end else begin
-        errors++;
+        monitor.observe(edge_count, ring_out_valid === 1'b1, ring_out_type, ring_out_data);
       end
-      excess_reported = 1;
-      sender.pulses--;
-    end
-    driven_flit <= send_flit;
-    ring_in_valid <= send_valid;
-    ring_in_type <= send_flit.kind;
-    ring_in_data <= send_flit.data;
+      out_flit = make_flit(ring_out_type, ring_out_data);
+      credit_out = 0;
+      if (!(reset_now && ring_reset)) begin
+        if (!receiver.cycle(edge_count, ring_out_valid === 1'b1, out_flit, credit_out)) begin
+          fail($sformatf("downstream link, flit of type %0d: %s", ring_out_type, receiver.error));
+        end
+      end
+      ring_out_credit <= credit_out;
 
-    // DOWNSTREAM LINK
-    if (ring_out_credit && !reset_now) begin
-      monitor.credit(edge_count);
-    end
-    if (checks_on && !reset_now && edge_count == first_resync_edge
-        && !(ring_out_valid === 1'b1 && ring_out_type == FLIT_RESYNC)) begin
-      fail("no RESYNC on ring_out ten cycles after the release of reset");
-    end
-    if (ring_out_valid === 1'b1) begin
-      ring_out_idle = 0;
-    end else if (monitor.enabled && !reset_now) begin
-      ring_out_idle++;
-      if (ring_out_idle == 8) begin
-        fail("ring_out idle for 8 cycles without a RESYNC");
+      // HOST IN
+      taken = host_in_valid && host_in_ready === 1'b1;
+      if (host_in_ready === 1'b1 && q_taken_edge == edge_count - 1 && beats_taken % 256 == 0
+          && beats_taken != 0) begin
+        fail("host_in_ready still high in the cycle after the 256th beat");
       end
-    end
-    if (ring_out_valid === 1'b1 && ring_out_type == FLIT_RESYNC) begin
-      if (!monitor.enabled) begin
-        monitor.restart(edge_count, resync_count(ring_out_data));
+      if (host_in_ready === 1'b1 && beats_taken >= 256 && sender.marks_sent < beats_taken / 256
+          && !reset_now) begin
+        fail($sformatf("host_in_ready high while pass %0d may still read its shard", beats_taken / 256 - 1));
       end
-      monitor.observe(edge_count, 1'b0, ring_out_type, ring_out_data);
-    end else begin
-      monitor.observe(edge_count, ring_out_valid === 1'b1, ring_out_type, ring_out_data);
-    end
-    out_flit = make_flit(ring_out_type, ring_out_data);
-    credit_out = 0;
-    if (!(reset_now && ring_reset)) begin
-      if (!receiver.cycle(edge_count, ring_out_valid === 1'b1, out_flit, credit_out)) begin
-        fail($sformatf("downstream link, flit of type %0d: %s", ring_out_type, receiver.error));
+      if (taken && !reset_now) begin
+        if (q_beats.size() != 0) begin
+          void'(q_beats.pop_front());
+        end
+        beats_taken++;
+        q_taken_edge = edge_count;
       end
-    end
-    ring_out_credit <= credit_out;
-
-    // HOST IN
-    taken = host_in_valid && host_in_ready === 1'b1;
-    if (host_in_ready === 1'b1 && q_taken_edge == edge_count - 1 && beats_taken % 256 == 0
-        && beats_taken != 0) begin
-      fail("host_in_ready still high in the cycle after the 256th beat");
-    end
-    if (host_in_ready === 1'b1 && beats_taken >= 256 && sender.marks_sent < beats_taken / 256
-        && !reset_now) begin
-      fail($sformatf("host_in_ready high while pass %0d may still read its shard", beats_taken / 256 - 1));
-    end
-    if (taken && !reset_now) begin
-      if (q_beats.size() != 0) begin
-        void'(q_beats.pop_front());
-      end
-      beats_taken++;
-      q_taken_edge = edge_count;
-    end
-    if (q_beats.size() != 0 && !(host_in_stall != 0 && random.chance(host_in_stall))) begin
-      host_in_valid <= 1'b1;
-      host_in_data <= q_beats[0];
-    end else begin
-      host_in_valid <= 1'b0;
-      host_in_data <= '0;
-    end
-
-    // HOST OUT
-    if (host_out_pending && !reset_now && !reset_before) begin
-      if (host_out_valid !== 1'b1 || host_out_data !== host_out_last) begin
-        fail("host_out_valid fell or host_out_data changed before the beat was taken");
-      end
-    end
-    host_out_pending = 0;
-    if (host_out_valid === 1'b1 && !reset_now) begin
-      if (host_out_ready) begin
-        collect_beat(host_out_data);
+      if (q_beats.size() != 0 && !(host_in_stall != 0 && random.chance(host_in_stall))) begin
+        host_in_valid <= 1'b1;
+        host_in_data <= q_beats[0];
       end else begin
-        host_out_pending = 1;
-        host_out_last = host_out_data;
+        host_in_valid <= 1'b0;
+        host_in_data <= '0;
       end
-    end
-    if (edge_count < host_out_hold_until) begin
-      host_out_ready <= 1'b0;
-    end else begin
-      host_out_ready <= !(host_out_stall != 0 && random.chance(host_out_stall));
-    end
 
-    // Reset takes effect; outputs sampled at this edge still count
-    if (reset_now && !reset_before) begin
-      monitor.stop();
-      link_in_up = 0;
-      first_resync_edge = -1;
-      ring_out_idle = 0;
-      result_count = 0;
+      // HOST OUT
+      if (host_out_pending && !reset_now && !reset_before) begin
+        if (host_out_valid !== 1'b1 || host_out_data !== host_out_last) begin
+          fail("host_out_valid fell or host_out_data changed before the beat was taken");
+        end
+      end
       host_out_pending = 0;
-      expected_results.delete();
-      beats_taken = 0;
-      receiver.settled = 0;
-      receiver.settle_from = watchdog_edges;
-      if (ring_reset) begin
-        sender.reset_state(watchdog_edges);
-        receiver.reset_state(watchdog_edges);
+      if (host_out_valid === 1'b1 && !reset_now) begin
+        if (host_out_ready) begin
+          collect_beat(host_out_data);
+        end else begin
+          host_out_pending = 1;
+          host_out_last = host_out_data;
+        end
       end
+      if (edge_count < host_out_hold_until) begin
+        host_out_ready <= 1'b0;
+      end else begin
+        host_out_ready <= !(host_out_stall != 0 && random.chance(host_out_stall));
+      end
+
+      // Reset takes effect; outputs sampled at this edge still count
+      if (reset_now && !reset_before) begin
+        monitor.stop();
+        link_in_up = 0;
+        first_resync_edge = -1;
+        ring_out_idle = 0;
+        result_count = 0;
+        host_out_pending = 0;
+        expected_results.delete();
+        beats_taken = 0;
+        receiver.settled = 0;
+        receiver.settle_from = watchdog_edges;
+        if (ring_reset) begin
+          sender.reset_state(watchdog_edges);
+          receiver.reset_state(watchdog_edges);
+        end
+      end
+
+      reset_before = reset_now;
     end
 
-    reset_before = reset_now;
+    // At the edge that first resets the unit its outputs still show the start state, so the
+    // models start at the next edge.
+    if (reset_now && !unit_reset_seen) begin
+      unit_reset_seen = 1;
+      $asserton;
+    end
 
     if (edge_count > watchdog_edges) begin
       $display("BENCH FAIL watchdog: %0d edges", edge_count);
@@ -686,6 +699,7 @@ module rau_tb;
   // registers are reset from the third edge on.
   task automatic begin_reset(bit whole_ring);
     ring_reset = whole_ring;
+    fall_edge = edge_count;
     rst_n = 1'b0;
     reset_driven = 1;
     wait_edges(3);
@@ -710,6 +724,7 @@ module rau_tb;
   // may take one
   task automatic short_reset();
     ring_reset = 0;
+    fall_edge = edge_count;
     rst_n = 1'b0;
     next_edge();
     rst_n = 1'b1;
@@ -1318,6 +1333,10 @@ module rau_tb;
     checks_on = 0;
     reset_before = 0;
     reset_driven = 0;
+    fall_edge = 0;
+    unit_reset_seen = 0;
+    // The unit's own assertions see its arbitrary start state until its first reset.
+    $assertoff;
     ring_reset = 1;
     link_in_up = 0;
     released_edge = 0;
