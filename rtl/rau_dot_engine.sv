@@ -39,8 +39,8 @@ module rau_dot_engine
   localparam int UPPER_ACC_W = ACC_W - LOW_ACC_W;
   localparam int TOP_ACC_W = UPPER_ACC_W - MIDDLE_ACC_W;
   localparam int MAGNITUDE_W = ACC_W - 1;
-  localparam int SLICES = 4;                          // copies of the stage 2 shift
-  localparam int SLICE_W = 10;
+  localparam int SLICES = 5;                          // copies of the stage 2 shift
+  localparam int SLICE_W = 8;
 
   // READ STROBES
   logic [GROUPS-1:0] read_held_valid;
