@@ -69,7 +69,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts grt route final gds views signoff early check-floorplan check-floorplan-test eqcheck picture FORCE
+.PHONY: synth floorplan place cts grt route final gds views signoff early check-floorplan check-floorplan-test equivalence picture FORCE
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
@@ -202,7 +202,7 @@ check-floorplan: $(PLACE_DEF)
 	@$(flow_env) $(CHECK_RUN) checks/floorplan_check.tcl > $(FLOW_DIR)/floorplan_check.log 2>&1; status=$$?; \
 	grep -v '^\[INFO\|^\[WARNING STA-1212\|^read ' $(FLOW_DIR)/floorplan_check.log; exit $$status
 
-eqcheck: $(PLACE_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	$(EQUIV_CMD)
 
 # PICTURE

@@ -33,7 +33,7 @@ run_step rtl-checks make --no-print-directory rtl-checks
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 run_step place make --no-print-directory place
-run_step eqcheck make --no-print-directory eqcheck
+run_step equivalence make --no-print-directory equivalence
 run_step early make --no-print-directory early
 run_step floorplan make --no-print-directory check-floorplan
 run_step async-flops make --no-print-directory check-async-flops
