@@ -50,6 +50,20 @@ The stage spread comes from the router's own extraction
 specification: stage 8 keeps about 190 ps and stage 1 gains the lead of the
 SRAM clocks, while stages 2 to 7 lie between 41 and 165 ps.
 
-Not run on this layout: the checks behind the gate-level bench (gatesim,
-power, IR drop), the project's scan shift and reset checks on the final
-netlist, and the antenna check.
+The gate-level bench (sign-off gatesim) then passed all 20 items on the
+synthesized and the final netlist. Power and IR drop were measured on the
+workload run::
+
+  FAIL  power        3 of 4 items passed   (only the stale open-item row failed)
+  OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 6.8384 % (at most 2), 47.9 mV at _072234_ (67.797, 93.15)
+        fail drop/VSS: 6.3604 % (at most 2), 44.5 mV at u_qk.g_group[2].stage1_coarse[1][7]$_DFF_P_ (51.921, 117.18)
+  figures: power_mw=54.187
+
+Both worst points lie in the logic band under the macro row. M8 runs only
+over the macros (the grid tool failed with M8 straps over the band), so the
+band is fed from the M9 straps through single-cut stacks, and the drop is
+over three times the limit. The grid is the next work.
+
+Not run on this layout: the project's scan shift and reset checks on the
+final netlist, and the antenna check.

@@ -13,4 +13,4 @@ route-3,first_signoff.rst,8ce1cf9,sign-off (layout checks),60484,47.3,0.0,4.9,0,
 route-4,sram_pin_tracks.rst,58ad2da,detailed route,61431,,,,0,,,284.80 x 142.83,failed: one more row put the SRAM pins off the M4 tracks
 route-5,first_signoff.rst,58ad2da,sign-off,61603,43.7,0.0,8.9,0,0,10124,284.80 x 142.83,"SIGNOFF FAIL: gatesim, power, ir, mutants and record; every layout check passes"
 route-6,first_signoff.rst,58ad2da,sign-off (layout checks),61377,33.4,0.0,8.4,0,0,10125,284.80 x 142.83,the ten layout checks pass; 48 hold buffers on SRAM inputs
-route-7,engine_fanout.rst,2d52ef3,sign-off (layout and timing checks),59803,38.3,0.0,6.1,0,0,9979,285.01 x 142.56,15 layout and timing checks pass; no engine register over 24 loads; stage spread 150 and 153 ps
+route-7,engine_fanout.rst,2d52ef3,sign-off (layout, timing, gatesim, power, ir),59803,38.3,0.0,6.1,0,0,9979,285.01 x 142.56,"15 layout and timing checks and gatesim pass; IR drop 6.8% VDD, 6.4% VSS against 2%; stage spread 150 and 153 ps"
