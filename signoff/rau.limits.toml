@@ -76,3 +76,9 @@ max = 256
 figure = "bench_lanes"
 min = 8
 max = 16
+
+# OUTLINE
+# Frozen at RTL freeze: die 287.172 x 144.720 um, from 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 41560
