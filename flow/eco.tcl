@@ -60,9 +60,10 @@ foreach {term buffer} [macro_clock_branches] {
 }
 
 # HOLD MARGIN
-# Hold at FF came out within a ps of zero at sign-off on the ring inputs. A block needs a few ps
-# in hand for the top, whose flat timing reads hold inside a block 4 to 6 ps worse.
-repair_timing -hold -hold_margin $eco_hold_margin
+# A block needs a few ps in hand for the top, whose flat timing reads hold inside a block 4 to
+# 6 ps worse. Hold is repaired before routing with padding; here only the ends that extraction
+# took under the margin are mended, so the ECO stays a touch-up.
+repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(ECO_HOLD_OPTIONS)
 detailed_placement
 check_placement
 

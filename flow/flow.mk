@@ -58,7 +58,7 @@ flow_env = DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TEC
 	PLACE_NETLIST=$(PLACE_NETLIST) CTS_ODB=$(CTS_ODB) CTS_DEF=$(CTS_DEF) CTS_NETLIST=$(CTS_NETLIST) \
 	GRT_ODB=$(GRT_ODB) GRT_DEF=$(GRT_DEF) ROUTE_ODB=$(ROUTE_ODB) ROUTE_DEF=$(ROUTE_DEF) ECO_ODB=$(ECO_ODB) \
 	FINAL_ODB=$(FINAL_ODB) FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) \
-	TREE_OPTIONS="$(TREE_OPTIONS)"
+	TREE_OPTIONS="$(TREE_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
 
 # STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a
@@ -142,7 +142,7 @@ route: $(ROUTE_ODB)
 ECO_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/eco.tcl flow/clock_arrival.tcl flow/macro_check.tcl
 
 $(FLOW_DIR)/eco.stamp: $(ROUTE_ODB) $(FUNC_SDC) $(ECO_SCRIPTS) FORCE
-	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)")
+	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)" "$(ECO_HOLD_OPTIONS)")
 
 $(ECO_ODB): $(FLOW_DIR)/eco.stamp
 	$(call pnr_run,eco,flow/eco.tcl)
