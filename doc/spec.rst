@@ -600,9 +600,14 @@ The block is one flat level with no hardened partition inside it, so its
 sign-off timing is the flat timing of the whole block, and no budget is
 shared out between levels. Setup is repaired with a margin of 20 ps at
 global route, for what extraction adds, and hold with 10 ps at both
-corners. After detailed routing an ECO stage measures the block on
-extracted parasitics and repairs hold to 10 ps again, since the top's flat
-timing may read hold inside the block a few ps worse than the block alone. The port budgets count from the mean clock arrival at the
+corners, since the top's flat timing may read hold inside the block a few
+ps worse than the block alone. Hold repair before routing also pads ends
+that meet the margin narrowly. The global-route estimate and the
+extraction agree on hold to within 3 ps at 90% of the ends (median
+difference 0.1 ps), so after detailed routing only a few dozen ends fall
+under the margin. The ECO stage measures the block on extracted
+parasitics and mends those ends alone, without padding the rest, and
+routes only the nets that it touches. The port budgets count from the mean clock arrival at the
 registers, so the register tree is built with a skew bound of 25 ps among
 the registers, at SS and at FF, which keeps the port registers well within
 30 ps of the mean. The SRAM clock pins are not part of that bound. Each

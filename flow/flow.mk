@@ -70,7 +70,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco final gds views signoff early check-floorplan check-floorplan-test equivalence picture FORCE
+.PHONY: synth floorplan place cts grt route eco final gds views signoff early check-floorplan check-floorplan-test equivalence picture hold-study FORCE
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
@@ -196,6 +196,21 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEW_SDC) flow/v
 views: $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib $(FINAL_GDS)
 	@cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
+
+# HOLD ESTIMATES
+# The FF hold of the same ends on the placement estimate, the global-route estimate and the
+# extraction, with the hold buffers that each stage added on scan and functional paths.
+HOLD_DIR := $(FLOW_DIR)/hold
+
+hold-study: $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB) $(FINAL_NETLIST)
+	@mkdir -p $(HOLD_DIR)
+	$(call pnr_run,hold_cts,scripts/hold_ends.tcl,HOLD_ODB=$(CTS_ODB) HOLD_PARASITICS=placement HOLD_ENDS=$(HOLD_DIR)/cts_placement.txt)
+	$(call pnr_run,hold_grt,scripts/hold_ends.tcl,HOLD_ODB=$(GRT_ODB) HOLD_PARASITICS=global_route HOLD_ENDS=$(HOLD_DIR)/grt_global_route.txt)
+	$(call pnr_run,hold_route,scripts/hold_ends.tcl,HOLD_ODB=$(ROUTE_ODB) HOLD_PARASITICS=extraction HOLD_ENDS=$(HOLD_DIR)/route_extraction.txt)
+	python3 scripts/hold_compare.py $(HOLD_DIR)/cts_placement.txt $(HOLD_DIR)/grt_global_route.txt
+	python3 scripts/hold_compare.py $(HOLD_DIR)/grt_global_route.txt $(HOLD_DIR)/route_extraction.txt
+	python3 scripts/hold_buffers.py --netlist $(FINAL_NETLIST) --stage cts $(CTS_DEF) --stage grt $(GRT_DEF) \
+		--stage route $(ROUTE_DEF) --stage eco $(FINAL_DEF)
 
 # SIGN-OFF
 # The whole rebuild, the sign-off command and the project's own checks on the final netlist. A
