@@ -19,3 +19,4 @@ route-9,supply_mesh.rst,2d52ef3,"sign-off (power, ir, grid, routing, drc, lvs)",
 route-10,whole_signoff.rst,2d52ef3,whole sign-off,60912,57.2,0.0,0.8,0,0,10075,285.01 x 142.56,"SIGNOFF PASS (commit 644faa9); engine stage spread 28.7 and 38.8 ps; own clock tree check failed on the Q SRAM lead (33.4 ps)"
 route-11,whole_signoff.rst,2d52ef3,whole sign-off,62776,57.2,0.0,8.5,0,0,10215,285.01 x 142.56,"SIGNOFF PASS (commit a316aa9, make signoff on a clean checkout); ECO stage for hold margin and SRAM clock buffers; every own check passes"
 route-12,whole_signoff.rst,2d52ef3,whole sign-off,62776,57.2,0.0,8.5,0,0,10215,285.01 x 142.56,"make signoff on a clean checkout of 9b2cd8f: SIGNOFF PASS with the same figures as route-11, every own check passes, utilization 56.75%"
+eco-touchup,eco_touchup.rst,2d52ef3,sign-off power and slack,60925,57.2,0.0,5.2,0,,10076,285.01 x 142.56,"route-12's routed database with an ECO that mends only the 21 ends under the margin: 13 hold buffers (1,864 before), power 54.47 mW"
