@@ -46,14 +46,15 @@ endef
 .PHONY: checks checks-test check-async-flops check-async-flops-test check-vt check-vt-test \
 	check-scan-shift check-scan-shift-test check-reset-x check-reset-x-test \
 	check-engine-pipeline check-engine-pipeline-test check-clock-tree check-clock-tree-test \
-	check-latency check-latency-test check-utilization check-utilization-test check-model check-model-test check-model-copy
+	check-latency check-latency-test check-utilization check-utilization-test check-model check-model-test check-model-copy \
+	check-integration check-integration-test
 
 checks: check-async-flops check-vt check-scan-shift check-reset-x check-engine-pipeline check-clock-tree \
-	check-latency check-utilization check-model
+	check-latency check-utilization check-model check-integration
 
 checks-test: check-async-flops-test check-vt-test check-scan-shift-test check-reset-x-test \
 	check-engine-pipeline-test check-clock-tree-test check-latency-test check-utilization-test \
-	check-model-test
+	check-model-test check-integration-test
 
 # ASYNCHRONOUS FLOPS
 check-async-flops:
@@ -251,3 +252,75 @@ check-model-test:
 
 check-model-copy:
 	$(call model_check,$(CHECKS_DIR)/model_test/$(notdir $(basename $(MODEL_COPY))),$(MODEL_COPY))
+
+# INTEGRATION ACCEPTANCE
+# The hand-off views as the top reads them: the LEF view against the final DEF and the GDS, each
+# Liberty model against flat timing of the final netlist and SPEF (one corner and one side a
+# session), and two abutted instances joined at their ring pins, timed from the views alone.
+INTEGRATION_DIR     = $(CHECKS_DIR)/integration
+INTEGRATION_VIEWS  ?= $(VIEWS_DIR)
+INTEGRATION_NETLIST = $(or $(wildcard $(INTEGRATION_VIEWS)/$(DESIGN_TOP).v),$(FINAL_NETLIST))
+INTEGRATION_SPEF    = $(or $(wildcard $(INTEGRATION_VIEWS)/$(DESIGN_TOP).spef),$(FINAL_SPEF))
+INTEGRATION_SDC     = $(or $(wildcard $(INTEGRATION_VIEWS)/$(DESIGN_TOP)_func.sdc),$(INTEGRATION_DIR)/$(DESIGN_TOP)_func.sdc)
+integration_env     = $(flow_env) VIEWS_DIR=$(INTEGRATION_VIEWS) INTEGRATION_SDC=$(INTEGRATION_SDC) \
+	BLOCK_NETLIST=$(INTEGRATION_NETLIST) BLOCK_SPEF=$(INTEGRATION_SPEF)
+integration_views   = $(PYTHON_EXE) checks/integration_views.py --top $(DESIGN_TOP) --def $(FINAL_DEF) \
+	--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(1)/$(DESIGN_TOP).lef --gds $(1)/$(DESIGN_TOP).gds
+
+# Until the views carry their own functional constraints, the clock port loses its driving cell,
+# which the timing models must not count into their arcs.
+$(INTEGRATION_DIR)/$(DESIGN_TOP)_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(dir $@)
+	@grep -v '^set_driving_cell .*\[get_ports clk\]' $< > $@
+	@! grep -q 'set_driving_cell .*\[get_ports clk\]' $@
+
+# integration_timing: folder, corner, side, views folder
+integration_timing = $(integration_env) VIEWS_DIR=$(4) CHECK_DIR=$(1) CHECK_CORNER=$(2) INTEGRATION_SIDE=$(3) \
+	$(CHECK_RUN) checks/integration.tcl
+
+# The views are built first when the check reads the project's own.
+integration_inputs  = $(filter $(INTEGRATION_DIR)/%,$(INTEGRATION_SDC)) $(if $(filter $(VIEWS_DIR),$(INTEGRATION_VIEWS)),views)
+
+check-integration: $(integration_inputs)
+	@mkdir -p $(INTEGRATION_DIR)
+	@status=0; \
+	$(call layout_check,integration views,$(INTEGRATION_DIR)/views.log,\
+		$(call integration_views,$(INTEGRATION_VIEWS))) || status=1; \
+	for corner in ss ff; do \
+		for side in block model; do \
+			$(call layout_check,integration timing $$side $$corner,$(INTEGRATION_DIR)/$${side}_$$corner.log,\
+				$(call integration_timing,$(INTEGRATION_DIR),$$corner,$$side,$(INTEGRATION_VIEWS))) || status=1; \
+		done; \
+		$(call layout_check,integration pair $$corner,$(INTEGRATION_DIR)/pair_$$corner.log,\
+			$(integration_env) CHECK_DIR=$(INTEGRATION_DIR) CHECK_CORNER=$$corner $(CHECK_RUN) checks/integration_pair.tcl) \
+			|| status=1; \
+	done; \
+	exit $$status
+
+# Each damaged folder links the views and replaces one: a model whose ring_out_valid delay is
+# doubled at SS, a LEF view with ring_in_valid one M4 track north, and no SS model at all.
+INTEGRATION_TEST = $(CHECKS_DIR)/integration_test
+
+check-integration-test: $(integration_inputs)
+	@rm -rf $(INTEGRATION_TEST) && mkdir -p $(INTEGRATION_TEST)/liberty $(INTEGRATION_TEST)/lef $(INTEGRATION_TEST)/missing
+	@for folder in liberty lef missing; do \
+		for view in $(abspath $(wildcard $(INTEGRATION_VIEWS)/*)); do ln -s $$view $(INTEGRATION_TEST)/$$folder/; done; \
+	done
+	@rm $(INTEGRATION_TEST)/liberty/$(DESIGN_TOP)_ss.lib $(INTEGRATION_TEST)/lef/$(DESIGN_TOP).lef \
+		$(INTEGRATION_TEST)/missing/$(DESIGN_TOP)_ss.lib
+	@python3 checks/integration_damage.py $(INTEGRATION_VIEWS)/$(DESIGN_TOP)_ss.lib \
+		$(INTEGRATION_TEST)/liberty/$(DESIGN_TOP)_ss.lib --pin ring_out_valid --scale 2
+	@python3 checks/integration_damage.py $(INTEGRATION_VIEWS)/$(DESIGN_TOP).lef \
+		$(INTEGRATION_TEST)/lef/$(DESIGN_TOP).lef --pin ring_in_valid --move 0 0.192
+	@$(call integration_timing,$(INTEGRATION_TEST),ss,block,$(INTEGRATION_VIEWS)) > $(INTEGRATION_TEST)/block_ss.log 2>&1 \
+		|| { grep '^FAIL' $(INTEGRATION_TEST)/block_ss.log || tail -5 $(INTEGRATION_TEST)/block_ss.log; exit 1; }
+	$(call expect_failure,$(INTEGRATION_TEST)/liberty.log,'clock_to_output_max of ring_out_valid',\
+		$(call integration_timing,$(INTEGRATION_TEST),ss,model,$(INTEGRATION_TEST)/liberty))
+	$(call expect_failure,$(INTEGRATION_TEST)/liberty_pair.log,'setup slack of the valid hop',\
+		$(integration_env) VIEWS_DIR=$(INTEGRATION_TEST)/liberty CHECK_DIR=$(INTEGRATION_TEST) CHECK_CORNER=ss \
+		$(CHECK_RUN) checks/integration_pair.tcl)
+	$(call expect_failure,$(INTEGRATION_TEST)/lef.log,'pin ring_in_valid: ',\
+		$(call integration_views,$(INTEGRATION_TEST)/lef))
+	$(call expect_failure,$(INTEGRATION_TEST)/missing.log,'could not run: cannot read .*missing/$(DESIGN_TOP)_ss.lib',\
+		$(call integration_timing,$(INTEGRATION_TEST),ss,model,$(INTEGRATION_TEST)/missing))
+	@echo "PASS check-integration-test: the check failed on a doubled clock-to-output arc of ring_out_valid (model and ring hop), on a ring_in_valid pin moved in the LEF view and on a missing SS model"
