@@ -205,7 +205,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	@mkdir -p build/signoff && rm -f build/signoff/full.failed
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed
 	@$(MAKE) --no-print-directory -k check-async-flops check-vt check-scan-shift check-reset-x check-floorplan \
-		check-engine-pipeline check-clock-tree check-latency check-utilization STITCHED_NETLIST=$(FINAL_NETLIST)
+		check-engine-pipeline check-clock-tree check-latency check-utilization check-integration STITCHED_NETLIST=$(FINAL_NETLIST)
 	@test ! -e build/signoff/full.failed
 
 # CHECKS
