@@ -611,3 +611,19 @@ brings it 45 ps (within 8 ps) ahead of the mean register arrival at SS, so
 that hold into the SRAM inputs needs few buffers while the read side keeps
 its slack. At FF each must still arrive ahead of the mean, by no more than
 53 ps.
+
+The Liberty models must agree with flat timing of the final netlist and its
+SPEF within 10 ps, in the setup and hold of every input and the
+clock-to-output delay of every output, at SS and at FF. Two effects move a
+figure of a correct model. Its tables are linear between slews of 0, 5, 10,
+20, 40, 80 and 160 ps and between loads up to four times apart. Between
+those points the setup and hold tables bend by at most 1.5 ps, and the
+clock-to-output delays stayed within 1.6 ps of flat timing in route-12,
+interpolation included. At the boundary the model lumps each input net into
+one pin capacitance, so a driving cell sees another load and gives another
+slew than on the net's resistance and capacitance. In route-12 this moved a
+figure by up to 6 ps with the constraints' BUFx2 on the longest input nets
+(13 fF behind 2 kohm, 13 ps of RC delay), and by 0.1 ps with an ideal ramp
+at the input. The 10 ps hold both with room for longer nets, and stay well
+below what a clock driver counted into every arc (about 25 ps) or a fast
+view with the slow clock-to-output (over 100 ps) would add.
