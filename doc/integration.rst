@@ -82,3 +82,103 @@ that meets the straps at points adds the drop along M9 between them
 that addition must come out of the top's share.
 The drop at the top adds to the block's own, so the top's budget for its
 grid is what remains of the die's total.
+
+Integration acceptance
+----------------------
+
+``make signoff`` runs our own acceptance check of the hand-off views
+(``make check-integration``), which reads them as the top will. It compares
+three things:
+
+- The LEF view against the final DEF and the GDS. The die size and the
+  name, layer and box of every pin must agree exactly, every pin must have
+  its shapes and a label on the GDS pin layers, and the supply pins ``VDD``
+  and ``VSS`` must be USE POWER and USE GROUND and lie on M9 alone.
+- Each Liberty model against flat timing of the final netlist and its SPEF,
+  one corner a session, under the functional constraints with every port
+  delay set to zero from the clock edge at ``clk``. The setup and hold of
+  every input and the late and early clock-to-output delay of every output
+  must agree within the tolerance that *ORUST-RAU specification*, section
+  *Timing budgets*, derives.
+- Two instances abutted west to east and timed from the Liberty models and
+  the LEF view alone. The west instance's ``ring_out_*`` pins drive the east
+  instance's ``ring_in_*`` pins, and the east ``ring_in_credit`` drives the
+  west ``ring_out_credit``. One clock reaches both ``clk`` pins at the same
+  time, with the block's uncertainty (28 ps setup, 8 ps hold) and derating
+  (0.95 early, 1.05 late). No hop may have negative setup or hold slack,
+  at SS or at FF.
+
+Abutment leaves no channel, but the ring pins of a pair do not face each
+other in route-12. Of the 262 pairs, 254 are offset in height, by up to
+29.7 um and by 2.2 um on average. Each hop is therefore wired over the Manhattan
+distance between the two pin centres with the kit's average signal wire
+(0.0323 kohm and 0.173 fF per um). The longest hop is 29.7 um, 5.2 fF and
+0.96 kohm.
+
+The figures below come from the check on the route-12 layout. The model
+figures are the worst difference of the model from flat timing over all
+ports, model minus flat.
+
+.. list-table:: Liberty models against flat timing
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup
+     - +8.4 ps (``host_out_ready``)
+     - +5.9 ps (``ring_in_data[248]``)
+   * - hold
+     - +7.9 ps (``host_out_ready``)
+     - -5.2 ps (``ring_in_data[248]``)
+   * - clock-to-output, late
+     - +1.1 ps (``ring_out_data[37]``)
+     - -0.8 ps (``ring_out_data[138]``)
+   * - clock-to-output, early
+     - -1.6 ps (``host_in_ready``)
+     - -0.9 ps (``host_in_ready``)
+
+.. list-table:: Ring hop slack between abutted instances
+   :header-rows: 1
+
+   * - hop
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - ``ring_out_data`` to ``ring_in_data``
+     - 349.4 ps
+     - 225.5 ps
+     - 112.3 ps
+   * - ``ring_out_type`` to ``ring_in_type``
+     - 384.1 ps
+     - 290.0 ps
+     - 142.5 ps
+   * - ``ring_out_valid`` to ``ring_in_valid``
+     - 460.9 ps
+     - 307.3 ps
+     - 135.7 ps
+   * - ``ring_in_credit`` to ``ring_out_credit``
+     - 469.3 ps
+     - 287.1 ps
+     - 135.8 ps
+
+The FF model carries the fast clock-to-output (``host_in_ready`` leaves
+178 ps after the clock edge at FF and 318 ps at SS), and no arc holds the
+clock port's driving cell. The two handshake inputs that pass gates before
+their registers read more setup and more hold in the model than in flat
+timing, up to 8.4 ps at ``host_out_ready`` and 3 ps at ``host_in_valid``.
+They do so with an ideal ramp at the input as well, so this comes from the
+model itself and not from the boundary, and it errs on the safe side of
+both checks.
+
+The models were read as follows, and the top should read them the same way:
+
+- The arcs hold nominal delays, and their setup and hold tables already
+  contain the block's derating. The top derates the models' delays like
+  those of its own cells (``set_timing_derate -early 0.95 -late 1.05``), and
+  the models then agree with flat timing.
+- The clock is propagated. With an ideal clock the timer takes each model's
+  own clock tree delay off both ends of a hop, the late one at the launch
+  and the early one at the capture, so that a data hop read 67 ps better
+  for setup in route-12. For hold the two delays change places and the hop
+  reads worse.
