@@ -249,9 +249,6 @@ proc ports_named {patterns} {
 set die_centre [expr {($core_left + $core_right) / 2}]
 place_pin -pin_name clk -layer M5 -location [list $die_centre 0] -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [ports_named {ring_in_*}] -region left:*
-set_io_pin_constraint -pin_names [ports_named {ring_out_*}] -region right:*
-
 lassign [span_of u_k_sram_b.*] - q_left
 lassign [span_of u_q_sram.*] - q_right
 set_io_pin_constraint -pin_names [ports_named {host_in_*}] -region bottom:$q_left-$q_right
@@ -264,7 +261,85 @@ set test_half [expr {$test_pin_span / 2}]
 set_io_pin_constraint -pin_names [ports_named {rst_n scan_*}] \
     -region bottom:[expr {$die_centre - $test_half}]-[expr {$die_centre + $test_half}]
 
+# RING PINS
+# Every ring input pin on the west edge faces, at the same height and on the same M4 track, the
+# ring output pin on the east edge that joins it in the neighbouring instance. Abutted instances
+# then meet with straight wires, and so does an instance mirrored about the vertical axis in a
+# folded ring. From south to north: credit, valid, type and data, each in bit order, centred on
+# the logic band under the SRAM row, where the input FIFO and the output registers sit.
+set ring_inputs {}
+foreach group {credit valid type data} {
+    lappend ring_inputs {*}[lsort -dictionary [ports_named ring_in_${group}*]]
+}
+set ring_outputs [lmap name $ring_inputs {string map {ring_in_ ring_out_} $name}]
+if {[lsort $ring_inputs] ne [lsort [ports_named ring_in_*]] ||
+    [lsort $ring_outputs] ne [lsort [ports_named ring_out_*]]} {
+    stage_error "the ring ports do not pair up as ring_in_* and ring_out_*"
+}
+
+set row_bottom [tcl::mathfunc::min {*}[lmap {pattern orientation after} $macro_row {
+    um [[[macro_of $pattern] getBBox] yMin]
+}]]
+set band_top [expr {$row_bottom - $macro_halo}]
+set dbu [$block getDbUnitsPerMicron]
+set track_step [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+set pin_step [expr {round($ring_pin_pitch * $dbu)}]
+if {$pin_step % $track_step} {
+    stage_error "the ring pin pitch $ring_pin_pitch um is no whole number of M4 tracks"
+}
+set span [expr {([llength $ring_inputs] - 1) * $pin_step}]
+set wanted [expr {round(($core_bottom + $band_top) / 2 * $dbu) - $span / 2}]
+set first [lindex $m4_tracks 0]
+foreach track $m4_tracks {
+    if {abs($track - $wanted) < abs($first - $wanted)} {
+        set first $track
+    }
+}
+if {[um $first] < $core_bottom || [um [expr {$first + $span}]] > $band_top} {
+    stage_error [format "the ring pins span %.2f um, more than the band under the SRAM row" [um $span]]
+}
+puts [format "ring pins at y %.3f to %.3f um, %.3f um apart, band %.2f to %.2f um" \
+          [um $first] [um [expr {$first + $span}]] $ring_pin_pitch $core_bottom $band_top]
+
+lassign $ring_pin_size pin_length pin_width
+set die [$block getDieArea]
+set west_x [expr {[um [$die xMin]] + $pin_length / 2}]
+set east_x [expr {[um [$die xMax]] - $pin_length / 2}]
+set y $first
+set ring_plan {}
+foreach input $ring_inputs output $ring_outputs {
+    place_pin -pin_name $input -layer M4 -location [list $west_x [um $y]] -pin_size $ring_pin_size -force_to_die_boundary
+    place_pin -pin_name $output -layer M4 -location [list $east_x [um $y]] -pin_size $ring_pin_size -force_to_die_boundary
+    lappend ring_plan $input [$die xMin] $y $output [expr {[$die xMax] - round($pin_length * $dbu)}] $y
+    incr y $pin_step
+}
+
+# Each ring pin is fixed where the plan puts it, and place_pins must leave it there.
+proc ring_pin_shape {name} {
+    set pin [lindex [[$::block findBTerm $name] getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    return [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$pin getPlacementStatus]]
+}
+
+set half_width [expr {round($pin_width * $dbu / 2)}]
+set length [expr {round($pin_length * $dbu)}]
+set ring_shapes {}
+foreach {name left centre} $ring_plan {
+    set shape [ring_pin_shape $name]
+    set planned [list M4 $left [expr {$centre - $half_width}] [expr {$left + $length}] [expr {$centre + $half_width}]]
+    if {[lrange $shape 0 4] ne $planned} {
+        stage_error "$name has the shape [lrange $shape 0 4], not the planned $planned"
+    }
+    dict set ring_shapes $name $shape
+}
+
 place_pins -hor_layers M4 -ver_layers M5
+
+dict for {name shape} $ring_shapes {
+    if {[ring_pin_shape $name] ne $shape} {
+        stage_error "place_pins moved the ring pin $name from $shape to [ring_pin_shape $name]"
+    }
+}
 
 # POWER GRID
 source flow/pdn.tcl

@@ -11,6 +11,8 @@ set west_strip_share 0.6
 set least_strip 8.0
 set channel_mouth 8.0
 set test_pin_span 40.0
+set ring_pin_pitch 0.192         ;# four M4 tracks
+set ring_pin_size {0.084 0.024}  ;# across the edge and along it, M4 at its least area
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
