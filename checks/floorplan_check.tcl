@@ -161,6 +161,7 @@ proc run_checks {} {
     set o_left [lindex [dict get $boxes u_o_sram_lo] 0]
     set o_right [lindex [dict get $boxes u_o_sram_hi] 2]
     set centre [expr {($die_left + $die_right) / 2}]
+    set ring_pins {}
     foreach term [$block getBTerms] {
         set name [plain [$term getName]]
         if {[$term getSigType] in {POWER GROUND}} {
@@ -179,6 +180,11 @@ proc run_checks {} {
             set level [[$box getTechLayer] getRoutingLevel]
             expect {$level >= 2 && $level <= 7} pins/$name/layer "on [[$box getTechLayer] getName]"
         }
+        if {[string match ring_* $name]} {
+            set layers [lsort -unique [lmap box [[lindex $pins 0] getBoxes] {[$box getTechLayer] getName}]]
+            dict set ring_pins $name [list [expr {($bottom + $top) / 2}] $layers \
+                                          [format %.3f [expr {$right - $left}]] [format %.3f [expr {$top - $bottom}]]]
+        }
         switch -glob $name {
             ring_in_* { expect {$side eq "west"} pins/$name "on the $side edge, not west" }
             ring_out_* { expect {$side eq "east"} pins/$name "on the $side edge, not east" }
@@ -190,6 +196,45 @@ proc run_checks {} {
                       [format "%s at %.1f, not south centre (%.1f)" $side $x $centre] }
             default { expect {$side eq "south"} pins/$name "on the $side edge, not south" }
         }
+    }
+
+    # RING PIN PAIRS
+    # Each ring input pin faces the output pin that drives it from the neighbouring instance, or
+    # that it drives: the same height, layer and size on the other edge.
+    set ring_inputs [lsearch -all -inline [dict keys $ring_pins] ring_in_*]
+    set ring_outputs [lsearch -all -inline [dict keys $ring_pins] ring_out_*]
+    expect {[llength $ring_inputs] == [llength $ring_outputs]} pins/ring/count \
+        "[llength $ring_inputs] ring input pins and [llength $ring_outputs] ring output pins"
+    foreach input $ring_inputs {
+        set output [string map {ring_in_ ring_out_} $input]
+        if {![dict exists $ring_pins $output]} {
+            expect 0 "pins/$input and $output" "no partner"
+            continue
+        }
+        lassign [dict get $ring_pins $input] in_y in_layers in_width in_height
+        lassign [dict get $ring_pins $output] out_y out_layers out_width out_height
+        expect {abs($in_y - $out_y) < 0.0005} "pins/$input and $output" \
+            [format "at heights %.3f and %.3f um" $in_y $out_y]
+        expect {$in_layers eq $out_layers} "pins/$input and $output" "on $in_layers and $out_layers"
+        expect {$in_width == $out_width && $in_height == $out_height} "pins/$input and $output" \
+            "sized $in_width x $in_height and $out_width x $out_height um"
+    }
+
+    # The input pins run south to north as credit, valid, type and data, each in bit order.
+    set order {}
+    foreach group {credit valid type data} {
+        lappend order {*}[lsort -dictionary [lsearch -all -inline $ring_inputs ring_in_$group*]]
+    }
+    expect {[llength $order] == [llength $ring_inputs]} pins/ring/order "ring input pins outside the four groups"
+    set previous ""
+    foreach input $order {
+        set y [lindex [dict get $ring_pins $input] 0]
+        if {$previous ne ""} {
+            set step [expr {$y - [lindex [dict get $ring_pins $previous] 0]}]
+            expect {abs($step - $::ring_pin_pitch) < 0.0005} pins/ring/order \
+                [format "%s lies %.3f um north of %s, not %.3f" $input $step $previous $::ring_pin_pitch]
+        }
+        set previous $input
     }
 
     # SUPPLY AND ROUTING LAYERS
