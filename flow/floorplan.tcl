@@ -265,8 +265,7 @@ set_io_pin_constraint -pin_names [ports_named {rst_n scan_*}] \
 # Every ring input pin on the west edge faces, at the same height and on the same M4 track, the
 # ring output pin on the east edge that joins it in the neighbouring instance. Abutted instances
 # then meet with straight wires, and so does an instance mirrored about the vertical axis in a
-# folded ring. From south to north: credit, valid, type and data, each in bit order, centred on
-# the logic band under the SRAM row, where the input FIFO and the output registers sit.
+# folded ring. From south to north: credit, valid, type and data, each in bit order.
 set ring_inputs {}
 foreach group {credit valid type data} {
     lappend ring_inputs {*}[lsort -dictionary [ports_named ring_in_${group}*]]
@@ -277,10 +276,6 @@ if {[lsort $ring_inputs] ne [lsort [ports_named ring_in_*]] ||
     stage_error "the ring ports do not pair up as ring_in_* and ring_out_*"
 }
 
-set row_bottom [tcl::mathfunc::min {*}[lmap {pattern orientation after} $macro_row {
-    um [[[macro_of $pattern] getBBox] yMin]
-}]]
-set band_top [expr {$row_bottom - $macro_halo}]
 set dbu [$block getDbUnitsPerMicron]
 set track_step [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
 set pin_step [expr {round($ring_pin_pitch * $dbu)}]
@@ -288,18 +283,22 @@ if {$pin_step % $track_step} {
     stage_error "the ring pin pitch $ring_pin_pitch um is no whole number of M4 tracks"
 }
 set span [expr {([llength $ring_inputs] - 1) * $pin_step}]
-set wanted [expr {round(($core_bottom + $band_top) / 2 * $dbu) - $span / 2}]
-set first [lindex $m4_tracks 0]
+
+# The group starts on the first track above the register file and its halo. Centred on the band
+# under the SRAM row, it sent half the ring output wires over the register file, and global
+# route overflowed on M6 beside its pins.
+set floor [expr {round(([um [[$register_file getBBox] yMax]] + $macro_halo) * $dbu)}]
+set first ""
 foreach track $m4_tracks {
-    if {abs($track - $wanted) < abs($first - $wanted)} {
+    if {$track >= $floor} {
         set first $track
+        break
     }
 }
-if {[um $first] < $core_bottom || [um [expr {$first + $span}]] > $band_top} {
-    stage_error [format "the ring pins span %.2f um, more than the band under the SRAM row" [um $span]]
+if {$first eq "" || [um [expr {$first + $span}]] > $core_top} {
+    stage_error [format "the ring pins span %.2f um, more than the edge above the register file" [um $span]]
 }
-puts [format "ring pins at y %.3f to %.3f um, %.3f um apart, band %.2f to %.2f um" \
-          [um $first] [um [expr {$first + $span}]] $ring_pin_pitch $core_bottom $band_top]
+puts [format "ring pins at y %.3f to %.3f um, %.3f um apart" [um $first] [um [expr {$first + $span}]] $ring_pin_pitch]
 
 lassign $ring_pin_size pin_length pin_width
 set die [$block getDieArea]
