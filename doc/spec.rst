@@ -526,6 +526,18 @@ pins on the south edge under Q and host output pins under the O pair, and
 ``clk``, ``rst_n`` and the scan pins within 20 um of the centre of the
 south edge.
 
+The ring pins are placed in pairs. Each ring input pin on the west edge
+stands on the M4 track of the ring output pin on the east edge that joins it
+in the neighbouring instance, with the same size, so that instances abut
+with straight wires, also where a folded ring mirrors an instance about its
+vertical axis. The pins run from south to north as credit, valid, type and
+data, each in bit order, four M4 tracks (0.192 um) apart. That leaves room
+for a pin's wire to step around the supply via stacks just inside the row
+ends, which cover about a third of the M4 tracks there. The group starts
+just above the register file. Centred on the band under the SRAM row, it
+sent half the ring output wires over the register file, and global route
+overflowed on M6 beside the register file's pins.
+
 Power grid
 ----------
 
