@@ -22,8 +22,16 @@ Outline and pins
 The block is a rectangle of about 2:1, long side west to east. The core is
 285.012 x 142.560 um and the die 287.172 x 144.720 um, frozen with the
 RTL. The ring input pins are on the
-west edge and the ring output pins on the east edge, in bit order, so that
-two instances abut or face each other with straight wires. The host input
+west edge and the ring output pins on the east edge, all on M4, 0.084 x
+0.024 um and touching the die edge. Each input pin stands at exactly the
+height of the output pin that joins it in the neighbouring instance, and
+the pins run from south to north in bit order, 0.192 um (four M4 tracks)
+apart. The credit pins are at y = 30.204 um, the valid pins at 30.396 um,
+``type[k]`` at 30.588 + 0.192k um and ``data[k]`` at 31.356 + 0.192k um,
+up to 80.316 um (run route-ring-pins). Instances of a
+ring therefore abut, east edge to west edge, with straight wires, and a
+folded ring can mirror an instance about its vertical axis without a change
+of height. The host input
 pins sit on the south edge under the Q memory, the host output pins under
 the O memories, and ``clk`` at the centre of the south edge with ``rst_n``
 and the scan pins beside it.
