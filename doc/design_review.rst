@@ -207,3 +207,16 @@ were recomputed and hold.
      - low
      - The integration notes state the feed that the figure assumes.
      - Not tested at the block level.
+   * - G7
+     - The ring pins were held only to their edges and spread by the pin
+       placer, so ``ring_out_data[k]`` of one instance and
+       ``ring_in_data[k]`` of the next met at heights up to 29.7 um apart
+       (8 of 262 pairs level). Abutted instances could not be joined
+       without a routing channel in which all 262 wires cross.
+     - medium
+     - The floorplan places each ring input pin on the M4 track of its
+       output partner, with the same size, in bit order 0.192 um apart,
+       and stops if the pin placer moves one.
+     - Floorplan check, pair by pair and in order, in CI and in
+       ``make signoff``; its test fails a copy with two input pins
+       swapped; run route-ring-pins.
