@@ -19,3 +19,5 @@ route-9,supply_mesh.rst,2d52ef3,"sign-off (power, ir, grid, routing, drc, lvs)",
 route-10,whole_signoff.rst,2d52ef3,whole sign-off,60912,57.2,0.0,0.8,0,0,10075,285.01 x 142.56,"SIGNOFF PASS (commit 644faa9); engine stage spread 28.7 and 38.8 ps; own clock tree check failed on the Q SRAM lead (33.4 ps)"
 route-11,whole_signoff.rst,2d52ef3,whole sign-off,62776,57.2,0.0,8.5,0,0,10215,285.01 x 142.56,"SIGNOFF PASS (commit a316aa9, make signoff on a clean checkout); ECO stage for hold margin and SRAM clock buffers; every own check passes"
 route-12,whole_signoff.rst,2d52ef3,whole sign-off,62776,57.2,0.0,8.5,0,0,10215,285.01 x 142.56,"make signoff on a clean checkout of 9b2cd8f: SIGNOFF PASS with the same figures as route-11, every own check passes, utilization 56.75%"
+grt-ring-pins-centred,ring_pins.rst,2d52ef3,global route,59673,54.6,0.0,10.1,3,,,285.01 x 142.56,"failed: ring pins centred on the band under the SRAM row, M6 overflow beside the register file"
+route-ring-pins,ring_pins.rst,2d52ef3,"sign-off (slack, clocks, electrical, routing)",62181,63.6,0.0,9.1,0,0,10148,285.01 x 142.56,"ring pins in pairs above the register file; 262 of 262 pairs at one height; four checks pass"
