@@ -29,15 +29,43 @@ if {[info exists ::clock_tree_built]} {
 }
 puts $summary [format "instances %d" [llength [$block getInsts]]]
 set flavours [dict create L 0 R 0 SL 0]
+set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour] && [$master getType] eq "CORE"} {
         dict incr flavours $flavour
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
 set cells [expr {[dict get $flavours L] + [dict get $flavours R] + [dict get $flavours SL]}]
 puts $summary [format "cells %d, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%% (at most 32%%)" $cells \
                    {*}[lmap flavour {L R SL} {expr {100.0 * [dict get $flavours $flavour] / $cells}}]]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+
+# Overflow is read from the last global route's grid, which the database keeps; a layout
+# that has not been routed has none.
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+    puts $summary "overflow_tracks -"
+} else {
+    set overflow 0.0
+    set columns [llength [$grid getGridX]]
+    set rows [llength [$grid getGridY]]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getRoutingLevel] == 0} {
+            continue
+        }
+        for {set x 0} {$x < $columns} {incr x} {
+            for {set y 0} {$y < $rows} {incr y} {
+                set excess [expr {[$grid getUsage $layer $x $y] - [$grid getCapacity $layer $x $y]}]
+                if {$excess > 0} {
+                    set overflow [expr {$overflow + $excess}]
+                }
+            }
+        }
+    }
+    puts $summary [format "overflow_tracks %.0f" $overflow]
+}
 close $summary
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/worst_paths.txt
 if {[info exists ::clock_tree_built]} {
