@@ -9,12 +9,148 @@ views are estimates, because those views are typical-only.
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views``: the GDS,
-the LEF abstract, Liberty timing models at SS and at FF (each written in a
-session of its own, from constraints without driving cells, so that the fast
-view keeps the fast clock-to-output), the final netlist, SPEF at each
-corner and the SDC of both modes. None of these is committed; they are
-rebuilt from the repository.
+``make views`` writes the hand-off views of the final layout under
+``build/views`` and checks each one as it is written. The LEF abstract and
+the two timing models are also committed under ``views/``, so that the top
+can read them without a build. After a new layout ``make views-commit``
+copies the rebuilt ones there, and the sign-off command compares the
+committed and the built copies. Each of the three begins with a line that
+names the last commit of the layout's sources and the SHA-256 of the final
+DEF. It carries no date, so a rebuild of the same layout gives the same
+files. The views and figures below come from the route-12 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - How it is made
+   * - ``rau.gds``
+     - the block with the cells' layouts, SRAMs as black boxes
+     - the flow's GDS merge of the final DEF
+   * - ``rau.lef``
+     - abstract: size, pins, obstructions
+     - ``write_abstract_lef -bloat_occupied_layers``, then checked against
+       the final DEF
+   * - ``rau_ss.lib``, ``rau_ff.lib``
+     - timing models at SS 0.63 V 100 C and FF 0.77 V 0 C
+     - ``write_timing_model`` in one session for each corner
+   * - ``rau.v``
+     - final netlist, fill and tap cells included
+     - copy of the final stage's netlist
+   * - ``rau.spef``
+     - parasitics of the final layout
+     - the final stage's extraction
+   * - ``rau_func.sdc``, ``rau_shift.sdc``
+     - constraints of both modes with literal port budgets
+     - the source constraints resolved on the final layout
+   * - ``reports/``
+     - engine stage slack, engine fanout, stage table, view checks
+     - the final stage's reports and ``scripts/views.py``
+
+The abstract is 287.172 x 144.720 um. Its 820 signal pins are on M4 (west
+and east edges) and M5 (south edge), each with the layer and box of the
+final DEF, and ``VDD`` and ``VSS`` are ``USE POWER`` and ``USE GROUND``
+pins on their M9 straps. The script fails on any pin that differs from the
+DEF or leaves the die edge. Every routing layer from M1 to M9 is obstructed
+over the whole die, pins included, as the router reaches an edge pin through
+its own block's obstruction. We tried this with a top holding one instance
+and four nets: with these obstructions the router connected ``clk``,
+``ring_in_data[0]``, ``host_in_data[0]`` and ``ring_out_data[0]`` with no
+violation, while notches one pitch around each pin left it no access point
+on ``clk``. The instance's origin must lie on the 0.048 um track grid of M4
+and M5. At x = 16.0 um the router found no access point on ``clk``, and at
+16.416 um it routed.
+
+The timing models are written from the functional constraints without the
+driving cell of ``clk``, since the model would count it into every arc. The
+data inputs keep their BUFx2 drivers. A model written without them was the
+same file, because its tables are indexed by the slew at the port. The SS
+session reads the slow libraries and the FF session the fast ones, both
+with the final SPEF, since the kit has one set of extraction rules, and no
+session loads both corners, because the fast model would then carry the slow
+clock-to-output. The models keep the block's own derates (5%, and 10% on
+the SRAMs), and the block's setup uncertainty enters only the minimum
+period. Their area is the block's footprint, 41559.532 um2. The check
+compares the first entry of all 816 clock-to-output tables of the two
+models and fails if a fast one is not below 0.9 of the slow one.
+
+.. list-table:: Clock to ``ring_out_valid``, rising, least slew and load
+   :header-rows: 1
+
+   * - Model
+     - Delay (ps)
+   * - ``rau_ss.lib``
+     - 448.87
+   * - ``rau_ff.lib``
+     - 234.60
+
+The source constraints measure the port budgets from the mean clock
+arrival at the registers. The written ones hold the register that the
+measurement chose with both corners loaded, by name, as the reference pin
+of every port delay, with the clock propagated; nothing is sourced. The
+functional mode refers to
+``u_softmax.g_vector[1].stored[128]$_DFF_P_/CLK`` and the shift mode to
+``u_merge.lse_last[5]$_DFF_P_/CLK``. Each written file is read alone into
+an sta session on the final netlist and SPEF, one corner a session, and its
+worst slack is compared with that of the source constraints read with both
+corners (it must be equal) and with each corner alone, as sign-off reads
+them. Read alone, the source constraints take the register nearest that
+corner's mean, so they may differ by the arrival between the two registers.
+The check allows 2 ps there.
+
+.. list-table:: Worst slack in ps, route-12 layout
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Written
+     - Source, both corners
+     - Source, one corner
+   * - func SS setup
+     - 50.96
+     - 50.96
+     - 50.96
+   * - func SS hold
+     - 24.33
+     - 24.33
+     - 24.33
+   * - func FF setup
+     - 228.32
+     - 228.32
+     - 228.06
+   * - func FF hold
+     - 8.47
+     - 8.47
+     - 8.10
+   * - shift SS setup
+     - 6247.14
+     - 6247.14
+     - 6248.39
+   * - shift SS hold
+     - 28.47
+     - 28.47
+     - 28.47
+   * - shift FF setup
+     - 6605.68
+     - 6605.68
+     - 6605.99
+   * - shift FF hold
+     - 7.32
+     - 7.32
+     - 7.76
+
+``reports/engine_stages.txt`` gives the worst setup slack of each engine
+stage on the final layout, and ``reports/engine_fanout.txt`` lists every
+engine register that drives more than 24 loads. In route-12 it lists none.
+``reports/stages.txt`` tabulates worst setup and hold, global-route
+overflow, cells and cell area after each stage from floorplan to final, and
+fails to build if a stage or a field is missing. The floorplan, detailed
+route and ECO stages write no reports of their own, so their databases are
+reported afterwards in a session each. Overflow is read from the
+global-route grid that the database keeps, which the ECO's incremental
+route does not renew. The floorplan is timed without wires and before
+repair, so its slack (-62 ns in route-12) is that of ``scan_en``, whose
+14,470 pins get their buffer tree at placement.
 
 Outline and pins
 ----------------
