@@ -33,3 +33,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/rau.lef"
+built = "build/views/rau.lef"
+
+[[rebuilt]]
+committed = "views/rau_ss.lib"
+built = "build/views/rau_ss.lib"
+
+[[rebuilt]]
+committed = "views/rau_ff.lib"
+built = "build/views/rau_ff.lib"
