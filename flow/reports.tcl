@@ -42,8 +42,8 @@ puts $summary [format "cells %d, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%% (at most 32
                    {*}[lmap flavour {L R SL} {expr {100.0 * [dict get $flavours $flavour] / $cells}}]]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 
-# Overflow is read from the last global route's grid, which the database keeps; a layout
-# that has not been routed has none.
+# Overflow is read from the grid of the last global route, which the database keeps. A layout
+# that was never routed has none.
 set grid [$block getGCellGrid]
 if {$grid eq "NULL"} {
     puts $summary "overflow_tracks -"

@@ -34,8 +34,8 @@ foreach corner $corners {
 close $figures
 
 # LITERAL CONSTRAINTS
-# The helper's procedures are left out, and each budget that it measured is written as the
-# reference pin that it chose: the register nearest the mean arrival at every corner loaded.
+# The sourced procedures are left out, and each measured budget is written with the reference
+# pin that the measurement chose, the register nearest the mean arrival at every corner loaded.
 if {![info exists ::env(VIEW_RESOLVED)]} {
     exit 0
 }
