@@ -196,7 +196,7 @@ VIEW_LEF      := $(VIEWS_DIR)/$(DESIGN_TOP).lef
 VIEW_LIBS     := $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib
 VIEW_SDCS     := $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc
 VIEW_COPIES   := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).spef
-VIEW_REPORTS  := $(addprefix $(VIEWS_DIR)/reports/,engine_stages.txt engine_fanout.txt stages.txt corners.txt sdc_check.txt)
+VIEW_REPORTS  := $(addprefix $(VIEWS_DIR)/reports/,engine_stages.txt engine_fanout.txt engine_loads.txt stages.txt corners.txt sdc_check.txt)
 COMMITTED_VIEWS := $(DESIGN_TOP).lef $(DESIGN_TOP)_ss.lib $(DESIGN_TOP)_ff.lib
 
 # The header names the last commit that changed what the layout and its views are made from, and
@@ -215,7 +215,7 @@ $(VIEW_HEADER_FILE): $(FINAL_DEF) FORCE
 
 # The final stage writes these reports beside its database, and the earlier stages their own.
 $(FLOW_DIR)/reports/6_final/summary.txt $(FLOW_DIR)/reports/6_final/engine_stages.txt \
-	$(FLOW_DIR)/reports/6_final/engine_fanout.txt: $(FINAL_ODB) ;
+	$(FLOW_DIR)/reports/6_final/engine_fanout.txt $(FLOW_DIR)/reports/6_final/engine_loads.txt: $(FINAL_ODB) ;
 $(FLOW_DIR)/reports/summary.txt: $(PLACE_ODB) ;
 $(FLOW_DIR)/reports/4_cts/summary.txt: $(CTS_ODB) ;
 $(FLOW_DIR)/reports/5_1_grt/summary.txt: $(GRT_ODB) ;
@@ -373,7 +373,7 @@ hold-study: $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB) $(FINAL_NETLIST)
 # The whole rebuild, the sign-off command and the project's own checks on the final netlist. A
 # failing check does not stop the others. The command has a line of its own, so that make -n
 # runs only the checks' dry run.
-signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+signoff: $(FINAL_GDS) $(FINAL_NETLIST) views
 	@mkdir -p build/signoff && rm -f build/signoff/full.failed
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed
 	@$(MAKE) --no-print-directory -k check-async-flops check-vt check-scan-shift check-reset-x check-floorplan \

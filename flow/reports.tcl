@@ -127,6 +127,8 @@ dict for {unit pin} $worst_end {
 # worst slack is the worst at the data pins of its registers. Clock gates are no registers.
 set stages [open $reports/engine_stages.txt w]
 set fanouts [open $reports/engine_fanout.txt w]
+set all_loads [open $reports/engine_loads.txt w]
+puts $all_loads [format "%-6s %-60s %6s" engine register loads]
 puts $stages [format "%-6s %6s %10s %10s" engine stage registers worst_ps]
 puts $fanouts [format "%-6s %-60s %6s" engine register loads]
 foreach engine $engines {
@@ -191,6 +193,7 @@ foreach engine $engines {
                 }
             }
         }
+        puts $all_loads [format "%-6s %-60s %6d" $engine $name $loads]
         if {$loads > $most_loads} {
             puts $fanouts [format "%-6s %-60s %6d" $engine $name $loads]
         }
@@ -198,4 +201,5 @@ foreach engine $engines {
 }
 close $stages
 close $fanouts
+close $all_loads
 puts "reports in $reports"
