@@ -37,6 +37,7 @@ run_step place make --no-print-directory place
 run_step equivalence make --no-print-directory equivalence
 run_step early make --no-print-directory early
 run_step floorplan make --no-print-directory check-floorplan
+run_step floorplan-test make --no-print-directory check-floorplan-test
 run_step async-flops make --no-print-directory check-async-flops
 run_step vt-share make --no-print-directory check-vt
 run_step scan-shift make --no-print-directory check-scan-shift
