@@ -237,6 +237,16 @@ $(GRID_PNG): $(FINAL_DEF) flow/picture.tcl
 
 picture: $(PICTURE_PNG) $(ROUTED_PNG) $(GRID_PNG)
 
+# Labels and highlights need the GUI, which runs here without a display.
+FLOORPLAN_PNG := $(FINAL_DIR)/$(DESIGN_TOP)_floorplan.png
+$(FLOORPLAN_PNG): $(FINAL_DEF) flow/floorplan_picture.tcl
+	@$(flow_env) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(CHECK_RUN) -gui flow/floorplan_picture.tcl > $(FINAL_DIR)/floorplan_picture.log 2>&1 \
+	|| { tail -n 20 $(FINAL_DIR)/floorplan_picture.log; exit 1; }
+
+.PHONY: readme-picture
+readme-picture: $(FLOORPLAN_PNG)
+
 # The floorplan check must fail on a turned SRAM and on a missing layout.
 check-floorplan-test: $(PLACE_DEF)
 	@$(flow_env) checks/floorplan_check_test.sh $(CHECK_RUN) checks/floorplan_check.tcl
