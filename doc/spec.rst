@@ -624,10 +624,16 @@ registers, so the register tree is built with a skew bound of 25 ps among
 the registers, at SS and at FF, which keeps the port registers well within
 30 ps of the mean. The SRAM clock pins are not part of that bound. Each
 hangs on the register tree through a buffer of its own, on the tap that
-brings it 45 ps (within 8 ps) ahead of the mean register arrival at SS, so
+brings it 40 ps (within 8 ps) ahead of the mean register arrival at SS, so
 that hold into the SRAM inputs needs few buffers while the read side keeps
 its slack. At FF each must still arrive ahead of the mean, by no more than
-53 ps.
+48 ps. The buffer stands beside its tap and drives the long wire to the
+SRAM, so that the tap's net, and the registers behind it, see one more
+input pin and no long wire, and no two SRAM branches share a tap. Each
+branch that misses its window tries up to 100 taps, ranked by arrival and
+distance, and keeps the one that measures nearest the aimed lead. With the
+paired ring pins no tap brought the O low memory more than 36 ps ahead,
+which set the aimed lead at 40 ps rather than 45.
 
 The Liberty models must agree with flat timing of the final netlist and its
 SPEF within 10 ps, in the setup and hold of every input and the

@@ -105,54 +105,74 @@ proc macro_clock_terms {} {
 }
 
 # SRAM CLOCK TAPS
-# The tap whose arrival, with the branch's own delay, lands nearest the target, with a cost for
-# the wire to it.
-proc best_tap {taps target pin_x pin_y delay} {
-    set best {}
+# Taps ranked by how near their arrival, with the branch's own delay, lands to the target, with a
+# cost for the wire from the tap to the SRAM. Each is {net x y}, at the tree buffer that marks it.
+# A net that already feeds another SRAM branch is no tap.
+proc ranked_taps {taps target pin_x pin_y delay {taken {}}} {
+    set ranked {}
     foreach {net arrival x y} $taps {
+        if {$net in $taken} {
+            continue
+        }
         set distance [expr {abs([um $x] - [um $pin_x]) + abs([um $y] - [um $pin_y])}]
         set cost [expr {abs($arrival + $delay - $target) + $::tap_distance_cost * $distance}]
-        if {![llength $best] || $cost < [lindex $best 0]} {
-            set best [list $cost $net $arrival]
-        }
+        lappend ranked [list $cost $net $x $y]
     }
-    return [lrange $best 1 2]
+    return [lmap entry [lsort -real -index 0 $ranked] {lrange $entry 1 3}]
 }
 
-# A tap far from its SRAM adds wire to the branch, so each branch (an SRAM clock pin and its
-# buffer) is measured and moved again until every pin lands in its window. Parasitics are
-# estimated again after each round, unless the caller measures them otherwise.
-proc tune_macro_clocks {branches rounds {parasitics ""}} {
+# An SRAM's clock buffer stands beside its tap, so that the tap's net takes one input pin and a
+# short wire, and the buffer drives the long wire to the SRAM. A long wire on the tap's net made
+# the registers behind that net late.
+proc hang_macro_buffer {buffer tap} {
+    lassign $tap net x y
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+proc macro_clock_lead {pin target} {
+    return [expr {$target + $::macro_clock_lead - [pin_arrival $pin ss]}]
+}
+
+# The wire to the SRAM is longer than its cost foretells, so each branch (an SRAM clock pin and its
+# buffer) that misses its window tries the best-ranked taps in turn, measured on estimated
+# parasitics, and keeps the one that brings the pin nearest the aimed lead.
+proc tune_macro_clocks {branches trials parasitics} {
     set target [expr {[mean_register_arrival ss] - $::macro_clock_lead}]
     set taps [clock_taps ss]
-    set moved_nets {}
-    for {set round 0} {$round < $rounds} {incr round} {
-        set moved 0
-        foreach {term buffer} $branches {
-            set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
-            set input [$buffer findITerm A]
-            set arrival [pin_arrival $pin ss]
-            set lead [expr {$target + $::macro_clock_lead - $arrival}]
-            if {abs($lead - $::macro_clock_lead) <= $::macro_clock_window} {
-                continue
-            }
-            set tap_arrival [pin_arrival [get_pins [$buffer getName]/A] ss]
-            lassign [$term getAvgXY] - pin_x pin_y
-            lassign [best_tap $taps $target $pin_x $pin_y [expr {$arrival - $tap_arrival}]] net
-            if {$net ne [$input getNet]} {
-                puts [format "%s: lead %.1f ps, moved to %s" [$buffer getName] $lead [$net getName]]
-                lappend moved_nets [$input getNet] $net
-                $input disconnect
-                $input connect $net
-                incr moved
+    foreach {term buffer} $branches {
+        set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        set best [list [[$buffer findITerm A] getNet] {*}[$buffer getLocation]]
+        set best_error [expr {abs([macro_clock_lead $pin $target] - $::macro_clock_lead)}]
+        if {$best_error <= $::macro_clock_window} {
+            continue
+        }
+        set delay [expr {[pin_arrival $pin ss] - [pin_arrival [get_pins [$buffer getName]/A] ss]}]
+        set taken {}
+        foreach {other other_buffer} $branches {
+            if {$other_buffer ne $buffer} {
+                lappend taken [[$other_buffer findITerm A] getNet]
             }
         }
-        if {!$moved || $parasitics eq ""} {
-            break
+        lassign [$term getAvgXY] - pin_x pin_y
+        foreach tap [lrange [ranked_taps $taps $target $pin_x $pin_y $delay $taken] 0 [expr {$trials - 1}]] {
+            hang_macro_buffer $buffer $tap
+            estimate_parasitics $parasitics
+            set error [expr {abs([macro_clock_lead $pin $target] - $::macro_clock_lead)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best $tap
+            }
         }
+        hang_macro_buffer $buffer $best
         estimate_parasitics $parasitics
+        puts [format "%s: on %s, lead %.1f ps" [$buffer getName] [[lindex $best 0] getName] [macro_clock_lead $pin $target]]
     }
-    return $moved_nets
 }
 
 # Each SRAM clock pin with the buffer that drives it.

@@ -44,17 +44,15 @@ set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set taps [clock_taps ss]
 
 set branches {}
+set taken {}
 foreach term $macro_clock_pins {
     set inst [$term getInst]
     lassign [$term getAvgXY] - pin_x pin_y
-    lassign [best_tap $taps $target $pin_x $pin_y $macro_buffer_guess] net arrival
+    set tap [lindex [ranked_taps $taps $target $pin_x $pin_y $macro_buffer_guess $taken] 0]
+    lappend taken [lindex $tap 0]
     set name "[$inst getName]_[[$term getMTerm] getName]"
     set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-    set x [expr {$pin_x - [$buffer_master getWidth] / 2}]
-    set y [expr {[[$inst getBBox] yMin] - 2 * [$buffer_master getHeight]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
+    hang_macro_buffer $buffer $tap
     set branch [odb::dbNet_create $block ${name}_clock]
     $branch setSigType CLOCK
     [$buffer findITerm Y] connect $branch
@@ -62,10 +60,10 @@ foreach term $macro_clock_pins {
     lappend branches $term $buffer
 }
 global_connect
+estimate_parasitics -placement
+tune_macro_clocks $branches $macro_tap_trials -placement
 detailed_placement
 estimate_parasitics -placement
-
-tune_macro_clocks $branches $macro_clock_rounds -placement
 
 # PORT BUDGETS
 # The constraints are read again on the built tree, so that the port delays count from the mean

@@ -46,10 +46,10 @@ set scan_chains 16
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set macro_clock_buffer BUFx6f_ASAP7_75t_L
-set macro_clock_lead 45.0        ;# SRAM clock pins ahead of the mean register arrival at SS, ps
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_lead 40.0        ;# SRAM clock pins ahead of the mean register arrival at SS, ps
 set macro_clock_window 8.0       ;# ps either side of that lead
-set macro_clock_rounds 4
+set macro_tap_trials 100        ;# taps measured for an SRAM branch that misses its window
 set hold_margin 10.0
 set setup_margin 20.0            ;# ps at global route, for what extraction adds
 set port_buffer BUFx4_ASAP7_75t_R
