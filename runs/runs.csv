@@ -22,3 +22,4 @@ route-12,whole_signoff.rst,2d52ef3,whole sign-off,62776,57.2,0.0,8.5,0,0,10215,2
 eco-touchup,eco_touchup.rst,2d52ef3,sign-off power and slack,60925,57.2,0.0,5.2,0,,10076,285.01 x 142.56,"route-12's routed database with an ECO that mends only the 21 ends under the margin: 13 hold buffers (1,864 before), power 54.47 mW"
 grt-ring-pins-centred,ring_pins.rst,2d52ef3,global route,59673,54.6,0.0,10.1,3,,,285.01 x 142.56,"failed: ring pins centred on the band under the SRAM row, M6 overflow beside the register file"
 route-ring-pins,ring_pins.rst,2d52ef3,"sign-off (slack, clocks, electrical, routing)",62181,63.6,0.0,9.1,0,0,10148,285.01 x 142.56,"ring pins in pairs above the register file; 262 of 262 pairs at one height; four checks pass"
+route-13-trial,sram_clock_taps.rst,2d52ef3,whole sign-off,60323,63.4,0.0,7.9,0,0,10010,285.01 x 142.56,"make signoff on a clean checkout of bad20f5 (paired ring pins, touch-up ECO): SIGNOFF PASS, but the clock tree check (register skew 32.3 ps, five SRAM leads) and the engine stage spread of u_pv (50.6 ps) failed"
