@@ -55,6 +55,8 @@ engine stage spread u_qk / u_pv (ps)     below 50 / 50.6       41.7 / 40.4
 ECO hold buffers                         23                    9
 =======================================  ====================  ====================
 
-The tree stage now takes about two minutes more, for the measured taps. A
+The u_pv stage spread was not worked on by itself; on the new tree it is
+40.4 ps. The tree stage now takes about two minutes more, for the measured
+taps. A
 lead of 33 ps for the O low memory is 1 ps inside its window; the hold into
 its inputs is repaired like any other path.
