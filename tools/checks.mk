@@ -298,7 +298,8 @@ check-integration: $(integration_inputs)
 	exit $$status
 
 # Each damaged folder links the views and replaces one: a model whose ring_out_valid delay is
-# doubled at SS, a LEF view with ring_in_valid one M4 track north, and no SS model at all.
+# tripled at SS, a LEF view with ring_in_valid one M4 track north, and no SS model at all. A
+# doubled delay left the valid hop 24 ps of setup on the paired-pin layout.
 INTEGRATION_TEST = $(CHECKS_DIR)/integration_test
 
 check-integration-test: $(integration_inputs)
@@ -309,7 +310,7 @@ check-integration-test: $(integration_inputs)
 	@rm $(INTEGRATION_TEST)/liberty/$(DESIGN_TOP)_ss.lib $(INTEGRATION_TEST)/lef/$(DESIGN_TOP).lef \
 		$(INTEGRATION_TEST)/missing/$(DESIGN_TOP)_ss.lib
 	@python3 checks/integration_damage.py $(INTEGRATION_VIEWS)/$(DESIGN_TOP)_ss.lib \
-		$(INTEGRATION_TEST)/liberty/$(DESIGN_TOP)_ss.lib --pin ring_out_valid --scale 2
+		$(INTEGRATION_TEST)/liberty/$(DESIGN_TOP)_ss.lib --pin ring_out_valid --scale 3
 	@python3 checks/integration_damage.py $(INTEGRATION_VIEWS)/$(DESIGN_TOP).lef \
 		$(INTEGRATION_TEST)/lef/$(DESIGN_TOP).lef --pin ring_in_valid --move 0 0.192
 	@$(call integration_timing,$(INTEGRATION_TEST),ss,block,$(INTEGRATION_VIEWS)) > $(INTEGRATION_TEST)/block_ss.log 2>&1 \
@@ -323,4 +324,4 @@ check-integration-test: $(integration_inputs)
 		$(call integration_views,$(INTEGRATION_TEST)/lef))
 	$(call expect_failure,$(INTEGRATION_TEST)/missing.log,'could not run: cannot read .*missing/$(DESIGN_TOP)_ss.lib',\
 		$(call integration_timing,$(INTEGRATION_TEST),ss,model,$(INTEGRATION_TEST)/missing))
-	@echo "PASS check-integration-test: the check failed on a doubled clock-to-output arc of ring_out_valid (model and ring hop), on a ring_in_valid pin moved in the LEF view and on a missing SS model"
+	@echo "PASS check-integration-test: the check failed on a tripled clock-to-output arc of ring_out_valid (model and ring hop), on a ring_in_valid pin moved in the LEF view and on a missing SS model"
