@@ -17,7 +17,8 @@ copies the rebuilt ones there, and the sign-off command compares the
 committed and the built copies. Each of the three begins with a line that
 names the last commit of the layout's sources and the SHA-256 of the final
 DEF. It carries no date, so a rebuild of the same layout gives the same
-files. The views and figures below come from the route-12 layout.
+files. The views and figures below come from run route-13 (commit fd3439b,
+RTL 2d52ef3), whose layout the release run rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -81,9 +82,9 @@ models and fails if a fast one is not below 0.9 of the slow one.
    * - Model
      - Delay (ps)
    * - ``rau_ss.lib``
-     - 448.87
+     - 421.19
    * - ``rau_ff.lib``
-     - 234.60
+     - 216.80
 
 The source constraints measure the port budgets from the mean clock
 arrival at the registers. The written ones hold the register that the
@@ -99,7 +100,7 @@ them. Read alone, the source constraints take the register nearest that
 corner's mean, so they may differ by the arrival between the two registers.
 The check allows 2 ps there.
 
-.. list-table:: Worst slack in ps, route-12 layout
+.. list-table:: Worst slack in ps, route-13 layout
    :header-rows: 1
 
    * - Mode, corner, check
@@ -107,41 +108,43 @@ The check allows 2 ps there.
      - Source, both corners
      - Source, one corner
    * - func SS setup
-     - 50.96
-     - 50.96
-     - 50.96
+     - 52.94
+     - 52.94
+     - 52.94
    * - func SS hold
-     - 24.33
-     - 24.33
-     - 24.33
+     - 18.48
+     - 18.48
+     - 18.48
    * - func FF setup
-     - 228.32
-     - 228.32
-     - 228.06
+     - 237.54
+     - 237.54
+     - 238.27
    * - func FF hold
-     - 8.47
-     - 8.47
-     - 8.10
+     - 8.99
+     - 8.99
+     - 9.75
    * - shift SS setup
-     - 6247.14
-     - 6247.14
-     - 6248.39
+     - 6278.59
+     - 6278.59
+     - 6279.85
    * - shift SS hold
-     - 28.47
-     - 28.47
-     - 28.47
+     - 27.41
+     - 27.41
+     - 27.41
    * - shift FF setup
-     - 6605.68
-     - 6605.68
-     - 6605.99
+     - 6629.71
+     - 6629.71
+     - 6630.32
    * - shift FF hold
-     - 7.32
-     - 7.32
-     - 7.76
+     - 9.29
+     - 9.29
+     - 9.88
 
 ``reports/engine_stages.txt`` gives the worst setup slack of each engine
-stage on the final layout, and ``reports/engine_fanout.txt`` lists every
-engine register that drives more than 24 loads. In route-12 it lists none.
+stage on the final layout, ``reports/engine_loads.txt`` the load count of
+every one of the 2,176 engine registers, and ``reports/engine_fanout.txt``
+those over 24 loads. In route-13 it lists none, and the stages of each
+engine lie within 41.7 ps (u_qk) and 40.3 ps (u_pv) of each other.
 ``reports/stages.txt`` tabulates worst setup and hold, global-route
 overflow, cells and cell area after each stage from floorplan to final, and
 fails to build if a stage or a field is missing. The floorplan, detailed
@@ -149,7 +152,7 @@ route and ECO stages write no reports of their own, so their databases are
 reported afterwards in a session each. Overflow is read from the
 global-route grid that the database keeps, which the ECO's incremental
 route does not renew. The floorplan is timed without wires and before
-repair, so its slack (-62 ns in route-12) is that of ``scan_en``, whose
+repair, so its slack (-62 ns in route-13) is that of ``scan_en``, whose
 14,470 pins get their buffer tree at placement.
 
 Outline and pins
@@ -178,14 +181,19 @@ are its M9 straps (``VDD``, ``VSS``), 1.6 um wide at a pitch of 16.74 um.
 Clock
 -----
 
-The clock tree is built from the south-centre pin. In the signed-off
-layout (run route-11) the mean insertion delay at the registers is 210 ps
-at SS and 127 ps at FF, the skew among the registers 20 ps, and every port
-register lies within 11.3 ps of the mean. The SRAM clock pins arrive 37 to
-49 ps ahead of the mean at SS. A top-level tree should deliver ``clk`` to
-every instance with the same latency, since the ring ports of neighbours
-are timed against each other. Hold at FF inside the block is +8.5 ps, kept
-for the top, whose flat timing may read it a few ps worse.
+The clock tree is built from the south-centre pin. In run route-13 the
+mean insertion delay at the registers is 205.8 ps at SS, 150.5 ps at TT
+and 120.9 ps at FF, the skew among the registers 17.7 ps at SS and 11.7 ps
+at FF, and every port register lies within 8.8 ps of the mean. The SRAM
+clock pins arrive 32.9 to 47.1 ps ahead of the mean at SS. The timing
+models count this insertion delay into every arc, so the top's tree must
+deliver ``clk`` to the ``clk`` pin of every instance with the same latency,
+within the skew that the top budgets for the ring hop, and be timed as a
+propagated clock.
+
+Hold at FF inside the block is +9.5 ps at sign-off (a scan path in the
+softmax unit), kept for the top, whose flat timing may read hold inside a
+block 4 to 6 ps worse than the block alone.
 
 Port timing
 -----------
@@ -218,14 +226,26 @@ flops. In the system ``scan_en`` and ``scan_mode`` must be tied low.
 Power
 -----
 
-Static IR drop is held to 2% per rail inside the block, with SRAM power
-taken as 1.8 mW per 256x256, 1.2 mW per 256x128 and 0.4 mW for the 64x64.
-That figure takes every M9 strap as fed along its whole length. A top grid
-that meets the straps at points adds the drop along M9 between them
-(about 6 mV at 50 um, 2.2 mV at 30 um at the block's peak density), and
-that addition must come out of the top's share.
-The drop at the top adds to the block's own, so the top's budget for its
-grid is what remains of the die's total.
+On the sign-off workload at TT the block draws 55.0 mW (run route-13),
+with SRAM power taken as 1.8 mW per 256x256, 1.2 mW per 256x128 and
+0.4 mW for the 64x64. At that power the static drop inside the block is
+1.77% on VDD (12.4 mV) and 1.44% on VSS (10.1 mV), both at the register
+file, against a budget of 2% per rail. That figure takes every M9 strap
+as fed along its whole length. A top grid that meets the straps at points
+adds the drop along M9 between them (about 6 mV at 50 um, 2.2 mV at 30 um
+at the block's peak density), and that addition must come out of the
+top's share. The drop at the top adds to the block's own, so the top's
+budget for its grid is what remains of the die's total.
+
+Estimates
+---------
+
+The SRAM and register-file views are typical only, and their Liberty
+carries twice the cells' derate at both corners. Every figure that passes
+through an SRAM is therefore an estimate: setup and hold of the SRAM
+paths, the SRAM clock leads, the power (the SRAMs' part is the fixed
+figures above) and the IR drop. The port figures, the ring hop slacks and
+the timing models' arcs do not pass through an SRAM.
 
 Integration acceptance
 ----------------------
@@ -252,14 +272,12 @@ three things:
   (0.95 early, 1.05 late). No hop may have negative setup or hold slack,
   at SS or at FF.
 
-Abutment leaves no channel, but the ring pins of a pair do not face each
-other in route-12. Of the 262 pairs, 254 are offset in height, by up to
-29.7 um and by 2.2 um on average. Each hop is therefore wired over the Manhattan
-distance between the two pin centres with the kit's average signal wire
-(0.0323 kohm and 0.173 fF per um). The longest hop is 29.7 um, 5.2 fF and
-0.96 kohm.
+Abutment leaves no channel, and the ring pins of each pair face each other
+(section *Outline and pins*), so each hop is wired over the 0.084 um
+between the two pin centres with the kit's average signal wire (0.0323
+kohm and 0.173 fF per um), 0.01 fF and 0.003 kohm.
 
-The figures below come from the check on the route-12 layout. The model
+The figures below come from the check on the route-13 layout. The model
 figures are the worst difference of the model from flat timing over all
 ports, model minus flat.
 
@@ -270,17 +288,17 @@ ports, model minus flat.
      - SS
      - FF
    * - setup
-     - +8.4 ps (``host_out_ready``)
-     - +5.9 ps (``ring_in_data[248]``)
+     - +8.1 ps (``host_out_ready``)
+     - +5.7 ps (``ring_in_data[121]``)
    * - hold
-     - +7.9 ps (``host_out_ready``)
-     - -5.2 ps (``ring_in_data[248]``)
+     - +11.8 ps (``host_out_ready``)
+     - +5.2 ps (``host_out_ready``)
    * - clock-to-output, late
-     - +1.1 ps (``ring_out_data[37]``)
-     - -0.8 ps (``ring_out_data[138]``)
+     - +1.5 ps (``scan_out[11]``)
+     - +1.1 ps (``ring_out_data[226]``)
    * - clock-to-output, early
-     - -1.6 ps (``host_in_ready``)
-     - -0.9 ps (``host_in_ready``)
+     - -1.1 ps (``host_in_ready``)
+     - +0.6 ps (``ring_out_data[206]``)
 
 .. list-table:: Ring hop slack between abutted instances
    :header-rows: 1
@@ -288,32 +306,38 @@ ports, model minus flat.
    * - hop
      - setup at SS
      - hold at SS
+     - setup at FF
      - hold at FF
    * - ``ring_out_data`` to ``ring_in_data``
-     - 349.4 ps
-     - 225.5 ps
-     - 112.3 ps
+     - 331.9 ps
+     - 292.5 ps
+     - 614.5 ps
+     - 133.9 ps
    * - ``ring_out_type`` to ``ring_in_type``
-     - 384.1 ps
-     - 290.0 ps
-     - 142.5 ps
+     - 441.0 ps
+     - 261.3 ps
+     - 665.9 ps
+     - 131.5 ps
    * - ``ring_out_valid`` to ``ring_in_valid``
-     - 460.9 ps
-     - 307.3 ps
-     - 135.7 ps
+     - 468.4 ps
+     - 288.8 ps
+     - 699.7 ps
+     - 134.9 ps
    * - ``ring_in_credit`` to ``ring_out_credit``
-     - 469.3 ps
-     - 287.1 ps
-     - 135.8 ps
+     - 438.8 ps
+     - 312.1 ps
+     - 684.9 ps
+     - 143.3 ps
 
-The FF model carries the fast clock-to-output (``host_in_ready`` leaves
-178 ps after the clock edge at FF and 318 ps at SS), and no arc holds the
-clock port's driving cell. The two handshake inputs that pass gates before
-their registers read more setup and more hold in the model than in flat
-timing, up to 8.4 ps at ``host_out_ready`` and 3 ps at ``host_in_valid``.
-They do so with an ideal ramp at the input as well, so this comes from the
-model itself and not from the boundary, and it errs on the safe side of
-both checks.
+The FF model carries the fast clock-to-output (``ring_out_valid`` leaves
+216.8 ps after the clock edge at FF and 421.2 ps at SS, at the least slew
+and load), and no arc holds the clock port's driving cell. The handshake
+input ``host_out_ready``, which passes gates before its registers, reads
+more setup (8.1 ps) and more hold (11.8 ps) in the SS model than in flat
+timing. It does so with an ideal ramp at the input as well, so this comes
+from the model itself and not from the boundary. It errs on the safe side,
+where the check allows 20 ps, and the top keeps 11.8 ps more hold at that
+input than the block needs.
 
 The models were read as follows, and the top should read them the same way:
 
