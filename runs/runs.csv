@@ -13,7 +13,7 @@ route-3,first_signoff.rst,8ce1cf9,sign-off (layout checks),60484,47.3,0.0,4.9,0,
 route-4,sram_pin_tracks.rst,58ad2da,detailed route,61431,,,,0,,,284.80 x 142.83,failed: one more row put the SRAM pins off the M4 tracks
 route-5,first_signoff.rst,58ad2da,sign-off,61603,43.7,0.0,8.9,0,0,10124,284.80 x 142.83,"SIGNOFF FAIL: gatesim, power, ir, mutants and record; every layout check passes"
 route-6,first_signoff.rst,58ad2da,sign-off (layout checks),61377,33.4,0.0,8.4,0,0,10125,284.80 x 142.83,the ten layout checks pass; 48 hold buffers on SRAM inputs
-route-7,engine_fanout.rst,2d52ef3,sign-off (layout, timing, gatesim, power, ir),59803,38.3,0.0,6.1,0,0,9979,285.01 x 142.56,"15 layout and timing checks and gatesim pass; IR drop 6.8% VDD, 6.4% VSS against 2%; stage spread 150 and 153 ps"
+route-7,engine_fanout.rst,2d52ef3,"sign-off (layout, timing, gatesim, power, ir)",59803,38.3,0.0,6.1,0,0,9979,285.01 x 142.56,"15 layout and timing checks and gatesim pass; IR drop 6.8% VDD, 6.4% VSS against 2%; stage spread 150 and 153 ps"
 route-8,supply_mesh.rst,2d52ef3,sign-off (power and ir),59747,46.2,0.0,5.3,0,0,,285.01 x 142.56,"M5 and M8 mesh: IR drop 3.04% VDD, 1.91% VSS; flow's own timing"
 route-9,supply_mesh.rst,2d52ef3,"sign-off (power, ir, grid, routing, drc, lvs)",59965,26.7,0.0,6.3,0,0,,285.01 x 142.56,"strap pairs at row ends: IR drop 1.77% VDD, 1.58% VSS; six checks pass; flow's own timing"
 route-10,whole_signoff.rst,2d52ef3,whole sign-off,60912,57.2,0.0,0.8,0,0,10075,285.01 x 142.56,"SIGNOFF PASS (commit 644faa9); engine stage spread 28.7 and 38.8 ps; own clock tree check failed on the Q SRAM lead (33.4 ps)"
@@ -23,3 +23,5 @@ eco-touchup,eco_touchup.rst,2d52ef3,sign-off power and slack,60925,57.2,0.0,5.2,
 grt-ring-pins-centred,ring_pins.rst,2d52ef3,global route,59673,54.6,0.0,10.1,3,,,285.01 x 142.56,"failed: ring pins centred on the band under the SRAM row, M6 overflow beside the register file"
 route-ring-pins,ring_pins.rst,2d52ef3,"sign-off (slack, clocks, electrical, routing)",62181,63.6,0.0,9.1,0,0,10148,285.01 x 142.56,"ring pins in pairs above the register file; 262 of 262 pairs at one height; four checks pass"
 route-13-trial,sram_clock_taps.rst,2d52ef3,whole sign-off,60323,63.4,0.0,7.9,0,0,10010,285.01 x 142.56,"make signoff on a clean checkout of bad20f5 (paired ring pins, touch-up ECO): SIGNOFF PASS, but the clock tree check (register skew 32.3 ps, five SRAM leads) and the engine stage spread of u_pv (50.6 ps) failed"
+route-13,release.rst,2d52ef3,whole sign-off,60672,57.1,0.0,9.5,0,0,10050,285.01 x 142.56,"make signoff --record on a clean checkout of fd3439b: SIGNOFF PASS, every own check but the SS model's acceptance (host_out_ready hold +11.8 ps on the safe side), power 55.0 mW, drop 1.77% / 1.44%"
+release-1.0,release.rst,2d52ef3,whole sign-off with release bars,60672,57.1,0.0,9.5,0,0,10050,285.01 x 142.56,"make signoff --release on a clean checkout of 6bd44bb: SIGNOFF PASS with nothing open, record and rebuilt checks pass, every own check passes"
