@@ -31,7 +31,7 @@ tables:
 ci:
 	bash scripts/ci_steps.sh
 
-rtl-checks:
+rtl-checks: macro-libs
 	mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rtl
 

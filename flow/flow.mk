@@ -21,6 +21,34 @@ FAST_LIBS    := $(call corner_libs,FF)
 SIGNOFF_DIR  ?= /opt/signoff
 PYTHON_EXE   ?= python3
 
+# SIGN-OFF MACRO VIEWS
+# The sign-off adds the specification's SRAM power to whatever each macro's Liberty states, and
+# the kit's SRAM files state 26.9 mW of their own. It therefore reads copies without the power
+# groups. Synthesis and layout keep the kit's files.
+SIGNOFF_MACRO_DIR  := build/macro_libs
+SIGNOFF_MACRO_LIBS := $(foreach name,$(MACRO_NAMES),$(SIGNOFF_MACRO_DIR)/$(name).lib)
+
+.PHONY: macro-libs macro-libs-test
+
+$(SIGNOFF_MACRO_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/macro_libs.py
+	@mkdir -p $(dir $@)
+	@$(PYTHON_EXE) scripts/macro_libs.py $< $@
+
+macro-libs: $(SIGNOFF_MACRO_LIBS)
+
+# The copy must fail on a file that has no power group left and on a file cut short.
+MACRO_LIBS_TEST := build/macro_libs_test
+macro-libs-test: macro-libs
+	@mkdir -p $(MACRO_LIBS_TEST)
+	$(call expect_failure,$(MACRO_LIBS_TEST)/stripped.log,'holds no power group',$(PYTHON_EXE) scripts/macro_libs.py \
+		$(SIGNOFF_MACRO_DIR)/fakeram_256x128.lib $(MACRO_LIBS_TEST)/again.lib)
+	@head -c 5000 $(LIB_DIR)/fakeram_256x128.lib > $(MACRO_LIBS_TEST)/cut.lib
+	$(call expect_failure,$(MACRO_LIBS_TEST)/cut.log,'is not closed',$(PYTHON_EXE) scripts/macro_libs.py \
+		$(MACRO_LIBS_TEST)/cut.lib $(MACRO_LIBS_TEST)/cut_copy.lib)
+	$(call expect_failure,$(MACRO_LIBS_TEST)/missing.log,'could not run',$(PYTHON_EXE) scripts/macro_libs.py \
+		$(MACRO_LIBS_TEST)/missing.lib $(MACRO_LIBS_TEST)/missing_copy.lib)
+	@echo "PASS macro-libs-test: the copy failed on a file without power groups, on a file cut short and on a missing file"
+
 # CELLS
 # Flops without a scan twin, latches and scan flops stay out of synthesis, so that every register
 # maps to DFFHQN. The kit's slivers stay out throughout, as they crowd the pins.
@@ -373,7 +401,7 @@ hold-study: $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB) $(FINAL_NETLIST)
 # The whole rebuild, the sign-off command and the project's own checks on the final netlist. A
 # failing check does not stop the others. The command has a line of its own, so that make -n
 # runs only the checks' dry run.
-signoff: $(FINAL_GDS) $(FINAL_NETLIST) views
+signoff: $(FINAL_GDS) $(FINAL_NETLIST) views macro-libs
 	@mkdir -p build/signoff && rm -f build/signoff/full.failed
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed
 	@$(MAKE) --no-print-directory -k check-async-flops check-vt check-scan-shift check-reset-x check-floorplan \
@@ -381,7 +409,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST) views
 	@test ! -e build/signoff/full.failed
 
 # CHECKS
-early: $(PLACE_DEF)
+early: $(PLACE_DEF) macro-libs
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACE_DEF)
 
 check-floorplan: $(PLACE_DEF)
