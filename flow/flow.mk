@@ -397,6 +397,56 @@ hold-study: $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB) $(FINAL_NETLIST)
 	python3 scripts/hold_buffers.py --netlist $(FINAL_NETLIST) --stage cts $(CTS_DEF) --stage grt $(GRT_DEF) \
 		--stage route $(ROUTE_DEF) --stage eco $(FINAL_DEF)
 
+# POWER REPORT
+# Power by cell group and the clock network's share, from a sign-off run's power table and
+# activity, with the standard cells' leakage at SS (the thermal corner) from a session of its own.
+SIGNOFF_RUN      ?= build/signoff/full
+REPORTS_DIR      := build/reports
+POWER_NETLIST    ?= $(FINAL_NETLIST)
+LEAKAGE_SS       := $(REPORTS_DIR)/leakage_ss.tsv
+power_report_run  = $(PYTHON_EXE) scripts/power_groups.py --run $(1) --netlist $(POWER_NETLIST) \
+	--limits signoff/$(DESIGN_TOP).limits.toml --leakage-ss $(LEAKAGE_SS) --out $(2)/power_groups.txt \
+	--clock-out $(2)/clock_power.txt
+
+.PHONY: power-report power-report-test
+
+$(LEAKAGE_SS): $(FINAL_NETLIST) $(FINAL_SPEF) $(SIGNOFF_MACRO_LIBS) flow/power_leakage.tcl
+	@mkdir -p $(REPORTS_DIR)
+	@$(flow_env) SIGNOFF_MACRO_LIBS="$(SIGNOFF_MACRO_LIBS)" LEAKAGE_OUT=$@ $(VIEW_STA) -no_splash -exit flow/power_leakage.tcl \
+		> $(REPORTS_DIR)/leakage_ss.log 2>&1 || { tail -n 20 $(REPORTS_DIR)/leakage_ss.log; rm -f $@; exit 1; }
+
+power-report: $(LEAKAGE_SS) $(POWER_NETLIST)
+	@$(call power_report_run,$(SIGNOFF_RUN),$(REPORTS_DIR))
+	@cat $(REPORTS_DIR)/power_groups.txt
+
+# The report must fail on a power table with an unparsed line, an activity without the clock
+# port, a report without its power check and a missing run.
+POWER_REPORT_TEST := build/reports/power_test
+power-report-test: $(LEAKAGE_SS) $(POWER_NETLIST)
+	@rm -rf $(POWER_REPORT_TEST) && mkdir -p $(POWER_REPORT_TEST)
+	@for damage in table activity report; do \
+		mkdir -p $(POWER_REPORT_TEST)/$$damage/power $(POWER_REPORT_TEST)/$$damage/activity; \
+		ln -s $(abspath $(SIGNOFF_RUN))/report.json $(POWER_REPORT_TEST)/$$damage/report.json; \
+		ln -s $(abspath $(SIGNOFF_RUN))/power/instances.tsv $(POWER_REPORT_TEST)/$$damage/power/instances.tsv; \
+		ln -s $(abspath $(SIGNOFF_RUN))/activity/activity.tcl $(POWER_REPORT_TEST)/$$damage/activity/activity.tcl; \
+	done
+	@rm $(POWER_REPORT_TEST)/table/power/instances.tsv
+	@sed '1000s/\t[^\t]*$$//' $(SIGNOFF_RUN)/power/instances.tsv > $(POWER_REPORT_TEST)/table/power/instances.tsv
+	$(call expect_failure,$(POWER_REPORT_TEST)/table.log,'instances.tsv line 1000 is not parsed',\
+		$(call power_report_run,$(POWER_REPORT_TEST)/table,$(POWER_REPORT_TEST)/table))
+	@rm $(POWER_REPORT_TEST)/activity/activity/activity.tcl
+	@grep -v '^set "::so::activity(clk)"' $(SIGNOFF_RUN)/activity/activity.tcl > $(POWER_REPORT_TEST)/activity/activity/activity.tcl
+	$(call expect_failure,$(POWER_REPORT_TEST)/activity.log,'no activity for the clock port',\
+		$(call power_report_run,$(POWER_REPORT_TEST)/activity,$(POWER_REPORT_TEST)/activity))
+	@rm $(POWER_REPORT_TEST)/report/report.json
+	@$(PYTHON_EXE) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["power"]; \
+		json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_RUN)/report.json $(POWER_REPORT_TEST)/report/report.json
+	$(call expect_failure,$(POWER_REPORT_TEST)/report.log,'has no power check',\
+		$(call power_report_run,$(POWER_REPORT_TEST)/report,$(POWER_REPORT_TEST)/report))
+	$(call expect_failure,$(POWER_REPORT_TEST)/missing.log,'could not run',\
+		$(call power_report_run,$(POWER_REPORT_TEST)/missing,$(POWER_REPORT_TEST)/missing))
+	@echo "PASS power-report-test: the report failed on a cut line of the power table, an activity without clk, a report without its power check and a missing run"
+
 # SIGN-OFF
 # The whole rebuild, the sign-off command and the project's own checks on the final netlist. A
 # failing check does not stop the others. The command has a line of its own, so that make -n
