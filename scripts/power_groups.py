@@ -227,12 +227,13 @@ def group_report(args, instances, network, figures, total_text, drops, macro_mw,
         fail(f"{len(missing)} instances have no {corner} leakage, first {missing[0]}")
 
     groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0])
-    macros = collections.defaultdict(lambda: [0, 0.0])
+    macros = collections.defaultdict(lambda: [0, 0.0, 0.0])
     for name, (cell, internal, switching, leakage, total) in instances.items():
         group = classify(name, cell, network, macro_mw)
         if group == "sram":
             macros[cell][0] += 1
-            macros[cell][1] += total
+            macros[cell][1] += internal + leakage
+            macros[cell][2] += switching
             continue
         entry = groups[group]
         for index, value in enumerate((1, internal, switching, leakage, total, leakage_by_instance.get(name, 0.0))):
@@ -261,16 +262,23 @@ def group_report(args, instances, network, figures, total_text, drops, macro_mw,
         standard = [a + b for a, b in zip(standard, entry)]
     lines.append(row("standard cells", *standard))
 
+    # The read data nets are charged by the SRAM outputs, so their switching stays with the SRAMs
+    # in the sign-off's figures, beside the specification's power of the macros themselves.
     sram_total = 0.0
     liberty_total = 0.0
+    read_nets = 0.0
     for cell in sorted(macros):
-        count, liberty = macros[cell]
+        count, liberty, switching = macros[cell]
         if cell not in macro_mw:
             fail(f"the specification gives no power for {cell}")
         sram_total += count * macro_mw[cell]
         liberty_total += milliwatts(liberty)
+        read_nets += milliwatts(switching)
         lines.append(f"{'SRAM ' + cell:28s} {count:7d} {'':9s} {'':9s} {'':9s} {count * macro_mw[cell]:9.3f}")
-    lines.append(f"{'total':28s} {'':7s} {'':9s} {'':9s} {'':9s} {milliwatts(standard[4]) + sram_total:9.3f}")
+    count = sum(entry[0] for entry in macros.values())
+    lines.append(f"{'SRAM read data nets':28s} {count:7d} {'':9s} {read_nets:9.3f} {'':9s} {read_nets:9.3f}")
+    lines.append(f"{'total':28s} {'':7s} {'':9s} {'':9s} {'':9s} "
+                 f"{milliwatts(standard[4]) + sram_total + read_nets:9.3f}")
     lines.append("")
     lines.append(f"Fill and tap cells ({physical[0]}) draw nothing. SRAMs are taken at the specification's "
                  f"power.macro_mw, {sram_total:.1f} mW in all.")
@@ -281,7 +289,7 @@ def group_report(args, instances, network, figures, total_text, drops, macro_mw,
         fail(f"the standard cells add up to {milliwatts(standard[4]):.3f} mW, the sign-off's figures to "
              f"{standard_signoff:.3f} mW")
     lines.append(f"Sign-off: power_mw {figures['power_mw']:.3f}, macro_power_mw {figures['macro_power_mw']:.3f}, "
-                 f"of which the SRAM Liberty files state {liberty_total:.3f}.")
+                 f"of which the SRAM Liberty files state {liberty_total:.3f} (internal and leakage).")
     if liberty_total > 0.001:
         lines.append(f"The sign-off counts the SRAMs twice: {figures['power_mw'] - liberty_total:.3f} mW without "
                      f"their Liberty power.")
@@ -321,7 +329,8 @@ def clock_report(args, instances, cells, activity, network, leaves):
 
     lines = []
     lines.append(f"Clock network power at TT on the sign-off workload, run {args.run}")
-    lines.append(f"clk toggles at {clock_density:.6g} /s; an open share is density(GCLK) / density(clk)")
+    lines.append(f"clk toggles at {clock_density:.6g} /s. An open share is density(GCLK) / density(clk), a D rate "
+                 f"density(D) / density(clk), so data that changes every cycle has a D rate of 0.5.")
     lines.append("")
 
     # SUMMARY
@@ -349,6 +358,21 @@ def clock_report(args, instances, cells, activity, network, leaves):
     lines.append("")
 
     # GATES
+    bands = [(0.9, "0.9 and over"), (0.1, "0.1 to 0.9"), (0.01, "0.01 to 0.1"), (0.0, "under 0.01")]
+    shares = collections.defaultdict(lambda: [0, 0, 0.0, 0.0])
+    for gate, entry in gates.items():
+        label = next(label for bound, label in bands if rate(gate + ".GCLK") >= bound)
+        share = shares[label]
+        share[0] += 1
+        share[1] += entry["registers"]
+        share[2] += entry["register_mw"]
+        share[3] += power(gate) + entry["buffer_mw"]
+    lines.append("Clock gates by open share")
+    lines.append(f"{'open share':14s} {'gates':>6s} {'regs':>6s} {'regs mW':>8s} {'gates and bufs mW':>18s}")
+    for _, label in bands:
+        count, registers_under, register_mw, gate_mw = shares.get(label, [0, 0, 0.0, 0.0])
+        lines.append(f"{label:14s} {count:6d} {registers_under:6d} {register_mw:8.3f} {gate_mw:18.3f}")
+    lines.append("")
     lines.append("Clock gates, by the power of what they drive")
     lines.append(f"{'gate':52s} {'open':>6s} {'regs':>5s} {'bufs':>5s} {'gate mW':>8s} {'regs mW':>8s} {'bufs mW':>8s}")
     ordered = sorted(gates.items(), key=lambda item: -(item[1]["register_mw"] + item[1]["buffer_mw"]))
