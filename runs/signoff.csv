@@ -9,7 +9,7 @@ rau,excepted_endpoints,0
 rau,exceptions,3
 rau,hold_slack_ns,0.009459
 rau,period_ns,0.943
-rau,power_mw,55.0081
+rau,power_mw,28.3281
 rau,setup_slack_ns,0.057096
 rau,step_time_ratio,1
 rau,synth_cells,50842
