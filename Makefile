@@ -20,6 +20,7 @@ help:
 	@echo "make signoff       whole rebuild to GDS, then the sign-off command and the project's own checks"
 	@echo "make model         the ring link protocol models (outside CI)"
 	@echo "make views         hand-off views: GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC"
+	@echo "make power-report  power by cell group and the clock network's power, from a sign-off run (SIGNOFF_RUN)"
 
 # GENERATED TABLES
 tables:

@@ -404,7 +404,7 @@ SIGNOFF_RUN      ?= build/signoff/full
 REPORTS_DIR      := build/reports
 POWER_NETLIST    ?= $(FINAL_NETLIST)
 LEAKAGE_SS       := $(REPORTS_DIR)/leakage_ss.tsv
-power_report_run  = $(PYTHON_EXE) scripts/power_groups.py --run $(1) --netlist $(POWER_NETLIST) \
+power_report_run  = $(PYTHON_EXE) scripts/power_groups.py --run $(1) --def $(or $(3),$(FINAL_DEF)) --netlist $(POWER_NETLIST) \
 	--limits signoff/$(DESIGN_TOP).limits.toml --leakage-ss $(LEAKAGE_SS) --out $(2)/power_groups.txt \
 	--clock-out $(2)/clock_power.txt
 
@@ -415,14 +415,15 @@ $(LEAKAGE_SS): $(FINAL_NETLIST) $(FINAL_SPEF) $(SIGNOFF_MACRO_LIBS) flow/power_l
 	@$(flow_env) SIGNOFF_MACRO_LIBS="$(SIGNOFF_MACRO_LIBS)" LEAKAGE_OUT=$@ $(VIEW_STA) -no_splash -exit flow/power_leakage.tcl \
 		> $(REPORTS_DIR)/leakage_ss.log 2>&1 || { tail -n 20 $(REPORTS_DIR)/leakage_ss.log; rm -f $@; exit 1; }
 
-power-report: $(LEAKAGE_SS) $(POWER_NETLIST)
+power-report: $(LEAKAGE_SS) $(POWER_NETLIST) $(FINAL_DEF)
 	@$(call power_report_run,$(SIGNOFF_RUN),$(REPORTS_DIR))
 	@cat $(REPORTS_DIR)/power_groups.txt
 
 # The report must fail on a power table with an unparsed line, an activity without the clock
-# port, a report without its power check and a missing run.
+# port, a report without its power check, the placed layout in place of the final one and a
+# missing run.
 POWER_REPORT_TEST := build/reports/power_test
-power-report-test: $(LEAKAGE_SS) $(POWER_NETLIST)
+power-report-test: $(LEAKAGE_SS) $(POWER_NETLIST) $(FINAL_DEF)
 	@rm -rf $(POWER_REPORT_TEST) && mkdir -p $(POWER_REPORT_TEST)
 	@for damage in table activity report; do \
 		mkdir -p $(POWER_REPORT_TEST)/$$damage/power $(POWER_REPORT_TEST)/$$damage/activity; \
@@ -443,9 +444,11 @@ power-report-test: $(LEAKAGE_SS) $(POWER_NETLIST)
 		json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_RUN)/report.json $(POWER_REPORT_TEST)/report/report.json
 	$(call expect_failure,$(POWER_REPORT_TEST)/report.log,'has no power check',\
 		$(call power_report_run,$(POWER_REPORT_TEST)/report,$(POWER_REPORT_TEST)/report))
+	$(call expect_failure,$(POWER_REPORT_TEST)/layout.log,'is not the layout that the run signed off',\
+		$(call power_report_run,$(SIGNOFF_RUN),$(POWER_REPORT_TEST),$(PLACE_DEF)))
 	$(call expect_failure,$(POWER_REPORT_TEST)/missing.log,'could not run',\
 		$(call power_report_run,$(POWER_REPORT_TEST)/missing,$(POWER_REPORT_TEST)/missing))
-	@echo "PASS power-report-test: the report failed on a cut line of the power table, an activity without clk, a report without its power check and a missing run"
+	@echo "PASS power-report-test: the report failed on a cut line of the power table, an activity without clk, a report without its power check, the placed layout and a missing run"
 
 # SIGN-OFF
 # The whole rebuild, the sign-off command and the project's own checks on the final netlist. A

@@ -29,6 +29,7 @@ run_step tools bash -c 'for t in signoff verilator openroad python3 make klayout
 
 # RTL
 run_step tables make --no-print-directory tables
+run_step macro-libs-test make --no-print-directory macro-libs-test
 run_step rtl-checks make --no-print-directory rtl-checks
 run_step model make --no-print-directory check-model
 

@@ -2,6 +2,7 @@
 """Power of the final layout by cell group, and the clock network's power, from a sign-off run."""
 import argparse
 import collections
+import hashlib
 import json
 import os
 import re
@@ -104,7 +105,21 @@ def read_report(path):
             fail(f"{path} ir item {item['name']} is not parsed: {item.get('text')!r}")
         if match:
             drops[match.group(1)] = (float(value.group(1)), float(value.group(2)))
-    return figures, total[0], drops
+    return figures, total[0], drops, report.get("inputs", {})
+
+
+def check_layout(path, inputs):
+    # The run records a hash of the DEF that it read, so a report on another layout is refused.
+    recorded = [digest for name, digest in inputs.items() if name.endswith(".def")]
+    if len(recorded) != 1:
+        fail(f"the run's report names {len(recorded)} DEF files among its inputs, not one")
+    try:
+        with open(path, "rb") as handle:
+            digest = hashlib.file_digest(handle, "sha256").hexdigest()
+    except OSError as error:
+        fail(f"could not run: {error}")
+    if digest != recorded[0]:
+        fail(f"{path} is not the layout that the run signed off (sha256 {digest[:12]}, run {recorded[0][:12]})")
 
 
 def read_netlist(path):
@@ -433,6 +448,7 @@ def write(path, lines):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="folder of a sign-off run with power and activity")
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF that the run signed off")
     parser.add_argument("--netlist", required=True, help="final netlist of the same layout")
     parser.add_argument("--limits", required=True, help="the specification's limits, for the SRAM power")
     parser.add_argument("--leakage-ss", required=True, help="leakage of each instance at SS, from power_leakage.tcl")
@@ -442,7 +458,8 @@ def main():
     parser.add_argument("--clock-out", required=True, help="clock network power")
     args = parser.parse_args()
 
-    figures, total_text, drops = read_report(os.path.join(args.run, "report.json"))
+    figures, total_text, drops, inputs = read_report(os.path.join(args.run, "report.json"))
+    check_layout(args.def_file, inputs)
     instances = read_instances(os.path.join(args.run, "power", "instances.tsv"))
     activity = read_activity(os.path.join(args.run, "activity", "activity.tcl"))
     macro_mw = read_macro_power(args.limits)
