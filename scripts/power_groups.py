@@ -59,7 +59,7 @@ def read_instances(path):
     return instances
 
 
-def read_activity(path):
+def read_activity(path, clock_port):
     # The annotation ends with the loop that applies it, which is the only other text allowed.
     activity = {}
     lines = read_text(path).splitlines()
@@ -76,8 +76,8 @@ def read_activity(path):
     trailer = "\n".join(lines[number - 1:]) if number else ""
     if not trailer.startswith("foreach ") or "set_power_pin_activity" not in trailer:
         fail(f"{path} line {number} is not parsed: {lines[number - 1][:80] if lines else ''!r}")
-    if "clk" not in activity:
-        fail(f"{path} gives no activity for the clock port clk")
+    if clock_port not in activity:
+        fail(f"{path} gives no activity for the clock port {clock_port}")
     return activity
 
 
@@ -317,8 +317,8 @@ def group_report(args, instances, network, figures, total_text, drops, macro_mw,
     return lines
 
 
-def clock_report(args, instances, cells, activity, network, leaves):
-    clock_density = activity["clk"][0]
+def clock_report(args, instances, activity, network, leaves):
+    clock_density = activity[args.clock_port][0]
 
     def rate(pin):
         if pin not in activity:
@@ -330,22 +330,23 @@ def clock_report(args, instances, cells, activity, network, leaves):
 
     gates = {name: {"registers": 0, "srams": 0, "buffers": 0, "register_mw": 0.0, "buffer_mw": 0.0}
              for name, (kind, _, _) in network.items() if kind == "gate"}
-    for name, (kind, level, gate) in leaves.items():
+    for name, (kind, _, gate) in leaves.items():
         if gate is not None:
             if kind == "register":
                 gates[gate]["registers"] += 1
                 gates[gate]["register_mw"] += power(name)
             else:
                 gates[gate]["srams"] += 1
-    for name, (kind, level, gate) in network.items():
+    for name, (kind, _, gate) in network.items():
         if kind == "buffer" and gate is not None:
             gates[gate]["buffers"] += 1
             gates[gate]["buffer_mw"] += power(name)
 
     lines = []
     lines.append(f"Clock network power at TT on the sign-off workload, run {args.run}")
-    lines.append(f"clk toggles at {clock_density:.6g} /s. An open share is density(GCLK) / density(clk), a D rate "
-                 f"density(D) / density(clk), so data that changes every cycle has a D rate of 0.5.")
+    lines.append(f"{args.clock_port} toggles at {clock_density:.6g} /s. An open share is density(GCLK) / "
+                 f"density(clock), a D rate density(D) / density(clock), so data that changes every cycle has a "
+                 f"D rate of 0.5.")
     lines.append("")
 
     # SUMMARY
@@ -461,7 +462,7 @@ def main():
     figures, total_text, drops, inputs = read_report(os.path.join(args.run, "report.json"))
     check_layout(args.def_file, inputs)
     instances = read_instances(os.path.join(args.run, "power", "instances.tsv"))
-    activity = read_activity(os.path.join(args.run, "activity", "activity.tcl"))
+    activity = read_activity(os.path.join(args.run, "activity", "activity.tcl"), args.clock_port)
     macro_mw = read_macro_power(args.limits)
     leakage_ss = read_leakage(args.leakage_ss)
     cells = read_netlist(args.netlist)
@@ -469,7 +470,7 @@ def main():
     network, leaves = trace_clock(cells, args.clock_port, macro_mw)
 
     write(args.out, group_report(args, instances, network, figures, total_text, drops, macro_mw, leakage_ss))
-    write(args.clock_out, clock_report(args, instances, cells, activity, network, leaves))
+    write(args.clock_out, clock_report(args, instances, activity, network, leaves))
     print(f"wrote {args.out} and {args.clock_out}")
 
 
