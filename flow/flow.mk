@@ -21,6 +21,34 @@ FAST_LIBS    := $(call corner_libs,FF)
 SIGNOFF_DIR  ?= /opt/signoff
 PYTHON_EXE   ?= python3
 
+# SIGN-OFF MACRO VIEWS
+# The sign-off adds the specification's SRAM power to whatever each macro's Liberty states, and
+# the kit's SRAM files state 26.9 mW of their own. It therefore reads copies without the power
+# groups. Synthesis and layout keep the kit's files.
+SIGNOFF_MACRO_DIR  := build/macro_libs
+SIGNOFF_MACRO_LIBS := $(foreach name,$(MACRO_NAMES),$(SIGNOFF_MACRO_DIR)/$(name).lib)
+
+.PHONY: macro-libs macro-libs-test
+
+$(SIGNOFF_MACRO_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/macro_libs.py
+	@mkdir -p $(dir $@)
+	@$(PYTHON_EXE) scripts/macro_libs.py $< $@
+
+macro-libs: $(SIGNOFF_MACRO_LIBS)
+
+# The copy must fail on a file that has no power group left and on a file cut short.
+MACRO_LIBS_TEST := build/macro_libs_test
+macro-libs-test: macro-libs
+	@mkdir -p $(MACRO_LIBS_TEST)
+	$(call expect_failure,$(MACRO_LIBS_TEST)/stripped.log,'holds no power group',$(PYTHON_EXE) scripts/macro_libs.py \
+		$(SIGNOFF_MACRO_DIR)/fakeram_256x128.lib $(MACRO_LIBS_TEST)/again.lib)
+	@head -c 5000 $(LIB_DIR)/fakeram_256x128.lib > $(MACRO_LIBS_TEST)/cut.lib
+	$(call expect_failure,$(MACRO_LIBS_TEST)/cut.log,'is not closed',$(PYTHON_EXE) scripts/macro_libs.py \
+		$(MACRO_LIBS_TEST)/cut.lib $(MACRO_LIBS_TEST)/cut_copy.lib)
+	$(call expect_failure,$(MACRO_LIBS_TEST)/missing.log,'could not run',$(PYTHON_EXE) scripts/macro_libs.py \
+		$(MACRO_LIBS_TEST)/missing.lib $(MACRO_LIBS_TEST)/missing_copy.lib)
+	@echo "PASS macro-libs-test: the copy failed on a file without power groups, on a file cut short and on a missing file"
+
 # CELLS
 # Flops without a scan twin, latches and scan flops stay out of synthesis, so that every register
 # maps to DFFHQN. The kit's slivers stay out throughout, as they crowd the pins.
@@ -369,11 +397,64 @@ hold-study: $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB) $(FINAL_NETLIST)
 	python3 scripts/hold_buffers.py --netlist $(FINAL_NETLIST) --stage cts $(CTS_DEF) --stage grt $(GRT_DEF) \
 		--stage route $(ROUTE_DEF) --stage eco $(FINAL_DEF)
 
+# POWER REPORT
+# Power by cell group and the clock network's share, from a sign-off run's power table and
+# activity, with the standard cells' leakage at SS (the thermal corner) from a session of its own.
+SIGNOFF_RUN      ?= build/signoff/full
+REPORTS_DIR      := build/reports
+POWER_NETLIST    ?= $(FINAL_NETLIST)
+LEAKAGE_SS       := $(REPORTS_DIR)/leakage_ss.tsv
+power_report_run  = $(PYTHON_EXE) scripts/power_groups.py --run $(1) --def $(or $(3),$(FINAL_DEF)) --netlist $(POWER_NETLIST) \
+	--limits signoff/$(DESIGN_TOP).limits.toml --leakage-ss $(LEAKAGE_SS) --out $(2)/power_groups.txt \
+	--clock-out $(2)/clock_power.txt
+
+.PHONY: power-report power-report-test
+
+$(LEAKAGE_SS): $(FINAL_NETLIST) $(FINAL_SPEF) $(SIGNOFF_MACRO_LIBS) flow/power_leakage.tcl
+	@mkdir -p $(REPORTS_DIR)
+	@$(flow_env) SIGNOFF_MACRO_LIBS="$(SIGNOFF_MACRO_LIBS)" LEAKAGE_OUT=$@ $(VIEW_STA) -no_splash -exit flow/power_leakage.tcl \
+		> $(REPORTS_DIR)/leakage_ss.log 2>&1 || { tail -n 20 $(REPORTS_DIR)/leakage_ss.log; rm -f $@; exit 1; }
+
+power-report: $(LEAKAGE_SS) $(POWER_NETLIST) $(FINAL_DEF)
+	@$(call power_report_run,$(SIGNOFF_RUN),$(REPORTS_DIR))
+	@cat $(REPORTS_DIR)/power_groups.txt
+
+# The report must fail on a power table with an unparsed line, an activity without the clock
+# port, a report without its power check, the placed layout in place of the final one and a
+# missing run.
+POWER_REPORT_TEST := build/reports/power_test
+power-report-test: $(LEAKAGE_SS) $(POWER_NETLIST) $(FINAL_DEF)
+	@rm -rf $(POWER_REPORT_TEST) && mkdir -p $(POWER_REPORT_TEST)
+	@for damage in table activity report; do \
+		mkdir -p $(POWER_REPORT_TEST)/$$damage/power $(POWER_REPORT_TEST)/$$damage/activity; \
+		ln -s $(abspath $(SIGNOFF_RUN))/report.json $(POWER_REPORT_TEST)/$$damage/report.json; \
+		ln -s $(abspath $(SIGNOFF_RUN))/power/instances.tsv $(POWER_REPORT_TEST)/$$damage/power/instances.tsv; \
+		ln -s $(abspath $(SIGNOFF_RUN))/activity/activity.tcl $(POWER_REPORT_TEST)/$$damage/activity/activity.tcl; \
+	done
+	@rm $(POWER_REPORT_TEST)/table/power/instances.tsv
+	@sed '1000s/\t[^\t]*$$//' $(SIGNOFF_RUN)/power/instances.tsv > $(POWER_REPORT_TEST)/table/power/instances.tsv
+	$(call expect_failure,$(POWER_REPORT_TEST)/table.log,'instances.tsv line 1000 is not parsed',\
+		$(call power_report_run,$(POWER_REPORT_TEST)/table,$(POWER_REPORT_TEST)/table))
+	@rm $(POWER_REPORT_TEST)/activity/activity/activity.tcl
+	@grep -v '^set "::so::activity(clk)"' $(SIGNOFF_RUN)/activity/activity.tcl > $(POWER_REPORT_TEST)/activity/activity/activity.tcl
+	$(call expect_failure,$(POWER_REPORT_TEST)/activity.log,'no activity for the clock port',\
+		$(call power_report_run,$(POWER_REPORT_TEST)/activity,$(POWER_REPORT_TEST)/activity))
+	@rm $(POWER_REPORT_TEST)/report/report.json
+	@$(PYTHON_EXE) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["power"]; \
+		json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_RUN)/report.json $(POWER_REPORT_TEST)/report/report.json
+	$(call expect_failure,$(POWER_REPORT_TEST)/report.log,'has no power check',\
+		$(call power_report_run,$(POWER_REPORT_TEST)/report,$(POWER_REPORT_TEST)/report))
+	$(call expect_failure,$(POWER_REPORT_TEST)/layout.log,'is not the layout that the run signed off',\
+		$(call power_report_run,$(SIGNOFF_RUN),$(POWER_REPORT_TEST),$(PLACE_DEF)))
+	$(call expect_failure,$(POWER_REPORT_TEST)/missing.log,'could not run',\
+		$(call power_report_run,$(POWER_REPORT_TEST)/missing,$(POWER_REPORT_TEST)/missing))
+	@echo "PASS power-report-test: the report failed on a cut line of the power table, an activity without clk, a report without its power check, the placed layout and a missing run"
+
 # SIGN-OFF
 # The whole rebuild, the sign-off command and the project's own checks on the final netlist. A
 # failing check does not stop the others. The command has a line of its own, so that make -n
 # runs only the checks' dry run.
-signoff: $(FINAL_GDS) $(FINAL_NETLIST) views
+signoff: $(FINAL_GDS) $(FINAL_NETLIST) views macro-libs
 	@mkdir -p build/signoff && rm -f build/signoff/full.failed
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed
 	@$(MAKE) --no-print-directory -k check-async-flops check-vt check-scan-shift check-reset-x check-floorplan \
@@ -381,7 +462,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST) views
 	@test ! -e build/signoff/full.failed
 
 # CHECKS
-early: $(PLACE_DEF)
+early: $(PLACE_DEF) macro-libs
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACE_DEF)
 
 check-floorplan: $(PLACE_DEF)
