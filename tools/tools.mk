@@ -35,6 +35,10 @@ TREE_OPTIONS ?= -max_skew 25
 # mends only the ends that miss it.
 ECO_HOLD_OPTIONS ?= -hold_missed_only
 
+# TIMING MODELS
+# Sourced by the session that writes the timing models.
+MODEL_HOOK ?= tools/hooks/timing_model.tcl
+
 # CHECKS
 CHECK_RUN = $(STA_TOOL) -threads $(THREADS) -no_splash -exit
 
