@@ -15,4 +15,10 @@ set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(FINAL_SPEF)
+
+# The model must read each arc of a gate alone, as sign-off does. A setting of the router's own
+# for that comes from the tools as a hook.
+if {[info exists ::env(MODEL_HOOK)]} {
+    source $::env(MODEL_HOOK)
+}
 write_timing_model -library_name $::env(DESIGN_TOP)_$view_corner $::env(VIEW_OUT)
