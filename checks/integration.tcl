@@ -1,5 +1,4 @@
 set tolerance 10.0       ;# ps, between the model and flat timing, each figure of each port
-set safe_tolerance 20.0  ;# ps, where the model asks more of the top than the block needs
 set failures {}
 
 proc require {variables} {
@@ -211,10 +210,7 @@ foreach line [split [string trim $block_figures] \n] {
         dict set worst $kind [list $difference "$port $edge" $flat $model]
     }
     dict incr counts $kind
-    # A model that asks for more setup or hold, or gives a later clock-to-output on the late side
-    # and an earlier one on the early side, costs the top margin and is no error of timing.
-    set safe [expr {$kind eq "clock_to_output_min" ? $difference < 0 : $difference > 0}]
-    if {abs($difference) > ($safe ? $safe_tolerance : $tolerance)} {
+    if {abs($difference) > $tolerance} {
         lappend failures [format "%s: %s of %s (%s) is %.1f ps in the model and %.1f ps in the block, %+.1f ps" \
                               $corner $kind $port $edge $model $flat $difference]
     }
@@ -244,6 +240,6 @@ if {[llength $failures] > 20} {
 if {[llength $failures]} {
     exit 1
 }
-puts [format "PASS integration timing %s: every setup, hold and clock-to-output figure of the model within %.0f ps of the flat block (%.0f ps on the safe side)" \
-          $corner $tolerance $safe_tolerance]
+puts [format "PASS integration timing %s: every setup, hold and clock-to-output figure of the model within %.0f ps of the flat block" \
+          $corner $tolerance]
 exit 0

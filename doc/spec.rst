@@ -649,12 +649,13 @@ figure by up to 6 ps with the constraints' BUFx2 on the longest input nets
 (13 fF behind 2 kohm, 13 ps of RC delay), and by 0.1 ps with an ideal ramp
 at the input. The 10 ps hold both with room for longer nets, and stay well
 below what a clock driver counted into every arc (about 25 ps) or a fast
-view with the slow clock-to-output (over 100 ps) would add. Where the model
-errs on the safe side (more setup or hold asked of the top, a later late
-clock-to-output or an earlier early one) it may differ by up to 20 ps,
-because that costs the top margin and never a failing path. Both gross
-faults above still show on the other side: a clock driver in every arc
-lowers the setup that the model asks, and a fast view with the slow
-clock-to-output raises its early clock-to-output. The handshake input
-``host_out_ready``, which passes several gates before its registers, asks
-11.8 ps more hold at SS in the model than in flat timing in run route-13.
+view with the slow clock-to-output (over 100 ps) would add. The 10 ps apply
+on both sides. A model that asks more of the top than the block needs costs
+the top margin, and the one such case seen so far came from the model
+writer, not from the boundary.
+
+The model writer must read each arc of a gate alone, as sign-off does. Read
+as switching together, the two inputs of one AO32 gate that carry
+``host_out_ready`` gave its early arc 14.4 ps less delay than its table, and
+the SS model asked 11.8 ps more hold at that input than flat timing (runs
+route-13 and model-hold).
