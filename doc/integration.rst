@@ -18,7 +18,9 @@ committed and the built copies. Each of the three begins with a line that
 names the last commit of the layout's sources and the SHA-256 of the final
 DEF. It carries no date, so a rebuild of the same layout gives the same
 files. The views and figures below come from run route-13 (commit fd3439b,
-RTL 2d52ef3), whose layout the release run rebuilt.
+RTL 2d52ef3), whose layout the release run rebuilt. The timing models were
+written again from that layout in run model-hold (commit a23f6f8), and the
+figures of the models against flat timing come from that run.
 
 .. list-table::
    :header-rows: 1
@@ -65,16 +67,20 @@ and M5. At x = 16.0 um the router found no access point on ``clk``, and at
 
 The timing models are written from the functional constraints without the
 driving cell of ``clk``, since the model would count it into every arc. The
-data inputs keep their BUFx2 drivers. A model written without them was the
-same file, because its tables are indexed by the slew at the port. The SS
-session reads the slow libraries and the FF session the fast ones, both
-with the final SPEF, since the kit has one set of extraction rules, and no
-session loads both corners, because the fast model would then carry the slow
-clock-to-output. The models keep the block's own derates (5%, and 10% on
-the SRAMs), and the block's setup uncertainty enters only the minimum
-period. Their area is the block's footprint, 41559.532 um2. The check
-compares the first entry of all 816 clock-to-output tables of the two
-models and fails if a fast one is not below 0.9 of the slow one.
+session that writes them reads each arc of a gate alone, as sign-off does.
+Read as switching together, two inputs of one gate that carry
+``host_out_ready`` made the SS model ask 11.8 ps more hold there than flat
+timing (run model-hold). The data inputs keep their BUFx2 drivers. A model
+written without them was the same file, because its tables are indexed by
+the slew at the port. The SS session reads the slow libraries and the FF
+session the fast ones, both with the final SPEF, since the kit has one set
+of extraction rules, and no session loads both corners, because the fast
+model would then carry the slow clock-to-output. The models keep the
+block's own derates (5%, and 10% on the SRAMs), and the block's setup
+uncertainty enters only the minimum period. Their area is the block's
+footprint, 41559.532 um2. The check compares the first entry of all 816
+clock-to-output tables of the two models and fails if a fast one is not
+below 0.9 of the slow one.
 
 .. list-table:: Clock to ``ring_out_valid``, rising, least slew and load
    :header-rows: 1
@@ -277,9 +283,10 @@ Abutment leaves no channel, and the ring pins of each pair face each other
 between the two pin centres with the kit's average signal wire (0.0323
 kohm and 0.173 fF per um), 0.01 fF and 0.003 kohm.
 
-The figures below come from the check on the route-13 layout. The model
-figures are the worst difference of the model from flat timing over all
-ports, model minus flat.
+The figures below come from the check on the route-13 layout, the model
+figures from run model-hold and the hop slacks from runs route-13 and
+model-hold alike. The model figures are the worst difference of the model
+from flat timing over all ports, model minus flat.
 
 .. list-table:: Liberty models against flat timing
    :header-rows: 1
@@ -288,11 +295,11 @@ ports, model minus flat.
      - SS
      - FF
    * - setup
-     - +8.1 ps (``host_out_ready``)
+     - +5.6 ps (``ring_in_data[121]``)
      - +5.7 ps (``ring_in_data[121]``)
    * - hold
-     - +11.8 ps (``host_out_ready``)
-     - +5.2 ps (``host_out_ready``)
+     - -4.8 ps (``ring_in_data[121]``)
+     - -5.0 ps (``ring_in_data[121]``)
    * - clock-to-output, late
      - +1.5 ps (``scan_out[11]``)
      - +1.1 ps (``ring_out_data[226]``)
@@ -331,13 +338,12 @@ ports, model minus flat.
 
 The FF model carries the fast clock-to-output (``ring_out_valid`` leaves
 216.8 ps after the clock edge at FF and 421.2 ps at SS, at the least slew
-and load), and no arc holds the clock port's driving cell. The handshake
-input ``host_out_ready``, which passes gates before its registers, reads
-more setup (8.1 ps) and more hold (11.8 ps) in the SS model than in flat
-timing. It does so with an ideal ramp at the input as well, so this comes
-from the model itself and not from the boundary. It errs on the safe side,
-where the check allows 20 ps, and the top keeps 11.8 ps more hold at that
-input than the block needs.
+and load), and no arc holds the clock port's driving cell. The largest
+differences are at ``ring_in_data[121]``, where the model lumps a long
+input net into one pin capacitance and the BUFx2 of the constraints sees
+another load. With a 20 ps ramp at the inputs in place of that driver, the
+SS model lies within 2.1 ps of flat timing in setup and 0.9 ps in hold.
+``host_out_ready`` differs by 0.4 ps in hold at both corners.
 
 The models were read as follows, and the top should read them the same way:
 

@@ -25,3 +25,4 @@ route-ring-pins,ring_pins.rst,2d52ef3,"sign-off (slack, clocks, electrical, rout
 route-13-trial,sram_clock_taps.rst,2d52ef3,whole sign-off,60323,63.4,0.0,7.9,0,0,10010,285.01 x 142.56,"make signoff on a clean checkout of bad20f5 (paired ring pins, touch-up ECO): SIGNOFF PASS, but the clock tree check (register skew 32.3 ps, five SRAM leads) and the engine stage spread of u_pv (50.6 ps) failed"
 route-13,release.rst,2d52ef3,whole sign-off,60672,57.1,0.0,9.5,0,0,10050,285.01 x 142.56,"make signoff --record on a clean checkout of fd3439b: SIGNOFF PASS, every own check but the SS model's acceptance (host_out_ready hold +11.8 ps on the safe side), power 55.0 mW, drop 1.77% / 1.44%"
 release-1.0,release.rst,2d52ef3,whole sign-off with release bars,60672,57.1,0.0,9.5,0,0,10050,285.01 x 142.56,"make signoff --release on a clean checkout of 6bd44bb: SIGNOFF PASS with nothing open, record and rebuilt checks pass, every own check passes"
+model-hold,model_hold.rst,2d52ef3,hand-off views and integration check,,,,,,,,285.01 x 142.56,"make views and make check-integration on the release 1.0 layout, with each arc of a gate read alone in the model session: host_out_ready hold in the SS model +11.8 -> +0.4 ps against flat timing; the check passes within 10 ps on both sides at SS and FF"
