@@ -135,6 +135,18 @@ proc hang_macro_buffer {buffer tap} {
     $buffer setPlacementStatus PLACED
 }
 
+# On global-route estimates a moved branch is routed again before it is measured.
+proc rehang_macro_buffer {buffer tap parasitics} {
+    if {$parasitics eq "-global_routing"} {
+        global_route -start_incremental
+        hang_macro_buffer $buffer $tap
+        global_route -end_incremental
+    } else {
+        hang_macro_buffer $buffer $tap
+    }
+    estimate_parasitics $parasitics
+}
+
 proc macro_clock_lead {pin target} {
     return [expr {$target + $::macro_clock_lead - [pin_arrival $pin ss]}]
 }
@@ -153,24 +165,24 @@ proc tune_macro_clocks {branches trials parasitics} {
             continue
         }
         set delay [expr {[pin_arrival $pin ss] - [pin_arrival [get_pins [$buffer getName]/A] ss]}]
+        # No branch hangs on an SRAM branch net, its own included, which would close a loop.
         set taken {}
         foreach {other other_buffer} $branches {
             if {$other_buffer ne $buffer} {
                 lappend taken [[$other_buffer findITerm A] getNet]
             }
+            lappend taken [[$other_buffer findITerm Y] getNet]
         }
         lassign [$term getAvgXY] - pin_x pin_y
         foreach tap [lrange [ranked_taps $taps $target $pin_x $pin_y $delay $taken] 0 [expr {$trials - 1}]] {
-            hang_macro_buffer $buffer $tap
-            estimate_parasitics $parasitics
+            rehang_macro_buffer $buffer $tap $parasitics
             set error [expr {abs([macro_clock_lead $pin $target] - $::macro_clock_lead)}]
             if {$error < $best_error} {
                 set best_error $error
                 set best $tap
             }
         }
-        hang_macro_buffer $buffer $best
-        estimate_parasitics $parasitics
+        rehang_macro_buffer $buffer $best $parasitics
         puts [format "%s: on %s, lead %.1f ps" [$buffer getName] [[lindex $best 0] getName] [macro_clock_lead $pin $target]]
     }
 }

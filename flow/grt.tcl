@@ -23,6 +23,12 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "after global route: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
+# SRAM CLOCK TAPS
+# The placement estimate can misjudge a long SRAM clock branch by over 20 ps, where the global
+# route comes within about 5 ps of extraction. A branch that the route took out of its window
+# is hung again on taps measured here.
+tune_macro_clocks [macro_clock_branches] $macro_tap_trials -global_routing
+
 # TIMING REPAIR
 global_route -start_incremental
 repair_design
