@@ -18,6 +18,7 @@ corner_libs   = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO
                   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
 SLOW_LIBS    := $(call corner_libs,SS)
 FAST_LIBS    := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
 SIGNOFF_DIR  ?= /opt/signoff
 PYTHON_EXE   ?= python3
 
@@ -368,6 +369,40 @@ hold-study: $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB) $(FINAL_NETLIST)
 	python3 scripts/hold_compare.py $(HOLD_DIR)/grt_global_route.txt $(HOLD_DIR)/route_extraction.txt
 	python3 scripts/hold_buffers.py --netlist $(FINAL_NETLIST) --stage cts $(CTS_DEF) --stage grt $(GRT_DEF) \
 		--stage route $(ROUTE_DEF) --stage eco $(FINAL_DEF)
+
+# CLOCK TREE POWER
+# The tree's power at TT on the workload's activity, from the last whole sign-off run unless
+# ACTIVITY_TCL names another. POWER_STAGE picks the layout: cts and grt on the placement
+# estimate, final on its own extraction.
+ACTIVITY_TCL ?= build/signoff/full/activity/activity.tcl
+POWER_STAGE  ?= grt
+POWER_DIR    := $(FLOW_DIR)/power
+power_odb_cts   := $(CTS_ODB)
+power_odb_grt   := $(GRT_ODB)
+power_odb_final := $(FINAL_ODB)
+power_rc_cts    := placement
+power_rc_grt    := placement
+power_rc_final  := $(FINAL_SPEF)
+
+.PHONY: tree-power tree-layout
+tree-power: $(power_odb_$(POWER_STAGE))
+	@mkdir -p $(POWER_DIR)
+	$(call pnr_run,power_$(POWER_STAGE),scripts/tree_power.tcl,POWER_ODB=$(power_odb_$(POWER_STAGE)) \
+		POWER_PARASITICS=$(power_rc_$(POWER_STAGE)) POWER_OUT=$(POWER_DIR)/$(POWER_STAGE).txt \
+		ACTIVITY_TCL=$(ACTIVITY_TCL) TYPICAL_LIBS="$(TYPICAL_LIBS)")
+	@cat $(POWER_DIR)/$(POWER_STAGE).txt
+
+# The tree's buffers by level and size, with each net's wire and pin load, from the final DEF
+# and its SPEF and, where given, the sign-off power of each instance.
+INSTANCE_POWER ?= build/signoff/full/power/instances.tsv
+tree-layout: $(FINAL_DEF) $(FINAL_SPEF)
+	@mkdir -p $(POWER_DIR)
+	@$(PYTHON_EXE) scripts/clock_tree_power.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) \
+		$(if $(wildcard $(INSTANCE_POWER)),--power $(INSTANCE_POWER)) \
+		--liberty $(filter %SEQ_LVT_TT_nldm_220123.lib %SEQ_RVT_TT_nldm_220123.lib %SEQ_SLVT_TT_nldm_220123.lib \
+		%INVBUF_LVT_TT_nldm_220122.lib.gz %INVBUF_RVT_TT_nldm_220122.lib.gz %INVBUF_SLVT_TT_nldm_220122.lib.gz,$(TYPICAL_LIBS)) \
+		$(MACRO_LIBS) > $(POWER_DIR)/tree_layout.txt || { cat $(POWER_DIR)/tree_layout.txt; exit 1; }
+	@cat $(POWER_DIR)/tree_layout.txt
 
 # SIGN-OFF
 # The whole rebuild, the sign-off command and the project's own checks on the final netlist. A
