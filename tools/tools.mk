@@ -26,8 +26,11 @@ pnr_run = @mkdir -p $(FLOW_DIR) && $(flow_env) $(3) $(PNR_TOOL) -threads $(THREA
 
 # CLOCK TREE
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. 25 ps keeps the
-# registers on port paths well inside signoff's 30 ps of the mean arrival.
-TREE_OPTIONS ?= -max_skew 25
+# registers on port paths well inside signoff's 30 ps of the mean arrival. Left to fill its
+# leaves by slew, the builder stopped them near 20 registers and gave most clock gates a buffer
+# of their own. Leaves of up to 32 registers within 50 um take about 100 of its 330 free-running
+# buffers out, for one more level.
+TREE_OPTIONS ?= -max_skew 25 -sink_clustering_size 32 -sink_clustering_max_diameter 50
 
 # ECO
 # laypnr's hold repair also pads ends that meet the margin narrowly. On the routed block that
