@@ -29,7 +29,12 @@ def input_caps(paths):
     for path in paths:
         cell = pin = None
         depth = pin_depth = 0
-        for line in read_text(path).splitlines():
+        text = read_text(path)
+        unit = re.search(r"capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*\"?(\w+)\"?\s*\)", text)
+        if not unit or unit.group(2).lower() not in ("ff", "pf"):
+            fail(f"{path} gives no capacitive_load_unit in fF or pF")
+        scale = float(unit.group(1)) * (1000.0 if unit.group(2).lower() == "pf" else 1.0)
+        for line in text.splitlines():
             match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
             if match:
                 cell = match.group(1)
@@ -38,7 +43,7 @@ def input_caps(paths):
                 pin, pin_depth = match.group(1), depth
             match = re.match(r"\s*capacitance\s*:\s*([0-9.eE+-]+)", line)
             if match and pin and depth == pin_depth + 1:
-                caps[(cell, pin)] = float(match.group(1))
+                caps[(cell, pin)] = float(match.group(1)) * scale
             depth += line.count("{") - line.count("}")
             if pin and depth <= pin_depth:
                 pin = None
