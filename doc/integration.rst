@@ -17,8 +17,10 @@ copies the rebuilt ones there, and the sign-off command compares the
 committed and the built copies. Each of the three begins with a line that
 names the last commit of the layout's sources and the SHA-256 of the final
 DEF. It carries no date, so a rebuild of the same layout gives the same
-files. The views and figures below come from run route-13 (commit fd3439b,
-RTL 2d52ef3), whose layout the release run rebuilt.
+files. The committed views come from run tree-cluster-50 (commit 86eb3ff,
+RTL 2d52ef3). The figures below come from run route-13 (commit fd3439b,
+RTL 2d52ef3), whose layout the release run rebuilt, except where a section
+names another run.
 
 .. list-table::
    :header-rows: 1
@@ -181,15 +183,17 @@ are its M9 straps (``VDD``, ``VSS``), 1.6 um wide at a pitch of 16.74 um.
 Clock
 -----
 
-The clock tree is built from the south-centre pin. In run route-13 the
-mean insertion delay at the registers is 205.8 ps at SS, 150.5 ps at TT
-and 120.9 ps at FF, the skew among the registers 17.7 ps at SS and 11.7 ps
-at FF, and every port register lies within 8.8 ps of the mean. The SRAM
-clock pins arrive 32.9 to 47.1 ps ahead of the mean at SS. The timing
+The clock tree is built from the south-centre pin. In run tree-cluster-50
+the mean insertion delay at the registers is 222.2 ps at SS, 162.4 ps at
+TT and 130.0 ps at FF, the skew among the registers 17.1 ps at SS and
+11.6 ps at FF, and every port register lies within 8.6 ps of the mean. The
+SRAM clock pins arrive 32.0 to 43.3 ps ahead of the mean at SS. The timing
 models count this insertion delay into every arc, so the top's tree must
 deliver ``clk`` to the ``clk`` pin of every instance with the same latency,
 within the skew that the top budgets for the ring hop, and be timed as a
-propagated clock.
+propagated clock. The insertion is 16.4 ps later at SS than in route-13,
+because the tree's leaves now take more registers and the tree has one
+more level, which saves 0.66 mW of clock power at TT.
 
 Hold at FF inside the block is +9.5 ps at sign-off (a scan path in the
 softmax unit), kept for the top, whose flat timing may read hold inside a

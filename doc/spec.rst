@@ -622,17 +622,22 @@ parasitics and mends those ends alone, without padding the rest, and
 routes only the nets that it touches. The port budgets count from the mean clock arrival at the
 registers, so the register tree is built with a skew bound of 25 ps among
 the registers, at SS and at FF, which keeps the port registers well within
-30 ps of the mean. The SRAM clock pins are not part of that bound. Each
-hangs on the register tree through a buffer of its own, on the tap that
-brings it 40 ps (within 8 ps) ahead of the mean register arrival at SS, so
-that hold into the SRAM inputs needs few buffers while the read side keeps
-its slack. At FF each must still arrive ahead of the mean, by no more than
-48 ps. The buffer stands beside its tap and drives the long wire to the
-SRAM, so that the tap's net, and the registers behind it, see one more
-input pin and no long wire, and no two SRAM branches share a tap. Each
-branch that misses its window tries up to 100 taps, ranked by arrival and
-distance, and keeps the one that measures nearest the aimed lead. With the
-paired ring pins no tap brought the O low memory more than 36 ps ahead,
+30 ps of the mean. Its leaves drive at most 32 registers within a span
+of 50 um. Left to the slew aim alone they stopped near 20, and most clock gates
+got a buffer of their own ahead of them, all at the full clock rate. The
+SRAM clock pins are not part of that bound. Each hangs on the register tree
+through a buffer of its own, on the tap that brings it 40 ps (within 8 ps)
+ahead of the mean register arrival at SS, so that hold into the SRAM inputs
+needs few buffers while the read side keeps its slack. At FF each must still
+arrive ahead of the mean, by no more than 48 ps. The buffer stands beside
+its tap and drives the long wire to the SRAM, so that the tap's net, and the
+registers behind it, see one more input pin and no long wire, and no two
+SRAM branches share a tap. Each branch that misses its window tries up to
+100 taps, ranked by arrival and distance, and keeps the one that measures
+nearest the aimed lead. The branches are measured again on the global route,
+which comes within about 5 ps of extraction where the placement estimate can
+be 24 ps off, and a branch that left its window is hung again there. With
+the paired ring pins no tap brought the O low memory more than 36 ps ahead,
 which set the aimed lead at 40 ps rather than 45.
 
 The Liberty models must agree with flat timing of the final netlist and its

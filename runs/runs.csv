@@ -25,3 +25,8 @@ route-ring-pins,ring_pins.rst,2d52ef3,"sign-off (slack, clocks, electrical, rout
 route-13-trial,sram_clock_taps.rst,2d52ef3,whole sign-off,60323,63.4,0.0,7.9,0,0,10010,285.01 x 142.56,"make signoff on a clean checkout of bad20f5 (paired ring pins, touch-up ECO): SIGNOFF PASS, but the clock tree check (register skew 32.3 ps, five SRAM leads) and the engine stage spread of u_pv (50.6 ps) failed"
 route-13,release.rst,2d52ef3,whole sign-off,60672,57.1,0.0,9.5,0,0,10050,285.01 x 142.56,"make signoff --record on a clean checkout of fd3439b: SIGNOFF PASS, every own check but the SS model's acceptance (host_out_ready hold +11.8 ps on the safe side), power 55.0 mW, drop 1.77% / 1.44%"
 release-1.0,release.rst,2d52ef3,whole sign-off with release bars,60672,57.1,0.0,9.5,0,0,10050,285.01 x 142.56,"make signoff --release on a clean checkout of 6bd44bb: SIGNOFF PASS with nothing open, record and rebuilt checks pass, every own check passes"
+tree-trials,clock_tree_power.rst,2d52ef3,clock tree,,,,,,,,285.01 x 142.56,"register tree alone on three placements for 14 option sets; leaves of up to 32 registers within 50 um gave 4.16 to 4.59 mW of tree power against 4.98 to 5.38 with the release options (placement estimates)"
+tree-cluster-50-first,clock_tree_power.rst,2d52ef3,final,59820,56.2,0.0,9.6,1,0,10025,285.01 x 142.56,"failed: u_stat_rf rclk led by 28.9 ps at SS, outside 32 to 48 ps; slack from the flow's final report"
+tree-cluster-40-first,clock_tree_power.rst,2d52ef3,final,,55.1,0.0,8.9,,0,,285.01 x 142.56,"failed: three SRAM clock pins led by 29.2 to 31.3 ps at SS after the ECO sized their buffers; slack from the flow's final report"
+tree-cluster-40,clock_tree_power.rst,2d52ef3,final,59481,54.6,0.0,10.2,0,0,9955,285.01 x 142.56,"SRAM branches retapped at global route: own clock tree and engine checks pass, register skew 18.8 / 12.6 ps, tree power 4.23 mW on the final SPEF; slack from the flow's final report"
+tree-cluster-50,clock_tree_power.rst,2d52ef3,"sign-off (timing, power)",59858,60.7,0.0,9.7,0,0,10028,285.01 x 142.56,"chosen: standard-cell power 17.60 mW (was 18.13), clock 4.26 mW (was 4.92), insertion 222.2 ps at SS (was 205.8), register skew 17.1 / 11.6 ps; timing and power groups and own checks pass"
