@@ -63,6 +63,9 @@ global_connect
 estimate_parasitics -placement
 tune_macro_clocks $branches $macro_tap_trials -placement
 detailed_placement
+
+# SCAN CHAINS
+source flow/scan_order.tcl
 estimate_parasitics -placement
 
 # PORT BUDGETS

@@ -104,7 +104,7 @@ $(PLACE_ODB): $(FLOW_DIR)/place.stamp
 place: $(PLACE_ODB)
 
 # CLOCK TREE
-CTS_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/cts.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl
+CTS_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/cts.tcl flow/scan_order.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl
 
 $(FLOW_DIR)/cts.stamp: $(PLACE_ODB) $(FUNC_SDC) $(CTS_SCRIPTS) FORCE
 	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)" "$(TREE_OPTIONS)")
