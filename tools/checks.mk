@@ -85,18 +85,22 @@ check-vt-test:
 	@echo "PASS check-vt-test: the check failed on an all-SLVT copy and on a missing netlist"
 
 # SCAN SHIFT
+# The chains take their last order in the clock tree stage, so the check reads the final netlist.
+# CI stops after placement and gives it the placed one.
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+
 check-scan-shift:
-	@python3 checks/scan_shift.py $(STITCHED_NETLIST) $(CHECK_CELLS) --models $(MACRO_MODELS) \
+	@python3 checks/scan_shift.py $(SCAN_NETLIST) $(CHECK_CELLS) --models $(MACRO_MODELS) \
 		--chains 16 --outside 2 --simulator '$(SCAN_SIM)' --folder $(CHECKS_DIR)/scan_shift
 
 check-scan-shift-test:
 	@mkdir -p $(CHECKS_DIR)/scan_shift_test
-	@python3 checks/scan_shift_damage.py $(STITCHED_NETLIST) $(CHECKS_DIR)/scan_shift_test/swapped.v \
+	@python3 checks/scan_shift_damage.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift_test/swapped.v \
 		--damage swap $(CHECK_CELLS)
 	$(call expect_failure,$(CHECKS_DIR)/scan_shift_test/swapped.log,'expected [0-9]* - 2',\
 		python3 checks/scan_shift.py $(CHECKS_DIR)/scan_shift_test/swapped.v $(CHECK_CELLS) \
 		--models $(MACRO_MODELS) --simulator '$(SCAN_SIM)' --folder $(CHECKS_DIR)/scan_shift_test/swapped)
-	@python3 checks/scan_shift_damage.py $(STITCHED_NETLIST) $(CHECKS_DIR)/scan_shift_test/unshifted.v \
+	@python3 checks/scan_shift_damage.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift_test/unshifted.v \
 		--damage shift-enable $(CHECK_CELLS)
 	$(call expect_failure,$(CHECKS_DIR)/scan_shift_test/unshifted.log,'chains shifted wrong bits',\
 		python3 checks/scan_shift.py $(CHECKS_DIR)/scan_shift_test/unshifted.v $(CHECK_CELLS) \

@@ -29,6 +29,11 @@ pnr_run = @mkdir -p $(FLOW_DIR) && $(flow_env) $(3) $(PNR_TOOL) -threads $(THREA
 # registers on port paths well inside signoff's 30 ps of the mean arrival.
 TREE_OPTIONS ?= -max_skew 25
 
+# HOLD REPAIR BEFORE ROUTING
+# The tree and global-route repairs work to margins that already hold the estimate's spread, so
+# laypnr pads no end that meets them.
+HOLD_OPTIONS ?= -hold_missed_only
+
 # ECO
 # laypnr's hold repair also pads ends that meet the margin narrowly. On the routed block that
 # padding is a second hold repair (1,864 buffers for 21 ends under the margin), so the ECO
