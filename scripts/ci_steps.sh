@@ -40,7 +40,7 @@ run_step floorplan make --no-print-directory check-floorplan
 run_step floorplan-test make --no-print-directory check-floorplan-test
 run_step async-flops make --no-print-directory check-async-flops
 run_step vt-share make --no-print-directory check-vt
-run_step scan-shift make --no-print-directory check-scan-shift
+run_step scan-shift make --no-print-directory check-scan-shift SCAN_NETLIST=build/flow/3_place.v
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
