@@ -82,7 +82,7 @@ report_clock_arrivals $::env(FLOW_DIR)/reports/4_cts/arrivals_before_repair.txt
 repair_design
 repair_timing -setup
 set before [lmap inst [$block getInsts] {$inst getName}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin {*}$::env(HOLD_OPTIONS)
 detailed_placement
 check_placement
 count_macro_hold_buffers $before $::env(FLOW_DIR)/reports/4_cts/macro_hold.txt

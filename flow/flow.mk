@@ -58,7 +58,7 @@ flow_env = DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TEC
 	PLACE_NETLIST=$(PLACE_NETLIST) CTS_ODB=$(CTS_ODB) CTS_DEF=$(CTS_DEF) CTS_NETLIST=$(CTS_NETLIST) \
 	GRT_ODB=$(GRT_ODB) GRT_DEF=$(GRT_DEF) ROUTE_ODB=$(ROUTE_ODB) ROUTE_DEF=$(ROUTE_DEF) ECO_ODB=$(ECO_ODB) \
 	FINAL_ODB=$(FINAL_ODB) FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) \
-	TREE_OPTIONS="$(TREE_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
+	TREE_OPTIONS="$(TREE_OPTIONS)" HOLD_OPTIONS="$(HOLD_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
 
 # STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a
@@ -107,7 +107,7 @@ place: $(PLACE_ODB)
 CTS_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/cts.tcl flow/scan_order.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl
 
 $(FLOW_DIR)/cts.stamp: $(PLACE_ODB) $(FUNC_SDC) $(CTS_SCRIPTS) FORCE
-	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)" "$(TREE_OPTIONS)")
+	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)" "$(TREE_OPTIONS)" "$(HOLD_OPTIONS)")
 
 $(CTS_ODB): $(FLOW_DIR)/cts.stamp
 	$(call pnr_run,cts,flow/cts.tcl)
@@ -118,7 +118,7 @@ cts: $(CTS_ODB)
 GRT_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/grt.tcl flow/recover.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl
 
 $(FLOW_DIR)/grt.stamp: $(CTS_ODB) $(FUNC_SDC) $(GRT_SCRIPTS) FORCE
-	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)")
+	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)" "$(HOLD_OPTIONS)")
 
 $(GRT_ODB): $(FLOW_DIR)/grt.stamp
 	$(call pnr_run,grt,flow/grt.tcl)
@@ -356,7 +356,8 @@ views-test: $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR)/reports/sdc_check.txt $(VIEWS_
 
 # HOLD ESTIMATES
 # The FF hold of the same ends on the placement estimate, the global-route estimate and the
-# extraction, with the hold buffers that each stage added on scan and functional paths.
+# extraction, with the hold buffers that each stage added on scan and functional paths. Both
+# estimates are also taken on the routed netlist, to compare them with its extraction alone.
 HOLD_DIR := $(FLOW_DIR)/hold
 
 hold-study: $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB) $(FINAL_NETLIST)
@@ -366,6 +367,10 @@ hold-study: $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB) $(FINAL_NETLIST)
 	$(call pnr_run,hold_route,scripts/hold_ends.tcl,HOLD_ODB=$(ROUTE_ODB) HOLD_PARASITICS=extraction HOLD_ENDS=$(HOLD_DIR)/route_extraction.txt)
 	python3 scripts/hold_compare.py $(HOLD_DIR)/cts_placement.txt $(HOLD_DIR)/grt_global_route.txt
 	python3 scripts/hold_compare.py $(HOLD_DIR)/grt_global_route.txt $(HOLD_DIR)/route_extraction.txt
+	$(call pnr_run,hold_route_placement,scripts/hold_ends.tcl,HOLD_ODB=$(ROUTE_ODB) HOLD_PARASITICS=placement HOLD_ENDS=$(HOLD_DIR)/route_placement.txt)
+	$(call pnr_run,hold_route_global,scripts/hold_ends.tcl,HOLD_ODB=$(ROUTE_ODB) HOLD_PARASITICS=global_route HOLD_ENDS=$(HOLD_DIR)/route_global_route.txt)
+	python3 scripts/hold_compare.py $(HOLD_DIR)/route_placement.txt $(HOLD_DIR)/route_extraction.txt
+	python3 scripts/hold_compare.py $(HOLD_DIR)/route_global_route.txt $(HOLD_DIR)/route_extraction.txt
 	python3 scripts/hold_buffers.py --netlist $(FINAL_NETLIST) --stage cts $(CTS_DEF) --stage grt $(GRT_DEF) \
 		--stage route $(ROUTE_DEF) --stage eco $(FINAL_DEF)
 

@@ -27,7 +27,7 @@ puts [format "after global route: setup %.1f ps, hold %.1f ps" [worst_slack -max
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$::env(HOLD_OPTIONS)
 
 # POWER RECOVERY
 source flow/recover.tcl

@@ -267,5 +267,5 @@ if {[worst_slack -max] < $setup_before} {
     stage_error "power recovery lost setup slack"
 }
 if {[worst_slack -min] < $hold_before} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $route_hold_margin {*}$::env(HOLD_OPTIONS)
 }

@@ -50,7 +50,7 @@ set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_lead 40.0        ;# SRAM clock pins ahead of the mean register arrival at SS, ps
 set macro_clock_window 8.0       ;# ps either side of that lead
 set macro_tap_trials 100        ;# taps measured for an SRAM branch that misses its window
-set hold_margin 10.0
+set tree_hold_margin 10.0        ;# ps on the placement estimate, the ECO's own target
 set setup_margin 20.0            ;# ps at global route, for what extraction adds
 set port_buffer BUFx4_ASAP7_75t_R
 set macro_buffer_guess 20.0      ;# ps, before it is measured
@@ -58,6 +58,7 @@ set tap_distance_cost 0.1        ;# ps per um of wire to the tap
 
 # GLOBAL ROUTE
 set route_adjustments {M2 0.15 M3-M7 0.2}
+set route_hold_margin 12.5       ;# ps, the ECO's target and 2.5 ps by which extraction can read worse
 set engine_stage_margin 45.0     ;# ps of setup repair in the engines' own cones
 set recovery_gap 30.0            ;# ps over each engine's worst stage
 set recovery_step 10.0           ;# ps over that floor before a stage is recovered, 10 under the spread limit
