@@ -23,6 +23,13 @@ proc extract {} {
     }
 }
 extract
+
+# PORT BUDGETS
+# The port delays count from the register nearest the mean clock arrival, which is chosen as the
+# constraints are read. Chosen on the routed database before extraction, it stood 2.4 ps after
+# the extracted mean, and the ECO read the ring inputs' hold that much better than sign-off.
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -61,8 +68,8 @@ foreach {term buffer} [macro_clock_branches] {
 
 # HOLD MARGIN
 # A block needs a few ps in hand for the top, whose flat timing reads hold inside a block 4 to
-# 6 ps worse. Hold is repaired before routing with padding; here only the ends that extraction
-# took under the margin are mended, so the ECO stays a touch-up.
+# 6 ps worse. Global route repairs hold with the estimate's spread on top of this margin, so only
+# a few ends fall under it on the extracted wires, and only those are mended here.
 repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(ECO_HOLD_OPTIONS)
 detailed_placement
 check_placement

@@ -35,6 +35,8 @@ write_spef $::env(FINAL_SPEF)
 foreach corner $timing_corners {
     read_spef -corner $corner $::env(FINAL_SPEF)
 }
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 report_clock_arrivals $reports/arrivals.txt
 set report_stage 6_final
 source flow/reports.tcl

@@ -21,6 +21,12 @@ foreach {layers adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# PORT BUDGETS
+# Read again on the routed estimate, so that the port delays count from the register nearest
+# the mean clock arrival on these wires, as sign-off counts them.
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 puts [format "after global route: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # TIMING REPAIR

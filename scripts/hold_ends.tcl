@@ -35,6 +35,8 @@ switch $::env(HOLD_PARASITICS) {
         stage_error "unknown parasitics $::env(HOLD_PARASITICS)"
     }
 }
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 puts [format "%s: setup %.1f ps, hold %.1f ps" $::env(HOLD_PARASITICS) [worst_slack -max] [worst_slack -min]]
 
 # ENDS
