@@ -372,7 +372,7 @@ hold-study: $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB) $(FINAL_NETLIST)
 	python3 scripts/hold_compare.py $(HOLD_DIR)/route_placement.txt $(HOLD_DIR)/route_extraction.txt
 	python3 scripts/hold_compare.py $(HOLD_DIR)/route_global_route.txt $(HOLD_DIR)/route_extraction.txt
 	python3 scripts/hold_buffers.py --netlist $(FINAL_NETLIST) --stage cts $(CTS_DEF) --stage grt $(GRT_DEF) \
-		--stage route $(ROUTE_DEF) --stage eco $(FINAL_DEF)
+		--stage route $(ROUTE_DEF) --stage eco $(FINAL_DEF) --lef $(CELL_LEFS)
 
 # SIGN-OFF
 # The whole rebuild, the sign-off command and the project's own checks on the final netlist. A

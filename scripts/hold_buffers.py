@@ -40,10 +40,20 @@ def read_netlist(path):
             else:
                 loads[net].append((name, cell, pin))
         if name.startswith("hold") and cell.startswith("BUF"):
-            buffers[name] = pins
+            buffers[name] = dict(pins, cell=cell)
     if not buffers:
         fail(f"{path} holds no hold buffer")
     return drivers, loads, buffers
+
+
+def cell_areas(paths):
+    areas = {}
+    for path in paths:
+        for name, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE ([\d.]+) BY ([\d.]+) ;", read_text(path), re.S | re.M):
+            areas[name] = float(width) * float(height)
+    if not areas:
+        fail(f"no cell size in {' '.join(paths)}")
+    return areas
 
 
 def path_kind(buffer, drivers, loads, buffers):
@@ -69,16 +79,28 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist of the last stage")
     parser.add_argument("--stage", nargs=2, action="append", metavar=("NAME", "DEF"), required=True,
                         help="stages in flow order, each with its DEF")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell LEF files, for the buffers' area")
     args = parser.parse_args()
 
     drivers, loads, buffers = read_netlist(args.netlist)
+    areas = cell_areas(args.lef)
+    unsized = {cell for cell in (buffers[name]["cell"] for name in buffers) if cell not in areas}
+    if unsized:
+        fail(f"no size for {' '.join(sorted(unsized))}")
     seen = set()
-    print(f"{'stage':8s} {'added':>6s} {'scan':>6s} {'functional':>10s} {'present':>8s}")
+    print(f"{'stage':8s} {'added':>6s} {'scan':>6s} {'functional':>10s} {'present':>8s} "
+          f"{'scan um2':>9s} {'func um2':>9s}")
     for stage, path in args.stage:
         present = {name for name in def_instances(path) if name in buffers}
         added = present - seen
-        kinds = collections.Counter(path_kind(name, drivers, loads, buffers) for name in added)
-        print(f"{stage:8s} {len(added):6d} {kinds['scan']:6d} {kinds['functional']:10d} {len(present):8d}")
+        kinds = collections.Counter()
+        area = collections.Counter()
+        for name in added:
+            kind = path_kind(name, drivers, loads, buffers)
+            kinds[kind] += 1
+            area[kind] += areas[buffers[name]["cell"]]
+        print(f"{stage:8s} {len(added):6d} {kinds['scan']:6d} {kinds['functional']:10d} {len(present):8d} "
+              f"{area['scan']:9.1f} {area['functional']:9.1f}")
         seen |= present
     missing = set(buffers) - seen
     if missing:
