@@ -32,7 +32,7 @@ model = ["model/macros/fakeregfile_64x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched by location after the first global placement"
+reason = "the scan chains are stitched by location after the first global placement, and stitched again along the clock tree in the clock tree stage"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
