@@ -26,8 +26,8 @@ extract
 
 # PORT BUDGETS
 # The port delays count from the register nearest the mean clock arrival, which is chosen as the
-# constraints are read. Chosen on the routed database before extraction, it stood 2.4 ps after
-# the extracted mean, and the ECO read the ring inputs' hold that much better than sign-off.
+# constraints are read. Chosen on the routed database before extraction, it arrived 2.4 ps late
+# on the extracted wires, and the ECO read the ring inputs' hold that much too well.
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set setup_before [worst_slack -max]
