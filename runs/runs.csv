@@ -25,3 +25,6 @@ route-ring-pins,ring_pins.rst,2d52ef3,"sign-off (slack, clocks, electrical, rout
 route-13-trial,sram_clock_taps.rst,2d52ef3,whole sign-off,60323,63.4,0.0,7.9,0,0,10010,285.01 x 142.56,"make signoff on a clean checkout of bad20f5 (paired ring pins, touch-up ECO): SIGNOFF PASS, but the clock tree check (register skew 32.3 ps, five SRAM leads) and the engine stage spread of u_pv (50.6 ps) failed"
 route-13,release.rst,2d52ef3,whole sign-off,60672,57.1,0.0,9.5,0,0,10050,285.01 x 142.56,"make signoff --record on a clean checkout of fd3439b: SIGNOFF PASS, every own check but the SS model's acceptance (host_out_ready hold +11.8 ps on the safe side), power 55.0 mW, drop 1.77% / 1.44%"
 release-1.0,release.rst,2d52ef3,whole sign-off with release bars,60672,57.1,0.0,9.5,0,0,10050,285.01 x 142.56,"make signoff --release on a clean checkout of 6bd44bb: SIGNOFF PASS with nothing open, record and rebuilt checks pass, every own check passes"
+scan-order-flat,scan_order.rst,2d52ef3,final,56752,51.9,0.0,8.8,0,0,9768,285.01 x 142.56,"commit 95bdf87, make final and make hold-study: chains ordered along the clock tree with the flat padded 10 ps hold margins; hold buffers 1,342 / 625 / 0 by stage, 54 on scan paths (3,361 in release-1.0); final stage report"
+scan-order-trial,scan_order.rst,2d52ef3,sign-off timing,56499,59.3,0.0,7.2,0,0,9729,285.01 x 142.56,"commit 2581766, derived hold margins of 10 and 12.5 ps without padding: 1,618 hold buffers; signoff --only timing passes but hold at FF fell to +7.2 ps on ring_in_data[244], whose port budget the ECO read before extraction"
+scan-order,scan_order.rst,2d52ef3,sign-off timing,56758,58.0,0.0,8.8,0,0,9737,285.01 x 142.56,"commit b1a268b, port budgets read again after extraction: 1,630 hold buffers, 73 on scan paths; signoff --only timing passes, hold at FF +8.8 ps on the O low SRAM's write data (estimate), under release-1.0's +9.5"
