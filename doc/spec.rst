@@ -488,9 +488,31 @@ Clocking and test
 There is one clock, ``clk``, entering at the centre of the south edge. Every
 register bank with an enable is clock-gated by ``rau_clock_gate`` (an
 integrated clock gate whose test enable is ``scan_en``). Every register is a
-scan flop in one of 16 chains, stitched by location after placement and
-shifted at 100 MHz with ``scan_en`` high; the two synchronizer flops stay
-out of the chains.
+scan flop in one of 16 chains, shifted at 100 MHz with ``scan_en`` high. The
+two synchronizer flops stay out of the chains.
+
+The chains are stitched twice. After the first global placement they are
+stitched by location, so that placement sees their wires and the placed
+netlist, which the equivalence check reads, carries whole chains. Once the
+clock tree is built they are stitched again in the order of a walk down the
+tree from ``clk``:
+
+* the flops that one tree net clocks (a leaf buffer, or a clock gate that
+  drives flops itself) follow each other, ordered by location,
+* a subtree is finished before its neighbour starts, and the nearest item
+  comes next,
+* the list is cut into 16 chains of 895 or 896 flops, none ending on the
+  reset synchronizer.
+
+The walk follows whatever buffers and clock gates the tree holds, so it
+does not depend on the gates of the RTL. A shift hop between flops of one
+leaf sees no skew. At FF the SDFH scan input asks at most 10.0 ps of hold
+after the clock edge, and its CLK to QN delay is at least 24.6 ps, so with
+the 5% early derate and 8 ps of uncertainty the tightest flop (SDFHx1 in
+SLVT) keeps +10.4 ps at zero skew and needs no hold buffer. Only the hops
+between leaves see skew, about 600 of the 14,307. Chains stitched by
+location alone crossed leaves on 8,074 hops, and that skew took 3,361 hold
+buffers.
 
 Floorplan
 ---------
@@ -611,18 +633,52 @@ Timing budgets
 The block is one flat level with no hardened partition inside it, so its
 sign-off timing is the flat timing of the whole block, and no budget is
 shared out between levels. Setup is repaired with a margin of 20 ps at
-global route, for what extraction adds, and hold with 10 ps at both
-corners, since the top's flat timing may read hold inside the block a few
-ps worse than the block alone. Hold repair before routing also pads ends
-that meet the margin narrowly. The global-route estimate and the
-extraction agree on hold to within 3 ps at 90% of the ends (median
-difference 0.1 ps), so after detailed routing only a few dozen ends fall
-under the margin. The ECO stage measures the block on extracted
-parasitics and mends those ends alone, without padding the rest, and
-routes only the nets that it touches. The port budgets count from the mean clock arrival at the
-registers, so the register tree is built with a skew bound of 25 ps among
-the registers, at SS and at FF, which keeps the port registers well within
-30 ps of the mean. The SRAM clock pins are not part of that bound. Each
+global route, for what extraction adds.
+
+The block keeps 10 ps of hold on the router's extraction at both corners,
+since the top's flat timing may read hold inside the block a few ps worse
+than the block alone. The ECO stage measures the block on extracted
+parasitics, mends the ends under 10 ps alone and routes only the nets that
+it touches. The hold repairs before routing take their margins from the
+hold study, which times the same ends of the routed netlist on each
+estimate and on the extraction. In run scan-order-flat the extraction read
+hold against each estimate as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate
+     - 5% of ends (ps)
+     - median (ps)
+     - 95% of ends (ps)
+   * - placement
+     - -2.8
+     - -0.1
+     - +1.3
+   * - global route
+     - -2.5
+     - 0.0
+     - +1.5
+
+* Global route aims at 12.5 ps: the ECO's 10 ps and the 2.5 ps by which
+  the extraction reads worse than the estimate at one end in twenty. An end
+  left at that margin falls to the ECO about once in twenty.
+* The tree stage aims at 10 ps on the placement estimate. That estimate is
+  not biased, and global route times every end again, so the tree stage
+  needs no allowance of its own.
+* Neither repair pads the ends that meet its margin, because the margin
+  already holds the spread.
+
+The port budgets count from the register nearest the mean clock arrival,
+which is chosen as the constraints are read. Global route, the ECO and the
+final reports therefore read them again once the wires are estimated or
+extracted. Read on the routed database before extraction, they put the
+hold of the ring inputs 2.4 ps better in the ECO than on the final
+extraction.
+
+Because the budgets count from the mean arrival, the register tree is built
+with a skew bound of 25 ps among the registers, at SS and at FF, which
+keeps the port registers well within 30 ps of the mean. The SRAM clock pins are not part of that bound. Each
 hangs on the register tree through a buffer of its own, on the tap that
 brings it 40 ps (within 8 ps) ahead of the mean register arrival at SS, so
 that hold into the SRAM inputs needs few buffers while the read side keeps
