@@ -32,3 +32,6 @@ tree-cluster-50-first,clock_tree_power.rst,2d52ef3,final,59820,56.2,0.0,9.6,1,0,
 tree-cluster-40-first,clock_tree_power.rst,2d52ef3,final,,55.1,0.0,8.9,,0,,285.01 x 142.56,"failed: three SRAM clock pins led by 29.2 to 31.3 ps at SS after the ECO sized their buffers; slack from the flow's final report"
 tree-cluster-40,clock_tree_power.rst,2d52ef3,final,59481,54.6,0.0,10.2,0,0,9955,285.01 x 142.56,"SRAM branches retapped at global route: own clock tree and engine checks pass, register skew 18.8 / 12.6 ps, tree power 4.23 mW on the final SPEF; slack from the flow's final report"
 tree-cluster-50,clock_tree_power.rst,2d52ef3,"sign-off (timing, power)",59858,60.7,0.0,9.7,0,0,10028,285.01 x 142.56,"chosen: standard-cell power 17.60 mW (was 18.13), clock 4.26 mW (was 4.92), insertion 222.2 ps at SS (was 205.8), register skew 17.1 / 11.6 ps; timing and power groups and own checks pass"
+scan-order-flat,scan_order.rst,2d52ef3,final,56752,51.9,0.0,8.8,0,0,9768,285.01 x 142.56,"commit 95bdf87, make final and make hold-study: chains ordered along the clock tree with the flat padded 10 ps hold margins; hold buffers 1,342 / 625 / 0 by stage, 54 on scan paths (3,361 in release-1.0); final stage report"
+scan-order-trial,scan_order.rst,2d52ef3,sign-off timing,56499,59.3,0.0,7.2,0,0,9729,285.01 x 142.56,"commit 2581766, derived hold margins of 10 and 12.5 ps without padding: 1,618 hold buffers; signoff --only timing passes but hold at FF fell to +7.2 ps on ring_in_data[244], whose port budget the ECO read before extraction"
+scan-order,scan_order.rst,2d52ef3,sign-off timing,56758,58.0,0.0,8.8,0,0,9737,285.01 x 142.56,"commit b1a268b, port budgets read again after extraction: 1,630 hold buffers, 73 on scan paths; signoff --only timing passes, hold at FF +8.8 ps on the O low SRAM's write data (estimate), under release-1.0's +9.5"

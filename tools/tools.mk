@@ -32,6 +32,11 @@ pnr_run = @mkdir -p $(FLOW_DIR) && $(flow_env) $(3) $(PNR_TOOL) -threads $(THREA
 # buffers out, for one more level.
 TREE_OPTIONS ?= -max_skew 25 -sink_clustering_size 32 -sink_clustering_max_diameter 50
 
+# HOLD REPAIR BEFORE ROUTING
+# The tree and global-route repairs work to margins that already hold the estimate's spread, so
+# laypnr pads no end that meets them.
+HOLD_OPTIONS ?= -hold_missed_only
+
 # ECO
 # laypnr's hold repair also pads ends that meet the margin narrowly. On the routed block that
 # padding is a second hold repair (1,864 buffers for 21 ends under the margin), so the ECO
