@@ -3,6 +3,9 @@ module rau_bf16_divide
   import rau_pkg::*;
 (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic [BF16_DIVIDE_LATENCY-1:0] load,  // stage N loads with bit N-1
   input  logic [31:0] dividend,
   input  logic [31:0] divisor,
   output logic [15:0] quotient
@@ -39,6 +42,18 @@ module rau_bf16_divide
   assign dividend_nan = dividend[30:23] == 8'hFF && dividend[22:0] != 23'd0;
   assign divisor_nan = divisor[30:23] == 8'hFF && divisor[22:0] != 23'd0;
 
+  // STAGE CLOCKS
+  logic [BF16_DIVIDE_LATENCY-1:0] stage_clk;
+
+  for (genvar stage = 0; stage < BF16_DIVIDE_LATENCY; stage++) begin : g_stage_gate
+    rau_clock_gate u_gate (
+      .clk(clk),
+      .enable(load[stage] || reset),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[stage])
+    );
+  end
+
   // UNPACK
   divide_state_t state [0:QUOTIENT_BITS] /* verilator split_var */;
 
@@ -68,8 +83,10 @@ module rau_bf16_divide
       next.remainder = {difference[24] ? state[i].remainder[23:0] : difference[23:0], 1'b0};
     end
 
-    if ((i + 1) * DIVIDE_STAGES / QUOTIENT_BITS != i * DIVIDE_STAGES / QUOTIENT_BITS) begin : g_stage
-      always_ff @(posedge clk) begin
+    localparam int STAGE = (i + 1) * DIVIDE_STAGES / QUOTIENT_BITS;
+
+    if (STAGE != i * DIVIDE_STAGES / QUOTIENT_BITS) begin : g_stage
+      always_ff @(posedge stage_clk[STAGE-1]) begin
         state[i + 1] <= next;
       end
     end else begin : g_through
@@ -120,7 +137,7 @@ module rau_bf16_divide
   end
 
   // OUTPUT STAGE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[DIVIDE_STAGES]) begin
     quotient <= result;
   end
 

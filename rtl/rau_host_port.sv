@@ -95,12 +95,14 @@ module rau_host_port (
   logic         skid_valid;
   logic [127:0] skid_data;
   logic         output_load;
+  logic         beat_load;
   logic         skid_load;
   logic         output_clk;
   logic         skid_clk;
 
   assign result_ready = !skid_valid;
   assign output_load = !host_out_valid || host_out_ready;
+  assign beat_load = output_load && (skid_valid || result_valid);
   assign skid_load = result_valid && !skid_valid && !output_load;
 
   always_ff @(posedge clk) begin
@@ -119,9 +121,10 @@ module rau_host_port (
     end
   end
 
+  // host_out_data holds the last beat while host_out_valid is low.
   rau_clock_gate u_output_gate (
     .clk(clk),
-    .enable(output_load || reset),
+    .enable(beat_load || reset),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );

@@ -90,11 +90,11 @@ module rau_merge
   // Dimension d lives in element d[2:0] of word 4q + d[4:3], in the hi
   // memory when d[5] is set.
   logic        update_valid [1:TO_LAND];
-  logic [5:0]  update_dim [1:TO_LAND];
-  logic [5:0]  update_query [1:TO_LAND];
-  logic        update_half [1:TO_LAND];
-  logic        update_first [1:TO_LAND];
-  logic [31:0] update_pv [1:TO_ADD];
+  logic [5:0]  update_dim [0:TO_LAND];      // 0 is the input register
+  logic [5:0]  update_query [0:TO_LAND];
+  logic        update_half [0:TO_LAND];
+  logic        update_first [0:TO_LAND];
+  logic [31:0] update_pv [0:TO_ADD];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -109,20 +109,54 @@ module rau_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    update_dim[1] <= input_dim;
-    update_query[1] <= input_query;
-    update_half[1] <= input_half;
-    update_first[1] <= input_first;
-    update_pv[1] <= input_pv;
-    for (int stage = 2; stage <= TO_LAND; stage++) begin
-      update_dim[stage] <= update_dim[stage-1];
-      update_query[stage] <= update_query[stage-1];
-      update_half[stage] <= update_half[stage-1];
-      update_first[stage] <= update_first[stage-1];
+  assign update_dim[0] = input_dim;
+  assign update_query[0] = input_query;
+  assign update_half[0] = input_half;
+  assign update_first[0] = input_first;
+  assign update_pv[0] = input_pv;
+
+  // Stage N of the sideband loads only behind a valid update in stage N - 1.
+  for (genvar stage = 1; stage <= TO_LAND; stage++) begin : g_update
+    logic       stage_valid;
+    logic       update_clk;
+    logic [5:0] dim;
+    logic [5:0] query;
+    logic       half;
+    logic       first;
+
+    if (stage == 1) begin : g_first
+      assign stage_valid = input_valid;
+    end else begin : g_next
+      assign stage_valid = update_valid[stage-1];
     end
-    for (int stage = 2; stage <= TO_ADD; stage++) begin
-      update_pv[stage] <= update_pv[stage-1];
+
+    rau_clock_gate u_gate (
+      .clk(clk),
+      .enable(stage_valid || reset),
+      .test_enable(scan_en),
+      .gated_clk(update_clk)
+    );
+
+    always_ff @(posedge update_clk) begin
+      dim <= update_dim[stage-1];
+      query <= update_query[stage-1];
+      half <= update_half[stage-1];
+      first <= update_first[stage-1];
+    end
+
+    assign update_dim[stage] = dim;
+    assign update_query[stage] = query;
+    assign update_half[stage] = half;
+    assign update_first[stage] = first;
+
+    if (stage <= TO_ADD) begin : g_pv
+      logic [31:0] pv_value;
+
+      always_ff @(posedge update_clk) begin
+        pv_value <= update_pv[stage-1];
+      end
+
+      assign update_pv[stage] = pv_value;
     end
   end
 
@@ -496,6 +530,7 @@ module rau_merge
   logic [31:0] dividend;
   logic [31:0] divisor;
   logic        operand_clk;
+  logic [BF16_DIVIDE_LATENCY-1:0] divide_load;
 
   assign divide_start = element_valid[3] && !element_lse[3];
   assign divide_zero = drain_invalid || drain_empty || final_sum == 32'd0;
@@ -512,8 +547,15 @@ module rau_merge
     divisor <= final_sum;
   end
 
+  for (genvar stage = 1; stage <= BF16_DIVIDE_LATENCY; stage++) begin : g_divide_load
+    assign divide_load[stage-1] = divide_valid[stage];
+  end
+
   rau_bf16_divide u_divide (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load(divide_load),
     .dividend(dividend),
     .divisor(divisor),
     .quotient(quotient)

@@ -35,10 +35,13 @@ module rau_ring_port
 );
 
   // INPUT REGISTER
-  // Loaded every cycle, so the pins fan out to nothing else.
+  // ring_in_valid also enables the gate of the type and data, which hold
+  // the last flit while no flit arrives. Every reader qualifies them with
+  // ring_input_valid.
   logic         ring_input_valid;
   logic [3:0]   ring_input_type;
   logic [255:0] ring_input_data;
+  logic         input_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -46,6 +49,16 @@ module rau_ring_port
     end else begin
       ring_input_valid <= ring_in_valid;
     end
+  end
+
+  rau_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(ring_in_valid || reset),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     ring_input_type <= ring_in_type;
     ring_input_data <= ring_in_data;
   end
