@@ -30,7 +30,11 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # POWER RECOVERY
+# The engines' cones include the reset buffers of their registers, and recovery sizes cells down
+# without looking at slew limits (a reset inverter went from x5 to x1 under 24 loads, 0.42 ns
+# at SS), so the limits are repaired once more.
 source flow/recover.tcl
+repair_design
 
 # PORT BUFFERS
 # Repair may take out the buffer at a port, and every switching port must meet buffers or
