@@ -3,9 +3,22 @@ module rau_e4m3_round
   import rau_pkg::*;
 (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        load,
   input  logic [31:0] y,
   output logic [7:0]  p
 );
+
+  // STAGE CLOCK
+  logic stage_clk;
+
+  rau_clock_gate u_gate (
+    .clk(clk),
+    .enable(load || reset),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
 
   // SPECIAL INPUTS
   logic nan;
@@ -51,7 +64,7 @@ module rau_e4m3_round
   end
 
   // STAGE 1
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     p <= result;
   end
 

@@ -4,9 +4,24 @@ module rau_exp2
   import rau_tables_pkg::*;
 (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic [2:0]  load,               // stage N loads with bit N-1
   input  logic [31:0] x,
   output logic [31:0] y
 );
+
+  // STAGE CLOCKS
+  logic [2:0] stage_clk;
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_stage_gate
+    rau_clock_gate u_gate (
+      .clk(clk),
+      .enable(load[stage] || reset),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[stage])
+    );
+  end
 
   // TABLE STEPS
   logic [16:0] table_step [0:63];
@@ -41,7 +56,7 @@ module rau_exp2
   logic        stage1_nan;
   logic        stage1_underflow;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     stage1_base <= EXP2_TABLE[{1'b0, u[15:10]}][22:0];
     stage1_step <= table_step[u[15:10]];
     stage1_fraction <= u[9:0];
@@ -62,7 +77,7 @@ module rau_exp2
   logic        stage2_nan;
   logic        stage2_underflow;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     stage2_base <= stage1_base;
     stage2_correction <= correction;
     stage2_exponent <= stage1_exponent;
@@ -90,7 +105,7 @@ module rau_exp2
   end
 
   // STAGE 3
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     y <= result;
   end
 

@@ -3,10 +3,25 @@ module rau_fp32_add
   import rau_pkg::*;
 (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic [1:0]  load,               // stage N loads with bit N-1
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] sum
 );
+
+  // STAGE CLOCKS
+  logic [1:0] stage_clk;
+
+  for (genvar stage = 0; stage < 2; stage++) begin : g_stage_gate
+    rau_clock_gate u_gate (
+      .clk(clk),
+      .enable(load[stage] || reset),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[stage])
+    );
+  end
 
   // OPERANDS
   logic        a_zero;
@@ -71,7 +86,7 @@ module rau_fp32_add
   logic        stage1_inf;
   logic        stage1_inf_sign;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     stage1_sum <= raw_sum;
     stage1_exponent <= larger[30:23];
     stage1_sign <= larger[31];
@@ -123,7 +138,7 @@ module rau_fp32_add
   end
 
   // STAGE 2
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     sum <= result;
   end
 

@@ -3,10 +3,25 @@ module rau_fp32_mul
   import rau_pkg::*;
 (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic [1:0]  load,               // stage N loads with bit N-1
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] product
 );
+
+  // STAGE CLOCKS
+  logic [1:0] stage_clk;
+
+  for (genvar stage = 0; stage < 2; stage++) begin : g_stage_gate
+    rau_clock_gate u_gate (
+      .clk(clk),
+      .enable(load[stage] || reset),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[stage])
+    );
+  end
 
   // OPERANDS
   logic        a_zero;
@@ -44,7 +59,7 @@ module rau_fp32_mul
   logic        stage1_inf;
   logic        stage1_zero;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     stage1_low_product <= low_product;
     stage1_high_product <= high_product;
     stage1_exponent <= {2'b00, a[30:23]} + {2'b00, b[30:23]} - 10'd127;
@@ -94,7 +109,7 @@ module rau_fp32_mul
   end
 
   // STAGE 2
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     product <= result;
   end
 

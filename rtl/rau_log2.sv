@@ -4,9 +4,24 @@ module rau_log2
   import rau_tables_pkg::*;
 (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic [2:0]  load,               // stage N loads with bit N-1
   input  logic [31:0] l,
   output logic [31:0] log2_l
 );
+
+  // STAGE CLOCKS
+  logic [2:0] stage_clk;
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_stage_gate
+    rau_clock_gate u_gate (
+      .clk(clk),
+      .enable(load[stage] || reset),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[stage])
+    );
+  end
 
   // TABLE STEPS
   logic [18:0] table_step [0:63];
@@ -34,7 +49,7 @@ module rau_log2
   logic        stage1_zero;
   logic        stage1_infinity;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     stage1_base <= LOG2_TABLE[{1'b0, l[22:17]}][23:0];
     stage1_step <= table_step[l[22:17]];
     stage1_fraction <= l[16:7];
@@ -62,7 +77,7 @@ module rau_log2
   logic        stage2_zero;
   logic        stage2_infinity;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     stage2_magnitude <= magnitude;
     stage2_negative <= negative;
     stage2_nan <= stage1_nan;
@@ -108,7 +123,7 @@ module rau_log2
   end
 
   // STAGE 3
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     log2_l <= result;
   end
 

@@ -210,6 +210,9 @@ module rau_merge
 
   rau_fp32_mul u_rescale (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load({update_valid[TO_ADD-1], update_valid[TO_ADD-2]}),
     .a(old_element),
     .b(old_alpha),
     .product(scaled)
@@ -219,6 +222,9 @@ module rau_merge
 
   rau_fp32_add u_accumulate (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load({update_valid[TO_LAND-1], update_valid[TO_LAND-2]}),
     .a(addend),
     .b(update_pv[TO_ADD]),
     .sum(merged)
@@ -599,7 +605,7 @@ module rau_merge
   logic        max_nan;
   logic        sum_nan;
   logic [31:0] log2_sum;
-  logic [31:0] max_delayed [1:LOG2_LATENCY];
+  logic [31:0] max_delayed [0:LOG2_LATENCY];   // 0 is the statistics register
   logic [31:0] max_scaled;
   logic [31:0] log_scaled;
   logic [31:0] lse_value;
@@ -630,19 +636,45 @@ module rau_merge
 
   rau_log2 u_log2 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load({lse_valid[2], lse_valid[1], lse_start}),
     .l(final_sum),
     .log2_l(log2_sum)
   );
 
-  always_ff @(posedge clk) begin
-    max_delayed[1] <= final_max;
-    for (int stage = 2; stage <= LOG2_LATENCY; stage++) begin
-      max_delayed[stage] <= max_delayed[stage-1];
+  assign max_delayed[0] = final_max;
+
+  for (genvar stage = 1; stage <= LOG2_LATENCY; stage++) begin : g_max_delayed
+    logic        stage_valid;
+    logic        max_clk;
+    logic [31:0] max_value;
+
+    if (stage == 1) begin : g_first
+      assign stage_valid = lse_start;
+    end else begin : g_next
+      assign stage_valid = lse_valid[stage-1];
     end
+
+    rau_clock_gate u_gate (
+      .clk(clk),
+      .enable(stage_valid || reset),
+      .test_enable(scan_en),
+      .gated_clk(max_clk)
+    );
+
+    always_ff @(posedge max_clk) begin
+      max_value <= max_delayed[stage-1];
+    end
+
+    assign max_delayed[stage] = max_value;
   end
 
   rau_fp32_mul u_max_scale (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load({lse_valid[LOG2_LATENCY+1], lse_valid[LOG2_LATENCY]}),
     .a(max_delayed[LOG2_LATENCY]),
     .b(FP32_EIGHTH),
     .product(max_scaled)
@@ -650,6 +682,9 @@ module rau_merge
 
   rau_fp32_mul u_log_scale (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load({lse_valid[LOG2_LATENCY+1], lse_valid[LOG2_LATENCY]}),
     .a(log2_sum),
     .b(FP32_LN2),
     .product(log_scaled)
@@ -657,6 +692,9 @@ module rau_merge
 
   rau_fp32_add u_lse_add (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load({lse_valid[LSE_LATENCY-1], lse_valid[LSE_LATENCY-2]}),
     .a(max_scaled),
     .b(log_scaled),
     .sum(lse_value)

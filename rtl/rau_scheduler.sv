@@ -204,6 +204,8 @@ module rau_scheduler
   assign qk_masked = qk_partial && (limit_negative || (!limit_beyond && qk_key > qk_limit[5:0]));
 
   // QK READS
+  logic [7:0] score_side [ENGINE_LATENCY+1];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       q_read_enable <= 1'b0;
@@ -223,56 +225,10 @@ module rau_scheduler
     k_data_bank <= k_read_bank;
     qk_read_first <= qk_read == '0;
     qk_read_last <= qk_read == LAST_READ;
-  end
-
-  // SCORE SIDEBAND
-  // Softmax takes the sideband only with a score, that is behind the last
-  // read of a sum, so each stage loads only behind such a read.
-  logic [7:0] score_side [ENGINE_LATENCY+1];
-  logic       score_mark [ENGINE_LATENCY];      // last read of a sum in this stage
-  logic       score_load [ENGINE_LATENCY+1];
-
-  assign score_load[0] = qk_busy && qk_read == LAST_READ;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int stage = 0; stage < ENGINE_LATENCY; stage++) begin
-        score_mark[stage] <= 1'b0;
-      end
-    end else begin
-      score_mark[0] <= score_load[0];
-      for (int stage = 1; stage < ENGINE_LATENCY; stage++) begin
-        score_mark[stage] <= score_mark[stage-1];
-      end
+    score_side[0] <= {qk_query, qk_masked, qk_first};
+    for (int stage = 1; stage <= ENGINE_LATENCY; stage++) begin
+      score_side[stage] <= score_side[stage-1];
     end
-  end
-
-  for (genvar stage = 0; stage <= ENGINE_LATENCY; stage++) begin : g_score_side
-    logic       side_clk;
-    logic [7:0] side;
-
-    if (stage > 0) begin : g_load
-      assign score_load[stage] = score_mark[stage-1];
-    end
-
-    rau_clock_gate u_gate (
-      .clk(clk),
-      .enable(score_load[stage] || reset),
-      .test_enable(scan_en),
-      .gated_clk(side_clk)
-    );
-
-    if (stage == 0) begin : g_read
-      always_ff @(posedge side_clk) begin
-        side <= {qk_query, qk_masked, qk_first};
-      end
-    end else begin : g_shift
-      always_ff @(posedge side_clk) begin
-        side <= score_side[stage-1];
-      end
-    end
-
-    assign score_side[stage] = side;
   end
 
   assign score_query = score_side[ENGINE_LATENCY][7:2];
@@ -366,8 +322,6 @@ module rau_scheduler
 
   // PV READS
   logic [8:0] pv_side [ENGINE_LATENCY+1];
-  logic       pv_mark [ENGINE_LATENCY];      // last read of a sum in this stage
-  logic       pv_load [ENGINE_LATENCY+1];
   logic       pass_side [ENGINE_LATENCY+1];  // last PV read of a pass
   logic       pass_computed;
   logic       pass_computed_slot;
@@ -399,52 +353,10 @@ module rau_scheduler
     pv_read_last <= pv_read == LAST_READ;
     prob_read_half <= pv_next_half;
     prob_read_group <= chunk(pv_read);
-  end
-
-  // PV SIDEBAND
-  // Merge takes it with a PV result and the pass end with the last read of
-  // a step, so each stage loads only behind the last read of a sum.
-  assign pv_load[0] = pv_busy && pv_read == LAST_READ;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int stage = 0; stage < ENGINE_LATENCY; stage++) begin
-        pv_mark[stage] <= 1'b0;
-      end
-    end else begin
-      pv_mark[0] <= pv_load[0];
-      for (int stage = 1; stage < ENGINE_LATENCY; stage++) begin
-        pv_mark[stage] <= pv_mark[stage-1];
-      end
+    pv_side[0] <= {pv_next_query, pv_next_half, step_first[step_read], step_slot[step_read]};
+    for (int stage = 1; stage <= ENGINE_LATENCY; stage++) begin
+      pv_side[stage] <= pv_side[stage-1];
     end
-  end
-
-  for (genvar stage = 0; stage <= ENGINE_LATENCY; stage++) begin : g_pv_side
-    logic       side_clk;
-    logic [8:0] side;
-
-    if (stage > 0) begin : g_load
-      assign pv_load[stage] = pv_mark[stage-1];
-    end
-
-    rau_clock_gate u_gate (
-      .clk(clk),
-      .enable(pv_load[stage] || reset),
-      .test_enable(scan_en),
-      .gated_clk(side_clk)
-    );
-
-    if (stage == 0) begin : g_read
-      always_ff @(posedge side_clk) begin
-        side <= {pv_next_query, pv_next_half, step_first[step_read], step_slot[step_read]};
-      end
-    end else begin : g_shift
-      always_ff @(posedge side_clk) begin
-        side <= pv_side[stage-1];
-      end
-    end
-
-    assign pv_side[stage] = side;
   end
 
   assign pv_query = pv_side[ENGINE_LATENCY][8:3];

@@ -260,6 +260,9 @@ module rau_softmax
 
   rau_fp32_add u_subtract (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load({side_valid[1], operand_valid}),
     .a(operand),
     .b({~new_max[31], new_max[30:0]}),
     .sum(difference)
@@ -267,6 +270,9 @@ module rau_softmax
 
   rau_fp32_mul u_scale (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load({side_valid[FP32_ADD_LATENCY+1], side_valid[FP32_ADD_LATENCY]}),
     .a(difference),
     .b(FP32_LOG2E_DIV8),
     .product(scaled)
@@ -274,12 +280,18 @@ module rau_softmax
 
   rau_exp2 u_exp2 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load({side_valid[TO_EXP2-1], side_valid[TO_EXP2-2], side_valid[TO_EXP2-3]}),
     .x(scaled),
     .y(power)
   );
 
   rau_e4m3_round u_round (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load(side_valid[TO_EXP2]),
     .y(power),
     .p(rounded)
   );
@@ -471,6 +483,9 @@ module rau_softmax
 
   rau_fp32_mul u_old_scale (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load({finish_side[1], finish}),
     .a(old_sum),
     .b(alpha[pass_half]),
     .product(old_scaled)
@@ -478,6 +493,9 @@ module rau_softmax
 
   rau_fp32_add u_new_sum (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load({finish_side[TO_SUM-1], finish_side[TO_SUM-2]}),
     .a(old_scaled),
     .b(row_sum_fp32),
     .sum(new_sum)
