@@ -58,7 +58,7 @@ set tap_distance_cost 0.1        ;# ps per um of wire to the tap
 
 # GLOBAL ROUTE
 set route_adjustments {M2 0.15 M3-M7 0.2}
-set engine_stage_margin 45.0     ;# ps of setup repair in the engines' own cones
+set engine_stage_margin 60.0     ;# ps of setup repair in the engines' own cones
 set recovery_gap 30.0            ;# ps over each engine's worst stage
 set recovery_step 10.0           ;# ps over that floor before a stage is recovered, 10 under the spread limit
 
