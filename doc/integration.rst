@@ -204,6 +204,9 @@ registers. Every output comes from a register and every input goes to a
 register; the host handshake inputs ``host_in_valid`` and ``host_out_ready``
 pass a few gates before their registers, because ``host_in_ready`` must fall
 in the cycle after the 256th beat and the output must run without bubbles.
+``ring_in_valid`` also drives the enable of the clock gate in front of the
+ring input register's type and data, and is timed against that gate's
+clock, which arrives ahead of the registers'.
 Wires between neighbouring instances must fit the rest of the period at SS.
 
 Reset

@@ -12,7 +12,8 @@ Ports
 -----
 
 Every output is driven straight from a register, and every input is
-registered before it fans out.
+registered before it fans out. ``ring_in_valid`` also enables the clock gate
+of the ring input register's type and data.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +97,9 @@ Host port
 The host port is valid/ready in both directions. A beat is taken in a cycle
 where valid and ready are both high. ``host_in_valid`` and
 ``host_out_ready`` may change at any time; ``host_out_valid`` stays high
-and ``host_out_data`` stable until the beat is taken.
+and ``host_out_data`` stable until the beat is taken. While
+``host_out_valid`` is low, ``host_out_data`` carries no beat; after the first
+beat it holds the last one.
 
 * **Q load.** A shard is 256 beats; beat ``i`` is Q word ``i`` (query
   ``i / 4``, dimensions ``16 (i mod 4)`` to ``16 (i mod 4) + 15``). The

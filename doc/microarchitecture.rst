@@ -147,9 +147,12 @@ row-statistics memory and merge owns the O memories.
 Arithmetic modules
 ------------------
 
-Each is a free-running pipeline with no valid or enable; the caller carries
-its own valid bits alongside. The latencies are in ``rau_pkg``: a result
-appears that many cycles after its operands (0 means combinational).
+Register stage N of each pipeline loads only while ``load[N-1]`` is high,
+through a clock gate of its own with ``reset`` forced into the enable, and
+holds its value otherwise. The caller drives ``load`` from the valid bits
+that it carries alongside, so a result stays on the output until the next
+one. The latencies are in ``rau_pkg``: a result appears that many cycles
+after its operands (0 means combinational).
 
 .. list-table::
    :header-rows: 1
@@ -158,23 +161,24 @@ appears that many cycles after its operands (0 means combinational).
      - ports
      - function (*ORUST-RAU specification*, Numerics)
    * - ``rau_fp32_add``
-     - ``clk, a[31:0], b[31:0], sum[31:0]``
+     - ``clk, reset, scan_en, load[1:0], a[31:0], b[31:0], sum[31:0]``
      - FP32 addition; subtraction by flipping ``b[31]``
    * - ``rau_fp32_mul``
-     - ``clk, a[31:0], b[31:0], product[31:0]``
+     - ``clk, reset, scan_en, load[1:0], a[31:0], b[31:0], product[31:0]``
      - FP32 multiplication
    * - ``rau_fp32_max``
      - ``a[31:0], b[31:0], max[31:0]``
      - FP32 maximum, combinational
    * - ``rau_exp2``
-     - ``clk, x[31:0], y[31:0]``
+     - ``clk, reset, scan_en, load[2:0], x[31:0], y[31:0]``
      - table exp2 of a non-positive FP32
    * - ``rau_e4m3_round``
-     - ``clk, y[31:0], p[7:0]``
+     - ``clk, reset, scan_en, load, y[31:0], p[7:0]``
      - FP32 to saturating E4M3
    * - ``rau_log2``
-     - ``clk, l[31:0], log2_l[31:0]``
+     - ``clk, reset, scan_en, load[2:0], l[31:0], log2_l[31:0]``
      - table log2 of a positive normal FP32
    * - ``rau_bf16_divide``
-     - ``clk, dividend[31:0], divisor[31:0], quotient[15:0]``
+     - ``clk, reset, scan_en, load[7:0], dividend[31:0], divisor[31:0],
+       quotient[15:0]``
      - FP32 / FP32 rounded to BF16, one result a cycle

@@ -63,7 +63,7 @@ From pins to pins a flit passes exactly four registers.
 ==========================  ================  =====================================
 Register                    Place             Note
 ==========================  ================  =====================================
-input register              west edge         loaded every cycle, write stage of the FIFO
+input register              west edge         write stage of the FIFO; type and data load only with a flit
 launch register             FIFO output       FIFO head, or the input flit when the FIFO is empty
 middle register             block centre
 output register             east edge         drives ``ring_out_*``

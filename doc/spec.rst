@@ -487,7 +487,13 @@ Clocking and test
 
 There is one clock, ``clk``, entering at the centre of the south edge. Every
 register bank with an enable is clock-gated by ``rau_clock_gate`` (an
-integrated clock gate whose test enable is ``scan_en``). Every register is a
+integrated clock gate whose test enable is ``scan_en``). Pipeline stages are
+gated by the valid bit of the stage before them wherever they would
+otherwise load in idle cycles: the BF16 divider, the log-sum-exp path, the
+merge update path, the softmax exp2 and row-sum arithmetic, and the type and
+data of the ring input register, whose gate ``ring_in_valid`` enables. Such
+a register holds a stale value while its stage is idle, and every reader
+qualifies it with that valid bit. Every register is a
 scan flop in one of 16 chains, stitched by location after placement and
 shifted at 100 MHz with ``scan_en`` high; the two synchronizer flops stay
 out of the chains.
