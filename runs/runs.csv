@@ -25,3 +25,10 @@ route-ring-pins,ring_pins.rst,2d52ef3,"sign-off (slack, clocks, electrical, rout
 route-13-trial,sram_clock_taps.rst,2d52ef3,whole sign-off,60323,63.4,0.0,7.9,0,0,10010,285.01 x 142.56,"make signoff on a clean checkout of bad20f5 (paired ring pins, touch-up ECO): SIGNOFF PASS, but the clock tree check (register skew 32.3 ps, five SRAM leads) and the engine stage spread of u_pv (50.6 ps) failed"
 route-13,release.rst,2d52ef3,whole sign-off,60672,57.1,0.0,9.5,0,0,10050,285.01 x 142.56,"make signoff --record on a clean checkout of fd3439b: SIGNOFF PASS, every own check but the SS model's acceptance (host_out_ready hold +11.8 ps on the safe side), power 55.0 mW, drop 1.77% / 1.44%"
 release-1.0,release.rst,2d52ef3,whole sign-off with release bars,60672,57.1,0.0,9.5,0,0,10050,285.01 x 142.56,"make signoff --release on a clean checkout of 6bd44bb: SIGNOFF PASS with nothing open, record and rebuilt checks pass, every own check passes"
+gating-baseline,clock_gating.rst,2d52ef3,"sign-off (timing, power)",60500,57.1,0.0,9.5,0,,10042,285.01 x 142.56,"clean rebuild of release 1.0 (28c41e1) with four threads: standard-cell power 18.13 mW on the workload (55.008 less 36.880)"
+gating-step1,clock_gating.rst,aa79335,"sign-off (timing, power)",60559,57.9,0.0,8.7,0,,10052,285.01 x 142.56,"failed: electrical, 25 pins at 0.373 ns at SS behind a reset inverter that power recovery shrank; standard-cell power 15.82 mW; mutants 28 of 30"
+gating-step1-rtl,clock_gating.rst,aa79335,"RTL checks (bench, coverage, mutants)",,,,,,,,,"mutants 28 of 30 (survivor: a PV sideband mark moved by eight stages) and 18 of 20; coverage 98.86% of lines, 98.16% of branches"
+gating-step1-slew,clock_gating.rst,aa79335,"sign-off (electrical, slack)",60559,58.0,0.0,8.4,0,,10052,285.01 x 142.56,"limits repaired again after power recovery (0fabf57): worst slew at SS 0.247 ns"
+gating-step2-rtl,clock_gating.rst,ae014f0,"RTL checks (bench, coverage, mutants)",,,,,,,,,"mutants 29 of 30 and 17 of 20 as at release; coverage 98.84% of lines, 98.14% of branches"
+gating-step2,clock_gating.rst,ae014f0,"sign-off (timing, power)",60264,53.3,0.0,9.7,0,,10008,285.01 x 142.56,"failed: engine stage spread of u_pv 51.2 ps (own check); standard-cell power 14.01 mW; mutants 29 of 30 and 17 of 20"
+gating-step2-margin,clock_gating.rst,ae014f0,"sign-off (timing, power)",61051,59.4,0.0,8.6,0,,10074,285.01 x 142.56,"engines' weak stages repaired to 60 ps (831e257): spreads 46.1 and 48.1 ps; standard-cell power 14.04 mW; every timing and power item and the own checks pass"
