@@ -115,6 +115,16 @@ Failures on the way
   since stage 8 keeps its slack with its slowest cells. The engines' weak
   stages are now repaired to 60 ps at global route (46.1 and 48.1 ps),
   for 787 cells. A margin of 70 ps gave 47.6 and 37.8 ps for 1,243 cells.
+* The clock tree check fails at SS on gating-step2-margin: the SRAM clock
+  pins of K bank B and V bank B lead the mean register arrival by 29.9 and
+  23.0 ps, outside 32 to 48 ps. The new gates changed the free-running tree
+  that the SRAM branches tap. The tree stage reached 42.0 and 23.1 ps on
+  placement estimates, and the ECO's buffer sizing got no further. With 300
+  tap trials in place of 100 (and a guard for taps that leave the pin
+  unclocked) V bank B came to 35.4 ps, but K bank B and O low missed at
+  30.3 and 31.7 ps, and the tree stage took six minutes more, so we kept
+  100. The miss stands in the open list. Skew (19.2 ps at SS) and the
+  spread about the mean pass, and so does every lead at FF.
 
 Checks
 ------
@@ -122,8 +132,9 @@ Checks
 On gating-step2-margin: the bench, coverage and mutants (run
 gating-step2-rtl), ``make equivalence``, and ``check-async-flops``,
 ``check-vt``, ``check-scan-shift``, ``check-reset-x``, ``check-latency`` and
-``check-engine-pipeline`` with their negative tests pass. Every timing and
-power item of the sign-off command passes.
+``check-engine-pipeline`` with their negative tests pass, as do
+``check-utilization`` (56.42% of the core) and ``check-floorplan``. Every
+timing and power item of the sign-off command passes.
 
 Coverage is 98.84% of lines and 98.14% of branches (98.85% and 98.14% at
 release). The same 14 lines and 9 branches are uncovered; the generate
@@ -133,8 +144,8 @@ What was not run
 ----------------
 
 * No whole sign-off: gatesim, the rtl and equiv checks, IR drop, DRC and
-  LVS were not run on these layouts, nor the clock tree, utilization and
-  integration checks.
+  LVS were not run on these layouts, nor the integration check and the
+  hand-off views.
 * The enable of ``host_out_data`` is not checked by any test while
   ``host_out_valid`` is low, so a mutant that opens it would survive.
 * The shares hold for the bench's workload only. Ring traffic of another

@@ -32,3 +32,4 @@ gating-step1-slew,clock_gating.rst,aa79335,"sign-off (electrical, slack)",60559,
 gating-step2-rtl,clock_gating.rst,ae014f0,"RTL checks (bench, coverage, mutants)",,,,,,,,,"mutants 29 of 30 and 17 of 20 as at release; coverage 98.84% of lines, 98.14% of branches"
 gating-step2,clock_gating.rst,ae014f0,"sign-off (timing, power)",60264,53.3,0.0,9.7,0,,10008,285.01 x 142.56,"failed: engine stage spread of u_pv 51.2 ps (own check); standard-cell power 14.01 mW; mutants 29 of 30 and 17 of 20"
 gating-step2-margin,clock_gating.rst,ae014f0,"sign-off (timing, power)",61051,59.4,0.0,8.6,0,,10074,285.01 x 142.56,"engines' weak stages repaired to 60 ps (831e257): spreads 46.1 and 48.1 ps; standard-cell power 14.04 mW; every timing and power item and the own checks pass"
+gating-taps-300,clock_gating.rst,ae014f0,final (own clock tree check),,,,,,,,285.01 x 142.56,"failed, not kept: 300 SRAM tap trials in place of 100; V bank B lead 35.4 ps, K bank B 30.3 and O low 31.7 ps against 32 to 48, tree stage six minutes longer"
