@@ -35,3 +35,11 @@ tree-cluster-50,clock_tree_power.rst,2d52ef3,"sign-off (timing, power)",59858,60
 scan-order-flat,scan_order.rst,2d52ef3,final,56752,51.9,0.0,8.8,0,0,9768,285.01 x 142.56,"commit 95bdf87, make final and make hold-study: chains ordered along the clock tree with the flat padded 10 ps hold margins; hold buffers 1,342 / 625 / 0 by stage, 54 on scan paths (3,361 in release-1.0); final stage report"
 scan-order-trial,scan_order.rst,2d52ef3,sign-off timing,56499,59.3,0.0,7.2,0,0,9729,285.01 x 142.56,"commit 2581766, derived hold margins of 10 and 12.5 ps without padding: 1,618 hold buffers; signoff --only timing passes but hold at FF fell to +7.2 ps on ring_in_data[244], whose port budget the ECO read before extraction"
 scan-order,scan_order.rst,2d52ef3,sign-off timing,56758,58.0,0.0,8.8,0,0,9737,285.01 x 142.56,"commit b1a268b, port budgets read again after extraction: 1,630 hold buffers, 73 on scan paths; signoff --only timing passes, hold at FF +8.8 ps on the O low SRAM's write data (estimate), under release-1.0's +9.5"
+gating-baseline,clock_gating.rst,2d52ef3,"sign-off (timing, power)",60500,57.1,0.0,9.5,0,,10042,285.01 x 142.56,"clean rebuild of release 1.0 (28c41e1) with four threads: standard-cell power 18.13 mW on the workload (55.008 less 36.880)"
+gating-step1,clock_gating.rst,aa79335,"sign-off (timing, power)",60559,57.9,0.0,8.7,0,,10052,285.01 x 142.56,"failed: electrical, 25 pins at 0.373 ns at SS behind a reset inverter that power recovery shrank; standard-cell power 15.82 mW; mutants 28 of 30"
+gating-step1-rtl,clock_gating.rst,aa79335,"RTL checks (bench, coverage, mutants)",,,,,,,,,"mutants 28 of 30 (survivor: a PV sideband mark moved by eight stages) and 18 of 20; coverage 98.86% of lines, 98.16% of branches"
+gating-step1-slew,clock_gating.rst,aa79335,"sign-off (electrical, slack)",60559,58.0,0.0,8.4,0,,10052,285.01 x 142.56,"limits repaired again after power recovery (0fabf57): worst slew at SS 0.247 ns"
+gating-step2-rtl,clock_gating.rst,ae014f0,"RTL checks (bench, coverage, mutants)",,,,,,,,,"mutants 29 of 30 and 17 of 20 as at release; coverage 98.84% of lines, 98.14% of branches"
+gating-step2,clock_gating.rst,ae014f0,"sign-off (timing, power)",60264,53.3,0.0,9.7,0,,10008,285.01 x 142.56,"failed: engine stage spread of u_pv 51.2 ps (own check); standard-cell power 14.01 mW; mutants 29 of 30 and 17 of 20"
+gating-step2-margin,clock_gating.rst,ae014f0,"sign-off (timing, power)",61051,59.4,0.0,8.6,0,,10074,285.01 x 142.56,"engines' weak stages repaired to 60 ps (831e257): spreads 46.1 and 48.1 ps; standard-cell power 14.04 mW; every timing and power item and the own checks pass"
+gating-taps-300,clock_gating.rst,ae014f0,final (own clock tree check),,,,,,,,285.01 x 142.56,"failed, not kept: 300 SRAM tap trials in place of 100; V bank B lead 35.4 ps, K bank B 30.3 and O low 31.7 ps against 32 to 48, tree stage six minutes longer"
