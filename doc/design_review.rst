@@ -183,10 +183,13 @@ were recomputed and hold.
      - The 2.4 um M5 pitch over the macros costs a fifth of their M5
        tracks and has no drop reason.
      - low
-     - Kept: the register file draws 6.2 mW at the workload by its
-       Liberty view and holds the worst VDD point at 2.4 um.
-     - Sign-off IR drop, run route-11 (worst VDD point at the register
-       file, 1.77%).
+     - Kept: the register file drew 6.2 mW at the workload by its
+       Liberty view and held the worst VDD point at 2.4 um. With the SRAMs
+       at the specification's figures (0.4 mW for the register file) the
+       worst points moved into the logic; the pitch was not revisited.
+     - Sign-off IR drop, runs route-11 (1.77% at the register file, SRAM
+       power counted twice) and release-1.1 (0.91% VDD in the u_qk
+       registers, 0.84% VSS).
    * - G4
      - Rows in the 1.08 um gaps between macro backs would get rails with
        no strap.

@@ -17,10 +17,9 @@ copies the rebuilt ones there, and the sign-off command compares the
 committed and the built copies. Each of the three begins with a line that
 names the last commit of the layout's sources and the SHA-256 of the final
 DEF. It carries no date, so a rebuild of the same layout gives the same
-files. The views and figures below come from run route-13 (commit fd3439b,
-RTL 2d52ef3), whose layout the release run rebuilt. The timing models were
-written again from that layout in run model-hold (commit a23f6f8), and the
-figures of the models against flat timing come from that run.
+files. The views and figures below are those of release 1.1: run
+record-1.1 (commit 89be9d9, RTL ae014f0), whose layout the release run
+rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -88,17 +87,17 @@ below 0.9 of the slow one.
    * - Model
      - Delay (ps)
    * - ``rau_ss.lib``
-     - 421.19
+     - 406.74
    * - ``rau_ff.lib``
-     - 216.80
+     - 220.78
 
 The source constraints measure the port budgets from the mean clock
 arrival at the registers. The written ones hold the register that the
 measurement chose with both corners loaded, by name, as the reference pin
 of every port delay, with the clock propagated; nothing is sourced. The
 functional mode refers to
-``u_softmax.g_vector[1].stored[128]$_DFF_P_/CLK`` and the shift mode to
-``u_merge.lse_last[5]$_DFF_P_/CLK``. Each written file is read alone into
+``u_ring.u_fifo.g_entry[2].flit[203]$_DFF_P_/CLK`` and the shift mode to
+``u_softmax.stat_request_address[5]$_DFF_P_/CLK`` (release 1.1). Each written file is read alone into
 an sta session on the final netlist and SPEF, one corner a session, and its
 worst slack is compared with that of the source constraints read with both
 corners (it must be equal) and with each corner alone, as sign-off reads
@@ -106,7 +105,7 @@ them. Read alone, the source constraints take the register nearest that
 corner's mean, so they may differ by the arrival between the two registers.
 The check allows 2 ps there.
 
-.. list-table:: Worst slack in ps, route-13 layout
+.. list-table:: Worst slack in ps, release 1.1 layout
    :header-rows: 1
 
    * - Mode, corner, check
@@ -114,43 +113,43 @@ The check allows 2 ps there.
      - Source, both corners
      - Source, one corner
    * - func SS setup
-     - 52.94
-     - 52.94
-     - 52.94
+     - 50.37
+     - 50.37
+     - 50.37
    * - func SS hold
-     - 18.48
-     - 18.48
-     - 18.48
+     - 24.77
+     - 24.77
+     - 23.27
    * - func FF setup
-     - 237.54
-     - 237.54
-     - 238.27
+     - 230.30
+     - 230.30
+     - 229.52
    * - func FF hold
-     - 8.99
-     - 8.99
-     - 9.75
+     - 8.96
+     - 8.96
+     - 8.27
    * - shift SS setup
-     - 6278.59
-     - 6278.59
-     - 6279.85
+     - 6258.36
+     - 6258.36
+     - 6257.80
    * - shift SS hold
-     - 27.41
-     - 27.41
-     - 27.41
+     - 33.11
+     - 33.11
+     - 33.11
    * - shift FF setup
-     - 6629.71
-     - 6629.71
-     - 6630.32
+     - 6628.77
+     - 6628.77
+     - 6629.18
    * - shift FF hold
-     - 9.29
-     - 9.29
-     - 9.88
+     - 12.45
+     - 12.45
+     - 12.45
 
 ``reports/engine_stages.txt`` gives the worst setup slack of each engine
 stage on the final layout, ``reports/engine_loads.txt`` the load count of
 every one of the 2,176 engine registers, and ``reports/engine_fanout.txt``
-those over 24 loads. In route-13 it lists none, and the stages of each
-engine lie within 41.7 ps (u_qk) and 40.3 ps (u_pv) of each other.
+those over 24 loads. In release 1.1 it lists none, and the stages of each
+engine lie within 38.4 ps (u_qk) and 38.2 ps (u_pv) of each other.
 ``reports/stages.txt`` tabulates worst setup and hold, global-route
 overflow, cells and cell area after each stage from floorplan to final, and
 fails to build if a stage or a field is missing. The floorplan, detailed
@@ -158,7 +157,7 @@ route and ECO stages write no reports of their own, so their databases are
 reported afterwards in a session each. Overflow is read from the
 global-route grid that the database keeps, which the ECO's incremental
 route does not renew. The floorplan is timed without wires and before
-repair, so its slack (-62 ns in route-13) is that of ``scan_en``, whose
+repair, so its slack (-62 ns in release 1.1) is that of ``scan_en``, whose
 14,470 pins get their buffer tree at placement.
 
 Outline and pins
@@ -187,21 +186,22 @@ are its M9 straps (``VDD``, ``VSS``), 1.6 um wide at a pitch of 16.74 um.
 Clock
 -----
 
-The clock tree is built from the south-centre pin. In run tree-cluster-50
-the mean insertion delay at the registers is 222.2 ps at SS, 162.4 ps at
-TT and 130.0 ps at FF, the skew among the registers 17.1 ps at SS and
-11.6 ps at FF, and every port register lies within 8.6 ps of the mean. The
-SRAM clock pins arrive 32.0 to 43.3 ps ahead of the mean at SS. The timing
-models count this insertion delay into every arc, so the top's tree must
-deliver ``clk`` to the ``clk`` pin of every instance with the same latency,
-within the skew that the top budgets for the ring hop, and be timed as a
-propagated clock. The insertion is 16.4 ps later at SS than in route-13,
-because the tree's leaves now take more registers and the tree has one
-more level, which saves 0.66 mW of clock power at TT.
+The clock tree is built from the south-centre pin. In release 1.1 the
+mean insertion delay at the registers is 246.7 ps at SS, 181.3 ps at TT
+and 145.4 ps at FF (sign-off clocks), the skew among the registers 17.6 ps
+at SS and 13.1 ps at FF, and every port register lies within 10.1 ps of
+the mean. The SRAM clock pins arrive 37.6 to 44.3 ps ahead of the mean at
+SS. The timing models count this insertion delay into every arc, so the
+top's tree must deliver ``clk`` to the ``clk`` pin of every instance with
+the same latency, within the skew that the top budgets for the ring hop,
+and be timed as a propagated clock. The insertion is 40.9 ps later at SS
+than in release 1.0 (205.8 ps): the tree's leaves take up to 32 registers
+and most registers now sit behind a clock gate of their pipeline stage.
 
-Hold at FF inside the block is +9.5 ps at sign-off (a scan path in the
-softmax unit), kept for the top, whose flat timing may read hold inside a
-block 4 to 6 ps worse than the block alone.
+Hold at FF inside the block is +6.9 ps at sign-off (the ring data inputs,
+whose register sits behind the gate that ``ring_in_valid`` enables), kept
+for the top, whose flat timing may read hold inside a block 4 to 6 ps
+worse than the block alone. Release 1.0 kept +9.5 ps.
 
 Port timing
 -----------
@@ -237,14 +237,59 @@ flops. In the system ``scan_en`` and ``scan_mode`` must be tied low.
 Power
 -----
 
-On the sign-off workload at TT the block draws 55.0 mW (run route-13),
-with SRAM power taken as 1.8 mW per 256x256, 1.2 mW per 256x128 and
-0.4 mW for the 64x64. At that power the static drop inside the block is
-1.77% on VDD (12.4 mV) and 1.44% on VSS (10.1 mV), both at the register
-file, against a budget of 2% per rail. That figure takes every M9 strap
+On the sign-off workload at TT the block draws 25.6 mW (release 1.1):
+15.4 mW in the standard cells, the SRAMs at the specification's figures of
+1.8 mW per 256x256, 1.2 mW per 256x128 and 0.4 mW for the 64x64
+(10.0 mW), and 0.18 mW switching the SRAMs' read data nets. The sign-off
+reads copies of the SRAM Liberty files without their power groups, so that
+these figures alone count. By group:
+
+.. list-table:: Power at TT on the workload, mW (``make power-report``)
+   :header-rows: 1
+
+   * - group
+     - cells
+     - power
+   * - clock tree buffers
+     - 1,460
+     - 4.45
+   * - clock gates
+     - 192
+     - 0.53
+   * - registers
+     - 14,325
+     - 6.19
+   * - combinational logic
+     - 36,471
+     - 3.73
+   * - hold buffers
+     - 1,583
+     - 0.08
+   * - repair and port buffers
+     - 4,391
+     - 0.44
+   * - standard cells
+     - 58,422
+     - 15.41
+   * - SRAMs and their read data nets
+     - 8
+     - 10.18
+   * - total
+     -
+     - 25.59
+
+The standard cells leak 0.12 mW at TT and 0.68 mW at SS (0.63 V, 100 C),
+the thermal corner, by our own session on the same netlist and SPEF with
+the SS Liberty of the cells; the SRAMs' leakage is inside their fixed
+figures. At 25.6 mW the static drop inside the block is 0.91% on VDD
+(6.4 mV, in the u_qk registers near (93, 106) um) and 0.84% on VSS
+(5.9 mV, near the register file's write clock buffer), against a budget of
+2% per rail. Release 1.0 stated 55.0 mW and 1.77% / 1.44%, which counted
+the kit's SRAM Liberty power (26.7 mW) on top of the specification's
+figures; with the SRAMs at those figures alone its layout draws 28.3 mW
+and drops 1.15% / 1.20% (run sram-power). The drop takes every M9 strap
 as fed along its whole length. A top grid that meets the straps at points
-adds the drop along M9 between them (about 6 mV at 50 um, 2.2 mV at 30 um
-at the block's peak density), and that addition must come out of the
+adds the drop along M9 between them, and that addition must come out of the
 top's share. The drop at the top adds to the block's own, so the top's
 budget for its grid is what remains of the die's total.
 
@@ -288,10 +333,9 @@ Abutment leaves no channel, and the ring pins of each pair face each other
 between the two pin centres with the kit's average signal wire (0.0323
 kohm and 0.173 fF per um), 0.01 fF and 0.003 kohm.
 
-The figures below come from the check on the route-13 layout, the model
-figures from run model-hold and the hop slacks from runs route-13 and
-model-hold alike. The model figures are the worst difference of the model
-from flat timing over all ports, model minus flat.
+The figures below come from the check on the release 1.1 layout (run
+record-1.1). The model figures are the worst difference of the model from
+flat timing over all ports, model minus flat.
 
 .. list-table:: Liberty models against flat timing
    :header-rows: 1
@@ -300,17 +344,17 @@ from flat timing over all ports, model minus flat.
      - SS
      - FF
    * - setup
-     - +5.6 ps (``ring_in_data[121]``)
-     - +5.7 ps (``ring_in_data[121]``)
+     - +2.8 ps (``ring_in_data[160]``)
+     - +3.3 ps (``ring_in_data[245]``)
    * - hold
-     - -4.8 ps (``ring_in_data[121]``)
-     - -5.0 ps (``ring_in_data[121]``)
+     - -2.1 ps (``ring_in_data[160]``)
+     - -2.5 ps (``ring_in_data[245]``)
    * - clock-to-output, late
-     - +1.5 ps (``scan_out[11]``)
-     - +1.1 ps (``ring_out_data[226]``)
+     - +2.1 ps (``ring_out_data[23]``)
+     - +1.7 ps (``ring_out_data[179]``)
    * - clock-to-output, early
-     - -1.1 ps (``host_in_ready``)
-     - +0.6 ps (``ring_out_data[206]``)
+     - +1.5 ps (``ring_out_data[23]``)
+     - +1.1 ps (``ring_out_data[247]``)
 
 .. list-table:: Ring hop slack between abutted instances
    :header-rows: 1
@@ -321,34 +365,36 @@ from flat timing over all ports, model minus flat.
      - setup at FF
      - hold at FF
    * - ``ring_out_data`` to ``ring_in_data``
-     - 331.9 ps
-     - 292.5 ps
-     - 614.5 ps
-     - 133.9 ps
+     - 335.3 ps
+     - 252.7 ps
+     - 624.1 ps
+     - 129.9 ps
    * - ``ring_out_type`` to ``ring_in_type``
-     - 441.0 ps
-     - 261.3 ps
-     - 665.9 ps
-     - 131.5 ps
+     - 451.4 ps
+     - 293.6 ps
+     - 666.2 ps
+     - 154.1 ps
    * - ``ring_out_valid`` to ``ring_in_valid``
-     - 468.4 ps
-     - 288.8 ps
-     - 699.7 ps
-     - 134.9 ps
+     - 398.1 ps
+     - 245.4 ps
+     - 651.3 ps
+     - 116.7 ps
    * - ``ring_in_credit`` to ``ring_out_credit``
-     - 438.8 ps
-     - 312.1 ps
-     - 684.9 ps
-     - 143.3 ps
+     - 379.3 ps
+     - 346.2 ps
+     - 664.8 ps
+     - 156.3 ps
 
 The FF model carries the fast clock-to-output (``ring_out_valid`` leaves
-216.8 ps after the clock edge at FF and 421.2 ps at SS, at the least slew
+220.8 ps after the clock edge at FF and 406.7 ps at SS, at the least slew
 and load), and no arc holds the clock port's driving cell. The largest
-differences are at ``ring_in_data[121]``, where the model lumps a long
-input net into one pin capacitance and the BUFx2 of the constraints sees
-another load. With a 20 ps ramp at the inputs in place of that driver, the
-SS model lies within 2.1 ps of flat timing in setup and 0.9 ps in hold.
-``host_out_ready`` differs by 0.4 ps in hold at both corners.
+differences are at long ring data input nets, where the model lumps the
+net into one pin capacitance and the BUFx2 of the constraints sees another
+load; on the release 1.0 layout a 20 ps ramp at the inputs in place of
+that driver brought the SS model within 2.1 ps of flat timing in setup and
+0.9 ps in hold (run model-hold). The valid hop keeps less setup than in
+release 1.0 (398.1 ps at SS against 468.4 ps), since ``ring_in_valid`` now
+also enables the clock gate of the ring input register.
 
 The models were read as follows, and the top should read them the same way:
 

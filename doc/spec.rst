@@ -606,8 +606,8 @@ runs more than 2.7 um to a strap.
 
 The static drop budget is 2% (14 mV) on each rail. The floorplan stage
 estimates the drop where the logic is densest, at 3.2 W/mm2, which is
-five times the logic's average at the workload (17.6 of 54.5 mW, the rest
-in the macros' views), with the kit's resistances
+five times the logic's average at the workload (17.6 mW of standard cells
+in an early layout; 15.4 mW in release 1.1), with the kit's resistances
 (M1 1.268, M5 0.463 and M8 0.401 ohm per square, V1 to V3 17.2 ohm,
 V4 and V5 11.8 ohm, V6 and V7 8.2 ohm a cut):
 

@@ -180,3 +180,31 @@ Open points
 * The 0.10 mW of sequential power that timing repair added is not worked on here.
 * The whole sign-off was not run on this layout. The tree stage trials on placements 2 and 3
   were not routed.
+
+The leaf bound on the gated netlist
+-----------------------------------
+
+With the clock gates of *Clock gating of idle register groups* in the
+netlist, the same options build a tree of 1,451 buffers where the gated
+netlist alone, on the builder's defaults, had 672. The 50 um bound splits
+every gated group that spreads wider than a leaf, so 1,069 buffers hang
+under gates (482 on the defaults). On the merged layout of commit 9e9ac4c
+(run merged-final, sign-off power by instance) the tree draws 4.45 mW, of
+which 2.96 mW ahead of the gates and 1.49 mW under them.
+
+We judged three option sets at the tree stage of that placement, 4
+threads, each with ``make tree-power POWER_STAGE=cts`` on the activity of
+run merged-final::
+
+  options                                        buffers  tree mW  cells mW  tree skew ps
+  -max_skew 25 -sink_clustering_size 32
+    -sink_clustering_max_diameter 50 (released)    1,451    5.153    15.800   7.4
+  -max_skew 25                                       672    3.703    14.209  14.7
+  -max_skew 25 -sink_clustering_size 32              751    3.546    14.150  15.3
+
+Without the bound the tree estimates 1.6 mW less, but its skew before
+routing is twice the released tree's. Routing added 10.2 ps to the
+released tree (7.4 ps at the tree stage, 17.6 ps at sign-off against the
+bound of 25 ps), so either unbounded tree would reach the bound. Release
+1.1 keeps the bound. A bound on the free tree's leaves alone, with the
+gated groups clustered by their gate, is the next step and was not tried.
