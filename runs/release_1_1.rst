@@ -44,7 +44,18 @@ Runs
     PASS integration timing ss: every setup, hold and clock-to-output figure of the model within 10 ps of the flat block
     PASS integration pair ff: setup and hold of every ring hop between abutted instances are met
 * release-1.1, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
-  of the release commit: see the end of this record.
+  of 27744df, which adds to 89be9d9 only the record, the documents and the
+  pictures; 50 minutes on 8 threads: the rebuild gave the same layout (the
+  rebuilt check compared the committed views with the new ones), the
+  sign-off command with the release bars passed with nothing open, the
+  record check found every figure of record-1.1, and every own check
+  passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rau: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Figures
 -------

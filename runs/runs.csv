@@ -46,3 +46,4 @@ gating-taps-300,clock_gating.rst,ae014f0,final (own clock tree check),,,,,,,,285
 merged-final,clock_tree_power.rst,ae014f0,"sign-off (timing, power, ir) and own checks",58422,56.4,0.0,6.9,0,,9949,285.01 x 142.56,"make final on 9e9ac4c (gating, clustered tree, scan order) with eight threads: every timing, power and drop item and every own check passes; standard cells 15.41 mW, tree 1,451 buffers at 4.45 mW, drop 0.91% / 0.84%"
 tree-gated-trials,clock_tree_power.rst,ae014f0,clock tree,,,,,,,,285.01 x 142.56,"tree stage on merged-final's placement, three option sets: released 5.15 mW / skew 7.4 ps, defaults 3.70 mW / 14.7 ps, leaves of 32 without the 50 um bound 3.55 mW / 15.3 ps; the bound kept for skew"
 record-1.1,release_1_1.rst,ae014f0,whole sign-off,58422,56.4,0.0,6.9,0,0,9949,285.01 x 142.56,"make signoff --record on a clean checkout of 89be9d9: SIGNOFF PASS, rebuilt 3 of 3, every own check passes; power 25.6 mW (standard cells 15.41), drop 0.91% / 0.84%, scan-path hold buffers 82"
+release-1.1,release_1_1.rst,ae014f0,whole sign-off with release bars,58422,56.4,0.0,6.9,0,0,9949,285.01 x 142.56,"make signoff --release on a clean checkout of 27744df: SIGNOFF PASS with nothing open, lock, record and rebuilt checks pass, every own check passes"
