@@ -12,6 +12,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include tools/checks.mk
+-include eco/eco.mk
 
 .PHONY: help ci rtl-checks signoff tables views clean
 

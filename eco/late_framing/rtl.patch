@@ -1,0 +1,139 @@
+diff --git a/rtl/rau.sv b/rtl/rau.sv
+index 045f6ac..c1e657c 100644
+--- a/rtl/rau.sv
++++ b/rtl/rau.sv
+@@ -49,6 +49,9 @@ module rau
+   bank_tag_t [1:0]    bank_tag;
+   logic [1:0]         bank_release;
+   pass_record_t [1:0] pass_record;
++  logic               framing_error;
++  logic               framing_pass;
++  logic               framing_slot;
+   logic [1:0]         pass_release;
+   logic               k_write;
+   logic               k_write_bank;
+@@ -75,6 +78,9 @@ module rau
+     .bank_tag(bank_tag),
+     .bank_release(bank_release),
+     .pass_record(pass_record),
++    .framing_error(framing_error),
++    .framing_pass(framing_pass),
++    .framing_slot(framing_slot),
+     .pass_release(pass_release),
+     .k_write(k_write),
+     .k_write_bank(k_write_bank),
+@@ -158,6 +164,9 @@ module rau
+     .bank_tag(bank_tag),
+     .bank_release(bank_release),
+     .pass_record(pass_record),
++    .framing_error(framing_error),
++    .framing_pass(framing_pass),
++    .framing_slot(framing_slot),
+     .pass_release(pass_release),
+     .q_loaded(q_loaded),
+     .q_release(q_release),
+diff --git a/rtl/rau_ring_fill.sv b/rtl/rau_ring_fill.sv
+index 99cd77d..b20bcf2 100644
+--- a/rtl/rau_ring_fill.sv
++++ b/rtl/rau_ring_fill.sv
+@@ -26,6 +26,7 @@ module rau_ring_fill
+   output logic                  pass_flit,
+   output logic                  pass_start,
+   output logic                  pass_fail,
++  output logic                  frame_error,    // any framing error, in a pass or between passes
+   output logic                  pass_finish,
+   output logic                  copy_clear,
+   output logic                  tile_start,
+@@ -103,6 +104,7 @@ module rau_ring_fill
+   assign pass_start = pass_flit && record_free;
+   assign start_good = pass_start && start_valid && !framing_error;
+   assign pass_fail = framing_error && in_pass;
++  assign frame_error = framing_error;
+ 
+   // A tile start seen with no pass open means a pass start was lost, and the
+   // copy may belong to that lost pass.
+diff --git a/rtl/rau_ring_port.sv b/rtl/rau_ring_port.sv
+index c662a89..bb12022 100644
+--- a/rtl/rau_ring_port.sv
++++ b/rtl/rau_ring_port.sv
+@@ -21,6 +21,9 @@ module rau_ring_port
+   output bank_tag_t [1:0]    bank_tag,
+   input  logic [1:0]         bank_release,
+   output pass_record_t [1:0] pass_record,
++  output logic               framing_error,  // a framing error at the input register
++  output logic               framing_pass,   // it damaged the running pass
++  output logic               framing_slot,   // record of the running pass
+   input  logic [1:0]         pass_release,
+ 
+   // FILL BANK WRITES
+@@ -276,6 +279,11 @@ module rau_ring_port
+   logic              record_free;
+   logic              start_slot;
+   logic              slot;
++  logic              frame_error;
++
++  assign framing_error = frame_error;
++  assign framing_pass = pass_fail;
++  assign framing_slot = slot;
+ 
+   rau_ring_pass u_pass (
+     .clk(clk),
+@@ -326,6 +334,7 @@ module rau_ring_port
+     .pass_flit(pass_flit),
+     .pass_start(pass_start),
+     .pass_fail(pass_fail),
++    .frame_error(frame_error),
+     .pass_finish(pass_finish),
+     .copy_clear(copy_clear),
+     .tile_start(tile_start),
+diff --git a/rtl/rau_scheduler.sv b/rtl/rau_scheduler.sv
+index 3cfdb6b..8fcee95 100644
+--- a/rtl/rau_scheduler.sv
++++ b/rtl/rau_scheduler.sv
+@@ -12,6 +12,9 @@ module rau_scheduler
+   output logic [1:0]         bank_release,
+   input  pass_record_t [1:0] pass_record,
+   output logic [1:0]         pass_release,
++  input  logic               framing_error,   // at the ring input, in a pass or between passes
++  input  logic               framing_pass,    // it damaged the running pass
++  input  logic               framing_slot,    // record of the running pass
+ 
+   // HOST PORT
+   input  logic               q_loaded,
+@@ -525,8 +528,35 @@ module rau_scheduler
+     .gated_clk(status_clk)
+   );
+ 
++  // LATE FRAMING ERROR
++  // A framing error that bit 1 of no status still to be captured will carry
++  // is kept for bit 4 of the next status. The capture on a drain start reads
++  // the record before an error of the same cycle marks it, so such an error
++  // is late too, and stays set past that capture.
++  logic [1:0] status_taken;
++  logic       record_reports;
++  logic       late_error;
++  logic       late_framing;
++
++  for (genvar slot = 0; slot < 2; slot++) begin : g_status_taken
++    assign status_taken[slot] = drained[slot] || ((draining || drain_go) && drain_pass == 1'(slot));
++  end
++
++  assign record_reports = framing_pass && !status_taken[framing_slot];
++  assign late_error = framing_error && !record_reports;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      late_framing <= 1'b0;
++    end else if (drain_go) begin
++      late_framing <= late_error;
++    end else if (late_error) begin
++      late_framing <= 1'b1;
++    end
++  end
++
+   always_ff @(posedge status_clk) begin
+-    drain_status <= {pass_record[drain_pass].number, 16'd0, status_steps, 12'd0, status_empty, status_config, status_framing, status_valid};
++    drain_status <= {pass_record[drain_pass].number, 16'd0, status_steps, 11'd0, late_framing, status_empty, status_config, status_framing, status_valid};
+   end
+ 
+ endmodule
