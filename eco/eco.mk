@@ -27,3 +27,14 @@ eco-source: $(ECO_DESIGN)
 
 eco-synth: $(ECO_DESIGN)
 	@$(eco_make) synth
+
+# BENCH AND LAYOUT RULES OF THE ECO
+-include eco/bench.mk eco/layout.mk
+
+# FILL, NETLIST, EXTRACTION AND GDS
+# The release's final stage runs on the ECO's database, which the ECO's own rule makes.
+ECO_ROUTED := $(ECO_BUILD)/flow/5_3_eco.odb
+
+.PHONY: eco-final
+eco-final: $(ECO_ROUTED)
+	@$(eco_make) -o $(ECO_ROUTED) final gds

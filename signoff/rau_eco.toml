@@ -1,0 +1,78 @@
+include = "signoff/rau.limits.toml"
+name = "rau_eco"
+design = "build/eco/late_framing/source/design.json"
+
+# The late framing ECO on release 1.1's routed database: files.synth is the patched RTL's netlist.
+[files]
+synth = "build/eco/late_framing/synth/rau.v"
+def = "build/eco/late_framing/flow/final/rau.def"
+gds = "build/eco/late_framing/flow/final/rau.gds"
+
+# FROZEN LAYOUT
+[frozen]
+start = "build/flow/final/rau.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "a functional ECO keeps release 1.1's ports, pins, outline, placement and clock tree"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rau_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rau_shift.sdc"]
+
+# MACROS
+# make macro-libs writes each Liberty without its power groups, so that power.macro_mw alone
+# counts the SRAMs. The kit's SRAM views have one Liberty for every corner.
+[[macro]]
+name = "fakeram_256x128"
+lib = { slow = "build/macro_libs/fakeram_256x128.lib", typical = "build/macro_libs/fakeram_256x128.lib", fast = "build/macro_libs/fakeram_256x128.lib" }
+
+[[macro]]
+name = "fakeram7_256x256"
+lib = { slow = "build/macro_libs/fakeram7_256x256.lib", typical = "build/macro_libs/fakeram7_256x256.lib", fast = "build/macro_libs/fakeram7_256x256.lib" }
+
+# The kit's model of this register file has other ports than its LEF and Liberty.
+[[macro]]
+name = "fakeregfile_64x64"
+lib = { slow = "build/macro_libs/fakeregfile_64x64.lib", typical = "build/macro_libs/fakeregfile_64x64.lib", fast = "build/macro_libs/fakeregfile_64x64.lib" }
+model = ["model/macros/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement, and stitched again along the clock tree in the clock tree stage"
+
+# HAND-OFF VIEWS
+# The ECO keeps the release's LEF, so the top reads only the new timing models.
+[[rebuilt]]
+committed = "views/rau.lef"
+built = "build/eco/late_framing/views/rau.lef"
+
+[[rebuilt]]
+committed = "views/rau_eco_ss.lib"
+built = "build/eco/late_framing/views/rau_ss.lib"
+
+[[rebuilt]]
+committed = "views/rau_eco_ff.lib"
+built = "build/eco/late_framing/views/rau_ff.lib"
+
+# ECO SIZE
+# The patched netlist's cones of the changed registers hold 48 gates and the new flop.
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
