@@ -33,6 +33,10 @@ run_step macro-libs-test make --no-print-directory macro-libs-test
 run_step rtl-checks make --no-print-directory rtl-checks
 run_step model make --no-print-directory check-model
 
+# ECO LEVEL
+run_step eco-source-test make --no-print-directory eco-source-test
+run_step eco-rtl-checks make --no-print-directory eco-rtl-checks
+
 # LAYOUT THROUGH GLOBAL PLACEMENT
 run_step place make --no-print-directory place
 run_step equivalence make --no-print-directory equivalence
