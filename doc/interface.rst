@@ -118,6 +118,58 @@ beat it holds the last one.
   stops by credit, as the ring link note describes, and no result is lost or
   overwritten.
 
+Status beat
+-----------
+
+Beat 0 of every pass is the status beat. It is captured when the pass's
+drain starts, all bits on one clock edge, and it does not change while it
+waits on ``host_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - ``[0]``
+     - valid
+     - bits 1 and 2 are clear, and the outputs and log-sum-exp beats carry
+       the pass's results
+   * - ``[1]``
+     - framing error
+     - a framing error was detected in this pass before its drain started
+   * - ``[2]``
+     - configuration error
+     - the pass started with no configuration or an invalid one
+   * - ``[3]``
+     - empty
+     - the pass is valid and has no computed step
+   * - ``[4]``
+     - late framing error
+     - a framing error detected since the last capture (or since reset)
+       that bit 1 of no status beat carries: one between passes, or one in
+       a pass whose status had already been captured. Release 1.2 only;
+       release 1.1's database reads 0 here
+   * - ``[15:5]``
+     - none
+     - 0
+   * - ``[31:16]``
+     - steps
+     - steps computed by this instance, 0 for an invalid pass
+   * - ``[47:32]``
+     - none
+     - 0
+   * - ``[63:48]``
+     - pass number
+     - pass starts seen since reset, so that a pass that got no result
+       leaves a gap
+   * - ``[127:64]``
+     - none
+     - 0
+
+Bit 4 does not enter bit 0. A beat can have bits 0 and 4 set together, and
+its results are then exact. Bits 0 to 3 keep their release 1.1 meaning.
+
 Ring ports
 ----------
 
@@ -163,14 +215,40 @@ Where requests meet
        pass start resumes normal operation
    * - a framing error in a masked tile after the pass's last computed
        step
-     - the pass is reported invalid if the error comes before its drain
-       starts, and valid with its results if it comes later; the drain
-       starts no earlier than one step time (262,144 / ``LANES`` cycles)
-       after the last flit of the last computed step's tile arrives on
-       ``ring_in``, and no later than the pass's status beat on
+     - the pass is reported invalid (bit 1) if the error comes before its
+       drain starts, and valid with its results if it comes later, when
+       bit 4 of a later beat reports the error as the next row states; the
+       drain starts no earlier than one step time (262,144 / ``LANES``
+       cycles) after the last flit of the last computed step's tile arrives
+       on ``ring_in``, and no later than the pass's status beat on
        ``host_out``, so an error within that step time makes the pass
-       invalid, one after the status beat leaves it valid, and between the
-       two the outcome is free
+       invalid, one after the status beat is taken leaves it valid, and
+       between the two the outcome is free
+   * - a framing error and the status beats that can report it (release
+       1.2)
+     - an error detected before pass N's drain starts (an error in the
+       cycle of the drain start is not before it) is reported in beat 0 of
+       pass N, in bit 1 if it damaged pass N and in bit 4 otherwise; one
+       detected after beat 0 of pass N is taken on ``host_out`` is reported
+       in beat 0 of the next pass that drains; between the two either beat
+       may carry it, and exactly one does; several errors before one
+       capture give one bit 4
+   * - a framing error while a status beat waits under back-pressure
+     - the held beat never changes; the error goes to a later beat as the
+       row above states
+   * - the end of a job, with an error still waiting for its beat
+     - the report waits for a further pass, and a reset clears it, so the
+       host ends every job, before it idles or resets the ring, with a
+       *closing pass*: a pass start (a KEY_PASS flit) with no configuration
+       since the last pass start, with a shard loaded; every instance
+       forwards it unwritten and reports it invalid (bit 2), and its status
+       beat collects the pending bit 4
+   * - localizing a damaged link
+     - pass N is localized from bit 1 of every instance's beat for pass N
+       together with bit 4 of that instance's next beat; the instances with
+       either bit set form a run along the ring, and the link into the
+       first of them is the damaged one; for a job's last pass the next
+       beat is that of the closing pass
    * - ``rst_n`` low while transfers are in progress
      - from the third edge no port takes a transfer and every valid, ready
        and credit output is low; flits and results inside are dropped

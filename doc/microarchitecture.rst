@@ -93,12 +93,27 @@ Ring port to scheduler
    * - ``pass_release[1:0]``
      - scheduler to ring port
      - one-cycle pulse: entry ``e`` has drained and is free
+   * - ``framing_error``
+     - ring port to scheduler
+     - a framing error at the input register, in a pass or between passes
+       (release 1.2)
+   * - ``framing_pass``
+     - ring port to scheduler
+     - the error is in the running pass and marks its record (release 1.2)
+   * - ``framing_slot``
+     - ring port to scheduler
+     - the record of the running pass (release 1.2)
 
 The ring port fills banks in strict alternation (A, B, A, ...), and the
 scheduler computes them in the same order. A bank abandoned by a framing
 error is never marked full and is filled again by the next tile. Pass
 records are also used in alternation. The scheduler skips a full bank whose
 pass record shows an error and releases it at once.
+
+In release 1.2 the scheduler sets its late framing flag on
+``framing_error`` unless ``framing_pass`` marks record ``framing_slot``
+whose status is still to be captured. A status counts as captured while its
+record is draining or drained, and in the cycle of its drain start.
 
 ``last_step`` and ``computed`` are found by a search over the pass's steps
 (one step a cycle from the pass's first flit), so ``searched`` is set well

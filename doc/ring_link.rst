@@ -236,7 +236,13 @@ every flit unwritten up to the next KEY_PASS. It clears the next-pass copy. A
 step that is already computing may finish, and its result is discarded. If
 the flit that caused the error is a KEY_PASS, it is then judged as a pass
 start under rules A3 and A4. Since the copy was just cleared, that pass is
-reported invalid with the configuration error bit.
+reported invalid with the configuration error bit. The framing error bit
+reports the error only while the record's status is still to be captured.
+An error with no open pass (rule F2), or in a pass whose status has been
+captured for its drain or is captured in the same cycle, sets the late
+framing flag instead, and a later status beat reports it in bit 4 (release
+1.2). *ORUST-RAU interface*, section Where requests meet, states which beat
+that is.
 
 F4. After a reset, tile flits ahead of the first KEY_PASS are forwarded
 unwritten (after rule L6 has discarded those ahead of the first tile start)
@@ -252,7 +258,10 @@ most D credits. The run thus holds at most one tile start, and with two steps
 or more it can never hold a whole pass. Every downstream instance then sees a
 tile start inside a tile (F1), a whole tile missing from a pass (F1 or F2,
 since the pass start comes early), or a missing pass start (F2 at the KEY_TILE
-that follows), always before the damaged pass can end. With one-step passes a
+that follows), always before the damaged pass can end. The instance may
+have captured the pass's status by then, when the loss falls in masked
+tiles after its last computed step, and bit 4 of a later status beat then
+reports it (rule F3). With one-step passes a
 whole pass and the CONFIG flit of the next one could be lost together, and the
 pass after that would run with a stale configuration and be reported valid.
 Two resets upstream in the same pass can still remove a whole pass, which
@@ -365,7 +374,8 @@ pass the drop mode of rule L6. It leaves out:
   model covers;
 * free choice of masking: the first instance masks every tile of odd passes,
   the second masks none;
-* compute, drain and reporting, which are release events at any time;
+* compute, drain and reporting, which are release events at any time (the
+  late framing flag of release 1.2 is part of the reporting);
 * the one-cycle hold of rule A5 and the RESYNC timing, which the pipeline
   model covers.
 

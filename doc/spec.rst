@@ -364,7 +364,7 @@ Units
    * - step scheduler
      - ``rau_scheduler`` (``u_sched``)
      - pass and step sequencing, bank ownership, SRAM read addresses,
-       masks, interlocks
+       masks, interlocks, status capture and the late framing flag
    * - QK engine
      - ``rau_dot_engine`` (``u_qk``)
      - one score per 64 / ``LANES`` cycles
@@ -438,12 +438,8 @@ Each pass drains 529 beats on ``host_out``:
    * - beat
      - contents
    * - 0
-     - status: bit 0 valid (no error), bit 1 framing error, bit 2
-       configuration missing or invalid, bit 3 empty pass (valid and no
-       computed step), bits ``[31:16]`` steps computed by this instance
-       (0 for an invalid pass), bits ``[63:48]`` pass number:
-       the count of pass starts seen since reset, so that a pass that got no
-       result leaves a gap; other bits 0
+     - status, bit by bit as *ORUST-RAU interface*, section Status beat,
+       gives it
    * - 1 to 512
      - beat ``1 + 8q + w``: outputs ``o(q, 8w)`` to ``o(q, 8w+7)``, element
        ``i`` in bits ``[16i+15:16i]``
@@ -451,10 +447,23 @@ Each pass drains 529 beats on ``host_out``:
      - beat ``513 + i``: ``lse(4i)`` to ``lse(4i+3)``, element ``j`` in bits
        ``[32j+31:32j]``
 
-The status is taken when the drain starts. A framing error found later, in
-masked tiles that follow the last computed step, does not change the
-results, which rest only on the tiles already computed; that pass is
-reported valid.
+The status is captured when the drain starts, on the edge of its own clock
+gate. A framing error found later, in masked tiles that follow the last
+computed step, does not change the results, which rest only on the tiles
+already computed, and that pass is reported valid.
+
+From release 1.2 every framing error that the instance detects reaches a
+status beat. The scheduler keeps a late framing flag, which sets on an error
+that bit 1 of no status still to be captured will carry. That is an error
+between passes (rule F2 of *ORUST-RAU ring link*), or one in a pass whose
+status has been captured or is captured in the same cycle. The status
+register captures the flag into bit 4 at the next drain start, on the edge
+that captures the rest of the status. On that edge the flag clears, unless
+an error is detected in that cycle. Such an error misses the capture,
+because the capture reads the pass record before the error marks it, so the
+flag keeps it for the following status. What the host sees of this, and the
+closing pass that ends a job, are stated in *ORUST-RAU interface*, section
+Where requests meet.
 
 The host loads a shard as 256 beats on ``host_in``: beat ``i`` is Q word
 ``i``.
@@ -481,6 +490,9 @@ register is reset synchronously.
   progress. Flits inside the instance are dropped; the ring link then
   resynchronizes with each neighbour as *ORUST-RAU ring link* states before
   the instance sends or grants again.
+* A reset clears the late framing flag, and a report still waiting in it is
+  lost. No framing error is detected during reset or in the first cycle
+  after it (rules L2 and F4 of the ring link note).
 
 Clocking and test
 -----------------
@@ -519,6 +531,19 @@ SLVT) keeps +10.4 ps at zero skew and needs no hold buffer. Only the hops
 between leaves see skew, about 600 of the 14,307. Chains stitched by
 location alone crossed leaves on 8,074 hops, and that skew took 3,361 hold
 buffers.
+
+Release 1.2 adds one flop, the late framing flag, to release 1.1's routed
+database, whose 14,323 chained flops form 13 chains of 895 and 3 of 896.
+The flag takes the clock that the patched netlist gives it, by name. That
+is the free clock, so the flag joins the nearest leaf of the free tree. The
+nearest
+leaf of another net would be wrong, because a flag on the status gate would
+load only at drain starts and lose every error. Status bit 4 already has a
+register in release 1.1, held at 0 on the status gate, and only its D input
+changes. The flag enters a chain of 895, between two consecutive flops of
+its own leaf, so that the chains still differ by at most one flop and its
+two new shift hops see no skew. Hold in shift mode at FF is checked on
+those hops, and the ECO script repairs any that fail.
 
 Floorplan
 ---------
