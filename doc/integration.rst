@@ -21,6 +21,20 @@ files. The views and figures below are those of release 1.1: run
 record-1.1 (commit 89be9d9, RTL ae014f0), whose layout the release run
 rebuilt.
 
+Release 1.2 is a functional ECO on release 1.1's routed database that adds
+status bit 4 (section *Framing reports*). It keeps release 1.1's ports,
+pins, pin order, outline, placement and clock tree, so its LEF abstract is
+release 1.1's file, unchanged, and the top re-reads only these views:
+
+- the timing models, ``rau_eco_ss.lib`` and ``rau_eco_ff.lib``,
+- the netlist,
+- the SPEF,
+- the GDS.
+
+The abstract's size, pins and obstructions below hold for both releases.
+The timing, clock and power figures are release 1.1's, and those of release
+1.2 come from the sign-off of its own level.
+
 .. list-table::
    :header-rows: 1
 
@@ -223,8 +237,36 @@ Reset
 ``rst_n`` may be asserted for one instance alone with the ring live. The
 instance then drops the flits it holds, and the ring link resynchronizes
 with both neighbours as *ORUST-RAU ring link* states; the passes that lost
-flits are reported invalid by the instances downstream. ``rst_n`` needs no
-synchronization at the top.
+flits are reported by the instances downstream, in bit 1 or, from release
+1.2, in bit 4 of a later status beat. ``rst_n`` needs no synchronization at
+the top. A reset clears a late framing report that has not yet reached a
+status beat, so the top closes the job first (section *Framing reports*).
+
+Framing reports
+---------------
+
+Every instance checks the framing of the tiles that reach it, and the host
+localizes a damaged ring link by the first instance downstream that reports
+a framing error. In release 1.1 an error that an instance detects after it
+has captured a pass's status, or between passes, reaches no status beat.
+Release 1.2 reports such an error in bit 4 of a later status beat, as
+*ORUST-RAU interface*, sections Status beat and Where requests meet, state.
+The top must do two things with it:
+
+- End every job with a closing pass before it idles or resets the ring. The
+  closing pass is a pass start with no configuration flit since the last
+  pass start, with a shard loaded at every instance. Every instance
+  reports it invalid (bit 2), and its status beats collect the reports
+  still pending. Its 529 beats must be drained like those of any pass.
+- Localize pass N from bit 1 of every instance's status beat for pass N
+  together with bit 4 of that instance's next beat, which is the closing
+  pass's beat for a job's last pass. The instances with either bit set
+  follow each other along the ring, and the damaged link is the one into
+  the first of them.
+
+Bit 4 does not mark the pass whose beat carries it as invalid, and the
+host reads that pass's results by bit 0 as before. With release 1.1's
+database bit 4 reads 0, and a late error stays unreported.
 
 Test
 ----
