@@ -223,3 +223,77 @@ were recomputed and hold.
      - Floorplan check, pair by pair and in order, in CI and in
        ``make signoff``; its test fails a copy with two input pins
        swapped; run route-ring-pins.
+
+Review of the late framing ECO
+------------------------------
+
+Release 1.2 adds status bit 4 as a functional ECO on release 1.1's routed
+database. The change was reviewed against the requirements and release
+1.1's specification by working cases through it. The fixes of R11 and R12
+are in the specification, the interface and the integration notes, and
+those of R13 and R14 in the ECO's layout script and its sign-off level.
+The ECO's bench run ``late_framing`` runs on the patched RTL and on the
+ECO's final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - Pass N's drain captures its status with bit 4 clear, and beat 0
+       waits on ``host_out`` with ``host_out_ready`` low when a framing
+       error arrives in pass N's masked tail. Reported in the next beat
+       taken, the error must either change a beat held under back-pressure
+       or be lost when the flag clears at the handshake.
+     - high
+     - The flag is captured into bit 4 at the drain start, on the status
+       register's edge, and clears there. The interface states a window:
+       an error before N's drain start is in beat N, one after beat N is
+       taken is in the next beat, and between the two exactly one of them
+       carries it.
+     - Bench ``late_framing``: an error while ``host_out_ready`` is low,
+       reported exactly once; an error in the cycle of a drain start.
+   * - R12
+     - A job's last pass is damaged on the link into instance 5 in tile
+       40. Instances 5 to about 38 have captured that pass's status and
+       only set the flag, the host idles or resets the ring, the flags are
+       lost, and the first instance with bit 1 is about instance 40, so the
+       wrong link is blamed.
+     - high
+     - Pass N is localized from bit 1 of each instance's beat for N with
+       bit 4 of its next beat, and every job ends with a closing pass (a
+       pass start without configuration, shard loaded) whose beats collect
+       the pending flags.
+     - Bench ``late_framing``: a late error in a job's last pass collected
+       by the closing pass; a reset with the flag set, which clears it.
+   * - R13
+     - Placed beside its load, status bit 4, the flag would take the
+       nearest clock net, which is the status gate (enabled only at drain
+       starts and in reset). It then loads only at drain starts, misses
+       every error, and the ECO netlist differs from the patched RTL.
+     - high
+     - Each new flop takes its clock from the patched RTL's netlist by
+       name: the free tree's nearest leaf, an existing gate, or a new gate
+       with its enable cone, listed under the frozen check's exceptions.
+       Status bit 4 stays on the status gate and only its D input changes.
+     - Sign-off check ``equiv`` of the ECO netlist against the patched
+       RTL's netlist; bench ``late_framing`` on the ECO netlist; the
+       ``clock_tree`` item of the sign-off ``frozen`` check with its except
+       list.
+   * - R14
+     - Release 1.1 has 13 chains of 895 flops and 3 of 896. A new flop
+       stitched into the nearest chain of 896 makes 897 against 895 and
+       fails the floorplan check's chain balance, and hops to flops of
+       another leaf see the tree's skew, which in release 1.1 took 73
+       hold buffers on 595 such hops (run scan-order).
+     - medium
+     - Each new flop enters a chain of 895, between two consecutive flops
+       of its own leaf. A hold check in shift mode at FF reads the new
+       hops, and any repair is part of the ECO script.
+     - The floorplan check's chain rules and the scan shift simulation on
+       the ECO netlist; shift-mode hold at FF in the ECO level's sign-off.
