@@ -8,17 +8,29 @@ DESIGN_TOP := rau
 SIGNOFF_CONFIG := signoff/rau.toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
+# SIGN-OFF OF EVERY LEVEL
+# make signoff signs off release 1.1 (the release's own target, in a make of its own) and then the
+# ECO on its database. Each level runs whole even when the other fails.
+ifeq ($(MAKECMDGOALS)$(SIGNOFF_LEVEL),signoff)
+.PHONY: signoff
+signoff:
+	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/levels.failed
+	@$(MAKE) --no-print-directory signoff SIGNOFF_LEVEL=release || touch $(BUILD)/signoff/levels.failed
+	@$(MAKE) --no-print-directory eco-signoff SIGNOFF_LEVEL=eco || touch $(BUILD)/signoff/levels.failed
+	@test ! -e $(BUILD)/signoff/levels.failed
+else
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include tools/checks.mk
 -include eco/eco.mk
+endif
 
 .PHONY: help ci rtl-checks signoff tables views clean
 
 help:
 	@echo "make ci            what CI runs: lock, design, bench and mutants; flow to global placement; equivalence; early sign-off; floorplan check"
-	@echo "make signoff       whole rebuild to GDS, then the sign-off command and the project's own checks"
+	@echo "make signoff       whole rebuild to GDS of release 1.1 and of its ECO, then the sign-off command and the project's own checks on each"
 	@echo "make model         the ring link protocol models (outside CI)"
 	@echo "make views         hand-off views: GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC"
 	@echo "make power-report  power by cell group and the clock network's power, from a sign-off run (SIGNOFF_RUN)"
