@@ -232,7 +232,7 @@ database. The change was reviewed against the requirements and release
 1.1's specification by working cases through it. The fixes of R11 and R12
 are in the specification, the interface and the integration notes, and
 those of R13 and R14 in the ECO's layout script and its sign-off level.
-The ECO's bench run ``late_framing`` runs on the patched RTL and on the
+The ECO's bench run ``late`` runs on the patched RTL and on the
 ECO's final netlist.
 
 .. list-table::
@@ -256,7 +256,7 @@ ECO's final netlist.
        an error before N's drain start is in beat N, one after beat N is
        taken is in the next beat, and between the two exactly one of them
        carries it.
-     - Bench ``late_framing``: an error while ``host_out_ready`` is low,
+     - Bench ``late``: an error while ``host_out_ready`` is low,
        reported exactly once; an error in the cycle of a drain start.
    * - R12
      - A job's last pass is damaged on the link into instance 5 in tile
@@ -269,7 +269,7 @@ ECO's final netlist.
        bit 4 of its next beat, and every job ends with a closing pass (a
        pass start without configuration, shard loaded) whose beats collect
        the pending flags.
-     - Bench ``late_framing``: a late error in a job's last pass collected
+     - Bench ``late``: a late error in a job's last pass collected
        by the closing pass; a reset with the flag set, which clears it.
    * - R13
      - Placed beside its load, status bit 4, the flag would take the
@@ -282,7 +282,7 @@ ECO's final netlist.
        with its enable cone, listed under the frozen check's exceptions.
        Status bit 4 stays on the status gate and only its D input changes.
      - Sign-off check ``equiv`` of the ECO netlist against the patched
-       RTL's netlist; bench ``late_framing`` on the ECO netlist; the
+       RTL's netlist; bench ``late`` on the ECO netlist; the
        ``clock_tree`` item of the sign-off ``frozen`` check with its except
        list.
    * - R14
