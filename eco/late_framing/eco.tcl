@@ -532,8 +532,9 @@ puts "chains: $chain_lengths"
 settle_aims 10
 
 # FREE SITES
-# The rows are full of fill. A new cell takes the nearest run of sites that holds only fill, and
-# only the fill under it goes. No gap of one site is left beside it.
+# The rows are full of fill. A new cell takes the nearest sites that hold fill alone, so that it
+# never stands in a halo or a blockage, and only the fill under it goes. No gap of one site is
+# left beside it.
 proc is_fill {inst} {
     return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
 }
@@ -575,6 +576,15 @@ proc fill_runs {row} {
     return $runs
 }
 
+proc fill_under {fill x width} {
+    set covered 0
+    foreach cell $fill {
+        lassign $cell x_min x_max
+        set covered [expr {$covered + max(0, min($x_max, $x + $width) - max($x_min, $x))}]
+    }
+    return $covered
+}
+
 set removed_fill {}
 set rows [$block getRows]
 proc place_new {inst aim} {
@@ -611,7 +621,7 @@ proc place_new {inst aim} {
                 }
             }
             set cost [expr {$dy + abs($x + $width / 2 - [lindex $aim 0])}]
-            if {$cost < $best_cost} {
+            if {$cost < $best_cost && [fill_under $fill $x $width] == $width} {
                 set best [list $row $x $fill]
                 set best_cost $cost
             }
@@ -639,7 +649,7 @@ proc place_new {inst aim} {
     return [expr {$best_cost / double([$::block getDbUnitsPerMicron])}]
 }
 
-set by_size [lsort -integer -decreasing -command {apply {{a b} {
+set by_size [lsort -decreasing -command {apply {{a b} {
     expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
 }}} $new_cells]
 foreach inst $by_size {
@@ -677,9 +687,9 @@ proc legalize {} {
 legalize
 
 # ROUTES OF CHANGED NETS
-# Every net whose pins changed is routed again; the rest keep their wires. A pin that the router
-# finds no access to (DRT-1231) can lie on a net that the ECO did not touch, and that net's wire
-# goes too before a second try.
+# Every net whose pins changed is routed again; the rest keep their wires. The router can stop on
+# a pin without an access point on a net that the ECO did not touch. The wires of the nets that
+# its message names then go too, before a second try.
 set rerouted [dict create]
 proc reroute {} {
     foreach net [dict keys $::touched] {
@@ -695,15 +705,17 @@ proc reroute {} {
     set route [list detailed_route -output_drc $::reports/drc.rpt -bottom_routing_layer $bottom_layer \
                    -top_routing_layer $top_layer -verbose 1]
     if {[catch $route message]} {
-        if {![string match *DRT-1231* $message]} {
-            stage_error "detailed route: $message"
-        }
-        foreach {- name} [regexp -all -inline {net (\S+)} $message] {
-            set net [$::block findNet $name]
+        set named 0
+        foreach word [regexp -all -inline {[^\s'\",:;()]+} $message] {
+            set net [$::block findNet $word]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
-                dict set ::rerouted $name 1
+                dict set ::rerouted $word 1
+                incr named
             }
+        }
+        if {!$named} {
+            stage_error "detailed route: $message"
         }
         {*}$route
     }
