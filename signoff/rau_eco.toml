@@ -66,11 +66,14 @@ committed = "views/rau_eco_ff.lib"
 built = "build/eco/late_framing/views/rau_ff.lib"
 
 # ECO SIZE
-# The patched netlist's cones of the changed registers hold 48 gates and the new flop.
+# The cones of the changed registers hold 48 gates and the new flag register, and one tie cell dies,
+# against 300 changed cells (0.5% of release 1.1's 58,422) and 600 rerouted nets (1% of the nets)
+# that the change was given. The bounds are tightened to the cone, with room for ten repair cells
+# and for the router's neighbours.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized"
-max = 300
+max = 60
 
 [[goal]]
 figure = "cells_moved"
@@ -78,4 +81,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 120
