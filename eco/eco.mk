@@ -56,7 +56,10 @@ ECO_FLOW   := $(ECO_BUILD)/flow
 ECO_ROUTED := $(ECO_FLOW)/5_3_eco.odb
 ECO_FINAL  := $(ECO_FLOW)/final
 ECO_STAGES := $(addprefix $(ECO_FLOW)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb)
-eco_layout_make = $(eco_make) $(addprefix -o ,$(ECO_STAGES))
+
+# make hands -o to no make below it, and the views step runs one, so MAKE carries the options down.
+eco_assume_old  = $(addprefix -o ,$(ECO_STAGES))
+eco_layout_make = $(eco_make) $(eco_assume_old) MAKE="$(MAKE) $(eco_assume_old)"
 
 .PHONY: eco-final eco-views eco-views-commit eco-checks eco-signoff eco-build
 eco-final: $(ECO_ROUTED)
@@ -77,9 +80,19 @@ endif
 # The views written from the ECO's layout name it in their headers. The hand-off folder takes them
 # all, except that the LEF, once its body is seen equal to the release's committed one, is the
 # release's file itself, so that the top keeps its copy.
-ECO_VIEWS := $(ECO_BUILD)/views
+# A failing view check does not stop the hand-off folder: it is kept in views_failed.txt, which
+# the ECO's own checks read, so that the sign-off and the other checks still run.
+ECO_VIEWS        := $(ECO_BUILD)/views
+ECO_VIEW_FILES   := $(DESIGN_TOP).lef $(DESIGN_TOP)_ss.lib $(DESIGN_TOP)_ff.lib $(DESIGN_TOP).gds $(DESIGN_TOP).v \
+	$(DESIGN_TOP).spef $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc
+ECO_VIEWS_FAILED := $(ECO_FLOW)/views/views_failed.txt
 eco-views: eco-final $(ECO_BASE_REPORTS)
-	@$(eco_layout_make) views
+	@mkdir -p $(ECO_FLOW)/views && rm -f $(ECO_VIEWS_FAILED)
+	@$(eco_layout_make) -k views > $(ECO_FLOW)/views/make_views.log 2>&1 \
+		|| grep '^FAIL' $(ECO_FLOW)/views/make_views.log > $(ECO_VIEWS_FAILED) || echo "FAIL views: see $(ECO_FLOW)/views/make_views.log" > $(ECO_VIEWS_FAILED)
+	@grep -e '^PASS' -e '^FAIL' $(ECO_FLOW)/views/make_views.log || true
+	@for file in $(ECO_VIEW_FILES); do test -s $(ECO_BUILD)/views_written/$$file \
+		|| { echo "FAIL eco-views: $$file was not written"; exit 1; }; done
 	@rm -rf $(ECO_VIEWS) && cp -r $(ECO_BUILD)/views_written $(ECO_VIEWS)
 	@tail -n +2 views/$(DESIGN_TOP).lef > $(ECO_FLOW)/views/release_lef_body.txt
 	@tail -n +2 $(ECO_BUILD)/views_written/$(DESIGN_TOP).lef > $(ECO_FLOW)/views/eco_lef_body.txt
@@ -101,8 +114,11 @@ eco-views-commit: eco-views
 ECO_CHECKS := check-async-flops check-vt check-scan-shift check-reset-x check-floorplan check-engine-pipeline \
 	check-clock-tree check-latency check-utilization check-integration
 eco-checks:
-	@$(eco_layout_make) -k $(ECO_CHECKS) STITCHED_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v \
-		PLACE_DEF=$(ECO_FINAL)/$(DESIGN_TOP).def FLOORPLAN_DEF=$(FLOORPLAN_DEF)
+	@status=0; $(eco_layout_make) -k $(ECO_CHECKS) STITCHED_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v \
+		PLACE_DEF=$(ECO_FINAL)/$(DESIGN_TOP).def FLOORPLAN_DEF=$(FLOORPLAN_DEF) || status=1; \
+	if [ -e $(ECO_VIEWS_FAILED) ]; then cat $(ECO_VIEWS_FAILED); status=1; \
+	else echo "PASS eco views: every view check passed on the ECO's layout"; fi; \
+	exit $$status
 
 # SIGN-OFF OF THE ECO LEVEL
 eco-build: eco-views macro-libs
