@@ -63,8 +63,8 @@
      end
      expected = expected_results.pop_front();
 +
-+    // A late error found between a drain start and the taking of that
-+    // status beat may be in this beat or the next, and exactly one of them
++    // A late error found between a drain start and the taking of its status
++    // beat is reported by that beat or by the next one, and by exactly one
 +    for (int i = free_reports.size() - 1; i >= 0; i--) begin
 +      if (free_reports[i].pass != passes_checked && free_reports[i].pass + 1 != passes_checked) begin
 +        continue;
@@ -129,7 +129,7 @@
      send_random_tiles(1);
      end_pass();
      run_pass(single_step(2300), 3, 9);
-@@ -1500,6 +1548,192 @@
+@@ -1500,6 +1548,194 @@
      finish(1000);
    endtask
  
@@ -174,6 +174,8 @@
 +    for (int offset = -1; offset <= 16 && !after_status; offset++) begin
 +      wait_results(20000);
 +      if (free_first_reports > first_reports && free_second_reports > second_reports) begin
++        note($sformatf("an error %0d cycles after the last Q beat is the first one reported in the next pass",
++                       offset - 1));
 +        break;
 +      end
 +      timed_edges.delete();
@@ -322,7 +324,7 @@
    task automatic run_test();
      case (test_name)
        "basic": test_basic();
-@@ -1512,6 +1746,7 @@
+@@ -1512,6 +1748,7 @@
        "wrap": test_wrap();
        "passes": test_passes();
        "workload": test_workload();
@@ -330,7 +332,7 @@
        default: begin
          $display("BENCH FAIL unknown test %s", test_name);
          $finish(0);
-@@ -1554,6 +1789,9 @@
+@@ -1554,6 +1791,9 @@
      host_in_stall = 0;
      beats_taken = 0;
      q_taken_edge = -10;
