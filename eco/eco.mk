@@ -109,13 +109,21 @@ eco-views-commit: eco-views
 		cp $(ECO_VIEWS)/$(DESIGN_TOP)_$$corner.lib views/$(DESIGN_TOP)_eco_$$corner.lib; head -1 views/$(DESIGN_TOP)_eco_$$corner.lib; done
 
 # OWN CHECKS ON THE ECO LAYOUT
-# Every check of the release runs on the ECO's final netlist and layout. The chain rules of the
-# floorplan check read the ECO's final DEF against the release's floorplan.
+# Every check of the release runs on the ECO's final netlist and layout. The floorplan check reads
+# the ECO's placement, without fill and signal wires, against the release's floorplan.
 ECO_CHECKS := check-async-flops check-vt check-scan-shift check-reset-x check-floorplan check-engine-pipeline \
 	check-clock-tree check-latency check-utilization check-integration
-eco-checks:
+ECO_PLACED_DEF := $(ECO_FLOW)/eco_placed.def
+
+ifneq ($(FLOW_DIR),$(ECO_FLOW))
+$(ECO_PLACED_DEF): private FLOW_DIR := $(ECO_FLOW)
+$(ECO_PLACED_DEF): $(ECO_FINAL)/$(DESIGN_TOP).def eco/placed_def.tcl
+	$(call pnr_run,eco_placed_def,eco/placed_def.tcl,ECO_FINAL_ODB=$(ECO_FLOW)/6_final.odb ECO_PLACED_DEF=$@)
+endif
+
+eco-checks: $(ECO_PLACED_DEF)
 	@status=0; $(eco_layout_make) -k $(ECO_CHECKS) STITCHED_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v \
-		PLACE_DEF=$(ECO_FINAL)/$(DESIGN_TOP).def FLOORPLAN_DEF=$(FLOORPLAN_DEF) || status=1; \
+		PLACE_DEF=$(ECO_PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) || status=1; \
 	if [ -e $(ECO_VIEWS_FAILED) ]; then cat $(ECO_VIEWS_FAILED); status=1; \
 	else echo "PASS eco views: every view check passed on the ECO's layout"; fi; \
 	exit $$status
