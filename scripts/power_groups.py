@@ -109,17 +109,20 @@ def read_report(path):
 
 
 def check_layout(path, inputs):
-    # The run records a hash of the DEF that it read, so a report on another layout is refused.
-    recorded = [digest for name, digest in inputs.items() if name.endswith(".def")]
-    if len(recorded) != 1:
-        fail(f"the run's report names {len(recorded)} DEF files among its inputs, not one")
+    # The run records a hash of each DEF that it read (an ECO's start layout too), so a report on
+    # another layout is refused.
+    recorded = {os.path.normpath(name): digest for name, digest in inputs.items() if name.endswith(".def")}
+    if not recorded:
+        fail("the run's report names no DEF file among its inputs")
     try:
         with open(path, "rb") as handle:
             digest = hashlib.file_digest(handle, "sha256").hexdigest()
     except OSError as error:
         fail(f"could not run: {error}")
-    if digest != recorded[0]:
-        fail(f"{path} is not the layout that the run signed off (sha256 {digest[:12]}, run {recorded[0][:12]})")
+    expected = recorded.get(os.path.normpath(path))
+    if expected != digest:
+        fail(f"{path} is not the layout that the run signed off (sha256 {digest[:12]}, run "
+             f"{', '.join(value[:12] for value in recorded.values())})")
 
 
 def read_netlist(path):
