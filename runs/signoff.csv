@@ -15,3 +15,20 @@ rau,step_time_ratio,1
 rau,synth_cells,51007
 rau,timed_endpoints,75401
 rau,wire_length_um,412522
+rau_eco,bench_lanes,16
+rau_eco,bench_masked_step_cycles,256
+rau_eco,bench_step_cycles,16384
+rau_eco,cell_area_um2,9953.28
+rau_eco,core_area_um2,40631.3
+rau_eco,die_area_um2,41559.5
+rau_eco,eco_cells_changed,50
+rau_eco,excepted_endpoints,0
+rau_eco,exceptions,3
+rau_eco,hold_slack_ns,0.007073
+rau_eco,period_ns,0.943
+rau_eco,power_mw,25.5917
+rau_eco,setup_slack_ns,0.056403
+rau_eco,step_time_ratio,1
+rau_eco,synth_cells,51314
+rau_eco,timed_endpoints,75408
+rau_eco,wire_length_um,413596
