@@ -110,7 +110,8 @@ eco-views-commit: eco-views
 
 # OWN CHECKS ON THE ECO LAYOUT
 # Every check of the release runs on the ECO's final netlist and layout. The floorplan check reads
-# the ECO's placement, without fill and signal wires, against the release's floorplan.
+# the ECO's placement, without fill and signal wires, against the release's floorplan, and the
+# acceptance of the views reads the hand-off folder.
 ECO_CHECKS := check-async-flops check-vt check-scan-shift check-reset-x check-floorplan check-engine-pipeline \
 	check-clock-tree check-latency check-utilization check-integration
 ECO_PLACED_DEF := $(ECO_FLOW)/eco_placed.def
@@ -123,7 +124,7 @@ endif
 
 eco-checks: $(ECO_PLACED_DEF)
 	@status=0; $(eco_layout_make) -k $(ECO_CHECKS) STITCHED_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v \
-		PLACE_DEF=$(ECO_PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) || status=1; \
+		PLACE_DEF=$(ECO_PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) INTEGRATION_VIEWS=$(ECO_VIEWS) || status=1; \
 	if [ -e $(ECO_VIEWS_FAILED) ]; then cat $(ECO_VIEWS_FAILED); status=1; \
 	else echo "PASS eco views: every view check passed on the ECO's layout"; fi; \
 	exit $$status
