@@ -32,8 +32,13 @@ release 1.1's file, unchanged, and the top re-reads only these views:
 - the GDS.
 
 The abstract's size, pins and obstructions below hold for both releases.
-The timing, clock and power figures are release 1.1's, and those of release
-1.2 come from the sign-off of its own level.
+The timing, clock and power figures below are release 1.1's. Release 1.2's
+own sign-off (run eco-record) gives setup +56.4 ps at SS and hold +7.1 ps
+at FF in both modes, register clock skew 17.5 ps, 25.59 mW on the
+workload and 0.91% of static drop, so the figures below hold for it
+within 0.2 ps and 0.01 mW. Its models lie within 10 ps of its flat timing
+at SS and FF, and every ring hop between two abutted instances meets setup
+and hold on them. The written functional constraints are release 1.1's.
 
 .. list-table::
    :header-rows: 1

@@ -144,3 +144,13 @@ eco-signoff: eco-build
 .PHONY: eco-power-report
 eco-power-report:
 	@$(eco_layout_make) power-report SIGNOFF_RUN=build/signoff/eco REPORTS_DIR=$(ECO_BUILD)/reports
+
+# PICTURE
+# The ECO's cells in green on its placement, over the whole die and around the cone.
+.PHONY: eco-picture
+eco-picture: $(ECO_PLACED_DEF)
+	@$(flow_env) PICTURE_DEF=$(ECO_PLACED_DEF) PICTURE_PREFIX=eco_$(ECO_NAME) PICTURE_REGISTER=u_sched.late_framing \
+		PICTURE_PNG=$(ECO_FINAL)/$(DESIGN_TOP)_eco.png PICTURE_ZOOM_PNG=$(ECO_FINAL)/$(DESIGN_TOP)_eco_cone.png \
+		QT_QPA_PLATFORM=offscreen $(CHECK_RUN) -gui eco/picture.tcl > $(ECO_FINAL)/eco_picture.log 2>&1 \
+		|| { tail -n 20 $(ECO_FINAL)/eco_picture.log; exit 1; }
+	@grep '^ECO cells' $(ECO_FINAL)/eco_picture.log

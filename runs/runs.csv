@@ -47,3 +47,6 @@ merged-final,clock_tree_power.rst,ae014f0,"sign-off (timing, power, ir) and own 
 tree-gated-trials,clock_tree_power.rst,ae014f0,clock tree,,,,,,,,285.01 x 142.56,"tree stage on merged-final's placement, three option sets: released 5.15 mW / skew 7.4 ps, defaults 3.70 mW / 14.7 ps, leaves of 32 without the 50 um bound 3.55 mW / 15.3 ps; the bound kept for skew"
 record-1.1,release_1_1.rst,ae014f0,whole sign-off,58422,56.4,0.0,6.9,0,0,9949,285.01 x 142.56,"make signoff --record on a clean checkout of 89be9d9: SIGNOFF PASS, rebuilt 3 of 3, every own check passes; power 25.6 mW (standard cells 15.41), drop 0.91% / 0.84%, scan-path hold buffers 82"
 release-1.1,release_1_1.rst,ae014f0,whole sign-off with release bars,58422,56.4,0.0,6.9,0,0,9949,285.01 x 142.56,"make signoff --release on a clean checkout of 27744df: SIGNOFF PASS with nothing open, lock, record and rebuilt checks pass, every own check passes"
+eco-layout-first,eco_late_framing.rst,ae014f0 + late_framing,ECO stage,58470,,,,0,0,,285.01 x 142.56,"first ECO stage: 48 gates and the flag register in fill beside their loads, 82 nets routed again without violation; three cells stood partly on sites that no fill held, so cells now go only on sites that fill held"
+eco-views-remake,eco_late_framing.rst,ae014f0 + late_framing,views,,,,,,,,,"the views step's own make got no mark for the release's stages and began the whole flow in the ECO's folder; stopped at the clock tree, and the marks now go down with MAKE"
+eco-record,eco_late_framing.rst,ae014f0 + late_framing,whole sign-off,58470,56.4,0.0,7.1,0,0,9953,285.01 x 142.56,"signoff run signoff/rau_eco.toml --record on the working build of 234a545: SIGNOFF PASS, 30 passed; 49 cells added, 1 removed, 0 moved, 87 nets rerouted; 25.59 mW; every own check passes but the views' read-back (2.46 ps against 2 ps at SS hold)"

@@ -1,0 +1,272 @@
+The late framing ECO on release 1.1 (release 1.2)
+=================================================
+
+Release 1.2 adds status bit 4, *late framing error*, as a functional ECO on
+release 1.1's routed database (interface notes, section *Status beat*). The
+frozen sources stay as release 1.1 has them, and make still rebuilds its
+database from them. The RTL, bench and model changes are patches in
+``eco/late_framing/`` that ``make eco-source`` applies to a copy under
+``build/eco/``. That copy is synthesized with the release's script, and the
+layout stage ``eco/late_framing/eco.tcl`` lays the changed registers' cones
+into release 1.1's final database. The ECO has a sign-off level of its own,
+``signoff/rau_eco.toml``, with the locked limits, a [frozen] table whose
+start is release 1.1's final DEF, and goals on the ECO's size.
+
+The change
+----------
+
+The RTL patch adds a sticky flag ``late_framing`` in the scheduler. It sets on
+a framing error at the ring input that bit 1 of no status still to be
+captured will carry, which is an error between passes (rule F2) or one in a
+pass whose status is drained, being drained or captured on that very edge.
+The status register, on the status gate, captures it into bit 4 at the
+drain start. The flag then takes the same cycle's error, else clears, and
+reset clears it. The ring port hands the scheduler three new signals
+(``framing_error``, ``framing_pass``, ``framing_slot``). In release 1.1,
+``u_sched.drain_status[4]`` already exists and is loaded from a tie cell.
+
+The cone
+--------
+
+``eco/cone.py`` compares the two synthesized netlists by register name. It
+finds one new register (``u_sched.late_framing``), and takes the one listed
+changed register (``u_sched.drain_status[4]``, whose D input changes, named
+in ``eco/late_framing/registers.txt``). Their fan-in cones in the patched
+netlist hold 48 gates, mostly inverters and AO21 gates. The cones end at 29
+registers of the ring port and scheduler (frame state and tile index,
+input type and valid, the running record, the drain flags), at the reset
+synchronizer's output flop and at the ports ``rst_n`` and ``scan_mode``. Each
+boundary register has the same output pin and polarity in both synthesis
+records, and the script stops where one differs. We stated the cone's size
+before the layout run and tightened the level's goals to it: at most 60
+cells added, removed or resized (300 were allowed, 0.5% of 58,422), no
+start cell moved, and at most 120 nets rerouted (600 allowed).
+
+The layout stage
+----------------
+
+* The 48 gates and the flag register go into fill sites beside their
+  loads, with every start cell locked. The 183 fill cells under them are
+  taken out, and the final stage fills the rows again.
+* ``rst_n`` and ``scan_mode`` join through their existing port buffers.
+* The tie cell ``u_sched.drain_status[4]$_DFF_P__4999`` is dead and removed.
+  Nothing else is removed.
+* ``u_sched.drain_status[4]`` stays on ``u_sched.u_status_gate``, which the
+  stage confirms, and only its D input changes. The new flop is on the
+  free clock in the patched netlist, so it becomes an SDFHx1 on the
+  nearest free-tree leaf (``clknet_leaf_165_clk``). Every nearer leaf hangs
+  below a clock gate (design review R13).
+* The flop enters chain 0, which had 895 flops, between
+  ``u_softmax.collect_key[5]`` and ``collect_key[4]`` on that same leaf. The
+  chains are now 4 of 896 and 12 of 895 (design review R14). Its scan
+  enable is its neighbour's.
+* 82 nets are routed again (incremental global route, then detailed
+  route), with no router violation. The sign-off counts 87 rerouted nets.
+
+The new ends on the extracted layout, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - end
+     - setup SS
+     - hold FF, func
+     - hold FF, shift
+   * - ``u_sched.late_framing/D``
+     - 167.1
+     - 61.2
+     - 50.4
+   * - ``u_sched.drain_status[4]/D``
+     - 521.6
+     - 103.0
+     - 103.0
+   * - ``u_sched.late_framing/SI``
+     - 780.9
+     - 27.4
+     - 27.4
+   * - ``u_softmax.collect_key[4]/SI``
+     - 728.7
+     - 48.8
+     - 48.8
+
+No hold repair was needed, so the stage adds no buffer. The stage takes
+about two minutes on 8 threads, and the final stage, views and GDS another
+eight.
+
+Bench and model
+---------------
+
+The bench patch adds run ``late``. It injects an error between passes at
+offsets of -1 to 2 cycles from the taking of the last Q beat that starts a
+drain. At -1 the same pass must report it. From 0 on either beat may, and
+exactly one does. The error of the drain start's own cycle (offset 2) is
+the first reported by the next pass. The run also covers an error while
+beat 0 waits under ``host_out_ready`` low (the held beat does not change,
+and exactly one beat reports the error, R11), a late error in a job's last
+pass collected by the closing pass (R12), and a reset of the unit alone
+with the flag set, with a pass on the ring and a shard offered through
+the reset and in its first cycle (no beat reports the cleared flag). The
+model patch keeps the flag beside the status.
+
+Existing checks changed by the bench patch:
+
+* Run ``framing``, pass 11: its status now expects bit 4, because the
+  previous pass's masked-tile error arrives after that pass's status beat
+  was taken. The bench now tells the model of that error.
+* The model's self-check *after framing status* expects ``16'h0011`` for
+  the same reason.
+* A tile beyond the configured steps of an empty pass now sets bit 4 in
+  place of bit 1, because rule F2 marks no record. No run reaches it.
+
+The locked, unpatched bench on the patched RTL (``make eco-locked-bench``)
+gives one mismatch: run ``framing``, pass 11, status ``...0011`` against
+``...0001``, the beat after the late error. The judge
+``eco/locked_bench.py`` was seen to fail on the release RTL with bit 4
+stuck at 1, on a log cut before its verdict and on a missing log. On the
+patched design, coverage is 98.85% of lines and 98.16% of branches, with
+no ECO line uncovered, and the mutant check catches 29 of 30 and 18 of 20.
+The three survivors lie in release 1.1's logic. The FIGURE lines of the
+workload run are unchanged (16, 16,384 and 256).
+
+Runs that failed
+----------------
+
+* The first ECO stage placed three cells partly on sites that no fill
+  held, in a halo. The stage now places new cells only on sites that fill
+  held.
+* The ECO level's final stage runs the release's make rules on the ECO's
+  folder, with the release's stages marked as not to be remade. The views
+  step runs a make of its own, to which make passes no such mark, and
+  that make began to rebuild the whole flow from the patched netlist in
+  the ECO's folder. It was stopped at the clock tree, and the ECO's make
+  now passes the marks down.
+* An early edit to the release's make include, for the two-level sign-off,
+  changed the commit that the views' headers name, and the release's LEF
+  then differed from its committed copy. The edit was taken back, and the
+  top Makefile now runs both levels.
+
+The view check that misses
+--------------------------
+
+The views step reads the written constraints back against the source
+constraints, and the written ones must lie within 2 ps of the source read
+alone at each corner. On the ECO's layout, hold at SS reads 24.77 ps
+written against 22.31 ps alone, 2.46 ps apart (release 1.1: 24.77 and
+23.27, 1.50 apart)::
+
+    mode   corner check   written   source_both   source_alone   written-alone
+    func   ss     hold       24.77         24.77          22.31           2.46
+    func   ff     hold        8.96          8.96           8.44           0.52
+    FAIL views sdc: func ss hold: written 24.77 ps, source alone at ss 22.31 ps
+
+The source constraints count the port budgets from the register nearest
+the mean clock arrival. With both corners loaded this is still
+``u_ring.u_fifo.g_entry[2].flit[203]``, as in release 1.1. At SS alone it
+moved from a register of ``u_qk`` on ``clknet_leaf_2`` to
+``u_ring.u_fifo.g_entry[9].flit[237]`` on ``clknet_leaf_9``, whose early
+arrival is 0.93 ps less. The mean itself moved by less than 0.1 ps (the
+final stage's arrival report), but with 14,326 registers spread over 17.6
+ps of arrival, any change to the layout can pick another one. The written constraints are 2.46 ps optimistic
+against the sign-off's own reading at SS, where hold has 22 ps in hand;
+at FF they are 0.52 ps apart. The bound is part of the release's frozen
+view scripts, so the ECO level keeps it, and the miss stands in
+``signoff/pending``. Only this one attempt was made.
+
+Before and after
+----------------
+
+Release 1.1's figures are those of its sign-off on this machine's rebuild,
+whose final DEF is byte for byte release 1.1's (SHA-256 bd23a72ed386). The
+ECO's are those of run eco-record, ``signoff run signoff/rau_eco.toml
+--record`` on the working build of commit 234a545 at 8 threads, which gave
+SIGNOFF PASS with 30 passed (frozen 7 of 7, equiv, rtl, gatesim on both
+netlists, goals 8 of 8, rebuilt 3 of 3). Power by group is ``make
+power-report`` and ``make eco-power-report`` on those two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - ECO
+   * - cells, cell area
+     - 58,422, 9,948.7 um2
+     - 58,470, 9,953.3 um2
+   * - combinational cells, registers
+     - 36,471, 14,325
+     - 36,518, 14,326
+   * - setup at SS
+     - +56.4 ps
+     - +56.4 ps
+   * - hold at FF, func and shift
+     - +6.9 ps, +6.9 ps
+     - +7.1 ps, +7.1 ps
+   * - hold at SS
+     - +22.4 ps
+     - +21.9 ps
+   * - register clock skew, port registers from the mean
+     - 17.7 ps, 10.1 ps
+     - 17.5 ps, 10.0 ps
+   * - clock tree, registers, combinational logic (mW at TT)
+     - 4.449, 6.192, 3.726
+     - 4.450, 6.194, 3.727
+   * - standard cells, total power
+     - 15.409 mW, 25.588 mW
+     - 15.413 mW, 25.592 mW
+   * - standard-cell leakage at SS
+     - 0.684 mW
+     - 0.685 mW
+   * - static drop VDD / VSS
+     - 0.91% / 0.84%
+     - 0.91% / 0.84%
+   * - wire length
+     - 412,522 um
+     - 413,596 um
+
+From the ECO level's sign-off::
+
+    PASS  frozen       7 of 7 items passed, 610 s
+    PASS  equiv        6 of 6 items passed, 1679 s
+    PASS  gatesim      22 of 22 items passed, 4572 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 5 s
+    SIGNOFF PASS rau_eco: 30 passed; not applicable: antenna, levels, faults, record
+    figures: ... cell_area_um2=9953.3 wire_length_um=4.136e+05 power_mw=25.592
+      setup_slack_ns=0.056403 hold_slack_ns=0.007073 ... eco_cells_changed=50
+
+The own checks on the ECO layout (``make eco-checks``) pass: asynchronous
+flops, SLVT share (10.7% of 58,470 cells), the scan shift through 16
+chains of 895 to 896 flops, the four-state reset on the RTL and both
+netlists, the floorplan check with its chain rules on the ECO's placement,
+engine stages and fanout, clock skew and SRAM leads at SS and FF,
+latencies, final utilization (56.10%), and the acceptance of the views
+against flat timing and the abutted ring hop. The view check above is the
+one that fails. The locked bench on the patched RTL passes its judge.
+
+Not checked
+-----------
+
+* An error inside a pass that lands exactly in the drain start's cycle,
+  which the flag's ``drain_go`` term covers, is not driven by the bench;
+  the cycle is swept only for errors between passes, since each point
+  inside a pass costs one computed step.
+* An error inside a pass in the free window (after the drain start,
+  before beat 0 is taken) is not driven either; the back-pressure case
+  uses an error between passes.
+* The stage's retry of a detailed route that stops on an untouched net
+  was never triggered.
+
+Pictures
+--------
+
+.. figure:: release_1_2_eco_cells.png
+   :width: 600
+
+   The ECO's 49 cells (green) on its placement, around the cone, drawn by
+   ``make eco-picture``. The cone spans the ring port's framing registers
+   in the west and the scheduler's drain flags further east.
+
+.. figure:: release_1_2_block.png
+   :width: 600
+
+   The ECO layout as routed (``flow/picture.tcl`` on the ECO's final DEF).
