@@ -257,7 +257,8 @@ ECO's final netlist.
        taken is in the next beat, and between the two exactly one of them
        carries it.
      - Bench ``late``: an error while ``host_out_ready`` is low,
-       reported exactly once; an error in the cycle of a drain start.
+       reported exactly once; an error in the cycle of a drain start
+       (run eco-record, on the RTL and both netlists).
    * - R12
      - A job's last pass is damaged on the link into instance 5 in tile
        40. Instances 5 to about 38 have captured that pass's status and
@@ -270,7 +271,8 @@ ECO's final netlist.
        pass start without configuration, shard loaded) whose beats collect
        the pending flags.
      - Bench ``late``: a late error in a job's last pass collected
-       by the closing pass; a reset with the flag set, which clears it.
+       by the closing pass; a reset with the flag set, which clears it
+       (run eco-record).
    * - R13
      - Placed beside its load, status bit 4, the flag would take the
        nearest clock net, which is the status gate (enabled only at drain
@@ -284,7 +286,7 @@ ECO's final netlist.
      - Sign-off check ``equiv`` of the ECO netlist against the patched
        RTL's netlist; bench ``late`` on the ECO netlist; the
        ``clock_tree`` item of the sign-off ``frozen`` check with its except
-       list.
+       list (all in run eco-record).
    * - R14
      - Release 1.1 has 13 chains of 895 flops and 3 of 896. A new flop
        stitched into the nearest chain of 896 makes 897 against 895 and
@@ -296,4 +298,5 @@ ECO's final netlist.
        of its own leaf. A hold check in shift mode at FF reads the new
        hops, and any repair is part of the ECO script.
      - The floorplan check's chain rules and the scan shift simulation on
-       the ECO netlist; shift-mode hold at FF in the ECO level's sign-off.
+       the ECO netlist (``make eco-checks``); shift-mode hold at FF in the
+       ECO level's sign-off, +7.1 ps (run eco-record).
