@@ -140,6 +140,13 @@ Runs that failed
   that make began to rebuild the whole flow from the patched netlist in
   the ECO's folder. It was stopped at the clock tree, and the ECO's make
   now passes the marks down.
+* A first ``make signoff --record`` on a clean checkout was stopped by
+  hand after it had rebuilt the release, but its sign-off process went on
+  and wrote into the release sign-off folder of the next clean checkout
+  at the same path, whose release-level run then refused that folder. The
+  ECO level of that second run (record-1.2-clean, commit b9f7d25) rebuilt
+  the ECO from the checkout and gave SIGNOFF PASS with 29 passed, rebuilt
+  3 of 3 and every recorded figure equal to run eco-record's.
 * An early edit to the release's make include, for the two-level sign-off,
   changed the commit that the views' headers name, and the release's LEF
   then differed from its committed copy. The edit was taken back, and the
