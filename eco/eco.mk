@@ -154,3 +154,40 @@ eco-picture: $(ECO_PLACED_DEF)
 		QT_QPA_PLATFORM=offscreen $(CHECK_RUN) -gui eco/picture.tcl > $(ECO_FINAL)/eco_picture.log 2>&1 \
 		|| { tail -n 20 $(ECO_FINAL)/eco_picture.log; exit 1; }
 	@grep '^ECO cells' $(ECO_FINAL)/eco_picture.log
+
+# REFERENCE REGISTER STUDY
+# The written constraints name the register that both corners choose as nearest the mean clock
+# arrival; sign-off reads the source constraints one corner at a time, and each corner alone may
+# choose another register at the same midway arrival but a different early one. The study reads
+# the ECO's layout with the source constraints alone, and with the written ones naming each
+# corner's own choice, one corner a session. It judges nothing: see views.py sdc for the check.
+.PHONY: eco-sdc-reference
+ECO_REF_DIR     := $(ECO_FLOW)/views/sdc_reference
+ECO_REF_MODES   := func shift
+ECO_REF_CORNERS := ss ff
+eco_ref_env = $(flow_env) REF_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v REF_SPEF=$(ECO_FINAL)/$(DESIGN_TOP).spef
+eco_ref_run = $(eco_ref_env) $(2) $(VIEW_STA) -no_splash -exit eco/sdc_reference.tcl > $(1).log 2>&1 \
+	|| { tail -20 $(1).log; exit 1; }
+ECO_REF_INPUTS := $(ECO_FINAL)/$(DESIGN_TOP).v $(ECO_FINAL)/$(DESIGN_TOP).spef eco/sdc_reference.tcl flow/setup.tcl
+
+# mode and corner read
+define eco_source_rule
+$(ECO_REF_DIR)/$(1)_$(2)_source.txt: constraints/$(DESIGN_TOP)_$(1).sdc $(ECO_REF_INPUTS)
+	@mkdir -p $$(dir $$@)
+	@$$(call eco_ref_run,$$@,REF_CORNER=$(2) REF_SDC=$$< REF_OUT=$$@)
+endef
+# mode, corner read, and the corner whose own choice the written constraints then name
+define eco_named_rule
+$(ECO_REF_DIR)/$(1)_$(2)_ref_$(3).txt: $(ECO_REF_DIR)/$(1)_$(3)_source.txt $(ECO_BUILD)/views_written/$(DESIGN_TOP)_$(1).sdc \
+		$(ECO_REF_INPUTS)
+	@$$(call eco_ref_run,$$@,REF_CORNER=$(2) REF_SDC=$$(word 2,$$^) REF_OUT=$$@ \
+		REF_PIN="$$$$(sed -n 's/^pick \([^ ]*\) .*/\1/p' $$<)")
+endef
+$(foreach mode,$(ECO_REF_MODES),$(foreach read,$(ECO_REF_CORNERS),$(eval $(call eco_source_rule,$(mode),$(read)))\
+	$(foreach named,$(ECO_REF_CORNERS),$(eval $(call eco_named_rule,$(mode),$(read),$(named))))))
+
+ECO_REF_FIGURES := $(foreach mode,$(ECO_REF_MODES),$(foreach read,$(ECO_REF_CORNERS),\
+	$(ECO_REF_DIR)/$(mode)_$(read)_source.txt $(foreach named,$(ECO_REF_CORNERS),$(ECO_REF_DIR)/$(mode)_$(read)_ref_$(named).txt)))
+eco-sdc-reference: $(ECO_REF_FIGURES) eco/sdc_reference.py
+	@$(PYTHON_EXE) eco/sdc_reference.py --study $(ECO_REF_DIR) --written $(ECO_FLOW)/views/sdc \
+		--modes $(ECO_REF_MODES) --corners $(ECO_REF_CORNERS) --out $(ECO_REF_DIR)/table.txt
