@@ -167,17 +167,65 @@ written against 22.31 ps alone, 2.46 ps apart (release 1.1: 24.77 and
     FAIL views sdc: func ss hold: written 24.77 ps, source alone at ss 22.31 ps
 
 The source constraints count the port budgets from the register nearest
-the mean clock arrival. With both corners loaded this is still
-``u_ring.u_fifo.g_entry[2].flit[203]``, as in release 1.1. At SS alone it
-moved from a register of ``u_qk`` on ``clknet_leaf_2`` to
-``u_ring.u_fifo.g_entry[9].flit[237]`` on ``clknet_leaf_9``, whose early
-arrival is 0.93 ps less. The mean itself moved by less than 0.1 ps (the
-final stage's arrival report), but with 14,326 registers spread over 17.6
-ps of arrival, any change to the layout can pick another one. The written constraints are 2.46 ps optimistic
+the mean clock arrival, where sign-off's helper takes each register's
+arrival midway between early and late, and with several corners loaded
+the register whose worst distance from the mean is least. With both
+corners loaded this is still ``u_ring.u_fifo.g_entry[2].flit[203]``, as in
+release 1.1, and the written constraints name it. At SS alone it moved
+from a register of ``u_qk`` on ``clknet_leaf_2`` to
+``u_ring.u_fifo.g_entry[9].flit[237]`` on ``clknet_leaf_9``. The mean itself
+moved by less than 0.1 ps (the final stage's arrival report), but with
+14,326 registers spread over 17.6 ps of arrival, any change to the layout
+can pick another one. The written constraints are 2.46 ps optimistic
 against the sign-off's own reading at SS, where hold has 22 ps in hand;
-at FF they are 0.52 ps apart. The bound is part of the release's frozen
-view scripts, so the ECO level keeps it, and the miss stands in
-``signoff/pending``. Only this one attempt was made.
+at FF they are 0.52 ps apart.
+
+Run eco-sdc-reference (``make eco-sdc-reference`` on the working build of
+commit c9fe3ee, OpenSTA, one corner a session) reads the ECO's layout with
+the source constraints alone, and with the written constraints naming the
+register that each corner alone chooses in place of theirs. The two
+registers at SS have the same midway arrival, 245.41 ps, but
+``flit[203]`` arrives 226.86 ps early and 263.97 late, ``flit[237]`` 224.40
+and 266.41: the input budgets' hold counts from the early arrival, so the
+two readings differ by the 2.46 ps between their early arrivals::
+
+    registers chosen at one corner alone (clock arrivals at that corner)
+    func   ss     u_ring.u_fifo.g_entry[9].flit[237]$_DFF_P_/CLK  early 224.40 late 266.41 midway 245.41 ps
+    func   ff     u_pv.g_group[1].stage1_coarse[2][0]$_DFF_P_/CLK  early 133.21 late 155.10 midway 144.16 ps
+    shift  ss     u_merge.input_valid$_DFF_P_/CLK  early 227.92 late 263.86 midway 245.89 ps
+    shift  ff     u_merge.lse_valid[3]$_DFF_P_/CLK  early 133.42 late 153.21 midway 143.31 ps
+
+    mode   corner check    alone  written   ref ss   ref ff   written-alone  ss-alone  ff-alone
+    func   ss     setup     50.37    50.37    50.37    50.37            0.00      0.00      0.00
+    func   ss     hold      22.31    24.77    22.31    22.58            2.46      0.00      0.27
+    func   ff     setup    229.60   230.23   230.34   229.60            0.63      0.74      0.00
+    func   ff     hold       8.44     8.96     6.52     8.44            0.52     -1.92      0.00
+    shift  ss     setup   6252.67  6252.32  6252.67  6259.26           -0.35      0.00      6.59
+    shift  ss     hold      38.67    38.67    38.67    38.67            0.00      0.00      0.00
+    shift  ff     setup   6626.02  6625.49  6627.94  6626.02           -0.53      1.92      0.00
+    shift  ff     hold      12.43    12.43    12.43    12.43            0.00      0.00      0.00
+
+Three references were read, each for a reason:
+
+* the register that both corners choose, as the release's view scripts
+  write it and as release 1.1 handed it off: 2.46 ps at SS hold, over the
+  bound;
+* the register that SS alone chooses, since sign-off's slow corner sets
+  the port budgets' setup: within 1.92 ps in both modes, inside the bound
+  by 0.08 ps, with FF hold 1.92 ps pessimistic;
+* the register that FF alone chooses, since port hold binds at FF: exact
+  at FF in the functional mode, but 6.59 ps off in shift setup at SS.
+
+No single register reads both corners' early and late arrivals as the
+source constraints do one corner at a time, and the spread between two
+registers of equal midway arrival, here 2.46 ps, is of the size of the
+bound. A written file that follows sign-off's reading needs either one
+file a corner or a reference chosen on early and late arrival together;
+both are changes to the release's view scripts, which this ECO may not
+edit, and the 1.92 ps of the second reference is no robust margin. The
+written constraints therefore stay as the release writes them, the same
+as release 1.1's, and the miss stands in ``signoff/pending`` with these
+figures.
 
 Before and after
 ----------------

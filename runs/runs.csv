@@ -52,3 +52,4 @@ eco-views-remake,eco_late_framing.rst,ae014f0 + late_framing,views,,,,,,,,,"the 
 eco-record,eco_late_framing.rst,ae014f0 + late_framing,whole sign-off,58470,56.4,0.0,7.1,0,0,9953,285.01 x 142.56,"signoff run signoff/rau_eco.toml --record on the working build of 234a545: SIGNOFF PASS, 30 passed; 49 cells added, 1 removed, 0 moved, 87 nets rerouted; 25.59 mW; every own check passes but the views' read-back (2.46 ps against 2 ps at SS hold)"
 record-1.2-clean-first,eco_late_framing.rst,ae014f0 + late_framing,whole sign-off,,,,,,,,,"make signoff --record on a clean checkout of 234a545, stopped by hand after the release's views; its sign-off process outlived the stop and wrote into the next clean checkout's release sign-off folder, whose run then refused the folder"
 record-1.2-clean,eco_late_framing.rst,ae014f0 + late_framing,whole sign-off,58470,56.4,0.0,7.1,0,0,9953,285.01 x 142.56,"make signoff --record on a clean checkout of b9f7d25: release level refused its folder (see record-1.2-clean-first); ECO level rebuilt from the checkout, SIGNOFF PASS, 29 passed (lock not applicable outside the workspace), rebuilt 3 of 3, figures equal to eco-record"
+eco-sdc-reference,eco_late_framing.rst,ae014f0 + late_framing,views,58470,,,,,,,,"make eco-sdc-reference on the working build of c9fe3ee: written constraints 2.46 ps from the source read alone at SS hold (both corners' register); SS-alone register within 1.92 ps in both modes; FF-alone register 6.59 ps off in shift setup at SS; the miss stays pending"
