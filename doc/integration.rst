@@ -33,7 +33,8 @@ release 1.1's file, unchanged, and the top re-reads only these views:
 
 The abstract's size, pins and obstructions below hold for both releases.
 The timing, clock and power figures below are release 1.1's. Release 1.2's
-own sign-off (run eco-record) gives setup +56.4 ps at SS and hold +7.1 ps
+own sign-off (run eco-record, and the release run release-1.2 on commit
+1cb4382 with the same figures) gives setup +56.4 ps at SS and hold +7.1 ps
 at FF in both modes, register clock skew 17.5 ps, 25.59 mW on the
 workload and 0.91% of static drop, so the figures below hold for it
 within 0.2 ps and 0.01 mW. Its models lie within 10 ps of its flat timing

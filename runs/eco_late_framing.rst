@@ -227,6 +227,57 @@ written constraints therefore stay as the release writes them, the same
 as release 1.1's, and the miss stands in ``signoff/pending`` with these
 figures.
 
+The release run
+---------------
+
+Run release-1.2 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a
+clean checkout of commit 1cb4382 in the workspace, 126 minutes on 8
+threads, with nothing else running beside it. The top Makefile rebuilt
+release 1.1 to GDS and its views, ran the sign-off command on level
+``rau`` with the release bars and every own check of the release, then
+built the ECO from that rebuild (patched copy, synthesis, ECO stage, fill,
+extraction, GDS, views) and ran level ``rau_eco`` with the release bars,
+the own checks on the ECO layout and the locked bench on the patched RTL.
+Excerpts of its log::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 3 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rau: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS views sdc: the written constraints read back with the source figures, see build/views/reports/sdc_check.txt
+    PASS integration timing ff: every setup, hold and clock-to-output figure of the model within 10 ps of the flat block
+    PASS eco-views: the LEF written from the ECO's layout equals views/rau.lef below its header
+    signoff 1.6d: rau_eco (block, asap7); logs in build/signoff/eco
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  frozen       7 of 7 items passed, 302 s
+            note: placement: frozen.except allows 1 changes
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  bench        14 of 14 items passed, 1314 s
+    PASS  gatesim      22 of 22 items passed, 1838 s
+    PASS  mutants      2 of 2 items passed, 2152 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rau_eco: 31 passed; not applicable: antenna, levels, faults
+    PASS scan_shift build/eco/late_framing/flow/final/rau.v: 16 chains, 14324 of 14326 flops chained, lengths 895 to 896, 1152 shift cycles
+    PASS utilization: 56.10% of the core (at most 70%)
+    PASS integration pair ff: setup and hold of every ring hop between abutted instances are met
+    FAIL views sdc: func ss hold: written 24.77 ps, source alone at ss 22.31 ps
+    PASS eco-locked-bench: 10 runs, 1 mismatched status beats, each with bit 4 alone, in the first status beat after a late framing error
+
+Both levels gave SIGNOFF PASS with the release bars. The record check
+found every figure of ``runs/signoff.csv`` again, release 1.1's (record-1.1)
+and the ECO's (eco-record), so the rows stand as recorded; the rebuilt
+check found release 1.1's LEF and both levels' timing models equal to the
+committed ones, so ``make views-commit`` and ``make eco-views-commit`` had
+nothing to change. Every own check passed on both layouts but the views'
+read-back of the written constraints on the ECO's, which failed as in
+eco-record and stands in ``signoff/pending``; ``make signoff`` therefore
+ended with an error. ``make eco-sdc-reference`` and ``make eco-picture`` on
+the same checkout gave the table of the section above and the cone
+picture below, byte for byte.
+
 Before and after
 ----------------
 

@@ -53,3 +53,4 @@ eco-record,eco_late_framing.rst,ae014f0 + late_framing,whole sign-off,58470,56.4
 record-1.2-clean-first,eco_late_framing.rst,ae014f0 + late_framing,whole sign-off,,,,,,,,,"make signoff --record on a clean checkout of 234a545, stopped by hand after the release's views; its sign-off process outlived the stop and wrote into the next clean checkout's release sign-off folder, whose run then refused the folder"
 record-1.2-clean,eco_late_framing.rst,ae014f0 + late_framing,whole sign-off,58470,56.4,0.0,7.1,0,0,9953,285.01 x 142.56,"make signoff --record on a clean checkout of b9f7d25: release level refused its folder (see record-1.2-clean-first); ECO level rebuilt from the checkout, SIGNOFF PASS, 29 passed (lock not applicable outside the workspace), rebuilt 3 of 3, figures equal to eco-record"
 eco-sdc-reference,eco_late_framing.rst,ae014f0 + late_framing,views,58470,,,,,,,,"make eco-sdc-reference on the working build of c9fe3ee: written constraints 2.46 ps from the source read alone at SS hold (both corners' register); SS-alone register within 1.92 ps in both modes; FF-alone register 6.59 ps off in shift setup at SS; the miss stays pending"
+release-1.2,eco_late_framing.rst,ae014f0 + late_framing,whole sign-off,58470,56.4,0.0,7.1,0,0,9953,285.01 x 142.56,"make signoff SIGNOFF_FLAGS=--release on a clean checkout of 1cb4382, 126 min on 8 threads: rau SIGNOFF PASS (30 passed, record 18 of 18) and rau_eco SIGNOFF PASS (31 passed, frozen 7 of 7, record 19 of 19); every own check passes on both layouts but the ECO views' read-back of the written constraints (2.46 ps against 2 ps, pending)"
