@@ -84,7 +84,7 @@ endif
 # the ECO's own checks read, so that the sign-off and the other checks still run.
 ECO_VIEWS        := $(ECO_BUILD)/views
 ECO_VIEW_FILES   := $(DESIGN_TOP).lef $(DESIGN_TOP)_ss.lib $(DESIGN_TOP)_ff.lib $(DESIGN_TOP).gds $(DESIGN_TOP).v \
-	$(DESIGN_TOP).spef $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc
+	$(DESIGN_TOP).spef $(foreach mode,func shift,$(foreach corner,ss ff,$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 ECO_VIEWS_FAILED := $(ECO_FLOW)/views/views_failed.txt
 eco-views: eco-final $(ECO_BASE_REPORTS)
 	@mkdir -p $(ECO_FLOW)/views && rm -f $(ECO_VIEWS_FAILED)

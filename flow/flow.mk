@@ -224,7 +224,7 @@ VOLTAGE_ff    := 0.77
 VIEW_STA      ?= sta
 VIEW_LEF      := $(VIEWS_DIR)/$(DESIGN_TOP).lef
 VIEW_LIBS     := $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib
-VIEW_SDCS     := $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc
+VIEW_SDCS     := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 VIEW_COPIES   := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).spef
 VIEW_REPORTS  := $(addprefix $(VIEWS_DIR)/reports/,engine_stages.txt engine_fanout.txt engine_loads.txt stages.txt corners.txt sdc_check.txt)
 COMMITTED_VIEWS := $(DESIGN_TOP).lef $(DESIGN_TOP)_ss.lib $(DESIGN_TOP)_ff.lib
@@ -281,29 +281,25 @@ $(VIEWS_DIR)/reports/corners.txt: $(VIEW_LIBS) scripts/views.py
 		--pin ring_out_valid --out $@
 
 # CONSTRAINTS
-# The measured port budgets are resolved with both corners loaded, as the register nearest the
-# mean arrival at each. The written constraints are then read alone at each corner, beside the
-# source ones, in sessions that run side by side.
+# One file for each mode and corner. The session that times the source constraints at a corner
+# alone writes them with the reference register that it measured there. Each written file is
+# then read alone at its corner, in sessions that run side by side.
 sdc_run = @mkdir -p $(SDC_FIGURES) && $(flow_env) $(2) $(VIEW_STA) -no_splash -exit flow/views_sdc.tcl \
 	> $(SDC_FIGURES)/$(1).log 2>&1 || { tail -20 $(SDC_FIGURES)/$(1).log; exit 1; }
 sdc_mode = $(word 1,$(subst _, ,$(1)))
 sdc_corner = $(word 2,$(subst _, ,$(1)))
-SDC_CHECK_FIGURES := $(foreach mode,func shift,$(SDC_FIGURES)/$(mode)_both.txt \
-	$(foreach corner,ss ff,$(SDC_FIGURES)/$(mode)_$(corner)_written.txt $(SDC_FIGURES)/$(mode)_$(corner)_source.txt))
+SDC_CHECK_FIGURES := $(foreach mode,func shift,$(foreach corner,ss ff,\
+	$(SDC_FIGURES)/$(mode)_$(corner)_written.txt $(SDC_FIGURES)/$(mode)_$(corner)_source.txt))
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc $(SDC_FIGURES)/%_both.txt: constraints/$(DESIGN_TOP)_%.sdc $(FINAL_NETLIST) \
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc $(SDC_FIGURES)/%_source.txt: $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_NETLIST) \
 		$(FINAL_SPEF) $(VIEW_HEADER_FILE) flow/views_sdc.tcl flow/setup.tcl
 	@mkdir -p $(VIEWS_DIR)
-	$(call sdc_run,$*_both,VIEW_SDC=$< VIEW_CORNERS="ss ff" VIEW_FIGURES=$(SDC_FIGURES)/$*_both.txt \
+	$(call sdc_run,$*_source,VIEW_SDC=constraints/$(DESIGN_TOP)_$(call sdc_mode,$*).sdc \
+		VIEW_CORNER=$(call sdc_corner,$*) VIEW_FIGURES=$(SDC_FIGURES)/$*_source.txt \
 		VIEW_RESOLVED=$(VIEWS_DIR)/$(DESIGN_TOP)_$*.sdc VIEW_HEADER="$$(cat $(VIEW_HEADER_FILE))")
 
-$(SDC_FIGURES)/%_written.txt: $(VIEW_SDCS) flow/views_sdc.tcl flow/setup.tcl
-	$(call sdc_run,$*_written,VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_TOP)_$(call sdc_mode,$*).sdc \
-		VIEW_CORNERS=$(call sdc_corner,$*) VIEW_FIGURES=$@)
-
-$(SDC_FIGURES)/%_source.txt: $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_NETLIST) $(FINAL_SPEF) flow/views_sdc.tcl flow/setup.tcl
-	$(call sdc_run,$*_source,VIEW_SDC=constraints/$(DESIGN_TOP)_$(call sdc_mode,$*).sdc \
-		VIEW_CORNERS=$(call sdc_corner,$*) VIEW_FIGURES=$@)
+$(SDC_FIGURES)/%_written.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc flow/views_sdc.tcl flow/setup.tcl
+	$(call sdc_run,$*_written,VIEW_SDC=$< VIEW_CORNER=$(call sdc_corner,$*) VIEW_FIGURES=$@)
 
 $(VIEWS_DIR)/reports/sdc_check.txt: FORCE
 	@$(MAKE) -s --no-print-directory -j $(THREADS) $(VIEW_SDCS) $(SDC_CHECK_FIGURES)
@@ -360,7 +356,8 @@ VIEWS_TEST := build/views_test
 views-test: $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR)/reports/sdc_check.txt $(VIEWS_DIR)/reports/stages.txt
 	@rm -rf $(VIEWS_TEST) && mkdir -p $(VIEWS_TEST)/figures
 	@awk '/^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS|DIEAREA) /; /^PINS /,/^END PINS/' $(FINAL_DEF) \
-		| sed '0,/+ PLACED ( 42 /s//+ PLACED ( 4242 /' > $(VIEWS_TEST)/moved_pin.def
+		| sed -E '0,/\+ (PLACED|FIXED) \( 42 /s//+ \1 ( 4242 /' > $(VIEWS_TEST)/moved_pin.def
+	@grep -q '( 4242 ' $(VIEWS_TEST)/moved_pin.def
 	$(call expect_failure,$(VIEWS_TEST)/lef.log,'placed as',$(PYTHON_EXE) scripts/views.py lef \
 		--raw $(VIEWS_RAW)/$(DESIGN_TOP).lef --def $(VIEWS_TEST)/moved_pin.def --tech $(TECH_LEF) \
 		--supply-layer $(SUPPLY_PIN_LAYER) --header test --out $(VIEWS_TEST)/rau.lef)
@@ -499,7 +496,8 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST) views macro-libs
 	@mkdir -p build/signoff && rm -f build/signoff/full.failed
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed
 	@$(MAKE) --no-print-directory -k check-async-flops check-vt check-scan-shift check-reset-x check-floorplan \
-		check-engine-pipeline check-clock-tree check-latency check-utilization check-integration STITCHED_NETLIST=$(FINAL_NETLIST)
+		check-engine-pipeline check-clock-tree check-latency check-utilization check-integration views-test \
+		STITCHED_NETLIST=$(FINAL_NETLIST)
 	@test ! -e build/signoff/full.failed
 
 # CHECKS

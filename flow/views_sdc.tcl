@@ -1,20 +1,9 @@
-set corners $::env(VIEW_CORNERS)
-if {[llength $corners] > 1} {
-    set timing_corners $corners
-} else {
-    set view_corner $corners
-}
+set view_corner $::env(VIEW_CORNER)
 source flow/setup.tcl
 
 read_verilog $::env(FINAL_NETLIST)
 link_design $::env(DESIGN_TOP)
-if {[llength $corners] > 1} {
-    foreach corner $corners {
-        read_spef -corner $corner $::env(FINAL_SPEF)
-    }
-} else {
-    read_spef $::env(FINAL_SPEF)
-}
+read_spef $::env(FINAL_SPEF)
 
 # CONSTRAINTS
 # The port budgets of the source constraints count from the mean register arrival, which they
@@ -27,15 +16,13 @@ if {[catch {read_constraints $::env(VIEW_SDC)} message]} {
 
 # FIGURES
 set figures [open $::env(VIEW_FIGURES) w]
-foreach corner $corners {
-    set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    puts $figures [format "%s setup %.2f hold %.2f" $corner [worst_slack -max {*}$options] [worst_slack -min {*}$options]]
-}
+puts $figures [format "%s setup %.2f hold %.2f" $view_corner [worst_slack -max] [worst_slack -min]]
 close $figures
 
 # LITERAL CONSTRAINTS
 # The sourced procedures are left out, and each measured budget is written with the reference
-# pin that the measurement chose, the register nearest the mean arrival at every corner loaded.
+# pin that the measurement chose at this corner. Registers of equal mean arrival differ in their
+# early and late arrivals from corner to corner, so each corner gets a file of its own.
 if {![info exists ::env(VIEW_RESOLVED)]} {
     exit 0
 }
@@ -46,6 +33,7 @@ set literal {}
 set resolved $::env(VIEW_RESOLVED).new
 set out [open $resolved w]
 puts $out "# $::env(VIEW_HEADER)"
+puts $out "# For the [string toupper $view_corner] corner only."
 foreach line $lines {
     if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
         continue
@@ -59,7 +47,7 @@ foreach line $lines {
         set pin_name [get_full_name $pin]
         dict set literal "{*}\$$name" "-clock $clock_name -reference_pin \[get_pins {$pin_name}\]"
         puts $out "# Port budgets count from $clock_name at $pin_name, the register nearest the mean"
-        puts $out "# clock arrival of the final layout at [join $corners { and }]. The clock is propagated on the built tree."
+        puts $out "# clock arrival of the final layout at [string toupper $view_corner]. The clock is propagated on the built tree."
         foreach propagated [all_clocks] {
             if {[get_property $propagated is_propagated]} {
                 puts $out "set_propagated_clock \[get_clocks [get_name $propagated]\]"

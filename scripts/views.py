@@ -272,30 +272,27 @@ def read_figures(path):
 
 def sdc_command(arguments):
     folder = Path(arguments.figures)
-    rows = ['mode   corner check   written   source_both   source_alone   written-alone']
+    rows = ['mode   corner check   written    source   written-source']
     failures = []
     for mode in arguments.modes:
-        both = read_figures(folder / f'{mode}_both.txt')
         for corner in arguments.corners:
             written = read_figures(folder / f'{mode}_{corner}_written.txt')
-            alone = read_figures(folder / f'{mode}_{corner}_source.txt')
+            source = read_figures(folder / f'{mode}_{corner}_source.txt')
             for check in ('setup', 'hold'):
                 key = (corner, check)
-                if key not in both or key not in written or key not in alone:
+                if key not in written or key not in source:
                     raise Failure(f'{mode} {corner} {check}: a figure is missing')
-                rows.append(f'{mode:6} {corner:6} {check:6} {written[key]:9.2f} {both[key]:13.2f} '
-                            f'{alone[key]:14.2f} {written[key] - alone[key]:14.2f}')
-                if abs(written[key] - both[key]) > 0.005:
+                rows.append(f'{mode:6} {corner:6} {check:6} {written[key]:9.2f} {source[key]:9.2f} '
+                            f'{written[key] - source[key]:16.2f}')
+                if abs(written[key] - source[key]) > arguments.bound_ps:
                     failures.append(f'{mode} {corner} {check}: written {written[key]:.2f} ps, '
-                                    f'source {both[key]:.2f} ps on the same reference register')
-                if abs(written[key] - alone[key]) > arguments.alone_ps:
-                    failures.append(f'{mode} {corner} {check}: written {written[key]:.2f} ps, '
-                                    f'source alone at {corner} {alone[key]:.2f} ps')
+                                    f'source {source[key]:.2f} ps')
     if failures:
         print('\n'.join(rows))
         raise Failure('; '.join(failures))
     Path(arguments.out).write_text('\n'.join(rows) + '\n')
-    print(f'PASS views sdc: the written constraints read back with the source figures, see {arguments.out}')
+    print(f'PASS views sdc: each written file reads back within {arguments.bound_ps:g} ps of the source '
+          f'constraints at its corner, see {arguments.out}')
 
 
 # STAGE TABLE
@@ -357,7 +354,7 @@ def main():
     sdc.add_argument('--figures', required=True)
     sdc.add_argument('--modes', nargs='+', required=True)
     sdc.add_argument('--corners', nargs='+', required=True)
-    sdc.add_argument('--alone-ps', type=float, default=2.0)
+    sdc.add_argument('--bound-ps', type=float, default=2.0)
     sdc.add_argument('--out', required=True)
 
     stages = commands.add_parser('stages', help='table of the stage summaries')
