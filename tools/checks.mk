@@ -265,8 +265,9 @@ INTEGRATION_DIR     = $(CHECKS_DIR)/integration
 INTEGRATION_VIEWS  ?= $(VIEWS_DIR)
 INTEGRATION_NETLIST = $(or $(wildcard $(INTEGRATION_VIEWS)/$(DESIGN_TOP).v),$(FINAL_NETLIST))
 INTEGRATION_SPEF    = $(or $(wildcard $(INTEGRATION_VIEWS)/$(DESIGN_TOP).spef),$(FINAL_SPEF))
-INTEGRATION_SDC     = $(or $(wildcard $(INTEGRATION_VIEWS)/$(DESIGN_TOP)_func.sdc),$(INTEGRATION_DIR)/$(DESIGN_TOP)_func.sdc)
-integration_env     = $(flow_env) VIEWS_DIR=$(INTEGRATION_VIEWS) INTEGRATION_SDC=$(INTEGRATION_SDC) \
+# integration_sdc and integration_env: corner
+integration_sdc     = $(if $(wildcard $(INTEGRATION_VIEWS)/$(DESIGN_TOP)_func_ss.sdc),$(INTEGRATION_VIEWS)/$(DESIGN_TOP)_func_$(1).sdc,$(INTEGRATION_DIR)/$(DESIGN_TOP)_func.sdc)
+integration_env     = $(flow_env) VIEWS_DIR=$(INTEGRATION_VIEWS) INTEGRATION_SDC=$(call integration_sdc,$(1)) \
 	BLOCK_NETLIST=$(INTEGRATION_NETLIST) BLOCK_SPEF=$(INTEGRATION_SPEF)
 integration_views   = $(PYTHON_EXE) checks/integration_views.py --top $(DESIGN_TOP) --def $(FINAL_DEF) \
 	--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(1)/$(DESIGN_TOP).lef --gds $(1)/$(DESIGN_TOP).gds
@@ -279,11 +280,11 @@ $(INTEGRATION_DIR)/$(DESIGN_TOP)_func.sdc: $(FUNC_SDC)
 	@! grep -q 'set_driving_cell .*\[get_ports clk\]' $@
 
 # integration_timing: folder, corner, side, views folder
-integration_timing = $(integration_env) VIEWS_DIR=$(4) CHECK_DIR=$(1) CHECK_CORNER=$(2) INTEGRATION_SIDE=$(3) \
+integration_timing = $(call integration_env,$(2)) VIEWS_DIR=$(4) CHECK_DIR=$(1) CHECK_CORNER=$(2) INTEGRATION_SIDE=$(3) \
 	$(CHECK_RUN) checks/integration.tcl
 
 # The views are built first when the check reads the project's own.
-integration_inputs  = $(filter $(INTEGRATION_DIR)/%,$(INTEGRATION_SDC)) $(if $(filter $(VIEWS_DIR),$(INTEGRATION_VIEWS)),views)
+integration_inputs  = $(filter $(INTEGRATION_DIR)/%,$(call integration_sdc,ss)) $(if $(filter $(VIEWS_DIR),$(INTEGRATION_VIEWS)),views)
 
 check-integration: $(integration_inputs)
 	@mkdir -p $(INTEGRATION_DIR)
@@ -296,7 +297,7 @@ check-integration: $(integration_inputs)
 				$(call integration_timing,$(INTEGRATION_DIR),$$corner,$$side,$(INTEGRATION_VIEWS))) || status=1; \
 		done; \
 		$(call layout_check,integration pair $$corner,$(INTEGRATION_DIR)/pair_$$corner.log,\
-			$(integration_env) CHECK_DIR=$(INTEGRATION_DIR) CHECK_CORNER=$$corner $(CHECK_RUN) checks/integration_pair.tcl) \
+			$(call integration_env,$$corner) CHECK_DIR=$(INTEGRATION_DIR) CHECK_CORNER=$$corner $(CHECK_RUN) checks/integration_pair.tcl) \
 			|| status=1; \
 	done; \
 	exit $$status
@@ -322,7 +323,7 @@ check-integration-test: $(integration_inputs)
 	$(call expect_failure,$(INTEGRATION_TEST)/liberty.log,'clock_to_output_max of ring_out_valid',\
 		$(call integration_timing,$(INTEGRATION_TEST),ss,model,$(INTEGRATION_TEST)/liberty))
 	$(call expect_failure,$(INTEGRATION_TEST)/liberty_pair.log,'setup slack of the valid hop',\
-		$(integration_env) VIEWS_DIR=$(INTEGRATION_TEST)/liberty CHECK_DIR=$(INTEGRATION_TEST) CHECK_CORNER=ss \
+		$(call integration_env,ss) VIEWS_DIR=$(INTEGRATION_TEST)/liberty CHECK_DIR=$(INTEGRATION_TEST) CHECK_CORNER=ss \
 		$(CHECK_RUN) checks/integration_pair.tcl)
 	$(call expect_failure,$(INTEGRATION_TEST)/lef.log,'pin ring_in_valid: ',\
 		$(call integration_views,$(INTEGRATION_TEST)/lef))
