@@ -156,11 +156,11 @@ eco-picture: $(ECO_PLACED_DEF)
 	@grep '^ECO cells' $(ECO_FINAL)/eco_picture.log
 
 # REFERENCE REGISTER STUDY
-# The written constraints name the register that both corners choose as nearest the mean clock
-# arrival; sign-off reads the source constraints one corner at a time, and each corner alone may
-# choose another register at the same midway arrival but a different early one. The study reads
-# the ECO's layout with the source constraints alone, and with the written ones naming each
-# corner's own choice, one corner a session. It judges nothing: see views.py sdc for the check.
+# Each corner alone may choose another register as nearest the mean clock arrival, at the same
+# midway arrival but a different early one, so the written constraints are one file a corner.
+# The study reads the ECO's layout at each corner with the source constraints alone and with the
+# file written for each corner, one corner a session. It judges nothing: see views.py sdc for the
+# check.
 .PHONY: eco-sdc-reference
 ECO_REF_DIR     := $(ECO_FLOW)/views/sdc_reference
 ECO_REF_MODES   := func shift
@@ -176,9 +176,9 @@ $(ECO_REF_DIR)/$(1)_$(2)_source.txt: constraints/$(DESIGN_TOP)_$(1).sdc $(ECO_RE
 	@mkdir -p $$(dir $$@)
 	@$$(call eco_ref_run,$$@,REF_CORNER=$(2) REF_SDC=$$< REF_OUT=$$@)
 endef
-# mode, corner read, and the corner whose own choice the written constraints then name
+# mode, corner read, and the corner whose written file is read, with its own choice put in again
 define eco_named_rule
-$(ECO_REF_DIR)/$(1)_$(2)_ref_$(3).txt: $(ECO_REF_DIR)/$(1)_$(3)_source.txt $(ECO_BUILD)/views_written/$(DESIGN_TOP)_$(1).sdc \
+$(ECO_REF_DIR)/$(1)_$(2)_ref_$(3).txt: $(ECO_REF_DIR)/$(1)_$(3)_source.txt $(ECO_BUILD)/views_written/$(DESIGN_TOP)_$(1)_$(3).sdc \
 		$(ECO_REF_INPUTS)
 	@$$(call eco_ref_run,$$@,REF_CORNER=$(2) REF_SDC=$$(word 2,$$^) REF_OUT=$$@ \
 		REF_PIN="$$$$(sed -n 's/^pick \([^ ]*\) .*/\1/p' $$<)")

@@ -2,9 +2,9 @@
 """Table of the reference register study of the ECO's hand-off constraints.
 
 For each mode and corner: slack with the source constraints read alone (sign-off's reading), with
-the written constraints as handed off (the register that both corners choose), and with the
-written constraints naming the register that each corner alone chooses; and the registers with
-their early and late clock arrival. The study judges nothing; it stops on a missing or unread file.
+the written file of that corner as handed off, and with the file written for each corner; and the
+registers with their early and late clock arrival. The study judges nothing; it stops on a missing
+or unread file.
 """
 import argparse
 import re
@@ -67,8 +67,8 @@ def main():
                 rows.append(f'{mode:6} {corner:6} {check:6} {alone[check]:8.2f} {written[check]:8.2f} {values} '
                             f'{written[check] - alone[check]:15.2f} {gaps}')
     text = '\n'.join(['registers chosen at one corner alone (clock arrivals at that corner)'] + picks
-                     + ['', 'slack in ps: source read alone, written as handed off, written with the register '
-                        'that each corner alone chooses', header] + rows) + '\n'
+                     + ['', 'slack in ps: source read alone, written file of this corner as handed off, file written '
+                        'for each corner', header] + rows) + '\n'
     Path(arguments.out).write_text(text)
     print(text, end='')
 

@@ -1,9 +1,9 @@
 # Reference register study of the ECO's hand-off constraints, one corner a session.
 # The source constraints count their port budgets from the register that sign-off's helper finds
-# nearest the mean clock arrival at the corners loaded; the written ones name one register for
-# both corners. Without REF_PIN this session reads the source constraints and prints the register
-# chosen at this corner alone, with its early and late arrival; with REF_PIN it reads the written
-# constraints with that register put in place of theirs. Either way it prints worst setup and hold.
+# nearest the mean clock arrival at the corners loaded; a written file names the register of its
+# own corner. Without REF_PIN this session reads the source constraints and prints the register
+# chosen at this corner alone, with its early and late arrival; with REF_PIN it reads a written
+# file with that register put in place of its own. Either way it prints worst setup and hold.
 set view_corner $::env(REF_CORNER)
 source flow/setup.tcl
 
