@@ -29,9 +29,16 @@ release 1.1's file, unchanged, and the top re-reads only these views:
 - the timing models, ``rau_eco_ss.lib`` and ``rau_eco_ff.lib``,
 - the netlist,
 - the SPEF,
-- the GDS.
+- the GDS,
+- the constraints, one file for each mode and corner.
 
-The abstract's size, pins and obstructions below hold for both releases.
+Release 1.2.1 changes neither level's layout. It writes the constraints
+as one file for each mode and corner (see below), so the top reads new
+constraints for both levels and the same LEF, models, netlist, SPEF and
+GDS. The header lines of the committed LEF and models name the new view
+sources; the files are otherwise byte for byte those of release 1.2.
+
+The abstract's size, pins and obstructions below hold for every release.
 The timing, clock and power figures below are release 1.1's. Release 1.2's
 own sign-off (run eco-record, and the release run release-1.2 on commit
 1cb4382 with the same figures) gives setup +56.4 ps at SS and hold +7.1 ps
@@ -39,7 +46,7 @@ at FF in both modes, register clock skew 17.5 ps, 25.59 mW on the
 workload and 0.91% of static drop, so the figures below hold for it
 within 0.2 ps and 0.01 mW. Its models lie within 10 ps of its flat timing
 at SS and FF, and every ring hop between two abutted instances meets setup
-and hold on them. The written functional constraints are release 1.1's.
+and hold on them.
 
 .. list-table::
    :header-rows: 1
@@ -63,9 +70,11 @@ and hold on them. The written functional constraints are release 1.1's.
    * - ``rau.spef``
      - parasitics of the final layout
      - the final stage's extraction
-   * - ``rau_func.sdc``, ``rau_shift.sdc``
-     - constraints of both modes with literal port budgets
-     - the source constraints resolved on the final layout
+   * - ``rau_func_ss.sdc``, ``rau_func_ff.sdc``, ``rau_shift_ss.sdc``,
+       ``rau_shift_ff.sdc``
+     - constraints of each mode for one corner, with literal port budgets
+     - the source constraints resolved on the final layout at that corner
+       alone
    * - ``reports/``
      - engine stage slack, engine fanout, stage table, view checks
      - the final stage's reports and ``scripts/views.py``
@@ -112,58 +121,93 @@ below 0.9 of the slow one.
      - 220.78
 
 The source constraints measure the port budgets from the mean clock
-arrival at the registers. The written ones hold the register that the
-measurement chose with both corners loaded, by name, as the reference pin
-of every port delay, with the clock propagated; nothing is sourced. The
-functional mode refers to
-``u_ring.u_fifo.g_entry[2].flit[203]$_DFF_P_/CLK`` and the shift mode to
-``u_softmax.stat_request_address[5]$_DFF_P_/CLK`` (release 1.1). Each written file is read alone into
-an sta session on the final netlist and SPEF, one corner a session, and its
-worst slack is compared with that of the source constraints read with both
-corners (it must be equal) and with each corner alone, as sign-off reads
-them. Read alone, the source constraints take the register nearest that
-corner's mean, so they may differ by the arrival between the two registers.
-The check allows 2 ps there.
+arrival at the registers, at the corner that is loaded. The written ones
+name, as the reference pin of every port delay, the register that this
+measurement chose on the final layout with that corner alone, with the
+clock propagated; nothing is sourced. The top reads the file of the mode
+and corner of each analysis view:
 
-.. list-table:: Worst slack in ps, release 1.1 layout
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis view
+     - File
+   * - functional, SS 0.63 V 100 C (setup and hold)
+     - ``rau_func_ss.sdc``
+   * - functional, FF 0.77 V 0 C (setup and hold)
+     - ``rau_func_ff.sdc``
+   * - scan shift, SS
+     - ``rau_shift_ss.sdc``
+   * - scan shift, FF
+     - ``rau_shift_ff.sdc``
+
+There is one file a corner because the register nearest the mean arrival
+is not the same at each corner, and two registers of equal mean arrival
+can differ in their early and late arrivals. Release 1.2's layout shows
+it. There ``u_ring.u_fifo.g_entry[2].flit[203]`` and
+``u_ring.u_fifo.g_entry[9].flit[237]`` both lie 245.4 ps from the clock
+port at SS, midway between early and late, but their early arrivals are
+226.86 and 224.40 ps. The input hold budgets count from the early arrival.
+A single file for both corners named the first, which both corners loaded
+together choose, and read 2.46 ps more hold at SS than the source
+constraints with SS alone, which choose the second (run
+eco-sdc-reference).
+
+Each written file is read alone into an sta session on the final netlist
+and SPEF at its own corner, and its worst setup and hold slack are
+compared with those of the source constraints read at that corner alone,
+as sign-off reads them. The check allows 2 ps. On both levels every figure
+is equal (run release-1.2.1). The reference registers are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 1.1 layout (``rau``)
+     - Release 1.2 layout (``rau_eco``)
+   * - ``rau_func_ss.sdc``
+     - ``u_qk.g_group[1].stage1_coarse[1][12]``
+     - ``u_ring.u_fifo.g_entry[9].flit[237]``
+   * - ``rau_func_ff.sdc``
+     - ``u_merge.u_log_scale.stage1_exponent[8]``
+     - ``u_pv.g_group[1].stage1_coarse[2][0]``
+   * - ``rau_shift_ss.sdc``
+     - ``u_sched.q_read_address[7]``
+     - ``u_merge.input_valid``
+   * - ``rau_shift_ff.sdc``
+     - ``u_merge.lse_valid[1]``
+     - ``u_merge.lse_valid[3]``
+
+.. list-table:: Worst slack in ps, written file against source constraints at its corner
    :header-rows: 1
 
    * - Mode, corner, check
-     - Written
-     - Source, both corners
-     - Source, one corner
+     - ``rau``
+     - ``rau_eco``
    * - func SS setup
      - 50.37
      - 50.37
-     - 50.37
    * - func SS hold
-     - 24.77
-     - 24.77
      - 23.27
+     - 22.31
    * - func FF setup
-     - 230.30
-     - 230.30
      - 229.52
+     - 229.60
    * - func FF hold
-     - 8.96
-     - 8.96
      - 8.27
+     - 8.44
    * - shift SS setup
-     - 6258.36
-     - 6258.36
      - 6257.80
+     - 6252.67
    * - shift SS hold
      - 33.11
-     - 33.11
-     - 33.11
+     - 38.67
    * - shift FF setup
-     - 6628.77
-     - 6628.77
      - 6629.18
+     - 6626.02
    * - shift FF hold
      - 12.45
-     - 12.45
-     - 12.45
+     - 12.43
 
 ``reports/engine_stages.txt`` gives the worst setup slack of each engine
 stage on the final layout, ``reports/engine_loads.txt`` the load count of
