@@ -20,24 +20,38 @@
  
    // Host out
    int             host_out_stall;
-@@ -147,6 +148,16 @@
+@@ -147,6 +148,30 @@
    endclass
    pass_result     expected_results[$];
  
-+  // Late framing errors whose report is free between two status beats
++  // Late framing errors and the status beats that may report them
++  typedef enum int {
++    BETWEEN_NEAR_DRAIN,                 // between passes, around a drain start
++    BETWEEN_HELD_STATUS,                // between passes, status beat held on host_out
++    IN_PASS_DRAIN_START,                // in pass N, in the cycle of its drain start
++    IN_PASS_HELD_STATUS,                // in pass N, its status beat held on host_out
++    IN_PASS_AFTER_STATUS,               // in pass N, its status beat taken
++    LATE_POINTS
++  } late_point_t;
++
 +  typedef struct {
-+    int     pass;       // first pass whose status beat may carry it
-+    longint sent;       // edge at which its flit was queued
-+    bit     reported;
++    int          pass;       // first pass whose status beat may carry it
++    longint      sent;       // edge at which its flit was queued
++    bit          reported;
++    bit          in_pass;    // that beat carries it in bit 1, as a damaged pass
++    bit          first_free; // that beat may carry it at all
++    late_point_t point;
 +  } free_report_t;
 +  free_report_t   free_reports[$];
-+  int             free_first_reports;   // free reports found in their first beat
-+  int             free_second_reports;
++  int             first_reports[LATE_POINTS];   // reported in the first beat that may carry it
++  int             second_reports[LATE_POINTS];
++  longint         status_shown[int];            // edge at which a pass's status beat showed on host_out
++  longint         status_lead;                  // from an error in a drain start's cycle to the status beat
 +
    // Ring-in observations
    longint         tile_start_edges[$];
    longint         timed_edges[$];
-@@ -314,6 +325,9 @@
+@@ -314,6 +339,9 @@
          end
          beats_taken++;
          q_taken_edge = edge_count;
@@ -47,7 +61,17 @@
        end
        if (q_beats.size() != 0 && !(host_in_stall != 0 && random.chance(host_in_stall))) begin
          host_in_valid <= 1'b1;
-@@ -389,8 +403,8 @@
+@@ -329,6 +357,9 @@
+           fail("host_out_valid fell or host_out_data changed before the beat was taken");
+         end
+       end
++      if (host_out_valid === 1'b1 && !reset_now && !host_out_pending && result_count == 0) begin
++        status_shown[passes_checked] = edge_count;
++      end
+       host_out_pending = 0;
+       if (host_out_valid === 1'b1 && !reset_now) begin
+         if (host_out_ready) begin
+@@ -389,8 +420,8 @@
    // RESULTS
    function automatic string beat_text(int index, logic [127:0] beat);
      if (index == 0) begin
@@ -58,34 +82,70 @@
      end
      if (index <= 512) begin
        return $sformatf("query %0d dims %0d-%0d", (index - 1) / 8, 8 * ((index - 1) % 8),
-@@ -415,6 +429,34 @@
+@@ -399,6 +430,19 @@
+     return $sformatf("lse of queries %0d-%0d", 4 * (index - 513), 4 * (index - 513) + 3);
+   endfunction
+ 
++  // Results of a pass whose framing error came before its drain started
++  function automatic void damage_results(pass_result expected);
++    logic [127:0] status;
++    status = '0;
++    status[1] = 1'b1;
++    status[4] = expected.beats[0][4];
++    status[63:48] = expected.beats[0][63:48];
++    foreach (expected.beats[i]) begin
++      expected.beats[i] = '0;
++    end
++    expected.beats[0] = status;
++  endfunction
++
+   function automatic void collect_beat(logic [127:0] beat);
+     pass_result expected;
+     int         shown;
+@@ -415,6 +459,50 @@
        return;
      end
      expected = expected_results.pop_front();
 +
 +    // A late error found between a drain start and the taking of its status
-+    // beat is reported by that beat or by the next one, and by exactly one
++    // beat is reported by that beat or by the next one, and by exactly one.
++    // An error in pass N that N's own beat reports makes N a damaged pass.
 +    for (int i = free_reports.size() - 1; i >= 0; i--) begin
-+      if (free_reports[i].pass != passes_checked && free_reports[i].pass + 1 != passes_checked) begin
-+        continue;
-+      end
-+      if (expected.beats[0][4]) begin
-+        fail($sformatf("pass %0d: a free late error report falls on a beat that already reports one",
-+                       passes_checked));
-+      end else if (free_reports[i].pass == passes_checked) begin
-+        if (result_beats[0][4]) begin
++      if (free_reports[i].pass == passes_checked) begin
++        if (!free_reports[i].first_free) begin
++          continue;
++        end
++        if (free_reports[i].in_pass) begin
++          if (result_beats[0][1] && !expected.beats[0][1]) begin
++            free_reports[i].reported = 1;
++            damage_results(expected);
++          end
++        end else if (expected.beats[0][4]) begin
++          fail($sformatf("pass %0d: a free late error report falls on a beat that already reports one",
++                         passes_checked));
++        end else if (result_beats[0][4]) begin
 +          free_reports[i].reported = 1;
-+          free_first_reports++;
 +          expected.beats[0][4] = 1;
++        end
++        if (free_reports[i].reported) begin
++          first_reports[free_reports[i].point]++;
 +          note($sformatf("late error queued at edge %0d reported in pass %0d", free_reports[i].sent,
 +                         passes_checked));
 +        end
-+      end else begin
++      end else if (free_reports[i].pass + 1 == passes_checked) begin
 +        if (!free_reports[i].reported) begin
-+          free_second_reports++;
-+          expected.beats[0][4] = 1;
-+          note($sformatf("late error queued at edge %0d reported in pass %0d", free_reports[i].sent,
-+                         passes_checked));
++          if (expected.beats[0][4]) begin
++            fail($sformatf("pass %0d: a free late error report falls on a beat that already reports one",
++                           passes_checked));
++          end else if (!result_beats[0][4]) begin
++            fail($sformatf("pass %0d: late error queued at edge %0d reported by no status beat",
++                           passes_checked, free_reports[i].sent));
++          end else begin
++            second_reports[free_reports[i].point]++;
++            expected.beats[0][4] = 1;
++            note($sformatf("late error queued at edge %0d reported in pass %0d", free_reports[i].sent,
++                           passes_checked));
++          end
 +        end
 +        free_reports.delete(i);
 +      end
@@ -93,7 +153,7 @@
      shown = 0;
      wrong = 0;
      for (int i = 0; i < 529; i++) begin
-@@ -587,7 +629,8 @@
+@@ -587,7 +675,8 @@
    endfunction
  
    // Queues the tile with count flits from first left out. An error that
@@ -103,7 +163,7 @@
    function automatic void send_damaged_tile(int first, int count, bit reported = 1);
      flit_t flit;
      for (int i = 0; i < 256; i++) begin
-@@ -740,6 +783,7 @@
+@@ -740,6 +829,7 @@
      pass_tiles = 0;
      next_config_present = 0;
      passes_expected = passes_checked;
@@ -111,7 +171,7 @@
      q_beats.delete();
      sender.marks_sent = 0;
      foreach (sender.pending[i]) begin
-@@ -804,6 +848,9 @@
+@@ -804,6 +894,9 @@
      if (expected_results.size() != 0 || result_count != 0) begin
        fail($sformatf("%0d passes and %0d beats left over", expected_results.size(), result_count));
      end
@@ -121,7 +181,7 @@
      $display("summary: %0d passes checked, %0d flits forwarded, %0d edges", passes_checked,
               monitor.forwarded, edge_count);
      foreach (fail_kinds[kind]) begin
-@@ -1221,6 +1268,7 @@
+@@ -1221,6 +1314,7 @@
      position = sender.pending.size() + 77;
      send_damaged_tile(77, 1, 0);
      sender.pending[position].timed = 1;
@@ -129,7 +189,7 @@
      send_random_tiles(1);
      end_pass();
      run_pass(single_step(2300), 3, 9);
-@@ -1500,6 +1548,194 @@
+@@ -1500,6 +1594,339 @@
      finish(1000);
    endtask
  
@@ -149,12 +209,28 @@
 +  endfunction
 +
 +  task automatic test_late();
-+    watchdog_edges = 120000;
++    watchdog_edges = 200000;
 +    late_at_drain_start();
 +    late_held_status();
++    late_in_pass();
 +    late_reset();
++    wait_results(20000);
++    late_outcomes();
 +    finish(1000);
 +  endtask
++
++  function automatic void late_outcomes();
++    string where[LATE_POINTS];
++    where[BETWEEN_NEAR_DRAIN] = "between passes near a drain start";
++    where[BETWEEN_HELD_STATUS] = "between passes while a status beat is held";
++    where[IN_PASS_DRAIN_START] = "in pass N in its drain start's cycle";
++    where[IN_PASS_HELD_STATUS] = "in pass N while its status beat is held";
++    where[IN_PASS_AFTER_STATUS] = "in pass N after its status beat is taken";
++    for (int point = 0; point < LATE_POINTS; point++) begin
++      $display("late framing outcomes, error %s: %0d in bit %0d of pass N, %0d in bit 4 of pass N+1",
++               where[point], first_reports[point], point >= IN_PASS_DRAIN_START ? 1 : 4, second_reports[point]);
++    end
++  endfunction
 +
 +  // The last Q beat of a masked pass is held back until the pass has ended,
 +  // so that taking it starts the drain. A tile flit between passes comes at
@@ -163,19 +239,31 @@
 +  // error, which first happens for an error in the cycle of the drain start.
 +  task automatic late_at_drain_start();
 +    int     first;
-+    int     first_reports;
-+    int     second_reports;
++    int     first_before;
++    int     second_before;
++    int     last_pass;
++    longint last_arrival;
 +    longint limit;
 +    longint shard_edge;
 +    bit     after_status;
 +    after_status = 0;
-+    first_reports = free_first_reports;
-+    second_reports = free_second_reports;
++    last_pass = -1;
++    first_before = first_reports[BETWEEN_NEAR_DRAIN];
++    second_before = second_reports[BETWEEN_NEAR_DRAIN];
 +    for (int offset = -1; offset <= 16 && !after_status; offset++) begin
 +      wait_results(20000);
-+      if (free_first_reports > first_reports && free_second_reports > second_reports) begin
++      if (first_reports[BETWEEN_NEAR_DRAIN] > first_before
++          && second_reports[BETWEEN_NEAR_DRAIN] > second_before) begin
 +        note($sformatf("an error %0d cycles after the last Q beat is the first one reported in the next pass",
 +                       offset - 1));
++
++        // That error came in the drain start's cycle, so the status beat
++        // of any pass shows this many cycles after such an error.
++        if (last_pass >= 0 && status_shown.exists(last_pass)) begin
++          status_lead = status_shown[last_pass] - last_arrival;
++          note($sformatf("status beat of pass %0d on host_out %0d cycles after that error", last_pass,
++                         status_lead));
++        end
 +        break;
 +      end
 +      timed_edges.delete();
@@ -214,7 +302,8 @@
 +        if (after_status) begin
 +          model.framing_error_between_passes();
 +        end else begin
-+          free_reports.push_back('{pass: first, sent: edge_count, reported: 0});
++          free_reports.push_back('{pass: first, sent: edge_count, reported: 0, in_pass: 0, first_free: 1,
++                                   point: BETWEEN_NEAR_DRAIN});
 +        end
 +      end
 +      run_pass(masked_pass(), 3, 9);
@@ -231,10 +320,12 @@
 +        if (offset < 0 && timed_edges[0] >= shard_taken_edge) begin
 +          fail("tile flit meant to come before the last Q beat came after it");
 +        end
++        last_pass = first;
++        last_arrival = timed_edges[0];
 +      end
 +    end
 +    wait_results(20000);
-+    if (!after_status && free_second_reports == second_reports) begin
++    if (!after_status && second_reports[BETWEEN_NEAR_DRAIN] == second_before) begin
 +      fail("no tile flit between passes was reported in the next pass");
 +    end
 +  endtask
@@ -261,7 +352,8 @@
 +    end
 +    timed_edges.delete();
 +    send_stray_flit();
-+    free_reports.push_back('{pass: first, sent: edge_count, reported: 0});
++    free_reports.push_back('{pass: first, sent: edge_count, reported: 0, in_pass: 0, first_free: 1,
++                             point: BETWEEN_HELD_STATUS});
 +    wait_timed(1, 200);
 +    wait_edges(50);
 +    if (status_seen(first) || host_out_valid !== 1'b1) begin
@@ -291,6 +383,119 @@
 +    send_random_tiles(1);
 +    end_pass();
 +    wait_results(40000);
++  endtask
++
++  // LATE FRAMING ERRORS INSIDE A PASS
++  // Pass N computes one step and masks its second tile, which is held back
++  // until the drain has started, then sent with its first flit lost. The
++  // value flit that comes first is a framing error where a tile start must
++  // come, so it damages pass N unless the status of N is already captured.
++  task automatic late_in_pass();
++    int     index;
++    longint tile_edge;
++    longint queued;
++    longint arrival;
++    longint step_lead;     // from the computed tile's last flit to the status beat
++    longint send_lead;     // from queuing a flit to its arrival
++    longint target;
++    longint limit;
++
++    // Status beat held on host_out
++    note("framing error in pass N while its status beat is held");
++    start_step_pass(2600, index, tile_edge);
++    host_out_hold_until = watchdog_edges;
++    limit = edge_count + 262144 / LANES + 4000;
++    while (!status_shown.exists(index) && edge_count < limit) begin
++      next_edge();
++    end
++    if (!status_shown.exists(index) || status_seen(index)) begin
++      fail($sformatf("no status beat of pass %0d held on host_out", index));
++      host_out_hold_until = 0;
++      return;
++    end
++    step_lead = status_shown[index] - tile_edge;
++    send_late_tile(index, IN_PASS_HELD_STATUS, 1, queued, arrival);
++    send_lead = arrival - queued;
++    wait_edges(20);
++    if (status_seen(index) || host_out_valid !== 1'b1) begin
++      fail("status beat gone from host_out while host_out_ready was low");
++    end
++    host_out_hold_until = 0;
++
++    // Status beat taken, drain still running
++    note("framing error in pass N after its status beat is taken");
++    start_step_pass(2700, index, tile_edge);
++    wait_status(index, 262144 / LANES + 4000);
++    send_late_tile(index, IN_PASS_AFTER_STATUS, 0, queued, arrival);
++    if (passes_checked != index) begin
++      fail($sformatf("pass %0d drained before its late error arrived", index));
++    end
++
++    // The drain start's cycle is not seen at the ports. It lies as many
++    // cycles ahead of the status beat as the first error between passes
++    // that went to the next pass, and this pass shape shows its status beat
++    // as long after its computed tile as the held-beat pass did.
++    note("framing error in pass N in its drain start's cycle");
++    if (status_lead < 0) begin
++      fail("no drain start's cycle known from errors between passes");
++      return;
++    end
++    start_step_pass(2800, index, tile_edge);
++    target = tile_edge + step_lead - status_lead;
++    if (target < tile_edge + 262144 / LANES) begin
++      fail($sformatf("drain start expected at edge %0d, within a step time of the computed tile at edge %0d",
++                     target, tile_edge));
++    end
++    while (edge_count < target - send_lead) begin
++      next_edge();
++    end
++    send_late_tile(index, IN_PASS_DRAIN_START, 1, queued, arrival);
++    wait_status(index, 5000);
++    if (!status_shown.exists(index) || status_shown[index] - arrival != status_lead) begin
++      fail($sformatf("framing error at edge %0d is not in the drain start's cycle of pass %0d", arrival,
++                     index));
++    end
++  endtask
++
++  // Pass N with one computed step. Its tile follows the whole shard, so
++  // that the step starts when the tile is in.
++  task automatic start_step_pass(int query_base, output int index, output longint tile_edge);
++    longint limit;
++    wait_results(40000);
++    timed_edges.delete();
++    random_shard(3, 9);
++    load_shard();
++    send_config(single_step(query_base), 0);
++    start_pass();
++    index = passes_expected;
++    limit = edge_count + 2000;
++    while (q_beats.size() != 0 && edge_count < limit) begin
++      next_edge();
++    end
++    random_tile(3, 9);
++    send_tile();
++    sender.pending[sender.pending.size() - 1].timed = 1;
++    wait_timed(1, 2000);
++    tile_edge = timed_edges.size() != 0 ? timed_edges[0] : -1;
++    note($sformatf("computed tile of pass %0d in at edge %0d", index, tile_edge));
++  endtask
++
++  // The masked tile of pass N without its first flit, and the end of N
++  task automatic send_late_tile(int index, late_point_t point, bit first_free, output longint queued,
++                                output longint arrival);
++    int position;
++    timed_edges.delete();
++    random_tile(3, 9);
++    position = sender.pending.size();
++    send_damaged_tile(0, 1, 0);
++    sender.pending[position].timed = 1;
++    queued = edge_count;
++    free_reports.push_back('{pass: index, sent: queued, reported: 0, in_pass: 1, first_free: first_free,
++                             point: point});
++    end_pass();
++    wait_timed(1, 200);
++    arrival = timed_edges.size() != 0 ? timed_edges[0] : -1;
++    note($sformatf("framing error in pass %0d in at edge %0d", index, arrival));
 +  endtask
 +
 +  // A tile flit between passes after a status beat is reported in the next
@@ -324,7 +529,7 @@
    task automatic run_test();
      case (test_name)
        "basic": test_basic();
-@@ -1512,6 +1748,7 @@
+@@ -1512,6 +1939,7 @@
        "wrap": test_wrap();
        "passes": test_passes();
        "workload": test_workload();
@@ -332,13 +537,16 @@
        default: begin
          $display("BENCH FAIL unknown test %s", test_name);
          $finish(0);
-@@ -1554,6 +1791,9 @@
+@@ -1554,6 +1982,12 @@
      host_in_stall = 0;
      beats_taken = 0;
      q_taken_edge = -10;
 +    shard_taken_edge = -1;
-+    free_first_reports = 0;
-+    free_second_reports = 0;
++    status_lead = -1;
++    foreach (first_reports[i]) begin
++      first_reports[i] = 0;
++      second_reports[i] = 0;
++    end
      host_out_stall = 0;
      host_out_hold_until = 0;
      host_out_stop_at = 64'h7FFF_FFFF_FFFF_FFFF;
