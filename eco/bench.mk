@@ -42,3 +42,34 @@ define locked_judge_fails
 		echo "FAIL eco-locked-bench-test: the judge failed the $(3) input for another reason, see $(LOCKED_TEST)/$(3).log"; exit 1; }
 	@grep -m 1 -e $(4) $(LOCKED_TEST)/$(3).log
 endef
+
+# LATE RUN WITHOUT THE DRAIN START'S TERM
+# A scratch copy of the patched RTL, whose flag leaves out the drain start's cycle, runs only run
+# late. The error inside a pass in that cycle then reaches no status beat, and the run must fail
+# on it and on nothing else.
+LATE_TEST := $(ECO_BUILD)/late_test
+LATE_LOST := reported by no
+
+.PHONY: eco-late-bench-test
+eco-late-bench-test: $(ECO_DESIGN) macro-libs
+	@rm -rf $(LATE_TEST) && mkdir -p $(LATE_TEST) && cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(LATE_TEST)
+	@sed -i 's/((draining || drain_go) \&\& drain_pass/(draining \&\& drain_pass/' $(LATE_TEST)/rtl/rau_scheduler.sv
+	@! cmp -s $(ECO_SOURCE)/rtl/rau_scheduler.sv $(LATE_TEST)/rtl/rau_scheduler.sv \
+		|| { echo "FAIL eco-late-bench-test: could not run: the flag's drain start term was not found"; exit 1; }
+	@sed -e 's#"$(ECO_SOURCE)/#"$(LATE_TEST)/#' -e '/"+test=/{/"+test=late"/!d;}' $(ECO_DESIGN) > $(LATE_TEST)/design.json
+	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["bench"]["plusargs"] != ["+test=late"])' \
+		$(LATE_TEST)/design.json || { echo "FAIL eco-late-bench-test: could not run: run late alone not kept"; exit 1; }
+	@sed -e '1,/^\[/{s#^name = .*#name = "rau_eco_late_test"#;s#^design = .*#design = "$(LATE_TEST)/design.json"#;}' \
+		signoff/$(DESIGN_TOP)_eco.toml > $(LATE_TEST)/rau_late_test.toml
+	@grep -q '^design = "$(LATE_TEST)/design.json"' $(LATE_TEST)/rau_late_test.toml \
+		|| { echo "FAIL eco-late-bench-test: could not run: no design key in signoff/$(DESIGN_TOP)_eco.toml"; exit 1; }
+	@signoff run $(LATE_TEST)/rau_late_test.toml --only bench -j 4 --out $(LATE_TEST)/signoff \
+		> $(LATE_TEST)/signoff.log 2>&1 || true
+	@log=$(LATE_TEST)/signoff/bench/run.test=late.log; \
+	test -f $$log || { echo "FAIL eco-late-bench-test: could not run: $$log is missing"; exit 1; }; \
+	grep -q '^BENCH FAIL (' $$log || { echo "FAIL eco-late-bench-test: run late did not fail, see $$log"; exit 1; }; \
+	grep -q '$(LATE_LOST)' $$log || { echo "FAIL eco-late-bench-test: run late failed for another reason, see $$log"; exit 1; }; \
+	! grep '^failures of one kind' $$log | grep -v -q '$(LATE_LOST)' \
+		|| { echo "FAIL eco-late-bench-test: run late failed for another reason too, see $$log"; exit 1; }; \
+	grep -m 1 '$(LATE_LOST)' $$log
+	@echo "PASS eco-late-bench-test: run late fails on the patched RTL without the drain start's term of the late flag"
