@@ -26,13 +26,14 @@ else
 -include eco/eco.mk
 endif
 
-.PHONY: help ci rtl-checks signoff tables views clean
+.PHONY: help ci rtl-checks signoff tables views layout-digest clean
 
 help:
 	@echo "make ci            what CI runs: lock, design, bench and mutants; flow to global placement; equivalence; early sign-off; floorplan check"
 	@echo "make signoff       whole rebuild to GDS of release 1.1 and of its ECO, then the sign-off command and the project's own checks on each"
 	@echo "make model         the ring link protocol models (outside CI)"
 	@echo "make views         hand-off views: GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC"
+	@echo "make layout-digest each level's final DEF and GDS by digest, the GDS without its dates"
 	@echo "make power-report  power by cell group and the clock network's power, from a sign-off run (SIGNOFF_RUN)"
 
 # GENERATED TABLES
@@ -48,6 +49,11 @@ ci:
 rtl-checks: macro-libs
 	mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rtl
+
+# The final DEF of each level by SHA-256, and its GDS by a digest without the merge's dates.
+layout-digest:
+	@python3 scripts/layout_digest.py --def $(FINAL_DEF) $(ECO_FINAL)/$(DESIGN_TOP).def \
+		--gds $(FINAL_GDS) $(ECO_FINAL)/$(DESIGN_TOP).gds
 
 clean:
 	rm -rf $(BUILD)/*
