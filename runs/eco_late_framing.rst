@@ -352,13 +352,6 @@ one that fails. The locked bench on the patched RTL passes its judge.
 Not checked
 -----------
 
-* An error inside a pass that lands exactly in the drain start's cycle,
-  which the flag's ``drain_go`` term covers, is not driven by the bench;
-  the cycle is swept only for errors between passes, since each point
-  inside a pass costs one computed step.
-* An error inside a pass in the free window (after the drain start,
-  before beat 0 is taken) is not driven either; the back-pressure case
-  uses an error between passes.
 * The stage's retry of a detailed route that stops on an untouched net
   was never triggered.
 

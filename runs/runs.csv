@@ -54,3 +54,6 @@ record-1.2-clean-first,eco_late_framing.rst,ae014f0 + late_framing,whole sign-of
 record-1.2-clean,eco_late_framing.rst,ae014f0 + late_framing,whole sign-off,58470,56.4,0.0,7.1,0,0,9953,285.01 x 142.56,"make signoff --record on a clean checkout of b9f7d25: release level refused its folder (see record-1.2-clean-first); ECO level rebuilt from the checkout, SIGNOFF PASS, 29 passed (lock not applicable outside the workspace), rebuilt 3 of 3, figures equal to eco-record"
 eco-sdc-reference,eco_late_framing.rst,ae014f0 + late_framing,views,58470,,,,,,,,"make eco-sdc-reference on the working build of c9fe3ee: written constraints 2.46 ps from the source read alone at SS hold (both corners' register); SS-alone register within 1.92 ps in both modes; FF-alone register 6.59 ps off in shift setup at SS; the miss stays pending"
 release-1.2,eco_late_framing.rst,ae014f0 + late_framing,whole sign-off,58470,56.4,0.0,7.1,0,0,9953,285.01 x 142.56,"make signoff SIGNOFF_FLAGS=--release on a clean checkout of 1cb4382, 126 min on 8 threads: rau SIGNOFF PASS (30 passed, record 18 of 18) and rau_eco SIGNOFF PASS (31 passed, frozen 7 of 7, record 19 of 19); every own check passes on both layouts but the ECO views' read-back of the written constraints (2.46 ps against 2 ps, pending)"
+views-1.2.1,release_1_2_1.rst,ae014f0 + late_framing,views,58470,,,,,,,,"make views and make eco-views on the working build of 3c88169: one constraints file for each mode and corner; every written file reads 0.00 ps from the source constraints at its corner on both levels (release 1.2: 1.50 ps on rau and 2.46 ps on rau_eco at func SS hold)"
+late-inpass,release_1_2_1.rst,ae014f0 + late_framing,bench,,,,,,,,,"run late with three in-pass framing error cases, on the patched RTL and the ECO's final netlist (the simulator, four starts) with the bench patch of fd6c18e: each reported by one beat, all in bit 4 of N+1; FIGURE lines unchanged; make eco-late-bench-test fails run late without drain_go (one error, reported by no status beat)"
+release-1.2.1,release_1_2_1.rst,ae014f0 + late_framing,whole sign-off,58470,56.4,0.0,7.1,0,0,9953,285.01 x 142.56,"make signoff SIGNOFF_FLAGS=--release on a clean checkout of fd6c18e, 127 min on 8 threads, exit 0: rau SIGNOFF PASS (30 passed, record 18 of 18) and rau_eco SIGNOFF PASS (31 passed, frozen 7 of 7, gatesim 22 of 22, record 19 of 19); every own check passes on both layouts; final DEF and GDS of both levels equal release 1.2's"
