@@ -66,6 +66,14 @@ foreach {term buffer} [macro_clock_branches] {
               [expr {$target + $macro_clock_lead - [pin_arrival $pin ss]}]]
 }
 
+# SETUP REPAIR
+# A level that closes its clock with little to spare mends the last setup misses on the extracted
+# wires, by sizing and flavour alone, so that the rest of the placement stays.
+if {[info exists eco_setup_margin]} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_cell_moves
+    puts [format "setup repair: %.1f ps" [worst_slack -max]]
+}
+
 # HOLD MARGIN
 # A block needs a few ps in hand for the top, whose flat timing reads hold inside a block 4 to
 # 6 ps worse. Global route repairs hold with the estimate's spread on top of this margin, so only

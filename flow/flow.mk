@@ -2,6 +2,9 @@
 DESIGN_TOP   ?= rau
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 FUNC_SDC     := constraints/rau_func.sdc
+SHIFT_SDC    := constraints/rau_shift.sdc
+# A level's own values for the layout scripts, sourced after flow/settings.tcl; none for release 1.1.
+LEVEL_SETTINGS ?=
 SYNTH_DIR    ?= build/synth
 FLOW_DIR     ?= build/flow
 
@@ -20,6 +23,7 @@ SLOW_LIBS    := $(call corner_libs,SS)
 FAST_LIBS    := $(call corner_libs,FF)
 TYPICAL_LIBS := $(call corner_libs,TT)
 SIGNOFF_DIR  ?= /opt/signoff
+SIGNOFF_TOML ?= signoff/$(DESIGN_TOP).toml
 PYTHON_EXE   ?= python3
 
 # SIGN-OFF MACRO VIEWS
@@ -87,7 +91,8 @@ flow_env = DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TEC
 	PLACE_NETLIST=$(PLACE_NETLIST) CTS_ODB=$(CTS_ODB) CTS_DEF=$(CTS_DEF) CTS_NETLIST=$(CTS_NETLIST) \
 	GRT_ODB=$(GRT_ODB) GRT_DEF=$(GRT_DEF) ROUTE_ODB=$(ROUTE_ODB) ROUTE_DEF=$(ROUTE_DEF) ECO_ODB=$(ECO_ODB) \
 	FINAL_ODB=$(FINAL_ODB) FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) \
-	TREE_OPTIONS="$(TREE_OPTIONS)" HOLD_OPTIONS="$(HOLD_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
+	TREE_OPTIONS="$(TREE_OPTIONS)" HOLD_OPTIONS="$(HOLD_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
+	LEVEL_SETTINGS=$(LEVEL_SETTINGS)
 
 # STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a
@@ -111,7 +116,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 synth: $(SYNTH_NETLIST)
 
 # FLOORPLAN
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/macro_check.tcl
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/macro_check.tcl $(LEVEL_SETTINGS)
 
 $(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) FORCE
 	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(MACRO_LIBS)")
@@ -122,7 +127,7 @@ $(FLOORPLAN_ODB): $(FLOW_DIR)/floorplan.stamp
 floorplan: $(FLOORPLAN_ODB)
 
 # PLACEMENT
-PLACE_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/macro_check.tcl flow/reports.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/macro_check.tcl flow/reports.tcl $(LEVEL_SETTINGS)
 
 $(FLOW_DIR)/place.stamp: $(FLOORPLAN_ODB) $(FUNC_SDC) $(PLACE_SCRIPTS) FORCE
 	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(MACRO_LIBS)")
@@ -133,7 +138,7 @@ $(PLACE_ODB): $(FLOW_DIR)/place.stamp
 place: $(PLACE_ODB)
 
 # CLOCK TREE
-CTS_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/cts.tcl flow/scan_order.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl
+CTS_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/cts.tcl flow/scan_order.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl $(LEVEL_SETTINGS)
 
 $(FLOW_DIR)/cts.stamp: $(PLACE_ODB) $(FUNC_SDC) $(CTS_SCRIPTS) FORCE
 	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)" "$(TREE_OPTIONS)" "$(HOLD_OPTIONS)")
@@ -144,7 +149,7 @@ $(CTS_ODB): $(FLOW_DIR)/cts.stamp
 cts: $(CTS_ODB)
 
 # GLOBAL ROUTE
-GRT_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/grt.tcl flow/recover.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl
+GRT_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/grt.tcl flow/recover.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl $(LEVEL_SETTINGS)
 
 $(FLOW_DIR)/grt.stamp: $(CTS_ODB) $(FUNC_SDC) $(GRT_SCRIPTS) FORCE
 	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)" "$(HOLD_OPTIONS)")
@@ -155,7 +160,7 @@ $(GRT_ODB): $(FLOW_DIR)/grt.stamp
 grt: $(GRT_ODB)
 
 # DETAILED ROUTE
-ROUTE_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/route.tcl $(LEVEL_SETTINGS)
 
 $(FLOW_DIR)/route.stamp: $(GRT_ODB) $(FUNC_SDC) $(ROUTE_SCRIPTS) FORCE
 	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)")
@@ -168,7 +173,7 @@ route: $(ROUTE_ODB)
 # ECO
 # Scripted changes on the routed database, measured on extracted parasitics: SRAM clock taps
 # and hold margin. Only the nets that they touch are routed again.
-ECO_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/eco.tcl flow/clock_arrival.tcl flow/macro_check.tcl
+ECO_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/eco.tcl flow/clock_arrival.tcl flow/macro_check.tcl $(LEVEL_SETTINGS)
 
 $(FLOW_DIR)/eco.stamp: $(ROUTE_ODB) $(FUNC_SDC) $(ECO_SCRIPTS) FORCE
 	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)" "$(ECO_HOLD_OPTIONS)")
@@ -179,7 +184,7 @@ $(ECO_ODB): $(FLOW_DIR)/eco.stamp
 eco: $(ECO_ODB)
 
 # FINAL
-FINAL_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/final.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl
+FINAL_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/final.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl $(LEVEL_SETTINGS)
 
 $(FLOW_DIR)/final.stamp: $(ECO_ODB) $(FUNC_SDC) $(FINAL_SCRIPTS) FORCE
 	$(call stamp,"$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)")
@@ -216,7 +221,6 @@ gds: $(FINAL_GDS)
 VIEWS_DIR     := build/views
 VIEWS_RAW     := $(FLOW_DIR)/views
 SDC_FIGURES   := $(VIEWS_RAW)/sdc
-SHIFT_SDC     := constraints/rau_shift.sdc
 MODEL_SDC     := $(VIEWS_RAW)/$(DESIGN_TOP)_model.sdc
 SUPPLY_PIN_LAYER := M9
 VOLTAGE_ss    := 0.63
@@ -288,13 +292,14 @@ sdc_run = @mkdir -p $(SDC_FIGURES) && $(flow_env) $(2) $(VIEW_STA) -no_splash -e
 	> $(SDC_FIGURES)/$(1).log 2>&1 || { tail -20 $(SDC_FIGURES)/$(1).log; exit 1; }
 sdc_mode = $(word 1,$(subst _, ,$(1)))
 sdc_corner = $(word 2,$(subst _, ,$(1)))
+sdc_source = $(if $(filter func,$(call sdc_mode,$(1))),$(FUNC_SDC),$(SHIFT_SDC))
 SDC_CHECK_FIGURES := $(foreach mode,func shift,$(foreach corner,ss ff,\
 	$(SDC_FIGURES)/$(mode)_$(corner)_written.txt $(SDC_FIGURES)/$(mode)_$(corner)_source.txt))
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc $(SDC_FIGURES)/%_source.txt: $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_NETLIST) \
 		$(FINAL_SPEF) $(VIEW_HEADER_FILE) flow/views_sdc.tcl flow/setup.tcl
 	@mkdir -p $(VIEWS_DIR)
-	$(call sdc_run,$*_source,VIEW_SDC=constraints/$(DESIGN_TOP)_$(call sdc_mode,$*).sdc \
+	$(call sdc_run,$*_source,VIEW_SDC=$(call sdc_source,$*) \
 		VIEW_CORNER=$(call sdc_corner,$*) VIEW_FIGURES=$(SDC_FIGURES)/$*_source.txt \
 		VIEW_RESOLVED=$(VIEWS_DIR)/$(DESIGN_TOP)_$*.sdc VIEW_HEADER="$$(cat $(VIEW_HEADER_FILE))")
 
@@ -314,7 +319,7 @@ STAGE_SUMMARIES := floorplan=$(FLOW_DIR)/reports/2_floorplan/summary.txt place=$
 	cts=$(FLOW_DIR)/reports/4_cts/summary.txt grt=$(FLOW_DIR)/reports/5_1_grt/summary.txt \
 	route=$(FLOW_DIR)/reports/5_2_route/summary.txt eco=$(FLOW_DIR)/reports/5_3_eco/summary.txt \
 	final=$(FLOW_DIR)/reports/6_final/summary.txt
-STAGE_REPORT_SCRIPTS := flow/stage_reports.tcl flow/reports.tcl flow/setup.tcl flow/settings.tcl
+STAGE_REPORT_SCRIPTS := flow/stage_reports.tcl flow/reports.tcl flow/setup.tcl flow/settings.tcl $(LEVEL_SETTINGS)
 
 $(FLOW_DIR)/reports/2_floorplan/summary.txt: $(FLOORPLAN_ODB) $(FUNC_SDC) $(STAGE_REPORT_SCRIPTS)
 	$(call pnr_run,report_floorplan,flow/stage_reports.tcl,REPORT_STAGE=2_floorplan REPORT_ODB=$(FLOORPLAN_ODB))
@@ -402,15 +407,33 @@ hold-study: $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB) $(FINAL_NETLIST)
 	python3 scripts/hold_buffers.py --netlist $(FINAL_NETLIST) --stage cts $(CTS_DEF) --stage grt $(GRT_DEF) \
 		--stage route $(ROUTE_DEF) --stage eco $(FINAL_DEF) --lef $(CELL_LEFS)
 
+# PATH GROUPS
+# Worst setup at SS and hold at FF by group of paths (ports, ring pass-through, SRAM reads and
+# writes, each engine stage) on the database of GROUPS_STAGE: cts, grt or final.
+GROUPS_STAGE ?= grt
+groups_odb_cts   := $(CTS_ODB)
+groups_odb_grt   := $(GRT_ODB)
+groups_odb_final := $(FINAL_ODB)
+groups_rc_cts    := placement
+groups_rc_grt    := global_route
+groups_rc_final  := extraction
+
+.PHONY: path-groups
+path-groups: $(groups_odb_$(GROUPS_STAGE))
+	$(call pnr_run,groups_$(GROUPS_STAGE),scripts/path_groups.tcl,GROUPS_ODB=$(groups_odb_$(GROUPS_STAGE)) \
+		GROUPS_PARASITICS=$(groups_rc_$(GROUPS_STAGE)) GROUPS_OUT=$(FLOW_DIR)/reports/groups_$(GROUPS_STAGE).txt)
+	@cat $(FLOW_DIR)/reports/groups_$(GROUPS_STAGE).txt
+
 # POWER REPORT
 # Power by cell group and the clock network's share, from a sign-off run's power table and
 # activity, with the standard cells' leakage at SS (the thermal corner) from a session of its own.
 SIGNOFF_RUN      ?= build/signoff/full
 REPORTS_DIR      := build/reports
 POWER_NETLIST    ?= $(FINAL_NETLIST)
+POWER_LIMITS     ?= signoff/$(DESIGN_TOP).limits.toml
 LEAKAGE_SS       := $(REPORTS_DIR)/leakage_ss.tsv
 power_report_run  = $(PYTHON_EXE) scripts/power_groups.py --run $(1) --def $(or $(3),$(FINAL_DEF)) --netlist $(POWER_NETLIST) \
-	--limits signoff/$(DESIGN_TOP).limits.toml --leakage-ss $(LEAKAGE_SS) --out $(2)/power_groups.txt \
+	--limits $(POWER_LIMITS) --leakage-ss $(LEAKAGE_SS) --out $(2)/power_groups.txt \
 	--clock-out $(2)/clock_power.txt
 
 .PHONY: power-report power-report-test
@@ -502,7 +525,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST) views macro-libs
 
 # CHECKS
 early: $(PLACE_DEF) macro-libs
-	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACE_DEF)
+	signoff run $(SIGNOFF_TOML) --early $(PLACE_DEF)
 
 check-floorplan: $(PLACE_DEF)
 	@$(flow_env) $(CHECK_RUN) checks/floorplan_check.tcl > $(FLOW_DIR)/floorplan_check.log 2>&1; status=$$?; \

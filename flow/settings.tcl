@@ -68,3 +68,9 @@ set eco_hold_margin 10.0         ;# ps on the router's extraction, about 4 ps ov
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# LEVEL SETTINGS
+# A sign-off level built from these scripts, such as a speed grade, may replace values above.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
