@@ -24,6 +24,7 @@ else
 -include model/murphi/model.mk
 -include tools/checks.mk
 -include eco/eco.mk
+-include grade/grade.mk
 endif
 
 .PHONY: help ci rtl-checks signoff tables views layout-digest clean
