@@ -38,6 +38,21 @@ constraints for both levels and the same LEF, models, netlist, SPEF and
 GDS. The header lines of the committed LEF and models name the new view
 sources; the files are otherwise byte for byte those of release 1.2.
 
+The top simulates every block from its RTL. For ``rau_eco`` and
+``rau_1200`` it reads ``rtl/`` of the level's hand-off folder
+(``build/eco/late_framing/views`` or ``build/grade_1200/views``), never
+the repository's ``rtl/``, which holds release 1.1 and keeps status bit 4
+at 0. ``rtl/files.f`` names the files in compile order, relative to
+``rtl/``. They need no include folder or define. ``model/`` holds our model
+of ``fakeregfile_64x64``, because the kit's model of that register file has
+other ports than our wrapper. The SRAMs take the kit's models and the clock
+gate wrapper the kit's ``ICGx1_ASAP7_75t_R``, as the sign-off reads them.
+The views rule copies both folders from the level's design source, and
+``scripts/views.py rtl`` fails on a file that is missing, extra, out of
+order or not equal byte for byte to its source (``make views-rtl-test``).
+``reports/rtl_sums.txt`` gives their SHA-256 sums relative to the hand-off
+folder, for ``sha256sum -c``.
+
 The abstract's size, pins and obstructions below hold for every release.
 The timing, clock and power figures below are release 1.1's. Release 1.2's
 own sign-off (run eco-record, and the release run release-1.2 on commit
@@ -78,6 +93,12 @@ and hold on them.
    * - ``reports/``
      - engine stage slack, engine fanout, stage table, view checks
      - the final stage's reports and ``scripts/views.py``
+   * - ``rtl/`` (``rau_eco`` and ``rau_1200``)
+     - the patched RTL that the level signed off, with ``files.f``
+     - copied from the level's design source and compared with it
+   * - ``model/`` (``rau_eco`` and ``rau_1200``)
+     - our model of the register file macro
+     - copied from the model that the level's sign-off names
 
 The abstract is 287.172 x 144.720 um. Its 820 signal pins are on M4 (west
 and east edges) and M5 (south edge), each with the layer and box of the

@@ -32,7 +32,7 @@ eco-synth: $(ECO_DESIGN)
 .PHONY: eco-rtl-checks eco-source-test
 eco-rtl-checks: $(ECO_DESIGN) macro-libs
 	@mkdir -p build/signoff
-	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench --out build/signoff/eco_rtl
+	signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/eco_rtl
 
 # The copy must stop on a patch that no longer applies and on a missing patch.
 ECO_SOURCE_TEST := build/eco/source_test
@@ -77,6 +77,28 @@ $(ECO_BASE_REPORTS): $(ECO_FLOW)/reports/%: $(FLOW_DIR)/reports/%
 	@cp $< $@
 endif
 
+# HANDED-OFF RTL
+# The top simulates a block from its RTL, so the hand-off folder of a level with status bit 4 holds
+# the patched RTL that the level signed off, in compile order in rtl/files.f, and in model/ the
+# macro models that its sign-off configuration names. The top takes the kit's SRAM models, as the
+# sign-off did, but the kit's register file model has other ports than the wrapper.
+view_rtl_sources   = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+view_model_sources = $(shell $(PYTHON_EXE) -c 'import sys, tomllib; print(" ".join(model for macro in \
+	tomllib.load(open(sys.argv[1], "rb")).get("macro", []) for model in macro.get("model", [])))' $(1) 2>/dev/null)
+
+# The copy never stops the rule, since the check names whatever is missing. Where a fourth argument
+# is given, a failure is added to that file and the rule goes on, so that the other view checks run.
+# views_rtl: design file, sign-off configuration, hand-off folder, file that keeps a failure
+define views_rtl
+	@rm -rf $(3)/rtl $(3)/model && mkdir -p $(3)/rtl $(3)/model $(3)/reports
+	@cp $(call view_rtl_sources,$(1)) $(3)/rtl/ 2>/dev/null; printf '%s\n' $(notdir $(call view_rtl_sources,$(1))) > $(3)/rtl/files.f
+	@cp $(call view_model_sources,$(2)) $(3)/model/ 2>/dev/null; true
+	@output=$$($(PYTHON_EXE) scripts/views.py rtl --design $(1) --config $(2) --rtl $(3)/rtl --models $(3)/model \
+		--out $(3)/reports/rtl_sums.txt 2>&1); status=$$?; echo "$$output"; \
+	if [ $$status != 0 ]; then \
+		{ echo "$$output" | grep '^FAIL' || echo "FAIL views rtl: could not run"; } >> $(or $(4),/dev/null); exit $(if $(4),0,1); fi
+endef
+
 # The views written from the ECO's layout name it in their headers. The hand-off folder takes them
 # all, except that the LEF, once its body is seen equal to the release's committed one, is the
 # release's file itself, so that the top keeps its copy.
@@ -86,7 +108,7 @@ ECO_VIEWS        := $(ECO_BUILD)/views
 ECO_VIEW_FILES   := $(DESIGN_TOP).lef $(DESIGN_TOP)_ss.lib $(DESIGN_TOP)_ff.lib $(DESIGN_TOP).gds $(DESIGN_TOP).v \
 	$(DESIGN_TOP).spef $(foreach mode,func shift,$(foreach corner,ss ff,$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 ECO_VIEWS_FAILED := $(ECO_FLOW)/views/views_failed.txt
-eco-views: eco-final $(ECO_BASE_REPORTS)
+eco-views: eco-final $(ECO_BASE_REPORTS) $(ECO_DESIGN)
 	@mkdir -p $(ECO_FLOW)/views && rm -f $(ECO_VIEWS_FAILED)
 	@$(eco_layout_make) -k views > $(ECO_FLOW)/views/make_views.log 2>&1 \
 		|| grep '^FAIL' $(ECO_FLOW)/views/make_views.log > $(ECO_VIEWS_FAILED) || echo "FAIL views: see $(ECO_FLOW)/views/make_views.log" > $(ECO_VIEWS_FAILED)
@@ -94,6 +116,7 @@ eco-views: eco-final $(ECO_BASE_REPORTS)
 	@for file in $(ECO_VIEW_FILES); do test -s $(ECO_BUILD)/views_written/$$file \
 		|| { echo "FAIL eco-views: $$file was not written"; exit 1; }; done
 	@rm -rf $(ECO_VIEWS) && cp -r $(ECO_BUILD)/views_written $(ECO_VIEWS)
+	$(call views_rtl,$(ECO_DESIGN),signoff/$(DESIGN_TOP)_eco.toml,$(ECO_VIEWS),$(ECO_VIEWS_FAILED))
 	@tail -n +2 views/$(DESIGN_TOP).lef > $(ECO_FLOW)/views/release_lef_body.txt
 	@tail -n +2 $(ECO_BUILD)/views_written/$(DESIGN_TOP).lef > $(ECO_FLOW)/views/eco_lef_body.txt
 	@cmp -s $(ECO_FLOW)/views/release_lef_body.txt $(ECO_FLOW)/views/eco_lef_body.txt || { \
@@ -101,6 +124,22 @@ eco-views: eco-final $(ECO_BASE_REPORTS)
 		echo "FAIL eco-views: the ECO's LEF differs from views/$(DESIGN_TOP).lef"; exit 1; }
 	@cp views/$(DESIGN_TOP).lef $(ECO_VIEWS)/$(DESIGN_TOP).lef
 	@echo "PASS eco-views: the LEF written from the ECO's layout equals views/$(DESIGN_TOP).lef below its header"
+
+# The check must fail on a handed-off scheduler that captures the status without bit 4, as release
+# 1.1 does, and on a missing folder. It builds a hand-off folder of its own, which no level reads.
+.PHONY: views-rtl-test
+VIEWS_RTL_TEST := build/views_rtl_test
+views_rtl_check = $(PYTHON_EXE) scripts/views.py rtl --design $(ECO_DESIGN) --config signoff/$(DESIGN_TOP)_eco.toml \
+	--models $(VIEWS_RTL_TEST)/views/model --rtl $(VIEWS_RTL_TEST)/$(1) --out $(VIEWS_RTL_TEST)/$(1)_sums.txt
+views-rtl-test: $(ECO_DESIGN) scripts/views.py
+	@rm -rf $(VIEWS_RTL_TEST) && mkdir -p $(VIEWS_RTL_TEST)
+	$(call views_rtl,$(ECO_DESIGN),signoff/$(DESIGN_TOP)_eco.toml,$(VIEWS_RTL_TEST)/views)
+	@cp -r $(VIEWS_RTL_TEST)/views/rtl $(VIEWS_RTL_TEST)/changed
+	@sed -i "s/11'd0, late_framing, /12'd0, /" $(VIEWS_RTL_TEST)/changed/rau_scheduler.sv
+	@test "$$(diff $(VIEWS_RTL_TEST)/views/rtl/rau_scheduler.sv $(VIEWS_RTL_TEST)/changed/rau_scheduler.sv | grep -c '^<')" = 1
+	$(call expect_failure,$(VIEWS_RTL_TEST)/changed.log,'changed/rau_scheduler.sv differs from',$(call views_rtl_check,changed))
+	$(call expect_failure,$(VIEWS_RTL_TEST)/missing.log,'could not run',$(call views_rtl_check,missing))
+	@echo "PASS views-rtl-test: the check failed on a scheduler that drops status bit 4 and on a missing folder"
 
 # The ECO's timing models are committed beside the release's.
 eco-views-commit: eco-views
@@ -136,6 +175,7 @@ eco-signoff: eco-build
 	@mkdir -p build/signoff && rm -f build/signoff/eco.failed
 	signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco || touch build/signoff/eco.failed
 	@$(MAKE) --no-print-directory eco-checks || touch build/signoff/eco.failed
+	@$(MAKE) --no-print-directory views-rtl-test || touch build/signoff/eco.failed
 	@$(MAKE) --no-print-directory eco-locked-bench || touch build/signoff/eco.failed
 	@test ! -e build/signoff/eco.failed
 

@@ -2,8 +2,11 @@
 """Finish and check the hand-off views that make views writes from the final layout."""
 
 import argparse
+import hashlib
+import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 
@@ -320,6 +323,84 @@ def stages_command(arguments):
     print(f'PASS views stages: {len(arguments.stages)} stages in {arguments.out}')
 
 
+# HANDED-OFF RTL
+
+def first_difference(handed, source):
+    """The number of the first line in which two files differ."""
+    handed_lines, source_lines = handed.split(b'\n'), source.split(b'\n')
+    for number, (left, right) in enumerate(zip(handed_lines, source_lines), 1):
+        if left != right:
+            return number
+    return min(len(handed_lines), len(source_lines)) + 1
+
+
+def compare_folder(folder, sources, kind, listed=()):
+    """Failures of a folder that must hold exactly the sources, by base name and content."""
+    if not folder.is_dir():
+        raise Failure(f'could not run: {folder} is missing')
+    wanted = {}
+    for source in sources:
+        name = Path(source).name
+        if name in wanted:
+            raise Failure(f'could not run: {source} and {wanted[name]} share a base name')
+        wanted[name] = source
+    present = {path.name for path in folder.iterdir()} - set(listed)
+    failures = [f'{folder / name} is missing' for name in sorted(set(wanted) - present)]
+    failures += [f'{folder / name} is not {kind}' for name in sorted(present - set(wanted))]
+    for name in sorted(set(wanted) & present):
+        try:
+            source = Path(wanted[name]).read_bytes()
+        except OSError as error:
+            raise Failure(f'could not run: {error}')
+        handed = (folder / name).read_bytes() if (folder / name).is_file() else b''
+        if handed != source:
+            failures.append(f'{folder / name} differs from {wanted[name]} at line {first_difference(handed, source)}')
+    return failures
+
+
+def rtl_command(arguments):
+    try:
+        design = json.loads(read_text(arguments.design))
+        files = design['files']
+    except (ValueError, KeyError) as error:
+        raise Failure(f'could not run: {arguments.design} has no file list ({error})')
+    try:
+        with open(arguments.config, 'rb') as config:
+            macros = tomllib.load(config).get('macro', [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f'could not run: {error}')
+    models = [model for macro in macros for model in macro.get('model', [])]
+    rtl, model_folder = Path(arguments.rtl), Path(arguments.models)
+
+    # The top compiles the files alone, so the design may need no include folder or define.
+    failures = []
+    if design.get('inc') or design.get('defines'):
+        failures.append(f'{arguments.design} has include folders or defines, which the hand-off does not carry')
+    failures += compare_folder(rtl, files, 'a file of the design', listed=['files.f'])
+    failures += compare_folder(model_folder, models, 'a macro model of the level')
+
+    # COMPILE ORDER
+    order = [Path(source).name for source in files]
+    listed = (rtl / 'files.f').read_text().split() if (rtl / 'files.f').is_file() else None
+    if listed is None:
+        failures.append(f'{rtl / "files.f"} is missing')
+    elif listed != order:
+        number = next((index for index, pair in enumerate(zip(listed, order)) if pair[0] != pair[1]),
+                      min(len(listed), len(order)))
+        found, expected = (names[number] if number < len(names) else 'nothing' for names in (listed, order))
+        failures.append(f'{rtl / "files.f"} names {found} at line {number + 1}, where the design has {expected}')
+    if failures:
+        raise Failure('; '.join(failures[:10]) + (f' and {len(failures) - 10} more' if len(failures) > 10 else ''))
+
+    # The sums name each file from the hand-off folder, so that the top can check its own copy.
+    sums = [f'{hashlib.sha256((folder / Path(source).name).read_bytes()).hexdigest()}  {folder.name}/{Path(source).name}'
+            for folder, sources in ((rtl, files), (model_folder, models)) for source in sources]
+    Path(arguments.out).write_text('\n'.join(sums) + '\n')
+    print(f'PASS views rtl: {len(files)} RTL files of {arguments.design} in {rtl}, in compile order in files.f, '
+          f'and {len(models)} macro model{"" if len(models) == 1 else "s"} of {arguments.config} in {model_folder}, '
+          f'each equal to its source')
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest='command', required=True)
@@ -362,10 +443,17 @@ def main():
     stages.add_argument('--out', required=True)
     stages.add_argument('stages', nargs='+', metavar='STAGE=SUMMARY')
 
+    rtl = commands.add_parser('rtl', help='the handed-off RTL and macro models against the design source')
+    rtl.add_argument('--design', required=True, help='the design file whose RTL the level signed off')
+    rtl.add_argument('--config', required=True, help='the level\'s sign-off configuration, for its macro models')
+    rtl.add_argument('--rtl', required=True, help='the hand-off folder\'s RTL, with files.f')
+    rtl.add_argument('--models', required=True, help='the hand-off folder\'s macro models')
+    rtl.add_argument('--out', required=True)
+
     arguments = parser.parse_args()
     try:
         {'lef': lef_command, 'liberty': liberty_command, 'corners': corners_command,
-         'sdc': sdc_command, 'stages': stages_command}[arguments.command](arguments)
+         'sdc': sdc_command, 'stages': stages_command, 'rtl': rtl_command}[arguments.command](arguments)
     except Failure as failure:
         print(f'FAIL views {arguments.command}: {failure}')
         sys.exit(1)
