@@ -3,6 +3,7 @@
 set timing_corners {ss ff}
 source flow/setup.tcl
 source flow/settings.tcl
+source flow/clock_arrival.tcl
 
 read_db $::env(GROUPS_ODB)
 set ::clock_tree_built 1
@@ -79,6 +80,7 @@ set groups [list \
     "ring inputs" [get_ports {ring_in_valid ring_in_type[*] ring_in_data[*] ring_out_credit}] {} \
     "ring outputs" {} [get_ports {ring_in_credit ring_out_valid ring_out_type[*] ring_out_data[*]}] \
     "ring pass-through" {} [register_pins {u_ring.u_pass.*} D] \
+    "ring input to copy" [register_pins {u_ring.ring_input_*} CLK] [register_pins {u_ring.u_pass.copy_*} D] \
     "host inputs" [get_ports {host_in_valid host_in_data[*] host_out_ready}] {} \
     "host outputs" {} [get_ports {host_in_ready host_out_valid host_out_data[*]}] \
     "SRAM reads" $macro_outputs {} \
@@ -120,5 +122,18 @@ foreach {name from to} $groups {
     puts $out [format "%-20s %10.1f %10.1f  %s -> %s" $name $setup $hold $start $end]
 }
 puts $out [format "%-20s %10.1f %10.1f" "whole block" [worst_slack -max] [worst_slack -min]]
+
+# RING INPUT LAUNCH
+# The clock arrivals of the worst path from the ring input register to the pass-through copy,
+# against the mean register arrival, at each corner.
+foreach corner {ss ff} {
+    lassign [worst max $corner [register_pins {u_ring.ring_input_*} CLK] [register_pins {u_ring.u_pass.copy_*} D]] \
+        slack start end
+    set launch [pin_arrival [get_pins $start] $corner]
+    set capture [pin_arrival [get_pins [regsub {/D$} $end /CLK]] $corner]
+    set mean [mean_register_arrival $corner]
+    puts $out [format "ring input launch %s: mean %.1f ps, launch %+.1f, capture %+.1f, setup %.1f ps (%s -> %s)" \
+                   $corner $mean [expr {$launch - $mean}] [expr {$capture - $mean}] $slack $start $end]
+}
 close $out
 puts "wrote $::env(GROUPS_OUT)"
