@@ -9,14 +9,15 @@ SIGNOFF_CONFIG := signoff/rau.toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
 # SIGN-OFF OF EVERY LEVEL
-# make signoff signs off release 1.1 (the release's own target, in a make of its own) and then the
-# ECO on its database. Each level runs whole even when the other fails.
+# make signoff signs off release 1.1 (the release's own target, in a make of its own), the ECO on
+# its database and the 1.2 GHz grade. Each level runs whole even when another fails.
 ifeq ($(MAKECMDGOALS)$(SIGNOFF_LEVEL),signoff)
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/levels.failed
 	@$(MAKE) --no-print-directory signoff SIGNOFF_LEVEL=release || touch $(BUILD)/signoff/levels.failed
 	@$(MAKE) --no-print-directory eco-signoff SIGNOFF_LEVEL=eco || touch $(BUILD)/signoff/levels.failed
+	@$(MAKE) --no-print-directory grade-signoff SIGNOFF_LEVEL=grade || touch $(BUILD)/signoff/levels.failed
 	@test ! -e $(BUILD)/signoff/levels.failed
 else
 -include tools/tools.mk
@@ -31,7 +32,7 @@ endif
 
 help:
 	@echo "make ci            what CI runs: lock, design, bench and mutants; flow to global placement; equivalence; early sign-off; floorplan check"
-	@echo "make signoff       whole rebuild to GDS of release 1.1 and of its ECO, then the sign-off command and the project's own checks on each"
+	@echo "make signoff       whole rebuild to GDS of release 1.1, its ECO and the 1.2 GHz grade, then the sign-off command and the project's own checks on each"
 	@echo "make model         the ring link protocol models (outside CI)"
 	@echo "make views         hand-off views: GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC"
 	@echo "make layout-digest each level's final DEF and GDS by digest, the GDS without its dates"
@@ -49,12 +50,12 @@ ci:
 
 rtl-checks: macro-libs
 	mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rtl
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rtl
 
 # The final DEF of each level by SHA-256, and its GDS by a digest without the merge's dates.
 layout-digest:
-	@python3 scripts/layout_digest.py --def $(FINAL_DEF) $(ECO_FINAL)/$(DESIGN_TOP).def \
-		--gds $(FINAL_GDS) $(ECO_FINAL)/$(DESIGN_TOP).gds
+	@python3 scripts/layout_digest.py --def $(FINAL_DEF) $(ECO_FINAL)/$(DESIGN_TOP).def $(GRADE_FINAL)/$(DESIGN_TOP).def \
+		--gds $(FINAL_GDS) $(ECO_FINAL)/$(DESIGN_TOP).gds $(GRADE_FINAL)/$(DESIGN_TOP).gds
 
 clean:
 	rm -rf $(BUILD)/*
