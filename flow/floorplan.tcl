@@ -332,7 +332,39 @@ foreach {name left centre} $ring_plan {
     dict set ring_shapes $name $shape
 }
 
-place_pins -hor_layers M4 -ver_layers M5
+# A level that takes the place of an earlier layout in the top keeps that layout's pins, read from
+# its LEF view. The other pins follow the netlist, so they would move with a new one.
+if {[info exists frozen_pins_lef]} {
+    set lef [open $frozen_pins_lef]
+    set pin ""
+    set frozen 0
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^  PIN (\S+)$} $line -> name]} {
+            set pin $name
+            set layer ""
+        } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> name]} {
+            set layer $name
+        } elseif {$pin ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+            set port [$block findBTerm $pin]
+            if {$port ne "NULL" && [$port getSigType] eq "SIGNAL" && ![llength [$port getBPins]]} {
+                place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+                    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+                [lindex [$port getBPins] 0] setPlacementStatus PLACED
+                incr frozen
+            }
+            set pin ""
+        }
+    }
+    close $lef
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] eq "SIGNAL" && ![llength [$port getBPins]]} {
+            stage_error "[$port getName] has no pin in $frozen_pins_lef"
+        }
+    }
+    puts "$frozen pins placed as in $frozen_pins_lef"
+} else {
+    place_pins -hor_layers M4 -ver_layers M5
+}
 
 dict for {name shape} $ring_shapes {
     if {[ring_pin_shape $name] ne $shape} {

@@ -5,6 +5,7 @@ FUNC_SDC     := constraints/rau_func.sdc
 SHIFT_SDC    := constraints/rau_shift.sdc
 # A level's own values for the layout scripts, sourced after flow/settings.tcl; none for release 1.1.
 LEVEL_SETTINGS ?=
+LEVEL_INPUTS   ?=
 SYNTH_DIR    ?= build/synth
 FLOW_DIR     ?= build/flow
 
@@ -116,7 +117,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 synth: $(SYNTH_NETLIST)
 
 # FLOORPLAN
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/macro_check.tcl $(LEVEL_SETTINGS)
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/macro_check.tcl $(LEVEL_SETTINGS) $(LEVEL_INPUTS)
 
 $(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) FORCE
 	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(MACRO_LIBS)")
