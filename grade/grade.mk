@@ -22,7 +22,7 @@ grade_vars = SYNTH_DIR=$(GRADE_BUILD)/synth FLOW_DIR=$(GRADE_BUILD)/flow VIEWS_D
 grade_make = $(MAKE) --no-print-directory $(grade_vars)
 
 .PHONY: grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco grade-final grade-gds \
-	grade-early grade-path-groups
+	grade-early grade-path-groups grade-picture
 
 # STAGES
 # Each runs the release's rule of the same name in the grade's folders.
@@ -31,6 +31,9 @@ grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-ec
 
 grade-path-groups: $(ECO_DESIGN)
 	@$(grade_make) path-groups
+
+grade-picture: $(ECO_DESIGN)
+	@$(grade_make) readme-picture
 
 # EARLY SIGN-OFF
 # On the grade's placed DEF, as CI runs it for the other levels.

@@ -129,7 +129,7 @@ puts $out [format "%-20s %10.1f %10.1f" "whole block" [worst_slack -max] [worst_
 foreach corner {ss ff} {
     lassign [worst max $corner [register_pins {u_ring.ring_input_*} CLK] [register_pins {u_ring.u_pass.copy_*} D]] \
         slack start end
-    set launch [pin_arrival [get_pins $start] $corner]
+    set launch [pin_arrival [get_pins [regsub {/QN?$} $start /CLK]] $corner]
     set capture [pin_arrival [get_pins [regsub {/D$} $end /CLK]] $corner]
     set mean [mean_register_arrival $corner]
     puts $out [format "ring input launch %s: mean %.1f ps, launch %+.1f, capture %+.1f, setup %.1f ps (%s -> %s)" \
