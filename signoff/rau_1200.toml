@@ -13,6 +13,11 @@ start = "build/flow/final/rau.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade drops into the top's floorplan and ring abutment in place of the base part, so its die, pins and pin order stay those of release 1.1's final layout; cells, clock tree and wiring are built anew at 833 ps"
 
+# WORKLOAD
+# The bench clocks at 943 ps unless told otherwise.
+[power]
+workload = "test=workload +period_ns=0.833"
+
 # MODES
 # Shift timing does not change with the grade.
 [[mode]]
