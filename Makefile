@@ -10,12 +10,17 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 # SIGN-OFF OF EVERY LEVEL
 # make signoff signs off release 1.1 (the release's own target, in a make of its own), the ECO on
-# its database and the 1.2 GHz grade. Each level runs whole even when another fails.
+# its database and the 1.2 GHz grade. Each level runs whole even when another fails. The grade's
+# layout needs nothing of the others, so it is built while release 1.1 is, once the files that
+# both read are made; the sign-off runs stay one at a time.
 ifeq ($(MAKECMDGOALS)$(SIGNOFF_LEVEL),signoff)
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/levels.failed
-	@$(MAKE) --no-print-directory signoff SIGNOFF_LEVEL=release || touch $(BUILD)/signoff/levels.failed
+	@$(MAKE) --no-print-directory macro-libs eco-source SIGNOFF_LEVEL=release
+	@$(MAKE) --no-print-directory grade-build SIGNOFF_LEVEL=grade > $(BUILD)/signoff/grade_build.log 2>&1 & build=$$!; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_LEVEL=release || touch $(BUILD)/signoff/levels.failed; \
+	wait $$build || { tail -n 20 $(BUILD)/signoff/grade_build.log; echo "FAIL grade-build: see $(BUILD)/signoff/grade_build.log"; }
 	@$(MAKE) --no-print-directory eco-signoff SIGNOFF_LEVEL=eco || touch $(BUILD)/signoff/levels.failed
 	@$(MAKE) --no-print-directory grade-signoff SIGNOFF_LEVEL=grade || touch $(BUILD)/signoff/levels.failed
 	@test ! -e $(BUILD)/signoff/levels.failed
