@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 # nearest the aimed lead, measured on the extracted wires.
 global_route -start_incremental
 set target [expr {[mean_register_arrival ss] - $macro_clock_lead}]
+set macro_buffer_sizes [expr {[info exists eco_macro_buffers] ? $eco_macro_buffers : [concat $clock_buffers $clock_root_buffer]}]
 foreach {term buffer} [macro_clock_branches] {
     set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
     set best_error [expr {abs($target - [pin_arrival $pin ss])}]
@@ -53,7 +54,7 @@ foreach {term buffer} [macro_clock_branches] {
         continue
     }
     set best [[$buffer getMaster] getName]
-    foreach master [concat $clock_buffers $clock_root_buffer] {
+    foreach master $macro_buffer_sizes {
         replace_cell [$buffer getName] $master
         set error [expr {abs($target - [pin_arrival $pin ss])}]
         if {$error < $best_error} {
@@ -64,6 +65,89 @@ foreach {term buffer} [macro_clock_branches] {
     replace_cell [$buffer getName] $best
     puts [format "%s: %s, lead %.1f ps" [$buffer getName] $best \
               [expr {$target + $macro_clock_lead - [pin_arrival $pin ss]}]]
+}
+
+# REGISTER SKEW
+# Routing can take the register skew at SS past the tree's bound. Where a level sets a target, the
+# leaf driver of the register farthest from the mean takes the size of its kind that brings that
+# leaf's registers nearest the mean, as long as that lowers the skew.
+proc leaf_sizes {master} {
+    if {![regexp {^(BUF|ICG)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> kind flavour]} {
+        return {}
+    }
+    if {$kind eq "BUF"} {
+        return [concat $::clock_buffers $::clock_root_buffer]
+    }
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set name [$other getName]
+            if {[regexp "^${kind}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" $name] && [usable_master $name]} {
+                lappend sizes $name
+            }
+        }
+    }
+    return $sizes
+}
+
+proc usable_master {name} {
+    foreach pattern $::env(PNR_DONT_USE) {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc register_skew {arrivals} {
+    set values [dict values $arrivals]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+if {[info exists eco_skew_target]} {
+    set arrivals [register_arrivals ss]
+    set skew_before [register_skew $arrivals]
+    for {set round 0} {$round < 20 && [register_skew $arrivals] > $eco_skew_target} {incr round} {
+        set mean [mean_of [dict values $arrivals]]
+        set farthest ""
+        set distance -1
+        dict for {pin arrival} $arrivals {
+            if {abs($arrival - $mean) > $distance} {
+                set distance [expr {abs($arrival - $mean)}]
+                set farthest $pin
+            }
+        }
+        set leaf_net [get_nets -of_objects [sta::find_pin $farthest]]
+        set driver [lindex [get_pins -of_objects $leaf_net -filter "direction == output"] 0]
+        set leaf [get_full_name [get_cells -of_objects $driver]]
+        set sinks {}
+        foreach pin [get_pins -of_objects $leaf_net -filter "direction == input"] {
+            if {[dict exists $arrivals [get_full_name $pin]]} {
+                lappend sinks [get_full_name $pin]
+            }
+        }
+        set old [get_property [get_cells -of_objects $driver] ref_name]
+        set best $old
+        set best_skew [register_skew $arrivals]
+        foreach master [leaf_sizes $old] {
+            replace_cell $leaf $master
+            set trial $arrivals
+            foreach pin $sinks {
+                dict set trial $pin [pin_arrival [sta::find_pin $pin] ss]
+            }
+            if {[register_skew $trial] < $best_skew - 0.1} {
+                set best_skew [register_skew $trial]
+                set best $master
+            }
+        }
+        replace_cell $leaf $best
+        if {$best eq $old} {
+            break
+        }
+        puts [format "%s: %s to %s, skew %.1f ps" $leaf $old $best $best_skew]
+        set arrivals [register_arrivals ss]
+    }
+    puts [format "register skew at SS: %.1f to %.1f ps" $skew_before [register_skew $arrivals]]
 }
 
 # SETUP REPAIR
