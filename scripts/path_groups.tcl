@@ -1,45 +1,11 @@
 # Worst setup at SS and hold at FF of each group of paths, on one database with the parasitics
 # that GROUPS_PARASITICS names (placement, global_route or extraction), written to GROUPS_OUT.
-set timing_corners {ss ff}
-source flow/setup.tcl
-source flow/settings.tcl
+set study_odb $::env(GROUPS_ODB)
+set study_parasitics $::env(GROUPS_PARASITICS)
+set study_spef $::env(GROUPS_OUT).spef
+source scripts/study_session.tcl
 source flow/clock_arrival.tcl
-
-read_db $::env(GROUPS_ODB)
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
-
-# PARASITICS
-switch $::env(GROUPS_PARASITICS) {
-    placement {
-        estimate_parasitics -placement
-    }
-    global_route {
-        foreach {layers adjustment} $route_adjustments {
-            set_global_routing_layer_adjustment $layers $adjustment
-        }
-        global_route
-        estimate_parasitics -global_routing
-    }
-    extraction {
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-        write_spef $::env(GROUPS_OUT).spef
-        foreach corner $timing_corners {
-            read_spef -corner $corner $::env(GROUPS_OUT).spef
-        }
-        file delete $::env(GROUPS_OUT).spef
-    }
-    default {
-        stage_error "unknown parasitics $::env(GROUPS_PARASITICS)"
-    }
-}
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+file delete -force $study_spef
 
 # GROUPS
 # Each group is a pair of -from and -to lists of pins or ports; an empty side is open.
