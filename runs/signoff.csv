@@ -15,6 +15,22 @@ rau,step_time_ratio,1
 rau,synth_cells,51007
 rau,timed_endpoints,75401
 rau,wire_length_um,412522
+rau_1200,bench_lanes,16
+rau_1200,bench_masked_step_cycles,256
+rau_1200,bench_step_cycles,16384
+rau_1200,cell_area_um2,9893.11
+rau_1200,core_area_um2,40631.3
+rau_1200,die_area_um2,41559.5
+rau_1200,excepted_endpoints,0
+rau_1200,exceptions,3
+rau_1200,hold_slack_ns,0.008324
+rau_1200,period_ns,0.833
+rau_1200,power_mw,27.5341
+rau_1200,setup_slack_ns,0.011141
+rau_1200,step_time_ratio,1
+rau_1200,synth_cells,50925
+rau_1200,timed_endpoints,75408
+rau_1200,wire_length_um,415011
 rau_eco,bench_lanes,16
 rau_eco,bench_masked_step_cycles,256
 rau_eco,bench_step_cycles,16384
