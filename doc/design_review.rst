@@ -307,3 +307,75 @@ ECO's final netlist.
      - The floorplan check's chain rules and the scan shift simulation on
        the ECO netlist (``make eco-checks``); shift-mode hold at FF in the
        ECO level's sign-off, +7.1 ps (run eco-record).
+
+Review of the 1.2 GHz grade
+---------------------------
+
+Release 1.3 adds ``rau_1200``, release 1.2's function laid out again at
+833 ps in release 1.1's footprint. The plan for it was reviewed against
+the requirements and release 1.2's specification by working cases through
+it. The fixes are in the grade's limits, its sign-off level and its
+layout settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - The supply mesh is re-planned from the drop map while the LEF is
+       promised equal to release 1.1's. The LEF's VDD and VSS pins are the
+       M9 straps, so a new M9 pitch or offset moves them, and the top's
+       grid lands on straps that are gone.
+     - high
+     - The M8 and M9 mesh (width, pitch, offset) stays release 1.1's, and
+       only vias and straps below M8 may take extra drop. The grade's
+       floorplan also takes every signal pin from release 1.1's LEF view,
+       because the pins that follow the netlist moved with the new one.
+     - The ``frozen`` check of ``rau_1200`` (ports, pins, pin order,
+       outline against release 1.1's final DEF), ``make grade-views``,
+       which fails unless the grade's LEF equals ``views/rau.lef`` below
+       its header, and the ``ir`` check on the grade's layout (run
+       grade-record).
+   * - R16
+     - The top simulates a block from its RTL. ``rtl/`` holds release 1.1,
+       and the late framing change exists only as a patch applied under
+       ``build/``. A top that reads ``rtl/`` beside the ECO's or the
+       grade's netlist sees bit 4 stay 0 after a framing error between
+       passes, while the silicon sets it.
+     - medium
+     - The hand-off folders of ``rau_eco`` and ``rau_1200`` hold the
+       patched RTL that the level signed off, with its compile order, and
+       the integration notes name it as the top's RTL for those levels.
+     - ``scripts/views.py rtl`` in both levels' views rules, which fails
+       on a missing, extra, reordered or changed file, and ``make
+       views-rtl-test``, which sees it fail on a scheduler without bit 4
+       (both in the working build of 95b3471); the table of views per level in the integration
+       notes.
+   * - R17
+     - At 833 ps the weakest engine stages start near -45 ps. Both
+       engines are one module, so moving work out of QK stage 3 lands in
+       stage 2 (long in both) or stage 4 (long in PV), and an RTL move
+       worsens another failing stage.
+     - low
+     - The stages close by sizing and flavour, with part of the SLVT share
+       kept for them. An RTL change would give each engine its own stage
+       boundaries by a parameter, with latency 8 in both.
+     - The engine pipeline check at 833 ps (spread within 50 ps, no
+       register over 24 loads) and the SLVT share check, on the grade's
+       final netlist (run grade-record). No RTL change was needed: after
+       the tree the weakest stages were at -41 ps (QK stage 2) and
+       -46 ps (PV stage 2), and the weak-stage repair at global route
+       closed them (run grade-trial).
+   * - R18
+     - The SRAM power for the drop is scaled by 943/833, and 0.4 mW
+       becomes 0.4528 mW, but the draft limits said 0.45, below the
+       plan's own figure, while the other two round up.
+     - low
+     - 0.46 mW in the limits and the plan.
+     - ``signoff validate`` on the locked ``signoff/rau_1200.limits.toml``
+       and the ``lock`` check of every level.

@@ -416,6 +416,58 @@ paths, the SRAM clock leads, the power (the SRAMs' part is the fixed
 figures above) and the IR drop. The port figures, the ring hop slacks and
 the timing models' arcs do not pass through an SRAM.
 
+Speed grades
+------------
+
+Release 1.3 adds a second part, ``rau_1200``, whose instances run at
+833 ps (1.2005 GHz). It has release 1.2's function, status bit 4
+included, and drops into the same floorplan: its LEF is ``views/rau.lef``,
+the same file as the base part's, so the top's placement, ring abutment
+and supply grid stay as they are. The top chooses a grade for all ring
+instances at once, by the clock that it gives them, and then reads that
+grade's timing models, constraints, netlist, SPEF and GDS. A ring runs on
+one clock, so every instance of a ring clocked at 833 ps must be
+``rau_1200``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``rau_eco`` (943 ps)
+     - ``rau_1200`` (833 ps)
+   * - timing models
+     - ``views/rau_eco_ss.lib``, ``views/rau_eco_ff.lib``
+     - ``views/rau_1200_ss.lib``, ``views/rau_1200_ff.lib``
+   * - constraints
+     - ``rau_{func,shift}_{ss,ff}.sdc`` of ``build/eco/late_framing/views``
+     - the same files of ``build/grade_1200/views``, clock at 833 ps
+   * - RTL for simulation
+     - ``rtl/`` of ``build/eco/late_framing/views``
+     - ``rtl/`` of ``build/grade_1200/views`` (the same files)
+   * - clock-to-output of ``ring_out_valid``, SS and FF
+     - 406.7 ps, 220.8 ps
+     - 389.9 ps, 208.9 ps
+   * - clock insertion at SS, register skew
+     - 246.7 ps, 17.5 ps
+     - 221.8 ps, 19.9 ps
+   * - port registers from the mean arrival
+     - within 10.0 ps
+     - within 10.7 ps
+   * - setup at SS, hold at FF (func)
+     - +56.4 ps, +7.1 ps
+     - +11.1 ps, +8.3 ps
+   * - power on the workload at TT
+     - 25.59 mW
+     - 27.53 mW
+
+The figures of ``rau_eco`` are those of run eco-record, and those of
+``rau_1200`` of run grade-record (working build of 95b3471), both in
+their records. The grade's cells are 65.4% RVT, 21.8% LVT and 12.9% SLVT.
+Its hold at FF is +8.3 ps inside the block, which covers the 4 to 6 ps by
+which a top's flat timing reads hold worse. The pair check of two abutted
+``rau_1200`` instances (``make grade-checks``) keeps 281.1 ps of setup at
+SS and 109.2 ps of hold at FF on the ring hops.
+
 Integration acceptance
 ----------------------
 

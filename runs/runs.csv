@@ -57,3 +57,8 @@ release-1.2,eco_late_framing.rst,ae014f0 + late_framing,whole sign-off,58470,56.
 views-1.2.1,release_1_2_1.rst,ae014f0 + late_framing,views,58470,,,,,,,,"make views and make eco-views on the working build of 3c88169: one constraints file for each mode and corner; every written file reads 0.00 ps from the source constraints at its corner on both levels (release 1.2: 1.50 ps on rau and 2.46 ps on rau_eco at func SS hold)"
 late-inpass,release_1_2_1.rst,ae014f0 + late_framing,bench,,,,,,,,,"run late with three in-pass framing error cases, on the patched RTL and the ECO's final netlist (the simulator, four starts) with the bench patch of fd6c18e: each reported by one beat, all in bit 4 of N+1; FIGURE lines unchanged; make eco-late-bench-test fails run late without drain_go (one error, reported by no status beat)"
 release-1.2.1,release_1_2_1.rst,ae014f0 + late_framing,whole sign-off,58470,56.4,0.0,7.1,0,0,9953,285.01 x 142.56,"make signoff SIGNOFF_FLAGS=--release on a clean checkout of fd6c18e, 127 min on 8 threads, exit 0: rau SIGNOFF PASS (30 passed, record 18 of 18) and rau_eco SIGNOFF PASS (31 passed, frozen 7 of 7, gatesim 22 of 22, record 19 of 19); every own check passes on both layouts; final DEF and GDS of both levels equal release 1.2's"
+grade-trial,grade_1200.rst,ae014f0 + late_framing,ECO,58005,4.1,0.0,10.2,0,0,9920,285.01 x 142.56,"make grade-final on the working build of 72cf434 at 833 ps: -48.4 ps after the tree, -5.0 ps at global route (no overflow), -8.9 ps routed, +4.1 ps after the ECO's setup repair; LVT 21.1%, RVT 66.4%, SLVT 12.5%; make grade-views failed: 295 south-edge pins had moved with the new netlist"
+grade-pins,grade_1200.rst,ae014f0 + late_framing,final,57704,9.5,0.0,10.3,0,0,9886,285.01 x 142.56,"make grade-final on 1f8d63a: pins from release 1.1's LEF view, 30 ps setup margin at global route, 10 ps in the ECO: -4.2 ps at global route, +1.8 ps routed, +9.5 ps after the ECO; the LEF equals release 1.1's below its header"
+grade-signoff,grade_1200.rst,ae014f0 + late_framing,whole sign-off,57875,10.5,0.0,8.6,0,0,9893,285.01 x 142.56,"signoff run signoff/rau_1200.toml on the working build of 9977e6e: SIGNOFF FAIL, 27 passed (frozen 4 of 4, slack 48 of 48); power failed on the bench's 943 ps workload clock, ir and goals behind it, record without rows; make grade-checks failed clock_tree ss (register skew 25.7 ps, u_v_sram_b lead 29.5 ps)"
+grade-skew,grade_1200.rst,ae014f0 + late_framing,final,57875,9.4,0.0,10.3,0,0,9893,285.01 x 142.56,"make grade-final on 719b06b: the ECO's skew step (target 22 ps) and SLVT SRAM clock buffers took the register skew at SS from 25.7 to 20.4 ps and u_v_sram_b's lead from 29.4 to 34.0 ps; global and detailed route as in grade-pins; +9.4 ps setup and +10.3 ps hold after the ECO"
+grade-record,grade_1200.rst,ae014f0 + late_framing,whole sign-off,57875,11.1,0.0,8.3,0,0,9893,285.01 x 142.56,"signoff run signoff/rau_1200.toml --record on the working build of 95b3471, 38 min: SIGNOFF PASS (30 passed), 27.53 mW at TT, drop 1.35% (VDD), port registers within 10.7 ps; make grade-checks passed every own check; figures written to runs/signoff.csv"
