@@ -263,6 +263,24 @@ tree has 635 fewer buffers and draws 0.93 mW less. The drop rises with
 the SRAMs' power and stays under 2% on the release 1.1 mesh, with no
 change below M8. The SLVT share leaves 19 points of the 32% limit.
 
+Clean checkout (grade-clean)
+----------------------------
+
+``make grade-views`` and then ``make grade-signoff`` on a clean clone of
+af3b7fb, 8 threads, with its own empty build folder (19 and 60 minutes).
+The grade rebuilt to the same final DEF (SHA-256 6ff773c34d80), and both
+timing models were byte-equal to ``views/rau_1200_ss.lib`` and
+``views/rau_1200_ff.lib``. The sign-off passed 30 checks, record 18 of 18
+against ``runs/signoff.csv``, and every own check passed. It failed on
+frozen alone, because that clone built no base level, so the start DEF
+was missing::
+
+    ERROR frozen       0 of 1 items passed, 0 s
+            error run: frozen.start: there is no file build/flow/final/rau.def
+    SIGNOFF FAIL rau_1200 (not signed off): 30 passed; failed: frozen
+
+``make signoff`` builds release 1.1 first, and that build gives the start.
+
 Not checked
 -----------
 

@@ -62,3 +62,4 @@ grade-pins,grade_1200.rst,ae014f0 + late_framing,final,57704,9.5,0.0,10.3,0,0,98
 grade-signoff,grade_1200.rst,ae014f0 + late_framing,whole sign-off,57875,10.5,0.0,8.6,0,0,9893,285.01 x 142.56,"signoff run signoff/rau_1200.toml on the working build of 9977e6e: SIGNOFF FAIL, 27 passed (frozen 4 of 4, slack 48 of 48); power failed on the bench's 943 ps workload clock, ir and goals behind it, record without rows; make grade-checks failed clock_tree ss (register skew 25.7 ps, u_v_sram_b lead 29.5 ps)"
 grade-skew,grade_1200.rst,ae014f0 + late_framing,final,57875,9.4,0.0,10.3,0,0,9893,285.01 x 142.56,"make grade-final on 719b06b: the ECO's skew step (target 22 ps) and SLVT SRAM clock buffers took the register skew at SS from 25.7 to 20.4 ps and u_v_sram_b's lead from 29.4 to 34.0 ps; global and detailed route as in grade-pins; +9.4 ps setup and +10.3 ps hold after the ECO"
 grade-record,grade_1200.rst,ae014f0 + late_framing,whole sign-off,57875,11.1,0.0,8.3,0,0,9893,285.01 x 142.56,"signoff run signoff/rau_1200.toml --record on the working build of 95b3471, 38 min: SIGNOFF PASS (30 passed), 27.53 mW at TT, drop 1.35% (VDD), port registers within 10.7 ps; make grade-checks passed every own check; figures written to runs/signoff.csv"
+grade-clean,grade_1200.rst,ae014f0 + late_framing,whole sign-off,57875,11.1,0.0,8.3,0,0,9893,285.01 x 142.56,"make grade-views and make grade-signoff on a clean clone of af3b7fb: the same final DEF (6ff773c34d80) and timing models as committed; 30 checks passed (record 18 of 18) and every own check; frozen failed only because no base level was built in that clone, so its start DEF was missing"
