@@ -339,8 +339,8 @@ layout settings.
      - The ``frozen`` check of ``rau_1200`` (ports, pins, pin order,
        outline against release 1.1's final DEF), ``make grade-views``,
        which fails unless the grade's LEF equals ``views/rau.lef`` below
-       its header, and the ``ir`` check on the grade's layout (run
-       grade-record).
+       its header, and the ``ir`` check on the grade's layout (runs
+       grade-record and release-1.3).
    * - R16
      - The top simulates a block from its RTL. ``rtl/`` holds release 1.1,
        and the late framing change exists only as a patch applied under
@@ -354,7 +354,7 @@ layout settings.
      - ``scripts/views.py rtl`` in both levels' views rules, which fails
        on a missing, extra, reordered or changed file, and ``make
        views-rtl-test``, which sees it fail on a scheduler without bit 4
-       (both in the working build of 95b3471); the table of views per level in the integration
+       (both in the working build of 95b3471 and in run release-1.3); the table of views per level in the integration
        notes.
    * - R17
      - At 833 ps the weakest engine stages start near -45 ps. Both
@@ -367,7 +367,7 @@ layout settings.
        boundaries by a parameter, with latency 8 in both.
      - The engine pipeline check at 833 ps (spread within 50 ps, no
        register over 24 loads) and the SLVT share check, on the grade's
-       final netlist (run grade-record). No RTL change was needed: after
+       final netlist (runs grade-record and release-1.3). No RTL change was needed: after
        the tree the weakest stages were at -41 ps (QK stage 2) and
        -46 ps (PV stage 2), and the weak-stage repair at global route
        closed them (run grade-trial).

@@ -462,7 +462,8 @@ one clock, so every instance of a ring clocked at 833 ps must be
 
 The figures of ``rau_eco`` are those of run eco-record, and those of
 ``rau_1200`` of run grade-record (working build of 95b3471), both in
-their records. The grade's cells are 65.4% RVT, 21.8% LVT and 12.9% SLVT.
+their records; run release-1.3 gave the same from a clean checkout of
+ccb604f, with the same pair check figures. The grade's cells are 65.4% RVT, 21.8% LVT and 12.9% SLVT.
 Its hold at FF is +8.3 ps inside the block, which covers the 4 to 6 ps by
 which a top's flat timing reads hold worse. The pair check of two abutted
 ``rau_1200`` instances (``make grade-checks``) keeps 281.1 ps of setup at

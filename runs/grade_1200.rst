@@ -281,15 +281,19 @@ was missing::
 
 ``make signoff`` builds release 1.1 first, and that build gives the start.
 
+The release run of all three levels from a clean checkout of ccb604f,
+run release-1.3 (record *Release 1.3: the 1.2 GHz grade with release
+1.2.1*), built release 1.1 first and gave the grade SIGNOFF PASS with
+31 checks passed, frozen 4 of 4, and the same figures and DEF.
+
 Not checked
 -----------
 
-* The release run of ``make signoff SIGNOFF_FLAGS=--release`` with all
-  three levels on a clean checkout has not been made yet. Every figure
-  above is from the working build.
 * Why the grade's tree has 635 fewer buffers than release 1.1's under the
-  same options was not studied, nor why its gated ring input branch sits
-  near the mean where release 1.1's was 42 ps late.
+  same options was read only from the tree logs (record *Release 1.3*,
+  section *Clock tree of the grade*), and not traced to its cause; nor was
+  it studied why its gated ring input branch sits near the mean where
+  release 1.1's was 42 ps late.
 * The ECO's skew step sizes leaf drivers by their registers' arrivals at
   SS alone; FF is seen only by the clock tree check afterwards.
 * The SRAM views are typical only, so every figure through an SRAM is an
