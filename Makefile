@@ -31,6 +31,7 @@ else
 -include tools/checks.mk
 -include eco/eco.mk
 -include grade/grade.mk
+-include compact/compact.mk
 endif
 
 .PHONY: help ci rtl-checks signoff tables views layout-digest clean

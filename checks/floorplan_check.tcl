@@ -71,7 +71,9 @@ proc run_checks {} {
         [format "%.2f%% after placement" [expr {100 * $placed}]]
 
     set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
-    expect {$aspect >= 1.9 && $aspect <= 2.1} outline [format "core aspect %.2f, not about 2:1 west to east" $aspect]
+    lassign $::core_aspect least most
+    expect {$aspect >= $least && $aspect <= $most} outline \
+        [format "core aspect %.2f, not %.1f to %.1f west to east" $aspect $least $most]
 
     # MACROS
     set row {u_k_sram_a R180 u_k_sram_b MX u_q_sram MX u_v_sram_a R180 u_v_sram_b MX u_o_sram_lo R180 u_o_sram_hi MX}
@@ -98,11 +100,12 @@ proc run_checks {} {
         }
         set previous $unit
     }
-    foreach {west east} {u_k_sram_a u_k_sram_b u_k_sram_b u_q_sram u_v_sram_a u_v_sram_b u_o_sram_lo u_o_sram_hi} {
+    foreach {west east} {u_k_sram_a u_k_sram_b u_k_sram_b u_q_sram u_v_sram_a u_v_sram_b u_o_sram_lo u_o_sram_hi} \
+        planned $::macro_channels {
         if {[dict exists $boxes $west] && [dict exists $boxes $east]} {
             set channel [expr {[lindex [dict get $boxes $east] 0] - [lindex [dict get $boxes $west] 2]}]
-            expect {abs($channel - $::macro_channel) < 0.5} channels/$west \
-                [format "%.2f um to %s, not %.2f" $channel $east $::macro_channel]
+            expect {abs($channel - $planned) < 0.5} channels/$west \
+                [format "%.2f um to %s, not %.2f" $channel $east $planned]
         }
     }
     set register_file [macro $block u_stat_rf]

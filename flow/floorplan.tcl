@@ -88,11 +88,13 @@ set macro_row {
     u_o_sram_hi.* MX  none
 }
 set row_width 0.0
+set channel_widths $macro_channels
 foreach {pattern orientation after} $macro_row {
     set inst [macro_of $pattern]
     set row_width [expr {$row_width + [um [[$inst getMaster] getWidth]]}]
     if {$after eq "channel"} {
-        set row_width [expr {$row_width + $macro_channel}]
+        set channel_widths [lassign $channel_widths channel_width]
+        set row_width [expr {$row_width + $channel_width}]
     } elseif {$after eq "back"} {
         set row_width [expr {$row_width + $macro_back_gap}]
     }
@@ -141,6 +143,7 @@ set x [expr {$core_left + $west_strip}]
 set channels {}
 set row_edges {}
 set before strip
+set channel_widths $macro_channels
 foreach {pattern orientation after} $macro_row {
     set inst [macro_of $pattern]
     set master [$inst getMaster]
@@ -159,8 +162,9 @@ foreach {pattern orientation after} $macro_row {
     set before $after
     set x [expr {$x + $width}]
     if {$after eq "channel"} {
-        lappend channels [list $x [expr {$core_top - $height}] [expr {$x + $macro_channel}] $core_top]
-        set x [expr {$x + $macro_channel}]
+        set channel_widths [lassign $channel_widths channel_width]
+        lappend channels [list $x [expr {$core_top - $height}] [expr {$x + $channel_width}] $core_top]
+        set x [expr {$x + $channel_width}]
     } elseif {$after eq "back"} {
         set x [expr {$x + $macro_back_gap}]
     }

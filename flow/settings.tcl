@@ -4,7 +4,8 @@ set utilization_drift 0.02       ;# the most that a later netlist may move it
 set core_rows 528                ;# frozen outline, core 285.012 x 142.560 um
 set core_sites 5278
 set core_margin 1.08
-set macro_channel 19.98          ;# pin edge to pin edge, 370 sites
+set core_aspect {1.9 2.1}       ;# long side west to east
+set macro_channels {19.98 19.98 19.98 19.98}  ;# K, Q, V and O, pin edge to pin edge, 370 sites each
 set macro_back_gap 1.08
 set macro_halo 1.08
 set west_strip_share 0.6

@@ -1,0 +1,39 @@
+# COMPACT DERIVATIVE
+# Release 1.2's function (the ECO's patched RTL) synthesized at the base part's 943 ps and laid out
+# in an outline of its own, 20% smaller than release 1.1's, with spare cells. The release's scripts
+# build it under folders of its own with the values of compact/settings.tcl.
+COMPACT_LEVEL    := $(DESIGN_TOP)_compact
+COMPACT_BUILD    := build/compact
+COMPACT_SETTINGS := compact/settings.tcl
+COMPACT_FLOW     := $(COMPACT_BUILD)/flow
+COMPACT_FINAL    := $(COMPACT_FLOW)/final
+
+COMPACT_VIEW_SOURCES := $(VIEW_SOURCES) compact eco/source.py $(ECO_DIR)/rtl.patch
+
+compact_vars = SYNTH_DIR=$(COMPACT_BUILD)/synth FLOW_DIR=$(COMPACT_FLOW) VIEWS_DIR=$(COMPACT_BUILD)/views_written \
+	CHECKS_DIR=$(COMPACT_BUILD)/checks RTL_FILES="$(ECO_RTL)" LEVEL_SETTINGS=$(COMPACT_SETTINGS) \
+	VIEW_SOURCES="$(COMPACT_VIEW_SOURCES)" SIGNOFF_TOML=signoff/$(COMPACT_LEVEL).toml \
+	POWER_LIMITS=signoff/$(COMPACT_LEVEL).limits.toml
+compact_make = $(MAKE) --no-print-directory $(compact_vars)
+
+.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-eco \
+	compact-final compact-gds compact-early compact-path-groups compact-picture compact-check-floorplan
+
+# STAGES
+# Each runs the release's rule of the same name in the level's folders.
+compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-eco compact-final compact-gds: $(ECO_DESIGN)
+	@$(compact_make) $(patsubst compact-%,%,$@)
+
+compact-path-groups: $(ECO_DESIGN)
+	@$(compact_make) path-groups
+
+compact-picture: $(ECO_DESIGN)
+	@$(compact_make) readme-picture
+
+compact-check-floorplan: $(ECO_DESIGN)
+	@$(compact_make) check-floorplan
+
+# EARLY SIGN-OFF
+# On the level's placed DEF, as CI runs it for the other levels.
+compact-early: $(ECO_DESIGN) macro-libs
+	@$(compact_make) early

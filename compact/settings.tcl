@@ -1,0 +1,11 @@
+# FLOORPLAN
+set utilization 0.68             ;# cells as scan flops plus macros, over the core, at the first synthesis
+set core_rows 471                ;# core 254.070 x 127.170 um, die 256.230 x 129.330 um
+set core_sites 4705
+set core_aspect {1.8 2.2}
+set macro_channels {10.206 5.130 10.206 19.980}  ;# K, Q, V and O, for 534, 267, 534 and 1,046 pin wires
+
+# GLOBAL ROUTE
+# The first trial overflowed by one track on eight M6 edges over the K pair and the register
+# file, where M6 is the only horizontal layer, while M6 as a whole was 27% used.
+set route_adjustments {M2 0.15 M3-M5 0.2 M6 0.1 M7 0.2}
