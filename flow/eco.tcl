@@ -2,6 +2,7 @@ set timing_corners {ss ff}
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/clock_arrival.tcl
+source flow/masters.tcl
 
 read_db $::env(ROUTE_ODB)
 set ::clock_tree_built 1
@@ -78,25 +79,7 @@ proc leaf_sizes {master} {
     if {$kind eq "BUF"} {
         return [concat $::clock_buffers $::clock_root_buffer]
     }
-    set sizes {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach other [$lib getMasters] {
-            set name [$other getName]
-            if {[regexp "^${kind}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" $name] && [usable_master $name]} {
-                lappend sizes $name
-            }
-        }
-    }
-    return $sizes
-}
-
-proc usable_master {name} {
-    foreach pattern $::env(PNR_DONT_USE) {
-        if {[string match $pattern $name]} {
-            return 0
-        }
-    }
-    return 1
+    return [lmap size [usable_sizes $kind $flavour] {$size getName}]
 }
 
 proc register_skew {arrivals} {

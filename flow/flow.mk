@@ -150,7 +150,7 @@ $(CTS_ODB): $(FLOW_DIR)/cts.stamp
 cts: $(CTS_ODB)
 
 # GLOBAL ROUTE
-GRT_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/grt.tcl flow/recover.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl $(LEVEL_SETTINGS)
+GRT_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/grt.tcl flow/recover.tcl flow/masters.tcl flow/clock_arrival.tcl flow/macro_check.tcl flow/reports.tcl $(LEVEL_SETTINGS)
 
 $(FLOW_DIR)/grt.stamp: $(CTS_ODB) $(FUNC_SDC) $(GRT_SCRIPTS) FORCE
 	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)" "$(HOLD_OPTIONS)")
@@ -174,7 +174,7 @@ route: $(ROUTE_ODB)
 # ECO
 # Scripted changes on the routed database, measured on extracted parasitics: SRAM clock taps
 # and hold margin. Only the nets that they touch are routed again.
-ECO_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/eco.tcl flow/clock_arrival.tcl flow/macro_check.tcl $(LEVEL_SETTINGS)
+ECO_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/eco.tcl flow/masters.tcl flow/clock_arrival.tcl flow/macro_check.tcl $(LEVEL_SETTINGS)
 
 $(FLOW_DIR)/eco.stamp: $(ROUTE_ODB) $(FUNC_SDC) $(ECO_SCRIPTS) FORCE
 	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(FAST_LIBS)" "$(MACRO_LIBS)" "$(ECO_HOLD_OPTIONS)")

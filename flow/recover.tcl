@@ -1,3 +1,5 @@
+source flow/masters.tcl
+
 set engines {u_qk u_pv}
 set db [ord::get_db]
 
@@ -96,15 +98,6 @@ proc input_drivers {inst} {
 # SLOWER CELLS
 # The next flavour up in threshold (SLVT, LVT, RVT) at the same size comes first, then the next
 # smaller size in the same flavour. Cells that the layout may not use are never chosen.
-proc usable {name} {
-    foreach pattern $::env(PNR_DONT_USE) {
-        if {[string match $pattern $name]} {
-            return 0
-        }
-    }
-    return 1
-}
-
 proc slower_masters {master} {
     if {![regexp {^(.*?)(x[0-9p]+f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base drive flavour]} {
         return {}
@@ -113,18 +106,14 @@ proc slower_masters {master} {
     set next [dict get {SL L L R R {}} $flavour]
     if {$next ne ""} {
         set other [$::db findMaster ${base}${drive}_ASAP7_75t_$next]
-        if {$other ne "NULL" && [usable [$other getName]]} {
+        if {$other ne "NULL" && [usable_master [$other getName]]} {
             lappend masters $other
         }
     }
     set smaller {}
-    foreach lib [$::db getLibs] {
-        foreach other [$lib getMasters] {
-            if {[regexp "^${base}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" [$other getName]] && [usable [$other getName]] &&
-                [$other getWidth] < [$master getWidth] &&
-                (![llength $smaller] || [$other getWidth] > [$smaller getWidth])} {
-                set smaller $other
-            }
+    foreach other [usable_sizes $base $flavour] {
+        if {[$other getWidth] < [$master getWidth] && (![llength $smaller] || [$other getWidth] > [$smaller getWidth])} {
+            set smaller $other
         }
     }
     if {[llength $smaller]} {
