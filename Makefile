@@ -29,6 +29,7 @@ else
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include tools/checks.mk
+-include flow/levels.mk
 -include eco/eco.mk
 -include grade/grade.mk
 endif

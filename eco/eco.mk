@@ -59,9 +59,10 @@ ECO_STAGES := $(addprefix $(ECO_FLOW)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_1
 
 # make hands -o to no make below it, and the views step runs one, so MAKE carries the options down.
 eco_assume_old  = $(addprefix -o ,$(ECO_STAGES))
-eco_layout_make = $(eco_make) $(eco_assume_old) MAKE="$(MAKE) $(eco_assume_old)"
+eco_layout_vars = $(eco_vars) $(eco_assume_old) MAKE="$(MAKE) $(eco_assume_old)"
+eco_layout_make = $(MAKE) --no-print-directory $(eco_layout_vars)
 
-.PHONY: eco-final eco-views eco-views-commit eco-checks eco-signoff eco-build
+.PHONY: eco-final
 eco-final: $(ECO_ROUTED)
 	@$(eco_layout_make) final gds
 
@@ -77,53 +78,9 @@ $(ECO_BASE_REPORTS): $(ECO_FLOW)/reports/%: $(FLOW_DIR)/reports/%
 	@cp $< $@
 endif
 
-# HANDED-OFF RTL
-# The top simulates a block from its RTL, so the hand-off folder of a level with status bit 4 holds
-# the patched RTL that the level signed off, in compile order in rtl/files.f, and in model/ the
-# macro models that its sign-off configuration names. The top takes the kit's SRAM models, as the
-# sign-off did, but the kit's register file model has other ports than the wrapper.
-view_rtl_sources   = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
-view_model_sources = $(shell $(PYTHON_EXE) -c 'import sys, tomllib; print(" ".join(model for macro in \
-	tomllib.load(open(sys.argv[1], "rb")).get("macro", []) for model in macro.get("model", [])))' $(1) 2>/dev/null)
-
-# The copy never stops the rule, since the check names whatever is missing. Where a fourth argument
-# is given, a failure is added to that file and the rule goes on, so that the other view checks run.
-# views_rtl: design file, sign-off configuration, hand-off folder, file that keeps a failure
-define views_rtl
-	@rm -rf $(3)/rtl $(3)/model && mkdir -p $(3)/rtl $(3)/model $(3)/reports
-	@cp $(call view_rtl_sources,$(1)) $(3)/rtl/ 2>/dev/null; printf '%s\n' $(notdir $(call view_rtl_sources,$(1))) > $(3)/rtl/files.f
-	@cp $(call view_model_sources,$(2)) $(3)/model/ 2>/dev/null; true
-	@output=$$($(PYTHON_EXE) scripts/views.py rtl --design $(1) --config $(2) --rtl $(3)/rtl --models $(3)/model \
-		--out $(3)/reports/rtl_sums.txt 2>&1); status=$$?; echo "$$output"; \
-	if [ $$status != 0 ]; then \
-		{ echo "$$output" | grep '^FAIL' || echo "FAIL views rtl: could not run"; } >> $(or $(4),/dev/null); exit $(if $(4),0,1); fi
-endef
-
-# The views written from the ECO's layout name it in their headers. The hand-off folder takes them
-# all, except that the LEF, once its body is seen equal to the release's committed one, is the
-# release's file itself, so that the top keeps its copy.
-# A failing view check does not stop the hand-off folder: it is kept in views_failed.txt, which
-# the ECO's own checks read, so that the sign-off and the other checks still run.
-ECO_VIEWS        := $(ECO_BUILD)/views
-ECO_VIEW_FILES   := $(DESIGN_TOP).lef $(DESIGN_TOP)_ss.lib $(DESIGN_TOP)_ff.lib $(DESIGN_TOP).gds $(DESIGN_TOP).v \
-	$(DESIGN_TOP).spef $(foreach mode,func shift,$(foreach corner,ss ff,$(DESIGN_TOP)_$(mode)_$(corner).sdc))
-ECO_VIEWS_FAILED := $(ECO_FLOW)/views/views_failed.txt
-eco-views: eco-final $(ECO_BASE_REPORTS) $(ECO_DESIGN)
-	@mkdir -p $(ECO_FLOW)/views && rm -f $(ECO_VIEWS_FAILED)
-	@$(eco_layout_make) -k views > $(ECO_FLOW)/views/make_views.log 2>&1 \
-		|| grep '^FAIL' $(ECO_FLOW)/views/make_views.log > $(ECO_VIEWS_FAILED) || echo "FAIL views: see $(ECO_FLOW)/views/make_views.log" > $(ECO_VIEWS_FAILED)
-	@grep -e '^PASS' -e '^FAIL' $(ECO_FLOW)/views/make_views.log || true
-	@for file in $(ECO_VIEW_FILES); do test -s $(ECO_BUILD)/views_written/$$file \
-		|| { echo "FAIL eco-views: $$file was not written"; exit 1; }; done
-	@rm -rf $(ECO_VIEWS) && cp -r $(ECO_BUILD)/views_written $(ECO_VIEWS)
-	$(call views_rtl,$(ECO_DESIGN),signoff/$(DESIGN_TOP)_eco.toml,$(ECO_VIEWS),$(ECO_VIEWS_FAILED))
-	@tail -n +2 views/$(DESIGN_TOP).lef > $(ECO_FLOW)/views/release_lef_body.txt
-	@tail -n +2 $(ECO_BUILD)/views_written/$(DESIGN_TOP).lef > $(ECO_FLOW)/views/eco_lef_body.txt
-	@cmp -s $(ECO_FLOW)/views/release_lef_body.txt $(ECO_FLOW)/views/eco_lef_body.txt || { \
-		diff $(ECO_FLOW)/views/release_lef_body.txt $(ECO_FLOW)/views/eco_lef_body.txt | head -10; \
-		echo "FAIL eco-views: the ECO's LEF differs from views/$(DESIGN_TOP).lef"; exit 1; }
-	@cp views/$(DESIGN_TOP).lef $(ECO_VIEWS)/$(DESIGN_TOP).lef
-	@echo "PASS eco-views: the LEF written from the ECO's layout equals views/$(DESIGN_TOP).lef below its header"
+# The ECO keeps release 1.1's footprint, so the LEF written from its layout must equal the
+# release's. Its timing models are committed beside the release's.
+eco_views_inputs := eco-final $(ECO_BASE_REPORTS) $(ECO_DESIGN)
 
 # The check must fail on a handed-off scheduler that captures the status without bit 4, as release
 # 1.1 does, and on a missing folder. It builds a hand-off folder of its own, which no level reads.
@@ -141,18 +98,9 @@ views-rtl-test: $(ECO_DESIGN) scripts/views.py
 	$(call expect_failure,$(VIEWS_RTL_TEST)/missing.log,'could not run',$(call views_rtl_check,missing))
 	@echo "PASS views-rtl-test: the check failed on a scheduler that drops status bit 4 and on a missing folder"
 
-# The ECO's timing models are committed beside the release's.
-eco-views-commit: eco-views
-	@for corner in ss ff; do \
-		head -1 $(ECO_VIEWS)/$(DESIGN_TOP)_$$corner.lib | grep -q 'Generated by make views' || { echo "FAIL eco-views-commit: no header"; exit 1; }; \
-		cp $(ECO_VIEWS)/$(DESIGN_TOP)_$$corner.lib views/$(DESIGN_TOP)_eco_$$corner.lib; head -1 views/$(DESIGN_TOP)_eco_$$corner.lib; done
-
 # OWN CHECKS ON THE ECO LAYOUT
-# Every check of the release runs on the ECO's final netlist and layout. The floorplan check reads
-# the ECO's placement, without fill and signal wires, against the release's floorplan, and the
-# acceptance of the views reads the hand-off folder.
-ECO_CHECKS := check-async-flops check-vt check-scan-shift check-reset-x check-floorplan check-engine-pipeline \
-	check-clock-tree check-latency check-utilization check-integration
+# The floorplan check reads the ECO's placement, without fill and signal wires, against the
+# release's floorplan.
 ECO_PLACED_DEF := $(ECO_FLOW)/eco_placed.def
 
 ifneq ($(FLOW_DIR),$(ECO_FLOW))
@@ -161,23 +109,14 @@ $(ECO_PLACED_DEF): $(ECO_FINAL)/$(DESIGN_TOP).def eco/placed_def.tcl
 	$(call pnr_run,eco_placed_def,eco/placed_def.tcl,ECO_FINAL_ODB=$(ECO_FLOW)/6_final.odb ECO_PLACED_DEF=$@)
 endif
 
-eco-checks: $(ECO_PLACED_DEF)
-	@status=0; $(eco_layout_make) -k $(ECO_CHECKS) STITCHED_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v \
-		PLACE_DEF=$(ECO_PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) INTEGRATION_VIEWS=$(ECO_VIEWS) || status=1; \
-	if [ -e $(ECO_VIEWS_FAILED) ]; then cat $(ECO_VIEWS_FAILED); status=1; \
-	else echo "PASS eco views: every view check passed on the ECO's layout"; fi; \
-	exit $$status
+eco_checks_inputs := $(ECO_PLACED_DEF)
+eco_checks_vars    = PLACE_DEF=$(ECO_PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF)
 
 # SIGN-OFF OF THE ECO LEVEL
-eco-build: eco-views macro-libs
+# After the level's own checks come the test of the handed-off RTL check and the locked bench.
+eco_signoff_checks := views-rtl-test eco-locked-bench
 
-eco-signoff: eco-build
-	@mkdir -p build/signoff && rm -f build/signoff/eco.failed
-	signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco || touch build/signoff/eco.failed
-	@$(MAKE) --no-print-directory eco-checks || touch build/signoff/eco.failed
-	@$(MAKE) --no-print-directory views-rtl-test || touch build/signoff/eco.failed
-	@$(MAKE) --no-print-directory eco-locked-bench || touch build/signoff/eco.failed
-	@test ! -e build/signoff/eco.failed
+$(eval $(call level_rules,eco,$(DESIGN_TOP)_eco,$(ECO_BUILD),eco_layout_vars,$(LEVEL_VIEW_FILES),release))
 
 # POWER BY GROUP
 # From the ECO level's sign-off run, as make power-report gives it for the release.
