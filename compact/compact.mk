@@ -17,7 +17,8 @@ compact_vars = SYNTH_DIR=$(COMPACT_BUILD)/synth FLOW_DIR=$(COMPACT_FLOW) VIEWS_D
 compact_make = $(MAKE) --no-print-directory $(compact_vars)
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-eco \
-	compact-final compact-gds compact-early compact-path-groups compact-picture compact-check-floorplan
+	compact-final compact-gds compact-early compact-path-groups compact-picture compact-check-floorplan \
+	compact-check-floorplan-test
 
 # STAGES
 # Each runs the release's rule of the same name in the level's folders.
@@ -30,10 +31,23 @@ compact-path-groups: $(ECO_DESIGN)
 compact-picture: $(ECO_DESIGN)
 	@$(compact_make) readme-picture
 
-compact-check-floorplan: $(ECO_DESIGN)
-	@$(compact_make) check-floorplan
+compact-check-floorplan compact-check-floorplan-test: $(ECO_DESIGN)
+	@$(compact_make) $(patsubst compact-%,%,$@)
 
 # EARLY SIGN-OFF
 # On the level's placed DEF, as CI runs it for the other levels.
 compact-early: $(ECO_DESIGN) macro-libs
 	@$(compact_make) early
+
+# HAND-OFF VIEWS, OWN CHECKS AND SIGN-OFF
+# The compact part has a footprint of its own, so it hands off and commits the LEF written from its
+# layout beside its timing models. Every check of the release runs on its layout.
+compact_views_inputs  := compact-final compact-gds $(ECO_DESIGN)
+compact_checks_inputs := $(ECO_DESIGN)
+
+$(eval $(call level_rules,compact,$(COMPACT_LEVEL),$(COMPACT_BUILD),compact_vars,$(LEVEL_VIEW_FILES),own))
+
+# POWER BY GROUP
+.PHONY: compact-power-report
+compact-power-report:
+	@$(compact_make) power-report SIGNOFF_RUN=build/signoff/compact REPORTS_DIR=$(COMPACT_BUILD)/reports

@@ -5,6 +5,11 @@ set core_sites 4705
 set core_aspect {1.8 2.2}
 set macro_channels {10.206 5.130 10.206 19.980}  ;# K, Q, V and O, for 534, 267, 534 and 1,046 pin wires
 
+# POWER GRID
+# Over the macros M6 is the only horizontal signal layer, and each stack row under an M8 strap
+# takes M6 tracks. The SRAMs draw at most 1.8 mW each, which one row of cuts carries.
+set macro_stack_rows 1
+
 # GLOBAL ROUTE
 # The first trial overflowed by one track on eight M6 edges over the K pair and the register
 # file, where M6 is the only horizontal layer, while M6 as a whole was 27% used.

@@ -31,6 +31,7 @@ set macro_strap_pitch 2.4
 set stack_cut_pitch 0.114
 set stack_columns 1
 set stack_rows 4
+set macro_stack_rows 4
 set v1_keepout 0.030             ;# corner to corner, from a stack's V1 cut
 
 # PLACEMENT

@@ -101,6 +101,7 @@ run_step prerequisites make --no-print-directory macro-libs eco-source
 # takes the patched copy and the placed design as they are (make -o).
 eco_source=(-o build/eco/late_framing/source/design.json)
 placed=(-o build/synth/rau.v -o build/flow/3_place.odb)
+compact_placed=(-o build/compact/synth/rau.v -o build/compact/flow/3_place.odb)
 
 # LONG STEPS
 # The sign-off command claims 4 threads for each bench compile. At 8 threads it held the mutant
@@ -112,10 +113,14 @@ step grade-place 4 - make --no-print-directory "${eco_source[@]}" grade-place TH
 step eco-rtl-checks 2 - make --no-print-directory "${eco_source[@]}" eco-rtl-checks THREADS=2
 step early 6 place make --no-print-directory "${placed[@]}" early
 step grade-early 6 grade-place make --no-print-directory "${eco_source[@]}" grade-early THREADS=4
+step compact-place 4 - make --no-print-directory "${eco_source[@]}" compact-place THREADS=4
+step compact-early 6 compact-place make --no-print-directory "${eco_source[@]}" "${compact_placed[@]}" compact-early THREADS=4
 
 # CHECKS OF THE PLACED DESIGN
 step floorplan-test 2 place make --no-print-directory "${placed[@]}" check-floorplan-test THREADS=2
 step floorplan 2 place make --no-print-directory "${placed[@]}" check-floorplan THREADS=2
+step compact-floorplan-test 2 compact-place make --no-print-directory "${eco_source[@]}" "${compact_placed[@]}" compact-check-floorplan-test THREADS=2
+step compact-floorplan 2 compact-place make --no-print-directory "${eco_source[@]}" "${compact_placed[@]}" compact-check-floorplan THREADS=2
 step equivalence 2 place make --no-print-directory "${placed[@]}" equivalence THREADS=2
 step async-flops 1 place make --no-print-directory check-async-flops
 step vt-share 1 place make --no-print-directory check-vt
