@@ -117,7 +117,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 synth: $(SYNTH_NETLIST)
 
 # FLOORPLAN
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/macro_check.tcl $(LEVEL_SETTINGS) $(LEVEL_INPUTS)
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/macro_check.tcl $(LEVEL_SETTINGS) $(LEVEL_INPUTS)
 
 $(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) FORCE
 	$(call stamp,"$(PNR_DONT_USE)" "$(SLOW_LIBS)" "$(MACRO_LIBS)")
