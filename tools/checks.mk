@@ -47,7 +47,7 @@ endef
 	check-scan-shift check-scan-shift-test check-reset-x check-reset-x-test \
 	check-engine-pipeline check-engine-pipeline-test check-clock-tree check-clock-tree-test \
 	check-latency check-latency-test check-utilization check-utilization-test check-model check-model-test check-model-copy \
-	check-integration check-integration-test
+	check-integration check-integration-test check-spare-cells check-spare-cells-test
 
 checks: check-async-flops check-vt check-scan-shift check-reset-x check-engine-pipeline check-clock-tree \
 	check-latency check-utilization check-model check-integration
@@ -330,3 +330,35 @@ check-integration-test: $(integration_inputs)
 	$(call expect_failure,$(INTEGRATION_TEST)/missing.log,'could not run: cannot read .*missing/$(DESIGN_TOP)_ss.lib',\
 		$(call integration_timing,$(INTEGRATION_TEST),ss,model,$(INTEGRATION_TEST)/missing))
 	@echo "PASS check-integration-test: the check failed on a tripled clock-to-output arc of ring_out_valid (model and ring hop), on a ring_in_valid pin moved in the LEF view and on a missing SS model"
+
+# SPARE CELLS
+# Only a level that carries spare cells runs this, on its placed or final layout.
+SPARE_DEF   ?= $(PLACE_DEF)
+SPARE_REACH ?= 15
+SPARE_TEST  := $(CHECKS_DIR)/spare_cells_test
+spare_check  = python3 checks/spare_cells.py $(1) --lef $(CELL_LEFS) $(MACRO_LEFS) --reach $(2)
+
+check-spare-cells:
+	@$(call spare_check,$(SPARE_DEF),$(SPARE_REACH))
+
+# Each damaged copy takes one pin of spare group 1 off its net: a NAND input off the tie net, the
+# flop's clock pin off the tree and its scan input out of the chain. The reach is then lowered
+# under the layout's own figure, and the layout taken away.
+check-spare-cells-test:
+	@mkdir -p $(SPARE_TEST)
+	@for damage in 'nand B' 'flop CLK' 'flop SI'; do \
+		set -- $$damage; sed "s/ ( spare_1_$$1 $$2 )//" $(SPARE_DEF) > $(SPARE_TEST)/$$1_$$2.def; \
+		! cmp -s $(SPARE_DEF) $(SPARE_TEST)/$$1_$$2.def || { echo "FAIL: spare_1_$$1 $$2 is not in $(SPARE_DEF)"; exit 1; }; \
+	done
+	$(call expect_failure,$(SPARE_TEST)/untied.log,'spare_1_nand/B is not tied',\
+		$(call spare_check,$(SPARE_TEST)/nand_B.def,$(SPARE_REACH)))
+	$(call expect_failure,$(SPARE_TEST)/unclocked.log,'spare_1_flop/CLK is on no net',\
+		$(call spare_check,$(SPARE_TEST)/flop_CLK.def,$(SPARE_REACH)))
+	$(call expect_failure,$(SPARE_TEST)/unchained.log,'spare_1_flop is in no scan chain',\
+		$(call spare_check,$(SPARE_TEST)/flop_SI.def,$(SPARE_REACH)))
+	$(call expect_failure,$(SPARE_TEST)/reach.log,'has no spare group within 10 um',\
+		$(call spare_check,$(SPARE_DEF),10))
+	$(call expect_failure,$(SPARE_TEST)/missing.log,'could not run',\
+		$(call spare_check,$(SPARE_TEST)/missing.def,$(SPARE_REACH)))
+	@rm -f $(SPARE_TEST)/*.def
+	@echo "PASS check-spare-cells-test: the check failed on an untied spare input, a spare flop off the clock and out of the chains, a reach of 10 um and a missing layout"
