@@ -422,7 +422,7 @@ proc is_buffer {inst} {
 }
 
 proc is_inverter {inst} {
-    return [regexp {^INV} [[$inst getMaster] getName]]
+    return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc output_of {inst} {
