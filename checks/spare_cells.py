@@ -88,8 +88,9 @@ def plain(name):
 
 
 class Layout:
-    def __init__(self, components, nets, cells):
+    def __init__(self, components, nets, cells, inverters):
         self.components = components
+        self.inverters = inverters
         self.cells = cells
         self.nets = nets
         self.net_of = {}
@@ -115,18 +116,21 @@ class Layout:
         return len(cell.inputs) == 1 and len(cell.outputs) == 1 and not cell.clocks
 
     def source(self, net):
-        # The port or cell output behind a net, through buffers and inverters.
+        # The port or cell output behind a net, through buffers and inverters, and whether an odd
+        # number of inverters lies between.
+        inverted = False
         for _ in range(100):
             driver = self.driver(net)
             if driver is None:
-                return None, net
+                return None, inverted
             owner, pin = driver
             if owner == 'PIN' or not self.is_repeater(owner):
-                return driver, net
+                return driver, inverted
+            inverted ^= bool(re.match(self.inverters, self.components[owner].master))
             net = self.net_of.get((owner, next(iter(self.cell(owner).inputs))))
             if net is None:
-                return driver, None
-        return None, net
+                return driver, inverted
+        return None, inverted
 
     def is_tied(self, name, pin):
         net = self.net_of.get((name, pin))
@@ -186,7 +190,7 @@ class Layout:
 def check(arguments):
     cells = read_lef(arguments.lef)
     components, nets = read_def(arguments.layout)
-    layout = Layout(components, nets, cells)
+    layout = Layout(components, nets, cells, arguments.inverters)
     faults = []
 
     groups = collections.defaultdict(list)
@@ -221,10 +225,12 @@ def check(arguments):
             if net is None:
                 faults.append(f'{plain(name)}/{pin} is on no net, not on {port}')
                 continue
-            driver, _ = layout.source(net)
+            driver, inverted = layout.source(net)
             if driver != ('PIN', port):
                 behind = f'{plain(driver[0])}/{driver[1]}' if driver else 'no single driver'
                 faults.append(f'{plain(name)}/{pin} is on {plain(net)} behind {behind}, not on {port}')
+            elif inverted:
+                faults.append(f'{plain(name)}/{pin} is on {plain(net)}, the inverse of {port}')
 
     # SCAN CHAINS
     scan_inputs = sorted((pin for owner, pin in (key for key in layout.net_of) if owner == 'PIN'
@@ -295,6 +301,7 @@ def main():
     parser.add_argument('--scan-in', default='scan_in')
     parser.add_argument('--scan-out', default='scan_out')
     parser.add_argument('--registers', default=r'(S?DFF|SDF|DHL|DLL)', help='masters of registers, a regular expression')
+    parser.add_argument('--inverters', default=r'(INV|CKINV)', help='masters that invert, a regular expression')
     parser.add_argument('--physical', default=r'(TAPCELL|FILLER|DECAP)', help='masters that are no standard cells')
     arguments = parser.parse_args()
     try:
