@@ -135,7 +135,8 @@ Spare cells       The project's own check: reach, tie-offs, fixed status,
 ``checks/spare_cells.py`` reads a placed or routed DEF with the cell LEFs
 and fails when a register has no group within the reach, a spare input is
 not on a tie cell's net, a spare cell is not fixed, or a spare flop is off
-``clk`` or ``scan_en`` (buffers and inverters aside) or in no chain.
+``clk`` or ``scan_en`` or on their inverse (buffers and inverters aside), or
+in no chain.
 ``make check-spare-cells SPARE_DEF=...`` runs it, and
 ``make check-spare-cells-test`` sees it fail on a spare NAND input taken
 off its tie net, a spare flop's clock pin off the tree, its scan input out
@@ -163,6 +164,7 @@ Scan shift simulation (4_cts netlist)      passed, 1,157 shift cycles
 Spare flops on the tree                    80 on 43 leaves, 11 of them spare flops only
 Equivalence of the placed netlist          equivalent to the RTL
 Early sign-off on the placed DEF           lock, placement, sdc, exceptions and constrained passed
+Floorplan check on the placed DEF          passed, 5,337 items
 Own spare cell check                       passed on both DEFs, its test failed as planned
 =========================================  ===================================
 

@@ -58,6 +58,15 @@ it, and the early sign-off on the placed DEF passed lock, placement, sdc,
 exceptions and constrained, with 75,641 timed endpoints against 75,401
 without spares.
 
+The floorplan check first failed 52 scan flops, one of them a spare,
+whose enable it could not trace to ``scan_en``. Repair had put a
+CKINVDCx16 in the enable's buffer tree, and the check followed only cells
+named INV. Once it took CKINV cells for inverters, the trial and release
+1.1's placed layouts both passed all 5,337 items::
+
+  scan: 16 chains of 900 to 901 flops
+  FLOORPLAN CHECK PASS: 5337 items
+
 The tree came out smaller than release 1.1's on the same netlist, which
 we rebuilt through the tree in the same worktree:
 
