@@ -512,6 +512,24 @@ tree-layout: $(FINAL_DEF) $(FINAL_SPEF)
 		$(MACRO_LIBS) > $(POWER_DIR)/tree_layout.txt || { cat $(POWER_DIR)/tree_layout.txt; exit 1; }
 	@cat $(POWER_DIR)/tree_layout.txt
 
+# CLOCK TREE TRIALS
+# The register tree alone on a placed database, built as the tree stage builds it, with a count
+# of its buffers and leaves. TRIAL_FLOPS and TRIAL_GATES give registers or clock gates another
+# flavour first. The database with the new tree is kept for make tree-power. tree-leaves counts
+# the tree of the tree stage's own database.
+TRIAL_ODB  ?= $(PLACE_ODB)
+TRIAL_NAME ?= trial
+.PHONY: tree-trial tree-leaves
+tree-trial:
+	$(call pnr_run,tree_$(TRIAL_NAME),scripts/tree_trial.tcl,TRIAL_ODB=$(TRIAL_ODB) \
+		TRIAL_OUT=$(FLOW_DIR)/tree_$(TRIAL_NAME).txt TRIAL_DB=$(FLOW_DIR)/tree_$(TRIAL_NAME).odb \
+		TRIAL_FLOPS=$(TRIAL_FLOPS) TRIAL_GATES=$(TRIAL_GATES))
+	@cat $(FLOW_DIR)/tree_$(TRIAL_NAME).txt
+
+tree-leaves: $(CTS_ODB)
+	$(call pnr_run,tree_leaves,scripts/tree_leaves.tcl,TREE_ODB=$(CTS_ODB) TREE_OUT=$(FLOW_DIR)/tree_leaves.txt)
+	@cat $(FLOW_DIR)/tree_leaves.txt
+
 # SIGN-OFF
 # The whole rebuild, the sign-off command and the project's own checks on the final netlist. A
 # failing check does not stop the others. The command has a line of its own, so that make -n
