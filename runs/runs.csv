@@ -64,3 +64,5 @@ grade-skew,grade_1200.rst,ae014f0 + late_framing,final,57875,9.4,0.0,10.3,0,0,98
 grade-record,grade_1200.rst,ae014f0 + late_framing,whole sign-off,57875,11.1,0.0,8.3,0,0,9893,285.01 x 142.56,"signoff run signoff/rau_1200.toml --record on the working build of 95b3471, 38 min: SIGNOFF PASS (30 passed), 27.53 mW at TT, drop 1.35% (VDD), port registers within 10.7 ps; make grade-checks passed every own check; figures written to runs/signoff.csv"
 grade-clean,grade_1200.rst,ae014f0 + late_framing,whole sign-off,57875,11.1,0.0,8.3,0,0,9893,285.01 x 142.56,"make grade-views and make grade-signoff on a clean clone of af3b7fb: the same final DEF (6ff773c34d80) and timing models as committed; 30 checks passed (record 18 of 18) and every own check; frozen failed only because no base level was built in that clone, so its start DEF was missing"
 release-1.3,release_1_3.rst,ae014f0 + late_framing,whole sign-off with release bars,57875,11.1,0.0,8.3,0,0,9893,285.01 x 142.56,"make signoff SIGNOFF_FLAGS=--release THREADS=8 on a clean checkout of ccb604f, 104 min, exit 0: rau SIGNOFF PASS (30 passed), rau_eco SIGNOFF PASS (31 passed), rau_1200 SIGNOFF PASS (31 passed, frozen 4 of 4, record 18 of 18); every own check passed on all three layouts; rau and rau_eco DEF and GDS equal release 1.2.1's, rau_1200 DEF 6ff773c34d80; figures in the row are the grade's"
+tree-leaves-trials,clock_tree_leaves.rst,ae014f0,clock tree,,,,,,,,285.01 x 142.56,"make tree-trial THREADS=4 on copies of release 1.1's and the grade's placed databases from a rebuild of 8261aab: 1,451 and 816 buffers reproduced; the builder either fills leaves to the bound (726 to 965 buffers) or splits them (1,193 to 1,451); release 1.1 splits at -max_skew 25 and fills from 26 to 30; flavour and slew aim do not explain the grade's larger leaves"
+tree-leaves-stage,clock_tree_leaves.rst,ae014f0,clock tree,55935,16.5,0.0,10.0,,,9676,285.01 x 142.56,"make cts THREADS=2 on release 1.1's placed database with -max_skew 26: 726 tree buffers against 1,451, leaves of 22.4 registers, skew at SS 19.1 ps against 10.0 before routing, 1,289 hold buffers against 1,071, tree 3.535 mW against 5.153 at TT (make tree-power, placement estimate); not routed"
