@@ -17,8 +17,8 @@ compact_vars = SYNTH_DIR=$(COMPACT_BUILD)/synth FLOW_DIR=$(COMPACT_FLOW) VIEWS_D
 compact_make = $(MAKE) --no-print-directory $(compact_vars)
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-eco \
-	compact-final compact-gds compact-early compact-path-groups compact-picture compact-check-floorplan \
-	compact-check-floorplan-test
+	compact-final compact-gds compact-early compact-path-groups compact-picture compact-congestion-picture compact-check-floorplan \
+	compact-check-floorplan-test compact-check-spare-cells compact-check-spare-cells-test compact-final-spare-cells
 
 # STAGES
 # Each runs the release's rule of the same name in the level's folders.
@@ -31,8 +31,20 @@ compact-path-groups: $(ECO_DESIGN)
 compact-picture: $(ECO_DESIGN)
 	@$(compact_make) readme-picture
 
+compact-congestion-picture: $(ECO_DESIGN)
+	@$(compact_make) congestion-picture
+
 compact-check-floorplan compact-check-floorplan-test: $(ECO_DESIGN)
 	@$(compact_make) $(patsubst compact-%,%,$@)
+
+# SPARE CELLS
+# On the placed layout while working and in CI, and on the final layout at sign-off.
+compact-check-spare-cells compact-check-spare-cells-test: $(ECO_DESIGN)
+	@$(compact_make) $(patsubst compact-%,%,$@) $(if $(COMPACT_SPARE_DEF),SPARE_DEF=$(COMPACT_SPARE_DEF))
+
+compact-final-spare-cells:
+	@$(MAKE) --no-print-directory compact-check-spare-cells compact-check-spare-cells-test \
+		COMPACT_SPARE_DEF=$(COMPACT_FINAL)/$(DESIGN_TOP).def
 
 # EARLY SIGN-OFF
 # On the level's placed DEF, as CI runs it for the other levels.
@@ -44,6 +56,7 @@ compact-early: $(ECO_DESIGN) macro-libs
 # layout beside its timing models. Every check of the release runs on its layout.
 compact_views_inputs  := compact-final compact-gds $(ECO_DESIGN)
 compact_checks_inputs := $(ECO_DESIGN)
+compact_signoff_checks := compact-final-spare-cells
 
 $(eval $(call level_rules,compact,$(COMPACT_LEVEL),$(COMPACT_BUILD),compact_vars,$(LEVEL_VIEW_FILES),own))
 

@@ -4,6 +4,11 @@ set core_rows 471                ;# core 254.070 x 127.170 um, die 256.230 x 129
 set core_sites 4705
 set core_aspect {1.8 2.2}
 set macro_channels {10.206 5.130 10.206 19.980}  ;# K, Q, V and O, for 534, 267, 534 and 1,046 pin wires
+set least_channel_rows 8.0      ;# um, so the Q channel is for routing alone
+
+# SPARE CELLS
+set spare_cell_pitch 22.0        ;# um between lattice points, the fewest groups in a sweep of 19 to 30 um
+set spare_cell_reach 15.0        ;# um from a register's centre to the nearest group centre
 
 # POWER GRID
 # Over the macros M6 is the only horizontal signal layer, and each stack row under an M8 strap

@@ -16,6 +16,10 @@ set block [ord::get_db_block]
 set site_width 0.054
 set row_height 0.270
 
+proc box_of {box} {
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
 proc master_area {master} {
     return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
@@ -227,6 +231,33 @@ $register_file setPlacementStatus FIRM
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# A channel narrower than least_channel_rows keeps no rows: the stretch between its halos holds
+# no spare group and barely a tap, and the channel serves its SRAM's wires alone.
+if {[info exists least_channel_rows]} {
+    foreach box $channels {
+        lassign $box left bottom right top
+        if {$right - $left >= $least_channel_rows} {
+            continue
+        }
+        set removed 0
+        foreach row [$block getRows] {
+            lassign [box_of [$row getBBox]] row_left row_bottom row_right row_top
+            if {$row_left >= $left && $row_right <= $right && $row_bottom >= $bottom} {
+                odb::dbRow_destroy $row
+                incr removed
+            }
+        }
+        foreach inst [$block getInsts] {
+            lassign [box_of [$inst getBBox]] inst_left inst_bottom inst_right inst_top
+            if {[$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock] &&
+                $inst_left >= $left && $inst_right <= $right && $inst_bottom >= $bottom} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        puts [format "channel at x %.2f um (%.2f um wide): %d rows taken out" $left [expr {$right - $left}] $removed]
+    }
+}
+
 # The channels carry every SRAM bus into the logic band. Global placement keeps their
 # mouths free for the wires that turn there, and legalization may still use them.
 foreach box $channels {
@@ -381,6 +412,11 @@ source flow/pdn.tcl
 
 # SCAN FLOPS
 source flow/scan_swap.tcl
+
+# SPARE CELLS
+if {[info exists spare_cell_pitch]} {
+    source flow/spare_cells.tcl
+}
 
 # CHECKS
 source flow/macro_check.tcl

@@ -158,6 +158,8 @@ $(FLOW_DIR)/grt.stamp: $(CTS_ODB) $(FUNC_SDC) $(GRT_SCRIPTS) FORCE
 $(GRT_ODB): $(FLOW_DIR)/grt.stamp
 	$(call pnr_run,grt,flow/grt.tcl)
 
+$(GRT_DEF): $(GRT_ODB) ;
+
 grt: $(GRT_ODB)
 
 # DETAILED ROUTE
@@ -568,6 +570,16 @@ GRID_PNG := $(FINAL_DIR)/$(DESIGN_TOP)_grid.png
 $(GRID_PNG): $(FINAL_DEF) flow/picture.tcl
 	@$(flow_env) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 PICTURE_GRID=1 QT_QPA_PLATFORM=offscreen \
 	$(CHECK_RUN) flow/picture.tcl > $(FINAL_DIR)/picture_grid.log 2>&1 || { tail -n 20 $(FINAL_DIR)/picture_grid.log; exit 1; }
+
+# Routing demand over capacity on the global-route stage's placement.
+CONGESTION_PNG := $(FLOW_DIR)/5_1_grt_congestion.png
+$(CONGESTION_PNG): $(GRT_DEF) flow/congestion_picture.tcl
+	@$(flow_env) PICTURE_DEF=$(GRT_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(CHECK_RUN) flow/congestion_picture.tcl > $(FLOW_DIR)/congestion_picture.log 2>&1 \
+	|| { tail -n 20 $(FLOW_DIR)/congestion_picture.log; exit 1; }
+
+.PHONY: congestion-picture
+congestion-picture: $(CONGESTION_PNG)
 
 picture: $(PICTURE_PNG) $(ROUTED_PNG) $(GRID_PNG)
 

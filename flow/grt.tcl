@@ -14,6 +14,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports/5_1_grt
 file mkdir $reports
+# The router writes a congestion report only where it finds congestion.
+file delete $reports/congestion.rpt $reports/congestion_repaired.rpt
 
 # GLOBAL ROUTE
 foreach {layers adjustment} $route_adjustments {

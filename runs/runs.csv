@@ -67,3 +67,10 @@ release-1.3,release_1_3.rst,ae014f0 + late_framing,whole sign-off with release b
 spare-trial,spare_trial.rst,ae014f0,clock tree,57838,15.6,0.0,10.0,,,9825,285.01 x 142.56,"spare cell step (a4a792b) on a copy of release 1.1's floorplan at a 22 um pitch and 15 um reach, then the release's placement and tree: 80 groups, 960 cells, farthest register 14.49 um; chains 900 to 901; placed netlist equal to the RTL; early sign-off passed; tree 900 buffers against 1,451"
 tree-leaves-trials,clock_tree_leaves.rst,ae014f0,clock tree,,,,,,,,285.01 x 142.56,"make tree-trial THREADS=4 on copies of release 1.1's and the grade's placed databases from a rebuild of 8261aab: 1,451 and 816 buffers reproduced; the builder either fills leaves to the bound (726 to 965 buffers) or splits them (1,193 to 1,451); release 1.1 splits at -max_skew 25 and fills from 26 to 30; flavour and slew aim do not explain the grade's larger leaves"
 tree-leaves-stage,clock_tree_leaves.rst,ae014f0,clock tree,55935,16.5,0.0,10.0,,,9676,285.01 x 142.56,"make cts THREADS=2 on release 1.1's placed database with -max_skew 26: 726 tree buffers against 1,451, leaves of 22.4 registers, skew at SS 19.1 ps against 10.0 before routing, 1,289 hold buffers against 1,071, tree 3.535 mW against 5.153 at TT (make tree-power, placement estimate); not routed"
+compact-synth,compact_trial.rst,ae014f0 + late_framing,synthesis,51322,,,,,,20699,,"first synthesis at 943 ps: 9,131 um2 as scan flops; core 254.07 x 127.17 um at 68.01%, die 33,138 um2"
+compact-trial-1,compact_trial.rst,ae014f0 + late_framing,global route,58608,56.6,0.0,12.5,8,,9908,254.07 x 127.17,"failed: one track on eight M6 edges at K A and over the register file"
+compact-trial-place,compact_trial.rst,ae014f0 + late_framing,global route,58608,56.6,0.0,12.5,8,,9908,254.07 x 127.17,"congestion-driven placement inflated nothing; not kept"
+compact-trial-region,compact_trial.rst,ae014f0 + late_framing,global route,,,,,279,,,254.07 x 127.17,"stopped: an M6 region adjustment over the macros cut capacity further; not kept"
+compact-trial-2,compact_trial.rst,ae014f0 + late_framing,global route,59153,52.2,0.0,12.5,8,,9939,254.07 x 127.17,"M6 adjustment 0.1: register file spots remain"
+compact-trial-4,compact_trial.rst,ae014f0 + late_framing,global route,59086,50.0,0.0,12.5,0,,9938,254.07 x 127.17,"one row of cuts in the macro grid's M5 to M8 stacks: no overflow; outline fixed"
+compact-trial-6,compact_trial.rst,ae014f0 + late_framing,global route,59423,57.7,0.0,12.5,0,,9997,254.07 x 127.17,"65 spare groups (780 cells), Q channel without rows; 854 tree buffers, leaves of 18.8 registers"

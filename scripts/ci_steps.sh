@@ -120,6 +120,7 @@ step compact-early 6 compact-place make --no-print-directory "${eco_source[@]}" 
 step floorplan-test 2 place make --no-print-directory "${placed[@]}" check-floorplan-test THREADS=2
 step floorplan 2 place make --no-print-directory "${placed[@]}" check-floorplan THREADS=2
 step compact-floorplan-test 2 compact-place make --no-print-directory "${eco_source[@]}" "${compact_placed[@]}" compact-check-floorplan-test THREADS=2
+step compact-spare-cells 1 compact-place make --no-print-directory "${eco_source[@]}" "${compact_placed[@]}" compact-check-spare-cells compact-check-spare-cells-test
 step compact-floorplan 2 compact-place make --no-print-directory "${eco_source[@]}" "${compact_placed[@]}" compact-check-floorplan THREADS=2
 step equivalence 2 place make --no-print-directory "${placed[@]}" equivalence THREADS=2
 step async-flops 1 place make --no-print-directory check-async-flops
