@@ -8,12 +8,17 @@ COMPACT_SETTINGS := compact/settings.tcl
 COMPACT_FLOW     := $(COMPACT_BUILD)/flow
 COMPACT_FINAL    := $(COMPACT_FLOW)/final
 
+# The routed utilization is held to 75%: 68% at the floorplan, which the outline is sized for, plus
+# the tree, repair and spare cells. The base part's bound, its placement density, would sit under
+# the starting figure.
+COMPACT_UTILIZATION_LIMIT := 0.75
+
 COMPACT_VIEW_SOURCES := $(VIEW_SOURCES) compact eco/source.py $(ECO_DIR)/rtl.patch
 
 compact_vars = SYNTH_DIR=$(COMPACT_BUILD)/synth FLOW_DIR=$(COMPACT_FLOW) VIEWS_DIR=$(COMPACT_BUILD)/views_written \
 	CHECKS_DIR=$(COMPACT_BUILD)/checks RTL_FILES="$(ECO_RTL)" LEVEL_SETTINGS=$(COMPACT_SETTINGS) \
 	VIEW_SOURCES="$(COMPACT_VIEW_SOURCES)" SIGNOFF_TOML=signoff/$(COMPACT_LEVEL).toml \
-	POWER_LIMITS=signoff/$(COMPACT_LEVEL).limits.toml
+	POWER_LIMITS=signoff/$(COMPACT_LEVEL).limits.toml UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT)
 compact_make = $(MAKE) --no-print-directory $(compact_vars)
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-eco \

@@ -379,3 +379,52 @@ layout settings.
      - 0.46 mW in the limits and the plan.
      - ``signoff validate`` on the locked ``signoff/rau_1200.limits.toml``
        and the ``lock`` check of every level.
+
+Review of the compact derivative
+--------------------------------
+
+Release 1.4 adds ``rau_compact``, release 1.2's function at 943 ps in an
+outline 20% smaller than release 1.1's, with spare cells. The plan for it
+was reviewed in the same way. The recomputed outline (a core of 32,268 um2
+at 2:1, a die of 33,085 to 33,109 um2 over aspects of 1.8 to 2.2, a macro
+row of about 198 um with channels sized from the 534, 267, 534 and 1,046
+pin wires facing them, 262 ring pins a side and 296 south-edge pins) was
+found to fit, so the outline itself raised no finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - About 1% spares in 50 to 65 groups gives as many spare scan flops.
+       With their clock pins tied off, each is an unclocked register: the
+       sign-off check of unconstrained endpoints fails on every placed
+       database of the level, and CI's early sign-off with it.
+     - medium
+     - Each spare flop's clock pin is on ``clk`` before the tree is built,
+       so the tree builder makes it a sink of the nearest leaf of the
+       free-running tree, and its data input is on the group's tie-low
+       net. A later change that needs a gated clock moves the pin to that
+       gate's net (R13). The spare flops' clock pins count in the power.
+     - The floorplan's spare step, ``make compact-check-spare-cells`` (a
+       spare flop off the clock net fails it, seen in its negative test),
+       the sign-off timing checks (constrained, clocks) on the compact
+       layout and the early sign-off of the placed layout in CI.
+   * - R20
+     - Of 14,326 registers, 14,324 sit in 16 chains. Sixty-five spare
+       flops left outside give 14,391 registers, and the rule that the
+       chains hold every flop but the two synchronizer flops fails by
+       65. A stitcher that picks spares by location but sees their tied
+       scan input would break a chain.
+     - low
+     - The spare flops' scan inputs are left free and their scan enables
+       on ``scan_en``, so the stitcher and the ordering along the tree
+       take them like every other flop, and balance includes them.
+     - The floorplan check's chain rules (16 chains of 899 to 900 flops on
+       the compact placement), the spare cell check's chain rule and the
+       scan shift simulation through every chain of the compact netlist.
