@@ -687,9 +687,7 @@ proc legalize {} {
 legalize
 
 # ROUTES OF CHANGED NETS
-# Every net whose pins changed is routed again; the rest keep their wires. The router can stop on
-# a pin without an access point on a net that the ECO did not touch. The wires of the nets that
-# its message names then go too, before a second try.
+# Every net whose pins changed is routed again; the rest keep their wires.
 set rerouted [dict create]
 proc reroute {} {
     foreach net [dict keys $::touched] {
@@ -702,23 +700,8 @@ proc reroute {} {
     set ::touched [dict create]
     global_route -end_incremental -congestion_report_file $::reports/congestion.rpt
     lassign [split $::signal_layers -] bottom_layer top_layer
-    set route [list detailed_route -output_drc $::reports/drc.rpt -bottom_routing_layer $bottom_layer \
-                   -top_routing_layer $top_layer -verbose 1]
-    if {[catch $route message]} {
-        set named 0
-        foreach word [regexp -all -inline {[^\s'\",:;()]+} $message] {
-            set net [$::block findNet $word]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                dict set ::rerouted $word 1
-                incr named
-            }
-        }
-        if {!$named} {
-            stage_error "detailed route: $message"
-        }
-        {*}$route
-    }
+    detailed_route -output_drc $::reports/drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
     if {[file size $::reports/drc.rpt] > 0} {
         set file [open $::reports/drc.rpt]
         set count [regexp -all {violation type} [read $file]]
