@@ -64,3 +64,4 @@ grade-skew,grade_1200.rst,ae014f0 + late_framing,final,57875,9.4,0.0,10.3,0,0,98
 grade-record,grade_1200.rst,ae014f0 + late_framing,whole sign-off,57875,11.1,0.0,8.3,0,0,9893,285.01 x 142.56,"signoff run signoff/rau_1200.toml --record on the working build of 95b3471, 38 min: SIGNOFF PASS (30 passed), 27.53 mW at TT, drop 1.35% (VDD), port registers within 10.7 ps; make grade-checks passed every own check; figures written to runs/signoff.csv"
 grade-clean,grade_1200.rst,ae014f0 + late_framing,whole sign-off,57875,11.1,0.0,8.3,0,0,9893,285.01 x 142.56,"make grade-views and make grade-signoff on a clean clone of af3b7fb: the same final DEF (6ff773c34d80) and timing models as committed; 30 checks passed (record 18 of 18) and every own check; frozen failed only because no base level was built in that clone, so its start DEF was missing"
 release-1.3,release_1_3.rst,ae014f0 + late_framing,whole sign-off with release bars,57875,11.1,0.0,8.3,0,0,9893,285.01 x 142.56,"make signoff SIGNOFF_FLAGS=--release THREADS=8 on a clean checkout of ccb604f, 104 min, exit 0: rau SIGNOFF PASS (30 passed), rau_eco SIGNOFF PASS (31 passed), rau_1200 SIGNOFF PASS (31 passed, frozen 4 of 4, record 18 of 18); every own check passed on all three layouts; rau and rau_eco DEF and GDS equal release 1.2.1's, rau_1200 DEF 6ff773c34d80; figures in the row are the grade's"
+level-rules,level_rules.rst,ae014f0 + late_framing,whole sign-off,57875,11.1,0.0,8.3,0,0,9893,285.01 x 142.56,"make signoff THREADS=4 on a clean tree of 8261aab, 150 min: every released DEF and GDS digest of rau, rau_eco and rau_1200; rau_eco and rau_1200 SIGNOFF PASS (31 passed); rau SIGNOFF FAIL on rebuilt alone, the committed LEF naming commit 719b06b in its header; every own check passed on the three layouts; figures in the row are the grade's"
