@@ -469,6 +469,103 @@ which a top's flat timing reads hold worse. The pair check of two abutted
 ``rau_1200`` instances (``make grade-checks``) keeps 281.1 ps of setup at
 SS and 109.2 ps of hold at FF on the ring hops.
 
+Compact part
+------------
+
+Release 1.4 adds ``rau_compact``, a third part with release 1.2's function
+(status bit 4 included) at the base part's 943 ps, laid out in a smaller
+outline for a denser die. It is a footprint of its own, so the top places
+it from its own LEF and does not mix it with the base part's footprint in
+one ring row unless both outlines are planned for. The compact
+derivative notes (doc/compact.rst) derive the outline and floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``rau_eco`` (base footprint)
+     - ``rau_compact``
+   * - die
+     - 287.172 x 144.720 um (41,560 um2)
+     - 256.230 x 129.330 um (33,138 um2, 79.7%)
+   * - LEF and timing models
+     - ``views/rau.lef``, ``views/rau_eco_{ss,ff}.lib``
+     - ``views/rau_compact.lef``, ``views/rau_compact_{ss,ff}.lib``
+   * - netlist, SPEF, GDS, constraints, RTL
+     - ``build/eco/late_framing/views``
+     - ``build/compact/views``, the RTL files the same as ``rau_eco``'s
+   * - ring pins
+     - y 30.204 to 80.316 um, west and east edges
+     - the same heights, order and shapes on the new edges
+   * - supply pins (M9 straps, 1.6 um)
+     - 16.74 um pitch over 287.2 um
+     - 16.74 um pitch over 256.2 um (15 VDD and 16 VSS shapes)
+   * - clock insertion at SS, register skew
+     - 246.7 ps, 17.5 ps
+     - 214.8 ps, 20.8 ps
+   * - port registers from the mean arrival
+     - within 10.0 ps
+     - within 12.6 ps
+   * - clock-to-output of ``ring_out_valid``, SS and FF
+     - 406.7 ps, 220.8 ps
+     - 436.7 ps, 230.3 ps
+   * - setup at SS, hold at FF (func)
+     - +56.4 ps, +7.1 ps
+     - +63.3 ps, +8.9 ps
+   * - power on the workload at TT, static drop VDD and VSS
+     - 25.59 mW, 0.91% and 0.84%
+     - 25.01 mW, 1.08% and 0.85%
+
+The compact figures come from the sign-off command on the working build
+of 50fdac0 (run compact-record, record *The compact derivative*). The
+ring pins keep their heights, order and sizes, so two compact instances
+abut with straight wires; the pair check of two abutted ``rau_compact``
+instances keeps 302.1 ps of setup at SS and 107.7 ps of hold at FF on the
+ring hops. A compact instance and a base instance also meet pin for pin
+on the ring, because the ring pins stand at the same heights above the
+south edge, but their north edges and supply straps differ. The tree's
+insertion is 32 ps shorter than the base part's, and the top balances
+its tree to the timing models of the part that it places.
+
+The top chooses a part for each ring by its clock and its area: at
+943 ps ``rau_eco`` in the base footprint or ``rau_compact`` in the
+compact one, at 833 ps ``rau_1200``. A ring runs on one clock, and its
+instances should share a footprint, so that the ring rows stay straight.
+Every part reads the patched RTL of its hand-off folder for simulation.
+
+Spare cells
+~~~~~~~~~~~
+
+``rau_compact`` carries 65 groups of spare cells (780 cells) spread over
+the standard-cell area, so that every register has a group within 15 um
+(14.13 um at worst on the placed layout). A group holds a scan flop, a
+NAND2, a NOR2, an AOI21, an OAI21, an XOR2, two inverters, two buffers,
+a tie-low and a tie-high cell. Every input is held low by the group's
+tie-low cell, and every output is open. The cells are named
+``spare_<n>_<role>`` and appear in the netlist, the SPEF and the GDS like
+any other cell, and the top does nothing for them. Each spare flop is a
+sink of the free-running clock tree and stands in a scan chain, so it is
+timed and tested like every other register. The spare cells table
+(doc/spare_cells.rst) gives how each check treats them.
+
+A change can be made in the metal layers alone, with every cell kept in
+place, when it needs only:
+
+- a few gates near one another, such as an inversion, a gate term or a
+  small decode,
+- a new register from a group's flop, which keeps its place in the scan
+  chain, clocked by the free-running clock or moved to an existing clock
+  gate's net, as the late framing ECO's rule on new flops requires,
+- buffers for a hold or slew repair, or a constant from the tie cells.
+
+A change needs a functional ECO with new cells and placement, or a new
+layout, when it needs more gates in one place than the nearby groups
+hold, arithmetic over a word (a counter, a comparator, an adder), a new
+clock gate, synchronizer, SRAM port or block port, a new latency or port
+budget, or larger and faster cells on existing paths. Either kind gives
+the top a new netlist, SPEF, GDS and timing models; a metal-only change
+keeps the footprint and the pins.
+
 Integration acceptance
 ----------------------
 

@@ -31,6 +31,22 @@ rau_1200,step_time_ratio,1
 rau_1200,synth_cells,50925
 rau_1200,timed_endpoints,75408
 rau_1200,wire_length_um,415011
+rau_compact,bench_lanes,16
+rau_compact,bench_masked_step_cycles,256
+rau_compact,bench_step_cycles,16384
+rau_compact,cell_area_um2,10009.9
+rau_compact,core_area_um2,32310.1
+rau_compact,die_area_um2,33138.2
+rau_compact,excepted_endpoints,0
+rau_compact,exceptions,3
+rau_compact,hold_slack_ns,0.008885
+rau_compact,period_ns,0.943
+rau_compact,power_mw,25.0069
+rau_compact,setup_slack_ns,0.063256
+rau_compact,step_time_ratio,1
+rau_compact,synth_cells,51314
+rau_compact,timed_endpoints,75603
+rau_compact,wire_length_um,446915
 rau_eco,bench_lanes,16
 rau_eco,bench_masked_step_cycles,256
 rau_eco,bench_step_cycles,16384

@@ -1,0 +1,153 @@
+The compact derivative
+======================
+
+.. image:: compact_block.png
+   :width: 600
+
+``rau_compact`` is release 1.2's function at 943 ps in a die of
+256.230 x 129.330 um (33,138 um2, 79.7% of release 1.1's), with 65 groups
+of spare cells. The outline and the trials that fixed it are in
+*Compact derivative: outline and trials to global route*. This record is
+the layout of trial 6 taken through detailed route, the ECO stage, views
+and sign-off on the working build of 50fdac0, 8 threads (run
+compact-record). The picture is the final layout, drawn by ``make
+compact-picture``.
+
+Route and ECO
+-------------
+
+Detailed route left no violation. The ECO stage found setup and hold met
+on its own extraction and routed 4 nets again after its hold touch-up::
+
+    after the ECO: setup 57.7 ps (57.7 before), hold 10.2 ps (7.6 before)
+
+Detailed route took 7 minutes on 8 threads, and the flow from floorplan to
+GDS 15 minutes.
+
+Sign-off
+--------
+
+``signoff run signoff/rau_compact.toml --record -j 7`` on the working
+build took 31 minutes. Its first and last lines as printed, the others
+condensed from the items of its report::
+
+    SIGNOFF PASS rau_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    figures: die_area_um2=33138 cell_area_um2=10010 wire_length_um=4.4691e+05 power_mw=25.007
+             setup_slack_ns=0.063256 hold_slack_ns=0.008885 timed_endpoints=75603
+    PASS  ir           VDD 1.0824 % (at most 2), 7.58 mV at clkbuf_leaf_25_clk (120.312, 59.13)
+                       VSS 0.84757 %, 5.93 mV at u_o_sram_hi.u_macro_clk_buffer (194.778, 63.72)
+    PASS  clocks       port skew 12.6 ps at SS (at most 47.15), clock slew 32.1 ps (at most 60)
+    PASS  mutants      29 of 30 caught; control 18 of 20 caught
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+Every own check of the release passed on the layout (``make
+compact-checks``; the utilization check now reads the level's bound of
+75%), and the spare cell check on the final layout (``make
+compact-final-spare-cells``)::
+
+    PASS vt_share build/compact/flow/final/rau.v: SLVT 13.5% of 59726 standard cells (limit 32%)
+    PASS scan_shift build/compact/flow/final/rau.v: 16 chains, 14389 of 14391 flops chained, lengths 899 to 900
+    PASS engine_pipeline: every stage within 50.0 ps and no register over 24 loads
+    PASS clock_tree ss / ff: skew 20.1 / 13.7 ps (at most 25), farthest from the mean 11.1 / 7.5 ps
+    PASS latency build/compact/flow/final/rau.v: ring pass-through 4 to 4 cycles over 560 flits
+    PASS utilization: 70.73% of the core (at most 75%)
+    PASS integration views, timing ss and ff, pair ss and ff
+    PASS spare_cells build/compact/flow/final/rau.def: 65 groups, 780 spare cells (1.31% of 59726
+         standard cells); the farthest register at 14.13 um from a group; 16 chains of 899 to 900 flops
+
+Released layouts (rebuild-1.4)
+------------------------------
+
+The shared views rules (``flow/levels.mk``), the shared list of usable
+masters (``flow/masters.tcl``) and the compact part's flow changes had to
+leave the released layouts alone. ``make views``, ``make eco-views`` and
+``make grade-views`` on a clean clone of 50fdac0 (4 threads each, two side
+by side) rebuilt them, and ``scripts/layout_digest.py`` gave:
+
+=========  ============  ============
+level      DEF           GDS
+=========  ============  ============
+rau        bd23a72ed386  562f0f76cbbd
+rau_eco    4ee3c710fd97  94e7bf9ee8ad
+rau_1200   6ff773c34d80  31201f289df2
+=========  ============  ============
+
+All six are the released digests. The committed views of the three
+levels, whose first lines now name the flow's last commit (236f818),
+equal their rebuilt copies byte for byte, and the LEF written from each
+of the ECO's and the grade's layouts equals ``views/rau.lef``. The sign-off
+command was not run on this clone; run level-rules ran it on 8261aab.
+
+Figures against release 1.1
+---------------------------
+
+Release 1.1's figures are those of record-1.1 (its release record); the
+compact part's are the sign-off command's on this run, power by group
+from ``make compact-power-report`` on it, and our own checks.
+
+==========================================  =====================  =====================
+Figure                                      release 1.1            rau_compact
+==========================================  =====================  =====================
+die / core (um2)                            41,560 / 40,632        33,138 / 32,310
+utilization at floorplan / routed           54.00% / 56.09%        68.28% / 70.73%
+cells / cell area (um2)                     58,422 / 9,948.7       59,726 / 10,010
+spare cells                                 none                   780 in 65 groups
+LVT / RVT / SLVT                            19.4% / 69.9% / 10.7%  17.1% / 69.4% / 13.5%
+setup at SS, func / shift                   +56.4 ps / +6.27 ns    +63.3 ps / +6.25 ns
+hold at FF, worst of both modes             +6.9 ps                +8.9 ps
+power on the workload at TT (mW)            25.59                  25.01
+standard cells (mW)                         15.41                  14.77
+clock tree buffers (cells, mW)              1,460, 4.45            863, 3.35
+clock gates (cells, mW)                     192, 0.53              192, 0.46
+registers (cells, mW)                       14,325, 6.19           14,391, 6.32
+combinational logic (mW)                    3.73                   3.91
+hold buffers (cells, mW)                    1,583, 0.08            1,964, 0.08
+repair and port buffers (cells, mW)         4,391, 0.44            4,868, 0.66
+standard-cell leakage TT / SS (mW)          0.123 / 0.684          0.139 / 0.751
+static drop VDD / VSS                       0.91% / 0.84%          1.08% / 0.85%
+tree buffers                                1,460                  854 and 9 SRAM branches
+insertion at SS / TT / FF (ps)              246.7 / 181.3 / 145.4  214.8 / 158.4 / 127.6
+register skew SS / FF (ps)                  17.6 / 13.1            20.1 / 13.7
+routed wire length (um)                     412,522                446,904
+global-route overflow                       0                      0
+engine stage spread u_qk / u_pv (ps)        38.4 / 38.2            32.1 / 30.5
+==========================================  =====================  =====================
+
+Release 1.1's flavour split is of its final netlist (LVT 11,330, RVT
+40,829, SLVT 6,263); the compact part's of its final netlist (LVT 10,210,
+RVT 41,437, SLVT 8,079), spares included. Skews are our clock tree
+check's.
+
+Findings
+--------
+
+* The tree has 41% fewer buffers than release 1.1's under the same
+  options, with leaves of 18.8 registers on average, and draws 3.35 mW (863 buffers with the SRAM branches)
+  against 4.45 mW. The builder filled its leaves here, as it did for the
+  grade (*Clock tree leaves*).
+* The routed wire is 8% longer than release 1.1's although the die is 20%
+  smaller. We have not traced why. The engine logic that spills into the
+  ring input strip and the nets over K A (see the trial record) are one
+  likely part, and the scan chains, which now take the spare flops, another.
+* The drop rises from 0.91% to 1.08% on VDD, at a leaf clock buffer in the
+  QK engine's band, with the release's M8 and M9 pitches on the smaller
+  grid. The review estimated about 1.15%. The drop map gave no reason to
+  tighten the mesh, so its pitch stays that of the floorplan's estimate.
+* The routed utilization is 70.73%, over the base part's bound of 70%
+  (its placement density). The compact level holds it to 75%, since its
+  outline is sized to start at 68%.
+
+Not checked
+-----------
+
+* The release run of all four levels from a clean checkout has not been
+  made, so release 1.4 is not signed off.
+* The SRAM views are typical only; figures through the SRAMs are
+  estimates.
+* The mutant check passes but leaves survivors: one of 30 in all the
+  logic (``u_merge.u_log2``, a NaN test stuck at 1) and two of 20 in the
+  control logic (``u_sched.qk_start`` stuck at 1, ``u_sched.pv_busy``
+  stuck at 0). No better test was written for them in this run.
+* Power counts the spare flops among the registers and the spare gates
+  among the combinational logic; they are not reported as a group.
+* The tree's filled leaves are read after the build, not set by an option.
