@@ -21,20 +21,12 @@ compact_vars = SYNTH_DIR=$(COMPACT_BUILD)/synth FLOW_DIR=$(COMPACT_FLOW) VIEWS_D
 	POWER_LIMITS=signoff/$(COMPACT_LEVEL).limits.toml UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT)
 compact_make = $(MAKE) --no-print-directory $(compact_vars)
 
-.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-eco \
-	compact-final compact-gds compact-early compact-path-groups compact-picture compact-congestion-picture compact-check-floorplan \
-	compact-check-floorplan-test compact-check-spare-cells compact-check-spare-cells-test compact-final-spare-cells
+.PHONY: compact-congestion-picture compact-check-floorplan compact-check-floorplan-test \
+	compact-check-spare-cells compact-check-spare-cells-test compact-final-spare-cells
 
-# STAGES
-# Each runs the release's rule of the same name in the level's folders.
-compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-eco compact-final compact-gds: $(ECO_DESIGN)
-	@$(compact_make) $(patsubst compact-%,%,$@)
-
-compact-path-groups: $(ECO_DESIGN)
-	@$(compact_make) path-groups
-
-compact-picture: $(ECO_DESIGN)
-	@$(compact_make) readme-picture
+# STAGES AND EARLY SIGN-OFF
+# The release's stages in the level's folders; CI runs the early sign-off on its placed DEF.
+$(eval $(call level_stages,compact,compact_vars))
 
 compact-congestion-picture: $(ECO_DESIGN)
 	@$(compact_make) congestion-picture
@@ -50,11 +42,6 @@ compact-check-spare-cells compact-check-spare-cells-test: $(ECO_DESIGN)
 compact-final-spare-cells:
 	@$(MAKE) --no-print-directory compact-check-spare-cells compact-check-spare-cells-test \
 		COMPACT_SPARE_DEF=$(COMPACT_FINAL)/$(DESIGN_TOP).def
-
-# EARLY SIGN-OFF
-# On the level's placed DEF, as CI runs it for the other levels.
-compact-early: $(ECO_DESIGN) macro-libs
-	@$(compact_make) early
 
 # HAND-OFF VIEWS, OWN CHECKS AND SIGN-OFF
 # The compact part has a footprint of its own, so it hands off and commits the LEF written from its

@@ -112,3 +112,24 @@ $(1)-signoff: $(1)-build
 		$$(MAKE) --no-print-directory $$$$target || touch build/signoff/$(1).failed; done
 	@test ! -e build/signoff/$(1).failed
 endef
+
+# STAGES OF A LEVEL
+# A level laid out anew from the patched copy runs each of the release's stages, and the early
+# sign-off on its placed DEF, in its own folders under the same target names with its prefix.
+# level_stages: target prefix, name of the variable that holds the level's make variables
+LEVEL_STAGES := synth floorplan place cts grt route eco final gds
+define level_stages
+.PHONY: $(addprefix $(1)-,$(LEVEL_STAGES)) $(1)-path-groups $(1)-picture $(1)-early
+
+$(addprefix $(1)-,$(LEVEL_STAGES)): $$(ECO_DESIGN)
+	@$$(call level_make,$(2)) $$(patsubst $(1)-%,%,$$@)
+
+$(1)-path-groups: $$(ECO_DESIGN)
+	@$$(call level_make,$(2)) path-groups
+
+$(1)-picture: $$(ECO_DESIGN)
+	@$$(call level_make,$(2)) readme-picture
+
+$(1)-early: $$(ECO_DESIGN) macro-libs
+	@$$(call level_make,$(2)) early
+endef

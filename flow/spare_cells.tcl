@@ -182,43 +182,32 @@ proc nearest_spot {x y} {
 }
 
 # A taken spot leaves the rest of its stretch free for other groups.
-proc take_spot {spot} {
-    lassign $spot rail lower upper start
-    set end [expr {$start + $::group_width}]
+# Every stretch of a rail that shares a row with the spot's two rows loses the span from start to end.
+proc cut_stretches {rail lower upper start end} {
     set kept {}
     foreach stretch [dict get $::stretches $rail] {
         lassign $stretch stretch_lower stretch_upper left right
-        if {$stretch_lower ne $lower || $stretch_upper ne $upper || $right <= $start || $left >= $end} {
+        set shared [expr {$stretch_lower in [list $lower $upper] || $stretch_upper in [list $lower $upper]}]
+        if {!$shared || $right <= $start || $left >= $end} {
             lappend kept $stretch
             continue
         }
         foreach part [list [list $left $start] [list $end $right]] {
             if {[lindex $part 1] - [lindex $part 0] >= $::group_width} {
-                lappend kept [list $lower $upper {*}$part]
+                lappend kept [list $stretch_lower $stretch_upper {*}$part]
             }
         }
     }
     dict set ::stretches $rail $kept
+}
 
-    # The rows above and below share one row with this pair.
-    foreach neighbour [list [expr {$rail - $::spare_row_height}] [expr {$rail + $::spare_row_height}]] {
-        if {![dict exists $::stretches $neighbour]} {
-            continue
+proc take_spot {spot} {
+    lassign $spot rail lower upper start
+    set end [expr {$start + $::group_width}]
+    foreach neighbour [list $rail [expr {$rail - $::spare_row_height}] [expr {$rail + $::spare_row_height}]] {
+        if {[dict exists $::stretches $neighbour]} {
+            cut_stretches $neighbour $lower $upper $start $end
         }
-        set kept {}
-        foreach stretch [dict get $::stretches $neighbour] {
-            lassign $stretch stretch_lower stretch_upper left right
-            if {($stretch_lower ne $upper && $stretch_upper ne $lower) || $right <= $start || $left >= $end} {
-                lappend kept $stretch
-                continue
-            }
-            foreach part [list [list $left $start] [list $end $right]] {
-                if {[lindex $part 1] - [lindex $part 0] >= $::group_width} {
-                    lappend kept [list $stretch_lower $stretch_upper {*}$part]
-                }
-            }
-        }
-        dict set ::stretches $neighbour $kept
     }
     lappend ::spots $spot
     lappend ::centres [list [expr {$start + $::group_width / 2}] $rail]

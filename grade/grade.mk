@@ -21,24 +21,11 @@ grade_vars = SYNTH_DIR=$(GRADE_BUILD)/synth FLOW_DIR=$(GRADE_BUILD)/flow VIEWS_D
 	SIGNOFF_TOML=signoff/$(GRADE_LEVEL).toml POWER_LIMITS=signoff/$(GRADE_LEVEL).limits.toml
 grade_make = $(MAKE) --no-print-directory $(grade_vars)
 
-.PHONY: grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco grade-final grade-gds \
-	grade-early grade-path-groups grade-picture grade-power-report
+.PHONY: grade-power-report
 
-# STAGES
-# Each runs the release's rule of the same name in the grade's folders.
-grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco grade-final grade-gds: $(ECO_DESIGN)
-	@$(grade_make) $(patsubst grade-%,%,$@)
-
-grade-path-groups: $(ECO_DESIGN)
-	@$(grade_make) path-groups
-
-grade-picture: $(ECO_DESIGN)
-	@$(grade_make) readme-picture
-
-# EARLY SIGN-OFF
-# On the grade's placed DEF, as CI runs it for the other levels.
-grade-early: $(ECO_DESIGN) macro-libs
-	@$(grade_make) early
+# STAGES AND EARLY SIGN-OFF
+# The release's stages in the grade's folders; CI runs the early sign-off on its placed DEF.
+$(eval $(call level_stages,grade,grade_vars))
 
 # HAND-OFF VIEWS
 # As for the ECO: the grade keeps release 1.1's footprint, so the LEF written from its layout must
