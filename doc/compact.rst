@@ -106,11 +106,42 @@ Routing
 
 The standard cells fill about 60% of the room that the macros, halos and
 channels leave (38% in release 1.1), so routing rather than placement is
-the risk. Over the SRAMs and the register file M6 is the only horizontal
-layer, and the supply stacks of the macro grid take some of its tracks.
-Signals use M2 to M7 with the release's global-route adjustments. The run
-records give the congestion found at global route and what was done about
-it.
+the risk. Signals use M2 to M7. Over the SRAMs and the register file M6
+is the only horizontal layer, and the engines' wires that pass over K A
+and the register file's own data wires, 96 of whose 128 read bits go to
+merge on its east side, need it there. Two settings give M6 that room:
+
+- The macro grid's M5 to M8 stacks have one row of cuts instead of four.
+  Each row under an M8 strap closes M6 tracks, and the SRAMs draw at most
+  1.8 mW, which one row carries.
+- The global router keeps 10% of M6 in reserve instead of 20%. M6 was 27%
+  used over the whole block.
+
+The Q channel is 5.13 um wide, which leaves rows of under 3 um between the
+halos. The floorplan takes the rows out of every channel under 8 um, so
+that the Q channel carries its SRAM's wires alone.
+
+Clock
+-----
+
+The tree is built from the south-centre pin with release 1.1's options:
+leaves of at most 32 registers within 50 um, a skew bound of 25 ps and no
+slew aim of our own. The SRAM clock pins are hung on the register tree
+after it, with release 1.1's lead of 32 to 48 ps at SS. The tree builder
+either fills its leaves or splits them, by a rule that the skew bound and
+the placement flip, and release 1.1's 1,460 buffers came from split
+leaves. On this placement it fills them, about 19 registers a leaf, so we
+keep the options and read the leaves after every build (``make
+tree-leaves``).
+
+Spare cells
+-----------
+
+The floorplan places 65 groups of twelve RVT cells (a scan flop, NAND2,
+NOR2, AOI21, OAI21, XOR2, two inverters, two buffers, tie-low and tie-high)
+on a triangular lattice of 22 um, with more groups wherever a row lies
+farther than 15 um from one. The spare cells table (doc/spare_cells.rst)
+gives their connections and how each check treats them.
 
 Supply grid
 -----------
@@ -122,4 +153,7 @@ densest, the same as release 1.1, since the estimate takes the same peak
 density. The same total current now flows through a smaller grid, so the
 measured drop of release 1.1 does not carry over: the pitch is checked
 against the sign-off drop map of this layout, with the specification's
-SRAM figures (1.8, 1.2 and 0.4 mW) and the 2% limit on each rail.
+SRAM figures (1.8, 1.2 and 0.4 mW) and the 2% limit on each rail. The
+sign-off reads 1.08% on VDD, at a leaf clock buffer in the QK engine's
+band, and 0.85% on VSS (run compact-record), so the release's pitches
+stand.

@@ -414,7 +414,8 @@ found to fit, so the outline itself raised no finding.
      - The floorplan's spare step, ``make compact-check-spare-cells`` (a
        spare flop off the clock net fails it, seen in its negative test),
        the sign-off timing checks (constrained, clocks) on the compact
-       layout and the early sign-off of the placed layout in CI.
+       layout (run compact-record) and the early sign-off of the placed
+       layout in CI.
    * - R20
      - Of 14,326 registers, 14,324 sit in 16 chains. Sixty-five spare
        flops left outside give 14,391 registers, and the rule that the
@@ -427,4 +428,5 @@ found to fit, so the outline itself raised no finding.
        take them like every other flop, and balance includes them.
      - The floorplan check's chain rules (16 chains of 899 to 900 flops on
        the compact placement), the spare cell check's chain rule and the
-       scan shift simulation through every chain of the compact netlist.
+       scan shift simulation through every chain of the compact netlist
+       (run compact-record).
