@@ -58,25 +58,31 @@ compact-final-spare-cells``)::
 Released layouts (rebuild-1.4)
 ------------------------------
 
-The shared views rules (``flow/levels.mk``), the shared list of usable
+The shared level rules (``flow/levels.mk``), the shared list of usable
 masters (``flow/masters.tcl``) and the compact part's flow changes had to
-leave the released layouts alone. ``make views``, ``make eco-views`` and
-``make grade-views`` on a clean clone of 50fdac0 (4 threads each, two side
-by side) rebuilt them, and ``scripts/layout_digest.py`` gave:
+leave the released layouts alone. On a clean clone, ``make views``,
+``make eco-views`` and ``make grade-views`` (4 threads each, two side by
+side) rebuilt the three released levels at 50fdac0, ``make compact-gds``
+the compact part there, and all four views again at e0f5364, whose views
+name the flow's last commit (91a0260) in their first lines.
+``make layout-digest`` at e0f5364 gave:
 
-=========  ============  ============
-level      DEF           GDS
-=========  ============  ============
-rau        bd23a72ed386  562f0f76cbbd
-rau_eco    4ee3c710fd97  94e7bf9ee8ad
-rau_1200   6ff773c34d80  31201f289df2
-=========  ============  ============
+============  ============  ============
+level         DEF           GDS
+============  ============  ============
+rau           bd23a72ed386  562f0f76cbbd
+rau_eco       4ee3c710fd97  94e7bf9ee8ad
+rau_1200      6ff773c34d80  31201f289df2
+rau_compact   e2ba1c96d875  31515909b024
+============  ============  ============
 
-All six are the released digests. The committed views of the three
-levels, whose first lines now name the flow's last commit (236f818),
-equal their rebuilt copies byte for byte, and the LEF written from each
-of the ECO's and the grade's layouts equals ``views/rau.lef``. The sign-off
-command was not run on this clone; run level-rules ran it on 8261aab.
+The first three are the released digests, and the compact DEF is that of
+the working build that run compact-record signed off. Every committed view
+of the four levels equals its rebuilt copy byte for byte, and the LEF
+written from each of the ECO's and the grade's layouts equals
+``views/rau.lef`` below its header. The sign-off command was not run on
+this clone; run level-rules ran it on the three released levels at
+8261aab.
 
 Figures against release 1.1
 ---------------------------
