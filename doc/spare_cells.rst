@@ -85,9 +85,10 @@ Pitch  Groups  From lattice  Cells
 =====  ======  ============  ===========
 
 Release 1.1's rows hold 26,392 um2, or 330 um2 for each group at a 22 um
-pitch. The compact core leaves about 18,400 um2 of rows, so we expect
-about 56 groups and 670 cells, 1.2% of some 58,000 cells. That figure is
-an estimate until the compact floorplan runs.
+pitch. On the compact floorplan the step placed 65 groups (60 from the
+lattice), 780 cells, and every row point lies within 14.83 um of a group.
+On the final compact layout they are 1.31% of 59,726 standard cells, and
+the farthest register lies 14.13 um from a group (run compact-record).
 
 Treatment by each check
 -----------------------
@@ -173,11 +174,11 @@ flops leaves of their own (2 to 4 spare flops each, in the ring strips and
 the channels). The trial's tree had 900 buffers against 1,451 for release
 1.1's netlist without spares, with 1,641 hold buffers against 1,065, a
 skew of 10.4 ps against 7.4 ps and a largest register slew of 44.9 ps
-against 36.9 ps. Eighty sinks do not explain a tree that much smaller, and
-the 1.2 GHz grade's tree came out near 825 buffers too. We have not traced
-the cause. The compact level sets its own leaf fanout and slew aim, and
-its tree should be judged on its own run.
+against 36.9 ps. Eighty sinks do not explain a tree that much smaller: the
+tree builder either fills its leaves or splits them, and the spares'
+placement tipped it to filled leaves, as the grade's placement did (runs
+tree-leaves-trials and tree-leaves-stage).
 
-Not run: routing, the final stages, the clock tree check, power and the
-whole sign-off on a layout with spare cells, and the step on the compact
-floorplan itself.
+The compact layout carries the spare cells through routing, the ECO stage
+and the whole sign-off, which passed with every own check, the clock tree
+check and the spare cell check on the final DEF (run compact-record).
