@@ -175,8 +175,8 @@ the channels). The trial's tree had 900 buffers against 1,451 for release
 1.1's netlist without spares, with 1,641 hold buffers against 1,065, a
 skew of 10.4 ps against 7.4 ps and a largest register slew of 44.9 ps
 against 36.9 ps. Eighty sinks do not explain a tree that much smaller: the
-tree builder either fills its leaves or splits them, and the spares'
-placement tipped it to filled leaves, as the grade's placement did (runs
+tree builder either fills its leaves or splits them, and with the spares
+placed it filled them, as it did on the grade's placement (runs
 tree-leaves-trials and tree-leaves-stage).
 
 The compact layout carries the spare cells through routing, the ECO stage
