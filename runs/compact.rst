@@ -111,6 +111,26 @@ written from each of the ECO's and the grade's layouts equals
 this clone; run level-rules ran it on the three released levels at
 8261aab.
 
+With the release bars
+---------------------
+
+``make compact-signoff SIGNOFF_FLAGS=--release THREADS=8`` on the same
+working build at 2684a1c (run compact-release-bars, 35 minutes) ran the
+sign-off command with the release bars, then the level's own checks and
+the spare cell check on the final DEF, and exited 0::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS rau_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS compact views: every view check passed on the layout of rau_compact
+    PASS spare_cells build/compact/flow/final/rau.def: 65 groups, 780 spare cells (1.31% of 59726 standard cells)
+    PASS check-spare-cells-test: the check failed on an untied spare input, a spare flop off the
+         clock and out of the chains, a reach of 10 um and a missing layout
+
+The only FAIL lines in its log are those of the spare cell check's own
+negative test on its damaged inputs. This is the compact level's part of a
+release run, on a working build rather than a clean checkout.
+
 Figures against release 1.1
 ---------------------------
 
@@ -174,7 +194,8 @@ Not checked
 -----------
 
 * The release run of all four levels from a clean checkout has not been
-  made, so release 1.4 is not signed off.
+  made, so release 1.4 is not released. The compact level passed the
+  release bars on the working build (run compact-release-bars).
 * The SRAM views are typical only; figures through the SRAMs are
   estimates.
 * The mutant check passes but leaves survivors: one of 30 in all the

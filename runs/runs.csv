@@ -77,3 +77,4 @@ compact-trial-6,compact_trial.rst,ae014f0 + late_framing,global route,59423,57.7
 level-rules,level_rules.rst,ae014f0 + late_framing,whole sign-off,57875,11.1,0.0,8.3,0,0,9893,285.01 x 142.56,"make signoff THREADS=4 on a clean tree of 8261aab, 150 min: every released DEF and GDS digest of rau, rau_eco and rau_1200; rau_eco and rau_1200 SIGNOFF PASS (31 passed); rau SIGNOFF FAIL on rebuilt alone, the committed LEF naming commit 719b06b in its header; every own check passed on the three layouts; figures in the row are the grade's"
 compact-record,compact.rst,ae014f0 + late_framing,whole sign-off,59726,63.3,0.0,8.9,0,0,10010,254.07 x 127.17,"signoff run signoff/rau_compact.toml --record on the working build of 50fdac0: SIGNOFF PASS (29 passed), 25.01 mW, drop 1.08% / 0.85%, every own check and the spare cell check passed"
 rebuild-1.4,compact.rst,ae014f0 + late_framing,hand-off views,,,,,,,,,"make views eco-views grade-views compact-views on clean clones of 50fdac0 and e0f5364: DEF and GDS digests of rau, rau_eco and rau_1200 as released, rau_compact DEF e2ba1c96d875 as signed off, every committed view equal to its rebuilt copy"
+compact-release-bars,compact.rst,ae014f0 + late_framing,whole sign-off with release bars,59726,63.3,0.0,8.9,0,0,10010,254.07 x 127.17,"make compact-signoff SIGNOFF_FLAGS=--release on the working build of 2684a1c: SIGNOFF PASS (30 passed, record 18 of 18), every own check and the spare cell check passed, exit 0"
