@@ -179,9 +179,14 @@ Findings
   against 4.45 mW. The builder filled its leaves here, as it did for the
   grade (*Clock tree leaves*).
 * The routed wire is 8% longer than release 1.1's although the die is 20%
-  smaller. We have not traced why. The engine logic that spills into the
-  ring input strip and the nets over K A (see the trial record) are one
-  likely part, and the scan chains, which now take the spare flops, another.
+  smaller. ``python3 scripts/wire_by_group.py`` on release 1.1's final DEF
+  (clean clone of 50fdac0) and this one splits the 34.4 mm added: the scan
+  hops 9.6 mm (+10%, now through 65 more flops), the clock nets 3.7 mm
+  (+15%, fewer and larger leaves), and the logic about 21 mm (+6%), most
+  of it in merge (+6.1 mm), the ring unit (+3.1 mm) and gates outside a
+  unit (+11.8 mm). Why the logic grew has not been traced; the QK logic
+  placed in the ring input strip and wired over K A (see the trial record
+  and the picture) is one likely part.
 * The drop rises from 0.91% to 1.08% on VDD, at a leaf clock buffer in the
   QK engine's band, with the release's M8 and M9 pitches on the smaller
   grid. The review estimated about 1.15%. The drop map gave no reason to
