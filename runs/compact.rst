@@ -182,7 +182,7 @@ Findings
   smaller. ``python3 scripts/wire_by_group.py`` on release 1.1's final DEF
   (clean clone of 50fdac0) and this one splits the 34.4 mm added: the scan
   hops 9.6 mm (+10%, now through 65 more flops), the clock nets 3.7 mm
-  (+15%, fewer and larger leaves), and the logic about 21 mm (+6%), most
+  (+15%, fewer and larger leaves), and the logic about 21 mm (+7%), most
   of it in merge (+6.1 mm), the ring unit (+3.1 mm) and gates outside a
   unit (+11.8 mm). Why the logic grew has not been traced; the QK logic
   placed in the ring input strip and wired over K A (see the trial record
