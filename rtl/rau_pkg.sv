@@ -68,6 +68,7 @@ package rau_pkg;
     logic              computed;       // some step is not fully masked
     logic [STEP_W-1:0] last_step;      // last computed step
     logic [15:0]       number;         // pass number since reset
+    logic [3:0]        skipped;        // pass starts without a record just before this pass
     logic [POS_W-1:0]  query_base;
     logic              causal;
   } pass_record_t;

@@ -21,10 +21,12 @@ module rau_ring_fill
   input  logic [POS_W-1:0]      tile_key_pos,
   input  logic [STEP_W-1:0]     final_step,
   input  logic                  record_free,
+  input  logic                  later_free,     // record after the next one is free
   input  logic                  start_slot,
   input  logic                  slot,
   output logic                  pass_flit,
   output logic                  pass_start,
+  output logic                  start_lost,     // a tile start shows that a pass start was lost upstream
   output logic                  pass_fail,
   output logic                  pass_finish,
   output logic                  copy_clear,
@@ -97,8 +99,8 @@ module rau_ring_fill
   assign framing_error = flit_valid && ((in_pass && !expected) || (frame == WAIT_PASS && !is_key_pass));
   assign in_tile = flit_valid && in_pass && expected;
 
-  // A pass start with both records busy cannot follow a well-framed pass,
-  // because credits are withheld at its last tile. It is skipped unrecorded.
+  // A pass start with both records busy comes only after a loss upstream. It
+  // is skipped unrecorded.
   assign pass_flit = flit_valid && is_key_pass;
   assign pass_start = pass_flit && record_free;
   assign start_good = pass_start && start_valid && !framing_error;
@@ -107,6 +109,14 @@ module rau_ring_fill
   // A tile start seen with no pass open means a pass start was lost, and the
   // copy may belong to that lost pass.
   assign copy_clear = framing_error || (flit_valid && is_key_tile && !in_pass);
+
+  // A lost run holds at most one tile start. After the last tile of a pass
+  // begins, the next tile start is a pass start, so a KEY_TILE there stands
+  // for a lost one.
+  logic last_tile;
+
+  assign last_tile = in_pass && tile == final_step;
+  assign start_lost = flit_valid && is_key_tile && ((last_tile && index != 8'd0) || frame == WAIT_PASS);
 
   assign tile_begin = in_tile && index == 8'd0;
   assign tile_start = tile_begin;
@@ -269,14 +279,23 @@ module rau_ring_fill
   logic free_bank;
   logic hold_all;
   logic hold_tile;
+  logic hold_close;
+  logic [8:0] tile_left;
 
   assign free_bank = |(~bank_full & ~bank_filling);
   assign hold_all = (flit_valid && is_key_pass)
                  || framing_error
                  || (!in_pass && (!free_bank || !record_free))
                  || (in_pass && !free_bank && !writing);
-  assign hold_tile = in_pass && ((!free_bank && writing) || (tile == final_step && !record_free));
-  assign limit_active = hold_all || hold_tile;
-  assign limit_count = hold_all ? 9'd0 : 9'd256 - {1'b0, index};
+  assign hold_tile = in_pass && ((!free_bank && writing) || (last_tile && !record_free));
+
+  // A pass start that the copy cannot open takes its record in one flit, and
+  // another pass start may follow right behind it. While the other record is
+  // held, one flit past the tile is granted until a usable CONFIG arrives.
+  assign hold_close = !start_valid && !later_free && (!in_pass || last_tile);
+
+  assign tile_left = 9'd256 - {1'b0, index};
+  assign limit_active = hold_all || hold_tile || hold_close;
+  assign limit_count = hold_all ? 9'd0 : hold_tile ? tile_left : in_pass ? tile_left + 9'd1 : 9'd1;
 
 endmodule

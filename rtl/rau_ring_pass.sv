@@ -13,6 +13,7 @@ module rau_ring_pass
   // PASS EVENTS FROM FRAMING
   input  logic               pass_flit,       // first flit of a pass, with or without a record
   input  logic               pass_start,      // first flit of a pass, a record is free
+  input  logic               start_lost,      // a pass start was lost upstream
   input  logic               pass_fail,       // framing error in the running pass
   input  logic               pass_finish,     // last flit of the running pass
   input  logic               copy_clear,      // framing error, or a tile start with no pass open
@@ -32,6 +33,7 @@ module rau_ring_pass
   output logic [POS_W-1:0]   tile_key_pos,
   output logic [STEP_W-1:0]  final_step,
   output logic               record_free,     // the record for the next pass start is free
+  output logic               later_free,      // the other record is free
   output logic               start_slot,      // record of the next pass start
   output logic               slot             // record of the running pass
 );
@@ -220,8 +222,11 @@ module rau_ring_pass
   // PASS RECORDS
   logic        next_slot;
   logic [15:0] pass_number;
+  logic [3:0]  skip_count;
+  logic        skip;
 
   assign record_free = !pass_record[next_slot].busy;
+  assign later_free = !pass_record[!next_slot].busy;
   assign start_slot = next_slot;
 
   always_ff @(posedge clk) begin
@@ -234,13 +239,26 @@ module rau_ring_pass
     end
   end
 
-  // A pass start without a record still takes a number, so that the host
-  // sees the missed pass as a gap.
+  // A pass start without a record, or one lost upstream, still takes a
+  // number, so that the host sees the missed pass as a gap. Its shard is
+  // released ahead of the next pass that takes a record. Credits are held
+  // while both records are busy, so at most D such starts lie between two
+  // recorded ones.
+  assign skip = (pass_flit && !pass_start) || start_lost;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pass_number <= '0;
-    end else if (pass_flit) begin
-      pass_number <= pass_number + 1'b1;
+      skip_count <= '0;
+    end else begin
+      if (pass_flit || start_lost) begin
+        pass_number <= pass_number + 1'b1;
+      end
+      if (pass_start) begin
+        skip_count <= '0;
+      end else if (skip) begin
+        skip_count <= skip_count + 1'b1;
+      end
     end
   end
 
@@ -255,6 +273,7 @@ module rau_ring_pass
     logic              computed;
     logic [STEP_W-1:0] last_step;
     logic [15:0]       number;
+    logic [3:0]        skipped;
     logic [POS_W-1:0]  query_base;
     logic              causal;
     logic              fixed_clk;
@@ -308,6 +327,7 @@ module rau_ring_pass
 
     always_ff @(posedge fixed_clk) begin
       number <= pass_number;
+      skipped <= skip_count;
       query_base <= copy_query_base;
       causal <= copy_causal;
     end
@@ -333,6 +353,7 @@ module rau_ring_pass
       computed: computed,
       last_step: last_step,
       number: number,
+      skipped: skipped,
       query_base: query_base,
       causal: causal
     };

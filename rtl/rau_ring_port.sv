@@ -274,6 +274,8 @@ module rau_ring_port
   logic [POS_W-1:0]  tile_key_pos;
   logic [STEP_W-1:0] final_step;
   logic              record_free;
+  logic              later_free;
+  logic              start_lost;
   logic              start_slot;
   logic              slot;
 
@@ -285,6 +287,7 @@ module rau_ring_port
     .config_data(ring_input_data[127:0]),
     .pass_flit(pass_flit),
     .pass_start(pass_start),
+    .start_lost(start_lost),
     .pass_fail(pass_fail),
     .pass_finish(pass_finish),
     .copy_clear(copy_clear),
@@ -300,6 +303,7 @@ module rau_ring_port
     .tile_key_pos(tile_key_pos),
     .final_step(final_step),
     .record_free(record_free),
+    .later_free(later_free),
     .start_slot(start_slot),
     .slot(slot)
   );
@@ -321,10 +325,12 @@ module rau_ring_port
     .tile_key_pos(tile_key_pos),
     .final_step(final_step),
     .record_free(record_free),
+    .later_free(later_free),
     .start_slot(start_slot),
     .slot(slot),
     .pass_flit(pass_flit),
     .pass_start(pass_start),
+    .start_lost(start_lost),
     .pass_fail(pass_fail),
     .pass_finish(pass_finish),
     .copy_clear(copy_clear),

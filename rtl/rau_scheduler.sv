@@ -86,6 +86,17 @@ module rau_scheduler
 
   assign compute_active = owned[compute_pass] && !compute_over[compute_pass];
 
+  // SKIPPED PASS SHARDS
+  // Pass starts that took no record still use up the shards loaded for them.
+  // Those just ahead of the compute pass are released, one per loaded shard,
+  // before it reads Q.
+  logic [3:0] skips_released;
+  logic       skips_owed;
+  logic       skip_release;
+
+  assign skips_owed = skips_released != pass_record[compute_pass].skipped;
+  assign skip_release = compute_active && skips_owed && q_loaded && !q_release;
+
   // CANDIDATE BANK
   // The next bank's tag and mask offset are registered one cycle ahead, so a
   // bank is never taken in the cycle after its release while bank_full is
@@ -144,7 +155,7 @@ module rau_scheduler
 
   assign qk_end = qk_busy && qk_query == 6'd63 && qk_key == 6'd63 && qk_read == LAST_READ;
   assign qk_free = !qk_busy || qk_end;
-  assign first_ready = q_loaded && !q_release && !o_pending[!compute_pass];
+  assign first_ready = q_loaded && !q_release && !o_pending[!compute_pass] && !skips_owed;
   assign qk_start = qk_free && candidate_ours && !pass_error[compute_pass] && (!candidate_first || first_ready);
   assign bank_skip = candidate_ours && pass_error[compute_pass];
   assign next_bank_pointer = bank_pointer ^ (qk_start || bank_skip);
@@ -409,7 +420,7 @@ module rau_scheduler
   assign bank_waiting = candidate_ours || (bank_full[bank_pointer] && !bank_release[bank_pointer] && bank_tag[bank_pointer].slot == compute_pass);
   assign last_step_end = qk_end && qk_last_step;
   assign quiet_end_ready = pass_error[compute_pass] || (pass_record[compute_pass].searched && !pass_record[compute_pass].computed);
-  assign quiet_end = compute_active && quiet_end_ready && pass_record[compute_pass].ended && !qk_busy && !bank_waiting && q_loaded && !q_release;
+  assign quiet_end = compute_active && quiet_end_ready && pass_record[compute_pass].ended && !qk_busy && !bank_waiting && q_loaded && !q_release && !skips_owed;
 
   // STEP COUNT
   logic [STEP_W-1:0] step_count [2];
@@ -433,10 +444,12 @@ module rau_scheduler
   end
 
   // PASS STATE
+  // A pass drains only once it has ended, because a whole tile lost upstream
+  // shows only at the pass's end.
   logic       drain_go;
   logic [1:0] release_ready;
 
-  assign drain_go = !draining && !drain_start && owned[drain_pass] && drain_ready[drain_pass];
+  assign drain_go = !draining && !drain_start && owned[drain_pass] && drain_ready[drain_pass] && pass_record[drain_pass].ended;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_release_ready
     assign release_ready[slot] = drained[slot] && pass_record[slot].ended && !pass_release[slot];
@@ -455,8 +468,14 @@ module rau_scheduler
       q_release <= 1'b0;
       pass_release <= 2'b00;
       drain_start <= 1'b0;
+      skips_released <= '0;
     end else begin
-      q_release <= last_step_end || quiet_end;
+      q_release <= last_step_end || quiet_end || skip_release;
+      if (last_step_end || quiet_end) begin
+        skips_released <= '0;
+      end else if (skip_release) begin
+        skips_released <= skips_released + 1'b1;
+      end
       pass_release <= release_ready;
       drain_start <= drain_go;
 

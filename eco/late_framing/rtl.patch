@@ -33,18 +33,18 @@ index 045f6ac..c1e657c 100644
      .q_loaded(q_loaded),
      .q_release(q_release),
 diff --git a/rtl/rau_ring_fill.sv b/rtl/rau_ring_fill.sv
-index 99cd77d..b20bcf2 100644
+index 12d8fce..94f6a18 100644
 --- a/rtl/rau_ring_fill.sv
 +++ b/rtl/rau_ring_fill.sv
-@@ -26,6 +26,7 @@ module rau_ring_fill
-   output logic                  pass_flit,
+@@ -28,6 +28,7 @@ module rau_ring_fill
    output logic                  pass_start,
+   output logic                  start_lost,     // a tile start shows that a pass start was lost upstream
    output logic                  pass_fail,
 +  output logic                  frame_error,    // any framing error, in a pass or between passes
    output logic                  pass_finish,
    output logic                  copy_clear,
    output logic                  tile_start,
-@@ -103,6 +104,7 @@ module rau_ring_fill
+@@ -105,6 +106,7 @@ module rau_ring_fill
    assign pass_start = pass_flit && record_free;
    assign start_good = pass_start && start_valid && !framing_error;
    assign pass_fail = framing_error && in_pass;
@@ -53,7 +53,7 @@ index 99cd77d..b20bcf2 100644
    // A tile start seen with no pass open means a pass start was lost, and the
    // copy may belong to that lost pass.
 diff --git a/rtl/rau_ring_port.sv b/rtl/rau_ring_port.sv
-index c662a89..bb12022 100644
+index 80df20c..d1e9a58 100644
 --- a/rtl/rau_ring_port.sv
 +++ b/rtl/rau_ring_port.sv
 @@ -21,6 +21,9 @@ module rau_ring_port
@@ -66,8 +66,8 @@ index c662a89..bb12022 100644
    input  logic [1:0]         pass_release,
  
    // FILL BANK WRITES
-@@ -276,6 +279,11 @@ module rau_ring_port
-   logic              record_free;
+@@ -278,6 +281,11 @@ module rau_ring_port
+   logic              start_lost;
    logic              start_slot;
    logic              slot;
 +  logic              frame_error;
@@ -78,16 +78,16 @@ index c662a89..bb12022 100644
  
    rau_ring_pass u_pass (
      .clk(clk),
-@@ -326,6 +334,7 @@ module rau_ring_port
-     .pass_flit(pass_flit),
+@@ -332,6 +340,7 @@ module rau_ring_port
      .pass_start(pass_start),
+     .start_lost(start_lost),
      .pass_fail(pass_fail),
 +    .frame_error(frame_error),
      .pass_finish(pass_finish),
      .copy_clear(copy_clear),
      .tile_start(tile_start),
 diff --git a/rtl/rau_scheduler.sv b/rtl/rau_scheduler.sv
-index 3cfdb6b..8fcee95 100644
+index 75a175a..2f26a5a 100644
 --- a/rtl/rau_scheduler.sv
 +++ b/rtl/rau_scheduler.sv
 @@ -12,6 +12,9 @@ module rau_scheduler
@@ -100,7 +100,7 @@ index 3cfdb6b..8fcee95 100644
  
    // HOST PORT
    input  logic               q_loaded,
-@@ -525,8 +528,35 @@ module rau_scheduler
+@@ -544,8 +547,35 @@ module rau_scheduler
      .gated_clk(status_clk)
    );
  
