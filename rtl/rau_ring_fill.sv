@@ -99,8 +99,9 @@ module rau_ring_fill
   assign framing_error = flit_valid && ((in_pass && !expected) || (frame == WAIT_PASS && !is_key_pass));
   assign in_tile = flit_valid && in_pass && expected;
 
-  // A pass start with both records busy comes only after a loss upstream. It
-  // is skipped unrecorded.
+  // A pass start with both records busy comes only after a loss upstream, or
+  // after a usable copy was cleared or replaced once credits were out. It
+  // takes no record, and the next record counts it.
   assign pass_flit = flit_valid && is_key_pass;
   assign pass_start = pass_flit && record_free;
   assign start_good = pass_start && start_valid && !framing_error;
