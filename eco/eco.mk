@@ -34,6 +34,14 @@ eco-rtl-checks: $(ECO_DESIGN) macro-libs
 	@mkdir -p build/signoff
 	signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/eco_rtl
 
+# EARLY SIGN-OFF
+# The ECO is laid on release 1.1's routed database, which CI does not build, so the level's early
+# sign-off reads the patched copy's synthesized netlist. That run reads neither the level's DEF nor
+# the start of its [frozen] table, and judges no taps.
+.PHONY: eco-early
+eco-early: eco-synth macro-libs
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --early $(ECO_BUILD)/synth/$(DESIGN_TOP).v
+
 # The copy must stop on a patch that no longer applies and on a missing patch.
 ECO_SOURCE_TEST := build/eco/source_test
 eco-source-test:
