@@ -42,7 +42,8 @@ eco-rtl-checks: $(ECO_DESIGN) macro-libs
 eco-early: eco-synth macro-libs
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --early $(ECO_BUILD)/synth/$(DESIGN_TOP).v
 
-# The copy must stop on a patch that no longer applies and on a missing patch.
+# The copy must stop on a patch that no longer applies and on a missing patch, and must hold when
+# several makes write it at once.
 ECO_SOURCE_TEST := build/eco/source_test
 eco-source-test:
 	@rm -rf $(ECO_SOURCE_TEST) && mkdir -p $(ECO_SOURCE_TEST)
@@ -52,7 +53,11 @@ eco-source-test:
 		--out $(ECO_SOURCE_TEST)/copy $(ECO_SOURCE_TEST)/moved.patch)
 	$(call expect_failure,$(ECO_SOURCE_TEST)/missing.log,'could not run',python3 eco/source.py \
 		--out $(ECO_SOURCE_TEST)/copy $(ECO_SOURCE_TEST)/missing.patch)
-	@echo "PASS eco-source-test: the copy stopped on a patch whose context moved and on a missing patch"
+	@pids=; for writer in 1 2 3 4; do python3 eco/source.py --out $(ECO_SOURCE_TEST)/shared $(ECO_PATCHES) \
+		> $(ECO_SOURCE_TEST)/shared_$$writer.log 2>&1 & pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || { grep -hv '^applied' $(ECO_SOURCE_TEST)/shared_*.log; \
+		echo "FAIL eco-source-test: a copy failed beside others into the same folder"; exit 1; }; done
+	@echo "PASS eco-source-test: the copy stopped on a patch whose context moved and on a missing patch, and four copies into one folder at once all finished"
 
 # BENCH AND LAYOUT RULES OF THE ECO
 -include eco/bench.mk eco/layout.mk

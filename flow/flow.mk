@@ -97,12 +97,13 @@ flow_env = DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TEC
 
 # STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a
-# stage runs again on new content, not on a new file time.
+# stage runs again on new content, not on a new file time. Each make writes a file of its own and
+# renames it into place, since two makes can run one stamp rule at once.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@printf '%s\n' $(1) >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && chmod 644 $$new \
+		&& { sha256sum $(filter-out FORCE,$^) && printf '%s\n' $(1); } > $$new \
+		&& if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi || { rm -f $$new; exit 1; }
 endef
 
 .PHONY: synth floorplan place cts grt route eco final gds views signoff early check-floorplan check-floorplan-test equivalence picture hold-study FORCE

@@ -96,9 +96,9 @@ run_step tools bash -c 'for t in signoff verilator openroad python3 make klayout
 # The steps below read these files side by side, so one make builds them first.
 run_step prerequisites make --no-print-directory macro-libs eco-source
 
-# Every make call runs the stamp rules of its prerequisites, which rewrite the stamps. Two of them
-# at once could garble a stamp and start the stage again under a running check, so each step
-# takes the patched copy and the placed design as they are (make -o).
+# Every make call runs the stamp rules of its prerequisites. So that no step's make can start the
+# copy or a stage again under a running check, each step takes the patched copy and the placed
+# design as they are (make -o).
 eco_source=(-o build/eco/late_framing/source/design.json)
 placed=(-o build/synth/rau.v -o build/flow/3_place.odb)
 compact_placed=(-o build/compact/synth/rau.v -o build/compact/flow/3_place.odb)
