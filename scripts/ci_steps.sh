@@ -96,9 +96,9 @@ run_step tools bash -c 'for t in signoff verilator openroad python3 make klayout
 # The steps below read these files side by side, so one make builds them first.
 run_step prerequisites make --no-print-directory macro-libs eco-source
 
-# Every make call runs the stamp rules of its prerequisites, which rewrite the stamps. Two of them
-# at once could garble a stamp and start the stage again under a running check, so each step
-# takes the patched copy and the placed design as they are (make -o).
+# Every make call runs the stamp rules of its prerequisites. So that no step's make can start the
+# copy or a stage again under a running check, each step takes the patched copy and the placed
+# design as they are (make -o).
 eco_source=(-o build/eco/late_framing/source/design.json)
 placed=(-o build/synth/rau.v -o build/flow/3_place.odb)
 compact_placed=(-o build/compact/synth/rau.v -o build/compact/flow/3_place.odb)
@@ -115,6 +115,7 @@ step early 6 place make --no-print-directory "${placed[@]}" early
 step grade-early 6 grade-place make --no-print-directory "${eco_source[@]}" grade-early THREADS=4
 step compact-place 4 - make --no-print-directory "${eco_source[@]}" compact-place THREADS=4
 step compact-early 6 compact-place make --no-print-directory "${eco_source[@]}" "${compact_placed[@]}" compact-early THREADS=4
+step eco-early 6 - make --no-print-directory "${eco_source[@]}" eco-early THREADS=4
 
 # CHECKS OF THE PLACED DESIGN
 step floorplan-test 2 place make --no-print-directory "${placed[@]}" check-floorplan-test THREADS=2
