@@ -294,9 +294,11 @@ Port timing
 The ring ports are budgeted 330 ps of input and output delay and the host
 ports 470 ps, all counted from the mean clock arrival at the block's
 registers. Every output comes from a register and every input goes to a
-register; the host handshake inputs ``host_in_valid`` and ``host_out_ready``
-pass a few gates before their registers, because ``host_in_ready`` must fall
-in the cycle after the 256th beat and the output must run without bubbles.
+register. The host handshake inputs ``host_in_valid`` and ``host_out_ready``
+pass a few gates before their registers. ``host_in_ready`` must fall in the
+cycle after the 256th beat, and ``host_out_ready`` reaches the output and
+skid registers so that a waiting beat is taken in every cycle in which it
+is high.
 ``ring_in_valid`` also drives the enable of the clock gate in front of the
 ring input register's type and data, and is timed against that gate's
 clock, which arrives ahead of the registers'.

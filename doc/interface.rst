@@ -12,8 +12,15 @@ Ports
 -----
 
 Every output is driven straight from a register, and every input is
-registered before it fans out. ``ring_in_valid`` also enables the clock gate
-of the ring input register's type and data.
+registered before it fans out, with three exceptions:
+
+* ``ring_in_valid`` also enables the clock gate of the ring input register's
+  type and data.
+* ``host_in_valid`` also reaches the logic that drops ``host_in_ready`` in
+  the cycle after the 256th beat.
+* ``host_out_ready`` also reaches the load of ``host_out_valid`` and of the
+  skid register, and the enables of the clock gates of ``host_out_data`` and
+  the skid register.
 
 .. list-table::
    :header-rows: 1
@@ -112,11 +119,19 @@ beat it holds the last one.
 * **Results.** Each pass gives 529 beats in pass order: a status beat, 512
   output beats and 16 log-sum-exp beats, as *ORUST-RAU specification*,
   section Results, lays them out. A pass's beats follow each other with no
-  other pass's beat between them. While ``host_out_ready`` is low, the drain
-  stops and the next pass's first computed step waits until the drain has
-  read all of the previous pass's O words and statistics; the ring then
-  stops by credit, as the ring link note describes, and no result is lost or
-  overwritten.
+  other pass's beat between them. The drain forms one BF16 element a cycle.
+  With ``host_out_ready`` high, beat 1 comes 20 to 27 cycles after the
+  status beat (27 when the drain starts right behind the last computed
+  step), the output beats follow every 8 cycles and the log-sum-exp beats
+  three every 15 cycles, so the 529 beats take 4,188 to 4,195 cycles. The
+  output beats of an empty or invalid pass are formed only in cycles in
+  which the O update is idle, so while the next pass computes a step they
+  can wait about a step time. The next pass's first computed step waits
+  until the drain has read all of the previous pass's O words and
+  statistics, which with ``host_out_ready`` high is 4,180 to 4,187 cycles
+  after that drain starts. While ``host_out_ready`` is low the drain
+  stops, the next pass waits, and the ring then stops by credit, as the
+  ring link note describes. No result is lost or overwritten.
 
 Status beat
 -----------
@@ -194,7 +209,9 @@ Where requests meet
      - the later one replaces the earlier; the pass uses the later one
    * - a configuration flit for this instance during a pass
      - it is held for the next pass; the running pass keeps its own
-       sampled configuration
+       sampled configuration; where the running pass is not open at this
+       instance, a later KEY_TILE of it clears the flit's configuration
+       (rule G2 of the ring link note)
    * - a pass start with no configuration flit since the last pass start
        or since reset
      - the pass is forwarded unwritten and reported invalid (status bit 2)

@@ -177,8 +177,14 @@ the KEY_PASS of pass N after this instance took pass N's configuration, the
 next KEY_PASS it sees is that of a later pass, and pass N's configuration must
 not be used for it. The configuration of pass N+1 is therefore expected inside
 the last tile of pass N, after its tile start, or between the two passes. A
-CONFIG sent earlier is still taken in normal operation, but after a loss it
-may be cleared, and the pass is then reported invalid.
+CONFIG sent earlier is still taken where pass N is open, but after a loss it
+may be cleared, and pass N+1 is then reported invalid. Where pass N has no
+or an invalid configuration at this instance, no pass is open there (rule
+A3), so the next KEY_TILE of pass N clears the copy and pass N+1 is reported
+invalid (bit 2), with no flit lost. At such an instance the CONFIG for pass
+N+1 must come after pass N's last KEY_TILE or between the passes. The
+instance cannot keep an earlier one, because a CONFIG followed by KEY_TILE
+flits with no pass open is also what a lost pass start looks like.
 
 Tile and pass admission
 -----------------------
@@ -186,7 +192,11 @@ Tile and pass admission
 A tile that is not fully masked is written into the next fill bank as it
 passes, and a fully masked tile takes no bank. The two banks and the two pass
 records are each used in strict alternation. A pass holds its record from its
-KEY_PASS flit until its results, or its invalid report, have drained. Below,
+KEY_PASS flit until it has ended and its drain has handed its last beat to
+the host port. The drain starts only after the pass has ended, so the record
+is free from the fourth cycle after that hand-over, which comes no earlier
+than the cycle in which beat 527 shows on ``host_out`` and no later than the
+cycle before beat 528 shows. Below,
 the flits of a tile still to come are 256 minus the position of the tile flit
 expected next, so they include a tile flit that sits in the input register.
 

@@ -39,7 +39,7 @@ Parameters
      - 24 bits
      - token positions, unsigned
    * - steps per pass
-     - 1 to 16,384
+     - 2 to 16,384
      - tiles in one pass
 
 ``LANES`` was set from the first synthesis (see the run records). A step
