@@ -111,11 +111,17 @@ beat it holds the last one.
 * **Q load.** A shard is 256 beats; beat ``i`` is Q word ``i`` (query
   ``i / 4``, dimensions ``16 (i mod 4)`` to ``16 (i mod 4) + 15``). The
   shards are used by the passes in order, one each.
-* **Q ready.** ``host_in_ready`` is high while the Q memory is free. It
-  falls in the cycle after the 256th beat is taken and stays low until the
-  pass that uses the shard has read Q for the last time, or, for an empty or
-  invalid pass, until that pass has ended. A beat offered while it is low
-  waits; it is never taken and never overwrites the loaded shard.
+* **Q ready.** ``host_in_ready`` is low in the first cycle after reset ends
+  and high from the second while the Q memory is free. It falls in the cycle
+  after the 256th beat is taken and is high again:
+
+  - from the cycle after the last Q read of the pass that uses the shard,
+  - for an empty or invalid pass, no later than 5 cycles after the latest
+    of its end, its 256th beat and, where a framing error ended it while it
+    computed a step, the end of that step's PV reads.
+
+  A beat offered while it is low waits; it is never taken and never
+  overwrites the loaded shard.
 * **Results.** Each pass gives 529 beats in pass order: a status beat, 512
   output beats and 16 log-sum-exp beats, as *ORUST-RAU specification*,
   section Results, lays them out. A pass's beats follow each other with no
@@ -177,7 +183,7 @@ waits on ``host_out``.
    * - ``[63:48]``
      - pass number
      - pass starts seen since reset, so that a pass that got no result
-       leaves a gap
+       leaves a gap; the first pass after reset is number 0
    * - ``[127:64]``
      - none
      - 0
@@ -270,5 +276,6 @@ Where requests meet
      - from the third edge no port takes a transfer and every valid, ready
        and credit output is low; flits and results inside are dropped
    * - a transfer in the first cycle after reset ends
-     - the host port takes a Q beat if ``host_in_ready`` is high; ring
-       flits are dropped until the link resynchronization completes
+     - the host port takes no Q beat, since ``host_in_ready`` is low in
+       that cycle; ring flits are dropped until the link resynchronization
+       completes

@@ -212,7 +212,9 @@ ended, after a framing error) and the next record is held, it grants none.
 A3. A KEY_PASS flit that finds the next record free takes it and samples the
 next-pass copy into it. If the copy is not valid or holds an invalid
 configuration, the pass is forwarded unwritten and reported invalid with the
-configuration error bit.
+configuration error bit. Such a pass is not open: its tile flits are
+forwarded unchecked up to the next KEY_PASS, and it ends at its KEY_PASS
+flit.
 
 A4. A KEY_PASS flit that finds the next record held is forwarded unwritten and
 takes no record, so the instance gives no result for that pass. It still

@@ -318,11 +318,13 @@ Memories
    * - K banks A, B (``u_k_sram_a``, ``u_k_sram_b``)
      - fakeram_256x128
      - ``64c + k``
-     - dimensions ``16c`` to ``16c+15`` of key ``k``
+     - dimensions ``16c`` to ``16c+15`` of key ``k``; element ``i`` (dimension
+       ``16c + i``) in bits ``[8i+7:8i]``
    * - V banks A, B (``u_v_sram_a``, ``u_v_sram_b``)
      - fakeram_256x128
      - ``4d + g``
-     - keys ``16g`` to ``16g+15`` of dimension ``d`` (dim-major)
+     - keys ``16g`` to ``16g+15`` of dimension ``d`` (dim-major); element
+       ``i`` (key ``16g + i``) in bits ``[8i+7:8i]``
    * - O accumulators (``u_o_sram_lo``, ``u_o_sram_hi``)
      - fakeram7_256x256
      - ``4q + w`` in each
@@ -415,10 +417,10 @@ A fill bank is released when both engines have finished reading it.
 Pass sequencing and interlocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Each pass uses exactly one Q shard, in order. ``host_in_ready`` is high
-  while the Q memory is free; it falls with the 256th beat of a shard and
-  rises again after that pass's last Q read, or, for an empty or invalid
-  pass, once the pass has ended and its shard is loaded.
+* Each pass uses exactly one Q shard, in order. ``host_in_ready`` is low
+  while a shard is held, from the cycle after its 256th beat until the pass
+  that uses it releases it, at the cycles that *ORUST-RAU interface*,
+  section Host port, gives.
 * The first computed step of a pass waits for its 256th Q beat.
 * The first computed step of a pass also waits until the drain of the
   previous pass has read all O words and the row maximum and sum, because
