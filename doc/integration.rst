@@ -309,9 +309,12 @@ Reset
 
 ``rst_n`` may be asserted for one instance alone with the ring live. The
 instance then drops the flits it holds, and the ring link resynchronizes
-with both neighbours as *ORUST-RAU ring link* states; the passes that lost
-flits are reported by the instances downstream, in bit 1 or, from release
-1.2, in bit 4 of a later status beat. ``rst_n`` needs no synchronization at
+with both neighbours as *ORUST-RAU ring link* states. The instances
+downstream report a pass that lost flits invalid (bit 1). A pass start that
+was lost leaves a gap in their pass numbers and uses up its shard, except
+where the pass ahead of it is not open (*ORUST-RAU ring link*, section
+Framing). An error that falls between passes is reported in bit 4 of a
+later status beat (release 1.2 function). ``rst_n`` needs no synchronization at
 the top. A reset clears a late framing report that has not yet reached a
 status beat, so the top closes the job first (section *Framing reports*).
 
@@ -320,9 +323,9 @@ Framing reports
 
 Every instance checks the framing of the tiles that reach it, and the host
 localizes a damaged ring link by the first instance downstream that reports
-a framing error. In release 1.1 an error that an instance detects after it
-has captured a pass's status, or between passes, reaches no status beat.
-Release 1.2 reports such an error in bit 4 of a later status beat, as
+a framing error. A pass drains only after it has ended, so every error in a
+pass reaches bit 1 of its status beat. An error between passes marks no
+pass. Release 1.2's function reports it in bit 4 of a later status beat, as
 *ORUST-RAU interface*, sections Status beat and Where requests meet, state.
 The top must do two things with it:
 
@@ -330,16 +333,19 @@ The top must do two things with it:
   closing pass is a pass start with no configuration flit since the last
   pass start, with a shard loaded at every instance. Every instance
   reports it invalid (bit 2), and its status beats collect the reports
-  still pending. Its 529 beats must be drained like those of any pass.
-- Localize pass N from bit 1 of every instance's status beat for pass N
-  together with bit 4 of that instance's next beat, which is the closing
-  pass's beat for a job's last pass. The instances with either bit set
-  follow each other along the ring, and the damaged link is the one into
-  the first of them.
+  still pending. Its 529 beats must be drained like those of any pass. The
+  closing pass opens no pass, so rule A2 of the ring link note keeps the
+  next job's first flits at the previous instance until the job's last
+  pass has drained at this one.
+- Localize a loss in or right after pass N from bit 1 of every instance's
+  status beat for pass N together with bit 4 of that beat and of the
+  instance's next beat, which is the closing pass's beat for a job's last
+  pass. The instances with either bit set follow each other along the
+  ring, and the damaged link is the one into the first of them.
 
 Bit 4 does not mark the pass whose beat carries it as invalid, and the
-host reads that pass's results by bit 0 as before. With release 1.1's
-database bit 4 reads 0, and a late error stays unreported.
+host reads that pass's results by bit 0. In level ``rau`` bit 4 reads 0,
+and an error between passes stays unreported.
 
 Test
 ----

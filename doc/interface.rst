@@ -110,7 +110,8 @@ beat it holds the last one.
 
 * **Q load.** A shard is 256 beats; beat ``i`` is Q word ``i`` (query
   ``i / 4``, dimensions ``16 (i mod 4)`` to ``16 (i mod 4) + 15``). The
-  shards are used by the passes in order, one each.
+  shards are used in order, one by each pass start, also by one that gets
+  no result (rules A4 and F6 of the ring link note).
 * **Q ready.** ``host_in_ready`` is low in the first cycle after reset ends
   and high from the second while the Q memory is free. It falls in the cycle
   after the 256th beat is taken and is high again:
@@ -118,7 +119,9 @@ beat it holds the last one.
   - from the cycle after the last Q read of the pass that uses the shard,
   - for an empty or invalid pass, no later than 5 cycles after the latest
     of its end, its 256th beat and, where a framing error ended it while it
-    computed a step, the end of that step's PV reads.
+    computed a step, the end of that step's PV reads,
+  - for a pass start that gets no result, no later than 5 cycles after the
+    later of its 256th beat and the next pass start that takes a record.
 
   A beat offered while it is low waits; it is never taken and never
   overwrites the loaded shard.
@@ -144,7 +147,7 @@ Status beat
 
 Beat 0 of every pass is the status beat. It is captured when the pass's
 drain starts, all bits on one clock edge, and it does not change while it
-waits on ``host_out``.
+waits on ``host_out``. The drain starts only after the pass has ended.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +161,7 @@ waits on ``host_out``.
        the pass's results
    * - ``[1]``
      - framing error
-     - a framing error was detected in this pass before its drain started
+     - a framing error was detected in this pass
    * - ``[2]``
      - configuration error
      - the pass started with no configuration or an invalid one
@@ -167,10 +170,9 @@ waits on ``host_out``.
      - the pass is valid and has no computed step
    * - ``[4]``
      - late framing error
-     - a framing error detected since the last capture (or since reset)
-       that bit 1 of no status beat carries: one between passes, or one in
-       a pass whose status had already been captured. Release 1.2 only;
-       release 1.1's database reads 0 here
+     - a framing error between passes (rule F2 of the ring link note)
+       detected since the last capture or since reset. Release 1.2
+       function only; level ``rau`` reads 0 here
    * - ``[15:5]``
      - none
      - 0
@@ -182,14 +184,15 @@ waits on ``host_out``.
      - 0
    * - ``[63:48]``
      - pass number
-     - pass starts seen since reset, so that a pass that got no result
-       leaves a gap; the first pass after reset is number 0
+     - pass starts seen since reset, those found lost upstream included,
+       so that a pass that got no result leaves a gap; the first pass after
+       reset is number 0
    * - ``[127:64]``
      - none
      - 0
 
 Bit 4 does not enter bit 0. A beat can have bits 0 and 4 set together, and
-its results are then exact. Bits 0 to 3 keep their release 1.1 meaning.
+its results are then exact. Bits 0 to 3 are the same in every level.
 
 Ring ports
 ----------
@@ -227,8 +230,15 @@ Where requests meet
      - cannot happen: credits are withheld at the last free bank, so the
        previous instance stops at the end of the tile
    * - a pass start when both pass records are busy
-     - cannot happen: credits are withheld at the last tile of a pass when
-       no record will be free
+     - the pass start is forwarded unwritten and gives no result, but takes
+       a pass number and uses up its shard (rule A4 of the ring link note);
+       credits are withheld so that this happens only after flits were lost
+       upstream, or where an invalid configuration flit replaced a usable
+       one within D flits of the pass start
+   * - a tile start that shows a pass start lost upstream (rule F6)
+     - the lost pass start takes a pass number and uses up its shard; the
+       KEY_TILE is also a framing error of the running pass (bit 1), or,
+       after that pass has ended, one between passes (bit 4)
    * - a drain and the next pass's first computed step on the O memories
      - the step waits until the drain has read every O word and the
        statistics
@@ -238,24 +248,16 @@ Where requests meet
        pass start resumes normal operation
    * - a framing error in a masked tile after the pass's last computed
        step
-     - the pass is reported invalid (bit 1) if the error comes before its
-       drain starts, and valid with its results if it comes later, when
-       bit 4 of a later beat reports the error as the next row states; the
-       drain starts no earlier than one step time (262,144 / ``LANES``
-       cycles) after the last flit of the last computed step's tile arrives
-       on ``ring_in``, and no later than the pass's status beat on
-       ``host_out``, so an error within that step time makes the pass
-       invalid, one after the status beat is taken leaves it valid, and
-       between the two the outcome is free
-   * - a framing error and the status beats that can report it (release
-       1.2)
+     - the pass is reported invalid (bit 1), since the error ends it and
+       its drain starts only after its end
+   * - a framing error between passes and the status beats that can report
+       it (release 1.2 function)
      - an error detected before pass N's drain starts (an error in the
-       cycle of the drain start is not before it) is reported in beat 0 of
-       pass N, in bit 1 if it damaged pass N and in bit 4 otherwise; one
-       detected after beat 0 of pass N is taken on ``host_out`` is reported
-       in beat 0 of the next pass that drains; between the two either beat
-       may carry it, and exactly one does; several errors before one
-       capture give one bit 4
+       cycle of the drain start is not before it) is reported in bit 4 of
+       beat 0 of pass N; one detected after beat 0 of pass N is taken on
+       ``host_out`` is reported in beat 0 of the next pass that drains;
+       between the two either beat may carry it, and exactly one does;
+       several errors before one capture give one bit 4
    * - a framing error while a status beat waits under back-pressure
      - the held beat never changes; the error goes to a later beat as the
        row above states
@@ -267,11 +269,12 @@ Where requests meet
        forwards it unwritten and reports it invalid (bit 2), and its status
        beat collects the pending bit 4
    * - localizing a damaged link
-     - pass N is localized from bit 1 of every instance's beat for pass N
-       together with bit 4 of that instance's next beat; the instances with
-       either bit set form a run along the ring, and the link into the
-       first of them is the damaged one; for a job's last pass the next
-       beat is that of the closing pass
+     - a loss in or right after pass N is localized from bit 1 of every
+       instance's beat for pass N together with bit 4 of that beat and of
+       the instance's next beat; the instances with either bit set form a
+       run along the ring, and the link into the first of them is the
+       damaged one; for a job's last pass the next beat is that of the
+       closing pass
    * - ``rst_n`` low while transfers are in progress
      - from the third edge no port takes a transfer and every valid, ready
        and credit output is low; flits and results inside are dropped

@@ -108,12 +108,21 @@ The ring port fills banks in strict alternation (A, B, A, ...), and the
 scheduler computes them in the same order. A bank abandoned by a framing
 error is never marked full and is filled again by the next tile. Pass
 records are also used in alternation. The scheduler skips a full bank whose
-pass record shows an error and releases it at once.
+pass record shows an error and releases it at once. It starts a pass's drain
+only once the record shows ``ended``.
+
+The ring port counts the pass starts that took no record and those that a
+KEY_TILE showed to be lost (rules A4 and F6 of *ORUST-RAU ring link*), and
+writes the count into the ``skipped`` field of the next record that it
+fills. Before that pass reads Q or ends quietly, the scheduler pulses
+``q_release`` once for each of them, each time a shard is loaded.
 
 In release 1.2 the scheduler sets its late framing flag on
 ``framing_error`` unless ``framing_pass`` marks record ``framing_slot``
 whose status is still to be captured. A status counts as captured while its
-record is draining or drained, and in the cycle of its drain start.
+record is draining or drained, and in the cycle of its drain start. A record
+drains only after it has ended, so an error that ``framing_pass`` marks
+always finds its status still to be captured.
 
 ``last_step`` and ``computed`` are found by a search over the pass's steps
 (one step a cycle from the pass's first flit), so ``searched`` is set well

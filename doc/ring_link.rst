@@ -207,7 +207,13 @@ While no bank is free and it is not writing a tile, it grants none.
 A2. During the last tile of a pass, masked or not, if the next record is still
 held, the receiver grants only while ``upstream`` is less than the flits of
 that tile still to come. While no pass is open (after reset, after a pass has
-ended, after a framing error) and the next record is held, it grants none.
+ended, after a framing error, after a pass start that opened no pass) and the
+next record is held, it grants none. While the next-pass copy cannot open a
+pass (it is not valid or holds an invalid configuration) and the other record
+is held, it grants during the last tile of an open pass only while
+``upstream`` is at most the flits of that tile still to come, and while no
+pass is open only while ``upstream`` is 0. This limit lifts as soon as a
+usable CONFIG arrives or the other record is freed.
 
 A3. A KEY_PASS flit that finds the next record free takes it and samples the
 next-pass copy into it. If the copy is not valid or holds an invalid
@@ -218,9 +224,13 @@ flit.
 
 A4. A KEY_PASS flit that finds the next record held is forwarded unwritten and
 takes no record, so the instance gives no result for that pass. It still
-clears the copy (rule G2) and advances the pass number, so the next result's
-pass number skips one and the host can see the missed pass. This happens only
-after flits were lost upstream and the pass start came early (rule F3).
+clears the copy (rule G2) and takes a pass number, so the next result's pass
+number skips one and the host can see the missed pass. It also uses up the
+shard loaded for it, which is released once it is loaded and the next pass
+start that takes a record has arrived, before that pass reads Q. Rule A2
+lets this happen only after flits were lost upstream and the pass start came
+early (rule F3), or where a CONFIG with an invalid configuration replaced a
+usable copy within D flits of the pass start, on credits granted before it.
 
 A5. In a cycle in which a KEY_PASS flit or a framing error is in the input
 register, the receiver grants no credit. The admission limits of the next
@@ -231,6 +241,16 @@ tile (earlier if other flits are interleaved), so no flit of the next tile
 arrives before a bank and a record are free, and no flit waits inside the
 instance for compute. Masked tiles that follow a tile that took the last bank
 wait for the bank as well, since the rule does not look ahead.
+
+A pass start that opens no pass, such as a closing pass, takes its record in
+one flit. The last limit of rule A2 keeps a second pass start from following
+it while both records are busy, so after a closing pass the next job's CONFIG
+and first KEY_PASS wait at the sender until the record of the job's last pass
+is free. The limit costs throughput while no pass is open and no usable
+CONFIG has arrived. Flits then move one per credit round trip (9 cycles)
+until the CONFIG arrives or the other record is freed. This happens between
+two passes when the CONFIG of the next pass comes only between them, in a
+pass that is not open at this instance, and after a framing error.
 
 Framing
 -------
@@ -248,13 +268,12 @@ every flit unwritten up to the next KEY_PASS. It clears the next-pass copy. A
 step that is already computing may finish, and its result is discarded. If
 the flit that caused the error is a KEY_PASS, it is then judged as a pass
 start under rules A3 and A4. Since the copy was just cleared, that pass is
-reported invalid with the configuration error bit. The framing error bit
-reports the error only while the record's status is still to be captured.
-An error with no open pass (rule F2), or in a pass whose status has been
-captured for its drain or is captured in the same cycle, sets the late
-framing flag instead, and a later status beat reports it in bit 4 (release
-1.2). *ORUST-RAU interface*, section Where requests meet, states which beat
-that is.
+reported invalid with the configuration error bit. A pass drains, and its
+status is captured, only after it has ended, so the framing error bit
+reports every error in a pass. An error with no open pass (rule F2) marks
+no record. It sets the late framing flag, and a later status beat reports
+it in bit 4 (release 1.2 function). *ORUST-RAU interface*, section Where
+requests meet, states which beat that is.
 
 F4. After a reset, tile flits ahead of the first KEY_PASS are forwarded
 unwritten (after rule L6 has discarded those ahead of the first tile start)
@@ -263,17 +282,26 @@ and are not a framing error.
 F5. A pass has at least two steps. A configuration with fewer is invalid
 (rule A3), as the specification states.
 
+F6. A KEY_TILE flit that arrives in the last tile of an open pass at a
+position other than 0, or after the last tile of a pass (rule F2), shows
+that the pass start ahead of it was lost upstream, because a lost run holds
+at most one tile start. Besides the framing error, it counts as a pass start
+that takes no record (rule A4): it takes a pass number and uses up a shard.
+
 A lone reset removes one contiguous run of tile flits from the stream. Rule L6
 makes that run end just before a tile start, and the run is shorter than a
 tile plus 2D+3 flits, because the sender toward the reset instance holds at
 most D credits. The run thus holds at most one tile start, and with two steps
 or more it can never hold a whole pass. Every downstream instance then sees a
 tile start inside a tile (F1), a whole tile missing from a pass (F1 or F2,
-since the pass start comes early), or a missing pass start (F2 at the KEY_TILE
-that follows), always before the damaged pass can end. The instance may
-have captured the pass's status by then, when the loss falls in masked
-tiles after its last computed step, and bit 4 of a later status beat then
-reports it (rule F3). With one-step passes a
+since the pass start comes early), or a missing pass start (F6), always
+before the damaged pass can end. The damaged pass drains only after it has
+ended, so it is reported with the framing error bit. A lost pass start still
+takes its pass number and uses up its shard (rule F6), so the passes after it
+keep their own. An instance where the pass ahead of the lost pass start is not
+open (rule A3) cannot see the loss: there the KEY_TILE only clears the copy
+(rule G2), and the next pass takes the lost pass's number and shard. With
+one-step passes a
 whole pass and the CONFIG flit of the next one could be lost together, and the
 pass after that would run with a stale configuration and be reported valid.
 Two resets upstream in the same pass can still remove a whole pass, which
@@ -466,7 +494,52 @@ comparing the rules with the RTL.
        tile of pass N, so that pass N+1's KEY_PASS arrives early.
      - Pass N reported invalid, pass N+1 forwarded unwritten with no result,
        no record overwritten, the copy cleared, the pass number of the next
-       result one higher than without the loss, pass N+2 bit-exact.
+       result one higher than without the loss, the shard loaded for pass
+       N+1 used up, pass N+2 bit-exact on its own shard.
+   * - closing_pass_next_job
+     - A2, A4
+     - No reset; the next instance always grants. Pass 0 (causal, 2 steps,
+       step 0 computed, step 1 masked) takes record 0. Right behind its
+       last flit, at one flit a cycle, come a closing pass, the next job's
+       CONFIG and first KEY_PASS (pass 2) with its tiles, pass 3 and a
+       closing pass, one shard loaded for each pass.
+     - The closing pass takes record 1, and no flit of the next job
+       arrives before pass 0's record is free, so no pass start finds both
+       records busy. Passes 2 and 3 are reported valid under their own
+       numbers and bit-exact on their own shards.
+   * - skipped_start_shard
+     - A4, F1
+     - Pass 0 (one computed step) holds record 0 while it computes and
+       drains, pass 1 (3 steps, all masked) takes record 1. The previous
+       instance is reset alone for 3 cycles while flit 247 of pass 1's
+       tile 1 heads its FIFO, so pass 2's CONFIG and KEY_PASS arrive at
+       position 247 of that tile. Passes 2 and 3 as pass 0, then a closing
+       pass, one shard loaded for each pass.
+     - Pass 1 reported with the framing error bit. Pass 2 finds record 0
+       held and gives no result, its number is a gap, and its shard is used
+       up. Pass 3 reported valid as number 3, bit-exact on its own shard.
+   * - lost_computed_tile
+     - F1, F3
+     - Pass 0: causal, 112 steps, steps 0 and 1 computed, steps 2 to 111
+       masked. The previous instance is reset alone for 3 cycles while the
+       KEY_TILE of pass 0's tile 1 heads its FIFO, so exactly tile 1 is
+       lost. Then pass 1 (one computed step) and a closing pass.
+     - Tile 2 is computed as step 1, but pass 0 drains only after pass 1's
+       KEY_PASS, arriving one tile early at position 0 of step 111, has
+       ended it. Pass 0 reported with the framing error bit, pass 1 with
+       the configuration error bit, since the error cleared its copy.
+   * - lost_pass_start
+     - F1, F6
+     - Passes 0 to 2 (causal, step 0 computed, 3, 2 and 2 steps), each
+       CONFIG just before its KEY_PASS, one shard loaded for each pass. The
+       previous instance is reset alone for 3 cycles while flit 248 of pass
+       0's last tile heads its FIFO: the rest of that tile, pass 1's CONFIG
+       and KEY_PASS and the rest of pass 1's first tile are lost. Then a
+       closing pass.
+     - Pass 0 reported with the framing error bit. The KEY_TILE at position
+       248 also counts as pass 1's start, so number 1 is a gap and pass 1's
+       shard is used up. Pass 2 reported valid as number 2, bit-exact on
+       its own shard.
    * - lost_pass_start_stale_config
      - G2
      - A freshly reset instance takes pass N's CONFIG while waiting for a pass

@@ -417,17 +417,20 @@ A fill bank is released when both engines have finished reading it.
 Pass sequencing and interlocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Each pass uses exactly one Q shard, in order. ``host_in_ready`` is low
-  while a shard is held, from the cycle after its 256th beat until the pass
-  that uses it releases it, at the cycles that *ORUST-RAU interface*,
-  section Host port, gives.
+* Each pass start uses exactly one Q shard, in order, also one that takes
+  no record or that a KEY_TILE shows to be lost upstream (rules A4 and F6
+  of *ORUST-RAU ring link*). ``host_in_ready`` is low while a shard is
+  held, from the cycle after its 256th beat until the pass that uses it
+  releases it, at the cycles that *ORUST-RAU interface*, section Host port,
+  gives.
 * The first computed step of a pass waits for its 256th Q beat.
 * The first computed step of a pass also waits until the drain of the
   previous pass has read all O words and the row maximum and sum, because
   it writes them without reading.
-* Results drain in pass order. A pass drains after its last computed step,
-  while any remaining masked tiles pass on the ring. An empty or invalid
-  pass drains once it has ended and its shard is loaded.
+* Results drain in pass order. A pass drains once its last computed step is
+  done and the pass has ended, that is, its last tile flit or the flit with
+  its framing error has been in the ring input register. An empty or
+  invalid pass drains once it has ended and its shard is loaded.
 
 Results
 ~~~~~~~
@@ -450,22 +453,20 @@ Each pass drains 529 beats on ``host_out``:
        ``[32j+31:32j]``
 
 The status is captured when the drain starts, on the edge of its own clock
-gate. A framing error found later, in masked tiles that follow the last
-computed step, does not change the results, which rest only on the tiles
-already computed, and that pass is reported valid.
+gate. The drain starts only after the pass has ended, so the status carries
+every framing error in the pass, one in masked tiles after the last computed
+step included.
 
 From release 1.2 every framing error that the instance detects reaches a
-status beat. The scheduler keeps a late framing flag, which sets on an error
-that bit 1 of no status still to be captured will carry. That is an error
-between passes (rule F2 of *ORUST-RAU ring link*), or one in a pass whose
-status has been captured or is captured in the same cycle. The status
-register captures the flag into bit 4 at the next drain start, on the edge
-that captures the rest of the status. On that edge the flag clears, unless
-an error is detected in that cycle. Such an error misses the capture,
-because the capture reads the pass record before the error marks it, so the
-flag keeps it for the following status. What the host sees of this, and the
-closing pass that ends a job, are stated in *ORUST-RAU interface*, section
-Where requests meet.
+status beat. An error between passes (rule F2 of *ORUST-RAU ring link*)
+marks no pass record, so the scheduler keeps a late framing flag, which sets
+on such an error. The status register captures the flag into bit 4 at the
+next drain start, on the edge that captures the rest of the status. On that
+edge the flag clears, unless an error is detected in that cycle. Such an
+error misses the capture, which takes the flag as it stood before that
+edge, so the flag keeps it for the following status. What the host sees of
+this, and the closing pass that ends a job, are stated in *ORUST-RAU
+interface*, section Where requests meet.
 
 The host loads a shard as 256 beats on ``host_in``: beat ``i`` is Q word
 ``i``.
