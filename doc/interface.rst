@@ -132,10 +132,10 @@ beat it holds the last one.
   With ``host_out_ready`` high, beat 1 comes 20 to 27 cycles after the
   status beat (27 when the drain starts right behind the last computed
   step), the output beats follow every 8 cycles and the log-sum-exp beats
-  three every 15 cycles, so the 529 beats take 4,188 to 4,195 cycles. The
-  output beats of an empty or invalid pass are formed only in cycles in
-  which the O update is idle, so while the next pass computes a step they
-  can wait about a step time. The next pass's first computed step waits
+  three every 15 cycles, so the 529 beats take 4,188 to 4,195 cycles. An
+  output beat starts only in a cycle in which the O update is idle, so the
+  beats of an empty or invalid pass can wait about a step time while the
+  next pass computes a step. The next pass's first computed step waits
   until the drain has read all of the previous pass's O words and
   statistics, which with ``host_out_ready`` high is 4,180 to 4,187 cycles
   after that drain starts. While ``host_out_ready`` is low the drain
