@@ -210,7 +210,7 @@ that tile still to come. While no pass is open (after reset, after a pass has
 ended, after a framing error, after a pass start that opened no pass) and the
 next record is held, it grants none. While the next-pass copy cannot open a
 pass (it is not valid or holds an invalid configuration) and the other record
-is held, it grants during the last tile of an open pass only while
+(the one that the pass start after the next one takes) is held, it grants during the last tile of an open pass only while
 ``upstream`` is at most the flits of that tile still to come, and while no
 pass is open only while ``upstream`` is 0. This limit lifts as soon as a
 usable CONFIG arrives or the other record is freed.
