@@ -12,8 +12,15 @@ Ports
 -----
 
 Every output is driven straight from a register, and every input is
-registered before it fans out. ``ring_in_valid`` also enables the clock gate
-of the ring input register's type and data.
+registered before it fans out, with three exceptions:
+
+* ``ring_in_valid`` also enables the clock gate of the ring input register's
+  type and data.
+* ``host_in_valid`` also reaches the logic that drops ``host_in_ready`` in
+  the cycle after the 256th beat.
+* ``host_out_ready`` also reaches the load of ``host_out_valid`` and of the
+  skid register, and the enables of the clock gates of ``host_out_data`` and
+  the skid register.
 
 .. list-table::
    :header-rows: 1
@@ -103,27 +110,44 @@ beat it holds the last one.
 
 * **Q load.** A shard is 256 beats; beat ``i`` is Q word ``i`` (query
   ``i / 4``, dimensions ``16 (i mod 4)`` to ``16 (i mod 4) + 15``). The
-  shards are used by the passes in order, one each.
-* **Q ready.** ``host_in_ready`` is high while the Q memory is free. It
-  falls in the cycle after the 256th beat is taken and stays low until the
-  pass that uses the shard has read Q for the last time, or, for an empty or
-  invalid pass, until that pass has ended. A beat offered while it is low
-  waits; it is never taken and never overwrites the loaded shard.
+  shards are used in order, one by each pass start, also by one that gets
+  no result (rules A4 and F6 of the ring link note).
+* **Q ready.** ``host_in_ready`` is low in the first cycle after reset ends
+  and high from the second while the Q memory is free. It falls in the cycle
+  after the 256th beat is taken and is high again:
+
+  - from the cycle after the last Q read of the pass that uses the shard,
+  - for an empty or invalid pass, no later than 5 cycles after the latest
+    of its end, its 256th beat and, where a framing error ended it while it
+    computed a step, the end of that step's PV reads,
+  - for a pass start that gets no result, no later than 5 cycles after the
+    later of its 256th beat and the next pass start that takes a record.
+
+  A beat offered while it is low waits; it is never taken and never
+  overwrites the loaded shard.
 * **Results.** Each pass gives 529 beats in pass order: a status beat, 512
   output beats and 16 log-sum-exp beats, as *ORUST-RAU specification*,
   section Results, lays them out. A pass's beats follow each other with no
-  other pass's beat between them. While ``host_out_ready`` is low, the drain
-  stops and the next pass's first computed step waits until the drain has
-  read all of the previous pass's O words and statistics; the ring then
-  stops by credit, as the ring link note describes, and no result is lost or
-  overwritten.
+  other pass's beat between them. The drain forms one BF16 element a cycle.
+  With ``host_out_ready`` high, beat 1 comes 20 to 27 cycles after the
+  status beat (27 when the drain starts right behind the last computed
+  step), the output beats follow every 8 cycles and the log-sum-exp beats
+  three every 15 cycles, so the 529 beats take 4,188 to 4,195 cycles. An
+  output beat starts only in a cycle in which the O update is idle, so the
+  beats of an empty or invalid pass can wait about a step time while the
+  next pass computes a step. The next pass's first computed step waits
+  until the drain has read all of the previous pass's O words and
+  statistics, which with ``host_out_ready`` high is 4,180 to 4,187 cycles
+  after that drain starts. While ``host_out_ready`` is low the drain
+  stops, the next pass waits, and the ring then stops by credit, as the
+  ring link note describes. No result is lost or overwritten.
 
 Status beat
 -----------
 
 Beat 0 of every pass is the status beat. It is captured when the pass's
 drain starts, all bits on one clock edge, and it does not change while it
-waits on ``host_out``.
+waits on ``host_out``. The drain starts only after the pass has ended.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +161,7 @@ waits on ``host_out``.
        the pass's results
    * - ``[1]``
      - framing error
-     - a framing error was detected in this pass before its drain started
+     - a framing error was detected in this pass
    * - ``[2]``
      - configuration error
      - the pass started with no configuration or an invalid one
@@ -146,10 +170,9 @@ waits on ``host_out``.
      - the pass is valid and has no computed step
    * - ``[4]``
      - late framing error
-     - a framing error detected since the last capture (or since reset)
-       that bit 1 of no status beat carries: one between passes, or one in
-       a pass whose status had already been captured. Release 1.2 only;
-       release 1.1's database reads 0 here
+     - a framing error between passes (rule F2 of the ring link note)
+       detected since the last capture or since reset. Release 1.2
+       function only; level ``rau`` reads 0 here
    * - ``[15:5]``
      - none
      - 0
@@ -161,14 +184,15 @@ waits on ``host_out``.
      - 0
    * - ``[63:48]``
      - pass number
-     - pass starts seen since reset, so that a pass that got no result
-       leaves a gap
+     - pass starts seen since reset, those found lost upstream included,
+       so that a pass that got no result leaves a gap; the first pass after
+       reset is number 0
    * - ``[127:64]``
      - none
      - 0
 
 Bit 4 does not enter bit 0. A beat can have bits 0 and 4 set together, and
-its results are then exact. Bits 0 to 3 keep their release 1.1 meaning.
+its results are then exact. Bits 0 to 3 are the same in every level.
 
 Ring ports
 ----------
@@ -194,7 +218,9 @@ Where requests meet
      - the later one replaces the earlier; the pass uses the later one
    * - a configuration flit for this instance during a pass
      - it is held for the next pass; the running pass keeps its own
-       sampled configuration
+       sampled configuration; where the running pass is not open at this
+       instance, a later KEY_TILE of it clears the flit's configuration
+       (rule G2 of the ring link note)
    * - a pass start with no configuration flit since the last pass start
        or since reset
      - the pass is forwarded unwritten and reported invalid (status bit 2)
@@ -204,8 +230,15 @@ Where requests meet
      - cannot happen: credits are withheld at the last free bank, so the
        previous instance stops at the end of the tile
    * - a pass start when both pass records are busy
-     - cannot happen: credits are withheld at the last tile of a pass when
-       no record will be free
+     - the pass start is forwarded unwritten and gives no result, but takes
+       a pass number and uses up its shard (rule A4 of the ring link note);
+       credits are withheld so that this happens only after flits were lost
+       upstream, or where an invalid configuration flit replaced a usable
+       one within D flits of the pass start
+   * - a tile start that shows a pass start lost upstream (rule F6)
+     - the lost pass start takes a pass number and uses up its shard; the
+       KEY_TILE is also a framing error of the running pass (bit 1), or,
+       after that pass has ended, one between passes (bit 4)
    * - a drain and the next pass's first computed step on the O memories
      - the step waits until the drain has read every O word and the
        statistics
@@ -215,24 +248,16 @@ Where requests meet
        pass start resumes normal operation
    * - a framing error in a masked tile after the pass's last computed
        step
-     - the pass is reported invalid (bit 1) if the error comes before its
-       drain starts, and valid with its results if it comes later, when
-       bit 4 of a later beat reports the error as the next row states; the
-       drain starts no earlier than one step time (262,144 / ``LANES``
-       cycles) after the last flit of the last computed step's tile arrives
-       on ``ring_in``, and no later than the pass's status beat on
-       ``host_out``, so an error within that step time makes the pass
-       invalid, one after the status beat is taken leaves it valid, and
-       between the two the outcome is free
-   * - a framing error and the status beats that can report it (release
-       1.2)
+     - the pass is reported invalid (bit 1), since the error ends it and
+       its drain starts only after its end
+   * - a framing error between passes and the status beats that can report
+       it (release 1.2 function)
      - an error detected before pass N's drain starts (an error in the
-       cycle of the drain start is not before it) is reported in beat 0 of
-       pass N, in bit 1 if it damaged pass N and in bit 4 otherwise; one
-       detected after beat 0 of pass N is taken on ``host_out`` is reported
-       in beat 0 of the next pass that drains; between the two either beat
-       may carry it, and exactly one does; several errors before one
-       capture give one bit 4
+       cycle of the drain start is not before it) is reported in bit 4 of
+       beat 0 of pass N; one detected after beat 0 of pass N is taken on
+       ``host_out`` is reported in beat 0 of the next pass that drains;
+       between the two either beat may carry it, and exactly one does;
+       several errors before one capture give one bit 4
    * - a framing error while a status beat waits under back-pressure
      - the held beat never changes; the error goes to a later beat as the
        row above states
@@ -244,14 +269,16 @@ Where requests meet
        forwards it unwritten and reports it invalid (bit 2), and its status
        beat collects the pending bit 4
    * - localizing a damaged link
-     - pass N is localized from bit 1 of every instance's beat for pass N
-       together with bit 4 of that instance's next beat; the instances with
-       either bit set form a run along the ring, and the link into the
-       first of them is the damaged one; for a job's last pass the next
-       beat is that of the closing pass
+     - a loss in or right after pass N is localized from bit 1 of every
+       instance's beat for pass N together with bit 4 of that beat and of
+       the instance's next beat; the instances with either bit set form a
+       run along the ring, and the link into the first of them is the
+       damaged one; for a job's last pass the next beat is that of the
+       closing pass
    * - ``rst_n`` low while transfers are in progress
      - from the third edge no port takes a transfer and every valid, ready
        and credit output is low; flits and results inside are dropped
    * - a transfer in the first cycle after reset ends
-     - the host port takes a Q beat if ``host_in_ready`` is high; ring
-       flits are dropped until the link resynchronization completes
+     - the host port takes no Q beat, since ``host_in_ready`` is low in
+       that cycle; ring flits are dropped until the link resynchronization
+       completes

@@ -39,7 +39,7 @@ Parameters
      - 24 bits
      - token positions, unsigned
    * - steps per pass
-     - 1 to 16,384
+     - 2 to 16,384
      - tiles in one pass
 
 ``LANES`` was set from the first synthesis (see the run records). A step
@@ -318,11 +318,13 @@ Memories
    * - K banks A, B (``u_k_sram_a``, ``u_k_sram_b``)
      - fakeram_256x128
      - ``64c + k``
-     - dimensions ``16c`` to ``16c+15`` of key ``k``
+     - dimensions ``16c`` to ``16c+15`` of key ``k``; element ``i`` (dimension
+       ``16c + i``) in bits ``[8i+7:8i]``
    * - V banks A, B (``u_v_sram_a``, ``u_v_sram_b``)
      - fakeram_256x128
      - ``4d + g``
-     - keys ``16g`` to ``16g+15`` of dimension ``d`` (dim-major)
+     - keys ``16g`` to ``16g+15`` of dimension ``d`` (dim-major); element
+       ``i`` (key ``16g + i``) in bits ``[8i+7:8i]``
    * - O accumulators (``u_o_sram_lo``, ``u_o_sram_hi``)
      - fakeram7_256x256
      - ``4q + w`` in each
@@ -415,17 +417,20 @@ A fill bank is released when both engines have finished reading it.
 Pass sequencing and interlocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Each pass uses exactly one Q shard, in order. ``host_in_ready`` is high
-  while the Q memory is free; it falls with the 256th beat of a shard and
-  rises again after that pass's last Q read, or, for an empty or invalid
-  pass, once the pass has ended and its shard is loaded.
+* Each pass start uses exactly one Q shard, in order, also one that takes
+  no record or that a KEY_TILE shows to be lost upstream (rules A4 and F6
+  of *ORUST-RAU ring link*). ``host_in_ready`` is low while a shard is
+  held, from the cycle after its 256th beat until the pass that uses it
+  releases it, at the cycles that *ORUST-RAU interface*, section Host port,
+  gives.
 * The first computed step of a pass waits for its 256th Q beat.
 * The first computed step of a pass also waits until the drain of the
   previous pass has read all O words and the row maximum and sum, because
   it writes them without reading.
-* Results drain in pass order. A pass drains after its last computed step,
-  while any remaining masked tiles pass on the ring. An empty or invalid
-  pass drains once it has ended and its shard is loaded.
+* Results drain in pass order. A pass drains once its last computed step is
+  done and the pass has ended, that is, its last tile flit or the flit with
+  its framing error has been in the ring input register. An empty or
+  invalid pass drains once it has ended and its shard is loaded.
 
 Results
 ~~~~~~~
@@ -448,22 +453,20 @@ Each pass drains 529 beats on ``host_out``:
        ``[32j+31:32j]``
 
 The status is captured when the drain starts, on the edge of its own clock
-gate. A framing error found later, in masked tiles that follow the last
-computed step, does not change the results, which rest only on the tiles
-already computed, and that pass is reported valid.
+gate. The drain starts only after the pass has ended, so the status carries
+every framing error in the pass, one in masked tiles after the last computed
+step included.
 
 From release 1.2 every framing error that the instance detects reaches a
-status beat. The scheduler keeps a late framing flag, which sets on an error
-that bit 1 of no status still to be captured will carry. That is an error
-between passes (rule F2 of *ORUST-RAU ring link*), or one in a pass whose
-status has been captured or is captured in the same cycle. The status
-register captures the flag into bit 4 at the next drain start, on the edge
-that captures the rest of the status. On that edge the flag clears, unless
-an error is detected in that cycle. Such an error misses the capture,
-because the capture reads the pass record before the error marks it, so the
-flag keeps it for the following status. What the host sees of this, and the
-closing pass that ends a job, are stated in *ORUST-RAU interface*, section
-Where requests meet.
+status beat. An error between passes (rule F2 of *ORUST-RAU ring link*)
+marks no pass record, so the scheduler keeps a late framing flag, which sets
+on such an error. The status register captures the flag into bit 4 at the
+next drain start, on the edge that captures the rest of the status. On that
+edge the flag clears, unless an error is detected in that cycle. Such an
+error misses the capture, which takes the flag as it stood before that
+edge, so the flag keeps it for the following status. What the host sees of
+this, and the closing pass that ends a job, are stated in *ORUST-RAU
+interface*, section Where requests meet.
 
 The host loads a shard as 256 beats on ``host_in``: beat ``i`` is Q word
 ``i``.
