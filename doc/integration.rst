@@ -336,7 +336,9 @@ The top must do two things with it:
   still pending. Its 529 beats must be drained like those of any pass. The
   closing pass opens no pass, so rule A2 of the ring link note keeps the
   next job's first flits at the previous instance until the job's last
-  pass has drained at this one.
+  pass has drained at this one. Send it without waiting for the job's last
+  results: after a whole tile is lost upstream, a pass ends only at the
+  next pass start.
 - Localize a loss in or right after pass N from bit 1 of every instance's
   status beat for pass N together with bit 4 of that beat and of the
   instance's next beat, which is the closing pass's beat for a job's last

@@ -250,6 +250,11 @@ Where requests meet
        step
      - the pass is reported invalid (bit 1), since the error ends it and
        its drain starts only after its end
+   * - a whole tile of a pass lost upstream
+     - the tile count runs one tile behind, so the pass ends, with bit 1,
+       only when the next pass start arrives, and its results wait for
+       that pass start; the host therefore sends the next pass, or the
+       closing pass, without waiting for the results of the pass before
    * - a framing error between passes and the status beats that can report
        it (release 1.2 function)
      - an error detected before pass N's drain starts (an error in the

@@ -250,7 +250,11 @@ is free. The limit costs throughput while no pass is open and no usable
 CONFIG has arrived. Flits then move one per credit round trip (9 cycles)
 until the CONFIG arrives or the other record is freed. This happens between
 two passes when the CONFIG of the next pass comes only between them, in a
-pass that is not open at this instance, and after a framing error.
+pass that is not open at this instance, and after a framing error. A CONFIG
+among the last 9 tile flits of the last tile costs the same, because the
+limit has already held the credits for the flits behind it. A full-rate pass
+start therefore keeps one flit a cycle only when this instance's CONFIG comes
+at least 9 tile flits before the end of the previous pass's last tile.
 
 Framing
 -------
@@ -287,12 +291,17 @@ position other than 0, or after the last tile of a pass (rule F2), shows
 that the pass start ahead of it was lost upstream, because a lost run holds
 at most one tile start. Besides the framing error, it counts as a pass start
 that takes no record (rule A4): it takes a pass number and uses up a shard.
+A pass sent with more tiles than its configured steps, which is a host
+error, looks the same, so the passes after it run one shard ahead.
 
 A lone reset removes one contiguous run of tile flits from the stream. Rule L6
 makes that run end just before a tile start, and the run is shorter than a
 tile plus 2D+3 flits, because the sender toward the reset instance holds at
 most D credits. The run thus holds at most one tile start, and with two steps
-or more it can never hold a whole pass. Every downstream instance then sees a
+or more it can never hold a whole pass with tiles. A pass start with no tiles
+behind it, such as a closing pass, can be lost whole, and the passes after it
+then take its number and shard at every instance downstream. Every
+downstream instance then sees a
 tile start inside a tile (F1), a whole tile missing from a pass (F1 or F2,
 since the pass start comes early), or a missing pass start (F6), always
 before the damaged pass can end. The damaged pass drains only after it has
