@@ -3,9 +3,10 @@ DESIGN_TOP   ?= rau
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 FUNC_SDC     := constraints/rau_func.sdc
 SHIFT_SDC    := constraints/rau_shift.sdc
-# A level's own values for the layout scripts, sourced after flow/settings.tcl; none for release 1.1.
-LEVEL_SETTINGS ?=
-LEVEL_INPUTS   ?=
+# A level's own values for the layout scripts, sourced after flow/settings.tcl, and the files they
+# read. Release 1.1's footprint is frozen in its LEF view, so a new layout of it keeps those pins.
+LEVEL_SETTINGS ?= flow/footprint.tcl
+LEVEL_INPUTS   ?= views/$(DESIGN_TOP).lef
 SYNTH_DIR    ?= build/synth
 FLOW_DIR     ?= build/flow
 
