@@ -1,23 +1,28 @@
 -- Ring link protocol at message level: a source, two instances and a sink.
 
 const
-  DEPTH: 1;               -- input FIFO entries, credits per link
-  TILE: 2;                -- flits per tile
+  DEEP: 0;                -- 1: three credits between the instances, one reset of the second
+  DEPTH: 1;               -- input FIFO entries, credits on the source and sink links
+  INNER_DEPTH: 1 + 2 * DEEP;  -- the same between the two instances
+  TILE: 2 + 2 * DEEP;     -- flits per tile, more than INNER_DEPTH
   STEPS: 2;               -- tiles per pass
-  STREAM: STEPS * TILE + 2;   -- source flits per pass, two CONFIG included
+  PASS_FLITS: STEPS * TILE;
+  CLOSING: PASS_FLITS;    -- seq of a closing pass start
+  STREAM: PASS_FLITS + 2; -- source flits per pass, two CONFIG included
   CONFIG_AT: (STEPS - 1) * TILE;
-  QUEUE: DEPTH + 1;       -- flits in flight on one link, one RESYNC included
-  RESETS: 2;              -- lone resets in one run; framing is judged up to the first
-  RESET_SET: 3;           -- which instances may reset: 1, 2 or 3 for both
+  QUEUE: INNER_DEPTH + 1; -- flits in flight on one link, one RESYNC included
+  RESETS: 2 - DEEP;       -- lone resets in one run; framing is judged up to the first
+  RESET_SET: 3 - DEEP;    -- which instances may reset: 1, 2 or 3 for both
   BROKEN: 0;              -- 1: a receiver grants before its RESYNC arrives
+  BROKEN_CLOSE: 0;        -- 1: no hold for a pass start that opens no pass
 
 type
   node_t: 0..2;           -- 0 source, 1 and 2 instances
   receiver_t: 1..3;       -- 3 sink
   instance_t: 1..2;
-  count_t: 0..DEPTH;
+  count_t: 0..INNER_DEPTH;
   slot_t: 0..QUEUE;
-  seq_t: 0..STEPS * TILE - 1;
+  seq_t: 0..CLOSING;
   tile_t: 0..STEPS - 1;
   index_t: 0..TILE - 1;
   banks_t: 0..2;
@@ -42,7 +47,7 @@ type
   end;
 
   fifo_t: record
-    entry: array [0..DEPTH - 1] of flit_t;
+    entry: array [0..INNER_DEPTH - 1] of flit_t;
     length: count_t;
   end;
 
@@ -76,13 +81,27 @@ var
   copy_pass: array [instance_t] of 0..1;
 
   -- SOURCE AND SINK
-  source_position: 0..STREAM - 1;
+  source_position: 0..STREAM;
   source_pass: 0..1;
+  source_closing: boolean;                       -- this pass ends with a closing pass
   expect_valid: boolean;
   expect_seq: seq_t;
   expect_pass: 0..1;
   ever_dropped: boolean;
   resets_left: 0..RESETS;
+
+-- LINK SIZES
+
+function depth(n: node_t): count_t;
+begin
+  if n = 1 then return INNER_DEPTH; endif;
+  return DEPTH;
+end;
+
+function queue_size(n: node_t): slot_t;
+begin
+  return depth(n) + 1;
+end;
 
 -- FLIT CONSTRUCTION
 
@@ -102,14 +121,34 @@ begin
   endif;
 end;
 
--- Each pass carries the next pass's two CONFIG flits inside its last tile,
--- right after that tile's first flit.
+-- A pass carries the next pass's two CONFIG flits inside its last tile,
+-- right after that tile's first flit. A pass that ends with a closing pass
+-- (a KEY_PASS with no configuration and no tiles) has them behind the
+-- closing pass instead, and the closing pass takes the other pass parity.
 function source_flit(): flit_t;
 var
   f: flit_t;
   q: seq_t;
 begin
   undefine f;
+  if source_closing then
+    if source_position < PASS_FLITS then
+      f.kind := expected_kind(source_position / TILE, source_position % TILE);
+      f.seq := source_position;
+      f.pass := source_pass;
+      f.gap := false;
+    elsif source_position = PASS_FLITS then
+      f.kind := KEY_PASS;
+      f.seq := CLOSING;
+      f.pass := 1 - source_pass;
+      f.gap := false;
+    else
+      f.kind := CONFIG;
+      f.hop := source_position - PASS_FLITS - 1;
+      f.pass := source_pass;
+    endif;
+    return f;
+  endif;
   if source_position = CONFIG_AT + 1 | source_position = CONFIG_AT + 2 then
     f.kind := CONFIG;
     f.hop := source_position - CONFIG_AT - 1;
@@ -154,7 +193,7 @@ end;
 
 procedure push_link(n: node_t; f: flit_t);
 begin
-  assert link[n].length < QUEUE "link queue overflow";
+  assert link[n].length < queue_size(n) "link queue overflow";
   link[n].entry[link[n].length] := f;
   link[n].length := link[n].length + 1;
 end;
@@ -172,14 +211,14 @@ end;
 
 procedure push_fifo(r: instance_t; f: flit_t);
 begin
-  assert fifo[r].length < DEPTH "input FIFO overflow";
+  assert fifo[r].length < depth(r - 1) "input FIFO overflow";
   fifo[r].entry[fifo[r].length] := f;
   fifo[r].length := fifo[r].length + 1;
 end;
 
 procedure pop_fifo(r: instance_t);
 begin
-  for i: 0..DEPTH - 1 do
+  for i: 0..INNER_DEPTH - 1 do
     if i + 1 < fifo[r].length then
       fifo[r].entry[i] := fifo[r].entry[i + 1];
     endif;
@@ -207,20 +246,29 @@ end;
 
 -- The next flit of the tile being filled needs no new bank or record, so
 -- credits are held back only beyond the flits of that tile still to come.
+-- A pass start that the copy cannot open takes a record and ends at once.
+-- While the other record is held, one flit past the last tile, or one flit
+-- at a time outside a pass, keeps a second pass start from following it.
 function withholding(n: instance_t): boolean;
 var
   free_banks: banks_t;
   to_come: 0..TILE;
+  close_hold: boolean;
 begin
   free_banks := 2 - banks_full[n] - (filling[n] ? 1 : 0);
+  close_hold := BROKEN_CLOSE = 0 & !copy_valid[n] & free_records(n) < 2;
   if frame[n] != IN_PASS then
-    return free_banks = 0 | free_records(n) = 0;
+    return free_banks = 0 | free_records(n) = 0 | close_hold & upstream[n] >= 1;
   endif;
   to_come := TILE - index[n];
   if free_banks = 0 & (!filling[n] | upstream[n] >= to_come) then
     return true;
   endif;
-  return tile[n] = STEPS - 1 & free_records(n) = 0 & upstream[n] >= to_come;
+  if tile[n] != STEPS - 1 then
+    return false;
+  endif;
+  return free_records(n) = 0 & upstream[n] >= to_come
+         | close_hold & upstream[n] >= to_come + 1;
 end;
 
 procedure begin_tile(n: instance_t; masked: boolean);
@@ -331,13 +379,15 @@ end;
 -- SINK
 
 procedure sink_check(f: flit_t);
+var position: seq_t;
 begin
   if is_tile_flit(f) then
+    position := (f.seq = CLOSING ? 0 : f.seq);
     if expect_valid & !f.gap then
-      assert f.seq = expect_seq & f.pass = expect_pass "flit lost, repeated or out of order";
+      assert position = expect_seq & f.pass = expect_pass "flit lost, repeated or out of order";
     endif;
     expect_valid := true;
-    if f.seq = STEPS * TILE - 1 then
+    if f.seq = CLOSING | f.seq = PASS_FLITS - 1 then
       expect_seq := 0;
       expect_pass := 1 - f.pass;
     else
@@ -349,25 +399,34 @@ end;
 
 -- SOURCE
 
-rule "source launches"
-  credits[0] > 0 & link[0].length < QUEUE
-==>
-begin
-  push_link(0, source_flit());
-  credits[0] := credits[0] - 1;
-  if source_position = STREAM - 1 then
-    source_position := 0;
-    source_pass := 1 - source_pass;
-  else
-    source_position := source_position + 1;
-  endif;
+-- At the place of the first CONFIG flit the source may instead go on with
+-- the last tile and close the pass with a closing pass.
+ruleset close: boolean do
+  rule "source launches"
+    credits[0] > 0 & link[0].length < queue_size(0)
+    & (close -> !source_closing & source_position = CONFIG_AT + 1)
+  ==>
+  begin
+    if close then source_closing := true; endif;
+    push_link(0, source_flit());
+    credits[0] := credits[0] - 1;
+    if source_closing & source_position = STREAM then
+      source_position := 0;
+      source_closing := false;
+    elsif !source_closing & source_position = STREAM - 1 then
+      source_position := 0;
+      source_pass := 1 - source_pass;
+    else
+      source_position := source_position + 1;
+    endif;
+  end;
 end;
 
 -- SENDERS
 
 ruleset n: instance_t do
   rule "instance launches"
-    !in_reset[n] & credits[n] > 0 & fifo[n].length > 0 & link[n].length < QUEUE
+    !in_reset[n] & credits[n] > 0 & fifo[n].length > 0 & link[n].length < queue_size(n)
   ==>
   begin
     push_link(n, fifo[n].entry[0]);
@@ -387,12 +446,12 @@ end;
 
 ruleset n: node_t do
   rule "sender launches RESYNC"
-    !in_reset[n] & !resync_in_flight(n) & link[n].length < QUEUE & sender_idle(n)
+    !in_reset[n] & !resync_in_flight(n) & link[n].length < queue_size(n) & sender_idle(n)
     & (!ready[n + 1] | stale[n] | in_reset[(n + 1) % 3])
   ==>
   var f: flit_t;
   begin
-    assert credits[n] + wire[n] <= DEPTH "snapshot beyond depth";
+    assert credits[n] + wire[n] <= depth(n) "snapshot beyond depth";
     undefine f;
     f.kind := RESYNC;
     f.snapshot := credits[n] + wire[n];
@@ -408,7 +467,7 @@ ruleset n: node_t do
   begin
     wire[n] := wire[n] - 1;
     if !in_reset[n] then
-      assert credits[n] < DEPTH "credit pulse beyond depth";
+      assert credits[n] < depth(n) "credit pulse beyond depth";
       credits[n] := credits[n] + 1;
     endif;
   end;
@@ -424,7 +483,7 @@ begin
   if r = 2 then
     wire[1] := wire[1] + 1;
   elsif !in_reset[r - 1] then
-    assert credits[r - 1] < DEPTH "credit pulse beyond depth";
+    assert credits[r - 1] < depth(r - 1) "credit pulse beyond depth";
     credits[r - 1] := credits[r - 1] + 1;
   endif;
   for i: 0..QUEUE - 1 do
@@ -438,7 +497,7 @@ end;
 
 ruleset r: instance_t do
   rule "instance grants credit"
-    !in_reset[r] & ready[r] & fifo[r].length + upstream[r] < DEPTH & !withholding(r)
+    !in_reset[r] & ready[r] & fifo[r].length + upstream[r] < depth(r - 1) & !withholding(r)
   ==>
   begin
     grant(r);
@@ -447,7 +506,7 @@ end;
 
 -- A receiver that grants before its RESYNC counts its whole FIFO as free.
 rule "instance grants credit before RESYNC"
-  BROKEN = 1 & !in_reset[1] & !ready[1] & fifo[1].length < DEPTH
+  BROKEN = 1 & !in_reset[1] & !ready[1] & fifo[1].length < depth(0)
 ==>
 begin
   upstream[1] := 0;
@@ -481,7 +540,7 @@ ruleset r: receiver_t do
       if !f.blind then
         consistent := ready[r] & !stale[r - 1];
         if consistent then old := upstream[r]; endif;
-        assert f.snapshot + f.later + occupancy(r) <= DEPTH "RESYNC count beyond depth";
+        assert f.snapshot + f.later + occupancy(r) <= depth(r - 1) "RESYNC count beyond depth";
         upstream[r] := f.snapshot + f.later;
         ready[r] := true;
         if f.fresh then stale[r - 1] := false; endif;
@@ -499,7 +558,7 @@ ruleset r: receiver_t do
       upstream[r] := upstream[r] - 1;
 
       if r = 3 then
-        assert sink_held < DEPTH "sink FIFO overflow";
+        assert sink_held < depth(2) "sink FIFO overflow";
         sink_held := sink_held + 1;
         sink_check(f);
 
@@ -540,7 +599,7 @@ begin
 end;
 
 rule "sink grants credit"
-  sink_held + upstream[3] < DEPTH
+  sink_held + upstream[3] < depth(2)
 ==>
 begin
   grant(3);
@@ -627,7 +686,7 @@ end;
 startstate
 begin
   for n: node_t do
-    credits[n] := DEPTH;
+    credits[n] := depth(n);
     undefine link[n];
     link[n].length := 0;
     wire[n] := 0;
@@ -635,7 +694,7 @@ begin
     in_reset[n] := false;
   endfor;
   for r: receiver_t do
-    upstream[r] := DEPTH;
+    upstream[r] := depth(r - 1);
     ready[r] := true;
   endfor;
   for r: instance_t do
@@ -660,6 +719,7 @@ begin
   endfor;
   source_position := CONFIG_AT + 1;
   source_pass := 1;
+  source_closing := false;
   expect_valid := false;
   undefine expect_seq;
   undefine expect_pass;
@@ -672,7 +732,7 @@ end;
 invariant "no more flits and credits on a link than FIFO entries"
   forall n: node_t do
     in_reset[n]
-    | credits[n] + wire[n] + flits_in_flight(n) + occupancy(n + 1) <= DEPTH
+    | credits[n] + wire[n] + flits_in_flight(n) + occupancy(n + 1) <= depth(n)
   end;
 
 invariant "credit conservation on each settled link"
@@ -683,6 +743,6 @@ invariant "credit conservation on each settled link"
 
 liveness "every link can return to idle with all credits home"
   forall n: node_t do
-    !in_reset[n] & credits[n] = DEPTH & wire[n] = 0 & link[n].length = 0
+    !in_reset[n] & credits[n] = depth(n) & wire[n] = 0 & link[n].length = 0
     & occupancy(n + 1) = 0 & ready[n + 1]
   end;
