@@ -342,11 +342,13 @@ but RESYNC until both of its links are resynchronized.
 Protocol models
 ---------------
 
-Two Murphi models check these rules. ``make model`` builds and runs both under
-``build/model/`` with four threads. It installs nothing, stops if rumur is not
-found, and fails on any error, on a time-out after 300 s, or on a log without
-the verifier's clean status. ``make model-broken`` runs each model with one rule
-broken on purpose and fails unless the verifier reports an error.
+Two Murphi models check these rules. ``make model`` builds and runs them under
+``build/model/`` with four threads, the message model at two sizes. It installs
+nothing, stops if rumur is not found, and fails on any error, on a time-out
+after 300 s, or on a log without the verifier's clean status. ``make
+model-broken`` runs each model with one rule broken on purpose, the message
+model once at each size, and fails unless the verifier reports the error that
+the broken rule should cause.
 
 The message model (``model/murphi/ring_link.m``) has a source, two instances
 and a sink. A message that a state does not expect is an error. It checks:
@@ -358,14 +360,35 @@ and a sink. A message that a state does not expect is an error. It checks:
 * a damaged pass is never completed as valid, and a pass never starts with a
   stale configuration;
 * no tile arrives without a free bank, and no pass start arrives without a free
-  record unless flits were lost;
+  record unless flits were lost, closing passes and the pass start right
+  behind one included;
 * from every state the ring can return to idle with every credit home, which
   also excludes deadlock and lost credits.
 
-It uses D = 1, tiles of two flits and passes of two tiles, with two CONFIG
-flits per pass inside the last tile. Either instance can reset, at most twice in
-one run, and the framing checks are judged up to the first reset. CONFIG flits
-pass the drop mode of rule L6. It leaves out:
+Passes have two tiles. The source may end any pass with a closing pass, a
+KEY_PASS with no configuration and no tiles, and then sends the next pass's
+CONFIG flits right behind it. Otherwise the two CONFIG flits of the next pass
+sit inside the last tile, after its first flit. A pass start that the copy
+cannot open takes its record and ends at once. The instances hold credits as
+the ring port does while the copy cannot open a pass and the other record is
+held: one flit past the last tile of a pass, and one flit at a time while no
+pass is open. CONFIG flits pass the drop mode of rule L6.
+
+=================  ==================  ==========  =====  ============================
+Size               D, source and sink  D, between  Tile   Lone resets
+=================  ==================  ==========  =====  ============================
+ring_link          1                   1           2      either instance, at most two
+ring_link, deep    1                   3           4      the second instance, one
+=================  ==================  ==========  =====  ============================
+
+With one credit a link the hold for a pass start that opens no pass never
+limits a grant, and a closing pass cannot bring a second pass start with it.
+The deep size gives the link between the instances the three credits that a
+closing pass, the next CONFIG and the next KEY_PASS need, with tiles longer
+than D as rule A1 requires. At this size a lone reset of the first instance
+can drop two tile starts, which tiles of 256 flits exclude, and the run would
+outgrow the time limit, so only the second instance resets. The framing
+checks are judged up to the first reset. The model leaves out:
 
 * pulses in flight on the source and sink links, which reach the sender at
   once (only the link between the two instances, where both ends reset, has
@@ -376,6 +399,8 @@ pass the drop mode of rule L6. It leaves out:
   the second masks none;
 * compute, drain and reporting, which are release events at any time (the
   late framing flag of release 1.2 is part of the reporting);
+* pass numbers and Q shards, so the number and shard that a skipped or lost
+  pass start uses up are not checked;
 * the one-cycle hold of rule A5 and the RESYNC timing, which the pipeline
   model covers.
 
@@ -392,22 +417,29 @@ cycle from r+2 on, which includes the timer of rule L3. It leaves out records,
 framing and the downstream link (credit toward the next instance is a free
 input). It has no liveness property.
 
-=============================  =============  =====  =========================================
-Run                            States         Time   Result
-=============================  =============  =====  =========================================
-ring_link                      3,304,925      92 s   no error, liveness proved
-ring_port                      17,295,237     176 s  no error
-ring_link, broken              3-step trace   < 1 s  credit pulse beyond depth
-ring_port, broken              18-step trace  < 1 s  RESYNC changed a consistent credit count
-ring_port, D = 9, by hand      20-step trace  101 s  full-rate stream starved of credit
-=============================  =============  =====  =========================================
+=============================  ==============  =====  =========================================
+Run                            States          Time   Result
+=============================  ==============  =====  =========================================
+ring_link                      6,134,102       165 s  no error, liveness proved
+ring_link, deep                5,085,984       180 s  no error, liveness proved
+ring_port                      17,295,237      174 s  no error
+ring_link, broken              3-step trace    < 1 s  credit pulse beyond depth
+ring_link, deep, broken        160-step trace  30 s   pass start with no free pass record
+ring_port, broken              19-step trace   < 1 s  RESYNC changed a consistent credit count
+ring_port, D = 9, by hand      20-step trace   101 s  full-rate stream starved of credit
+=============================  ==============  =====  =========================================
 
 In the broken message model a reset receiver grants its whole FIFO without
-waiting for the RESYNC. In the broken pipeline model the receiver adds one
-grant too few (six history bits instead of seven). The pipeline model at
-D = 10 with tiles of 12 flits and CONFIG flits ran past the time limit, so
-CONFIG flits are left to the message model (a consumed CONFIG frees its
-entry exactly as a discarded flit does).
+waiting for the RESYNC. In the broken deep size the instances do not hold
+credits for a pass start that opens no pass. The second instance ends a pass
+whose record is still held for its drain, grants all three credits, and the
+closing pass takes the free record and ends at once. The credits already granted
+bring the next CONFIG and KEY_PASS, and that KEY_PASS finds both records held
+with no flit lost. In the broken pipeline model the receiver adds one grant
+too few (six history bits instead of seven). The pipeline model at D = 10 with
+tiles of 12 flits and CONFIG flits ran past the time limit, so CONFIG flits
+are left to the message model (a consumed CONFIG frees its entry exactly as a
+discarded flit does).
 
 Counterexamples and bench cases
 -------------------------------
