@@ -430,3 +430,96 @@ found to fit, so the outline itself raised no finding.
        the compact placement), the spare cell check's chain rule and the
        scan shift simulation through every chain of the compact netlist
        (run compact-record).
+
+Review of the pass-start repair
+-------------------------------
+
+Four faults of the ring port and the scheduler lost passes or reported
+wrong results as valid on inputs that the documents allow: a closing pass
+let the next job's first pass start find both records busy, a pass start
+without a record took no shard, a whole lost tile was computed in place of
+the next, and a pass start lost upstream left no gap. The repair holds
+credits behind a pass start that opens no pass, counts skipped and lost
+pass starts for their numbers and shards, and drains a pass only once it
+has ended. It was reviewed in the same way, by working cases through the
+repaired rules, and the message model was extended with closing passes.
+The repair replaces the drain start window of R11: no framing error of a
+pass can now come after its status is captured, so bit 1 carries every
+error in a pass and bit 4 only errors between passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - A job ends with a closing pass, and the next job's first pass start
+       is lost upstream. The closing pass left no pass open, so the
+       KEY_TILE that follows only clears the copy, and the next pass takes
+       the lost pass's number and shard and is reported valid. The same
+       holds where an instance was left without a configuration for a pass
+       with tiles.
+     - high
+     - None in this repair. A pass that is not open has no tile count, so
+       its next KEY_TILE cannot be told from a lost pass start. Telling
+       them apart needs the pass number in the CONFIG flit or a closing
+       pass with tiles, a change of the host protocol. The ring link note
+       (section Framing) and the integration notes state the limit.
+     - A known weakness in the README. The message model with pass
+       numbers counted finds it in a 70-step trace (not committed, since
+       the verifier stops at the first error).
+   * - R22
+     - A lone reset upstream loses only a closing pass's KEY_PASS, which
+       has no tiles behind it. No instance downstream sees a loss, and
+       the next pass takes the closing pass's number and shard.
+     - high
+     - None in this repair, for the reason of R21. The ring link note no
+       longer says that a lost run can never hold a whole pass; it says
+       that a pass start without tiles can be lost whole.
+     - A known weakness in the README; the message model with pass
+       numbers counted finds it in an 83-step trace (not committed).
+   * - R23
+     - A host sends a pass with more tiles than its configured steps. The
+       extra tile's KEY_TILE after the pass's last tile counts as a lost
+       pass start, so the passes after it run one shard ahead.
+     - medium
+     - A host error that the design cannot tell from a lost pass start;
+       rule F6 of the ring link note states the outcome.
+     - The ring link note, rule F6.
+   * - R24
+     - A whole tile of a job's last pass is lost upstream, and the host
+       waits for that pass's results before it sends the closing pass.
+       The tile count runs one tile behind, so the pass ends only at the
+       next pass start, and the host waits forever.
+     - medium
+     - The interface (section Where requests meet) and the integration
+       notes say that the host sends the next pass, or the closing pass,
+       without waiting for the results of the pass before.
+     - The bench case of a lost computed tile, where the next pass start
+       ends the damaged pass.
+   * - R25
+     - This instance's CONFIG comes among the last 9 tile flits of the
+       previous pass's last tile, or between the passes. The new limit has
+       held the credits for one flit past the tile, so the pass start
+       waits 8 cycles for credit and the full-rate pass start loses its
+       gapless stream.
+     - medium
+     - The cost cannot be avoided with two records, since a second flit
+       past the tile would let a pass start that opens no pass and the next
+       one through together. Rule A2's paragraph states the condition: a
+       full-rate pass start keeps one flit a cycle when this instance's
+       CONFIG comes at least 9 tile flits before the end of the last tile.
+     - The ring link note, section Tile and pass admission.
+   * - R26
+     - After the repair the late framing flag's status-taken term can no
+       longer be true, and a comment in the ring fill still says that a
+       pass start with both records busy needs a loss upstream.
+     - low
+     - The term and its framing slot port left the late framing patch; the
+       comment names the one case without a loss.
+     - Equivalence of each late framing level's netlist with its patched
+       RTL in the sign-off.
