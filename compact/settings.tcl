@@ -19,3 +19,7 @@ set macro_stack_rows 1
 # The first trial overflowed by one track on eight M6 edges over the K pair and the register
 # file, where M6 is the only horizontal layer, while M6 as a whole was 27% used.
 set route_adjustments {M2 0.15 M3-M5 0.2 M6 0.1 M7 0.2}
+
+# ECO
+# The repaired RTL's routed layout read 27.8 ps of register skew at SS against the tree's bound of 25.
+set eco_skew_target 22.0         ;# ps at SS, under the tree's bound for what the new routes add
