@@ -62,7 +62,8 @@
       "+test=numerics",
       "+test=wrap",
       "+test=passes",
-      "+test=workload"
+      "+test=workload",
+      "+test=starts"
     ]
   },
   "spec": "doc/spec.rst",

@@ -491,14 +491,24 @@ package rau_model_pkg;
       process_pending();
     endfunction
 
-    // The status is taken when the drain starts, so an error in the masked
-    // tiles after the last computed step leaves the pass valid.
+    // The drain waits for the pass's end, so an error anywhere in the pass,
+    // masked tiles after the last computed step included, makes it invalid.
     function void framing_error();
       if (!pass_open)
         return;
-      if (!config_error && steps_expected > 0 && steps_computed == steps_expected)
-        return;
       framing = 1;
+    endfunction
+
+    // A pass start that found no free record, or one lost upstream, takes a
+    // pass number and uses up one shard, and gives no result.
+    function void skip_pass();
+      if (pass_open)
+        $error("rau_model: pass %0d skipped while pass %0d is open", pass_count, pass_number);
+      pass_count++;
+      if (shards.size() > 0)
+        void'(shards.pop_front());
+      else
+        owed_shards++;
     endfunction
 
     function int unsigned computed_steps();
@@ -1182,16 +1192,16 @@ package rau_model_pkg;
     check_bits("framing o(0,0)", 64'(beats[1]), 64'h0, checks, failures);
     passes++;
 
-    // An error in the masked tile after the last computed step is too late
-    // to change the results.
+    // An error in the masked tile after the last computed step still makes
+    // the pass invalid, since its status waits for the pass's end.
     data = new(random, 2);
     data.load_shard(model);
     model.start_pass(data.cfg, 1);
     data.send_tile(model, 0);
     model.framing_error();
     model.end_pass(beats);
-    check_bits("late framing status", 64'(beats[0]), {16'd11, 16'd0, 16'd1, 16'h0001}, checks, failures);
-    compare_reference("late framing", data, beats, checks, failures);
+    check_bits("late framing status", 64'(beats[0]), {16'd11, 16'd0, 16'd0, 16'h0002}, checks, failures);
+    check_bits("late framing o(0,0)", 64'(beats[1]), 64'h0, checks, failures);
     passes++;
 
     // The next pass must take the next shard and be computed normally.
@@ -1202,7 +1212,30 @@ package rau_model_pkg;
     compare_reference("after framing", data, beats, checks, failures);
     passes++;
 
-    $display("rau_model self_check: NaN, empty, invalid, missing-configuration and framing-error passes, status beats and shard order");
+    // A skipped pass start leaves a gap in the numbers and uses up the shard
+    // loaded for it, so the pass after it computes on its own shard.
+    data = new(random, 1);
+    data.load_shard(model);
+    model.skip_pass();
+    data = new(random, 1);
+    data.cfg.causal = 0;
+    data.run(model, beats);
+    check_bits("after skip status", 64'(beats[0]), {16'd14, 16'd0, 16'd1, 16'd1}, checks, failures);
+    compare_reference("after skip", data, beats, checks, failures);
+    passes++;
+
+    // A skip before its shard is loaded takes the next shard to arrive.
+    model.skip_pass();
+    data = new(random, 1);
+    data.load_shard(model);
+    data = new(random, 1);
+    data.cfg.causal = 0;
+    data.run(model, beats);
+    check_bits("after early skip status", 64'(beats[0]), {16'd16, 16'd0, 16'd1, 16'd1}, checks, failures);
+    compare_reference("after early skip", data, beats, checks, failures);
+    passes++;
+
+    $display("rau_model self_check: NaN, empty, invalid, missing-configuration, framing-error and skipped passes, status beats and shard order");
     $display("rau_model self_check: %0d passes, %0d checks, %0d failures, digest %h", passes, checks, failures, digest);
     return failures;
   endfunction

@@ -586,9 +586,8 @@ module rau_tb;
     pass_tiles++;
   endfunction
 
-  // Queues the tile with count flits from first left out. An error that
-  // the unit finds after the drain has started is not reported to the model.
-  function automatic void send_damaged_tile(int first, int count, bit reported = 1);
+  // Queues the tile with count flits from first left out
+  function automatic void send_damaged_tile(int first, int count);
     flit_t flit;
     for (int i = 0; i < 256; i++) begin
       if (i == 0) begin
@@ -605,14 +604,10 @@ module rau_tb;
         push_flit(flit);
       end
     end
-    if (!reported) begin
-      model.tile(key_flits, value_flits);
-    end else begin
-      if (!pass_damaged) begin
-        model.framing_error();
-      end
-      pass_damaged = 1;
+    if (!pass_damaged) begin
+      model.framing_error();
     end
+    pass_damaged = 1;
     pass_tiles++;
   endfunction
 
@@ -639,6 +634,30 @@ module rau_tb;
     expected_results.push_back(result);
     passes_expected++;
     pass_index++;
+  endfunction
+
+  // A pass start that finds no free record, or one lost upstream, takes a
+  // number and uses up the shard loaded for it, and gives no result. Its
+  // tiles are forwarded unwritten.
+  function automatic void skip_pass();
+    model.skip_pass();
+    pass_index++;
+    pass_tiles = 0;
+    pass_damaged = 1;
+    next_config_present = 0;
+  endfunction
+
+  // A closing pass: a pass start with no configuration and no tile behind
+  // it, with a shard loaded
+  function automatic void send_closing_pass();
+    flit_t flit;
+    random_shard(3, 9);
+    load_shard();
+    start_pass();
+    flit = make_flit(FLIT_KEY_PASS, {random.word(3, 9), random.word(3, 9)});
+    flit.mark = pass_index + 1;
+    push_flit(flit);
+    end_pass();
   endfunction
 
   task automatic send_random_tiles(int count);
@@ -746,6 +765,22 @@ module rau_tb;
       sender.pending[i].mark = 0;
     end
   endfunction
+
+  // The upstream instance is reset alone for three cycles when the flit with
+  // behind flits left in the queue is at its head. The flits that the reset
+  // and the drop mode take were never queued.
+  task automatic reset_upstream(int behind);
+    while (sender.pending.size() > behind && edge_count < watchdog_edges) begin
+      next_edge();
+    end
+    if (sender.pending.size() != behind) begin
+      fail($sformatf("upstream reset missed its flit: %0d flits queued, %0d expected", sender.pending.size(),
+                     behind));
+    end
+    note($sformatf("upstream instance reset alone, type %0d at the head of its queue",
+                   sender.pending.size() != 0 ? sender.pending[0].kind : FLIT_IDLE));
+    sender.reset_in_tile(edge_count + 3);
+  endtask
 
   // Reset of the unit, with its neighbours when whole_ring is set. The unit's
   // registers are reset from the third edge on.
@@ -1058,7 +1093,7 @@ module rau_tb;
   task automatic test_framing();
     model_config_t stale;
     int            tail;
-    int            missed;
+    int            start;
     watchdog_edges = 340000;
 
     // A freshly reset unit takes pass N's configuration, then pass N loses
@@ -1121,7 +1156,8 @@ module rau_tb;
     // The upstream instance is reset in the last tile of pass N while pass
     // N - 1 cannot drain, so the start of pass N + 1 arrives early and finds
     // no free record: no result for it, and the pass number skips one. The
-    // missed pass takes no shard.
+    // missed pass still uses up the shard loaded for it, so pass N + 2 must
+    // compute on its own.
     wait_results(int'(watchdog_edges - edge_count));
     note("early pass start with no free record");
     host_out_hold_until = edge_count + 40000;
@@ -1136,18 +1172,19 @@ module rau_tb;
     end_pass();
     tail = sender.pending.size();
     random_shard(3, 9);
-    for (int i = 0; i < 256; i++) begin
-      model.load_q(i, shard[i]);
-    end
+    load_shard();
     send_config(single_step(1300), 0);
     sender.pending[sender.pending.size() - 1].mark = pass_index;
-    start_pass();
+    skip_pass();
     send_random_tiles(2);
-    missed = expected_results.size();
+    random_shard(3, 9);
+    load_shard();
+    send_config(single_step(1400), 0);
+    start_pass();
+    start = sender.pending.size();
+    send_random_tiles(2);
+    sender.pending[start].mark = pass_index;
     end_pass();
-    expected_results.delete(missed);
-    passes_expected--;
-    run_pass(single_step(1400), 3, 9);
     tail = sender.pending.size() - tail;
     while (sender.pending.size() > tail + 64 && edge_count < watchdog_edges) begin
       next_edge();
@@ -1157,13 +1194,14 @@ module rau_tb;
   endtask
 
   // A framing error in a masked tile after the pass's last computed step.
-  // The status is taken when the drain starts, so the error makes the pass
-  // invalid while that step computes, and leaves it valid with its results
-  // once its status beat has left.
+  // The drain starts only once the pass has ended, so the error makes the
+  // pass invalid whether it comes while that step computes or long after.
   task automatic late_framing();
     int     index;
     int     position;
     longint step_end;
+    longint limit;
+    bit     early;
 
     wait_results(int'(watchdog_edges - edge_count));
     note("framing error in a masked tile while the last computed step runs");
@@ -1173,10 +1211,6 @@ module rau_tb;
     send_config(make_config(2000, 1937, 200, 0, 3, 1), 0);
     start_pass();
     index = passes_expected;
-
-    // The model takes no error once its last computed step is in, so it
-    // hears of this one before that step
-    model.framing_error();
     random_tile(3, 9);
     send_tile();
     sender.pending[sender.pending.size() - 1].timed = 1;
@@ -1206,8 +1240,9 @@ module rau_tb;
     end
     wait_results(int'(watchdog_edges - edge_count));
 
-    // The masked tiles wait until the status beat has left
-    note("framing error in a masked tile after the drain has started");
+    // The masked tiles are held back until the computed step has long
+    // finished. No status beat may leave before the pass has ended.
+    note("framing error in a masked tile after the last computed step has finished");
     timed_edges.delete();
     random_shard(3, 9);
     load_shard();
@@ -1216,18 +1251,29 @@ module rau_tb;
     index = passes_expected;
     random_tile(3, 9);
     send_tile();
-    wait_status(index, 40000);
+    sender.pending[sender.pending.size() - 1].timed = 1;
+    wait_timed(1, 40000);
+    wait_edges(262144 / LANES + 4000);
     random_tile(3, 9);
     position = sender.pending.size() + 77;
-    send_damaged_tile(77, 1, 0);
+    send_damaged_tile(77, 1);
     sender.pending[position].timed = 1;
     send_random_tiles(1);
     end_pass();
     run_pass(single_step(2300), 3, 9);
-    wait_timed(1, 40000);
-    if (timed_edges.size() == 1) begin
-      note($sformatf("error at edge %0d", timed_edges[0]));
+    early = 0;
+    limit = edge_count + 40000;
+    while (timed_edges.size() < 2 && edge_count < limit) begin
+      if (!early && (status_seen(index) || host_out_valid === 1'b1)) begin
+        fail($sformatf("status beat of pass %0d on host_out before its framing error arrived", index));
+        early = 1;
+      end
+      next_edge();
     end
+    if (timed_edges.size() == 2) begin
+      note($sformatf("computed tile in at edge %0d, error at edge %0d", timed_edges[0], timed_edges[1]));
+    end
+    wait_status(index, 40000);
     wait_results(int'(watchdog_edges - edge_count));
   endtask
 
@@ -1500,6 +1546,185 @@ module rau_tb;
     finish(1000);
   endtask
 
+  // PASS STARTS AND SHARDS
+  // The four cases run one after the other on a quiet ring. Each can also
+  // run alone under its own name.
+  task automatic test_starts();
+    watchdog_edges = 300000;
+    closing_start();
+    settle();
+    skipped_start();
+    settle();
+    lost_tile();
+    settle();
+    lost_start();
+    finish(1000);
+  endtask
+
+  task automatic settle();
+    wait_ring_idle(int'(watchdog_edges - edge_count) - 2000);
+    wait_results(int'(watchdog_edges - edge_count) - 2000);
+    wait_edges(100);
+  endtask
+
+  task automatic test_start_case(int edges);
+    watchdog_edges = edges;
+    case (test_name)
+      "closing": closing_start();
+      "skipped": skipped_start();
+      "lost_tile": lost_tile();
+      default: lost_start();
+    endcase
+    finish(1000);
+  endtask
+
+  // A job ends with a closing pass right behind the last tile of a pass that
+  // still computes, and the next job follows at one flit a cycle. The
+  // closing pass takes the other record in one flit, so the next job's first
+  // pass start must not arrive before the first record is free.
+  task automatic closing_start();
+    model_config_t other;
+    other = make_config(77, 5, 64, 1024, 9, 1);
+    note("closing pass behind a pass that computes, next job at full rate");
+    run_pass(make_config(80000, 79980, 1000, 0, 2, 1), 3, 9);
+    send_closing_pass();
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(90000, 89980, 1000, 0, 2, 1), 0);
+    send_config(other, 1);
+    send_config(other, 2);
+    start_pass();
+    send_random_tiles(2);
+    end_pass();
+    run_pass(make_config(100000, 99980, 1000, 0, 2, 1), 3, 9);
+    send_closing_pass();
+  endtask
+
+  // The upstream instance is reset when flit 247 of masked pass 1's tile 1
+  // is at its head. The rest of that tile and tile 2 are lost, so pass 2's
+  // start arrives early while pass 0 still holds the other record, and is
+  // skipped. Pass 3 must compute on its own shard under its own number.
+  task automatic skipped_start();
+    int lost;
+    int start;
+    note("pass start with no free record after a lone reset upstream");
+    run_pass(make_config(100000, 99980, 1000, 0, 2, 1), 3, 9);
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(10, 90000, 64, 0, 3, 1), 0);
+    start_pass();
+    send_random_tiles(1);
+    random_tile(3, 9);
+    send_damaged_tile(247, 9);
+    end_pass();
+    lost = sender.pending.size();
+
+    // Pass 1's shard goes once pass 2's start has ended pass 1
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(200000, 199980, 1000, 0, 2, 1), 0);
+    skip_pass();
+    start = sender.pending.size();
+    send_random_tiles(2);
+    sender.pending[start].mark = pass_index - 1;
+
+    // The skipped pass's shard goes once pass 3 has started
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(300000, 299980, 1000, 0, 2, 1), 0);
+    start_pass();
+    start = sender.pending.size();
+    send_random_tiles(2);
+    sender.pending[start].mark = pass_index;
+    end_pass();
+    send_closing_pass();
+    reset_upstream(sender.pending.size() - lost);
+  endtask
+
+  // Pass 0 computes steps 0 and 1 and masks the other 110. Its whole tile 1
+  // is lost upstream, so tile 2 is taken as step 1 and the loss shows only
+  // when pass 1's start comes a tile early. The pass must not drain before
+  // that, and is reported invalid.
+  task automatic lost_tile();
+    int lost;
+    int index;
+    int start;
+    note("whole computed tile lost upstream");
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(500000, 499950, 64, 0, 112, 1), 0);
+    start_pass();
+    index = passes_expected;
+    send_random_tiles(1);
+    lost = sender.pending.size();
+    pass_tiles++;
+    model.framing_error();
+    pass_damaged = 1;
+
+    // The shard goes after tile 2, which the unit computes as its last step
+    start = sender.pending.size();
+    send_random_tiles(110);
+    sender.pending[start + 255].mark = pass_index + 1;
+    end_pass();
+
+    // Pass 1's start is the framing error, which clears its configuration
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(700000, 699980, 1000, 0, 2, 1), 0);
+    next_config_present = 0;
+    start_pass();
+    start = sender.pending.size();
+    send_random_tiles(2);
+    sender.pending[start].timed = 1;
+    end_pass();
+    send_closing_pass();
+    timed_edges.delete();
+    reset_upstream(sender.pending.size() - lost);
+    wait_timed(1, 100000);
+    if (timed_edges.size() == 1) begin
+      note($sformatf("next pass starts at edge %0d, at position 0 of the last step", timed_edges[0]));
+    end
+    if (status_seen(index)) begin
+      fail($sformatf("status beat of pass %0d taken before the pass ended", index));
+    end
+  endtask
+
+  // The upstream instance is reset when flit 248 of pass 0's last tile is at
+  // its head. The rest of that tile, pass 1's configuration and start and its
+  // first tile are lost, and pass 1's second tile starts at position 248.
+  // The lost pass takes a number and a shard, so pass 2 keeps its own.
+  task automatic lost_start();
+    int lost;
+    int start;
+    note("pass start lost upstream");
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(100000, 99980, 1000, 0, 3, 1), 0);
+    start_pass();
+    send_random_tiles(2);
+    random_tile(3, 9);
+    send_damaged_tile(248, 8);
+    end_pass();
+    lost = sender.pending.size();
+    random_shard(3, 9);
+    load_shard();
+    skip_pass();
+    pass_tiles = 1;
+    send_random_tiles(1);
+
+    // The lost pass's shard goes once pass 2 has started
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(300000, 299980, 1000, 0, 2, 1), 0);
+    start_pass();
+    start = sender.pending.size();
+    send_random_tiles(2);
+    sender.pending[start].mark = pass_index;
+    end_pass();
+    send_closing_pass();
+    reset_upstream(sender.pending.size() - lost);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "basic": test_basic();
@@ -1512,6 +1737,11 @@ module rau_tb;
       "wrap": test_wrap();
       "passes": test_passes();
       "workload": test_workload();
+      "starts": test_starts();
+      "closing": test_start_case(100000);
+      "skipped": test_start_case(100000);
+      "lost_tile": test_start_case(140000);
+      "lost_start": test_start_case(100000);
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish(0);
