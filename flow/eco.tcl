@@ -73,13 +73,24 @@ foreach {term buffer} [macro_clock_branches] {
 # leaf driver of the register farthest from the mean takes the size of its kind that brings that
 # leaf's registers nearest the mean, as long as that lowers the skew.
 proc leaf_sizes {master} {
-    if {![regexp {^(BUF|ICG)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> kind flavour]} {
+    if {![regexp {^(BUF|ICG)x[0-9p]+(f|DC)?_ASAP7_75t_(L|R|SL)$} $master -> kind suffix flavour]} {
         return {}
     }
     if {$kind eq "BUF"} {
         return [concat $::clock_buffers $::clock_root_buffer]
     }
-    return [lmap size [usable_sizes $kind $flavour] {$size getName}]
+
+    # Repair can leave a strong gate on a DC size, which usable_sizes leaves out.
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach size [$lib getMasters] {
+            set name [$size getName]
+            if {[regexp "^ICGx\[0-9p\]+(DC)?_ASAP7_75t_${flavour}\$" $name] && [usable_master $name]} {
+                lappend sizes $name
+            }
+        }
+    }
+    return $sizes
 }
 
 proc register_skew {arrivals} {
