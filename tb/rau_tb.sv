@@ -1547,10 +1547,10 @@ module rau_tb;
   endtask
 
   // PASS STARTS AND SHARDS
-  // The four cases run one after the other on a quiet ring. Each can also
+  // The five cases run one after the other on a quiet ring. Each can also
   // run alone under its own name.
   task automatic test_starts();
-    watchdog_edges = 300000;
+    watchdog_edges = 360000;
     closing_start();
     settle();
     skipped_start();
@@ -1558,6 +1558,8 @@ module rau_tb;
     lost_tile();
     settle();
     lost_start();
+    settle();
+    lost_start_between();
     finish(1000);
   endtask
 
@@ -1573,7 +1575,8 @@ module rau_tb;
       "closing": closing_start();
       "skipped": skipped_start();
       "lost_tile": lost_tile();
-      default: lost_start();
+      "lost_start": lost_start();
+      default: lost_start_between();
     endcase
     finish(1000);
   endtask
@@ -1725,6 +1728,45 @@ module rau_tb;
     reset_upstream(sender.pending.size() - lost);
   endtask
 
+  // The upstream instance is reset when the next pass's CONFIG is at its
+  // head, right after the last flit of pass 0. Pass 1's CONFIG and start and
+  // its first tile are lost, so its second tile starts where a pass start
+  // must come. Pass 0 is complete and valid. The lost pass takes a number
+  // and a shard, and the empty pass after it must release both shards.
+  task automatic lost_start_between();
+    int lost;
+    int start;
+    int index;
+    note("pass start lost upstream right after a pass's end");
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(100000, 99980, 1000, 0, 3, 1), 0);
+    start_pass();
+    index = passes_expected;
+    send_random_tiles(3);
+    end_pass();
+    lost = sender.pending.size();
+    random_shard(3, 9);
+    load_shard();
+    skip_pass();
+    pass_tiles = 1;
+    send_random_tiles(1);
+    note($sformatf("tile flit between passes before the status of pass %0d", index));
+
+    // The lost pass's shard goes once the empty pass has started
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(0, 640, 64, 0, 2, 1), 0);
+    start_pass();
+    start = sender.pending.size();
+    send_random_tiles(2);
+    sender.pending[start].mark = pass_index;
+    end_pass();
+    run_pass(make_config(400000, 399980, 1000, 0, 2, 1), 3, 9);
+    send_closing_pass();
+    reset_upstream(sender.pending.size() - lost);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "basic": test_basic();
@@ -1742,6 +1784,7 @@ module rau_tb;
       "skipped": test_start_case(100000);
       "lost_tile": test_start_case(140000);
       "lost_start": test_start_case(100000);
+      "lost_between": test_start_case(100000);
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish(0);
