@@ -1,6 +1,6 @@
 # LOCKED BENCH ON THE PATCHED RTL
 # The release's bench and model, unpatched, run against the ECO's RTL. Every mismatch must be
-# status bit 4 of the first status beat after a late framing error.
+# status bit 4 of the status beat that the bench names for a tile flit between passes.
 LOCKED_DIR  := $(ECO_BUILD)/locked
 LOCKED_TEST := $(ECO_BUILD)/locked_test
 
@@ -27,7 +27,9 @@ eco-locked-bench-test:
 	$(call locked_judge_fails,$(LOCKED_TEST),$(LOCKED_TEST)/signoff,stuck,'status bit 4 of pass 0 is set with no late framing error')
 	@test -f $(LOCKED_DIR)/signoff/report.json || $(MAKE) --no-print-directory eco-locked-bench
 	@cp -r $(LOCKED_DIR)/signoff $(LOCKED_TEST)/cut
-	@sed -i '/^BENCH FAIL (/d' $(LOCKED_TEST)/cut/bench/run.test=framing.log
+	@sed -i -e '/^BENCH FAIL (/d' -e '/^BENCH PASS$$/d' $(LOCKED_TEST)/cut/bench/run.test=framing.log
+	@! cmp -s $(LOCKED_DIR)/signoff/bench/run.test=framing.log $(LOCKED_TEST)/cut/bench/run.test=framing.log \
+		|| { echo "FAIL eco-locked-bench-test: could not run: no verdict to cut in run.test=framing.log"; exit 1; }
 	$(call locked_judge_fails,$(LOCKED_DIR),$(LOCKED_TEST)/cut,cut,'ended without its summary and verdict')
 	@cp -r $(LOCKED_DIR)/signoff $(LOCKED_TEST)/missing
 	@rm $(LOCKED_TEST)/missing/bench/run.test=framing.log
@@ -43,19 +45,19 @@ define locked_judge_fails
 	@grep -m 1 -e $(4) $(LOCKED_TEST)/$(3).log
 endef
 
-# LATE RUN WITHOUT THE DRAIN START'S TERM
-# A scratch copy of the patched RTL, whose flag leaves out the drain start's cycle, runs only run
-# late. The error inside a pass in that cycle then reaches no status beat, and the run must fail
-# on it and on nothing else.
+# LATE RUN WITH THE FLAG CLEARED AT EVERY DRAIN START
+# A scratch copy of the patched RTL, whose flag clears at a drain start even when an error comes in
+# that very cycle, runs only run late. The error between passes in that cycle then reaches no
+# status beat, and the run must fail on it and on nothing else.
 LATE_TEST := $(ECO_BUILD)/late_test
 LATE_LOST := reported by no
 
 .PHONY: eco-late-bench-test
 eco-late-bench-test: $(ECO_DESIGN) macro-libs
 	@rm -rf $(LATE_TEST) && mkdir -p $(LATE_TEST) && cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(LATE_TEST)
-	@sed -i 's/((draining || drain_go) \&\& drain_pass/(draining \&\& drain_pass/' $(LATE_TEST)/rtl/rau_scheduler.sv
+	@sed -i "s/late_framing <= late_error;/late_framing <= 1'b0;/" $(LATE_TEST)/rtl/rau_scheduler.sv
 	@! cmp -s $(ECO_SOURCE)/rtl/rau_scheduler.sv $(LATE_TEST)/rtl/rau_scheduler.sv \
-		|| { echo "FAIL eco-late-bench-test: could not run: the flag's drain start term was not found"; exit 1; }
+		|| { echo "FAIL eco-late-bench-test: could not run: the flag's load at the drain start was not found"; exit 1; }
 	@sed -e 's#"$(ECO_SOURCE)/#"$(LATE_TEST)/#' -e '/"+test=/{/"+test=late"/!d;}' $(ECO_DESIGN) > $(LATE_TEST)/design.json
 	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["bench"]["plusargs"] != ["+test=late"])' \
 		$(LATE_TEST)/design.json || { echo "FAIL eco-late-bench-test: could not run: run late alone not kept"; exit 1; }
@@ -72,4 +74,4 @@ eco-late-bench-test: $(ECO_DESIGN) macro-libs
 	! grep '^failures of one kind' $$log | grep -v -q '$(LATE_LOST)' \
 		|| { echo "FAIL eco-late-bench-test: run late failed for another reason too, see $$log"; exit 1; }; \
 	grep -m 1 '$(LATE_LOST)' $$log
-	@echo "PASS eco-late-bench-test: run late fails on the patched RTL without the drain start's term of the late flag"
+	@echo "PASS eco-late-bench-test: run late fails on the patched RTL whose flag drops an error in the drain start's cycle"

@@ -8,8 +8,7 @@ from pathlib import Path
 LATE_BIT = 1 << 4
 
 # Lines of the release's bench
-LATE_NOTE = re.compile(r"^edge (\d+): framing error in a masked tile after the drain has started$")
-STATUS_TAKEN = re.compile(r"^edge (\d+): status beat of pass (\d+) taken$")
+BETWEEN_NOTE = re.compile(r"^edge (\d+): tile flit between passes before the status of pass (\d+)$")
 BEAT_MISMATCH = re.compile(r"^BENCH FAIL pass (\d+) beat (\d+) \((.*)\): got (\S+) expected (\S+)$")
 PASS_MISMATCH = re.compile(r"^BENCH FAIL (\d+): pass (\d+): (\d+) of 529 result beats differ, expected (.*)$")
 VERDICT_FAIL = re.compile(r"^BENCH FAIL \((\d+) errors\)$")
@@ -65,7 +64,6 @@ def setup(args):
 # JUDGE
 # Returns the accepted mismatches of one log, or the first problem as a string.
 def judge_log(log):
-    notes = []          # late framing errors not yet tied to a status beat
     allowed = {}        # pass that may show bit 4, and the edge of its late error
     accepted = {}       # pass, and the edge of its late error
     shown = {}
@@ -77,14 +75,9 @@ def judge_log(log):
             return f"{where}: {line.strip()}"
         if SUMMARY.match(line):
             summary = True
-        match = LATE_NOTE.match(line)
+        match = BETWEEN_NOTE.match(line)
         if match:
-            notes.append(int(match[1]))
-            continue
-        match = STATUS_TAKEN.match(line)
-        if match:
-            if notes:
-                allowed[int(match[2]) + 1] = notes.pop(0)
+            allowed[int(match[2])] = int(match[1])
             continue
         match = BEAT_MISMATCH.match(line)
         if match:
@@ -165,7 +158,7 @@ def judge(args):
     if problems:
         fail(f"{len(problems)} of {len(runs)} runs have other mismatches or could not be read")
     print(f"PASS eco-locked-bench: {len(runs)} runs, {mismatches} mismatched status beats, each with bit 4 "
-          "alone, in the first status beat after a late framing error")
+          "alone, in the status beat that the bench names for a tile flit between passes")
 
 
 def main():

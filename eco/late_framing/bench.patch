@@ -1,11 +1,11 @@
 --- a/design.json
 +++ b/design.json
-@@ -62,7 +62,8 @@
-       "+test=numerics",
+@@ -63,7 +63,8 @@
        "+test=wrap",
        "+test=passes",
--      "+test=workload"
-+      "+test=workload",
+       "+test=workload",
+-      "+test=starts"
++      "+test=starts",
 +      "+test=late"
      ]
    },
@@ -20,17 +20,14 @@
  
    // Host out
    int             host_out_stall;
-@@ -147,6 +148,30 @@
+@@ -147,6 +148,24 @@
    endclass
    pass_result     expected_results[$];
  
-+  // Late framing errors and the status beats that may report them
++  // Late framing errors between passes and the status beats that may report them
 +  typedef enum int {
-+    BETWEEN_NEAR_DRAIN,                 // between passes, around a drain start
-+    BETWEEN_HELD_STATUS,                // between passes, status beat held on host_out
-+    IN_PASS_DRAIN_START,                // in pass N, in the cycle of its drain start
-+    IN_PASS_HELD_STATUS,                // in pass N, its status beat held on host_out
-+    IN_PASS_AFTER_STATUS,               // in pass N, its status beat taken
++    BETWEEN_NEAR_DRAIN,                 // around a drain start
++    BETWEEN_HELD_STATUS,                // status beat held on host_out
 +    LATE_POINTS
 +  } late_point_t;
 +
@@ -38,20 +35,17 @@
 +    int          pass;       // first pass whose status beat may carry it
 +    longint      sent;       // edge at which its flit was queued
 +    bit          reported;
-+    bit          in_pass;    // that beat carries it in bit 1, as a damaged pass
-+    bit          first_free; // that beat may carry it at all
 +    late_point_t point;
 +  } free_report_t;
 +  free_report_t   free_reports[$];
 +  int             first_reports[LATE_POINTS];   // reported in the first beat that may carry it
 +  int             second_reports[LATE_POINTS];
 +  longint         status_shown[int];            // edge at which a pass's status beat showed on host_out
-+  longint         status_lead;                  // from an error in a drain start's cycle to the status beat
 +
    // Ring-in observations
    longint         tile_start_edges[$];
    longint         timed_edges[$];
-@@ -314,6 +339,9 @@
+@@ -314,6 +333,9 @@
          end
          beats_taken++;
          q_taken_edge = edge_count;
@@ -61,7 +55,7 @@
        end
        if (q_beats.size() != 0 && !(host_in_stall != 0 && random.chance(host_in_stall))) begin
          host_in_valid <= 1'b1;
-@@ -329,6 +357,9 @@
+@@ -329,6 +351,9 @@
            fail("host_out_valid fell or host_out_data changed before the beat was taken");
          end
        end
@@ -71,7 +65,7 @@
        host_out_pending = 0;
        if (host_out_valid === 1'b1 && !reset_now) begin
          if (host_out_ready) begin
-@@ -389,8 +420,8 @@
+@@ -389,8 +414,8 @@
    // RESULTS
    function automatic string beat_text(int index, logic [127:0] beat);
      if (index == 0) begin
@@ -82,45 +76,16 @@
      end
      if (index <= 512) begin
        return $sformatf("query %0d dims %0d-%0d", (index - 1) / 8, 8 * ((index - 1) % 8),
-@@ -399,6 +430,19 @@
-     return $sformatf("lse of queries %0d-%0d", 4 * (index - 513), 4 * (index - 513) + 3);
-   endfunction
- 
-+  // Results of a pass whose framing error came before its drain started
-+  function automatic void damage_results(pass_result expected);
-+    logic [127:0] status;
-+    status = '0;
-+    status[1] = 1'b1;
-+    status[4] = expected.beats[0][4];
-+    status[63:48] = expected.beats[0][63:48];
-+    foreach (expected.beats[i]) begin
-+      expected.beats[i] = '0;
-+    end
-+    expected.beats[0] = status;
-+  endfunction
-+
-   function automatic void collect_beat(logic [127:0] beat);
-     pass_result expected;
-     int         shown;
-@@ -415,6 +459,50 @@
+@@ -415,6 +440,41 @@
        return;
      end
      expected = expected_results.pop_front();
 +
 +    // A late error found between a drain start and the taking of its status
 +    // beat is reported by that beat or by the next one, and by exactly one.
-+    // An error in pass N that N's own beat reports makes N a damaged pass.
 +    for (int i = free_reports.size() - 1; i >= 0; i--) begin
 +      if (free_reports[i].pass == passes_checked) begin
-+        if (!free_reports[i].first_free) begin
-+          continue;
-+        end
-+        if (free_reports[i].in_pass) begin
-+          if (result_beats[0][1] && !expected.beats[0][1]) begin
-+            free_reports[i].reported = 1;
-+            damage_results(expected);
-+          end
-+        end else if (expected.beats[0][4]) begin
++        if (expected.beats[0][4]) begin
 +          fail($sformatf("pass %0d: a free late error report falls on a beat that already reports one",
 +                         passes_checked));
 +        end else if (result_beats[0][4]) begin
@@ -153,17 +118,7 @@
      shown = 0;
      wrong = 0;
      for (int i = 0; i < 529; i++) begin
-@@ -587,7 +675,8 @@
-   endfunction
- 
-   // Queues the tile with count flits from first left out. An error that
--  // the unit finds after the drain has started is not reported to the model.
-+  // the unit finds after the drain has started is left to the caller, which
-+  // tells the model of a late error or notes a free report.
-   function automatic void send_damaged_tile(int first, int count, bit reported = 1);
-     flit_t flit;
-     for (int i = 0; i < 256; i++) begin
-@@ -740,6 +829,7 @@
+@@ -759,6 +819,7 @@
      pass_tiles = 0;
      next_config_present = 0;
      passes_expected = passes_checked;
@@ -171,7 +126,7 @@
      q_beats.delete();
      sender.marks_sent = 0;
      foreach (sender.pending[i]) begin
-@@ -804,6 +894,9 @@
+@@ -839,6 +900,9 @@
      if (expected_results.size() != 0 || result_count != 0) begin
        fail($sformatf("%0d passes and %0d beats left over", expected_results.size(), result_count));
      end
@@ -181,16 +136,16 @@
      $display("summary: %0d passes checked, %0d flits forwarded, %0d edges", passes_checked,
               monitor.forwarded, edge_count);
      foreach (fail_kinds[kind]) begin
-@@ -1221,6 +1314,7 @@
-     position = sender.pending.size() + 77;
-     send_damaged_tile(77, 1, 0);
-     sender.pending[position].timed = 1;
-+    model.framing_error();
-     send_random_tiles(1);
+@@ -1744,6 +1808,7 @@
+     start_pass();
+     index = passes_expected;
+     send_random_tiles(3);
++    model.framing_error_between_passes();
      end_pass();
-     run_pass(single_step(2300), 3, 9);
-@@ -1500,6 +1594,339 @@
-     finish(1000);
+     lost = sender.pending.size();
+     random_shard(3, 9);
+@@ -1767,6 +1832,295 @@
+     reset_upstream(sender.pending.size() - lost);
    endtask
  
 +  // LATE FRAMING ERRORS
@@ -223,12 +178,9 @@
 +    string where[LATE_POINTS];
 +    where[BETWEEN_NEAR_DRAIN] = "between passes near a drain start";
 +    where[BETWEEN_HELD_STATUS] = "between passes while a status beat is held";
-+    where[IN_PASS_DRAIN_START] = "in pass N in its drain start's cycle";
-+    where[IN_PASS_HELD_STATUS] = "in pass N while its status beat is held";
-+    where[IN_PASS_AFTER_STATUS] = "in pass N after its status beat is taken";
 +    for (int point = 0; point < LATE_POINTS; point++) begin
-+      $display("late framing outcomes, error %s: %0d in bit %0d of pass N, %0d in bit 4 of pass N+1",
-+               where[point], first_reports[point], point >= IN_PASS_DRAIN_START ? 1 : 4, second_reports[point]);
++      $display("late framing outcomes, error %s: %0d in bit 4 of pass N, %0d in bit 4 of pass N+1",
++               where[point], first_reports[point], second_reports[point]);
 +    end
 +  endfunction
 +
@@ -260,9 +212,8 @@
 +        // That error came in the drain start's cycle, so the status beat
 +        // of any pass shows this many cycles after such an error.
 +        if (last_pass >= 0 && status_shown.exists(last_pass)) begin
-+          status_lead = status_shown[last_pass] - last_arrival;
 +          note($sformatf("status beat of pass %0d on host_out %0d cycles after that error", last_pass,
-+                         status_lead));
++                         status_shown[last_pass] - last_arrival));
 +        end
 +        break;
 +      end
@@ -302,8 +253,7 @@
 +        if (after_status) begin
 +          model.framing_error_between_passes();
 +        end else begin
-+          free_reports.push_back('{pass: first, sent: edge_count, reported: 0, in_pass: 0, first_free: 1,
-+                                   point: BETWEEN_NEAR_DRAIN});
++          free_reports.push_back('{pass: first, sent: edge_count, reported: 0, point: BETWEEN_NEAR_DRAIN});
 +        end
 +      end
 +      run_pass(masked_pass(), 3, 9);
@@ -332,8 +282,8 @@
 +
 +  // A tile flit between passes while the status beat waits on host_out: the
 +  // held beat must not change, and one status beat must report the error.
-+  // The next pass ends a job with a late error after its status beat, which
-+  // the closing pass collects.
++  // The next pass ends a job, and a tile flit after its status beat is
++  // collected by the closing pass.
 +  task automatic late_held_status();
 +    int     first;
 +    int     index;
@@ -352,8 +302,7 @@
 +    end
 +    timed_edges.delete();
 +    send_stray_flit();
-+    free_reports.push_back('{pass: first, sent: edge_count, reported: 0, in_pass: 0, first_free: 1,
-+                             point: BETWEEN_HELD_STATUS});
++    free_reports.push_back('{pass: first, sent: edge_count, reported: 0, point: BETWEEN_HELD_STATUS});
 +    wait_timed(1, 200);
 +    wait_edges(50);
 +    if (status_seen(first) || host_out_valid !== 1'b1) begin
@@ -361,20 +310,17 @@
 +    end
 +    host_out_hold_until = 0;
 +
-+    note("late framing error in the last pass of a job");
++    note("tile flit between passes after the last pass of a job");
 +    random_shard(3, 9);
 +    load_shard();
 +    send_config(make_config(2500, 2437, 200, 0, 3, 1), 0);
 +    start_pass();
 +    index = passes_expected;
-+    random_tile(3, 9);
-+    send_tile();
-+    wait_status(index, 40000);
-+    random_tile(3, 9);
-+    send_damaged_tile(77, 1, 0);
-+    model.framing_error();
-+    send_random_tiles(1);
++    send_random_tiles(3);
 +    end_pass();
++    wait_status(index, 40000);
++    send_stray_flit();
++    model.framing_error_between_passes();
 +
 +    note("closing pass: no configuration");
 +    random_shard(3, 9);
@@ -385,76 +331,30 @@
 +    wait_results(40000);
 +  endtask
 +
-+  // LATE FRAMING ERRORS INSIDE A PASS
++  // FRAMING ERRORS INSIDE A PASS
 +  // Pass N computes one step and masks its second tile, which is held back
-+  // until the drain has started, then sent with its first flit lost. The
-+  // value flit that comes first is a framing error where a tile start must
-+  // come, so it damages pass N unless the status of N is already captured.
++  // until the step has long finished, then sent with its first flit lost.
++  // The value flit that comes first is a framing error where a tile start
++  // must come. The drain waits for the pass's end, so no status beat of N
++  // shows before the error, and bit 1 of N reports it, never bit 4.
 +  task automatic late_in_pass();
 +    int     index;
 +    longint tile_edge;
-+    longint queued;
-+    longint arrival;
-+    longint step_lead;     // from the computed tile's last flit to the status beat
-+    longint send_lead;     // from queuing a flit to its arrival
-+    longint target;
-+    longint limit;
 +
-+    // Status beat held on host_out
-+    note("framing error in pass N while its status beat is held");
++    note("framing error in pass N after its computed step, host_out_ready low");
 +    start_step_pass(2600, index, tile_edge);
 +    host_out_hold_until = watchdog_edges;
-+    limit = edge_count + 262144 / LANES + 4000;
-+    while (!status_shown.exists(index) && edge_count < limit) begin
-+      next_edge();
-+    end
-+    if (!status_shown.exists(index) || status_seen(index)) begin
-+      fail($sformatf("no status beat of pass %0d held on host_out", index));
-+      host_out_hold_until = 0;
-+      return;
-+    end
-+    step_lead = status_shown[index] - tile_edge;
-+    send_late_tile(index, IN_PASS_HELD_STATUS, 1, queued, arrival);
-+    send_lead = arrival - queued;
-+    wait_edges(20);
-+    if (status_seen(index) || host_out_valid !== 1'b1) begin
-+      fail("status beat gone from host_out while host_out_ready was low");
++    send_late_tile(index, tile_edge);
++    wait_edges(50);
++    if (!status_shown.exists(index) || status_seen(index) || host_out_valid !== 1'b1) begin
++      fail($sformatf("status beat of pass %0d not held on host_out while host_out_ready was low", index));
 +    end
 +    host_out_hold_until = 0;
 +
-+    // Status beat taken, drain still running
-+    note("framing error in pass N after its status beat is taken");
++    note("framing error in pass N after its computed step");
 +    start_step_pass(2700, index, tile_edge);
-+    wait_status(index, 262144 / LANES + 4000);
-+    send_late_tile(index, IN_PASS_AFTER_STATUS, 0, queued, arrival);
-+    if (passes_checked != index) begin
-+      fail($sformatf("pass %0d drained before its late error arrived", index));
-+    end
-+
-+    // The drain start's cycle is not seen at the ports. It lies as many
-+    // cycles ahead of the status beat as the first error between passes
-+    // that went to the next pass, and this pass shape shows its status beat
-+    // as long after its computed tile as the held-beat pass did.
-+    note("framing error in pass N in its drain start's cycle");
-+    if (status_lead < 0) begin
-+      fail("no drain start's cycle known from errors between passes");
-+      return;
-+    end
-+    start_step_pass(2800, index, tile_edge);
-+    target = tile_edge + step_lead - status_lead;
-+    if (target < tile_edge + 262144 / LANES) begin
-+      fail($sformatf("drain start expected at edge %0d, within a step time of the computed tile at edge %0d",
-+                     target, tile_edge));
-+    end
-+    while (edge_count < target - send_lead) begin
-+      next_edge();
-+    end
-+    send_late_tile(index, IN_PASS_DRAIN_START, 1, queued, arrival);
++    send_late_tile(index, tile_edge);
 +    wait_status(index, 5000);
-+    if (!status_shown.exists(index) || status_shown[index] - arrival != status_lead) begin
-+      fail($sformatf("framing error at edge %0d is not in the drain start's cycle of pass %0d", arrival,
-+                     index));
-+    end
 +  endtask
 +
 +  // Pass N with one computed step. Its tile follows the whole shard, so
@@ -480,22 +380,33 @@
 +    note($sformatf("computed tile of pass %0d in at edge %0d", index, tile_edge));
 +  endtask
 +
-+  // The masked tile of pass N without its first flit, and the end of N
-+  task automatic send_late_tile(int index, late_point_t point, bit first_free, output longint queued,
-+                                output longint arrival);
-+    int position;
++  // A step time and more after the computed tile, the masked tile of pass N
++  // without its first flit, and the end of N
++  task automatic send_late_tile(int index, longint tile_edge);
++    int     position;
++    longint arrival;
++    while (edge_count < tile_edge + 262144 / LANES + 4000 && !status_shown.exists(index)) begin
++      next_edge();
++    end
++    if (status_shown.exists(index)) begin
++      fail($sformatf("status beat of pass %0d on host_out before the pass ended", index));
++    end
 +    timed_edges.delete();
 +    random_tile(3, 9);
 +    position = sender.pending.size();
-+    send_damaged_tile(0, 1, 0);
++    send_damaged_tile(0, 1);
 +    sender.pending[position].timed = 1;
-+    queued = edge_count;
-+    free_reports.push_back('{pass: index, sent: queued, reported: 0, in_pass: 1, first_free: first_free,
-+                             point: point});
 +    end_pass();
 +    wait_timed(1, 200);
 +    arrival = timed_edges.size() != 0 ? timed_edges[0] : -1;
 +    note($sformatf("framing error in pass %0d in at edge %0d", index, arrival));
++    while (!status_shown.exists(index) && edge_count < arrival + 5000) begin
++      next_edge();
++    end
++    if (status_shown.exists(index) && status_shown[index] <= arrival) begin
++      fail($sformatf("status beat of pass %0d on host_out at edge %0d, before its framing error", index,
++                     status_shown[index]));
++    end
 +  endtask
 +
 +  // A tile flit between passes after a status beat is reported in the next
@@ -529,20 +440,19 @@
    task automatic run_test();
      case (test_name)
        "basic": test_basic();
-@@ -1512,6 +1939,7 @@
-       "wrap": test_wrap();
-       "passes": test_passes();
-       "workload": test_workload();
+@@ -1785,6 +2139,7 @@
+       "lost_tile": test_start_case(140000);
+       "lost_start": test_start_case(100000);
+       "lost_between": test_start_case(100000);
 +      "late": test_late();
        default: begin
          $display("BENCH FAIL unknown test %s", test_name);
          $finish(0);
-@@ -1554,6 +1982,12 @@
+@@ -1827,6 +2182,11 @@
      host_in_stall = 0;
      beats_taken = 0;
      q_taken_edge = -10;
 +    shard_taken_edge = -1;
-+    status_lead = -1;
 +    foreach (first_reports[i]) begin
 +      first_reports[i] = 0;
 +      second_reports[i] = 0;
