@@ -257,15 +257,14 @@ ECO's final netlist.
        taken is in the next beat, and between the two exactly one of them
        carries it.
      - Bench ``late``: errors between passes while ``host_out_ready`` is
-       low and around a drain start, and errors inside pass N after its
-       last computed step in the cycle of its drain start, while its beat
-       0 is held and after beat 0 is taken. Each is reported by exactly
-       one beat, bit 1 of N (with N's results damaged) or bit 4 of N + 1
-       as the interface allows then. Without the flag's drain start term
-       the in-pass case in that cycle is reported by no beat and the run
-       fails (``make eco-late-bench-test``). Run release-1.2.1, on the
-       RTL and both netlists; the cases between passes also in run
-       eco-record.
+       low and around a drain start, each reported by exactly one beat,
+       bit 4 of N or of N + 1 as the interface allows. A pass now drains
+       only after it has ended (R21 to R26), so an error inside a pass
+       always reaches bit 1 of its own beat. With the flag cleared at
+       every drain start, an error between passes in that cycle is
+       reported by no beat and the run fails (``make
+       eco-late-bench-test``). Run repair-record, on the RTL and both
+       netlists.
    * - R12
      - A job's last pass is damaged on the link into instance 5 in tile
        40. Instances 5 to about 38 have captured that pass's status and
