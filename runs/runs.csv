@@ -78,3 +78,8 @@ level-rules,level_rules.rst,ae014f0 + late_framing,whole sign-off,57875,11.1,0.0
 compact-record,compact.rst,ae014f0 + late_framing,whole sign-off,59726,63.3,0.0,8.9,0,0,10010,254.07 x 127.17,"signoff run signoff/rau_compact.toml --record on the working build of 50fdac0: SIGNOFF PASS (29 passed), 25.01 mW, drop 1.08% / 0.85%, every own check and the spare cell check passed"
 rebuild-1.4,compact.rst,ae014f0 + late_framing,hand-off views,,,,,,,,,"make views eco-views grade-views compact-views on clean clones of 50fdac0 and e0f5364: DEF and GDS digests of rau, rau_eco and rau_1200 as released, rau_compact DEF e2ba1c96d875 as signed off, every committed view equal to its rebuilt copy"
 compact-release-bars,compact.rst,ae014f0 + late_framing,whole sign-off with release bars,59726,63.3,0.0,8.9,0,0,10010,254.07 x 127.17,"make compact-signoff SIGNOFF_FLAGS=--release on the working build of 2684a1c: SIGNOFF PASS (30 passed, record 18 of 18), every own check and the spare cell check passed, exit 0"
+repair-layouts,pass_start_repair.rst,f202dac,final,58756,46.2,0.0,10.1,0,0,9897,285.01 x 142.56,"make gds THREADS=5 on the working build of f202dac, figures on the router's extraction; grade-build and compact-build beside it: +4.8 ps at 833 ps and +64.5 ps; the ECO level's LEF check then failed: 277 south-edge pin shapes of rau had moved with the new netlist"
+repair-pins,pass_start_repair.rst,f202dac,final,57962,69.4,0.0,10.4,0,0,9980,285.01 x 142.56,"make gds THREADS=8 on 640fcf6, every pin placed as views/rau.lef gives it: the LEF equals the released one below its header; the same final DEF 7e4436f9aebb again at 5 threads"
+repair-compact-skew,pass_start_repair.rst,f202dac + late_framing,final,59520,63.5,0.0,10.6,0,0,10032,254.07 x 127.17,"make compact-build on e307fc8 with the ECO stage's skew step (target 22 ps, DC gate sizes taken): register skew at SS 27.8 to 21.0 ps, where make compact-checks had failed clock_tree ss at 27.8 ps"
+repair-record-rau,pass_start_repair.rst,f202dac,whole sign-off,58134,75.9,0.0,8.7,0,0,9987,285.01 x 142.56,"make signoff SIGNOFF_LEVEL=release SIGNOFF_FLAGS=--record THREADS=8 on the working build of e307fc8: SIGNOFF PASS rau (29 passed), 25.20 mW, drop 0.97% / 1.12%, every own check passed; bench again on 0857f80 (14 of 14)"
+repair-record-grade,pass_start_repair.rst,f202dac + late_framing,whole sign-off,61265,23.8,0.0,7.7,0,0,10134,285.01 x 142.56,"make grade-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 0857f80 with the late framing patches of fc6cd7b, at 833 ps: SIGNOFF PASS rau_1200 (30 passed, frozen 4 of 4), 28.15 mW, drop 1.07% / 1.35%, every own check passed"

@@ -2,65 +2,65 @@ name,figure,value
 rau,bench_lanes,16
 rau,bench_masked_step_cycles,256
 rau,bench_step_cycles,16384
-rau,cell_area_um2,9948.71
+rau,cell_area_um2,9987.17
 rau,core_area_um2,40631.3
 rau,die_area_um2,41559.5
 rau,excepted_endpoints,0
 rau,exceptions,3
-rau,hold_slack_ns,0.00689
+rau,hold_slack_ns,0.008652
 rau,period_ns,0.943
-rau,power_mw,25.5879
-rau,setup_slack_ns,0.056425
+rau,power_mw,25.2045
+rau,setup_slack_ns,0.075884
 rau,step_time_ratio,1
-rau,synth_cells,51007
-rau,timed_endpoints,75401
-rau,wire_length_um,412522
+rau,synth_cells,51133
+rau,timed_endpoints,75481
+rau,wire_length_um,409371
 rau_1200,bench_lanes,16
 rau_1200,bench_masked_step_cycles,256
 rau_1200,bench_step_cycles,16384
-rau_1200,cell_area_um2,9893.11
+rau_1200,cell_area_um2,10133.6
 rau_1200,core_area_um2,40631.3
 rau_1200,die_area_um2,41559.5
 rau_1200,excepted_endpoints,0
 rau_1200,exceptions,3
-rau_1200,hold_slack_ns,0.008324
+rau_1200,hold_slack_ns,0.007678
 rau_1200,period_ns,0.833
-rau_1200,power_mw,27.5341
-rau_1200,setup_slack_ns,0.011141
+rau_1200,power_mw,28.1462
+rau_1200,setup_slack_ns,0.023793
 rau_1200,step_time_ratio,1
-rau_1200,synth_cells,50925
-rau_1200,timed_endpoints,75408
-rau_1200,wire_length_um,415011
+rau_1200,synth_cells,51190
+rau_1200,timed_endpoints,75488
+rau_1200,wire_length_um,422489
 rau_compact,bench_lanes,16
 rau_compact,bench_masked_step_cycles,256
 rau_compact,bench_step_cycles,16384
-rau_compact,cell_area_um2,10009.9
+rau_compact,cell_area_um2,10043.3
 rau_compact,core_area_um2,32310.1
 rau_compact,die_area_um2,33138.2
 rau_compact,excepted_endpoints,0
 rau_compact,exceptions,3
-rau_compact,hold_slack_ns,0.008885
+rau_compact,hold_slack_ns,0.008355
 rau_compact,period_ns,0.943
-rau_compact,power_mw,25.0069
-rau_compact,setup_slack_ns,0.063256
+rau_compact,power_mw,24.8864
+rau_compact,setup_slack_ns,0.068047
 rau_compact,step_time_ratio,1
-rau_compact,synth_cells,51314
-rau_compact,timed_endpoints,75603
-rau_compact,wire_length_um,446915
+rau_compact,synth_cells,51237
+rau_compact,timed_endpoints,75683
+rau_compact,wire_length_um,440508
 rau_eco,bench_lanes,16
 rau_eco,bench_masked_step_cycles,256
 rau_eco,bench_step_cycles,16384
-rau_eco,cell_area_um2,9953.28
+rau_eco,cell_area_um2,9991.51
 rau_eco,core_area_um2,40631.3
 rau_eco,die_area_um2,41559.5
-rau_eco,eco_cells_changed,50
+rau_eco,eco_cells_changed,46
 rau_eco,excepted_endpoints,0
 rau_eco,exceptions,3
-rau_eco,hold_slack_ns,0.007073
+rau_eco,hold_slack_ns,0.008446
 rau_eco,period_ns,0.943
-rau_eco,power_mw,25.5917
-rau_eco,setup_slack_ns,0.056403
+rau_eco,power_mw,25.2069
+rau_eco,setup_slack_ns,0.075816
 rau_eco,step_time_ratio,1
-rau_eco,synth_cells,51314
-rau_eco,timed_endpoints,75408
-rau_eco,wire_length_um,413596
+rau_eco,synth_cells,51237
+rau_eco,timed_endpoints,75488
+rau_eco,wire_length_um,410141
