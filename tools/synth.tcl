@@ -31,7 +31,18 @@ set_design_rules -same_polarity
 read_sdc -read_dir $env(SIGNOFF_DIR) $env(SYNTH_SDC)
 
 # SYNTHESIS
-synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
+# A build of a changed text (the functional ECO) follows the operators and register polarities of
+# the base build where they still fit, so that the logic the change leaves alone comes out as it
+# is in the base layout and the ECO's netlist can be proved against its own synthesis.
+set like {}
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+    if {![file isfile $env(SYNTH_LIKE)]} {
+        puts "ERROR: the base build's choices $env(SYNTH_LIKE) are missing"
+        exit 1
+    }
+    set like [list -like $env(SYNTH_LIKE)]
+}
+synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages {*}$like
 
 # RESULTS
 write_netlist $out/$top.v
@@ -41,6 +52,7 @@ report_design_area > $out/area.txt
 report_checks -path_count 20 > $out/checks.txt
 report_estimate -path_count 4 > $out/estimate.txt
 write_register_record $out/registers.tsv
+report_choices > $out/choices.txt
 write_cell_counts -netlist $out/$top.v -top $top $out/counts.txt
 
 # THRESHOLD VOLTAGES

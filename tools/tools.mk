@@ -7,11 +7,16 @@ THREADS    ?= 8
 
 # SYNTHESIS
 SYNTH_EFFORT ?= high
+# SYNTH_BASE names the folder of a base build that a build of a changed text follows (the ECO);
+# its choices file is then an input of the build.
+SYNTH_BASE ?=
+SYNTH_BASE_INPUTS = $(if $(SYNTH_BASE),$(SYNTH_BASE)/choices.txt)
 synth_env = DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
 	SYNTH_CELL_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SIGNOFF_DIR=$(SIGNOFF_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(if $(SYNTH_BASE),SYNTH_LIKE=$(SYNTH_BASE)/choices.txt) \
 	$(if $(RAU_PARAMETERS),RAU_PARAMETERS="$(RAU_PARAMETERS)")
 # gatesyn only warns of a constraint that it can't run or that names nothing (SDC-002), so
 # the step fails on that warning itself.
