@@ -10,9 +10,11 @@ ECO_DESIGN  := $(ECO_SOURCE)/design.json
 ECO_FROZEN  := $(shell find rtl tb model -type f 2>/dev/null | sort) design.json
 ECO_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
 
-# The ECO level's results keep the release's names under the ECO's own folders.
+# The ECO level's results keep the release's names under the ECO's own folders. Its synthesis
+# follows the base build's (SYNTH_BASE), so that the logic that the patches leave alone is built
+# as in the layout that the ECO starts from, and the final netlist can be proved against it.
 eco_vars = SYNTH_DIR=$(ECO_BUILD)/synth FLOW_DIR=$(ECO_BUILD)/flow VIEWS_DIR=$(ECO_BUILD)/views_written \
-	CHECKS_DIR=$(ECO_BUILD)/checks RTL_FILES="$(ECO_RTL)"
+	CHECKS_DIR=$(ECO_BUILD)/checks RTL_FILES="$(ECO_RTL)" SYNTH_BASE=$(SYNTH_DIR)
 eco_make = $(MAKE) --no-print-directory $(eco_vars)
 
 .PHONY: eco-source eco-synth
@@ -25,7 +27,7 @@ $(ECO_DESIGN): $(ECO_BUILD)/source.stamp
 
 eco-source: $(ECO_DESIGN)
 
-eco-synth: $(ECO_DESIGN)
+eco-synth: $(ECO_DESIGN) $(SYNTH_NETLIST)
 	@$(eco_make) synth
 
 # The patched design's lock, design and bench checks, as CI runs them for the release.

@@ -18,7 +18,7 @@ cone_run = python3 eco/cone.py --netlist $(1) --start $(FINAL_NETLIST) --new-rec
 # this database, so the rules below belong to the top make alone.
 ifneq ($(FLOW_DIR),$(ECO_FLOW))
 
-$(ECO_NETLIST) $(ECO_RECORD) &: $(ECO_DESIGN) FORCE
+$(ECO_NETLIST) $(ECO_RECORD) &: $(ECO_DESIGN) $(SYNTH_NETLIST) FORCE
 	@$(eco_make) synth
 
 $(ECO_CONE): $(ECO_NETLIST) $(ECO_RECORD) $(FINAL_NETLIST) $(SYNTH_DIR)/registers.tsv $(ECO_DIR)/registers.txt eco/cone.py

@@ -110,7 +110,7 @@ endef
 .PHONY: synth floorplan place cts grt route eco final gds views signoff early check-floorplan check-floorplan-test equivalence picture hold-study FORCE
 
 # SYNTHESIS
-$(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
+$(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_BASE_INPUTS) FORCE
 	$(call stamp,"$(SYNTH_DONT_USE)" "$(SLOW_LIBS)" "$(MACRO_LIBS)" "$(RAU_PARAMETERS)")
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
