@@ -115,7 +115,8 @@ step early 6 place make --no-print-directory "${placed[@]}" early
 step grade-early 6 grade-place make --no-print-directory "${eco_source[@]}" grade-early THREADS=4
 step compact-place 4 - make --no-print-directory "${eco_source[@]}" compact-place THREADS=4
 step compact-early 6 compact-place make --no-print-directory "${eco_source[@]}" "${compact_placed[@]}" compact-early THREADS=4
-step eco-early 6 - make --no-print-directory "${eco_source[@]}" eco-early THREADS=4
+# The ECO's synthesis follows the base synthesis's choices, which the place step writes.
+step eco-early 6 place make --no-print-directory "${eco_source[@]}" "${placed[@]}" eco-early THREADS=4
 
 # CHECKS OF THE PLACED DESIGN
 step floorplan-test 2 place make --no-print-directory "${placed[@]}" check-floorplan-test THREADS=2
