@@ -71,7 +71,15 @@ foreach {term buffer} [macro_clock_branches] {
 # REGISTER SKEW
 # Routing can take the register skew at SS past the tree's bound. Where a level sets a target, the
 # leaf driver of the register farthest from the mean takes the size of its kind that brings that
-# leaf's registers nearest the mean, as long as that lowers the skew.
+# leaf's registers nearest the mean, as long as that lowers the skew. A size that would give any
+# of its registers a clock slew at SS above eco_clock_slew_bound is refused: without the bound a
+# small clock gate took 32 registers to 66 ps at TT, past sign-off's 60 ps. A leaf that no size
+# improves is left as it is, and the next farthest register is tried.
+# Sign-off bounds the clock slew at registers to 60 ps at TT. The ECO times SS, where a leaf of 32
+# registers behind ICGx2 read 96.3 ps against 65.6 ps at TT (1.47 times), so 60 ps at SS keeps a
+# resized leaf near 41 ps at TT.
+set eco_clock_slew_bound 60.0    ;# ps at SS
+
 proc leaf_sizes {master} {
     if {![regexp {^(BUF|ICG)x[0-9p]+(f|DC)?_ASAP7_75t_(L|R|SL)$} $master -> kind suffix flavour]} {
         return {}
@@ -98,22 +106,44 @@ proc register_skew {arrivals} {
     return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
+# The worst slew of any corner at these clock pins, in ps (SS is the slowest loaded).
+proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set slew [get_property [sta::find_pin $pin] slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
 if {[info exists eco_skew_target]} {
     set arrivals [register_arrivals ss]
     set skew_before [register_skew $arrivals]
-    for {set round 0} {$round < 20 && [register_skew $arrivals] > $eco_skew_target} {incr round} {
+    set slew_bound $eco_clock_slew_bound
+    puts [format "register clock slew at SS before the skew step: %.1f ps (bound %.1f)" \
+              [worst_slew [dict keys $arrivals]] $slew_bound]
+    set left_alone {}
+    for {set round 0} {$round < 40 && [register_skew $arrivals] > $eco_skew_target} {incr round} {
         set mean [mean_of [dict values $arrivals]]
-        set farthest ""
-        set distance -1
+        set distances {}
         dict for {pin arrival} $arrivals {
-            if {abs($arrival - $mean) > $distance} {
-                set distance [expr {abs($arrival - $mean)}]
-                set farthest $pin
+            lappend distances [list $pin [expr {abs($arrival - $mean)}]]
+        }
+        set leaf ""
+        foreach entry [lsort -real -decreasing -index 1 $distances] {
+            set leaf_net [get_nets -of_objects [sta::find_pin [lindex $entry 0]]]
+            set driver [lindex [get_pins -of_objects $leaf_net -filter "direction == output"] 0]
+            set name [get_full_name [get_cells -of_objects $driver]]
+            if {$name ni $left_alone} {
+                set leaf $name
+                break
             }
         }
-        set leaf_net [get_nets -of_objects [sta::find_pin $farthest]]
-        set driver [lindex [get_pins -of_objects $leaf_net -filter "direction == output"] 0]
-        set leaf [get_full_name [get_cells -of_objects $driver]]
+        if {$leaf eq ""} {
+            break
+        }
         set sinks {}
         foreach pin [get_pins -of_objects $leaf_net -filter "direction == input"] {
             if {[dict exists $arrivals [get_full_name $pin]]} {
@@ -123,6 +153,7 @@ if {[info exists eco_skew_target]} {
         set old [get_property [get_cells -of_objects $driver] ref_name]
         set best $old
         set best_skew [register_skew $arrivals]
+        set refused 0
         foreach master [leaf_sizes $old] {
             replace_cell $leaf $master
             set trial $arrivals
@@ -130,18 +161,25 @@ if {[info exists eco_skew_target]} {
                 dict set trial $pin [pin_arrival [sta::find_pin $pin] ss]
             }
             if {[register_skew $trial] < $best_skew - 0.1} {
+                if {[worst_slew $sinks] > $slew_bound} {
+                    incr refused
+                    continue
+                }
                 set best_skew [register_skew $trial]
                 set best $master
             }
         }
         replace_cell $leaf $best
         if {$best eq $old} {
-            break
+            puts [format "%s: %s kept (%d sizes over the slew bound)" $leaf $old $refused]
+            lappend left_alone $leaf
+            continue
         }
-        puts [format "%s: %s to %s, skew %.1f ps" $leaf $old $best $best_skew]
+        puts [format "%s: %s to %s, skew %.1f ps, slew %.1f ps" $leaf $old $best $best_skew [worst_slew $sinks]]
         set arrivals [register_arrivals ss]
     }
-    puts [format "register skew at SS: %.1f to %.1f ps" $skew_before [register_skew $arrivals]]
+    puts [format "register skew at SS: %.1f to %.1f ps, clock slew %.1f ps (bound %.1f)" $skew_before \
+              [register_skew $arrivals] [worst_slew [dict keys $arrivals]] $slew_bound]
 }
 
 # SETUP REPAIR
