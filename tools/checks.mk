@@ -229,10 +229,10 @@ check-utilization-test:
 	@echo "PASS check-utilization-test: the check failed under a bound of 50% and on a missing layout"
 
 # REFERENCE MODEL
-# model_check: folder, model package
+# model_check: folder, model package, self-check bench (default: the release's)
 define model_check
 	@mkdir -p $(1)
-	@printf '%s\n' $(2) model/rau_model_check.sv > $(1)/files.f
+	@printf '%s\n' $(2) $(or $(3),model/rau_model_check.sv) > $(1)/files.f
 	@$(MODEL_SIM) -f $(1)/files.f --top rau_model_check > $(1)/check.log 2>&1; code=$$?; \
 	grep -e 'self_check' -e 'MODEL CHECK' $(1)/check.log | tail -n 6; \
 	if [ $$code != 0 ] || ! grep -q '^MODEL CHECK PASS' $(1)/check.log || grep -q 'FAIL' $(1)/check.log; then \
