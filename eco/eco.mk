@@ -61,6 +61,29 @@ eco-source-test:
 		echo "FAIL eco-source-test: a copy failed beside others into the same folder"; exit 1; }; done
 	@echo "PASS eco-source-test: the copy stopped on a patch whose context moved and on a missing patch, and four copies into one folder at once all finished"
 
+# PATCHED MODEL
+# The patched model's own self-check, as check-model runs the release's. It must fail on a copy
+# whose status beat drops bit 4.
+.PHONY: eco-model-check eco-model-check-test
+ECO_MODEL_TEST := $(ECO_BUILD)/model_test
+eco-model-check: $(ECO_DESIGN)
+	$(call model_check,$(ECO_BUILD)/checks/model,$(ECO_SOURCE)/model/rau_model_pkg.sv,$(ECO_SOURCE)/model/rau_model_check.sv)
+
+eco-model-check-test: $(ECO_DESIGN)
+	@rm -rf $(ECO_MODEL_TEST) && mkdir -p $(ECO_MODEL_TEST)
+	@sed 's/beats\[0\]\[4\] = status_late;/beats[0][4] = 1'"'"'b0;/' $(ECO_SOURCE)/model/rau_model_pkg.sv \
+		> $(ECO_MODEL_TEST)/rau_model_pkg.sv
+	@test "$$(diff $(ECO_SOURCE)/model/rau_model_pkg.sv $(ECO_MODEL_TEST)/rau_model_pkg.sv | grep -c '^<')" = 1
+	$(call expect_failure,$(ECO_MODEL_TEST)/dropped.log,'MODEL CHECK FAIL',\
+		$(MAKE) --no-print-directory eco-model-check-copy ECO_MODEL_COPY=$(ECO_MODEL_TEST)/rau_model_pkg.sv)
+	$(call expect_failure,$(ECO_MODEL_TEST)/missing.log,'MODEL CHECK FAIL',\
+		$(MAKE) --no-print-directory eco-model-check-copy ECO_MODEL_COPY=$(ECO_MODEL_TEST)/missing.sv)
+	@echo "PASS eco-model-check-test: the patched model's self-check failed on a model whose status drops bit 4 and on a missing model"
+
+.PHONY: eco-model-check-copy
+eco-model-check-copy:
+	$(call model_check,$(ECO_MODEL_TEST)/$(notdir $(basename $(ECO_MODEL_COPY))),$(ECO_MODEL_COPY),$(ECO_SOURCE)/model/rau_model_check.sv)
+
 # BENCH AND LAYOUT RULES OF THE ECO
 -include eco/bench.mk eco/layout.mk
 
@@ -128,8 +151,9 @@ eco_checks_inputs := $(ECO_PLACED_DEF)
 eco_checks_vars    = PLACE_DEF=$(ECO_PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF)
 
 # SIGN-OFF OF THE ECO LEVEL
-# After the level's own checks come the test of the handed-off RTL check and the locked bench.
-eco_signoff_checks := views-rtl-test eco-locked-bench
+# After the level's own checks come the test of the handed-off RTL check, the locked bench and the
+# patched model's self-check.
+eco_signoff_checks := views-rtl-test eco-locked-bench eco-model-check
 
 $(eval $(call level_rules,eco,$(DESIGN_TOP)_eco,$(ECO_BUILD),eco_layout_vars,$(LEVEL_VIEW_FILES),release))
 

@@ -135,6 +135,7 @@ step tables 1 - make --no-print-directory tables
 step macro-libs-test 1 - make --no-print-directory macro-libs-test
 step model 1 - make --no-print-directory check-model
 step eco-source-test 1 - make --no-print-directory eco-source-test
+step eco-model 1 - make --no-print-directory "${eco_source[@]}" eco-model-check eco-model-check-test
 
 run_side_by_side
 
