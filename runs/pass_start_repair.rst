@@ -5,7 +5,7 @@ The pass-start repair: four levels laid out again
    :width: 600
 
    The compact part's layout of the repaired RTL (final DEF SHA-256
-   91553de33eb3), drawn by ``make compact-picture``. The README's picture
+   92c5f1d6aff8, commit 143a105), drawn by ``make compact-picture``. The README's picture
    is the base level's, drawn by ``make readme-picture``.
 
 Four faults of the ring port and the scheduler lost passes, or reported
@@ -83,7 +83,49 @@ uses and the DC sizes taken, the step gave::
     u_sched.u_count_gate.u_macro: ICGx8DC_ASAP7_75t_SL to ICGx2_ASAP7_75t_SL, skew 24.0 ps
     register skew at SS: 27.8 to 21.0 ps
 
-The ECO level's cone is now 44 gates and the flag register; its tie cell
+Compact clock slew (run repair-compact-slew). The two ICGx2 gates each
+drive 32 registers, and the compact sign-off (first record run) failed
+clocks on them::
+
+    slew/func/TT: 65.624 ps (at most 60), u_merge.u_lse_add.sum[10]$_DFF_P_/CLK; 62 of 14407 pins over
+
+The project's clock tree check reads skew and spread only, so it had
+passed. The ECO stage times SS and FF alone; on the compact database the
+same pin read 96.3 ps at SS against 65.6 ps at TT. The skew step now
+refuses a size that gives any register of the leaf more than 60 ps clock
+slew at SS (about 41 ps at TT), and passes over a leaf that no size
+improves instead of stopping (143a105). It then chose::
+
+    u_merge.u_lse_add.g_stage_gate[1].u_gate.u_macro: ICGx8DC_ASAP7_75t_SL to ICGx4DC_ASAP7_75t_SL, skew 25.1 ps, slew 50.7 ps
+    u_sched.u_count_gate.u_macro: ICGx8DC_ASAP7_75t_SL to ICGx4DC_ASAP7_75t_SL, skew 24.0 ps, slew 49.3 ps
+    register skew at SS: 27.8 to 21.0 ps, clock slew 51.4 ps (bound 60.0)
+
+and the sign-off read 34.4 ps at TT. A first try with the bound set to
+the worst slew before the step (39.2 ps at SS) kept the gate at
+ICGx6p67DC and stopped at 25.0 ps of skew, on the tree's bound. The
+``rau`` and ``rau_1200`` ECO databases came out byte-equal with the new
+step, since neither moves a leaf past its bound.
+
+ECO equivalence (run repair-eco-equiv). The ECO level's first record run
+failed equiv after 26 minutes::
+
+    registers: 1 of 14342 registers' next states are undecided: u_merge.u_log_scale.stage1_high_product[21]
+
+The ECO lays the patched cones into the base layout, so its final netlist
+keeps the base synthesis's multiplier, while the check compares it with a
+separate synthesis of the patched copy. That synthesis timed another
+critical path (the patches change the scheduler) and built the multiplier
+in another structure, which the proof did not close. Synthesis now writes
+the choices of each build, and the ECO's synthesis follows the base
+build's (cb8e02d, 08885b9): 341 of 354 operators came out as in the base,
+and ``signoff run signoff/rau_eco.toml --only equiv`` passed all 6 items in
+46 s. The cone grew from 44 to 47 gates. The locked bench had also failed
+after the first record run; its judge passes on the logs that remain in
+the build folder (one status beat with bit 4 alone, run ``starts``), the
+output of the failing call was not kept, and the cause is not known. It
+passed after the second record run.
+
+The ECO level's cone is now 47 gates and the flag register; its tie cell
 is named ``u_sched.drain_status[4]$_DFF_P__5426`` in the new base layout,
 and ``signoff/rau_eco.toml`` lists it.
 
@@ -91,20 +133,33 @@ Sign-off
 --------
 
 Each level was signed off with ``--record`` on the working build, one
-run at a time, followed by its own checks (runs repair-record-rau, -grade,
--compact and -eco; figures in ``runs/signoff.csv``)::
+run at a time, followed by its own checks (figures in
+``runs/signoff.csv``). The first record runs, on the views of e307fc8::
 
     SIGNOFF PASS rau: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS rau_1200: 30 passed; not applicable: antenna, levels, faults, record
     SIGNOFF FAIL rau_compact: 28 passed; failed: clocks (slew 65.6 ps at TT, at most 60, u_merge.u_lse_add.sum[10] behind the resized ICGx2)
-    SIGNOFF FAIL rau_eco: 29 passed; failed: equiv (not yet diagnosed); eco-locked-bench failed too
+    SIGNOFF FAIL rau_eco: 29 passed; failed: equiv (1 register undecided); eco-locked-bench failed too
 
-Every own check passed on rau and rau_1200, and on the compact part before the skew step: scan shift, four-state reset,
+The second, on the views of 143a105 (runs repair-record2-compact and
+-eco)::
+
+    SIGNOFF PASS rau_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS rau_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The layouts of ``rau`` and ``rau_1200`` did not change (final DEFs
+7e4436f9aebb and 8c18cb2f0220); their committed views changed in the
+header line only.
+
+Every own check passed on ``rau`` and ``rau_1200`` in the first runs
+and on the other two in the second: scan shift, four-state reset,
 SLVT share, engine stages and fanout, clock tree, latency, utilization,
 floorplan, views against flat timing and the abutted ring hop at SS and
-FF, and on the compact part the spare cell check. The ECO level's cone
-changed 46 cells and rerouted 77 nets, and its frozen check kept ports,
-pins, outline, placement and clock tree. Before and after, from the
+FF, on the compact part the spare cell check, and on the ECO level the
+locked bench and the patched model's self-check (``make eco-model-check``,
+17 passes and 6,364 checks). The ECO level's cone changed 49 cells and
+rerouted 86 nets (bounds 60 and 120), and its frozen check found no change
+to ports, pins, outline, placement or clock tree. Before and after, from the
 sign-off command's figures (SS setup in ps, worst hold in ps, power on the
 workload at TT in mW, placed cells, wire in um):
 
@@ -140,12 +195,12 @@ workload at TT in mW, placed cells, wire in um):
      - 58,470
      - 413,596
    * - ``rau_eco``
-     - repair-record-eco
-     - open
-     - open
-     - open
-     - open
-     - open
+     - repair-record2-eco
+     - +75.8
+     - +8.3
+     - 25.21
+     - 58,181
+     - 410,177
    * - ``rau_1200`` (833 ps)
      - grade-record
      - +11.1
@@ -168,12 +223,12 @@ workload at TT in mW, placed cells, wire in um):
      - 59,726
      - 446,915
    * - ``rau_compact``
-     - repair-record-compact
-     - open
-     - open
-     - open
-     - open
-     - open
+     - repair-record2-compact
+     - +68.0
+     - +10.4
+     - 24.89
+     - 59,822
+     - 440,520
 
 The slack moved by more than the repair's few gates would explain, since
 each layout was placed and routed anew from a changed netlist. The base
@@ -185,7 +240,8 @@ What was not run
 ----------------
 
 - No ``make signoff`` from a clean checkout: the sign-off runs above are on
-  the working build. The release bars were not applied.
+  the working build. The release bars were not applied. ``.ci/run`` on a
+  clean checkout of 58bc7bf passed 25 of 25 steps in 14 minutes.
 - Release 1.3's layouts (ccb604f) and release 1.4's compact layout hold the
   unrepaired RTL and no longer rebuild from this tree.
 - The message model does not count pass numbers or shards, so rule F6 is

@@ -83,3 +83,7 @@ repair-pins,pass_start_repair.rst,f202dac,final,57962,69.4,0.0,10.4,0,0,9980,285
 repair-compact-skew,pass_start_repair.rst,f202dac + late_framing,final,59520,63.5,0.0,10.6,0,0,10032,254.07 x 127.17,"make compact-build on e307fc8 with the ECO stage's skew step (target 22 ps, DC gate sizes taken): register skew at SS 27.8 to 21.0 ps, where make compact-checks had failed clock_tree ss at 27.8 ps"
 repair-record-rau,pass_start_repair.rst,f202dac,whole sign-off,58134,75.9,0.0,8.7,0,0,9987,285.01 x 142.56,"make signoff SIGNOFF_LEVEL=release SIGNOFF_FLAGS=--record THREADS=8 on the working build of e307fc8: SIGNOFF PASS rau (29 passed), 25.20 mW, drop 0.97% / 1.12%, every own check passed; bench again on 0857f80 (14 of 14)"
 repair-record-grade,pass_start_repair.rst,f202dac + late_framing,whole sign-off,61265,23.8,0.0,7.7,0,0,10134,285.01 x 142.56,"make grade-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 0857f80 with the late framing patches of fc6cd7b, at 833 ps: SIGNOFF PASS rau_1200 (30 passed, frozen 4 of 4), 28.15 mW, drop 1.07% / 1.35%, every own check passed"
+repair-compact-slew,pass_start_repair.rst,f202dac + late_framing,final,59822,68.0,0.0,10.4,0,0,10045,254.07 x 127.17,"make compact-views on 143a105: the ECO skew step refuses a leaf size over 60 ps clock slew at SS and passes over a leaf that no size improves; ICGx4DC in place of ICGx2, register skew at SS 27.8 to 21.0 ps, worst register clock slew 51.4 ps at SS; rau and rau_1200 ECO databases byte-equal"
+repair-eco-equiv,pass_start_repair.rst,f202dac + late_framing,final,58181,75.8,0.0,8.3,0,0,9992,285.01 x 142.56,"signoff run signoff/rau_eco.toml --only equiv on the working build of 08885b9: the ECO's synthesis follows the base build (341 of 354 operators as in the base), cone 47 gates; equiv 6 of 6 items in 46 s, where the first record run left u_merge.u_log_scale.stage1_high_product[21] undecided after 26 minutes"
+repair-record2-compact,pass_start_repair.rst,f202dac + late_framing,whole sign-off,59822,68.0,0.0,10.4,0,0,10045,254.07 x 127.17,"make compact-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of f22b5b1: SIGNOFF PASS rau_compact (29 passed), clock slew 34.4 ps at TT, 24.89 mW, drop 1.06% / 0.98%, every own check and the spare cell check passed"
+repair-record2-eco,pass_start_repair.rst,f202dac + late_framing,whole sign-off,58181,75.8,0.0,8.3,0,0,9992,285.01 x 142.56,"make eco-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 58bc7bf: SIGNOFF PASS rau_eco (30 passed, frozen 7 of 7, equiv in 190 s), 49 cells changed, 86 nets rerouted, 25.21 mW, drop 0.97% / 1.12%, every own check, the locked bench and the patched model's self-check passed"

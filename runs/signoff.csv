@@ -34,33 +34,33 @@ rau_1200,wire_length_um,422489
 rau_compact,bench_lanes,16
 rau_compact,bench_masked_step_cycles,256
 rau_compact,bench_step_cycles,16384
-rau_compact,cell_area_um2,10043.3
+rau_compact,cell_area_um2,10044.7
 rau_compact,core_area_um2,32310.1
 rau_compact,die_area_um2,33138.2
 rau_compact,excepted_endpoints,0
 rau_compact,exceptions,3
-rau_compact,hold_slack_ns,0.008355
+rau_compact,hold_slack_ns,0.010398
 rau_compact,period_ns,0.943
-rau_compact,power_mw,24.8864
+rau_compact,power_mw,24.8946
 rau_compact,setup_slack_ns,0.068047
 rau_compact,step_time_ratio,1
 rau_compact,synth_cells,51237
 rau_compact,timed_endpoints,75683
-rau_compact,wire_length_um,440508
+rau_compact,wire_length_um,440520
 rau_eco,bench_lanes,16
 rau_eco,bench_masked_step_cycles,256
 rau_eco,bench_step_cycles,16384
-rau_eco,cell_area_um2,9991.51
+rau_eco,cell_area_um2,9991.56
 rau_eco,core_area_um2,40631.3
 rau_eco,die_area_um2,41559.5
-rau_eco,eco_cells_changed,46
+rau_eco,eco_cells_changed,49
 rau_eco,excepted_endpoints,0
 rau_eco,exceptions,3
-rau_eco,hold_slack_ns,0.008446
+rau_eco,hold_slack_ns,0.008253
 rau_eco,period_ns,0.943
-rau_eco,power_mw,25.2069
-rau_eco,setup_slack_ns,0.075816
+rau_eco,power_mw,25.2077
+rau_eco,setup_slack_ns,0.075781
 rau_eco,step_time_ratio,1
-rau_eco,synth_cells,51237
+rau_eco,synth_cells,50939
 rau_eco,timed_endpoints,75488
-rau_eco,wire_length_um,410141
+rau_eco,wire_length_um,410177
