@@ -141,18 +141,19 @@ run at a time, followed by its own checks (figures in
     SIGNOFF FAIL rau_compact: 28 passed; failed: clocks (slew 65.6 ps at TT, at most 60, u_merge.u_lse_add.sum[10] behind the resized ICGx2)
     SIGNOFF FAIL rau_eco: 29 passed; failed: equiv (1 register undecided); eco-locked-bench failed too
 
-The second, on the views of 143a105 (runs repair-record2-compact and
--eco)::
+The second, on the views of 143a105 (runs repair-record2-compact, -eco,
+-rau and -grade)::
 
     SIGNOFF PASS rau_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS rau_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS rau: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS rau_1200: 30 passed; not applicable: antenna, levels, faults, record
 
 The layouts of ``rau`` and ``rau_1200`` did not change (final DEFs
-7e4436f9aebb and 8c18cb2f0220); their committed views changed in the
-header line only.
+7e4436f9aebb and 8c18cb2f0220), their committed views changed in the
+header line only, and their second runs recorded the same figures.
 
-Every own check passed on ``rau`` and ``rau_1200`` in the first runs
-and on the other two in the second: scan shift, four-state reset,
+In the second runs every own check passed on all four levels: scan shift, four-state reset,
 SLVT share, engine stages and fanout, clock tree, latency, utilization,
 floorplan, views against flat timing and the abutted ring hop at SS and
 FF, on the compact part the spare cell check, and on the ECO level the

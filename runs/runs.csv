@@ -87,3 +87,5 @@ repair-compact-slew,pass_start_repair.rst,f202dac + late_framing,final,59822,68.
 repair-eco-equiv,pass_start_repair.rst,f202dac + late_framing,final,58181,75.8,0.0,8.3,0,0,9992,285.01 x 142.56,"signoff run signoff/rau_eco.toml --only equiv on the working build of 08885b9: the ECO's synthesis follows the base build (341 of 354 operators as in the base), cone 47 gates; equiv 6 of 6 items in 46 s, where the first record run left u_merge.u_log_scale.stage1_high_product[21] undecided after 26 minutes"
 repair-record2-compact,pass_start_repair.rst,f202dac + late_framing,whole sign-off,59822,68.0,0.0,10.4,0,0,10045,254.07 x 127.17,"make compact-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of f22b5b1: SIGNOFF PASS rau_compact (29 passed), clock slew 34.4 ps at TT, 24.89 mW, drop 1.06% / 0.98%, every own check and the spare cell check passed"
 repair-record2-eco,pass_start_repair.rst,f202dac + late_framing,whole sign-off,58181,75.8,0.0,8.3,0,0,9992,285.01 x 142.56,"make eco-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 58bc7bf: SIGNOFF PASS rau_eco (30 passed, frozen 7 of 7, equiv in 190 s), 49 cells changed, 86 nets rerouted, 25.21 mW, drop 0.97% / 1.12%, every own check, the locked bench and the patched model's self-check passed"
+repair-record2-rau,pass_start_repair.rst,f202dac,whole sign-off,58134,75.9,0.0,8.7,0,0,9987,285.01 x 142.56,"make signoff SIGNOFF_LEVEL=release SIGNOFF_FLAGS=--record THREADS=8 on the working build of d8fd1ff, the same final DEF 7e4436f9aebb with the views of 143a105: SIGNOFF PASS rau (29 passed), every figure as in repair-record-rau (runs/signoff.csv unchanged), every own check passed"
+repair-record2-grade,pass_start_repair.rst,f202dac + late_framing,whole sign-off,61265,23.8,0.0,7.7,0,0,10134,285.01 x 142.56,"make grade-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of d8fd1ff, the same final DEF 8c18cb2f0220 with the views of 143a105, at 833 ps: SIGNOFF PASS rau_1200 (30 passed), every figure as in repair-record-grade (runs/signoff.csv unchanged), every own check passed"
