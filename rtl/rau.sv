@@ -49,6 +49,8 @@ module rau
   bank_tag_t [1:0]    bank_tag;
   logic [1:0]         bank_release;
   pass_record_t [1:0] pass_record;
+  short_record_t      short_record;
+  logic               short_release;
   logic [1:0]         pass_release;
   logic               k_write;
   logic               k_write_bank;
@@ -75,6 +77,8 @@ module rau
     .bank_tag(bank_tag),
     .bank_release(bank_release),
     .pass_record(pass_record),
+    .short_record(short_record),
+    .short_release(short_release),
     .pass_release(pass_release),
     .k_write(k_write),
     .k_write_bank(k_write_bank),
@@ -158,6 +162,8 @@ module rau
     .bank_tag(bank_tag),
     .bank_release(bank_release),
     .pass_record(pass_record),
+    .short_record(short_record),
+    .short_release(short_release),
     .pass_release(pass_release),
     .q_loaded(q_loaded),
     .q_release(q_release),

@@ -29,6 +29,8 @@ package rau_pkg;
   parameter int CFG_SPAN_LSB = 80;      // [103:80], 0 stands for 2^24
   parameter int CFG_STEPS_LSB = 104;    // [119:104]
   parameter int CFG_CAUSAL_BIT = 120;
+  parameter int CFG_NUMBER_LSB = 128;   // [143:128], pass number
+  parameter int NUMBER_GAP_MAX = 15;    // pass starts a CONFIG's number may show lost
 
   // FP32 CONSTANTS
   parameter logic [31:0] FP32_NAN = 32'h7FC0_0000;
@@ -68,9 +70,18 @@ package rau_pkg;
     logic              computed;       // some step is not fully masked
     logic [STEP_W-1:0] last_step;      // last computed step
     logic [15:0]       number;         // pass number since reset
-    logic [3:0]        skipped;        // pass starts without a record just before this pass
+    logic [4:0]        skipped;        // pass starts without a result just before this pass
     logic [POS_W-1:0]  query_base;
     logic              causal;
   } pass_record_t;
+
+  // SHORT RECORD
+  // Holds a pass start that opens no pass, behind the pass of record after.
+  typedef struct packed {
+    logic              busy;
+    logic              after;
+    logic [15:0]       number;
+    logic [4:0]        skipped;
+  } short_record_t;
 
 endpackage

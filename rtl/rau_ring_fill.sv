@@ -22,10 +22,13 @@ module rau_ring_fill
   input  logic [STEP_W-1:0]     final_step,
   input  logic                  record_free,
   input  logic                  later_free,     // record after the next one is free
+  input  logic                  last_held,      // record taken last is still held
+  input  logic                  short_busy,
   input  logic                  start_slot,
   input  logic                  slot,
   output logic                  pass_flit,
   output logic                  pass_start,
+  output logic                  short_take,
   output logic                  start_lost,     // a tile start shows that a pass start was lost upstream
   output logic                  pass_fail,
   output logic                  pass_finish,
@@ -74,6 +77,7 @@ module rau_ring_fill
   logic expected;
   logic framing_error;
   logic start_good;
+  logic start_opens;
   logic tile_begin;
   logic tile_open;
   logic tile_end;
@@ -99,12 +103,17 @@ module rau_ring_fill
   assign framing_error = flit_valid && ((in_pass && !expected) || (frame == WAIT_PASS && !is_key_pass));
   assign in_tile = flit_valid && in_pass && expected;
 
-  // A pass start with both records busy comes only after a loss upstream, or
-  // after a usable copy was cleared or replaced once credits were out. It
-  // takes no record, and the next record counts it.
+  // A pass start that opens no pass takes the short record while the pass
+  // before it holds its record, so that the next pass start still finds the
+  // next record. A pass start with no record left comes only after a loss
+  // upstream, after a usable copy was cleared or replaced once credits were
+  // out, or behind two pass starts without tiles. It takes no record, and the
+  // next record counts it.
   assign pass_flit = flit_valid && is_key_pass;
-  assign pass_start = pass_flit && record_free;
-  assign start_good = pass_start && start_valid && !framing_error;
+  assign start_opens = start_valid && !framing_error;
+  assign short_take = pass_flit && !start_opens && !short_busy && last_held;
+  assign pass_start = pass_flit && record_free && !short_take;
+  assign start_good = pass_start && start_opens;
   assign pass_fail = framing_error && in_pass;
 
   // A tile start seen with no pass open means a pass start was lost, and the
@@ -290,10 +299,11 @@ module rau_ring_fill
                  || (in_pass && !free_bank && !writing);
   assign hold_tile = in_pass && ((!free_bank && writing) || (last_tile && !record_free));
 
-  // A pass start that the copy cannot open takes its record in one flit, and
-  // another pass start may follow right behind it. While the other record is
-  // held, one flit past the tile is granted until a usable CONFIG arrives.
-  assign hold_close = !start_valid && !later_free && (!in_pass || last_tile);
+  // With the short record held, a pass start that the copy cannot open takes
+  // the next record in one flit, and another pass start may follow right
+  // behind it. While the other record is held, one flit past the tile is
+  // granted until a usable CONFIG arrives.
+  assign hold_close = short_busy && !start_valid && !later_free && (!in_pass || last_tile);
 
   assign tile_left = 9'd256 - {1'b0, index};
   assign limit_active = hold_all || hold_tile || hold_close;

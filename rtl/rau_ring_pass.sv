@@ -8,11 +8,12 @@ module rau_ring_pass
 
   // CONFIGURATION FLIT FOR THIS INSTANCE
   input  logic               config_write,
-  input  logic [127:0]       config_data,
+  input  logic [143:0]       config_data,
 
   // PASS EVENTS FROM FRAMING
   input  logic               pass_flit,       // first flit of a pass, with or without a record
   input  logic               pass_start,      // first flit of a pass, a record is free
+  input  logic               short_take,      // first flit of a pass that opens none, into the short record
   input  logic               start_lost,      // a pass start was lost upstream
   input  logic               pass_fail,       // framing error in the running pass
   input  logic               pass_finish,     // last flit of the running pass
@@ -22,6 +23,8 @@ module rau_ring_pass
   // SCHEDULER
   output pass_record_t [1:0] pass_record,
   input  logic [1:0]         pass_release,
+  output short_record_t      short_record,
+  input  logic               short_release,
 
   // RUNNING PASS
   output logic               start_valid,     // the copy can start a pass
@@ -34,6 +37,7 @@ module rau_ring_pass
   output logic [STEP_W-1:0]  final_step,
   output logic               record_free,     // the record for the next pass start is free
   output logic               later_free,      // the other record is free
+  output logic               last_held,       // the record taken last is still held
   output logic               start_slot,      // record of the next pass start
   output logic               slot             // record of the running pass
 );
@@ -63,12 +67,15 @@ module rau_ring_pass
   endfunction
 
   // NEXT-PASS COPY
+  logic [15:0]       pass_number;             // number of the next pass start
   logic              copy_valid;
   logic [POS_W-1:0]  copy_query_base;
   logic [POS_W-1:0]  copy_key_base;
   logic [POS_W-1:0]  copy_key_step;
   logic [15:0]       copy_steps;
   logic              copy_causal;
+  logic [15:0]       copy_number;
+  logic [15:0]       copy_gap;                // pass starts lost ahead of the copy's pass
   logic [POS_W:0]    copy_span;
   logic              copy_clk;
 
@@ -96,6 +103,10 @@ module rau_ring_pass
     copy_span <= config_span;
     copy_steps <= config_data[CFG_STEPS_LSB +: 16];
     copy_causal <= config_data[CFG_CAUSAL_BIT];
+    copy_number <= config_data[CFG_NUMBER_LSB +: 16];
+    // The count changes only with a flit that also clears the copy, so the
+    // gap taken here holds while the copy is valid.
+    copy_gap <= config_data[CFG_NUMBER_LSB +: 16] - pass_number;
     // One-step passes are refused, because framing cannot see one lost whole.
     copy_ok <= config_data[CFG_STEPS_LSB +: 16] >= 16'd2
             && config_data[CFG_STEPS_LSB +: 16] <= 16'd16384
@@ -122,7 +133,8 @@ module rau_ring_pass
     end
   end
 
-  assign start_valid = copy_valid && copy_ok;
+  // A number behind the count, or far ahead of it, cannot be placed.
+  assign start_valid = copy_valid && copy_ok && copy_gap <= 16'(NUMBER_GAP_MAX);
   assign start_key_pos = copy_key_base;
   assign start_masked = copy_masked;
   assign start_partial = copy_partial;
@@ -221,12 +233,14 @@ module rau_ring_pass
 
   // PASS RECORDS
   logic        next_slot;
-  logic [15:0] pass_number;
   logic [3:0]  skip_count;
   logic        skip;
+  logic [15:0] start_number;
+  logic [4:0]  start_skipped;
 
   assign record_free = !pass_record[next_slot].busy;
   assign later_free = !pass_record[!next_slot].busy;
+  assign last_held = pass_record[slot].busy;
   assign start_slot = next_slot;
 
   always_ff @(posedge clk) begin
@@ -243,8 +257,11 @@ module rau_ring_pass
   // number, so that the host sees the missed pass as a gap. Its shard is
   // released ahead of the next pass that takes a record. Credits are held
   // while both records are busy, so at most D such starts lie between two
-  // recorded ones.
-  assign skip = (pass_flit && !pass_start) || start_lost;
+  // recorded ones. A pass that opens takes its CONFIG's number, and the
+  // starts lost ahead of it with no trace are counted in the same way.
+  assign skip = (pass_flit && !pass_start && !short_take) || start_lost;
+  assign start_number = start_accepted ? copy_number : pass_number;
+  assign start_skipped = {1'b0, skip_count} + (start_accepted ? copy_gap[4:0] : 5'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -252,15 +269,52 @@ module rau_ring_pass
       skip_count <= '0;
     end else begin
       if (pass_flit || start_lost) begin
-        pass_number <= pass_number + 1'b1;
+        pass_number <= start_number + 1'b1;
       end
-      if (pass_start) begin
+      if (pass_start || short_take) begin
         skip_count <= '0;
       end else if (skip) begin
         skip_count <= skip_count + 1'b1;
       end
     end
   end
+
+  // SHORT RECORD
+  logic        short_busy;
+  logic        short_after;
+  logic [15:0] short_number;
+  logic [3:0]  short_skipped;
+  logic        short_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      short_busy <= 1'b0;
+    end else if (short_take) begin
+      short_busy <= 1'b1;
+    end else if (short_release) begin
+      short_busy <= 1'b0;
+    end
+  end
+
+  rau_clock_gate u_short_gate (
+    .clk(clk),
+    .enable(short_take || reset),
+    .test_enable(scan_en),
+    .gated_clk(short_clk)
+  );
+
+  always_ff @(posedge short_clk) begin
+    short_after <= slot;
+    short_number <= pass_number;
+    short_skipped <= skip_count;
+  end
+
+  assign short_record = '{
+    busy: short_busy,
+    after: short_after,
+    number: short_number,
+    skipped: {1'b0, short_skipped}
+  };
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_record
     logic              starting;
@@ -273,7 +327,7 @@ module rau_ring_pass
     logic              computed;
     logic [STEP_W-1:0] last_step;
     logic [15:0]       number;
-    logic [3:0]        skipped;
+    logic [4:0]        skipped;
     logic [POS_W-1:0]  query_base;
     logic              causal;
     logic              fixed_clk;
@@ -326,8 +380,8 @@ module rau_ring_pass
     );
 
     always_ff @(posedge fixed_clk) begin
-      number <= pass_number;
-      skipped <= skip_count;
+      number <= start_number;
+      skipped <= start_skipped;
       query_base <= copy_query_base;
       causal <= copy_causal;
     end

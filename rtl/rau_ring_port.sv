@@ -22,6 +22,8 @@ module rau_ring_port
   input  logic [1:0]         bank_release,
   output pass_record_t [1:0] pass_record,
   input  logic [1:0]         pass_release,
+  output short_record_t      short_record,
+  input  logic               short_release,
 
   // FILL BANK WRITES
   output logic               k_write,
@@ -278,15 +280,18 @@ module rau_ring_port
   logic              start_lost;
   logic              start_slot;
   logic              slot;
+  logic              last_held;
+  logic              short_take;
 
   rau_ring_pass u_pass (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
     .config_write(config_here),
-    .config_data(ring_input_data[127:0]),
+    .config_data(ring_input_data[143:0]),
     .pass_flit(pass_flit),
     .pass_start(pass_start),
+    .short_take(short_take),
     .start_lost(start_lost),
     .pass_fail(pass_fail),
     .pass_finish(pass_finish),
@@ -294,6 +299,8 @@ module rau_ring_port
     .tile_start(tile_start),
     .pass_record(pass_record),
     .pass_release(pass_release),
+    .short_record(short_record),
+    .short_release(short_release),
     .start_valid(start_valid),
     .start_partial(start_partial),
     .start_masked(start_masked),
@@ -304,6 +311,7 @@ module rau_ring_port
     .final_step(final_step),
     .record_free(record_free),
     .later_free(later_free),
+    .last_held(last_held),
     .start_slot(start_slot),
     .slot(slot)
   );
@@ -326,10 +334,13 @@ module rau_ring_port
     .final_step(final_step),
     .record_free(record_free),
     .later_free(later_free),
+    .last_held(last_held),
+    .short_busy(short_record.busy),
     .start_slot(start_slot),
     .slot(slot),
     .pass_flit(pass_flit),
     .pass_start(pass_start),
+    .short_take(short_take),
     .start_lost(start_lost),
     .pass_fail(pass_fail),
     .pass_finish(pass_finish),

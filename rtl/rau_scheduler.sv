@@ -12,6 +12,8 @@ module rau_scheduler
   output logic [1:0]         bank_release,
   input  pass_record_t [1:0] pass_record,
   output logic [1:0]         pass_release,
+  input  short_record_t      short_record,
+  output logic               short_release,
 
   // HOST PORT
   input  logic               q_loaded,
@@ -90,12 +92,32 @@ module rau_scheduler
   // Pass starts that took no record still use up the shards loaded for them.
   // Those just ahead of the compute pass are released, one per loaded shard,
   // before it reads Q.
-  logic [3:0] skips_released;
+  logic [4:0] skips_released;
   logic       skips_owed;
   logic       skip_release;
+  logic       short_owes;
 
   assign skips_owed = skips_released != pass_record[compute_pass].skipped;
-  assign skip_release = compute_active && skips_owed && q_loaded && !q_release;
+  assign skip_release = compute_active && skips_owed && q_loaded && !q_release && !short_owes;
+
+  // SHORT RECORD SHARDS
+  // A pass start in the short record follows the pass of record after. Once
+  // that pass has left compute, the shards of the pass starts skipped just
+  // ahead of it and its own are released before any later pass reads Q. The
+  // conditions are latched, since the record can be taken again after its
+  // release while the short record still waits.
+  logic       short_compute_seen;
+  logic       short_compute_ok;
+  logic [4:0] short_released;
+  logic       short_shard_done;
+  logic       short_shard_release;
+
+  assign short_compute_ok = short_record.busy
+                         && (short_compute_seen
+                          || !pass_record[short_record.after].busy
+                          || (owned[short_record.after] && compute_over[short_record.after]));
+  assign short_owes = short_compute_ok && !short_shard_done;
+  assign short_shard_release = short_owes && q_loaded && !q_release;
 
   // CANDIDATE BANK
   // The next bank's tag and mask offset are registered one cycle ahead, so a
@@ -155,7 +177,7 @@ module rau_scheduler
 
   assign qk_end = qk_busy && qk_query == 6'd63 && qk_key == 6'd63 && qk_read == LAST_READ;
   assign qk_free = !qk_busy || qk_end;
-  assign first_ready = q_loaded && !q_release && !o_pending[!compute_pass] && !skips_owed;
+  assign first_ready = q_loaded && !q_release && !o_pending[!compute_pass] && !skips_owed && !short_owes;
   assign qk_start = qk_free && candidate_ours && !pass_error[compute_pass] && (!candidate_first || first_ready);
   assign bank_skip = candidate_ours && pass_error[compute_pass];
   assign next_bank_pointer = bank_pointer ^ (qk_start || bank_skip);
@@ -420,7 +442,7 @@ module rau_scheduler
   assign bank_waiting = candidate_ours || (bank_full[bank_pointer] && !bank_release[bank_pointer] && bank_tag[bank_pointer].slot == compute_pass);
   assign last_step_end = qk_end && qk_last_step;
   assign quiet_end_ready = pass_error[compute_pass] || (pass_record[compute_pass].searched && !pass_record[compute_pass].computed);
-  assign quiet_end = compute_active && quiet_end_ready && pass_record[compute_pass].ended && !qk_busy && !bank_waiting && q_loaded && !q_release && !skips_owed;
+  assign quiet_end = compute_active && quiet_end_ready && pass_record[compute_pass].ended && !qk_busy && !bank_waiting && q_loaded && !q_release && !skips_owed && !short_owes;
 
   // STEP COUNT
   logic [STEP_W-1:0] step_count [2];
@@ -443,13 +465,50 @@ module rau_scheduler
     end
   end
 
+  // SHORT RECORD DRAIN
+  // The short record's beats come right after those of the pass it follows.
+  logic short_drain_seen;
+  logic short_due;
+  logic short_drain_go;
+  logic short_draining;
+
+  assign short_due = short_record.busy
+                  && !short_release
+                  && (short_drain_seen || !pass_record[short_record.after].busy || drained[short_record.after]);
+  assign short_drain_go = short_due && short_shard_done && !draining && !drain_start;
+
+  always_ff @(posedge clk) begin
+    if (reset || short_release) begin
+      short_compute_seen <= 1'b0;
+      short_drain_seen <= 1'b0;
+      short_released <= '0;
+      short_shard_done <= 1'b0;
+    end else begin
+      if (short_compute_ok) begin
+        short_compute_seen <= 1'b1;
+      end
+      if (short_due) begin
+        short_drain_seen <= 1'b1;
+      end
+      if (short_shard_release) begin
+        if (short_released == short_record.skipped) begin
+          short_shard_done <= 1'b1;
+        end else begin
+          short_released <= short_released + 1'b1;
+        end
+      end
+    end
+  end
+
   // PASS STATE
   // A pass drains only once it has ended, because a whole tile lost upstream
   // shows only at the pass's end.
   logic       drain_go;
+  logic       record_drain_go;
   logic [1:0] release_ready;
 
-  assign drain_go = !draining && !drain_start && owned[drain_pass] && drain_ready[drain_pass] && pass_record[drain_pass].ended;
+  assign record_drain_go = !draining && !drain_start && owned[drain_pass] && drain_ready[drain_pass] && pass_record[drain_pass].ended && !short_due;
+  assign drain_go = record_drain_go || short_drain_go;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_release_ready
     assign release_ready[slot] = drained[slot] && pass_record[slot].ended && !pass_release[slot];
@@ -465,12 +524,15 @@ module rau_scheduler
       o_pending <= 2'b00;
       drained <= 2'b00;
       draining <= 1'b0;
+      short_draining <= 1'b0;
       q_release <= 1'b0;
       pass_release <= 2'b00;
+      short_release <= 1'b0;
       drain_start <= 1'b0;
       skips_released <= '0;
     end else begin
-      q_release <= last_step_end || quiet_end || skip_release;
+      q_release <= last_step_end || quiet_end || skip_release || short_shard_release;
+      short_release <= drain_done && short_draining;
       if (last_step_end || quiet_end) begin
         skips_released <= '0;
       end else if (skip_release) begin
@@ -498,12 +560,16 @@ module rau_scheduler
 
       if (drain_go) begin
         draining <= 1'b1;
+        short_draining <= short_drain_go;
       end
-      if (drain_read_done) begin
+      if (drain_read_done && !short_draining) begin
         o_pending[drain_pass] <= 1'b0;
       end
       if (drain_done) begin
         draining <= 1'b0;
+        short_draining <= 1'b0;
+      end
+      if (drain_done && !short_draining) begin
         drained[drain_pass] <= 1'b1;
         drain_pass <= !drain_pass;
       end
@@ -522,14 +588,16 @@ module rau_scheduler
   // DRAIN STATUS
   // The status is taken from the pass record when the drain starts, so an
   // error found while the pass waits for its drain is still reported.
-  logic status_clk;
-  logic status_valid;
-  logic status_empty;
-  logic status_framing;
-  logic status_config;
+  logic        status_clk;
+  logic        status_valid;
+  logic        status_empty;
+  logic        status_framing;
+  logic        status_config;
+  logic [15:0] status_number;
 
-  assign status_framing = pass_record[drain_pass].framing_error;
-  assign status_config = pass_record[drain_pass].config_error;
+  assign status_number = short_drain_go ? short_record.number : pass_record[drain_pass].number;
+  assign status_framing = !short_drain_go && pass_record[drain_pass].framing_error;
+  assign status_config = short_drain_go || pass_record[drain_pass].config_error;
   assign status_valid = !status_framing && !status_config;
   assign status_empty = status_valid && !pass_record[drain_pass].computed;
 
@@ -545,7 +613,7 @@ module rau_scheduler
   );
 
   always_ff @(posedge status_clk) begin
-    drain_status <= {pass_record[drain_pass].number, 16'd0, status_steps, 12'd0, status_empty, status_config, status_framing, status_valid};
+    drain_status <= {status_number, 16'd0, status_steps, 12'd0, status_empty, status_config, status_framing, status_valid};
   end
 
 endmodule
