@@ -1,71 +1,71 @@
 diff --git a/rtl/rau.sv b/rtl/rau.sv
-index 045f6ac..5bc65b2 100644
+index bf042a1..814ba01 100644
 --- a/rtl/rau.sv
 +++ b/rtl/rau.sv
-@@ -49,6 +49,8 @@ module rau
-   bank_tag_t [1:0]    bank_tag;
-   logic [1:0]         bank_release;
+@@ -51,6 +51,8 @@ module rau
    pass_record_t [1:0] pass_record;
+   short_record_t      short_record;
+   logic               short_release;
 +  logic               framing_error;
 +  logic               framing_pass;
    logic [1:0]         pass_release;
    logic               k_write;
    logic               k_write_bank;
-@@ -75,6 +77,8 @@ module rau
-     .bank_tag(bank_tag),
-     .bank_release(bank_release),
+@@ -79,6 +81,8 @@ module rau
      .pass_record(pass_record),
+     .short_record(short_record),
+     .short_release(short_release),
 +    .framing_error(framing_error),
 +    .framing_pass(framing_pass),
      .pass_release(pass_release),
      .k_write(k_write),
      .k_write_bank(k_write_bank),
-@@ -158,6 +162,8 @@ module rau
-     .bank_tag(bank_tag),
-     .bank_release(bank_release),
+@@ -164,6 +168,8 @@ module rau
      .pass_record(pass_record),
+     .short_record(short_record),
+     .short_release(short_release),
 +    .framing_error(framing_error),
 +    .framing_pass(framing_pass),
      .pass_release(pass_release),
      .q_loaded(q_loaded),
      .q_release(q_release),
 diff --git a/rtl/rau_ring_fill.sv b/rtl/rau_ring_fill.sv
-index fbcbfeb..b8c913b 100644
+index 564cb0e..6c2ca9a 100644
 --- a/rtl/rau_ring_fill.sv
 +++ b/rtl/rau_ring_fill.sv
-@@ -28,6 +28,7 @@ module rau_ring_fill
-   output logic                  pass_start,
+@@ -31,6 +31,7 @@ module rau_ring_fill
+   output logic                  short_take,
    output logic                  start_lost,     // a tile start shows that a pass start was lost upstream
    output logic                  pass_fail,
 +  output logic                  frame_error,    // any framing error, in a pass or between passes
    output logic                  pass_finish,
    output logic                  copy_clear,
    output logic                  tile_start,
-@@ -106,6 +107,7 @@ module rau_ring_fill
-   assign pass_start = pass_flit && record_free;
-   assign start_good = pass_start && start_valid && !framing_error;
+@@ -115,6 +116,7 @@ module rau_ring_fill
+   assign pass_start = pass_flit && record_free && !short_take;
+   assign start_good = pass_start && start_opens;
    assign pass_fail = framing_error && in_pass;
 +  assign frame_error = framing_error;
  
    // A tile start seen with no pass open means a pass start was lost, and the
    // copy may belong to that lost pass.
 diff --git a/rtl/rau_ring_port.sv b/rtl/rau_ring_port.sv
-index 80df20c..f91656a 100644
+index a4c3538..1fa132e 100644
 --- a/rtl/rau_ring_port.sv
 +++ b/rtl/rau_ring_port.sv
-@@ -21,6 +21,8 @@ module rau_ring_port
-   output bank_tag_t [1:0]    bank_tag,
-   input  logic [1:0]         bank_release,
-   output pass_record_t [1:0] pass_record,
+@@ -24,6 +24,8 @@ module rau_ring_port
+   input  logic [1:0]         pass_release,
+   output short_record_t      short_record,
+   input  logic               short_release,
 +  output logic               framing_error,  // a framing error at the input register
 +  output logic               framing_pass,   // it damaged the running pass
-   input  logic [1:0]         pass_release,
  
    // FILL BANK WRITES
-@@ -278,6 +280,10 @@ module rau_ring_port
-   logic              start_lost;
-   logic              start_slot;
+   output logic               k_write,
+@@ -282,6 +284,10 @@ module rau_ring_port
    logic              slot;
+   logic              last_held;
+   logic              short_take;
 +  logic              frame_error;
 +
 +  assign framing_error = frame_error;
@@ -73,8 +73,8 @@ index 80df20c..f91656a 100644
  
    rau_ring_pass u_pass (
      .clk(clk),
-@@ -332,6 +338,7 @@ module rau_ring_port
-     .pass_start(pass_start),
+@@ -343,6 +349,7 @@ module rau_ring_port
+     .short_take(short_take),
      .start_lost(start_lost),
      .pass_fail(pass_fail),
 +    .frame_error(frame_error),
@@ -82,19 +82,19 @@ index 80df20c..f91656a 100644
      .copy_clear(copy_clear),
      .tile_start(tile_start),
 diff --git a/rtl/rau_scheduler.sv b/rtl/rau_scheduler.sv
-index 75a175a..22ad047 100644
+index e854507..5f85d72 100644
 --- a/rtl/rau_scheduler.sv
 +++ b/rtl/rau_scheduler.sv
-@@ -12,6 +12,8 @@ module rau_scheduler
-   output logic [1:0]         bank_release,
-   input  pass_record_t [1:0] pass_record,
+@@ -14,6 +14,8 @@ module rau_scheduler
    output logic [1:0]         pass_release,
+   input  short_record_t      short_record,
+   output logic               short_release,
 +  input  logic               framing_error,   // at the ring input, in a pass or between passes
 +  input  logic               framing_pass,    // it damaged the running pass
  
    // HOST PORT
    input  logic               q_loaded,
-@@ -544,8 +546,28 @@ module rau_scheduler
+@@ -612,8 +614,28 @@ module rau_scheduler
      .gated_clk(status_clk)
    );
  
@@ -119,8 +119,8 @@ index 75a175a..22ad047 100644
 +  end
 +
    always_ff @(posedge status_clk) begin
--    drain_status <= {pass_record[drain_pass].number, 16'd0, status_steps, 12'd0, status_empty, status_config, status_framing, status_valid};
-+    drain_status <= {pass_record[drain_pass].number, 16'd0, status_steps, 11'd0, late_framing, status_empty, status_config, status_framing, status_valid};
+-    drain_status <= {status_number, 16'd0, status_steps, 12'd0, status_empty, status_config, status_framing, status_valid};
++    drain_status <= {status_number, 16'd0, status_steps, 11'd0, late_framing, status_empty, status_config, status_framing, status_valid};
    end
  
  endmodule
