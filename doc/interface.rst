@@ -131,8 +131,11 @@ beat it holds the last one.
   other pass's beat between them. The drain forms one BF16 element a cycle.
   With ``host_out_ready`` high, beat 1 comes 20 to 27 cycles after the
   status beat (27 when the drain starts right behind the last computed
-  step), the output beats follow every 8 cycles and the log-sum-exp beats
-  three every 15 cycles, so the 529 beats take 4,188 to 4,195 cycles. An
+  step), the output beats follow every 8 cycles, beat 513 comes 2 cycles
+  after beat 512, and the log-sum-exp beats after it are 5 and 8 cycles
+  apart and then 4, 4 and 7 in turn. Beat 528 thus comes 4,187 to 4,194
+  cycles after the status beat, and the 529 beats take 4,188 to 4,195
+  cycles. An
   output beat starts only in a cycle in which the O update is idle, so the
   beats of an empty or invalid pass can wait about a step time while the
   next pass computes a step. The next pass's first computed step waits
