@@ -67,7 +67,8 @@ Positions and masking
 ~~~~~~~~~~~~~~~~~~~~~
 
 The configuration gives ``query_base``, ``key_base``, ``key_step``,
-``span``, ``steps`` and ``causal``. A ``span`` of 0 stands for 2^24.
+``span``, ``steps``, ``causal`` and the pass number. A ``span`` of 0 stands
+for 2^24.
 
 * Query ``q`` has position ``query_base + q`` (25-bit sum, no wrap).
 * ``key_pos(0) = key_base``. ``key_pos(s+1) = key_pos(s) + key_step``,
@@ -118,13 +119,30 @@ A configuration flit carries these fields in its data:
      - ``steps``
    * - ``[120]``
      - ``causal``
+   * - ``[143:128]``
+     - pass number (``CFG_NUMBER_LSB`` = 128)
 
-The other bits are not read; a forwarded flit keeps them.
+Bits ``[127:121]`` and ``[255:144]`` are written as 0 and not read; a
+forwarded flit keeps them.
+
+The pass number is the number that the status beat of a valid pass gives
+at this instance. The host writes it into every configuration flit. For each
+instance it counts every pass start that it sends toward that instance,
+closing passes and pass starts lost on the way included, from 0 at the
+first pass start that reaches the instance after the instance's reset, and
+it loads the Q shards in the same order (shard ``k`` for pass start ``k``).
+A job ends with one closing pass, and the pass start after a closing pass
+is a pass with tiles, so two pass starts without tiles never follow each
+other. The instance checks the number against its own count of pass
+starts, which finds pass starts lost upstream (rules G1 to G3 of
+*ORUST-RAU ring link*).
 
 A configuration is invalid when ``steps`` is less than 2 or more than
-16,384, when ``key_base`` is not below ``span``, or when ``key_step`` is more
-than ``span``. A pass with an invalid configuration is forwarded and reported as
-invalid.
+16,384, when ``key_base`` is not below ``span``, when ``key_step`` is more
+than ``span``, or when its pass number less the instance's count of pass
+starts, modulo 2^16, is more than 15 (the number is below the count or more
+than 15 above it). A pass with an invalid configuration
+is forwarded and reported as invalid.
 
 The first computed step of a pass is the first step whose class is not
 *all*; the last computed step is the last such step. Both are derived from
@@ -418,8 +436,9 @@ Pass sequencing and interlocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Each pass start uses exactly one Q shard, in order, also one that takes
-  no record or that a KEY_TILE shows to be lost upstream (rules A4 and F6
-  of *ORUST-RAU ring link*). ``host_in_ready`` is low while a shard is
+  the short record or no record, and one that a KEY_TILE or a
+  configuration's pass number shows to be lost upstream (rules A3, A4, F6
+  and G3 of *ORUST-RAU ring link*). ``host_in_ready`` is low while a shard is
   held, from the cycle after its 256th beat until the pass that uses it
   releases it, at the cycles that *ORUST-RAU interface*, section Host port,
   gives.
@@ -489,8 +508,8 @@ register is reset synchronously.
   registers see the reset.
 * With ``scan_mode`` high the internal reset comes straight from the
   ``rst_n`` pin, so that capture can control it.
-* A reset clears the pass records, fill banks, Q shard state and results in
-  progress. Flits inside the instance are dropped; the ring link then
+* A reset clears the pass records, the short record, the count of pass
+  starts, fill banks, Q shard state and results in progress. Flits inside the instance are dropped; the ring link then
   resynchronizes with each neighbour as *ORUST-RAU ring link* states before
   the instance sends or grants again.
 * A reset clears the late framing flag, and a report still waiting in it is
