@@ -51,8 +51,9 @@ call KEY, KEY_TILE, KEY_PASS and VALUE the tile flits, and KEY_TILE and
 KEY_PASS the tile starts. Other flits can sit between the flits of a tile.
 The order of all flits other than RESYNC is kept from instance to instance.
 
-A CONFIG flit carries its hop count in ``data[7:0]`` and the fields given in
-*ORUST-RAU specification*, section Positions and masking. A RESYNC flit carries the sender's
+A CONFIG flit carries its hop count in ``data[7:0]``, its pass number in
+``data[143:128]`` and the fields given in *ORUST-RAU specification*,
+section Positions and masking. A RESYNC flit carries the sender's
 credit count in ``data[3:0]``, and ``data[255:4]`` is zero.
 
 Pass-through pipeline
@@ -115,7 +116,8 @@ delays one credit, and the tenth credit covers it.
   waits for credit with D = 10, and finds it starved with D = 9.
 * The receiver grants at most one credit a cycle, so after a held cycle the
   spare credit stays with the receiver until the stream has a gap. A second
-  pass start before any gap costs the sender one cycle. Tiles of one link
+  pass start before any gap costs the sender one cycle, wherever its CONFIG
+  comes within rule G2. Tiles of one link
   are a step of compute apart in operation, so this does not occur there.
 * Tile admission needs D to be less than the 256 flits of a tile (rule A1).
 
@@ -163,22 +165,31 @@ a ready receiver whose ``upstream`` is 0.
 Configuration flits
 -------------------
 
+Each instance keeps a pass count, the number of its next pass start. Every
+KEY_PASS flit (whatever record it takes, if any) and every KEY_TILE flit of
+rule F6 add one to it, and a pass that opens with a gap adds the gap as
+well (rule G3). Reset sets it to 0.
+
 G1. An instance that receives a CONFIG flit with hop count 0 consumes it at the
-input register and writes its fields into the next-pass copy. Every other
-instance forwards it with the count decremented by one.
+input register and writes its fields into the next-pass copy, with its pass
+number and the gap, the number less the pass count modulo 2^16. Every other
+instance forwards it with the hop count decremented by one.
 
 G2. The next-pass copy has a valid bit. It is set by a consumed CONFIG flit and
 cleared by reset, by every KEY_PASS flit (whether or not a record takes it),
 by a framing error (rule F3), and by a KEY_TILE flit that arrives while no
-pass is open.
+pass is open. The pass count changes only at a flit that also clears the
+copy, so the gap of a valid copy stays right.
 
 The last two conditions cover a lost pass start. If flits lost upstream include
 the KEY_PASS of pass N after this instance took pass N's configuration, the
 next KEY_PASS it sees is that of a later pass, and pass N's configuration must
-not be used for it. The configuration of pass N+1 is therefore expected inside
-the last tile of pass N, after its tile start, or between the two passes. A
-CONFIG sent earlier is still taken where pass N is open, but after a loss it
-may be cleared, and pass N+1 is then reported invalid. Where pass N has no
+not be used for it. Its number cannot tell, because the pass count has
+missed pass N's start as well and the gap is 0. The configuration of pass
+N+1 is therefore expected inside the last tile of pass N, after its tile
+start, or between the two passes. A CONFIG sent earlier is still taken
+where pass N is open, but after a loss it may be cleared, and pass N+1 is
+then reported invalid. Where pass N has no
 or an invalid configuration at this instance, no pass is open there (rule
 A3), so the next KEY_TILE of pass N clears the copy and pass N+1 is reported
 invalid (bit 2), with no flit lost. At such an instance the CONFIG for pass
@@ -186,15 +197,34 @@ N+1 must come after pass N's last KEY_TILE or between the passes. The
 instance cannot keep an earlier one, because a CONFIG followed by KEY_TILE
 flits with no pass open is also what a lost pass start looks like.
 
+G3. A gap of 0 to 15 is in range. A gap of 1 to 15 means that many pass
+starts were lost upstream with no trace. A pass that opens with such a gap
+takes the CONFIG's number, the lost pass starts count as pass starts
+without a result (their numbers are left as a gap, and each uses up one
+shard, released before this pass reads Q), and the pass count goes on from
+the CONFIG's number plus one. A gap above 15 (a number below the pass
+count or more than 15 above it) makes the configuration invalid, so the
+pass start opens no pass and is reported invalid under the pass count's
+number (rule A3). Where the pass count has run ahead of the host's
+numbering, it stays ahead, and every later pass start at this instance is
+reported invalid the same way until a reset. This follows only a host error, such
+as a pass sent with more tiles than its steps (rule F6) or a numbering that
+breaks the rule of *ORUST-RAU specification*, section Positions and
+masking, and a wrong pass is never reported valid.
+
 Tile and pass admission
 -----------------------
 
 A tile that is not fully masked is written into the next fill bank as it
-passes, and a fully masked tile takes no bank. The two banks and the two pass
-records are each used in strict alternation. A pass holds its record from its
-KEY_PASS flit until it has ended and its drain has handed its last beat to
-the host port. The drain starts only after the pass has ended, so the record
-is free from the fourth cycle after that hand-over, which comes no earlier
+passes, and a fully masked tile takes no bank. The two banks are used in
+strict alternation, and so are the two pass records by the pass starts that
+take one. Besides them there is one short record for a pass start that
+opens no pass. It holds only a busy bit, the pass number, the count of pass
+starts without a result just before it, and which record's pass it
+follows. A pass holds its record, or the short record, from its KEY_PASS
+flit until it has ended and its drain has handed its last beat to the host
+port. The drain starts only after the pass has ended, so a pass record is
+free from the fourth cycle after that hand-over, which comes no earlier
 than the cycle in which beat 527 shows on ``host_out`` and no later than the
 cycle before beat 528 shows. Below,
 the flits of a tile still to come are 256 minus the position of the tile flit
@@ -208,29 +238,45 @@ A2. During the last tile of a pass, masked or not, if the next record is still
 held, the receiver grants only while ``upstream`` is less than the flits of
 that tile still to come. While no pass is open (after reset, after a pass has
 ended, after a framing error, after a pass start that opened no pass) and the
-next record is held, it grants none. While the next-pass copy cannot open a
-pass (it is not valid or holds an invalid configuration) and the other record
-(the one that the pass start after the next one takes) is held, it grants during the last tile of an open pass only while
-``upstream`` is at most the flits of that tile still to come, and while no
-pass is open only while ``upstream`` is 0. This limit lifts as soon as a
-usable CONFIG arrives or the other record is freed.
+next record is held, it grants none. While the short record is held, the
+next-pass copy cannot open a pass (rule A3) and the other record (the one
+that the pass start after the next one takes) is held, it grants during the
+last tile of an open pass only while ``upstream`` is at most the flits of
+that tile still to come, and while no pass is open only while ``upstream``
+is 0. This limit lifts as soon as a usable CONFIG arrives or the other
+record is freed.
 
-A3. A KEY_PASS flit that finds the next record free takes it and samples the
-next-pass copy into it. If the copy is not valid or holds an invalid
-configuration, the pass is forwarded unwritten and reported invalid with the
-configuration error bit. Such a pass is not open: its tile flits are
-forwarded unchecked up to the next KEY_PASS, and it ends at its KEY_PASS
-flit.
+A3. The next-pass copy can open a pass when it is valid, its configuration is
+valid and its gap is in range (rule G3). A KEY_PASS flit whose copy can open
+a pass takes the next record if that is free and samples the copy into it.
+The pass is open and reports the CONFIG's number. A KEY_PASS flit that opens
+no pass (the copy cannot open one, or the KEY_PASS is itself a framing
+error) takes the short record if the short record is free and the record
+taken last is still held. It then takes no pass record, and the next pass
+start takes the next record as if this one had not come. Otherwise it takes
+the next record if that is free. A pass that opens no pass is forwarded
+unwritten and reported invalid with the configuration error bit, steps 0,
+under the pass count's number. It is not open: its tile flits are forwarded
+unchecked up to the next KEY_PASS, and it ends at its KEY_PASS flit. In the
+short record it drains as a pass in a record does: 529 beats after those of
+the pass before it and ahead of those of the next pass, with a pending late
+framing error in its status beat (bit 4), and its shard used up after the
+pass before it has released Q and before the next pass reads Q. The short
+record is free again once its drain has handed its last beat to the host
+port.
 
-A4. A KEY_PASS flit that finds the next record held is forwarded unwritten and
-takes no record, so the instance gives no result for that pass. It still
-clears the copy (rule G2) and takes a pass number, so the next result's pass
-number skips one and the host can see the missed pass. It also uses up the
-shard loaded for it, which is released once it is loaded and the next pass
-start that takes a record has arrived, before that pass reads Q. Rule A2
-lets this happen only after flits were lost upstream and the pass start came
-early (rule F3), or where a CONFIG with an invalid configuration replaced a
-usable copy within D flits of the pass start, on credits granted before it.
+A4. A KEY_PASS flit that can take no record (the next record is held, and
+the short record cannot take it) is forwarded unwritten, so the instance
+gives no result for that pass. It still clears the copy (rule G2) and takes
+a pass number, so the next result's pass number skips one and the host can
+see the missed pass. It also uses up the shard loaded for it, which is
+released once it is loaded and the next pass start that takes a record (the
+short record included) has arrived, before that pass reads Q. Rule A2 lets
+this happen only after flits were lost upstream, or while the short record
+is held: after two pass starts in a row that open no pass (two closing
+passes in a row), or where a CONFIG with an invalid configuration replaced
+a usable copy within D flits of the pass start, on credits granted before
+it.
 
 A5. In a cycle in which a KEY_PASS flit or a framing error is in the input
 register, the receiver grants no credit. The admission limits of the next
@@ -242,19 +288,21 @@ arrives before a bank and a record are free, and no flit waits inside the
 instance for compute. Masked tiles that follow a tile that took the last bank
 wait for the bank as well, since the rule does not look ahead.
 
-A pass start that opens no pass, such as a closing pass, takes its record in
-one flit. The last limit of rule A2 keeps a second pass start from following
-it while both records are busy, so after a closing pass the next job's CONFIG
-and first KEY_PASS wait at the sender until the record of the job's last pass
-is free. The limit costs throughput while no pass is open and no usable
-CONFIG has arrived. Flits then move one per credit round trip (9 cycles)
-until the CONFIG arrives or the other record is freed. This happens between
-two passes when the CONFIG of the next pass comes only between them, in a
-pass that is not open at this instance, and after a framing error. A CONFIG
-among the last 9 tile flits of the last tile costs the same, because the
-limit has already held the credits for the flits behind it. A full-rate pass
-start therefore keeps one flit a cycle only when this instance's CONFIG comes
-at least 9 tile flits before the end of the previous pass's last tile.
+A pass start that opens no pass, such as a closing pass, takes the short
+record while the pass before it still holds its record, so the next pass
+start finds the next record as the alternation left it, and the next job's
+first pass start does not wait for the drain of the job's last pass. The
+last limit of rule A2 keeps a third pass start from following two that
+open no pass while both records are busy. It applies only while the short
+record is held, and flits then move one per credit round trip (9 cycles)
+until a usable CONFIG arrives or the pass before the short record has
+drained. This happens after a closing pass until this instance's CONFIG for
+the next job arrives, and through a pass that is not open at this instance
+while the pass before it drains. A stream of passes with usable CONFIGs
+never holds the short record. There a pass start whose CONFIG comes
+anywhere in the last tile of the previous pass, after its tile start, or
+between the passes, costs one cycle (rule A5), and a stream with one pass
+start never waits for credit.
 
 Framing
 -------
@@ -291,30 +339,38 @@ position other than 0, or after the last tile of a pass (rule F2), shows
 that the pass start ahead of it was lost upstream, because a lost run holds
 at most one tile start. Besides the framing error, it counts as a pass start
 that takes no record (rule A4): it takes a pass number and uses up a shard.
-A pass sent with more tiles than its configured steps, which is a host
-error, looks the same, so the passes after it run one shard ahead.
+Where no KEY_TILE shows a lost pass start (after a pass that is not open
+at this instance, after this instance's reset, or for a pass start lost
+whole with no tiles behind it), the gap to the number of the next CONFIG
+shows it (rule G3). A pass sent with more tiles than its configured steps,
+which is a host error, looks the same as a lost pass start, so the pass
+count runs one ahead of the host's numbers and every later pass at this
+instance is reported invalid until a reset (rule G3).
 
 A lone reset removes one contiguous run of tile flits from the stream. Rule L6
 makes that run end just before a tile start, and the run is shorter than a
 tile plus 2D+3 flits, because the sender toward the reset instance holds at
 most D credits. The run thus holds at most one tile start, and with two steps
 or more it can never hold a whole pass with tiles. A pass start with no tiles
-behind it, such as a closing pass, can be lost whole, and the passes after it
-then take its number and shard at every instance downstream. Every
-downstream instance then sees a
-tile start inside a tile (F1), a whole tile missing from a pass (F1 or F2,
-since the pass start comes early), or a missing pass start (F6), always
-before the damaged pass can end. The damaged pass drains only after it has
-ended, so it is reported with the framing error bit. A lost pass start still
-takes its pass number and uses up its shard (rule F6), so the passes after it
-keep their own. An instance where the pass ahead of the lost pass start is not
-open (rule A3) cannot see the loss: there the KEY_TILE only clears the copy
-(rule G2), and the next pass takes the lost pass's number and shard. With
-one-step passes a
-whole pass and the CONFIG flit of the next one could be lost together, and the
+behind it, such as a closing pass, can be lost whole. Every downstream
+instance then sees a tile start inside a tile (F1), a whole tile missing
+from a pass (F1 or F2, since the pass start comes early), a missing pass
+start (F6), or a gap to the number of the next CONFIG (G3). A damaged pass
+drains only after it has ended, and the error comes before its end, so it
+is reported with the framing error bit. A lost pass start still takes its
+pass number and uses up its shard (rules F6 and G3), so the passes after it
+keep their own. This holds also where the pass ahead of the lost pass start
+is not open at this instance, after this instance's reset, and for a
+closing pass lost whole, because there the next CONFIG's number shows the
+loss. Where a closing pass is lost together with the CONFIG right behind
+it, the next pass finds no valid copy and is reported invalid under the
+pass count's number, and the CONFIG of the pass after it shows the gap. With one-step passes a whole
+pass and the CONFIG flit of the next one could be lost together, and the
 pass after that would run with a stale configuration and be reported valid.
-Two resets upstream in the same pass can still remove a whole pass, which
-framing cannot see.
+Two resets upstream in the same pass can still remove a whole pass. The
+next CONFIG's number shows that loss, but where that CONFIG is lost too,
+the next pass runs with the lost pass's configuration and is reported
+valid under its number.
 
 Link resynchronization
 ----------------------
@@ -330,9 +386,9 @@ In the rules below r is the first cycle after the sender's reset and q the
 first cycle after the receiver's reset.
 
 L1. Reset sets the credit count, ``credit_east``, ``credit_middle``,
-``ring_in_credit``, the grant history, ``upstream`` and the pass number to 0,
+``ring_in_credit``, the grant history, ``upstream`` and the pass count to 0,
 empties the FIFO and the launch, middle and output registers, clears the
-next-pass copy, the banks and the records, marks the link not ready and turns
+next-pass copy, the banks, the records and the short record, marks the link not ready and turns
 on the drop mode of rule L6.
 
 L2. A receiver whose link is not ready grants no credit and discards every flit
@@ -494,8 +550,9 @@ Counterexamples and bench cases
 -------------------------------
 
 Each finding below changed a rule, and each is a case for the testbench. The
-first was found while choosing the mechanism, the others by the models or by
-comparing the rules with the RTL.
+first was found while choosing the mechanism, the others by the models, by
+comparing the rules with the RTL, or in the review of the pass numbers and
+the short record (*ORUST-RAU design review*, R27 to R32).
 
 .. list-table::
    :header-rows: 1
@@ -529,36 +586,42 @@ comparing the rules with the RTL.
      - Both tiles leave in 512 consecutive cycles, every flit 4 cycles after
        it entered.
    * - early_pass_start_no_record
-     - A4, F3, G2
+     - A3, F3, G2
      - Downstream instance with the previous pass still draining
        (``host_out_ready`` low). Reset the middle instance during the last
        tile of pass N, so that pass N+1's KEY_PASS arrives early.
-     - Pass N reported invalid, pass N+1 forwarded unwritten with no result,
-       no record overwritten, the copy cleared, the pass number of the next
-       result one higher than without the loss, the shard loaded for pass
-       N+1 used up, pass N+2 bit-exact on its own shard.
+     - Pass N reported invalid (bit 1). Pass N+1 opens no pass and takes
+       the short record: it is reported invalid (bit 2, steps 0) under
+       number N+1, after pass N's beats, and uses up the shard loaded for
+       it. No record is overwritten, the copy is cleared, and pass N+2 is
+       reported valid as number N+2, bit-exact on its own shard.
    * - closing_pass_next_job
-     - A2, A4
+     - A2, A3
      - No reset; the next instance always grants. Pass 0 (causal, 2 steps,
        step 0 computed, step 1 masked) takes record 0. Right behind its
        last flit, at one flit a cycle, come a closing pass, the next job's
        CONFIG and first KEY_PASS (pass 2) with its tiles, pass 3 and a
        closing pass, one shard loaded for each pass.
-     - The closing pass takes record 1, and no flit of the next job
-       arrives before pass 0's record is free, so no pass start finds both
-       records busy. Passes 2 and 3 are reported valid under their own
-       numbers and bit-exact on their own shards.
+     - The closing pass takes the short record while pass 0 drains, and
+       pass 2 takes record 1 without waiting for pass 0's record. No pass
+       start finds both records busy. The closing pass is reported invalid
+       (bit 2) as number 1, after pass 0's beats and before pass 2's, and
+       passes 2 and 3 are reported valid as numbers 2 and 3, bit-exact on
+       their own shards.
    * - skipped_start_shard
-     - A4, F1
+     - A3, F1
      - Pass 0 (one computed step) holds record 0 while it computes and
        drains, pass 1 (3 steps, all masked) takes record 1. The previous
        instance is reset alone for 3 cycles while flit 247 of pass 1's
        tile 1 heads its FIFO, so pass 2's CONFIG and KEY_PASS arrive at
        position 247 of that tile. Passes 2 and 3 as pass 0, then a closing
        pass, one shard loaded for each pass.
-     - Pass 1 reported with the framing error bit. Pass 2 finds record 0
-       held and gives no result, its number is a gap, and its shard is used
-       up. Pass 3 reported valid as number 3, bit-exact on its own shard.
+     - Pass 1 reported with the framing error bit. Pass 2's early
+       KEY_PASS opens no pass and takes the short record while record 0
+       and record 1 are held: it is reported invalid (bit 2) as number 2,
+       and its shard is used up in order. Pass 3 takes record 0 once pass
+       0 has drained and is reported valid as number 3, bit-exact on its
+       own shard.
    * - lost_computed_tile
      - F1, F3
      - Pass 0: causal, 112 steps, steps 0 and 1 computed, steps 2 to 111
@@ -588,6 +651,74 @@ comparing the rules with the RTL.
        N+1's CONFIG for this instance.
      - Pass N+1 is reported invalid and never runs with pass N's
        configuration.
+   * - closing_lost_start
+     - G3
+     - The instance downstream of a lone reset of the previous instance,
+       one shard loaded for each pass start (closing passes included), every
+       CONFIG numbered by the host's rule. Pass 0, a closing pass (pass 1),
+       then passes 2 and 3. The reset loses pass 2's KEY_PASS with the
+       start of its first tile.
+     - Pass 3's CONFIG carries 3 against a pass count of 2, so number 2 is
+       a gap and shard 2 is used up. Pass 3 is reported valid as number 3,
+       bit-exact on shard 3.
+   * - closing_lost
+     - G3
+     - As closing_lost_start, with pass 0, a closing pass (pass 1), then
+       pass 2 with its CONFIG behind the closing pass. The reset loses the
+       closing pass's KEY_PASS alone.
+     - Pass 2's CONFIG carries 2 against a pass count of 1, so number 1 is
+       a gap and shard 1 is used up. Pass 2 is reported valid as number 2,
+       bit-exact on shard 2.
+   * - unopened_lost_start
+     - G2, G3
+     - As closing_lost_start, with pass 0, pass 1 with tiles and no or an
+       invalid configuration at this instance, then passes 2 and 3. The
+       reset loses pass 2's KEY_PASS with the start of its first tile.
+     - Pass 1 reported invalid (bit 2) as number 1. Pass 2's KEY_TILE only
+       clears the copy. Pass 3's CONFIG carries 3 against a pass count of
+       2, so number 2 is a gap and shard 2 is used up. Pass 3 is reported
+       valid as number 3, bit-exact on shard 3.
+   * - reset_lost_start
+     - G3, L1
+     - As closing_lost_start, but this instance is first reset alone
+       between passes, and the reset upstream then loses its first pass
+       start after that reset (pass 0) with the start of its first tile.
+       Pass 1 follows.
+     - Pass 1's CONFIG carries 1 against a pass count of 0, so shard 0 is
+       used up. Pass 1 is reported valid as number 1, bit-exact on shard 1.
+   * - number_behind
+     - G3, A3
+     - No reset. From pass 2 on, the CONFIGs carry numbers one behind the
+       host's rule (pass 2 carries 1, pass 3 carries 2), which leaves the
+       pass count one ahead as a pass sent with one tile more than its
+       steps does. Then this instance is reset and the numbering starts
+       again from 0.
+     - Pass 2 and every later pass are reported invalid (bit 2) under the
+       pass count's numbers 2, 3 and on, each using up one shard in order,
+       and none is reported valid. After the reset the next pass is
+       reported valid as number 0.
+   * - late_config_rate
+     - A2, A5
+     - No reset, the next instance always grants. The last tile of a pass
+       followed without a gap by the next pass, sent at one flit a cycle,
+       with this instance's CONFIG among the last 9 flits of the last tile,
+       and again with it between the two passes.
+     - The sender never waits for credit, and every forwarded flit leaves
+       4 cycles after it entered.
+   * - short_record
+     - A2, A3
+     - Pass 0 (one computed step) drains with ``host_out_ready`` low for a
+       while. Once its status beat has been taken, a stray tile flit (a
+       framing error between passes, rule F2), a closing pass (pass 1) and
+       pass 2 with its CONFIG follow at one flit a cycle.
+     - Pass 1 takes the short record and is reported invalid (bit 2, steps
+       0) as number 1, with bit 4 set, in 529 beats after pass 0's and
+       before pass 2's. Its shard is used up after pass 0 has released Q
+       and before pass 2 reads Q, with ``host_in_ready`` high again within
+       the interface's figure for an invalid pass. Pass 2 takes the next
+       pass record while pass 0 still drains and is reported valid as
+       number 2. The sender waits for credit only while the short record is
+       held and pass 2's CONFIG has not arrived.
    * - config_survives_ring_reset
      - C1, L6
      - Reset every instance at once, then send pass 0's CONFIG flits ahead
