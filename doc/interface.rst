@@ -110,18 +110,26 @@ beat it holds the last one.
 
 * **Q load.** A shard is 256 beats; beat ``i`` is Q word ``i`` (query
   ``i / 4``, dimensions ``16 (i mod 4)`` to ``16 (i mod 4) + 15``). The
-  shards are used in order, one by each pass start, also by one that gets
-  no result (rules A4 and F6 of the ring link note).
+  host loads shard ``k`` for pass start ``k``, counted as the pass numbers
+  of the configuration flits are (*ORUST-RAU specification*, section
+  Positions and masking), closing passes included. The shards are used in
+  order, one by each pass start, also by one in the short record, one that
+  gets no result and one found lost upstream (rules A3, A4, F6 and G3 of
+  the ring link note).
 * **Q ready.** ``host_in_ready`` is low in the first cycle after reset ends
   and high from the second while the Q memory is free. It falls in the cycle
   after the 256th beat is taken and is high again:
 
   - from the cycle after the last Q read of the pass that uses the shard,
-  - for an empty or invalid pass, no later than 5 cycles after the latest
-    of its end, its 256th beat and, where a framing error ended it while it
-    computed a step, the end of that step's PV reads,
+  - for an empty or invalid pass, one in the short record included, no
+    later than 5 cycles after the latest of its end, its 256th beat and,
+    where a framing error ended it while it computed a step, the end of
+    that step's PV reads,
   - for a pass start that gets no result, no later than 5 cycles after the
-    later of its 256th beat and the next pass start that takes a record.
+    later of its 256th beat and the next pass start that takes a record,
+    the short record included. A pass start that a configuration flit's
+    number shows to be lost is released the same way, with the pass start
+    of that configuration as the next one.
 
   A beat offered while it is low waits; it is never taken and never
   overwrites the loaded shard.
@@ -187,9 +195,11 @@ waits on ``host_out``. The drain starts only after the pass has ended.
      - 0
    * - ``[63:48]``
      - pass number
-     - pass starts seen since reset, those found lost upstream included,
-       so that a pass that got no result leaves a gap; the first pass after
-       reset is number 0
+     - for a valid pass the number of its configuration flit; for an
+       invalid pass the instance's count of pass starts since reset, those
+       found lost upstream included, which can be lower than the host's
+       number where pass starts were lost just before it; numbers never
+       repeat, and a pass start that got no result leaves a gap
    * - ``[127:64]``
      - none
      - 0
@@ -227,17 +237,54 @@ Where requests meet
    * - a pass start with no configuration flit since the last pass start
        or since reset
      - the pass is forwarded unwritten and reported invalid (status bit 2)
+       under the instance's count of pass starts
+   * - a configuration flit whose pass number is below the instance's
+       count of pass starts, or more than 15 above it
+     - the configuration is invalid: the pass is forwarded unwritten and
+       reported invalid (bit 2) under the count's number; where the count
+       has run ahead of the host's numbering (a host error, such as a pass
+       with more tiles than its steps), every later pass at this instance
+       is reported invalid the same way until a reset, and none is
+       reported valid
+   * - a configuration flit whose pass number is 1 to 15 above the
+       instance's count, which shows pass starts lost upstream that no tile
+       start showed (rule G3 of the ring link note)
+     - the pass takes the configuration's number and is reported as usual;
+       each lost pass start leaves its number as a gap and uses up one
+       shard, released before this pass reads Q
+   * - a pass start that opens no pass while the record of the pass before
+       it is still held
+     - it takes the short record (rule A3 of the ring link note) when that
+       is free: it is reported invalid (bit 2, steps 0) under its own
+       number in 529 beats (status beat, then zeros) after the pass before
+       it and ahead of the next pass, its status beat collects a pending
+       bit 4, and its shard is used up after the pass before it has
+       released Q and before the next pass reads Q; the next pass start
+       takes a pass record as if this one had not come. Where the short
+       record is held already, the pass start takes the next pass record
+       if it is free and ends at once, or no record (row below). While the
+       short record is held, flits move one per credit round trip (9
+       cycles) until a usable configuration flit arrives or the pass before
+       the short record has drained
    * - a Q beat offered while a pass still needs the loaded shard
      - not taken (``host_in_ready`` low) until the shard is released
    * - a tile for a full fill bank
      - cannot happen: credits are withheld at the last free bank, so the
        previous instance stops at the end of the tile
-   * - a pass start when both pass records are busy
+   * - a pass start when both pass records are busy and the short record
+       cannot take it
      - the pass start is forwarded unwritten and gives no result, but takes
        a pass number and uses up its shard (rule A4 of the ring link note);
        credits are withheld so that this happens only after flits were lost
-       upstream, or where an invalid configuration flit replaced a usable
-       one within D flits of the pass start
+       upstream, or while the short record is held, after two pass starts
+       in a row that open no pass or where an invalid configuration flit
+       replaced a usable one within D flits of the pass start
+   * - two closing passes in a row
+     - not allowed: the host ends a job with one closing pass, and the
+       pass start after it is a pass with tiles; at full rate the second
+       closing pass takes the next pass record, if free, and ends at once,
+       and a third pass start within the credit window can find no record
+       and give no result (rule A4), as after a loss
    * - a tile start that shows a pass start lost upstream (rule F6)
      - the lost pass start takes a pass number and uses up its shard; the
        KEY_TILE is also a framing error of the running pass (bit 1), or,
@@ -273,9 +320,10 @@ Where requests meet
      - the report waits for a further pass, and a reset clears it, so the
        host ends every job, before it idles or resets the ring, with a
        *closing pass*: a pass start (a KEY_PASS flit) with no configuration
-       since the last pass start, with a shard loaded; every instance
-       forwards it unwritten and reports it invalid (bit 2), and its status
-       beat collects the pending bit 4
+       since the last pass start, with a shard loaded and a pass number
+       counted; every instance forwards it unwritten and reports it invalid
+       (bit 2), and its status beat collects the pending bit 4; one closing
+       pass ends a job, and the next job begins with a pass with tiles
    * - localizing a damaged link
      - a loss in or right after pass N is localized from bit 1 of every
        instance's beat for pass N together with bit 4 of that beat and of
