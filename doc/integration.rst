@@ -311,12 +311,24 @@ Reset
 instance then drops the flits it holds, and the ring link resynchronizes
 with both neighbours as *ORUST-RAU ring link* states. The instances
 downstream report a pass that lost flits invalid (bit 1). A pass start that
-was lost leaves a gap in their pass numbers and uses up its shard, except
-where the pass ahead of it is not open (*ORUST-RAU ring link*, section
-Framing). An error that falls between passes is reported in bit 4 of a
-later status beat (release 1.2 function). ``rst_n`` needs no synchronization at
-the top. A reset clears a late framing report that has not yet reached a
-status beat, so the top closes the job first (section *Framing reports*).
+was lost leaves a gap in their pass numbers and uses up its shard. A tile
+start or the pass number of the next configuration flit shows the loss,
+also after a closing pass, after a pass that is not open at that
+instance, and after the instance's own reset (*ORUST-RAU ring link*,
+sections Configuration flits and Framing). An error
+that falls between passes is reported in bit 4 of a later status beat
+(release 1.2 function). ``rst_n`` needs no synchronization at the top. A
+reset clears a late framing report that has not yet reached a status beat,
+so the top closes the job first (section *Framing reports*).
+
+The host numbers the pass starts of each instance on its own. After an
+instance's reset it counts again from 0, with the first pass start that
+reaches that instance after the reset, writes that count into each
+configuration flit for the instance, and loads the instance's shards in the
+same order, one for every pass start, closing passes and lost ones
+included. A count that runs ahead of the host's numbers (after a pass sent
+with more tiles than its steps, for example) leaves every later pass of
+that instance invalid until the instance is reset.
 
 Framing reports
 ---------------
@@ -333,12 +345,17 @@ The top must do two things with it:
   closing pass is a pass start with no configuration flit since the last
   pass start, with a shard loaded at every instance. Every instance
   reports it invalid (bit 2), and its status beats collect the reports
-  still pending. Its 529 beats must be drained like those of any pass. The
-  closing pass opens no pass, so rule A2 of the ring link note keeps the
-  next job's first flits at the previous instance until the job's last
-  pass has drained at this one. Send it without waiting for the job's last
-  results: after a whole tile is lost upstream, a pass ends only at the
-  next pass start.
+  still pending. Its 529 beats must be drained like those of any pass. It
+  takes a pass number and a shard like any pass start. Send one closing
+  pass between two jobs, and begin the next job with a pass with tiles.
+  The closing pass opens no pass and takes the short record while the
+  job's last pass drains, so the next job's first pass does not wait for
+  that drain. Until its configuration flit for this instance arrives, or
+  the job's last pass has drained, the flits move one per credit round
+  trip (rule A2 of the ring link note). A second closing pass right
+  behind the first can cost the pass start after it its result. Send the closing pass without waiting for the
+  job's last results: after a whole tile is lost upstream, a pass ends only
+  at the next pass start.
 - Localize a loss in or right after pass N from bit 1 of every instance's
   status beat for pass N together with bit 4 of that beat and of the
   instance's next beat, which is the closing pass's beat for a job's last
