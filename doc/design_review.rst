@@ -464,13 +464,11 @@ error in a pass and bit 4 only errors between passes.
        with tiles.
      - high
      - None in this repair. A pass that is not open has no tile count, so
-       its next KEY_TILE cannot be told from a lost pass start. Telling
-       them apart needs the pass number in the CONFIG flit or a closing
-       pass with tiles, a change of the host protocol. The ring link note
-       (section Framing) and the integration notes state the limit.
-     - A known weakness in the README. The message model with pass
-       numbers counted finds it in a 70-step trace (not committed, since
-       the verifier stops at the first error).
+       its next KEY_TILE cannot be told from a lost pass start. Fixed by
+       R27, the pass number in the CONFIG flit.
+     - As R27. Before that fix the message model with pass numbers
+       counted found it in a 70-step trace (not committed, since the
+       verifier stops at the first error).
    * - R22
      - A lone reset upstream loses only a closing pass's KEY_PASS, which
        has no tiles behind it. No instance downstream sees a loss, and
@@ -478,17 +476,20 @@ error in a pass and bit 4 only errors between passes.
      - high
      - None in this repair, for the reason of R21. The ring link note no
        longer says that a lost run can never hold a whole pass; it says
-       that a pass start without tiles can be lost whole.
-     - A known weakness in the README; the message model with pass
-       numbers counted finds it in an 83-step trace (not committed).
+       that a pass start without tiles can be lost whole. Fixed by R28.
+     - As R28. Before that fix the message model with pass numbers
+       counted found it in an 83-step trace (not committed).
    * - R23
      - A host sends a pass with more tiles than its configured steps. The
        extra tile's KEY_TILE after the pass's last tile counts as a lost
        pass start, so the passes after it run one shard ahead.
      - medium
-     - A host error that the design cannot tell from a lost pass start;
-       rule F6 of the ring link note states the outcome.
-     - The ring link note, rule F6.
+     - A host error that the design cannot tell from a lost pass start.
+       With the pass number in the CONFIG flit the pass count then stays
+       ahead of the host's numbers, and every later pass is reported
+       invalid until a reset, not run on the wrong shard (R30). Rules F6
+       and G3 of the ring link note state the outcome.
+     - Bench run ``starts``, case number_behind (R30).
    * - R24
      - A whole tile of a job's last pass is lost upstream, and the host
        waits for that pass's results before it sends the closing pass.
@@ -507,12 +508,12 @@ error in a pass and bit 4 only errors between passes.
        waits 8 cycles for credit and the full-rate pass start loses its
        gapless stream.
      - medium
-     - The cost cannot be avoided with two records, since a second flit
-       past the tile would let a pass start that opens no pass and the next
-       one through together. Rule A2's paragraph states the condition: a
-       full-rate pass start keeps one flit a cycle when this instance's
-       CONFIG comes at least 9 tile flits before the end of the last tile.
-     - The ring link note, section Tile and pass admission.
+     - With two records alone the cost cannot be avoided, since a second
+       flit past the tile would let a pass start that opens no pass and
+       the next one through together. Fixed by R29: a short record takes
+       the pass start that opens no pass, and the limit applies only while
+       it is held.
+     - As R29.
    * - R26
      - After the repair the late framing flag's status-taken term can no
        longer be true, and a comment in the ring fill still says that a
@@ -522,3 +523,115 @@ error in a pass and bit 4 only errors between passes.
        comment names the one case without a loss.
      - Equivalence of each late framing level's netlist with its patched
        RTL in the sign-off.
+
+Review of the pass numbers and the short record
+-----------------------------------------------
+
+Two faults were left after the pass-start repair: a pass start lost where
+no KEY_TILE can show it gave the next pass its number and shard, reported
+valid, and the credit limit behind a pass start that opens no pass cost a
+credit round trip to every pass start whose CONFIG came late. The change
+writes the host's pass number into every CONFIG flit (``data[143:128]``),
+so that the instance finds such a loss as a gap to its pass count, and adds
+a short record for a pass start that opens no pass, so that the limit
+applies only while that record is held. It was reviewed in the same way,
+by working cases through the new rules of the ring link note (G1 to G3, A2
+to A4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R27
+     - A pass start is lost upstream with the start of its first tile
+       where no KEY_TILE shows the loss: after a closing pass (R21), after
+       a pass that is not open at this instance, or as the first pass
+       start after this instance's reset. The next pass takes the lost
+       pass's number and shard and is reported valid, with wrong data.
+     - high
+     - The CONFIG flit carries the host's pass number, and the instance
+       keeps the gap between it and its pass count with the copy. A gap of
+       1 to 15 leaves the lost numbers as a gap and uses up one shard for
+       each before the pass reads Q (ring link, rule G3).
+     - Bench run ``starts``, cases closing_lost_start, unopened_lost_start
+       and reset_lost_start; the message model (ring link note, section
+       Protocol models).
+   * - R28
+     - A closing pass is lost whole (R22). No instance downstream sees a
+       tile start out of place, and the next pass takes the closing pass's
+       number and shard.
+     - high
+     - As R27: the next pass's CONFIG carries a number one above the pass
+       count, so the closing pass's number is a gap and its shard is used
+       up. Where the CONFIG behind the closing pass is lost with it, the
+       next pass finds no copy and is reported invalid, and the CONFIG
+       after it shows the gap.
+     - Bench run ``starts``, case closing_lost; the message model.
+   * - R29
+     - This instance's CONFIG comes among the last 9 flits of the previous
+       pass's last tile, or between the passes (R25). The last limit of
+       rule A2 held the credits for every pass start whose CONFIG had not
+       arrived, so the pass start waited a credit round trip (9 cycles)
+       where the ring link promises one cycle.
+     - medium
+     - A short record, which holds only a busy bit, the pass number, the
+       skipped count and the record that it follows, takes a pass start
+       that opens no pass while the record taken last is held. The last
+       limit of rule A2 applies only while it is held, so a stream of
+       passes with usable CONFIGs costs one cycle a pass start (rule A5)
+       and a stream with one pass start never waits for credit. The cost
+       stays after a pass start that opened no pass, while the short
+       record is held.
+     - Bench run ``starts``, cases late_config_rate and short_record; the
+       message model.
+   * - R30
+     - The pass count runs ahead of the host's numbers, after a pass sent
+       with more tiles than its steps (R23) or a host numbering that lags.
+       Every later CONFIG's number is then below the count.
+     - medium
+     - A number below the count, or more than 15 above it, makes the
+       configuration invalid. Each such pass is reported invalid (bit 2)
+       under the count's number until the instance is reset, and no wrong
+       pass is reported valid. The integration notes give the host's
+       numbering duty.
+     - Bench run ``starts``, case number_behind.
+   * - R31
+     - Two closing passes in a row at full rate. The first takes the short
+       record and the second the next pass record, which it ends at once,
+       and a third pass start within the credit window finds both records
+       held and gives no result (rule A4).
+     - low
+     - A host duty: one closing pass ends a job, and the next job begins
+       with a pass with tiles. Where it is broken, the third pass start
+       leaves a gap and uses up its shard as after a loss, so no wrong
+       result is reported valid.
+     - Not covered by a test. The specification (section Positions and
+       masking), the interface and the integration notes state the duty.
+   * - R32
+     - A closing pass is lost together with the CONFIG right behind it.
+       The next pass is reported invalid under the pass count's number,
+       which is the lost closing pass's number in the host's count.
+     - low
+     - None needed. An invalid pass reports the count's number, which can
+       be lower than the host's where pass starts were lost just before
+       it. Numbers never repeat, and the next valid pass has its own
+       number and shard. The interface (section Status beat) says which
+       number an invalid pass reports.
+     - No case of its own. Case number_behind checks the count's numbers
+       of invalid passes.
+   * - R33
+     - The host resets one instance in mid-traffic and cannot tell
+       whether a pass start sent around the reset reached it after the
+       reset ended. Numbered as lost when it did arrive, the next CONFIG's
+       number is below the pass count, and the instance is left invalid
+       until its next reset (R30).
+     - medium
+     - The host counts every pass start that may reach the instance after
+       its reset. One that the reset dropped then shows as a gap of one
+       and uses up its shard (rule G3). The integration notes say so.
+     - Bench run ``starts``, case reset_lost_start (the gap side).

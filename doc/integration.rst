@@ -328,7 +328,12 @@ configuration flit for the instance, and loads the instance's shards in the
 same order, one for every pass start, closing passes and lost ones
 included. A count that runs ahead of the host's numbers (after a pass sent
 with more tiles than its steps, for example) leaves every later pass of
-that instance invalid until the instance is reset.
+that instance invalid until the instance is reset. Where the host cannot
+tell whether a pass start sent around the reset reached the instance
+after the reset ended, it counts that pass start. If the reset dropped it,
+the instance finds it as a pass start lost upstream and uses up its shard,
+while a pass start left out of the count would put the instance's count
+ahead.
 
 Framing reports
 ---------------
