@@ -112,10 +112,19 @@ pass record shows an error and releases it at once. It starts a pass's drain
 only once the record shows ``ended``.
 
 The ring port counts the pass starts that took no record and those that a
-KEY_TILE showed to be lost (rules A4 and F6 of *ORUST-RAU ring link*), and
-writes the count into the ``skipped`` field of the next record that it
-fills. Before that pass reads Q or ends quietly, the scheduler pulses
-``q_release`` once for each of them, each time a shard is loaded.
+KEY_TILE showed to be lost (rules A4 and F6 of *ORUST-RAU ring link*), adds
+the gap of the CONFIG that opens the pass (rule G3), and writes the sum
+into the 5-bit ``skipped`` field of the next record that it fills, the
+short record included. Each part is at most 15. Before that pass reads Q
+or ends quietly, the scheduler pulses ``q_release`` once for each of them,
+each time a shard is loaded.
+
+The short record takes a pass start that opens no pass while the record
+taken last is still held (rule A3). It holds only a busy bit, the pass
+number, the ``skipped`` count and which pass record it follows. The
+scheduler drains it after that record's pass and before the next record's
+pass, as an invalid pass with no computed step, and its ``q_release``
+comes after that of the pass it follows.
 
 In release 1.2 the scheduler sets its late framing flag on
 ``framing_error`` unless ``framing_pass`` marks record ``framing_slot``
