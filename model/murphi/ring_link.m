@@ -2,6 +2,7 @@
 
 const
   DEEP: 0;                -- 1: three credits between the instances, one reset of the second
+  TWICE: 0;               -- 1: two lone resets, no closing pass, framing and numbers not judged
   DEPTH: 1;               -- input FIFO entries, credits on the source and sink links
   INNER_DEPTH: 1 + 2 * DEEP;  -- the same between the two instances
   TILE: 2 + 2 * DEEP;     -- flits per tile, more than INNER_DEPTH
@@ -11,10 +12,13 @@ const
   STREAM: PASS_FLITS + 2; -- source flits per pass, two CONFIG included
   CONFIG_AT: (STEPS - 1) * TILE;
   QUEUE: INNER_DEPTH + 1; -- flits in flight on one link, one RESYNC included
-  RESETS: 2 - DEEP;       -- lone resets in one run; framing is judged up to the first
+  RESETS: 1 + TWICE;      -- lone resets in one run
   RESET_SET: 3 - DEEP;    -- which instances may reset: 1, 2 or 3 for both
+  NUMBERS: 8 - 6 * TWICE; -- pass numbers are kept modulo 8, parity only with two resets
+  GAP_LIMIT: 3;           -- largest gap that a CONFIG's number may show
   BROKEN: 0;              -- 1: a receiver grants before its RESYNC arrives
   BROKEN_CLOSE: 0;        -- 1: no hold for a pass start that opens no pass
+  BROKEN_NUMBER: 0;       -- 1: the CONFIG's number is ignored
 
 type
   node_t: 0..2;           -- 0 source, 1 and 2 instances
@@ -26,13 +30,15 @@ type
   tile_t: 0..STEPS - 1;
   index_t: 0..TILE - 1;
   banks_t: 0..2;
+  number_t: 0..NUMBERS - 1;
+  skipped_t: 0..31;
   kind_t: enum { KEY_PASS, KEY_TILE, KEY, VALUE, CONFIG, RESYNC };
   frame_t: enum { SEEK, WAIT_PASS, IN_PASS, FAULTED };
 
   flit_t: record
     kind: kind_t;
     seq: seq_t;           -- position in its pass, tile flits only
-    pass: 0..1;           -- pass parity; for CONFIG the pass it configures
+    pass: number_t;       -- pass start number; for CONFIG the pass it configures
     hop: 0..1;            -- CONFIG hop count
     snapshot: count_t;    -- RESYNC: sender credits and pulses in flight
     later: count_t;       -- RESYNC: pulses granted after the snapshot
@@ -71,22 +77,29 @@ var
   frame: array [instance_t] of frame_t;
   tile: array [instance_t] of tile_t;
   index: array [instance_t] of index_t;
-  pass_tag: array [instance_t] of 0..1;
+  pass_tag: array [instance_t] of number_t;
+  pass_number: array [instance_t] of number_t;   -- number the open pass reports
+  pass_shard: array [instance_t] of number_t;    -- shard the open pass reads
   corrupt: array [instance_t] of boolean;
   filling: array [instance_t] of boolean;
   banks_full: array [instance_t] of banks_t;
   current: array [instance_t] of boolean;
   draining: array [instance_t] of banks_t;
   copy_valid: array [instance_t] of boolean;
-  copy_pass: array [instance_t] of 0..1;
+  copy_pass: array [instance_t] of number_t;
+  count: array [instance_t] of number_t;         -- number of the next pass start
+  skipped: array [instance_t] of skipped_t;      -- pass starts without a result since the last record
+  shard: array [instance_t] of number_t;         -- next shard to use up
+  short_held: array [instance_t] of boolean;
+  short_after: array [instance_t] of banks_t;    -- records that drain ahead of the short record
 
   -- SOURCE AND SINK
   source_position: 0..STREAM;
-  source_pass: 0..1;
+  source_parity: 0..1;                           -- parity of the source's pass number
   source_closing: boolean;                       -- this pass ends with a closing pass
   expect_valid: boolean;
   expect_seq: seq_t;
-  expect_pass: 0..1;
+  expect_pass: number_t;
   ever_dropped: boolean;
   resets_left: 0..RESETS;
 
@@ -124,7 +137,8 @@ end;
 -- A pass carries the next pass's two CONFIG flits inside its last tile,
 -- right after that tile's first flit. A pass that ends with a closing pass
 -- (a KEY_PASS with no configuration and no tiles) has them behind the
--- closing pass instead, and the closing pass takes the other pass parity.
+-- closing pass instead. The source's own pass is number 0, the closing pass
+-- number 1 and the pass after it number 2.
 function source_flit(): flit_t;
 var
   f: flit_t;
@@ -135,24 +149,24 @@ begin
     if source_position < PASS_FLITS then
       f.kind := expected_kind(source_position / TILE, source_position % TILE);
       f.seq := source_position;
-      f.pass := source_pass;
+      f.pass := 0;
       f.gap := false;
     elsif source_position = PASS_FLITS then
       f.kind := KEY_PASS;
       f.seq := CLOSING;
-      f.pass := 1 - source_pass;
+      f.pass := 1;
       f.gap := false;
     else
       f.kind := CONFIG;
       f.hop := source_position - PASS_FLITS - 1;
-      f.pass := source_pass;
+      f.pass := 2 % NUMBERS;
     endif;
     return f;
   endif;
   if source_position = CONFIG_AT + 1 | source_position = CONFIG_AT + 2 then
     f.kind := CONFIG;
     f.hop := source_position - CONFIG_AT - 1;
-    f.pass := 1 - source_pass;
+    f.pass := 1;
     return f;
   endif;
   if source_position <= CONFIG_AT then
@@ -162,9 +176,20 @@ begin
   endif;
   f.kind := expected_kind(q / TILE, q % TILE);
   f.seq := q;
-  f.pass := source_pass;
+  f.pass := 0;
   f.gap := false;
   return f;
+end;
+
+-- Number of the next pass start that the source sends.
+function source_next_start(): number_t;
+begin
+  if source_closing then
+    if source_position <= PASS_FLITS then return 1; endif;
+    return 2 % NUMBERS;
+  endif;
+  if source_position = 0 then return 0; endif;
+  return 1;
 end;
 
 function flits_in_flight(n: node_t): slot_t;
@@ -233,7 +258,88 @@ begin
   return fifo[r].length;
 end;
 
+-- PASS NUMBERS
+
+-- Numbers are held relative to the source's pass, which stays 0. When the
+-- source begins a new pass every stored number moves down by the same step,
+-- so states that differ only by an offset are one state.
+procedure shift(var a: number_t; k: 1..2);
+begin
+  if !isundefined(a) then a := (a + NUMBERS - k) % NUMBERS; endif;
+end;
+
+procedure renumber(k: 1..2);
+begin
+  for n: node_t do
+    for i: 0..QUEUE - 1 do
+      shift(link[n].entry[i].pass, k);
+    endfor;
+  endfor;
+  for r: instance_t do
+    for i: 0..INNER_DEPTH - 1 do
+      shift(fifo[r].entry[i].pass, k);
+    endfor;
+    shift(count[r], k);
+    shift(shard[r], k);
+    shift(copy_pass[r], k);
+    shift(pass_tag[r], k);
+    shift(pass_number[r], k);
+    shift(pass_shard[r], k);
+  endfor;
+  shift(expect_pass, k);
+end;
+
+-- The host numbers pass starts from the first one that reaches an instance
+-- after its reset. Every pass start still upstream at the reset counts, lost
+-- ones included.
+function first_start_upstream(n: instance_t): number_t;
+begin
+  for i: 0..QUEUE - 1 do
+    if i < link[n - 1].length then
+      if link[n - 1].entry[i].kind = KEY_PASS then return link[n - 1].entry[i].pass; endif;
+    endif;
+  endfor;
+  if n = 2 then
+    for i: 0..INNER_DEPTH - 1 do
+      if i < fifo[1].length then
+        if fifo[1].entry[i].kind = KEY_PASS then return fifo[1].entry[i].pass; endif;
+      endif;
+    endfor;
+    for i: 0..QUEUE - 1 do
+      if i < link[0].length then
+        if link[0].entry[i].kind = KEY_PASS then return link[0].entry[i].pass; endif;
+      endif;
+    endfor;
+  endif;
+  return source_next_start();
+end;
+
+-- The run with two resets judges no framing, pass number or shard, since
+-- two resets can remove a whole pass. It keeps no counts (a valid copy opens
+-- its pass whatever its number), and the values that only these checks read
+-- stay undefined, to keep the state count down. Up to its second reset it
+-- follows the run with one reset, where no CONFIG's number falls outside
+-- the gap limit.
+function judged(): boolean;
+begin
+  return TWICE = 0;
+end;
+
+function is_odd_pass(a: number_t): boolean;
+begin
+  return (a + source_parity) % 2 = 1;
+end;
+
 -- ADMISSION
+
+-- In the deep size the first instance never resets and its source link has
+-- one credit, where no admission limit holds a flit back that the rules'
+-- free timing would not. It forwards only, which leaves the second
+-- instance every arrival order and keeps its own state constant.
+function forwards_only(r: instance_t): boolean;
+begin
+  return DEEP = 1 & r = 1;
+end;
 
 function free_records(n: instance_t): banks_t;
 begin
@@ -244,11 +350,23 @@ begin
   endif;
 end;
 
+function copy_gap(n: instance_t): number_t;
+begin
+  return (copy_pass[n] + NUMBERS - count[n]) % NUMBERS;
+end;
+
+function copy_opens(n: instance_t): boolean;
+begin
+  if !copy_valid[n] then return false; endif;
+  return BROKEN_NUMBER = 1 | !judged() | copy_gap(n) <= GAP_LIMIT;
+end;
+
 -- The next flit of the tile being filled needs no new bank or record, so
 -- credits are held back only beyond the flits of that tile still to come.
--- A pass start that the copy cannot open takes a record and ends at once.
--- While the other record is held, one flit past the last tile, or one flit
--- at a time outside a pass, keeps a second pass start from following it.
+-- A pass start that the copy cannot open takes the short record, or a pass
+-- record that it ends at once. While the short record is held and the other
+-- record too, one flit past the last tile, or one flit at a time outside a
+-- pass, keeps a second pass start from following it.
 function withholding(n: instance_t): boolean;
 var
   free_banks: banks_t;
@@ -256,7 +374,7 @@ var
   close_hold: boolean;
 begin
   free_banks := 2 - banks_full[n] - (filling[n] ? 1 : 0);
-  close_hold := BROKEN_CLOSE = 0 & !copy_valid[n] & free_records(n) < 2;
+  close_hold := BROKEN_CLOSE = 0 & short_held[n] & !copy_opens(n) & free_records(n) < 2;
   if frame[n] != IN_PASS then
     return free_banks = 0 | free_records(n) = 0 | close_hold & upstream[n] >= 1;
   endif;
@@ -286,35 +404,84 @@ begin
   draining[n] := draining[n] + 1;
 end;
 
+-- A pass start that takes no record uses up its shard with the next record.
+procedure skip_start(n: instance_t);
+begin
+  if judged() then
+    count[n] := (count[n] + 1) % NUMBERS;
+    skipped[n] := skipped[n] + 1;
+  endif;
+end;
+
+procedure take_record(n: instance_t);
+begin
+  if judged() then
+    count[n] := (count[n] + 1) % NUMBERS;
+    shard[n] := (shard[n] + skipped[n] + 1) % NUMBERS;
+    skipped[n] := 0;
+  endif;
+end;
+
 -- A pass start that arrives early, after flits were lost upstream, can find
 -- both records held. That pass is forwarded unwritten and reported missed.
 procedure start_pass(n: instance_t; f: flit_t; masked: boolean);
+var
+  opens: boolean;
+  gap: number_t;
 begin
-  if free_records(n) = 0 then
-    assert ever_dropped "pass start with no free pass record";
-    copy_valid[n] := false;
-    undefine copy_pass[n];
-    frame[n] := FAULTED;
-  elsif copy_valid[n] then
-    assert copy_pass[n] = f.pass | resets_left + 1 < RESETS "pass started with a stale configuration";
-    copy_valid[n] := false;
-    undefine copy_pass[n];
+  opens := copy_opens(n);
+  gap := 0;
+  if judged() & copy_valid[n] & BROKEN_NUMBER = 0 then
+    assert copy_gap(n) <= GAP_LIMIT "CONFIG number outside the gap limit";
+    gap := copy_gap(n);
+  endif;
+
+  -- pass starts lost with no trace
+  if judged() then
+    count[n] := (count[n] + gap) % NUMBERS;
+    skipped[n] := skipped[n] + gap;
+  endif;
+
+  if opens & free_records(n) > 0 then
+    assert !judged() | copy_pass[n] = f.pass "pass started with a stale configuration";
+    if judged() then
+      pass_number[n] := count[n];
+      pass_shard[n] := (shard[n] + skipped[n]) % NUMBERS;
+    endif;
+    take_record(n);
     current[n] := true;
     frame[n] := IN_PASS;
     tile[n] := 0;
     index[n] := 1;
     pass_tag[n] := f.pass;
-    corrupt[n] := (f.seq != 0);
+    if judged() then corrupt[n] := (f.seq != 0); endif;
     begin_tile(n, masked);
-  else
+  elsif !opens & !short_held[n] & draining[n] > 0 then
+    take_record(n);
+    short_held[n] := true;
+    short_after[n] := draining[n];
+    frame[n] := FAULTED;
+  elsif !opens & free_records(n) > 0 then
+    take_record(n);
     draining[n] := draining[n] + 1;
     frame[n] := FAULTED;
+  else
+    assert ever_dropped "pass start with no free pass record";
+    skip_start(n);
+    frame[n] := FAULTED;
   endif;
+  copy_valid[n] := false;
+  undefine copy_pass[n];
 end;
 
+-- A KEY_TILE in the last tile of an open pass at a position other than 0,
+-- or after the last tile, stands for a pass start lost upstream.
 procedure framing_error(n: instance_t; f: flit_t; masked: boolean);
 begin
   assert ever_dropped "framing error without a drop";
+  if f.kind = KEY_TILE & (frame[n] = WAIT_PASS | frame[n] = IN_PASS & tile[n] = STEPS - 1) then
+    skip_start(n);
+  endif;
   if frame[n] = IN_PASS then end_pass(n); endif;
   copy_valid[n] := false;
   undefine copy_pass[n];
@@ -343,7 +510,7 @@ begin
       framing_error(n, f, masked);
     else
       if index[n] = 0 then begin_tile(n, masked); endif;
-      if f.pass != pass_tag[n] | f.seq != tile[n] * TILE + index[n] then
+      if judged() & (f.pass != pass_tag[n] | f.seq != tile[n] * TILE + index[n]) then
         corrupt[n] := true;
       endif;
       if index[n] = TILE - 1 then
@@ -353,13 +520,19 @@ begin
         endif;
         index[n] := 0;
         if tile[n] = STEPS - 1 then
-          assert !corrupt[n] | resets_left + 1 < RESETS "damaged pass completed as valid";
+          if judged() then
+            assert !corrupt[n] "damaged pass completed as valid";
+            assert pass_shard[n] = pass_tag[n] "valid pass on another pass's shard";
+            assert pass_number[n] = pass_tag[n] "valid pass under another pass's number";
+          endif;
           end_pass(n);
           frame[n] := WAIT_PASS;
           undefine tile[n];
           undefine index[n];
           undefine pass_tag[n];
           undefine corrupt[n];
+          undefine pass_number[n];
+          undefine pass_shard[n];
         else
           tile[n] := tile[n] + 1;
         endif;
@@ -373,6 +546,8 @@ begin
     undefine index[n];
     undefine pass_tag[n];
     undefine corrupt[n];
+    undefine pass_number[n];
+    undefine pass_shard[n];
   endif;
 end;
 
@@ -389,7 +564,7 @@ begin
     expect_valid := true;
     if f.seq = CLOSING | f.seq = PASS_FLITS - 1 then
       expect_seq := 0;
-      expect_pass := 1 - f.pass;
+      expect_pass := (f.pass + 1) % NUMBERS;
     else
       expect_seq := f.seq + 1;
       expect_pass := f.pass;
@@ -400,11 +575,12 @@ end;
 -- SOURCE
 
 -- At the place of the first CONFIG flit the source may instead go on with
--- the last tile and close the pass with a closing pass.
+-- the last tile and close the pass with a closing pass. The run with two
+-- resets sends no closing passes, to stay within the time limit.
 ruleset close: boolean do
   rule "source launches"
     credits[0] > 0 & link[0].length < queue_size(0)
-    & (close -> !source_closing & source_position = CONFIG_AT + 1)
+    & (close -> TWICE = 0 & !source_closing & source_position = CONFIG_AT + 1)
   ==>
   begin
     if close then source_closing := true; endif;
@@ -413,9 +589,11 @@ ruleset close: boolean do
     if source_closing & source_position = STREAM then
       source_position := 0;
       source_closing := false;
+      renumber(2);
     elsif !source_closing & source_position = STREAM - 1 then
       source_position := 0;
-      source_pass := 1 - source_pass;
+      source_parity := 1 - source_parity;
+      renumber(1);
     else
       source_position := source_position + 1;
     endif;
@@ -497,7 +675,8 @@ end;
 
 ruleset r: instance_t do
   rule "instance grants credit"
-    !in_reset[r] & ready[r] & fifo[r].length + upstream[r] < depth(r - 1) & !withholding(r)
+    !in_reset[r] & ready[r] & fifo[r].length + upstream[r] < depth(r - 1)
+    & (forwards_only(r) | !withholding(r))
   ==>
   begin
     grant(r);
@@ -527,8 +706,8 @@ ruleset r: receiver_t do
   begin
     f := link[r - 1].entry[0];
     pop_link(r - 1);
-    masked := r = 1 & f.kind = KEY_PASS & f.pass = 1
-              | r = 1 & frame[1] = IN_PASS & f.kind = KEY_TILE & pass_tag[1] = 1;
+    masked := r = 1 & f.kind = KEY_PASS & is_odd_pass(f.pass)
+              | r = 1 & frame[1] = IN_PASS & f.kind = KEY_TILE & is_odd_pass(pass_tag[1]);
 
     if in_reset[r % 3] then
       if f.kind != RESYNC then
@@ -570,14 +749,16 @@ ruleset r: receiver_t do
         if f.kind = KEY_PASS | f.kind = KEY_TILE then dropping[r] := false; endif;
         if f.kind = CONFIG then
           if f.hop = 0 then
-            copy_valid[r] := true;
-            copy_pass[r] := f.pass;
+            if !forwards_only(r) then
+              copy_valid[r] := true;
+              if judged() then copy_pass[r] := f.pass; endif;
+            endif;
           else
             f.hop := f.hop - 1;
             push_fifo(r, f);
           endif;
         else
-          frame_flit(r, f, masked);
+          if !forwards_only(r) then frame_flit(r, f, masked); endif;
           if gap_pending[r] then
             f.gap := true;
             gap_pending[r] := false;
@@ -616,10 +797,19 @@ ruleset n: instance_t do
   end;
 
   rule "pass record released"
-    draining[n] > 0
+    draining[n] > 0 & !(short_held[n] & short_after[n] = 0)
   ==>
   begin
     draining[n] := draining[n] - 1;
+    if short_held[n] then short_after[n] := short_after[n] - 1; endif;
+  end;
+
+  rule "short record released"
+    short_held[n] & short_after[n] = 0
+  ==>
+  begin
+    short_held[n] := false;
+    undefine short_after[n];
   end;
 end;
 
@@ -665,12 +855,21 @@ ruleset n: instance_t; kept: 0..1 do
     undefine index[n];
     undefine pass_tag[n];
     undefine corrupt[n];
+    undefine pass_number[n];
+    undefine pass_shard[n];
     filling[n] := false;
     banks_full[n] := 0;
     current[n] := false;
     draining[n] := 0;
+    short_held[n] := false;
+    undefine short_after[n];
     copy_valid[n] := false;
     undefine copy_pass[n];
+    if judged() then
+      count[n] := first_start_upstream(n);
+      shard[n] := count[n];
+      skipped[n] := 0;
+    endif;
   end;
 
   rule "instance reset released"
@@ -710,15 +909,28 @@ begin
     undefine index[n];
     undefine pass_tag[n];
     undefine corrupt[n];
+    undefine pass_number[n];
+    undefine pass_shard[n];
     filling[n] := false;
     banks_full[n] := 0;
     current[n] := false;
     draining[n] := 0;
+    short_held[n] := false;
+    undefine short_after[n];
     copy_valid[n] := false;
     undefine copy_pass[n];
+    if judged() & !forwards_only(n) then
+      count[n] := 1;
+      shard[n] := 1;
+      skipped[n] := 0;
+    else
+      undefine count[n];
+      undefine shard[n];
+      undefine skipped[n];
+    endif;
   endfor;
   source_position := CONFIG_AT + 1;
-  source_pass := 1;
+  source_parity := 1;
   source_closing := false;
   expect_valid := false;
   undefine expect_seq;
