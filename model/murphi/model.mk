@@ -50,11 +50,14 @@ endef
 
 model:
 	$(call model_run,ring_link,$(MODEL_DIR)/ring_link.m)
+	$(call model_variant,ring_link,ring_link_twice,TWICE)
+	$(call model_run,ring_link_twice,$(MODEL_BUILD)/ring_link_twice.m)
 	$(call model_variant,ring_link,ring_link_deep,DEEP)
 	$(call model_run,ring_link_deep,$(MODEL_BUILD)/ring_link_deep.m)
 	$(call model_run,ring_port,$(MODEL_DIR)/ring_port.m)
 
 model-broken:
 	$(call model_broken,ring_link,ring_link_broken,BROKEN,credit pulse beyond depth)
+	$(call model_broken,ring_link,ring_link_number_broken,BROKEN_NUMBER,valid pass on another pass's shard)
 	$(call model_broken,ring_link,ring_link_deep_broken,DEEP BROKEN_CLOSE,pass start with no free pass record)
 	$(call model_broken,ring_port,ring_port_broken,BROKEN,RESYNC changed a consistent credit count)
