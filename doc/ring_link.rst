@@ -392,12 +392,14 @@ Protocol models
 ---------------
 
 Two Murphi models check these rules. ``make model`` builds and runs them under
-``build/model/`` with four threads, the message model at two sizes. It installs
-nothing, stops if rumur is not found, and fails on any error, on a time-out
-after 300 s, or on a log without the verifier's clean status. ``make
-model-broken`` runs each model with one rule broken on purpose, the message
-model once at each size, and fails unless the verifier reports the error that
-the broken rule should cause.
+``build/model/`` with four threads, the message model at three sizes. It
+installs nothing, stops if rumur is not found, and fails on any error, on a
+time-out after 300 s, or on a log without the verifier's clean status. ``make
+model-broken`` runs the models with one rule broken on purpose and fails
+unless the verifier reports the error that the broken rule should cause.
+
+Message model
+~~~~~~~~~~~~~
 
 The message model (``model/murphi/ring_link.m``) has a source, two instances
 and a sink. A message that a state does not expect is an error. It checks:
@@ -408,6 +410,10 @@ and a sink. A message that a state does not expect is an error. It checks:
 * order, with no loss or repetition except flits dropped after a reset;
 * a damaged pass is never completed as valid, and a pass never starts with a
   stale configuration;
+* no pass is completed as valid under another pass's number or on another
+  pass's shard;
+* no CONFIG's number is below the count or more than the gap limit above it,
+  since the host follows the numbering rule and only lone resets lose flits;
 * no tile arrives without a free bank, and no pass start arrives without a free
   record unless flits were lost, closing passes and the pass start right
   behind one included;
@@ -416,42 +422,85 @@ and a sink. A message that a state does not expect is an error. It checks:
 
 Passes have two tiles. The source may end any pass with a closing pass, a
 KEY_PASS with no configuration and no tiles, and then sends the next pass's
-CONFIG flits right behind it. Otherwise the two CONFIG flits of the next pass
-sit inside the last tile, after its first flit. A pass start that the copy
-cannot open takes its record and ends at once. The instances hold credits as
-the ring port does while the copy cannot open a pass and the other record is
-held: one flit past the last tile of a pass, and one flit at a time while no
-pass is open. CONFIG flits pass the drop mode of rule L6.
+CONFIG flits right behind it. It never sends two closing passes in a row.
+Otherwise the two CONFIG flits of the next pass sit inside the last tile, after
+its first flit. CONFIG flits pass the drop mode of rule L6.
 
-=================  ==================  ==========  =====  ============================
-Size               D, source and sink  D, between  Tile   Lone resets
-=================  ==================  ==========  =====  ============================
-ring_link          1                   1           2      either instance, at most two
-ring_link, deep    1                   3           4      the second instance, one
-=================  ==================  ==========  =====  ============================
+The source numbers its pass starts, closing passes included, and each CONFIG
+carries the number of the pass that it configures. After a reset of an
+instance the numbering for it starts at the first pass start that was still
+upstream of it when the reset began, so pass starts lost in or behind the
+reset are numbered too. Each instance counts pass starts as the ring port
+does (every KEY_PASS, and every KEY_TILE of rule F6), and a copy opens its
+pass only with a gap of 0 to the limit. A gap counts that many lost pass
+starts as starts without a result. The pass records and the short record hold
+the skipped count, and the shard that a pass reads is the next one after those
+used up by the records before it and by the starts skipped just before it.
+We keep numbers modulo 8 with a gap limit of 3, so a number 1 to 4 below the
+count is still seen as below it. All numbers are held relative to the
+source's current pass, so that states that differ only by an offset are one
+state.
+
+A pass start that the copy cannot open takes the short record when the short
+record is free and the record taken last is still held. Otherwise it takes the
+next record, if free, and ends at once, or no record (rule A4). The short
+record drains right behind the pass before it, and the records taken after it
+drain behind it. The instances hold credits as the ring port does while the
+short record is held, the copy cannot open a pass and the other record is
+held: one flit past the last tile of a pass, and one flit at a time while no
+pass is open.
+
+========================  ==================  ==========  =====  ==========================  ==============
+Size                      D, source and sink  D, between  Tile   Lone resets                 Closing passes
+========================  ==================  ==========  =====  ==========================  ==============
+ring_link                 1                   1           2      either instance, one        yes
+ring_link, two resets     1                   1           2      either instance, two        no
+ring_link, deep           1                   3           4      the second instance, one    yes
+========================  ==================  ==========  =====  ==========================  ==============
 
 With one credit a link the hold for a pass start that opens no pass never
 limits a grant, and a closing pass cannot bring a second pass start with it.
 The deep size gives the link between the instances the three credits that a
 closing pass, the next CONFIG and the next KEY_PASS need, with tiles longer
-than D as rule A1 requires. At this size a lone reset of the first instance
-can drop two tile starts, which tiles of 256 flits exclude, and the run would
-outgrow the time limit, so only the second instance resets. The framing
-checks are judged up to the first reset. The model leaves out:
+than D as rule A1 requires. At this size only the second instance resets, and
+the first instance only forwards (it consumes its CONFIG but has no copy,
+records, banks or framing). On its source link of one credit no admission
+limit holds back a flit that the free timing of the rules would not, so the
+second instance still sees every order of arrival. A lone reset of the first
+instance could drop two tile starts at this size, which tiles of 256 flits
+exclude.
+
+Two resets upstream can remove a whole pass, which neither framing nor the
+numbers can see (section Framing). The size with two resets therefore judges
+credits, order, banks, records and liveness, but no framing, number or shard.
+It keeps only the pass parity, no count and no shard, and a valid copy opens
+its pass whatever its number. Since no CONFIG's number falls outside the gap
+limit with one reset, it behaves as the design up to its second reset. Its
+source sends no closing passes: with them the state space grows from 4.3 to
+13.6 million states (exploration alone, without the liveness check, run by
+hand), which would take the run past the time limit. Closing passes and the
+short record are checked at the other two sizes.
+
+The message model leaves out:
 
 * pulses in flight on the source and sink links, which reach the sender at
   once (only the link between the two instances, where both ends reset, has
   them);
 * RESYNCs toward a receiver that is already synchronized, which the pipeline
   model covers;
-* free choice of masking: the first instance masks every tile of odd passes,
-  the second masks none;
-* compute, drain and reporting, which are release events at any time (the
-  late framing flag of release 1.2 is part of the reporting);
-* pass numbers and Q shards, so the number and shard that a skipped or lost
-  pass start uses up are not checked;
+* free choice of masking: the first instance masks every tile of odd-numbered
+  passes, the second masks none;
+* compute, drain and reporting, which are release events at any time in drain
+  order (the late framing flag of release 1.2 is part of the reporting);
+* configuration contents: every CONFIG is valid, so a copy fails to open a
+  pass only when it is missing or its number is out of range;
+* host errors, such as a pass with more tiles than its steps (rule F6);
+* CONFIG flits later in the last tile or between two passes with tiles;
 * the one-cycle hold of rule A5 and the RESYNC timing, which the pipeline
   model covers.
+
+Pipeline model
+~~~~~~~~~~~~~~
 
 The pipeline model (``model/murphi/ring_port.m``) follows one receiving instance
 and its upstream sender cycle by cycle with the RTL's registers and D = 10:
@@ -464,31 +513,58 @@ waits for credit. It uses tiles of 11 flits, all unmasked, one reset of either
 side per run and one RESYNC in flight. The sender may send a RESYNC in any idle
 cycle from r+2 on, which includes the timer of rule L3. It leaves out records,
 framing and the downstream link (credit toward the next instance is a free
-input). It has no liveness property.
+input). It has no liveness property. The pipeline model at D = 10 with tiles of
+12 flits and CONFIG flits ran past the time limit, so CONFIG flits are left to
+the message model (a consumed CONFIG frees its entry exactly as a discarded
+flit does).
+
+Runs
+~~~~
+
+Every figure below comes from ``make model`` and ``make model-broken`` at
+commit cd80718, on four threads of a machine shared with layout runs, so the
+times vary by some tens of percent. The D = 9 row is the pipeline model built
+and run by hand as ``make model`` builds it, from a copy with ``DEPTH: 9``. A
+trace's length is the number of rules that it fires.
 
 =============================  ==============  =====  =========================================
 Run                            States          Time   Result
 =============================  ==============  =====  =========================================
-ring_link                      6,134,102       165 s  no error, liveness proved
-ring_link, deep                5,085,984       180 s  no error, liveness proved
-ring_port                      17,295,237      174 s  no error
+ring_link                      2,890,092       94 s   no error, liveness proved
+ring_link, two resets          4,296,610       123 s  no error, liveness proved
+ring_link, deep                2,059,142       73 s   no error, liveness proved
+ring_port                      17,295,237      171 s  no error
 ring_link, broken              3-step trace    < 1 s  credit pulse beyond depth
-ring_link, deep, broken        160-step trace  30 s   pass start with no free pass record
-ring_port, broken              19-step trace   < 1 s  RESYNC changed a consistent credit count
-ring_port, D = 9, by hand      20-step trace   101 s  full-rate stream starved of credit
+ring_link, number ignored      66-step trace   1 s    valid pass on another pass's shard
+ring_link, deep, broken        258-step trace  18 s   pass start with no free pass record
+ring_port, broken              20-step trace   < 1 s  RESYNC changed a consistent credit count
+ring_port, D = 9, by hand      20-step trace   44 s   full-rate stream starved of credit
 =============================  ==============  =====  =========================================
 
-In the broken message model a reset receiver grants its whole FIFO without
-waiting for the RESYNC. In the broken deep size the instances do not hold
-credits for a pass start that opens no pass. The second instance ends a pass
-whose record is still held for its drain, grants all three credits, and the
-closing pass takes the free record and ends at once. The credits already granted
-bring the next CONFIG and KEY_PASS, and that KEY_PASS finds both records held
-with no flit lost. In the broken pipeline model the receiver adds one grant
-too few (six history bits instead of seven). The pipeline model at D = 10 with
-tiles of 12 flits and CONFIG flits ran past the time limit, so CONFIG flits
-are left to the message model (a consumed CONFIG frees its entry exactly as a
-discarded flit does).
+The broken variants:
+
+* ring_link, broken: a reset receiver grants its whole FIFO without waiting
+  for the RESYNC.
+* ring_link, number ignored: the copy opens its pass whatever its number, and
+  the pass takes the count's number. The second instance is reset while a
+  closing pass is on its way, and the closing pass's KEY_PASS reaches it
+  before its link is ready and is discarded. The host numbered that pass start
+  0, the first after the reset. The next pass then takes number 0 and shard 0
+  and completes as valid. With the gap rule its CONFIG shows a gap of 1, shard
+  0 is used up, and the pass is valid as number 1 on shard 1. This is the case
+  of the first pass start after a reset in *ORUST-RAU design review*, R21.
+  With the gap rule the model finds neither this trace nor those of R21 and
+  R22 (70 and 83 steps in the previous design's model with counted numbers).
+* ring_link, deep, broken: the instances hold no credits for a pass start that
+  opens no pass, not even while the short record is held. The second instance
+  ends pass P, whose record is held for its drain, and a closing pass takes the
+  short record. The next pass Q takes the other record and ends, and P's
+  record is freed while the short record still waits for its drain. The three
+  credits granted in Q's last tile bring a second closing pass, the next
+  CONFIG and KEY_PASS. The closing pass takes P's record and ends at once, and
+  the KEY_PASS finds Q's record held, with no flit lost.
+* ring_port, broken: the receiver adds one grant too few on RESYNC (six
+  history bits instead of seven).
 
 Counterexamples and bench cases
 -------------------------------
