@@ -13,7 +13,7 @@ gds = "build/eco/late_framing/flow/final/rau.gds"
 start = "build/flow/final/rau.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_sched.drain_status[4]$_DFF_P__5426",  # tie cell of status bit 4's constant, dead once the flag drives it
+  "u_sched.drain_status[4]$_DFF_P__5191",  # tie cell of status bit 4's constant, dead once the flag drives it
   "u_sched.late_framing$_DFFE_PP_",        # the new flag register, a sink of the free clock tree
 ]
 reason = "a functional ECO keeps release 1.1's ports, pins, outline, placement and clock tree; the late framing flag adds one register to the free tree and removes the tie cell that held status bit 4 at 0"
@@ -66,14 +66,15 @@ committed = "views/rau_eco_ff.lib"
 built = "build/eco/late_framing/views/rau_ff.lib"
 
 # ECO SIZE
-# The cones of the changed registers hold 44 gates and the new flag register, and one tie cell dies,
+# The cones of the changed registers hold 67 gates and the new flag register, and one tie cell dies,
 # against 300 changed cells (0.5% of release 1.1's 58,422) and 600 rerouted nets (1% of the nets)
-# that the change was given. The bounds are tightened to the cone, with room for ten repair cells
-# and for the router's neighbours.
+# that the change was given. The flag's cone takes the drain start, which also starts the short
+# record's drain. The bounds are tightened to the cone, with room for ten repair cells and for the
+# router's neighbours.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized"
-max = 60
+max = 80
 
 [[goal]]
 figure = "cells_moved"
