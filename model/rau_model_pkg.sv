@@ -7,6 +7,7 @@ package rau_model_pkg;
     logic [23:0] query_base, key_base, key_step, span;   // span 0 stands for 2^24
     logic [15:0] steps;
     logic        causal;
+    logic [15:0] number;                                 // pass number given by the host
   } model_config_t;
 
   localparam logic [31:0] FP32_NAN = 32'h7FC0_0000;
@@ -17,6 +18,7 @@ package rau_model_pkg;
   localparam logic [7:0] E4M3_NAN = 8'h7F;
   localparam logic [6:0] E4M3_LARGEST = 7'h7E;   // 448
   localparam int MAXIMUM_STEPS = 16384;
+  localparam int MAXIMUM_GAP = 15;
 
   // LOOP BOUNDS
   // The bounds are variables rather than constants, so that a compiled simulator keeps the
@@ -421,14 +423,17 @@ package rau_model_pkg;
 
     // PASS CONTROL
 
+    // A usable configuration whose number is ahead of the count shows pass
+    // starts lost upstream. Each takes its number and uses up a shard before
+    // this pass reads Q. A number behind the count, or too far ahead, makes
+    // the configuration invalid, and the pass keeps the count's number.
     function void start_pass(model_config_t cfg, bit config_present);
       longint position;
       longint query_base;
+      int unsigned gap;
       if (pass_open)
         $error("rau_model: pass %0d started before the previous pass ended", pass_count);
       pass_open = 1;
-      pass_number = pass_count;
-      pass_count++;
       pass_config = cfg;
       framing = 0;
       tiles_seen = 0;
@@ -441,6 +446,18 @@ package rau_model_pkg;
       span = (cfg.span == 0) ? (longint'(1) << 24) : longint'(cfg.span);
       config_error = !config_present || cfg.steps == 0 || int'(cfg.steps) > MAXIMUM_STEPS ||
                      longint'(cfg.key_base) >= span || longint'(cfg.key_step) > span;
+      if (!config_error) begin
+        gap = int'(16'(cfg.number - 16'(pass_count)));
+        if (gap > MAXIMUM_GAP)
+          config_error = 1;
+        else
+          for (int lost = 0; lost < gap; lost++) begin
+            pass_count++;
+            use_up_shard();
+          end
+      end
+      pass_number = pass_count;
+      pass_count++;
       next_key_position = longint'(cfg.key_base);
       if (config_error)
         return;
@@ -505,6 +522,10 @@ package rau_model_pkg;
       if (pass_open)
         $error("rau_model: pass %0d skipped while pass %0d is open", pass_count, pass_number);
       pass_count++;
+      use_up_shard();
+    endfunction
+
+    function void use_up_shard();
       if (shards.size() > 0)
         void'(shards.pop_front());
       else
@@ -653,12 +674,8 @@ package rau_model_pkg;
         $error("rau_model: pass %0d ended before its Q shard was loaded", pass_number);
 
       // Every pass uses one shard, even one that computes nothing.
-      if (!have_shard) begin
-        if (shards.size() > 0)
-          void'(shards.pop_front());
-        else
-          owed_shards++;
-      end
+      if (!have_shard)
+        use_up_shard();
       pending.delete();
 
       beats[0][0] = valid;
@@ -717,6 +734,7 @@ package rau_model_pkg;
     bit            config_present;
     int            tiles;
     bit            late_shard;    // load Q after the tiles
+    bit            in_step;       // the host's number equals the model's count
     logic [7:0]    query[64][64];
     logic [7:0]    key[4][64][64];
     logic [7:0]    value[4][64][64];
@@ -725,6 +743,8 @@ package rau_model_pkg;
       tiles = tile_count;
       config_present = 1;
       late_shard = 0;
+      in_step = 1;
+      cfg.number = 0;
       cfg.query_base = 0;
       cfg.key_base = 0;
       cfg.key_step = 64;
@@ -764,10 +784,16 @@ package rau_model_pkg;
       model.tile(key_flits, value_flits);
     endfunction
 
+    function void start(rau_model model);
+      if (in_step)
+        cfg.number = 16'(model.pass_count);
+      model.start_pass(cfg, config_present);
+    endfunction
+
     function void run(rau_model model, output logic [127:0] beats[529]);
       if (!late_shard)
         load_shard(model);
-      model.start_pass(cfg, config_present);
+      start(model);
       for (int t = 0; t < tiles; t++)
         send_tile(model, t);
       if (late_shard)
@@ -1183,7 +1209,7 @@ package rau_model_pkg;
     data = new(random, 3);
     data.cfg.query_base = 1000;
     data.load_shard(model);
-    model.start_pass(data.cfg, 1);
+    data.start(model);
     data.send_tile(model, 0);
     model.framing_error();
     data.send_tile(model, 1);
@@ -1196,7 +1222,7 @@ package rau_model_pkg;
     // the pass invalid, since its status waits for the pass's end.
     data = new(random, 2);
     data.load_shard(model);
-    model.start_pass(data.cfg, 1);
+    data.start(model);
     data.send_tile(model, 0);
     model.framing_error();
     model.end_pass(beats);
@@ -1235,7 +1261,58 @@ package rau_model_pkg;
     compare_reference("after early skip", data, beats, checks, failures);
     passes++;
 
-    $display("rau_model self_check: NaN, empty, invalid, missing-configuration, framing-error and skipped passes, status beats and shard order");
+    // PASS NUMBERS FROM THE HOST
+    // Pass start 17 is lost upstream, so the next configuration carries 18
+    // while the count is 17. Number 17 is a gap and its shard is used up.
+    data = new(random, 1);
+    data.load_shard(model);
+    data = new(random, 1);
+    data.cfg.causal = 0;
+    data.in_step = 0;
+    data.cfg.number = 18;
+    data.run(model, beats);
+    check_bits("gap of 1 status", 64'(beats[0]), {16'd18, 16'd0, 16'd1, 16'd1}, checks, failures);
+    compare_reference("gap of 1", data, beats, checks, failures);
+    passes++;
+
+    // The widest gap, 15 starts lost after 18
+    for (int lost = 0; lost < 15; lost++) begin
+      data = new(random, 1);
+      data.load_shard(model);
+    end
+    data = new(random, 2);
+    data.cfg.causal = 0;
+    data.in_step = 0;
+    data.cfg.number = 34;
+    data.run(model, beats);
+    check_bits("gap of 15 status", 64'(beats[0]), {16'd34, 16'd0, 16'd2, 16'd1}, checks, failures);
+    compare_reference("gap of 15", data, beats, checks, failures);
+    passes++;
+
+    // A gap of 16, and a number behind the count, make the configuration
+    // invalid under the count's number
+    data = new(random, 1);
+    data.in_step = 0;
+    data.cfg.number = 51;
+    data.run(model, beats);
+    check_bits("gap of 16 status", 64'(beats[0]), {16'd35, 16'd0, 16'd0, 16'h0004}, checks, failures);
+    passes++;
+
+    data = new(random, 1);
+    data.in_step = 0;
+    data.cfg.number = 35;
+    data.run(model, beats);
+    check_bits("number behind status", 64'(beats[0]), {16'd36, 16'd0, 16'd0, 16'h0004}, checks, failures);
+    passes++;
+
+    data = new(random, 1);
+    data.cfg.causal = 0;
+    data.run(model, beats);
+    check_bits("after number behind status", 64'(beats[0]), {16'd37, 16'd0, 16'd1, 16'd1}, checks, failures);
+    compare_reference("after number behind", data, beats, checks, failures);
+    passes++;
+
+    $display("rau_model self_check: NaN, empty, invalid, missing-configuration, framing-error and skipped passes, pass number gaps, status beats and shard order");
     $display("rau_model self_check: %0d passes, %0d checks, %0d failures, digest %h", passes, checks, failures, digest);
     return failures;
   endfunction
