@@ -125,6 +125,8 @@ module rau_tb;
   int             host_in_stall;
   longint         beats_taken;     // since reset
   longint         q_taken_edge;
+  longint         shard_edges[$];  // edge of each shard's 256th beat, since reset
+  longint         ready_edges[$];  // first edge with host_in_ready high after each of them
 
   // Host out
   int             host_out_stall;
@@ -314,6 +316,11 @@ module rau_tb;
         end
         beats_taken++;
         q_taken_edge = edge_count;
+        if (beats_taken % 256 == 0) begin
+          shard_edges.push_back(edge_count);
+        end
+      end else if (host_in_ready === 1'b1 && !reset_now && ready_edges.size() < shard_edges.size()) begin
+        ready_edges.push_back(edge_count);
       end
       if (q_beats.size() != 0 && !(host_in_stall != 0 && random.chance(host_in_stall))) begin
         host_in_valid <= 1'b1;
@@ -361,6 +368,8 @@ module rau_tb;
         host_out_pending = 0;
         expected_results.delete();
         beats_taken = 0;
+        shard_edges.delete();
+        ready_edges.delete();
         receiver.settled = 0;
         receiver.settle_from = watchdog_edges;
         if (ring_reset) begin
@@ -444,7 +453,9 @@ module rau_tb;
   bit             next_config_present;
   model_config_t  pass_config;
   bit             pass_config_present;
-  int             pass_index;       // passes started since reset
+  int             pass_index;       // pass starts sent since reset, lost ones included
+  bit             pass_sending;     // the current pass has started and not ended
+  int             number_shift;     // host numbering error
   int             pass_tiles;       // tiles sent in the current pass
   bit             pass_damaged;
   int             passes_expected;  // passes with results still to come
@@ -513,7 +524,13 @@ module rau_tb;
     end
   endfunction
 
+  // The number of the next pass start behind a CONFIG queued now
+  function automatic logic [15:0] config_number();
+    return 16'(pass_index + int'(pass_sending) + number_shift);
+  endfunction
+
   function automatic void send_config(model_config_t cfg, int hop);
+    cfg.number = config_number();
     push_flit(make_flit(FLIT_CONFIG, config_data(cfg, 8'(hop))));
     if (hop == 0) begin
       next_config = cfg;
@@ -526,6 +543,7 @@ module rau_tb;
     pass_config_present = next_config_present;
     next_config_present = 0;
     model.start_pass(pass_config, pass_config_present);
+    pass_sending = 1;
     pass_tiles = 0;
     pass_damaged = 0;
   endfunction
@@ -617,6 +635,8 @@ module rau_tb;
                                               model_config_t other, int other_hop);
     tile_extra_position = position;
     tile_extra_flits.delete();
+    cfg.number = config_number();
+    other.number = cfg.number;
     tile_extra_flits.push_back(make_flit(FLIT_CONFIG, config_data(cfg, 8'(own_hop))));
     if (other_hop != 0) begin
       tile_extra_flits.push_back(make_flit(FLIT_CONFIG, config_data(other, 8'(other_hop))));
@@ -634,6 +654,7 @@ module rau_tb;
     expected_results.push_back(result);
     passes_expected++;
     pass_index++;
+    pass_sending = 0;
   endfunction
 
   // A pass start that finds no free record, or one lost upstream, takes a
@@ -642,6 +663,17 @@ module rau_tb;
   function automatic void skip_pass();
     model.skip_pass();
     pass_index++;
+    pass_sending = 0;
+    pass_tiles = 0;
+    pass_damaged = 1;
+    next_config_present = 0;
+  endfunction
+
+  // A pass start lost upstream where the unit cannot see it. The host has
+  // counted it, so the next CONFIG's number shows the gap.
+  function automatic void lose_pass_start();
+    pass_index++;
+    pass_sending = 0;
     pass_tiles = 0;
     pass_damaged = 1;
     next_config_present = 0;
@@ -756,6 +788,8 @@ module rau_tb;
   function automatic void forget_passes();
     model = new();
     pass_index = 0;
+    pass_sending = 0;
+    number_shift = 0;
     pass_tiles = 0;
     next_config_present = 0;
     passes_expected = passes_checked;
@@ -1098,24 +1132,36 @@ module rau_tb;
 
     // A freshly reset unit takes pass N's configuration, then pass N loses
     // its first tile and pass N + 1 its configuration: pass N is never seen
-    // and pass N + 1 is invalid
+    // and pass N + 1 is invalid under the unit's count. Pass N + 2's number
+    // then shows the lost start, whose shard is used up.
     stale = make_config(700, 0, 64, 0, 2, 0);
     send_config(stale, 0);
+    random_shard(3, 9);
+    load_shard();
+    lose_pass_start();
     random_tile(3, 9);
     for (int i = 0; i < 256; i++) begin
       push_flit(make_flit(i == 0 ? FLIT_KEY_TILE : (i % 2 == 0 ? FLIT_KEY : FLIT_VALUE),
                           i % 2 == 0 ? key_flits[i / 2] : value_flits[i / 2]));
     end
-    next_config_present = 0;
     random_shard(3, 9);
     load_shard();
     start_pass();
+    start = sender.pending.size();
     for (int step = 0; step < 2; step++) begin
       random_tile(3, 9);
       send_tile();
     end
+    sender.pending[start].mark = pass_index;
     end_pass();
-    run_pass(single_step(800), 3, 9);
+    random_shard(3, 9);
+    load_shard();
+    send_config(single_step(800), 0);
+    start_pass();
+    start = sender.pending.size();
+    send_random_tiles(2);
+    sender.pending[start].mark = pass_index;
+    end_pass();
 
     // Even loss in step 1, found at the start of step 2
     random_shard(3, 9);
@@ -1154,10 +1200,10 @@ module rau_tb;
     late_framing();
 
     // The upstream instance is reset in the last tile of pass N while pass
-    // N - 1 cannot drain, so the start of pass N + 1 arrives early and finds
-    // no free record: no result for it, and the pass number skips one. The
-    // missed pass still uses up the shard loaded for it, so pass N + 2 must
-    // compute on its own.
+    // N - 1 cannot drain, so the start of pass N + 1 arrives early. It is a
+    // framing error that clears its copy, and it takes the short record
+    // behind pass N: reported invalid under its own number, its shard used
+    // up in order, so pass N + 2 must compute on its own.
     wait_results(int'(watchdog_edges - edge_count));
     note("early pass start with no free record");
     host_out_hold_until = edge_count + 40000;
@@ -1175,8 +1221,10 @@ module rau_tb;
     load_shard();
     send_config(single_step(1300), 0);
     sender.pending[sender.pending.size() - 1].mark = pass_index;
-    skip_pass();
+    next_config_present = 0;
+    start_pass();
     send_random_tiles(2);
+    end_pass();
     random_shard(3, 9);
     load_shard();
     send_config(single_step(1400), 0);
@@ -1547,10 +1595,10 @@ module rau_tb;
   endtask
 
   // PASS STARTS AND SHARDS
-  // The five cases run one after the other on a quiet ring. Each can also
-  // run alone under its own name.
+  // The cases run one after the other on a quiet ring. Each can also run
+  // alone under its own name.
   task automatic test_starts();
-    watchdog_edges = 360000;
+    watchdog_edges = 1200000;
     closing_start();
     settle();
     skipped_start();
@@ -1560,6 +1608,20 @@ module rau_tb;
     lost_start();
     settle();
     lost_start_between();
+    settle();
+    closing_lost_start();
+    settle();
+    closing_lost();
+    settle();
+    reset_lost_start();
+    settle();
+    unopened_lost_start();
+    settle();
+    number_behind();
+    settle();
+    late_config_rate();
+    settle();
+    short_record();
     finish(1000);
   endtask
 
@@ -1576,6 +1638,13 @@ module rau_tb;
       "skipped": skipped_start();
       "lost_tile": lost_tile();
       "lost_start": lost_start();
+      "closing_lost_start": closing_lost_start();
+      "closing_lost": closing_lost();
+      "reset_lost_start": reset_lost_start();
+      "unopened_lost_start": unopened_lost_start();
+      "number_behind": number_behind();
+      "late_config_rate": late_config_rate();
+      "short_record": short_record();
       default: lost_start_between();
     endcase
     finish(1000);
@@ -1605,12 +1674,13 @@ module rau_tb;
 
   // The upstream instance is reset when flit 247 of masked pass 1's tile 1
   // is at its head. The rest of that tile and tile 2 are lost, so pass 2's
-  // start arrives early while pass 0 still holds the other record, and is
-  // skipped. Pass 3 must compute on its own shard under its own number.
+  // start arrives early while pass 0 still holds the other record. It is a
+  // framing error that clears its copy, so it opens no pass and takes the
+  // short record. Pass 3 must compute on its own shard under its own number.
   task automatic skipped_start();
     int lost;
     int start;
-    note("pass start with no free record after a lone reset upstream");
+    note("early pass start after a lone reset upstream takes the short record");
     run_pass(make_config(100000, 99980, 1000, 0, 2, 1), 3, 9);
     random_shard(3, 9);
     load_shard();
@@ -1622,16 +1692,16 @@ module rau_tb;
     end_pass();
     lost = sender.pending.size();
 
-    // Pass 1's shard goes once pass 2's start has ended pass 1
+    // Pass 1's shard goes once pass 2's start has ended pass 1, and pass 2's
+    // own right after it
     random_shard(3, 9);
     load_shard();
     send_config(make_config(200000, 199980, 1000, 0, 2, 1), 0);
-    skip_pass();
-    start = sender.pending.size();
+    next_config_present = 0;
+    start_pass();
     send_random_tiles(2);
-    sender.pending[start].mark = pass_index - 1;
+    end_pass();
 
-    // The skipped pass's shard goes once pass 3 has started
     random_shard(3, 9);
     load_shard();
     send_config(make_config(300000, 299980, 1000, 0, 2, 1), 0);
@@ -1767,6 +1837,295 @@ module rau_tb;
     reset_upstream(sender.pending.size() - lost);
   endtask
 
+
+  // LOST PASS STARTS THAT NO TILE SHOWS
+  // Pass 0 computes step 0 and masks step 1, and holds its record while it
+  // computes and drains
+  function automatic model_config_t diagonal_pass(int query_base);
+    return make_config(query_base, query_base - 20, 1000, 0, 2, 1);
+  endfunction
+
+  // Queues a pass whose start is the first to release the shards of the
+  // lost pass starts just before it
+  task automatic run_pass_after_loss(model_config_t cfg);
+    int start;
+    random_shard(3, 9);
+    load_shard();
+    send_config(cfg, 0);
+    start_pass();
+    start = sender.pending.size();
+    send_random_tiles(int'(cfg.steps));
+    sender.pending[start].mark = pass_index;
+    end_pass();
+  endtask
+
+  // Queues the tiles after the first of a pass whose start was lost
+  task automatic send_lost_pass_tiles(int steps);
+    random_shard(3, 9);
+    load_shard();
+    lose_pass_start();
+    pass_tiles = 1;
+    send_random_tiles(steps - 1);
+  endtask
+
+  // A job ends with closing pass 1, and the previous instance is reset
+  // alone while the first tile of pass 2 heads its queue. Pass 2's CONFIG,
+  // start and first tile are lost, and no pass is open here, so its
+  // KEY_TILE flits only clear the copy. Pass 3's CONFIG carries 3 against a
+  // count of 2.
+  task automatic closing_lost_start();
+    int lost;
+    note("next job's first pass start lost after a closing pass");
+    run_pass(diagonal_pass(100000), 3, 9);
+    send_closing_pass();
+    lost = sender.pending.size();
+    send_lost_pass_tiles(3);
+    run_pass_after_loss(diagonal_pass(300000));
+    send_closing_pass();
+    reset_upstream(sender.pending.size() - lost);
+  endtask
+
+  // Closing pass 1 is lost whole: the previous instance is reset alone while
+  // its KEY_PASS heads its queue, and pass 2's CONFIG comes next.
+  task automatic closing_lost();
+    int lost;
+    note("closing pass lost whole upstream");
+    run_pass(diagonal_pass(100000), 3, 9);
+    lost = sender.pending.size();
+    random_shard(3, 9);
+    load_shard();
+    lose_pass_start();
+    run_pass_after_loss(diagonal_pass(200000));
+    run_pass(diagonal_pass(300000), 3, 9);
+    send_closing_pass();
+    reset_upstream(sender.pending.size() - lost);
+  endtask
+
+  // The unit alone is reset on a quiet ring, and the first pass start after
+  // it is lost upstream with its CONFIG and first tile.
+  task automatic reset_lost_start();
+    int lost;
+    note("first pass start after the unit's reset lost upstream");
+    apply_reset(0, 4);
+    wait_link_up(100);
+    lost = sender.pending.size();
+    send_lost_pass_tiles(3);
+    run_pass_after_loss(diagonal_pass(100000));
+    send_closing_pass();
+    reset_upstream(sender.pending.size() - lost);
+  endtask
+
+  // A pass with no configuration here is not open, then the next pass start
+  // is lost upstream with its first tile.
+  task automatic unopened_lost_start();
+    int lost;
+    note("pass start lost after a pass with no configuration");
+    random_shard(3, 9);
+    load_shard();
+    start_pass();
+    send_random_tiles(2);
+    end_pass();
+    lost = sender.pending.size();
+    send_lost_pass_tiles(3);
+    run_pass_after_loss(diagonal_pass(400000));
+    send_closing_pass();
+    reset_upstream(sender.pending.size() - lost);
+  endtask
+
+  // The host numbers a pass one below the unit's count. That pass and every
+  // later one are invalid until the unit is reset.
+  task automatic number_behind();
+    int first;
+    int count;
+    note("CONFIG numbered below the unit's count");
+    run_pass(diagonal_pass(100000), 3, 9);
+    first = passes_expected;
+    number_shift = -1;
+    run_pass(diagonal_pass(200000), 3, 9);
+    run_pass(make_config(4096, 0, 64, 0, 2, 0), 3, 9);
+    run_pass(make_config(0, 640, 64, 0, 2, 1), 3, 9);
+    send_closing_pass();
+    settle();
+    count = passes_checked - first;
+    if (count != 4) begin
+      fail($sformatf("%0d of 4 passes after the numbering error drained", count));
+    end
+
+    note("unit reset after the numbering error");
+    apply_reset(0, 4);
+    wait_link_up(100);
+    run_pass(diagonal_pass(500000), 3, 9);
+    run_pass(make_config(4096, 0, 64, 0, 2, 0), 3, 9);
+    send_closing_pass();
+  endtask
+
+  // CREDIT AT A PASS START
+  // Waits for a quiet ring with every credit back at the sender
+  task automatic credits_home(int timeout);
+    longint limit;
+    limit = edge_count + timeout;
+    while (sender.total() != DEPTH && edge_count < limit) begin
+      next_edge();
+    end
+    if (sender.total() != DEPTH) begin
+      fail($sformatf("upstream holds %0d credits after %0d quiet cycles", sender.total(), timeout));
+    end
+    wait_edges(50);
+  endtask
+
+  // Two masked passes at one flit a cycle after a quiet spell. Pass 2's
+  // CONFIG comes right behind pass 1's last tile flit, or at position 200
+  // of that tile. Only the hold of rule A5 for pass 2's start may cost a
+  // cycle, since pass 1's start used the spare credit.
+  task automatic late_config_rate();
+    int     position;
+    int     waits;
+    int     waits_before;
+    model_config_t second;
+    for (int variant = 0; variant < 2; variant++) begin
+      settle();
+      credits_home(2000);
+      position = variant == 0 ? 256 : 200;
+      note($sformatf("pass 2's CONFIG at position %0d of pass 1's last tile, one flit a cycle", position));
+      waits_before = int'(sender.credit_waits);
+      sender.timed_waits.delete();
+      second = make_config(2000, 6000, 64, 0, 4, 1);
+
+      random_shard(3, 9);
+      load_shard();
+      random_shard(3, 9);
+      load_shard();
+      send_config(make_config(1000, 5000, 64, 0, 40, 1), 0);
+      start_pass();
+      send_random_tiles(39);
+      random_tile(3, 9);
+      if (position < 256) begin
+        insert_config_after(position, second, 0, second, 0);
+      end
+      send_tile();
+      sender.pending[sender.pending.size() - 1].timed = 1;
+      end_pass();
+      if (position == 256) begin
+        send_config(second, 0);
+      end
+      start_pass();
+      send_random_tiles(4);
+      end_pass();
+
+      wait_ring_idle(20000);
+      waits = int'(sender.credit_waits) - waits_before;
+      if (sender.timed_waits.size() != 1) begin
+        fail("last flit of pass 1 not seen at the sender");
+      end else begin
+        note($sformatf("sender waited %0d cycles for credit in pass 1 and %0d in all", sender.timed_waits[0] - waits_before,
+                       waits));
+        if (sender.timed_waits[0] != waits_before) begin
+          fail($sformatf("a stream with one pass start waited %0d cycles for credit", sender.timed_waits[0] - waits_before));
+        end
+      end
+      if (waits != 1) begin
+        fail($sformatf("pass start with its CONFIG at position %0d of the last tile waited %0d cycles for credit, not 1",
+                       position, waits));
+      end
+    end
+  endtask
+
+  // SHORT RECORD
+  // A closing pass right behind pass P, which still computes, or drains, and
+  // the next job's pass Q right behind it at one flit a cycle. The closing
+  // pass takes the short record, so Q's start arrives at once and takes the
+  // other record. Results come in pass order and the closing pass's shard
+  // is ready again within 5 cycles of its 256th beat.
+  task automatic short_record_case(bit draining, int query_base);
+    int  index;
+    int  closing_index;
+    int  closing_shard;
+    longint limit;
+    note($sformatf("closing pass behind a pass that %s, next job at one flit a cycle",
+                   draining ? "drains" : "computes"));
+    timed_edges.delete();
+    run_pass(diagonal_pass(query_base), 3, 9);
+    index = passes_expected - 1;
+    if (draining) begin
+      wait_status(index, 40000);
+    end
+    closing_index = passes_expected;
+    closing_shard = pass_index;
+    send_closing_pass();
+    sender.pending[sender.pending.size() - 1].timed = 1;
+    random_shard(3, 9);
+    load_shard();
+    send_config(diagonal_pass(query_base + 100000), 0);
+    start_pass();
+    send_random_tiles(2);
+    sender.pending[sender.pending.size() - 512].timed = 1;
+    end_pass();
+    send_closing_pass();
+
+    wait_timed(2, 2000);
+    if (timed_edges.size() == 2) begin
+      note($sformatf("next job's pass start %0d cycles after the closing pass", timed_edges[1] - timed_edges[0]));
+      if (timed_edges[1] - timed_edges[0] > 8) begin
+        fail($sformatf("next job's pass start waited %0d cycles behind a closing pass", timed_edges[1] - timed_edges[0]));
+      end
+    end
+
+    // Q ready for the closing pass's shard
+    limit = edge_count + 60000;
+    while (ready_edges.size() <= closing_shard && edge_count < limit) begin
+      next_edge();
+    end
+    if (ready_edges.size() <= closing_shard) begin
+      fail($sformatf("shard %0d not loaded and released", closing_shard));
+    end else begin
+      note($sformatf("closing pass's shard in at edge %0d, host_in_ready high again at edge %0d",
+                     shard_edges[closing_shard], ready_edges[closing_shard]));
+      if (ready_edges[closing_shard] > shard_edges[closing_shard] + 5
+          && ready_edges[closing_shard] > timed_edges[0] + 6) begin
+        fail($sformatf("host_in_ready high %0d cycles after the closing pass's 256th beat",
+                       ready_edges[closing_shard] - shard_edges[closing_shard]));
+      end
+    end
+    settle();
+    if (passes_checked <= closing_index + 1) begin
+      fail("results of the next job missing");
+    end
+  endtask
+
+  // Two closing passes in a row behind pass P at one flit a cycle: the first
+  // takes the short record and the second the other record, so the next
+  // pass start, on credits granted before, finds no record (rule A4). It
+  // gives no result but takes its number and uses up its shard.
+  task automatic two_closing_passes();
+    int start;
+    note("two closing passes in a row behind a pass that computes");
+    run_pass(diagonal_pass(700000), 3, 9);
+    send_closing_pass();
+    send_closing_pass();
+    random_shard(3, 9);
+    load_shard();
+    send_config(diagonal_pass(800000), 0);
+    skip_pass();
+    send_random_tiles(2);
+    random_shard(3, 9);
+    load_shard();
+    send_config(diagonal_pass(900000), 0);
+    start_pass();
+    start = sender.pending.size();
+    send_random_tiles(2);
+    sender.pending[start].mark = pass_index;
+    end_pass();
+    send_closing_pass();
+  endtask
+
+  task automatic short_record();
+    short_record_case(0, 100000);
+    settle();
+    short_record_case(1, 400000);
+    settle();
+    two_closing_passes();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "basic": test_basic();
@@ -1785,6 +2144,13 @@ module rau_tb;
       "lost_tile": test_start_case(140000);
       "lost_start": test_start_case(100000);
       "lost_between": test_start_case(100000);
+      "closing_lost_start": test_start_case(100000);
+      "closing_lost": test_start_case(100000);
+      "reset_lost_start": test_start_case(100000);
+      "unopened_lost_start": test_start_case(100000);
+      "number_behind": test_start_case(200000);
+      "late_config_rate": test_start_case(100000);
+      "short_record": test_start_case(300000);
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish(0);
@@ -1839,6 +2205,8 @@ module rau_tb;
     mismatched_passes = 0;
     next_config_present = 0;
     pass_index = 0;
+    pass_sending = 0;
+    number_shift = 0;
     pass_tiles = 0;
     pass_damaged = 0;
     passes_expected = 0;

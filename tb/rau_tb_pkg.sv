@@ -3,6 +3,9 @@ package rau_tb_pkg;
   import rau_pkg::*;
   import rau_model_pkg::*;
 
+  // Pass number field of a CONFIG flit, [143:128]
+  localparam int CONFIG_NUMBER_LSB = 128;
+
   typedef struct {
     logic [3:0]   kind;
     logic [255:0] data;
@@ -86,6 +89,7 @@ package rau_tb_pkg;
     data[CFG_SPAN_LSB +: 24] = cfg.span;
     data[CFG_STEPS_LSB +: 16] = cfg.steps;
     data[CFG_CAUSAL_BIT] = cfg.causal;
+    data[CONFIG_NUMBER_LSB +: 16] = cfg.number;
     return data;
   endfunction
 
@@ -98,6 +102,7 @@ package rau_tb_pkg;
     cfg.span = 24'(span);
     cfg.steps = 16'(steps);
     cfg.causal = causal;
+    cfg.number = 0;
     return cfg;
   endfunction
 
@@ -158,6 +163,8 @@ package rau_tb_pkg;
     longint       quiet_until; // no decision before this edge
     longint       resync_at;   // a forced RESYNC at this edge, or -1
     longint       resyncs_sent;
+    longint       credit_waits;   // cycles with a flit to send and no credit
+    longint       timed_waits[$]; // credit_waits when each timed flit left
     random_source random;
 
     function new(int depth, random_source random);
@@ -173,6 +180,7 @@ package rau_tb_pkg;
       quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
       resync_at = -1;
       resyncs_sent = 0;
+      credit_waits = 0;
     endfunction
 
     // Reset of this sender; its first decision is at edge first
@@ -245,7 +253,15 @@ package rau_tb_pkg;
         if (flit.mark > marks_sent) begin
           marks_sent = flit.mark;
         end
-      end else if (timer == 0 || at == resync_at) begin
+        if (flit.timed) begin
+          timed_waits.push_back(credit_waits);
+        end
+      end else begin
+        if (!paused && pending.size() != 0 && count(at) <= 0) begin
+          credit_waits++;
+        end
+      end
+      if (!valid && (timer == 0 || at == resync_at)) begin
         flit = make_flit(FLIT_RESYNC, resync_data(int'(count(at))));
         valid = 1;
         resyncs_sent++;
@@ -419,10 +435,10 @@ package rau_tb_pkg;
       dropping = 0;
     endfunction
 
-    // Called when the unit's downstream link starts again
+    // Called when the unit's downstream link starts again. Flits that came
+    // in after the reset, once the upstream link was ready, stay expected.
     function void restart(longint at, int base);
       this.base = base;
-      expected.delete();
       // Pulses from wire cycle at - 5 on are not in the snapshot
       while (credit_edges.size() != 0 && credit_edges[0] < at - 5) begin
         void'(credit_edges.pop_front());
