@@ -17,10 +17,10 @@
    longint         beats_taken;     // since reset
    longint         q_taken_edge;
 +  longint         shard_taken_edge; // edge at which the latest shard's last beat was taken
+   longint         shard_edges[$];  // edge of each shard's 256th beat, since reset
+   longint         ready_edges[$];  // first edge with host_in_ready high after each of them
  
-   // Host out
-   int             host_out_stall;
-@@ -147,6 +148,24 @@
+@@ -149,6 +150,24 @@
    endclass
    pass_result     expected_results[$];
  
@@ -45,17 +45,15 @@
    // Ring-in observations
    longint         tile_start_edges[$];
    longint         timed_edges[$];
-@@ -314,6 +333,9 @@
-         end
-         beats_taken++;
+@@ -318,6 +337,7 @@
          q_taken_edge = edge_count;
-+        if (beats_taken % 256 == 0) begin
+         if (beats_taken % 256 == 0) begin
+           shard_edges.push_back(edge_count);
 +          shard_taken_edge = edge_count;
-+        end
-       end
-       if (q_beats.size() != 0 && !(host_in_stall != 0 && random.chance(host_in_stall))) begin
-         host_in_valid <= 1'b1;
-@@ -329,6 +351,9 @@
+         end
+       end else if (host_in_ready === 1'b1 && !reset_now && ready_edges.size() < shard_edges.size()) begin
+         ready_edges.push_back(edge_count);
+@@ -336,6 +356,9 @@
            fail("host_out_valid fell or host_out_data changed before the beat was taken");
          end
        end
@@ -65,7 +63,7 @@
        host_out_pending = 0;
        if (host_out_valid === 1'b1 && !reset_now) begin
          if (host_out_ready) begin
-@@ -389,8 +414,8 @@
+@@ -398,8 +421,8 @@
    // RESULTS
    function automatic string beat_text(int index, logic [127:0] beat);
      if (index == 0) begin
@@ -76,7 +74,7 @@
      end
      if (index <= 512) begin
        return $sformatf("query %0d dims %0d-%0d", (index - 1) / 8, 8 * ((index - 1) % 8),
-@@ -415,6 +440,41 @@
+@@ -424,6 +447,41 @@
        return;
      end
      expected = expected_results.pop_front();
@@ -118,7 +116,7 @@
      shown = 0;
      wrong = 0;
      for (int i = 0; i < 529; i++) begin
-@@ -759,6 +819,7 @@
+@@ -793,6 +851,7 @@
      pass_tiles = 0;
      next_config_present = 0;
      passes_expected = passes_checked;
@@ -126,7 +124,7 @@
      q_beats.delete();
      sender.marks_sent = 0;
      foreach (sender.pending[i]) begin
-@@ -839,6 +900,9 @@
+@@ -873,6 +932,9 @@
      if (expected_results.size() != 0 || result_count != 0) begin
        fail($sformatf("%0d passes and %0d beats left over", expected_results.size(), result_count));
      end
@@ -136,7 +134,7 @@
      $display("summary: %0d passes checked, %0d flits forwarded, %0d edges", passes_checked,
               monitor.forwarded, edge_count);
      foreach (fail_kinds[kind]) begin
-@@ -1744,6 +1808,7 @@
+@@ -1814,6 +1876,7 @@
      start_pass();
      index = passes_expected;
      send_random_tiles(3);
@@ -144,8 +142,8 @@
      end_pass();
      lost = sender.pending.size();
      random_shard(3, 9);
-@@ -1767,6 +1832,295 @@
-     reset_upstream(sender.pending.size() - lost);
+@@ -2126,6 +2189,295 @@
+     two_closing_passes();
    endtask
  
 +  // LATE FRAMING ERRORS
@@ -440,15 +438,15 @@
    task automatic run_test();
      case (test_name)
        "basic": test_basic();
-@@ -1785,6 +2139,7 @@
-       "lost_tile": test_start_case(140000);
-       "lost_start": test_start_case(100000);
-       "lost_between": test_start_case(100000);
+@@ -2151,6 +2503,7 @@
+       "number_behind": test_start_case(200000);
+       "late_config_rate": test_start_case(100000);
+       "short_record": test_start_case(300000);
 +      "late": test_late();
        default: begin
          $display("BENCH FAIL unknown test %s", test_name);
          $finish(0);
-@@ -1827,6 +2182,11 @@
+@@ -2193,6 +2546,11 @@
      host_in_stall = 0;
      beats_taken = 0;
      q_taken_edge = -10;
