@@ -1205,7 +1205,7 @@ module rau_tb;
     // behind pass N: reported invalid under its own number, its shard used
     // up in order, so pass N + 2 must compute on its own.
     wait_results(int'(watchdog_edges - edge_count));
-    note("early pass start with no free record");
+    note("early pass start behind two held records takes the short record");
     host_out_hold_until = edge_count + 40000;
     run_pass(single_step(1100), 3, 9);
     random_shard(3, 9);
