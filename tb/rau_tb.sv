@@ -310,6 +310,9 @@ module rau_tb;
           && !reset_now) begin
         fail($sformatf("host_in_ready high while pass %0d may still read its shard", beats_taken / 256 - 1));
       end
+      if (host_in_ready === 1'b1 && !reset_now && ready_edges.size() < shard_edges.size()) begin
+        ready_edges.push_back(edge_count);
+      end
       if (taken && !reset_now) begin
         if (q_beats.size() != 0) begin
           void'(q_beats.pop_front());
@@ -319,8 +322,6 @@ module rau_tb;
         if (beats_taken % 256 == 0) begin
           shard_edges.push_back(edge_count);
         end
-      end else if (host_in_ready === 1'b1 && !reset_now && ready_edges.size() < shard_edges.size()) begin
-        ready_edges.push_back(edge_count);
       end
       if (q_beats.size() != 0 && !(host_in_stall != 0 && random.chance(host_in_stall))) begin
         host_in_valid <= 1'b1;
@@ -453,6 +454,7 @@ module rau_tb;
   bit             next_config_present;
   model_config_t  pass_config;
   bit             pass_config_present;
+  bit             pass_usable;      // the unit opens the current pass
   int             pass_index;       // pass starts sent since reset, lost ones included
   bit             pass_sending;     // the current pass has started and not ended
   int             number_shift;     // host numbering error
@@ -543,6 +545,7 @@ module rau_tb;
     pass_config_present = next_config_present;
     next_config_present = 0;
     model.start_pass(pass_config, pass_config_present);
+    pass_usable = !model.config_error;
     pass_sending = 1;
     pass_tiles = 0;
     pass_damaged = 0;
@@ -552,7 +555,7 @@ module rau_tb;
   function automatic int last_computed_step();
     int last;
     last = -1;
-    if (!pass_config_present || !config_valid(pass_config)) begin
+    if (!pass_usable) begin
       return -1;
     end
     for (int step = 0; step < int'(pass_config.steps); step++) begin
@@ -572,7 +575,7 @@ module rau_tb;
     int    release_flit;
     release_tile = last_computed_step();
     release_flit = 255;
-    if (!pass_config_present || !config_valid(pass_config)) begin
+    if (!pass_usable) begin
       release_tile = 0;
       release_flit = 0;
     end else if (release_tile < 0) begin

@@ -124,13 +124,6 @@ package rau_tb_pkg;
     return 1;
   endfunction
 
-  function automatic bit config_valid(model_config_t cfg);
-    longint span;
-    span = (cfg.span == 0) ? 64'd16777216 : longint'(cfg.span);
-    return cfg.steps >= 2 && cfg.steps <= 16384 && longint'(cfg.key_base) < span
-           && longint'(cfg.key_step) <= span;
-  endfunction
-
   // RESYNC FLITS
   function automatic logic [255:0] resync_data(int count);
     logic [255:0] data;
