@@ -45,15 +45,15 @@
    // Ring-in observations
    longint         tile_start_edges[$];
    longint         timed_edges[$];
-@@ -318,6 +337,7 @@
+@@ -321,6 +340,7 @@
          q_taken_edge = edge_count;
          if (beats_taken % 256 == 0) begin
            shard_edges.push_back(edge_count);
 +          shard_taken_edge = edge_count;
          end
-       end else if (host_in_ready === 1'b1 && !reset_now && ready_edges.size() < shard_edges.size()) begin
-         ready_edges.push_back(edge_count);
-@@ -336,6 +356,9 @@
+       end
+       if (q_beats.size() != 0 && !(host_in_stall != 0 && random.chance(host_in_stall))) begin
+@@ -337,6 +357,9 @@
            fail("host_out_valid fell or host_out_data changed before the beat was taken");
          end
        end
@@ -63,7 +63,7 @@
        host_out_pending = 0;
        if (host_out_valid === 1'b1 && !reset_now) begin
          if (host_out_ready) begin
-@@ -398,8 +421,8 @@
+@@ -399,8 +422,8 @@
    // RESULTS
    function automatic string beat_text(int index, logic [127:0] beat);
      if (index == 0) begin
@@ -74,7 +74,7 @@
      end
      if (index <= 512) begin
        return $sformatf("query %0d dims %0d-%0d", (index - 1) / 8, 8 * ((index - 1) % 8),
-@@ -424,6 +447,41 @@
+@@ -425,6 +448,41 @@
        return;
      end
      expected = expected_results.pop_front();
@@ -116,7 +116,7 @@
      shown = 0;
      wrong = 0;
      for (int i = 0; i < 529; i++) begin
-@@ -793,6 +851,7 @@
+@@ -796,6 +854,7 @@
      pass_tiles = 0;
      next_config_present = 0;
      passes_expected = passes_checked;
@@ -124,7 +124,7 @@
      q_beats.delete();
      sender.marks_sent = 0;
      foreach (sender.pending[i]) begin
-@@ -873,6 +932,9 @@
+@@ -876,6 +935,9 @@
      if (expected_results.size() != 0 || result_count != 0) begin
        fail($sformatf("%0d passes and %0d beats left over", expected_results.size(), result_count));
      end
@@ -134,7 +134,7 @@
      $display("summary: %0d passes checked, %0d flits forwarded, %0d edges", passes_checked,
               monitor.forwarded, edge_count);
      foreach (fail_kinds[kind]) begin
-@@ -1814,6 +1876,7 @@
+@@ -1817,6 +1879,7 @@
      start_pass();
      index = passes_expected;
      send_random_tiles(3);
@@ -142,7 +142,7 @@
      end_pass();
      lost = sender.pending.size();
      random_shard(3, 9);
-@@ -2126,6 +2189,295 @@
+@@ -2129,6 +2192,295 @@
      two_closing_passes();
    endtask
  
@@ -438,7 +438,7 @@
    task automatic run_test();
      case (test_name)
        "basic": test_basic();
-@@ -2151,6 +2503,7 @@
+@@ -2154,6 +2506,7 @@
        "number_behind": test_start_case(200000);
        "late_config_rate": test_start_case(100000);
        "short_record": test_start_case(300000);
@@ -446,7 +446,7 @@
        default: begin
          $display("BENCH FAIL unknown test %s", test_name);
          $finish(0);
-@@ -2193,6 +2546,11 @@
+@@ -2196,6 +2549,11 @@
      host_in_stall = 0;
      beats_taken = 0;
      q_taken_edge = -10;
