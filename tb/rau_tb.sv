@@ -1842,8 +1842,8 @@ module rau_tb;
 
 
   // LOST PASS STARTS THAT NO TILE SHOWS
-  // Pass 0 computes step 0 and masks step 1, and holds its record while it
-  // computes and drains
+  // Step 0 is the diagonal and step 1 is masked, so the pass holds its
+  // record for a step time and its drain
   function automatic model_config_t diagonal_pass(int query_base);
     return make_config(query_base, query_base - 20, 1000, 0, 2, 1);
   endfunction
