@@ -1598,59 +1598,53 @@ module rau_tb;
   endtask
 
   // PASS STARTS AND SHARDS
-  // The cases run one after the other on a quiet ring. Each can also run
-  // alone under its own name.
-  task automatic test_starts();
-    watchdog_edges = 1200000;
-    closing_start();
-    settle();
-    skipped_start();
-    settle();
-    lost_tile();
-    settle();
-    lost_start();
-    settle();
-    lost_start_between();
-    settle();
-    closing_lost_start();
-    settle();
-    closing_lost();
-    settle();
-    reset_lost_start();
-    settle();
-    unopened_lost_start();
-    settle();
-    number_behind();
-    settle();
-    late_config_rate();
-    settle();
-    short_record();
+  // Run starts takes the cases one after the other on a quiet ring, and each
+  // case also runs alone under its own name. Every case has one call site,
+  // since the simulator inlines each call of a task.
+  string start_cases[$];
+
+  task automatic test_starts(string names[$], longint edges);
+    watchdog_edges = edges;
+    foreach (names[i]) begin
+      if (i != 0) begin
+        settle();
+      end
+      start_case(names[i]);
+    end
     finish(1000);
   endtask
 
-  task automatic settle();
-    wait_ring_idle(int'(watchdog_edges - edge_count) - 2000);
-    wait_results(int'(watchdog_edges - edge_count) - 2000);
-    wait_edges(100);
-  endtask
-
-  task automatic test_start_case(int edges);
-    watchdog_edges = edges;
-    case (test_name)
+  task automatic start_case(string name);
+    case (name)
       "closing": closing_start();
       "skipped": skipped_start();
       "lost_tile": lost_tile();
       "lost_start": lost_start();
+      "lost_between": lost_start_between();
       "closing_lost_start": closing_lost_start();
       "closing_lost": closing_lost();
       "reset_lost_start": reset_lost_start();
       "unopened_lost_start": unopened_lost_start();
       "number_behind": number_behind();
       "late_config_rate": late_config_rate();
-      "short_record": short_record();
-      default: lost_start_between();
+      default: short_record();
     endcase
-    finish(1000);
+  endtask
+
+  // Watchdog of a case run alone
+  function automatic longint start_case_edges(string name);
+    case (name)
+      "lost_tile": return 140000;
+      "number_behind": return 200000;
+      "short_record": return 300000;
+      default: return 100000;
+    endcase
+  endfunction
+
+  task automatic settle();
+    wait_ring_idle(int'(watchdog_edges - edge_count) - 2000);
+    wait_results(int'(watchdog_edges - edge_count) - 2000);
+    wait_edges(100);
   endtask
 
   // A job ends with a closing pass right behind the last tile of a pass that
@@ -2130,6 +2124,10 @@ module rau_tb;
   endtask
 
   task automatic run_test();
+    string  names[$];
+    longint edges;
+    start_cases = '{"closing", "skipped", "lost_tile", "lost_start", "lost_between", "closing_lost_start", "closing_lost",
+                    "reset_lost_start", "unopened_lost_start", "number_behind", "late_config_rate", "short_record"};
     case (test_name)
       "basic": test_basic();
       "masked": test_masked();
@@ -2141,22 +2139,24 @@ module rau_tb;
       "wrap": test_wrap();
       "passes": test_passes();
       "workload": test_workload();
-      "starts": test_starts();
-      "closing": test_start_case(100000);
-      "skipped": test_start_case(100000);
-      "lost_tile": test_start_case(140000);
-      "lost_start": test_start_case(100000);
-      "lost_between": test_start_case(100000);
-      "closing_lost_start": test_start_case(100000);
-      "closing_lost": test_start_case(100000);
-      "reset_lost_start": test_start_case(100000);
-      "unopened_lost_start": test_start_case(100000);
-      "number_behind": test_start_case(200000);
-      "late_config_rate": test_start_case(100000);
-      "short_record": test_start_case(300000);
       default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
-        $finish(0);
+        names.delete();
+        if (test_name == "starts") begin
+          names = start_cases;
+          edges = 1200000;
+        end else begin
+          foreach (start_cases[i]) begin
+            if (start_cases[i] == test_name) begin
+              names.push_back(test_name);
+              edges = start_case_edges(test_name);
+            end
+          end
+        end
+        if (names.size() == 0) begin
+          $display("BENCH FAIL unknown test %s", test_name);
+          $finish(0);
+        end
+        test_starts(names, edges);
       end
     endcase
   endtask

@@ -134,7 +134,7 @@
      $display("summary: %0d passes checked, %0d flits forwarded, %0d edges", passes_checked,
               monitor.forwarded, edge_count);
      foreach (fail_kinds[kind]) begin
-@@ -1817,6 +1879,7 @@
+@@ -1811,6 +1873,7 @@
      start_pass();
      index = passes_expected;
      send_random_tiles(3);
@@ -142,7 +142,7 @@
      end_pass();
      lost = sender.pending.size();
      random_shard(3, 9);
-@@ -2129,6 +2192,295 @@
+@@ -2123,6 +2186,295 @@
      two_closing_passes();
    endtask
  
@@ -436,16 +436,16 @@
 +  endtask
 +
    task automatic run_test();
-     case (test_name)
-       "basic": test_basic();
-@@ -2154,6 +2506,7 @@
-       "number_behind": test_start_case(200000);
-       "late_config_rate": test_start_case(100000);
-       "short_record": test_start_case(300000);
+     string  names[$];
+     longint edges;
+@@ -2139,6 +2491,7 @@
+       "wrap": test_wrap();
+       "passes": test_passes();
+       "workload": test_workload();
 +      "late": test_late();
        default: begin
-         $display("BENCH FAIL unknown test %s", test_name);
-         $finish(0);
+         names.delete();
+         if (test_name == "starts") begin
 @@ -2196,6 +2549,11 @@
      host_in_stall = 0;
      beats_taken = 0;
