@@ -1972,17 +1972,17 @@ module rau_tb;
 
   // Two masked passes at one flit a cycle after a quiet spell. Pass 2's
   // CONFIG comes right behind pass 1's last tile flit, or at position 200
-  // of that tile. Only the hold of rule A5 for pass 2's start may cost a
-  // cycle, since pass 1's start used the spare credit.
+  // or 250 of that tile. Only the hold of rule A5 for pass 2's start may
+  // cost a cycle, since pass 1's start used the spare credit.
   task automatic late_config_rate();
     int     position;
     int     waits;
     int     waits_before;
     model_config_t second;
-    for (int variant = 0; variant < 2; variant++) begin
+    for (int variant = 0; variant < 3; variant++) begin
       settle();
       credits_home(2000);
-      position = variant == 0 ? 256 : 200;
+      position = variant == 0 ? 256 : (variant == 1 ? 200 : 250);
       note($sformatf("pass 2's CONFIG at position %0d of pass 1's last tile, one flit a cycle", position));
       waits_before = int'(sender.credit_waits);
       sender.timed_waits.delete();
@@ -2032,7 +2032,10 @@ module rau_tb;
   // the next job's pass Q right behind it at one flit a cycle. The closing
   // pass takes the short record, so Q's start arrives at once and takes the
   // other record. Results come in pass order and the closing pass's shard
-  // is ready again within 5 cycles of its 256th beat.
+  // is ready again within 5 cycles of its 256th beat. While P drains,
+  // host_out_ready is held low for a while and a stray tile flit comes
+  // ahead of the closing pass, whose status beat reports it in bit 4
+  // (release 1.2 function).
   task automatic short_record_case(bit draining, int query_base);
     int  index;
     int  closing_index;
@@ -2043,10 +2046,13 @@ module rau_tb;
     timed_edges.delete();
     run_pass(diagonal_pass(query_base), 3, 9);
     index = passes_expected - 1;
+    closing_index = passes_expected;
     if (draining) begin
       wait_status(index, 40000);
+      host_out_hold_until = edge_count + 3000;
+      push_flit(make_flit(FLIT_KEY, {random.word(3, 9), random.word(3, 9)}));
+      note($sformatf("tile flit between passes before the status of pass %0d", closing_index));
     end
-    closing_index = passes_expected;
     closing_shard = pass_index;
     send_closing_pass();
     sender.pending[sender.pending.size() - 1].timed = 1;

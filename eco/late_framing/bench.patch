@@ -142,7 +142,15 @@
      end_pass();
      lost = sender.pending.size();
      random_shard(3, 9);
-@@ -2123,6 +2186,295 @@
+@@ -2052,6 +2115,7 @@
+       host_out_hold_until = edge_count + 3000;
+       push_flit(make_flit(FLIT_KEY, {random.word(3, 9), random.word(3, 9)}));
+       note($sformatf("tile flit between passes before the status of pass %0d", closing_index));
++      model.framing_error_between_passes();
+     end
+     closing_shard = pass_index;
+     send_closing_pass();
+@@ -2129,6 +2193,295 @@
      two_closing_passes();
    endtask
  
@@ -438,7 +446,7 @@
    task automatic run_test();
      string  names[$];
      longint edges;
-@@ -2139,6 +2491,7 @@
+@@ -2145,6 +2498,7 @@
        "wrap": test_wrap();
        "passes": test_passes();
        "workload": test_workload();
@@ -446,7 +454,7 @@
        default: begin
          names.delete();
          if (test_name == "starts") begin
-@@ -2196,6 +2549,11 @@
+@@ -2202,6 +2556,11 @@
      host_in_stall = 0;
      beats_taken = 0;
      q_taken_edge = -10;
