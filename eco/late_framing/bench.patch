@@ -17,10 +17,10 @@
    longint         beats_taken;     // since reset
    longint         q_taken_edge;
 +  longint         shard_taken_edge; // edge at which the latest shard's last beat was taken
+   longint         shard_edges[$];  // edge of each shard's 256th beat, since reset
+   longint         ready_edges[$];  // first edge with host_in_ready high after each of them
  
-   // Host out
-   int             host_out_stall;
-@@ -147,6 +148,24 @@
+@@ -149,6 +150,24 @@
    endclass
    pass_result     expected_results[$];
  
@@ -45,17 +45,15 @@
    // Ring-in observations
    longint         tile_start_edges[$];
    longint         timed_edges[$];
-@@ -314,6 +333,9 @@
-         end
-         beats_taken++;
+@@ -321,6 +340,7 @@
          q_taken_edge = edge_count;
-+        if (beats_taken % 256 == 0) begin
+         if (beats_taken % 256 == 0) begin
+           shard_edges.push_back(edge_count);
 +          shard_taken_edge = edge_count;
-+        end
+         end
        end
        if (q_beats.size() != 0 && !(host_in_stall != 0 && random.chance(host_in_stall))) begin
-         host_in_valid <= 1'b1;
-@@ -329,6 +351,9 @@
+@@ -337,6 +357,9 @@
            fail("host_out_valid fell or host_out_data changed before the beat was taken");
          end
        end
@@ -65,7 +63,7 @@
        host_out_pending = 0;
        if (host_out_valid === 1'b1 && !reset_now) begin
          if (host_out_ready) begin
-@@ -389,8 +414,8 @@
+@@ -399,8 +422,8 @@
    // RESULTS
    function automatic string beat_text(int index, logic [127:0] beat);
      if (index == 0) begin
@@ -76,7 +74,7 @@
      end
      if (index <= 512) begin
        return $sformatf("query %0d dims %0d-%0d", (index - 1) / 8, 8 * ((index - 1) % 8),
-@@ -415,6 +440,41 @@
+@@ -425,6 +448,41 @@
        return;
      end
      expected = expected_results.pop_front();
@@ -118,7 +116,7 @@
      shown = 0;
      wrong = 0;
      for (int i = 0; i < 529; i++) begin
-@@ -759,6 +819,7 @@
+@@ -796,6 +854,7 @@
      pass_tiles = 0;
      next_config_present = 0;
      passes_expected = passes_checked;
@@ -126,7 +124,7 @@
      q_beats.delete();
      sender.marks_sent = 0;
      foreach (sender.pending[i]) begin
-@@ -839,6 +900,9 @@
+@@ -876,6 +935,9 @@
      if (expected_results.size() != 0 || result_count != 0) begin
        fail($sformatf("%0d passes and %0d beats left over", expected_results.size(), result_count));
      end
@@ -136,7 +134,7 @@
      $display("summary: %0d passes checked, %0d flits forwarded, %0d edges", passes_checked,
               monitor.forwarded, edge_count);
      foreach (fail_kinds[kind]) begin
-@@ -1744,6 +1808,7 @@
+@@ -1811,6 +1873,7 @@
      start_pass();
      index = passes_expected;
      send_random_tiles(3);
@@ -144,8 +142,16 @@
      end_pass();
      lost = sender.pending.size();
      random_shard(3, 9);
-@@ -1767,6 +1832,295 @@
-     reset_upstream(sender.pending.size() - lost);
+@@ -2052,6 +2115,7 @@
+       host_out_hold_until = edge_count + 3000;
+       push_flit(make_flit(FLIT_KEY, {random.word(3, 9), random.word(3, 9)}));
+       note($sformatf("tile flit between passes before the status of pass %0d", closing_index));
++      model.framing_error_between_passes();
+     end
+     closing_shard = pass_index;
+     send_closing_pass();
+@@ -2129,6 +2193,295 @@
+     two_closing_passes();
    endtask
  
 +  // LATE FRAMING ERRORS
@@ -438,17 +444,17 @@
 +  endtask
 +
    task automatic run_test();
-     case (test_name)
-       "basic": test_basic();
-@@ -1785,6 +2139,7 @@
-       "lost_tile": test_start_case(140000);
-       "lost_start": test_start_case(100000);
-       "lost_between": test_start_case(100000);
+     string  names[$];
+     longint edges;
+@@ -2145,6 +2498,7 @@
+       "wrap": test_wrap();
+       "passes": test_passes();
+       "workload": test_workload();
 +      "late": test_late();
        default: begin
-         $display("BENCH FAIL unknown test %s", test_name);
-         $finish(0);
-@@ -1827,6 +2182,11 @@
+         names.delete();
+         if (test_name == "starts") begin
+@@ -2202,6 +2556,11 @@
      host_in_stall = 0;
      beats_taken = 0;
      q_taken_edge = -10;
