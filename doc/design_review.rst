@@ -610,7 +610,8 @@ to A4).
        with a pass with tiles. Where it is broken, the third pass start
        leaves a gap and uses up its shard as after a loss, so no wrong
        result is reported valid.
-     - Not covered by a test. The specification (section Positions and
+     - Bench run ``starts``, case short_record, whose last part sends two
+       closing passes in a row. The specification (section Positions and
        masking), the interface and the integration notes state the duty.
    * - R32
      - A closing pass is lost together with the CONFIG right behind it.

@@ -775,12 +775,13 @@ the short record (*ORUST-RAU design review*, R27 to R32).
        reported valid as number 0.
    * - late_config_rate
      - A2, A5
-     - No reset, the next instance always grants. The last tile of a pass
-       followed without a gap by the next pass, sent at one flit a cycle,
-       with this instance's CONFIG among the last 9 flits of the last tile,
-       and again with it between the two passes.
-     - The sender never waits for credit, and every forwarded flit leaves
-       4 cycles after it entered.
+     - No reset, the next instance always grants, every credit home.
+       Pass 1 (40 masked steps) at one flit a cycle, followed without a gap
+       by pass 2, with this instance's CONFIG for pass 2 right after pass
+       1's last tile flit, at position 200 and at position 250 of that
+       tile.
+     - The sender waits for credit in no cycle of pass 1 and in exactly
+       one cycle at pass 2's start (rule A5), in each of the three cases.
    * - short_record
      - A2, A3
      - Pass 0 (one computed step) drains with ``host_out_ready`` low for a
@@ -788,13 +789,19 @@ the short record (*ORUST-RAU design review*, R27 to R32).
        framing error between passes, rule F2), a closing pass (pass 1) and
        pass 2 with its CONFIG follow at one flit a cycle.
      - Pass 1 takes the short record and is reported invalid (bit 2, steps
-       0) as number 1, with bit 4 set, in 529 beats after pass 0's and
+       0) as number 1, with bit 4 set in the levels with the late framing
+       function, in 529 beats after pass 0's and
        before pass 2's. Its shard is used up after pass 0 has released Q
        and before pass 2 reads Q, with ``host_in_ready`` high again within
        the interface's figure for an invalid pass. Pass 2 takes the next
        pass record while pass 0 still drains and is reported valid as
        number 2. The sender waits for credit only while the short record is
-       held and pass 2's CONFIG has not arrived.
+       held and pass 2's CONFIG has not arrived. The case then sends two
+       closing passes in a row behind a computing pass: the first takes the
+       short record, the second the next record, and the pass start right
+       behind them finds no record (rule A4). It gives no result, its
+       number is a gap and its shard is used up, and the pass after it is
+       reported valid under its own number.
    * - config_survives_ring_reset
      - C1, L6
      - Reset every instance at once, then send pass 0's CONFIG flits ahead
