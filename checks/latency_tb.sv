@@ -131,6 +131,7 @@ module latency_tb;
     data[CFG_SPAN_LSB +: POS_W] = '0;
     data[CFG_STEPS_LSB +: 16] = 16'(Steps);
     data[CFG_CAUSAL_BIT] = 1'b0;
+    data[CFG_NUMBER_LSB +: 16] = 16'd0;
     to_send.push_back(make_flit(FLIT_CONFIG, data));
     for (int step = 0; step < Steps; step++) begin
       for (int flit = 0; flit < TileFlits; flit++) begin
