@@ -89,3 +89,9 @@ repair-record2-compact,pass_start_repair.rst,f202dac + late_framing,whole sign-o
 repair-record2-eco,pass_start_repair.rst,f202dac + late_framing,whole sign-off,58181,75.8,0.0,8.3,0,0,9992,285.01 x 142.56,"make eco-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 58bc7bf: SIGNOFF PASS rau_eco (30 passed, frozen 7 of 7, equiv in 190 s), 49 cells changed, 86 nets rerouted, 25.21 mW, drop 0.97% / 1.12%, every own check, the locked bench and the patched model's self-check passed"
 repair-record2-rau,pass_start_repair.rst,f202dac,whole sign-off,58134,75.9,0.0,8.7,0,0,9987,285.01 x 142.56,"make signoff SIGNOFF_LEVEL=release SIGNOFF_FLAGS=--record THREADS=8 on the working build of d8fd1ff, the same final DEF 7e4436f9aebb with the views of 143a105: SIGNOFF PASS rau (29 passed), every figure as in repair-record-rau (runs/signoff.csv unchanged), every own check passed"
 repair-record2-grade,pass_start_repair.rst,f202dac + late_framing,whole sign-off,61265,23.8,0.0,7.7,0,0,10134,285.01 x 142.56,"make grade-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of d8fd1ff, the same final DEF 8c18cb2f0220 with the views of 143a105, at 833 ps: SIGNOFF PASS rau_1200 (30 passed), every figure as in repair-record-grade (runs/signoff.csv unchanged), every own check passed"
+number-layouts,pass_number_repair.rst,ff8feca,final,58943,51.8,0.0,10.7,0,0,9935,285.01 x 142.56,"make views THREADS=6 on the working build of ff8feca beside make grade-views THREADS=4, then compact-views THREADS=6 and eco-views THREADS=4, figures from the flow's stage reports: rau_1200 +21.5 ps at 833 ps with 64,118 cells, rau_compact +68.6 ps with 59,002 cells, rau_eco +51.8 ps with 59,011 cells; the ECO's cone 67 gates, 68 cells added, 109 nets rerouted"
+number-record-rau,pass_number_repair.rst,ff8feca,whole sign-off,59115,55.0,0.0,8.5,0,0,9943,285.01 x 142.56,"make signoff SIGNOFF_LEVEL=release SIGNOFF_FLAGS=--record THREADS=8 on the working build of 24f4234: SIGNOFF PASS rau (29 passed), 24.51 mW, drop 1.01% / 0.99%, coverage 98.7% / 98.1%, mutants 29 of 30 and 18 of 20; every own check passed but latency RTL, whose bench sent random upper CONFIG bits (0 sums timed); after 6be4545 make check-latency passed"
+number-record-eco,pass_number_repair.rst,ff8feca + late_framing,whole sign-off,59182,55.0,0.0,9.1,0,0,9949,285.01 x 142.56,"make eco-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of f2b39a8: SIGNOFF PASS rau_eco (30 passed, frozen 7 of 7), 69 cells changed (bound 80), 114 nets rerouted (bound 120), 24.51 mW; every own check, the locked bench and the patched model's self-check passed"
+number-ci,pass_number_repair.rst,ff8feca,CI,,,,,,,,,".ci/run with an empty HOME on a clean clone of f2b39a8, beside the grade's sign-off: 25 of 25 steps passed in 11 minutes"
+number-record-grade,pass_number_repair.rst,ff8feca + late_framing,whole sign-off,64289,21.1,0.0,8.4,0,0,10588,285.01 x 142.56,"make grade-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of fd047b1, at 833 ps: SIGNOFF PASS rau_1200 (30 passed, frozen 4 of 4), 28.36 mW, drop 1.44% / 1.01%, every own check passed"
+number-record-compact,pass_number_repair.rst,ff8feca + late_framing,whole sign-off,59303,76.0,0.0,8.1,0,0,9991,254.07 x 127.17,"make compact-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 2d85304: SIGNOFF PASS rau_compact (29 passed), 25.16 mW, drop 0.99% / 0.94%, every own check and the spare cell check passed"
