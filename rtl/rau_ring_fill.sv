@@ -21,7 +21,7 @@ module rau_ring_fill
   input  logic [POS_W-1:0]      tile_key_pos,
   input  logic [STEP_W-1:0]     final_step,
   input  logic                  record_free,
-  input  logic                  later_free,     // record after the next one is free
+  input  logic                  skip_pending,   // a pass start took no record since the last that took one
   input  logic                  last_held,      // record taken last is still held
   input  logic                  short_busy,
   input  logic                  start_slot,
@@ -105,14 +105,16 @@ module rau_ring_fill
 
   // A pass start that opens no pass takes the short record while the pass
   // before it holds its record, so that the next pass start still finds the
-  // next record. A pass start with no record left comes only after a loss
-  // upstream, after a usable copy was cleared or replaced once credits were
-  // out, or behind two pass starts without tiles. It takes no record, and the
-  // next record counts it.
+  // next record. While the short record is held, such a pass start takes no
+  // record, which leaves the next record to the pass start that opens. A
+  // pass start that opens finds no record free only after a loss upstream,
+  // or after a usable copy was cleared or replaced once credits were out.
+  // A pass start without a record takes a number and a shard, and the next
+  // record counts it.
   assign pass_flit = flit_valid && is_key_pass;
   assign start_opens = start_valid && !framing_error;
   assign short_take = pass_flit && !start_opens && !short_busy && last_held;
-  assign pass_start = pass_flit && record_free && !short_take;
+  assign pass_start = pass_flit && record_free && !short_take && (start_opens || !short_busy);
   assign start_good = pass_start && start_opens;
   assign pass_fail = framing_error && in_pass;
 
@@ -281,32 +283,30 @@ module rau_ring_fill
   end
 
   // CREDIT LIMIT
-  // Outside a pass every credit is held while no bank or no record is free.
-  // In a pass that has no bank for its next tile, or whose last tile has no
-  // record for the next pass, the credits upstream are held to the flits of
-  // the tile still to come. A pass start or framing error in this cycle
-  // holds every credit for one cycle, since it may leave no record free.
+  // Outside a pass every credit is held while no bank or no record is free,
+  // and while the short record is held and a pass start has since taken no
+  // record, until the short record is free or a pass start takes a record.
+  // That bounds the pass starts without a record to the credits already out,
+  // and the hold lifts without any further flit. In a pass that has no bank
+  // for its next tile, or whose last tile has no record for the next pass,
+  // the credits upstream are held to the flits of the tile still to come.
+  // A pass start or framing error in this cycle holds every credit for one
+  // cycle, since it may leave no record free.
   logic free_bank;
   logic hold_all;
   logic hold_tile;
-  logic hold_close;
   logic [8:0] tile_left;
 
   assign free_bank = |(~bank_full & ~bank_filling);
   assign hold_all = (flit_valid && is_key_pass)
                  || framing_error
                  || (!in_pass && (!free_bank || !record_free))
-                 || (in_pass && !free_bank && !writing);
+                 || (in_pass && !free_bank && !writing)
+                 || (short_busy && skip_pending);
   assign hold_tile = in_pass && ((!free_bank && writing) || (last_tile && !record_free));
 
-  // With the short record held, a pass start that the copy cannot open takes
-  // the next record in one flit, and another pass start may follow right
-  // behind it. While the other record is held, one flit past the tile is
-  // granted until a usable CONFIG arrives.
-  assign hold_close = short_busy && !start_valid && !later_free && (!in_pass || last_tile);
-
   assign tile_left = 9'd256 - {1'b0, index};
-  assign limit_active = hold_all || hold_tile || hold_close;
+  assign limit_active = hold_all || hold_tile;
   assign limit_count = hold_all ? 9'd0 : hold_tile ? tile_left : in_pass ? tile_left + 9'd1 : 9'd1;
 
 endmodule

@@ -36,7 +36,7 @@ module rau_ring_pass
   output logic [POS_W-1:0]   tile_key_pos,
   output logic [STEP_W-1:0]  final_step,
   output logic               record_free,     // the record for the next pass start is free
-  output logic               later_free,      // the other record is free
+  output logic               skip_pending,    // a pass start took no record since the last that took one
   output logic               last_held,       // the record taken last is still held
   output logic               start_slot,      // record of the next pass start
   output logic               slot             // record of the running pass
@@ -239,7 +239,6 @@ module rau_ring_pass
   logic [4:0]  start_skipped;
 
   assign record_free = !pass_record[next_slot].busy;
-  assign later_free = !pass_record[!next_slot].busy;
   assign last_held = pass_record[slot].busy;
   assign start_slot = next_slot;
 
@@ -256,10 +255,12 @@ module rau_ring_pass
   // A pass start without a record, or one lost upstream, still takes a
   // number, so that the host sees the missed pass as a gap. Its shard is
   // released ahead of the next pass that takes a record. Credits are held
-  // while both records are busy, so at most D such starts lie between two
+  // while both records are busy, and while the short record is held from
+  // the first such start on, so at most D such starts lie between two
   // recorded ones. A pass that opens takes its CONFIG's number, and the
   // starts lost ahead of it with no trace are counted in the same way.
   assign skip = (pass_flit && !pass_start && !short_take) || start_lost;
+  assign skip_pending = skip_count != 4'd0;
   assign start_number = start_accepted ? copy_number : pass_number;
   assign start_skipped = {1'b0, skip_count} + (start_accepted ? copy_gap[4:0] : 5'd0);
 

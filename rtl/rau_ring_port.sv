@@ -276,7 +276,7 @@ module rau_ring_port
   logic [POS_W-1:0]  tile_key_pos;
   logic [STEP_W-1:0] final_step;
   logic              record_free;
-  logic              later_free;
+  logic              skip_pending;
   logic              start_lost;
   logic              start_slot;
   logic              slot;
@@ -310,7 +310,7 @@ module rau_ring_port
     .tile_key_pos(tile_key_pos),
     .final_step(final_step),
     .record_free(record_free),
-    .later_free(later_free),
+    .skip_pending(skip_pending),
     .last_held(last_held),
     .start_slot(start_slot),
     .slot(slot)
@@ -333,7 +333,7 @@ module rau_ring_port
     .tile_key_pos(tile_key_pos),
     .final_step(final_step),
     .record_free(record_free),
-    .later_free(later_free),
+    .skip_pending(skip_pending),
     .last_held(last_held),
     .short_busy(short_record.busy),
     .start_slot(start_slot),
