@@ -30,7 +30,7 @@ index bf042a1..814ba01 100644
      .q_loaded(q_loaded),
      .q_release(q_release),
 diff --git a/rtl/rau_ring_fill.sv b/rtl/rau_ring_fill.sv
-index 564cb0e..6c2ca9a 100644
+index c2c684a..65fe592 100644
 --- a/rtl/rau_ring_fill.sv
 +++ b/rtl/rau_ring_fill.sv
 @@ -31,6 +31,7 @@ module rau_ring_fill
@@ -41,8 +41,8 @@ index 564cb0e..6c2ca9a 100644
    output logic                  pass_finish,
    output logic                  copy_clear,
    output logic                  tile_start,
-@@ -115,6 +116,7 @@ module rau_ring_fill
-   assign pass_start = pass_flit && record_free && !short_take;
+@@ -117,6 +118,7 @@ module rau_ring_fill
+   assign pass_start = pass_flit && record_free && !short_take && (start_opens || !short_busy);
    assign start_good = pass_start && start_opens;
    assign pass_fail = framing_error && in_pass;
 +  assign frame_error = framing_error;
@@ -50,7 +50,7 @@ index 564cb0e..6c2ca9a 100644
    // A tile start seen with no pass open means a pass start was lost, and the
    // copy may belong to that lost pass.
 diff --git a/rtl/rau_ring_port.sv b/rtl/rau_ring_port.sv
-index a4c3538..1fa132e 100644
+index d244dca..27899b3 100644
 --- a/rtl/rau_ring_port.sv
 +++ b/rtl/rau_ring_port.sv
 @@ -24,6 +24,8 @@ module rau_ring_port
