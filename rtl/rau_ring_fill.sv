@@ -107,8 +107,7 @@ module rau_ring_fill
   // before it holds its record, so that the next pass start still finds the
   // next record. While the short record is held, such a pass start takes no
   // record, which leaves the next record to the pass start that opens. A
-  // pass start that opens finds no record free only after a loss upstream,
-  // or after a usable copy was cleared or replaced once credits were out.
+  // pass start that opens finds no record free only after a loss upstream.
   // A pass start without a record takes a number and a shard, and the next
   // record counts it.
   assign pass_flit = flit_valid && is_key_pass;
