@@ -516,8 +516,9 @@ package rau_model_pkg;
       framing = 1;
     endfunction
 
-    // A pass start that found no free record, or one lost upstream, takes a
-    // pass number and uses up one shard, and gives no result.
+    // A pass start that takes no record, or one lost upstream, takes a pass
+    // number and uses up one shard, and gives no result. One that opens no
+    // pass takes no record while the short record is held.
     function void skip_pass();
       if (pass_open)
         $error("rau_model: pass %0d skipped while pass %0d is open", pass_count, pass_number);

@@ -152,6 +152,7 @@ module rau_tb;
   // Ring-in observations
   longint         tile_start_edges[$];
   longint         timed_edges[$];
+  longint         beats_at_arrival[longint]; // result beats of this run taken when a timed flit arrived
 
   // Shows the first three failures of each kind, a kind being the text
   // without its numbers
@@ -241,6 +242,7 @@ module rau_tb;
           monitor.arrive(driven_flit, edge_count);
           if (driven_flit.timed) begin
             timed_edges.push_back(edge_count);
+            beats_at_arrival[edge_count] = longint'(passes_checked) * 529 + result_count;
           end
           if (driven_flit.kind == FLIT_KEY_TILE || driven_flit.kind == FLIT_KEY_PASS) begin
             tile_start_edges.push_back(edge_count);
@@ -463,6 +465,7 @@ module rau_tb;
   int             passes_expected;  // passes with results still to come
   int             tile_starts_queued;
   int             tile_extra_position;
+  bit             release_at_start; // the next pass start releases the shard of one without a record
   flit_t          tile_extra_flits[$];
 
   function automatic void note(string text);
@@ -480,6 +483,12 @@ module rau_tb;
   function automatic void push_flit(flit_t flit);
     if (flit.kind == FLIT_KEY_TILE || flit.kind == FLIT_KEY_PASS) begin
       tile_starts_queued++;
+    end
+    if (flit.kind == FLIT_KEY_PASS && release_at_start && !pass_damaged) begin
+      if (flit.mark < pass_index) begin
+        flit.mark = pass_index;
+      end
+      release_at_start = 0;
     end
     sender.pending.push_back(flit);
   endfunction
@@ -695,6 +704,17 @@ module rau_tb;
     end_pass();
   endfunction
 
+  // A closing pass that finds the short record held takes no record. It
+  // takes its number and uses up its shard, which goes once the next pass
+  // start that takes a record has arrived, and it gives no result.
+  function automatic void send_unrecorded_closing_pass();
+    random_shard(3, 9);
+    load_shard();
+    skip_pass();
+    push_flit(make_flit(FLIT_KEY_PASS, {random.word(3, 9), random.word(3, 9)}));
+    release_at_start = 1;
+  endfunction
+
   task automatic send_random_tiles(int count);
     for (int tile = 0; tile < count; tile++) begin
       random_tile(3, 9);
@@ -758,6 +778,30 @@ module rau_tb;
     end
   endtask
 
+  // The pass whose results come index-th holds its record, or the short
+  // record, until its last beat has been handed to the host port, and that
+  // comes no earlier than beat 527 shows on host_out
+  function automatic bit held_at(longint arrival, int index);
+    return beats_at_arrival.exists(arrival) && beats_at_arrival[arrival] < longint'(index) * 529 + 527;
+  endfunction
+
+  function automatic bit drained_at(longint arrival, int index);
+    return beats_at_arrival.exists(arrival) && beats_at_arrival[arrival] >= longint'(index + 1) * 529;
+  endfunction
+
+  // A pass start that opens no pass takes no record while the short record
+  // is held, here by the pass whose results come index-th
+  task automatic expect_short_held(int order, int index, int timeout);
+    wait_timed(order + 1, timeout);
+    if (timed_edges.size() > order) begin
+      note($sformatf("pass start without a record in at edge %0d", timed_edges[order]));
+      if (!held_at(timed_edges[order], index)) begin
+        fail($sformatf("pass start at edge %0d found the short record of pass %0d free, so it takes that record",
+                       timed_edges[order], index));
+      end
+    end
+  endtask
+
   task automatic wait_ring_idle(int timeout);
     longint limit;
     limit = edge_count + timeout;
@@ -795,6 +839,7 @@ module rau_tb;
     number_shift = 0;
     pass_tiles = 0;
     next_config_present = 0;
+    release_at_start = 0;
     passes_expected = passes_checked;
     q_beats.delete();
     sender.marks_sent = 0;
@@ -1485,7 +1530,17 @@ module rau_tb;
     int     first_tile;
     longint start;
     longint limit;
+    invalid_pass = -1;
     for (int pair = 0; pair < 4; pair++) begin
+
+      // The invalid pass takes the short record behind the computing pass,
+      // so it waits until the one before has drained. While the short record
+      // is held it would take no record and give no result.
+      limit = edge_count + 20000;
+      while (passes_checked <= invalid_pass && edge_count < limit) begin
+        next_edge();
+      end
+      wait_edges(8);
       random_shard(3, 9);
       load_shard();
       start_pass();
@@ -1677,6 +1732,7 @@ module rau_tb;
   task automatic skipped_start();
     int lost;
     int start;
+    int short_index;
     note("early pass start after a lone reset upstream takes the short record");
     run_pass(make_config(100000, 99980, 1000, 0, 2, 1), 3, 9);
     random_shard(3, 9);
@@ -1697,6 +1753,7 @@ module rau_tb;
     next_config_present = 0;
     start_pass();
     send_random_tiles(2);
+    short_index = passes_expected;
     end_pass();
 
     random_shard(3, 9);
@@ -1707,8 +1764,14 @@ module rau_tb;
     send_random_tiles(2);
     sender.pending[start].mark = pass_index;
     end_pass();
-    send_closing_pass();
+
+    // The closing pass waits for pass 1's record, and pass 2 drains after
+    // pass 1, so the closing pass finds the short record held
+    send_unrecorded_closing_pass();
+    sender.pending[sender.pending.size() - 1].timed = 1;
+    timed_edges.delete();
     reset_upstream(sender.pending.size() - lost);
+    expect_short_held(0, short_index, 90000);
   endtask
 
   // Pass 0 computes steps 0 and 1 and masks the other 110. Its whole tile 1
@@ -1747,16 +1810,20 @@ module rau_tb;
     send_random_tiles(2);
     sender.pending[start].timed = 1;
     end_pass();
-    send_closing_pass();
+    send_unrecorded_closing_pass();
+    sender.pending[sender.pending.size() - 1].timed = 1;
     timed_edges.delete();
     reset_upstream(sender.pending.size() - lost);
     wait_timed(1, 100000);
-    if (timed_edges.size() == 1) begin
+    if (timed_edges.size() >= 1) begin
       note($sformatf("next pass starts at edge %0d, at position 0 of the last step", timed_edges[0]));
     end
     if (status_seen(index)) begin
       fail($sformatf("status beat of pass %0d taken before the pass ended", index));
     end
+
+    // Pass 1 took the short record behind pass 0, so the closing pass takes none
+    expect_short_held(1, index + 1, 20000);
   endtask
 
   // The upstream instance is reset when flit 248 of pass 0's last tile is at
@@ -1872,14 +1939,22 @@ module rau_tb;
   // count of 2.
   task automatic closing_lost_start();
     int lost;
+    int short_index;
     note("next job's first pass start lost after a closing pass");
     run_pass(diagonal_pass(100000), 3, 9);
+    short_index = passes_expected;
     send_closing_pass();
     lost = sender.pending.size();
     send_lost_pass_tiles(3);
     run_pass_after_loss(diagonal_pass(300000));
-    send_closing_pass();
+
+    // Pass 3 took record 1, so the closing pass waits for pass 0's record.
+    // Pass 1 drains after pass 0 and holds the short record then.
+    send_unrecorded_closing_pass();
+    sender.pending[sender.pending.size() - 1].timed = 1;
+    timed_edges.delete();
     reset_upstream(sender.pending.size() - lost);
+    expect_short_held(0, short_index, 60000);
   endtask
 
   // Closing pass 1 is lost whole: the previous instance is reset alone while
@@ -1933,19 +2008,47 @@ module rau_tb;
   // later one are invalid until the unit is reset.
   task automatic number_behind();
     int first;
+    int last;
+    int start;
     int count;
     note("CONFIG numbered below the unit's count");
     run_pass(diagonal_pass(100000), 3, 9);
     first = passes_expected;
     number_shift = -1;
+    timed_edges.delete();
+
+    // Pass 1 opens no pass and takes the short record behind pass 0, so
+    // pass 2, which opens none either, takes no record. Every credit is then
+    // held until pass 1 has drained, and pass 3 takes the next record.
     run_pass(diagonal_pass(200000), 3, 9);
-    run_pass(make_config(4096, 0, 64, 0, 2, 0), 3, 9);
+    random_shard(3, 9);
+    load_shard();
+    send_config(make_config(4096, 0, 64, 0, 2, 0), 0);
+    skip_pass();
+    start = sender.pending.size();
+    send_random_tiles(2);
+    sender.pending[start].timed = 1;
+    start = sender.pending.size();
     run_pass(make_config(0, 640, 64, 0, 2, 1), 3, 9);
+    sender.pending[start].timed = 1;
+    last = passes_expected - 1;
     send_closing_pass();
+    sender.pending[sender.pending.size() - 1].timed = 1;
+    expect_short_held(0, first, 20000);
+    wait_timed(3, 60000);
+    if (timed_edges.size() == 3) begin
+      if (!drained_at(timed_edges[1], first)) begin
+        fail($sformatf("pass start at edge %0d came while the short record of pass %0d was held", timed_edges[1],
+                       first));
+      end
+      if (!held_at(timed_edges[2], last)) begin
+        fail($sformatf("closing pass at edge %0d came after pass %0d had drained", timed_edges[2], last));
+      end
+    end
     settle();
     count = passes_checked - first;
-    if (count != 4) begin
-      fail($sformatf("%0d of 4 passes after the numbering error drained", count));
+    if (count != 3) begin
+      fail($sformatf("%0d of 3 passes after the numbering error drained", count));
     end
 
     note("unit reset after the numbering error");
@@ -2063,12 +2166,17 @@ module rau_tb;
     send_random_tiles(2);
     sender.pending[sender.pending.size() - 512].timed = 1;
     end_pass();
-    send_closing_pass();
 
+    // This closing pass waits for pass P's record, and the first one drains
+    // after P, so it finds the short record held
+    send_unrecorded_closing_pass();
+    sender.pending[sender.pending.size() - 1].timed = 1;
+
+    // Behind its CONFIG the pass start may cost one cycle (rule A5)
     wait_timed(2, 2000);
-    if (timed_edges.size() == 2) begin
+    if (timed_edges.size() >= 2) begin
       note($sformatf("next job's pass start %0d cycles after the closing pass", timed_edges[1] - timed_edges[0]));
-      if (timed_edges[1] - timed_edges[0] > 8) begin
+      if (timed_edges[1] - timed_edges[0] > 3) begin
         fail($sformatf("next job's pass start waited %0d cycles behind a closing pass", timed_edges[1] - timed_edges[0]));
       end
     end
@@ -2089,36 +2197,62 @@ module rau_tb;
                        ready_edges[closing_shard] - shard_edges[closing_shard]));
       end
     end
+    expect_short_held(2, closing_index, 60000);
     settle();
     if (passes_checked <= closing_index + 1) begin
       fail("results of the next job missing");
     end
   endtask
 
-  // Two closing passes in a row behind pass P at one flit a cycle: the first
-  // takes the short record and the second the other record, so the next
-  // pass start, on credits granted before, finds no record (rule A4). It
-  // gives no result but takes its number and uses up its shard.
+  // Two closing passes in a row behind pass P at one flit a cycle. The
+  // first takes the short record and the second none, so pass X right
+  // behind them takes the next record and is reported under its own number
+  // on its own shard. Pass Y waits for P's record, and the last closing
+  // pass for X's, by which time the short record is free again.
   task automatic two_closing_passes();
-    int start;
+    int     start;
+    int     short_index;
+    int     last;
+    longint waits;
     note("two closing passes in a row behind a pass that computes");
+    timed_edges.delete();
+    sender.timed_waits.delete();
     run_pass(diagonal_pass(700000), 3, 9);
+    short_index = passes_expected;
     send_closing_pass();
-    send_closing_pass();
+    sender.pending[sender.pending.size() - 1].timed = 1;
+    send_unrecorded_closing_pass();
+    sender.pending[sender.pending.size() - 1].timed = 1;
     random_shard(3, 9);
     load_shard();
     send_config(diagonal_pass(800000), 0);
-    skip_pass();
-    send_random_tiles(2);
-    random_shard(3, 9);
-    load_shard();
-    send_config(diagonal_pass(900000), 0);
     start_pass();
     start = sender.pending.size();
     send_random_tiles(2);
-    sender.pending[start].mark = pass_index;
+    sender.pending[start].timed = 1;
     end_pass();
+    run_pass(diagonal_pass(900000), 3, 9);
+    last = passes_expected - 1;
     send_closing_pass();
+    sender.pending[sender.pending.size() - 1].timed = 1;
+
+    // Up to X's start only the hold of the first closing pass's KEY_PASS
+    // (rule A5) may cost a cycle
+    expect_short_held(1, short_index, 2000);
+    wait_timed(3, 2000);
+    if (sender.timed_waits.size() >= 3) begin
+      waits = sender.timed_waits[2] - sender.timed_waits[0];
+      note($sformatf("pass X's start %0d cycles after the second closing pass, %0d cycles without credit from the first",
+                     timed_edges[2] - timed_edges[1], waits));
+      if (waits > 1 || timed_edges[2] - timed_edges[1] != 2 + waits) begin
+        fail($sformatf("pass X's start waited %0d cycles for credit behind two closing passes", waits));
+      end
+    end
+    wait_timed(4, 60000);
+    if (timed_edges.size() == 4 && !(drained_at(timed_edges[3], short_index) && held_at(timed_edges[3], last))) begin
+      fail($sformatf("last closing pass at edge %0d: the short record is not free or pass %0d has drained",
+                     timed_edges[3], last));
+    end
   endtask
 
   task automatic short_record();
@@ -2220,6 +2354,7 @@ module rau_tb;
     pass_damaged = 0;
     passes_expected = 0;
     tile_extra_position = -1;
+    release_at_start = 0;
     tile_starts_queued = 0;
     driven_flit = make_flit(FLIT_IDLE, '0);
     ring_in_valid = 1'b0;

@@ -45,7 +45,7 @@
    // Ring-in observations
    longint         tile_start_edges[$];
    longint         timed_edges[$];
-@@ -321,6 +340,7 @@
+@@ -323,6 +342,7 @@
          q_taken_edge = edge_count;
          if (beats_taken % 256 == 0) begin
            shard_edges.push_back(edge_count);
@@ -53,7 +53,7 @@
          end
        end
        if (q_beats.size() != 0 && !(host_in_stall != 0 && random.chance(host_in_stall))) begin
-@@ -337,6 +357,9 @@
+@@ -339,6 +359,9 @@
            fail("host_out_valid fell or host_out_data changed before the beat was taken");
          end
        end
@@ -63,7 +63,7 @@
        host_out_pending = 0;
        if (host_out_valid === 1'b1 && !reset_now) begin
          if (host_out_ready) begin
-@@ -399,8 +422,8 @@
+@@ -401,8 +424,8 @@
    // RESULTS
    function automatic string beat_text(int index, logic [127:0] beat);
      if (index == 0) begin
@@ -74,7 +74,7 @@
      end
      if (index <= 512) begin
        return $sformatf("query %0d dims %0d-%0d", (index - 1) / 8, 8 * ((index - 1) % 8),
-@@ -425,6 +448,41 @@
+@@ -427,6 +450,41 @@
        return;
      end
      expected = expected_results.pop_front();
@@ -116,15 +116,15 @@
      shown = 0;
      wrong = 0;
      for (int i = 0; i < 529; i++) begin
-@@ -796,6 +854,7 @@
-     pass_tiles = 0;
+@@ -841,6 +899,7 @@
      next_config_present = 0;
+     release_at_start = 0;
      passes_expected = passes_checked;
 +    free_reports.delete();
      q_beats.delete();
      sender.marks_sent = 0;
      foreach (sender.pending[i]) begin
-@@ -876,6 +935,9 @@
+@@ -921,6 +980,9 @@
      if (expected_results.size() != 0 || result_count != 0) begin
        fail($sformatf("%0d passes and %0d beats left over", expected_results.size(), result_count));
      end
@@ -134,7 +134,7 @@
      $display("summary: %0d passes checked, %0d flits forwarded, %0d edges", passes_checked,
               monitor.forwarded, edge_count);
      foreach (fail_kinds[kind]) begin
-@@ -1811,6 +1873,7 @@
+@@ -1878,6 +1940,7 @@
      start_pass();
      index = passes_expected;
      send_random_tiles(3);
@@ -142,7 +142,7 @@
      end_pass();
      lost = sender.pending.size();
      random_shard(3, 9);
-@@ -2052,6 +2115,7 @@
+@@ -2155,6 +2218,7 @@
        host_out_hold_until = edge_count + 3000;
        push_flit(make_flit(FLIT_KEY, {random.word(3, 9), random.word(3, 9)}));
        note($sformatf("tile flit between passes before the status of pass %0d", closing_index));
@@ -150,7 +150,7 @@
      end
      closing_shard = pass_index;
      send_closing_pass();
-@@ -2129,6 +2193,295 @@
+@@ -2263,6 +2327,295 @@
      two_closing_passes();
    endtask
  
@@ -446,7 +446,7 @@
    task automatic run_test();
      string  names[$];
      longint edges;
-@@ -2145,6 +2498,7 @@
+@@ -2279,6 +2632,7 @@
        "wrap": test_wrap();
        "passes": test_passes();
        "workload": test_workload();
@@ -454,7 +454,7 @@
        default: begin
          names.delete();
          if (test_name == "starts") begin
-@@ -2202,6 +2556,11 @@
+@@ -2336,6 +2690,11 @@
      host_in_stall = 0;
      beats_taken = 0;
      q_taken_edge = -10;

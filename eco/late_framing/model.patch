@@ -53,10 +53,10 @@
 +      late_framing = 1;
 +    endfunction
 +
-     // A pass start that found no free record, or one lost upstream, takes a
-     // pass number and uses up one shard, and gives no result.
-     function void skip_pass();
-@@ -665,6 +678,8 @@
+     // A pass start that takes no record, or one lost upstream, takes a pass
+     // number and uses up one shard, and gives no result. One that opens no
+     // pass takes no record while the short record is held.
+@@ -666,6 +679,8 @@
          return;
        end
        pass_open = 0;
@@ -65,7 +65,7 @@
        valid = !framing && !config_error;
        empty = valid && steps_expected == 0;
        if (valid && steps_computed < steps_expected)
-@@ -682,6 +697,7 @@
+@@ -683,6 +698,7 @@
        beats[0][1] = framing;
        beats[0][2] = config_error;
        beats[0][3] = empty;
@@ -73,7 +73,7 @@
        beats[0][31:16] = valid ? 16'(steps_computed) : 16'd0;
        beats[0][63:48] = 16'(pass_number);
        if (!valid)
-@@ -1312,7 +1328,22 @@
+@@ -1313,7 +1329,22 @@
      compare_reference("after number behind", data, beats, checks, failures);
      passes++;
  
