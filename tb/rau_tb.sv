@@ -1682,6 +1682,7 @@ module rau_tb;
       "unopened_lost_start": unopened_lost_start();
       "number_behind": number_behind();
       "late_config_rate": late_config_rate();
+      "closing_pair": closing_pair();
       default: short_record();
     endcase
   endtask
@@ -2255,6 +2256,129 @@ module rau_tb;
     end
   endtask
 
+  // CLOSING PAIR FROM A RESET
+  // The case starts from a reset of the whole ring, so that its pass starts
+  // come in fixed cycles. A cycle is numbered by the edge that takes the
+  // flit into the input register, the run's first edge being 0, and a
+  // later reset puts its pass starts into the same cycles.
+  task automatic closing_pair();
+    model_config_t other;
+    longint        origin;
+    longint        cycle[6];
+    longint        planned[5];
+    longint        waits;
+    int            start;
+    int            short_index;
+    int            third;
+    int            fourth;
+    other = make_config(77, 5, 64, 1024, 9, 1);
+    planned = '{32, 545, 549, 553, 25472};
+    if (edge_count > 100) begin
+      apply_reset(1, 6);
+    end
+    origin = fall_edge - 1;
+    note("two closing passes in a row behind a pass that computes, from a reset");
+    timed_edges.delete();
+    sender.timed_waits.delete();
+
+    // Pass 0 computes step 0 and masks step 1
+    random_shard(3, 9);
+    load_shard();
+    send_config(diagonal_pass(100000), 0);
+    start_pass();
+    start = sender.pending.size();
+    send_random_tiles(2);
+    sender.pending[start].timed = 1;
+    end_pass();
+
+    // Closing pass 1 takes the short record and closing pass 2 none. Idle
+    // flits fill the cycles between them, since a CONFIG there would open
+    // pass 2 at another instance.
+    short_index = passes_expected;
+    send_closing_pass();
+    sender.pending[sender.pending.size() - 1].timed = 1;
+    for (int i = 0; i < 3; i++) begin
+      push_flit(make_flit(FLIT_IDLE, {random.word(3, 9), random.word(3, 9)}));
+    end
+    send_unrecorded_closing_pass();
+    sender.pending[sender.pending.size() - 1].timed = 1;
+
+    // Pass 3 behind its CONFIG and two for other instances
+    random_shard(3, 9);
+    load_shard();
+    send_config(diagonal_pass(200000), 0);
+    send_config(other, 1);
+    send_config(other, 2);
+    start_pass();
+    third = passes_expected;
+    start = sender.pending.size();
+    send_random_tiles(2);
+    sender.pending[start].timed = 1;
+    sender.pending[start].mark = pass_index;
+    end_pass();
+
+    wait_timed(4, 2000);
+    if (timed_edges.size() < 4) begin
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      cycle[i] = timed_edges[i] - origin;
+    end
+    waits = sender.timed_waits[3] - sender.timed_waits[1];
+    note($sformatf("pass starts in cycles %0d, %0d, %0d and %0d; %0d cycles without credit from pass 1's to pass 3's",
+                   cycle[0], cycle[1], cycle[2], cycle[3], waits));
+    for (int i = 0; i < 3; i++) begin
+      if (cycle[i] != planned[i]) begin
+        fail($sformatf("pass start %0d in cycle %0d, not %0d", i, cycle[i], planned[i]));
+      end
+    end
+
+    // The hold of pass 1's KEY_PASS (rule A5) may delay pass 3's by a cycle
+    if (waits > 1 || cycle[3] != planned[3] + waits) begin
+      fail($sformatf("pass 3's KEY_PASS in cycle %0d after %0d cycles without credit, not by cycle %0d",
+                     cycle[3], waits, planned[3] + 1));
+    end
+    if (!held_at(timed_edges[2], short_index)) begin
+      fail("closing pass 2 came after pass 1 had drained");
+    end
+
+    // Pass 4 and a closing pass. The closing pass waits for pass 3's record.
+    while (edge_count < origin + planned[4] - 3 && edge_count < watchdog_edges) begin
+      next_edge();
+    end
+    if (sender.pending.size() != 0) begin
+      fail($sformatf("%0d flits unsent before pass 4", sender.pending.size()));
+    end
+    random_shard(3, 9);
+    load_shard();
+    send_config(diagonal_pass(300000), 0);
+    start_pass();
+    fourth = passes_expected;
+    start = sender.pending.size();
+    send_random_tiles(2);
+    sender.pending[start].timed = 1;
+    end_pass();
+    send_closing_pass();
+    sender.pending[sender.pending.size() - 1].timed = 1;
+    wait_timed(5, 2000);
+    if (timed_edges.size() == 5) begin
+      cycle[4] = timed_edges[4] - origin;
+      note($sformatf("pass 4's KEY_PASS in cycle %0d", cycle[4]));
+      if (cycle[4] != planned[4]) begin
+        fail($sformatf("pass 4's KEY_PASS in cycle %0d, not %0d", cycle[4], planned[4]));
+      end
+    end
+    wait_timed(6, 60000);
+    if (timed_edges.size() == 6) begin
+      note($sformatf("last closing pass in cycle %0d", timed_edges[5] - origin));
+      if (!(drained_at(timed_edges[5], third) && drained_at(timed_edges[5], short_index)
+            && held_at(timed_edges[5], fourth))) begin
+        fail($sformatf("last closing pass in cycle %0d: pass 3 or the short record not drained, or pass 4 drained",
+                       timed_edges[5] - origin));
+      end
+    end
+  endtask
+
   task automatic short_record();
     short_record_case(0, 100000);
     settle();
@@ -2267,7 +2391,8 @@ module rau_tb;
     string  names[$];
     longint edges;
     start_cases = '{"closing", "skipped", "lost_tile", "lost_start", "lost_between", "closing_lost_start", "closing_lost",
-                    "reset_lost_start", "unopened_lost_start", "number_behind", "late_config_rate", "short_record"};
+                    "reset_lost_start", "unopened_lost_start", "number_behind", "late_config_rate", "short_record",
+                    "closing_pair"};
     case (test_name)
       "basic": test_basic();
       "masked": test_masked();
