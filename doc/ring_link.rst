@@ -142,8 +142,8 @@ of y+2.
 
 C4. In cycle c a receiver grants a credit (``ring_in_credit`` high in c+1)
 when its link is ready (rule L2), ``upstream`` plus occupancy is less than D,
-and rules A1, A2 and A5 allow it. The decision uses only register values of
-cycle c, and at most one credit is granted a cycle.
+and rules A1, A2, A4 and A5 allow it. The decision uses only register
+values of cycle c, and at most one credit is granted a cycle.
 
 C5. ``upstream`` goes up by one for each grant and down by one for each valid
 flit other than RESYNC in the input register of a ready receiver. A flit that
@@ -238,13 +238,7 @@ A2. During the last tile of a pass, masked or not, if the next record is still
 held, the receiver grants only while ``upstream`` is less than the flits of
 that tile still to come. While no pass is open (after reset, after a pass has
 ended, after a framing error, after a pass start that opened no pass) and the
-next record is held, it grants none. While the short record is held, the
-next-pass copy cannot open a pass (rule A3) and the other record (the one
-that the pass start after the next one takes) is held, it grants during the
-last tile of an open pass only while ``upstream`` is at most the flits of
-that tile still to come, and while no pass is open only while ``upstream``
-is 0. This limit lifts as soon as a usable CONFIG arrives or the other
-record is freed.
+next record is held, it grants none.
 
 A3. The next-pass copy can open a pass when it is valid, its configuration is
 valid and its gap is in range (rule G3). A KEY_PASS flit whose copy can open
@@ -253,10 +247,13 @@ The pass is open and reports the CONFIG's number. A KEY_PASS flit that opens
 no pass (the copy cannot open one, or the KEY_PASS is itself a framing
 error) takes the short record if the short record is free and the record
 taken last is still held. It then takes no pass record, and the next pass
-start takes the next record as if this one had not come. Otherwise it takes
-the next record if that is free. A pass that opens no pass is forwarded
-unwritten and reported invalid with the configuration error bit, steps 0,
-under the pass count's number. It is not open: its tile flits are forwarded
+start takes the next record as if this one had not come. While the short
+record is held, it takes no record at all (rule A4), which leaves the next
+record to the pass start that opens. With the short record free and the
+record taken last no longer held, it takes the next record if that is free.
+A pass start that opens no pass but takes a record is forwarded unwritten
+and reported invalid with the configuration error bit, steps 0, under the
+pass count's number. It is not open: its tile flits are forwarded
 unchecked up to the next KEY_PASS, and it ends at its KEY_PASS flit. In the
 short record it drains as a pass in a record does: 529 beats after those of
 the pass before it and ahead of those of the next pass, with a pending late
@@ -265,18 +262,27 @@ pass before it has released Q and before the next pass reads Q. The short
 record is free again once its drain has handed its last beat to the host
 port.
 
-A4. A KEY_PASS flit that can take no record (the next record is held, and
-the short record cannot take it) is forwarded unwritten, so the instance
-gives no result for that pass. It still clears the copy (rule G2) and takes
-a pass number, so the next result's pass number skips one and the host can
-see the missed pass. It also uses up the shard loaded for it, which is
-released once it is loaded and the next pass start that takes a record (the
-short record included) has arrived, before that pass reads Q. Rule A2 lets
-this happen only after flits were lost upstream, or while the short record
-is held: after two pass starts in a row that open no pass (two closing
-passes in a row), or where a CONFIG with an invalid configuration replaced
-a usable copy within D flits of the pass start, on credits granted before
-it.
+A4. A KEY_PASS flit takes no record when it opens no pass while the short
+record is held, or when it can open a pass and the next record is held. It
+is forwarded unwritten, so the instance gives no result and no status beat
+for that pass start. The first case holds whatever the reason that the pass
+start opens no pass (no or an invalid configuration, a gap out of range, a
+framing error at its KEY_PASS), so where the rules here say that such a
+pass start is reported invalid, it gives no report while the short record
+is held. It still clears the copy (rule G2) and takes a pass number, so
+the next result's pass number skips one and the host can see the missed
+pass. It also uses up the shard loaded for it, which is released
+once it is loaded and the next pass start that takes a record (the short
+record included) has arrived, before that pass reads Q. While the short
+record is held and a pass start has taken no record since the last pass
+start that took one (a KEY_PASS under this rule, or a KEY_TILE of rule F6),
+the receiver grants no credit. The hold ends when the short record is free
+or a pass start takes a record. With rule A2 it keeps the pass starts
+without a record between two that take one within the D credits already
+out, and it lifts without any further flit, because the short record is
+freed by its own drain. A pass start that can open a pass finds the next
+record held only after flits were lost upstream, since rules A2 and A5 hold
+the credits for it until the next record is free.
 
 A5. In a cycle in which a KEY_PASS flit or a framing error is in the input
 register, the receiver grants no credit. The admission limits of the next
@@ -292,17 +298,20 @@ A pass start that opens no pass, such as a closing pass, takes the short
 record while the pass before it still holds its record, so the next pass
 start finds the next record as the alternation left it, and the next job's
 first pass start does not wait for the drain of the job's last pass. The
-last limit of rule A2 keeps a third pass start from following two that
-open no pass while both records are busy. It applies only while the short
-record is held, and flits then move one per credit round trip (9 cycles)
-until a usable CONFIG arrives or the pass before the short record has
-drained. This happens after a closing pass until this instance's CONFIG for
-the next job arrives, and through a pass that is not open at this instance
-while the pass before it drains. A stream of passes with usable CONFIGs
-never holds the short record. There a pass start whose CONFIG comes
+short record itself holds back no credit. A pass start whose CONFIG comes
 anywhere in the last tile of the previous pass, after its tile start, or
-between the passes, costs one cycle (rule A5), and a stream with one pass
-start never waits for credit.
+between the passes, costs one cycle (rule A5), also right behind a closing
+pass, and a stream with one pass start never waits for credit.
+
+A second pass start that opens no pass while the short record is held (a
+second closing pass in a row, or a pass that is not open at this instance
+while an earlier one still waits for its drain) takes no record and gives no
+report. The flits that were granted before it still arrive, and where a
+pass start among them takes a record, the hold of rule A4 lifts there.
+Otherwise every flit not yet granted waits until the short record is free,
+that is, until the pass before the short record has drained, the shard of
+the short record has been loaded and used up, and its own 529 beats have
+been taken.
 
 Framing
 -------
@@ -470,17 +479,19 @@ and a sink. A message that a state does not expect is an error. It checks:
   pass's shard;
 * no CONFIG's number is below the count or more than the gap limit above it,
   since the host follows the numbering rule and only lone resets lose flits;
-* no tile arrives without a free bank, and no pass start arrives without a free
-  record unless flits were lost, closing passes and the pass start right
-  behind one included;
+* no tile arrives without a free bank;
+* no pass start whose copy can open a pass finds the next record held unless
+  flits were lost, also behind closing passes in a row, so no pass with tiles
+  loses its result where no flit was lost;
 * from every state the ring can return to idle with every credit home, which
-  also excludes deadlock and lost credits.
+  also excludes deadlock, lost credits and a credit hold that never lifts.
 
-Passes have two tiles. The source may end any pass with a closing pass, a
-KEY_PASS with no configuration and no tiles, and then sends the next pass's
-CONFIG flits right behind it. It never sends two closing passes in a row.
-Otherwise the two CONFIG flits of the next pass sit inside the last tile, after
-its first flit. CONFIG flits pass the drop mode of rule L6.
+Passes have two tiles. The source may end any pass with closing passes, a
+closing pass being a KEY_PASS with no configuration and no tiles, and may
+send them in a row. It then sends the next pass's CONFIG flits right behind
+the last of them. Otherwise the two CONFIG flits of the next pass sit inside
+the last tile, after its first flit. CONFIG flits pass the drop mode of rule
+L6.
 
 The source numbers its pass starts, closing passes included, and each CONFIG
 carries the number of the pass that it configures. After a reset of an
@@ -498,13 +509,12 @@ source's current pass, so that states that differ only by an offset are one
 state.
 
 A pass start that the copy cannot open takes the short record when the short
-record is free and the record taken last is still held. Otherwise it takes the
-next record, if free, and ends at once, or no record (rule A4). The short
-record drains right behind the pass before it, and the records taken after it
-drain behind it. The instances hold credits as the ring port does while the
-short record is held, the copy cannot open a pass and the other record is
-held: one flit past the last tile of a pass, and one flit at a time while no
-pass is open.
+record is free and the record taken last is still held. While the short
+record is held it takes no record (rule A4). Otherwise it takes the next
+record, if free, and ends at once. The short record drains right behind the
+pass before it, and the records taken after it drain behind it. The instances
+hold every credit as the ring port does while the short record is held and a
+pass start has taken no record since the last one that took a record.
 
 ========================  ==================  ==========  =====  ==========================  ==============
 Size                      D, source and sink  D, between  Tile   Lone resets                 Closing passes
@@ -514,17 +524,17 @@ ring_link, two resets     1                   1           2      either instance
 ring_link, deep           1                   3           4      the second instance, one    yes
 ========================  ==================  ==========  =====  ==========================  ==============
 
-With one credit a link the hold for a pass start that opens no pass never
-limits a grant, and a closing pass cannot bring a second pass start with it.
-The deep size gives the link between the instances the three credits that a
-closing pass, the next CONFIG and the next KEY_PASS need, with tiles longer
-than D as rule A1 requires. At this size only the second instance resets, and
-the first instance only forwards (it consumes its CONFIG but has no copy,
-records, banks or framing). On its source link of one credit no admission
-limit holds back a flit that the free timing of the rules would not, so the
-second instance still sees every order of arrival. A lone reset of the first
-instance could drop two tile starts at this size, which tiles of 256 flits
-exclude.
+With one credit a link no flit is on its way behind a pass start that takes
+no record, so there the hold of rule A4 always lasts until the short record
+is free. The deep size gives the link between the instances the three
+credits that a closing pass, the next CONFIG and the next KEY_PASS need to
+be on their way together, with tiles longer than D as rule A1 requires. At
+this size only the second instance resets, and the first instance only
+forwards (it consumes its CONFIG but has no copy, records, banks or
+framing). On its source link of one credit no admission limit holds back a
+flit that the free timing of the rules would not, so the second instance
+still sees every order of arrival. A lone reset of the first instance could
+drop two tile starts at this size, which tiles of 256 flits exclude.
 
 Two resets upstream can remove a whole pass, which neither framing nor the
 numbers can see (section Framing). The size with two resets therefore judges
@@ -532,10 +542,9 @@ credits, order, banks, records and liveness, but no framing, number or shard.
 It keeps only the pass parity, no count and no shard, and a valid copy opens
 its pass whatever its number. Since no CONFIG's number falls outside the gap
 limit with one reset, it behaves as the design up to its second reset. Its
-source sends no closing passes: with them the state space grows from 4.3 to
-13.6 million states (exploration alone, without the liveness check, run by
-hand), which would take the run past the time limit. Closing passes and the
-short record are checked at the other two sizes.
+source sends no closing passes, which would take the run past the time
+limit. Closing passes and the short record are checked at the other two
+sizes.
 
 The message model leaves out:
 
@@ -577,25 +586,22 @@ flit does).
 Runs
 ~~~~
 
-Every figure below comes from ``make model`` and ``make model-broken`` at
-commit cd80718, on four threads of a machine shared with layout runs, so the
-times vary by some tens of percent. The D = 9 row is the pipeline model built
-and run by hand as ``make model`` builds it, from a copy with ``DEPTH: 9``. A
-trace's length is the number of rules that it fires.
+The pipeline model's figures come from ``make model`` and ``make
+model-broken`` at commit cd80718, on four threads of a machine shared with
+layout runs, so the times vary by some tens of percent. The D = 9 row is the
+pipeline model built and run by hand as ``make model`` builds it, from a
+copy with ``DEPTH: 9``. A trace's length is the number of rules that it
+fires.
 
 =============================  ==============  =====  =========================================
 Run                            States          Time   Result
 =============================  ==============  =====  =========================================
-ring_link                      2,890,092       94 s   no error, liveness proved
-ring_link, two resets          4,296,610       123 s  no error, liveness proved
-ring_link, deep                2,059,142       73 s   no error, liveness proved
 ring_port                      17,295,237      171 s  no error
-ring_link, broken              3-step trace    < 1 s  credit pulse beyond depth
-ring_link, number ignored      66-step trace   1 s    valid pass on another pass's shard
-ring_link, deep, broken        258-step trace  18 s   pass start with no free pass record
 ring_port, broken              20-step trace   < 1 s  RESYNC changed a consistent credit count
 ring_port, D = 9, by hand      20-step trace   44 s   full-rate stream starved of credit
 =============================  ==============  =====  =========================================
+
+@@MODEL_FIGURES@@
 
 The broken variants:
 
@@ -611,14 +617,8 @@ The broken variants:
   of the first pass start after a reset in *ORUST-RAU design review*, R21.
   With the gap rule the model finds neither this trace nor those of R21 and
   R22 (70 and 83 steps in the previous design's model with counted numbers).
-* ring_link, deep, broken: the instances hold no credits for a pass start that
-  opens no pass, not even while the short record is held. The second instance
-  ends pass P, whose record is held for its drain, and a closing pass takes the
-  short record. The next pass Q takes the other record and ends, and P's
-  record is freed while the short record still waits for its drain. The three
-  credits granted in Q's last tile bring a second closing pass, the next
-  CONFIG and KEY_PASS. The closing pass takes P's record and ends at once, and
-  the KEY_PASS finds Q's record held, with no flit lost.
+* ring_link, deep, broken: the instances do not hold the credits of rule A4
+  while the short record is held and a pass start has taken no record.
 * ring_port, broken: the receiver adds one grant too few on RESYNC (six
   history bits instead of seven).
 
@@ -627,8 +627,8 @@ Counterexamples and bench cases
 
 Each finding below changed a rule, and each is a case for the testbench. The
 first was found while choosing the mechanism, the others by the models, by
-comparing the rules with the RTL, or in the review of the pass numbers and
-the short record (*ORUST-RAU design review*, R27 to R32).
+comparing the rules with the RTL, or in the reviews of the pass numbers and
+the short record (*ORUST-RAU design review*, R27 to R34).
 
 .. list-table::
    :header-rows: 1
@@ -685,7 +685,7 @@ the short record (*ORUST-RAU design review*, R27 to R32).
        passes 2 and 3 are reported valid as numbers 2 and 3, bit-exact on
        their own shards.
    * - skipped_start_shard
-     - A3, F1
+     - A3, A4, F1
      - Pass 0 (one computed step) holds record 0 while it computes and
        drains, pass 1 (3 steps, all masked) takes record 1. The previous
        instance is reset alone for 3 cycles while flit 247 of pass 1's
@@ -697,7 +697,8 @@ the short record (*ORUST-RAU design review*, R27 to R32).
        and record 1 are held: it is reported invalid (bit 2) as number 2,
        and its shard is used up in order. Pass 3 takes record 0 once pass
        0 has drained and is reported valid as number 3, bit-exact on its
-       own shard.
+       own shard. The final closing pass comes while the short record is
+       still held and gives no report.
    * - lost_computed_tile
      - F1, F3
      - Pass 0: causal, 112 steps, steps 0 and 1 computed, steps 2 to 111
@@ -783,7 +784,7 @@ the short record (*ORUST-RAU design review*, R27 to R32).
      - The sender waits for credit in no cycle of pass 1 and in exactly
        one cycle at pass 2's start (rule A5), in each of the three cases.
    * - short_record
-     - A2, A3
+     - A3, A4
      - Pass 0 (one computed step) drains with ``host_out_ready`` low for a
        while. Once its status beat has been taken, a stray tile flit (a
        framing error between passes, rule F2), a closing pass (pass 1) and
@@ -795,13 +796,25 @@ the short record (*ORUST-RAU design review*, R27 to R32).
        and before pass 2 reads Q, with ``host_in_ready`` high again within
        the interface's figure for an invalid pass. Pass 2 takes the next
        pass record while pass 0 still drains and is reported valid as
-       number 2. The sender waits for credit only while the short record is
-       held and pass 2's CONFIG has not arrived. The case then sends two
-       closing passes in a row behind a computing pass: the first takes the
-       short record, the second the next record, and the pass start right
-       behind them finds no record (rule A4). It gives no result, its
-       number is a gap and its shard is used up, and the pass after it is
-       reported valid under its own number.
+       number 2. The case then sends two closing passes in a row behind a
+       computing pass: the first takes the short record, and the second
+       takes no record and gives no result (rule A4). The pass after them
+       is reported valid under its own number.
+   * - closing_pair
+     - A3, A4
+     - No reset, the next instance always grants, one shard loaded for
+       each pass start. Pass 0's CONFIG (number 0, causal, 2 steps,
+       query_base 100,000, key_base 99,980, key_step 1,000), its KEY_PASS
+       in cycle 32 and its two tiles at one flit a cycle. A closing pass
+       in cycle 545 and a second closing pass in cycle 549. Pass 3's CONFIG
+       (number 3, query_base 200,000) and KEY_PASS in cycle 553, with its
+       tiles. Pass 4's CONFIG (number 4, query_base 300,000) and KEY_PASS in
+       cycle 25,472, with its tiles, then a closing pass.
+     - Passes 0, 3 and 4 reported valid under their own numbers, bit-exact
+       on their own shards. Pass 1 takes the short record and is reported
+       invalid (bit 2, steps 0) as number 1, in 529 beats after pass 0's
+       and before pass 3's. Pass 2 takes no record and gives no result:
+       number 2 is a gap and shard 2 is used up. Pass 3 takes record 1.
    * - config_survives_ring_reset
      - C1, L6
      - Reset every instance at once, then send pass 0's CONFIG flits ahead
@@ -818,6 +831,10 @@ the short record (*ORUST-RAU design review*, R27 to R32).
      - F5
      - A configuration with steps = 1.
      - The pass is forwarded unwritten and reported invalid.
+
+Case closing_pair runs in bench run ``starts`` and alone. In bench run
+``passes``, the invalid pass of case invalid_drains that comes while the
+short record is held gives no report.
 
 The testbench also needs the cases that the models exercise without a failure:
 a lone reset of each neighbour while the downstream FIFO is full, while credits
