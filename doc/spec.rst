@@ -131,18 +131,20 @@ instance it counts every pass start that it sends toward that instance,
 closing passes and pass starts lost on the way included, from 0 at the
 first pass start that reaches the instance after the instance's reset, and
 it loads the Q shards in the same order (shard ``k`` for pass start ``k``).
-A job ends with one closing pass, and the pass start after a closing pass
-is a pass with tiles, so two pass starts without tiles never follow each
-other. The instance checks the number against its own count of pass
-starts, which finds pass starts lost upstream (rules G1 to G3 of
-*ORUST-RAU ring link*).
+A job ends with a closing pass, and closing passes may follow each other.
+The instance checks the number against its own count of pass starts, which
+finds pass starts lost upstream (rules G1 to G3 of *ORUST-RAU ring link*).
+A pass start that opens no pass while the short record still holds an
+earlier one gives no report, so its number is left as a gap, as a lost
+pass start's is (rule A4 of the ring link note).
 
 A configuration is invalid when ``steps`` is less than 2 or more than
 16,384, when ``key_base`` is not below ``span``, when ``key_step`` is more
 than ``span``, or when its pass number less the instance's count of pass
 starts, modulo 2^16, is more than 15 (the number is below the count or more
-than 15 above it). A pass with an invalid configuration
-is forwarded and reported as invalid.
+than 15 above it). A pass with an invalid configuration is forwarded and
+reported as invalid, or gives no report where it comes while the short
+record is held.
 
 The first computed step of a pass is the first step whose class is not
 *all*; the last computed step is the last such step. Both are derived from
