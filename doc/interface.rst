@@ -237,7 +237,8 @@ Where requests meet
    * - a pass start with no configuration flit since the last pass start
        or since reset
      - the pass is forwarded unwritten and reported invalid (status bit 2)
-       under the instance's count of pass starts
+       under the instance's count of pass starts, or gives no report where
+       it comes while the short record is held (rows below)
    * - a configuration flit whose pass number is below the instance's
        count of pass starts, or more than 15 above it
      - the configuration is invalid: the pass is forwarded unwritten and
@@ -260,31 +261,36 @@ Where requests meet
        it and ahead of the next pass, its status beat collects a pending
        bit 4, and its shard is used up after the pass before it has
        released Q and before the next pass reads Q; the next pass start
-       takes a pass record as if this one had not come. Where the short
-       record is held already, the pass start takes the next pass record
-       if it is free and ends at once, or no record (row below). While the
-       short record is held, flits move one per credit round trip (9
-       cycles) until a usable configuration flit arrives or the pass before
-       the short record has drained
+       takes a pass record as if this one had not come, and credits flow
+       at full rate; where the short record is held already, the pass start
+       takes no record (row below)
    * - a Q beat offered while a pass still needs the loaded shard
      - not taken (``host_in_ready`` low) until the shard is released
    * - a tile for a full fill bank
      - cannot happen: credits are withheld at the last free bank, so the
        previous instance stops at the end of the tile
-   * - a pass start when both pass records are busy and the short record
-       cannot take it
+   * - a pass start that opens no pass while the short record is held
+       (a closing pass, a pass with no or an invalid configuration at this
+       instance, or one whose KEY_PASS is a framing error)
+     - it takes no record (rule A4 of the ring link note): it is forwarded
+       unwritten and gives no result and no status beat, takes a pass
+       number, so that number is a gap in the results, and uses up its
+       shard; from then on no credit is granted until the short record is
+       free or a pass start takes a record, so flits not yet granted wait
+       for the short record's drain unless a pass start already on its way
+       takes a record
+   * - a pass start that can open a pass while the next pass record is
+       held
      - the pass start is forwarded unwritten and gives no result, but takes
        a pass number and uses up its shard (rule A4 of the ring link note);
        credits are withheld so that this happens only after flits were lost
-       upstream, or while the short record is held, after two pass starts
-       in a row that open no pass or where an invalid configuration flit
-       replaced a usable one within D flits of the pass start
-   * - two closing passes in a row
-     - not allowed: the host ends a job with one closing pass, and the
-       pass start after it is a pass with tiles; at full rate the second
-       closing pass takes the next pass record, if free, and ends at once,
-       and a third pass start within the credit window can find no record
-       and give no result (rule A4), as after a loss
+       upstream
+   * - two or more closing passes in a row
+     - allowed; the first is reported like any closing pass, and one that
+       comes while the short record is held, as the second does while the
+       first still holds it, gives no report and leaves its number as a
+       gap (row above); a pass behind them that opens keeps its result
+       where no flit was lost
    * - a tile start that shows a pass start lost upstream (rule F6)
      - the lost pass start takes a pass number and uses up its shard; the
        KEY_TILE is also a framing error of the running pass (bit 1), or,
@@ -322,14 +328,18 @@ Where requests meet
        *closing pass*: a pass start (a KEY_PASS flit) with no configuration
        since the last pass start, with a shard loaded and a pass number
        counted; every instance forwards it unwritten and reports it invalid
-       (bit 2), and its status beat collects the pending bit 4; one closing
-       pass ends a job, and the next job begins with a pass with tiles
+       (bit 2), and its status beat collects the pending bit 4; a closing
+       pass that comes while the short record is held gives no beat, but
+       the pass in the short record, or one after it, drains later, and its
+       beat collects every report pending when the closing pass arrived
    * - localizing a damaged link
      - a loss in or right after pass N is localized from bit 1 of every
        instance's beat for pass N together with bit 4 of that beat and of
        the instance's next beat; the instances with either bit set form a
        run along the ring, and the link into the first of them is the
        damaged one; for a job's last pass the next beat is that of the
+       first closing pass that reports at that instance, and where none
+       reports there, the beat for pass N carries every error up to the
        closing pass
    * - ``rst_n`` low while transfers are in progress
      - from the third edge no port takes a transfer and every valid, ready
