@@ -351,21 +351,33 @@ The top must do two things with it:
   pass start, with a shard loaded at every instance. Every instance
   reports it invalid (bit 2), and its status beats collect the reports
   still pending. Its 529 beats must be drained like those of any pass. It
-  takes a pass number and a shard like any pass start. Send one closing
-  pass between two jobs, and begin the next job with a pass with tiles.
-  The closing pass opens no pass and takes the short record while the
-  job's last pass drains, so the next job's first pass does not wait for
-  that drain. Until its configuration flit for this instance arrives, or
-  the job's last pass has drained, the flits move one per credit round
-  trip (rule A2 of the ring link note). A second closing pass right
-  behind the first can cost the pass start after it its result. Send the closing pass without waiting for the
-  job's last results: after a whole tile is lost upstream, a pass ends only
-  at the next pass start.
+  takes a pass number and a shard like any pass start. The closing pass
+  opens no pass and takes the short record while the job's last pass
+  drains, so the next job's first pass does not wait for that drain.
+  Send the closing pass without waiting for the job's last results: after
+  a whole tile is lost upstream, a pass ends only at the next pass start.
 - Localize a loss in or right after pass N from bit 1 of every instance's
   status beat for pass N together with bit 4 of that beat and of the
-  instance's next beat, which is the closing pass's beat for a job's last
-  pass. The instances with either bit set follow each other along the
-  ring, and the damaged link is the one into the first of them.
+  instance's next beat. For a job's last pass that is the beat of the
+  first closing pass that reports at the instance, and where none reports
+  there, the beat for pass N already carries every error up to the
+  closing pass. The instances with either bit set follow each other along
+  the ring, and the damaged link is the one into the first of them.
+
+Closing passes may follow each other. A pass start that opens no pass
+while the short record is held gives no report at that instance (rule A4
+of the ring link note): no beat at all, only a gap in the pass numbers,
+and its shard is used up. This is the case for the second of two closing
+passes in a row, and for a closing pass or a pass that is not configured
+at an instance when it comes while an earlier one still holds the short
+record there. The host tells such a gap from a loss because it knows which
+pass starts it sent as closing passes, and which passes it configured at
+each instance. A closing pass that gives no beat still closes the job,
+since the short record's pass, or a pass after it, drains later and
+collects every report pending at its arrival. After such a pass start the
+instance grants no credit until the short record is free, unless a pass
+start already on its way takes a record, so the flits behind it wait for
+the short record's drain.
 
 Bit 4 does not mark the pass whose beat carries it as invalid, and the
 host reads that pass's results by bit 0. In level ``rau`` bit 4 reads 0,
