@@ -510,9 +510,8 @@ error in a pass and bit 4 only errors between passes.
      - medium
      - With two records alone the cost cannot be avoided, since a second
        flit past the tile would let a pass start that opens no pass and
-       the next one through together. Fixed by R29: a short record takes
-       the pass start that opens no pass, and the limit applies only while
-       it is held.
+       the next one through together. Fixed by R29 and R31: a short record
+       takes the pass start that opens no pass, and no such limit is left.
      - As R29.
    * - R26
      - After the repair the late framing flag's status-taken term can no
@@ -533,10 +532,11 @@ valid, and the credit limit behind a pass start that opens no pass cost a
 credit round trip to every pass start whose CONFIG came late. The change
 writes the host's pass number into every CONFIG flit (``data[143:128]``),
 so that the instance finds such a loss as a gap to its pass count, and adds
-a short record for a pass start that opens no pass, so that the limit
-applies only while that record is held. It was reviewed in the same way,
+a short record for a pass start that opens no pass, which leaves the next
+pass record to the pass start that opens. It was reviewed in the same way,
 by working cases through the new rules of the ring link note (G1 to G3, A2
-to A4).
+to A4). The fix of R31 and finding R34 come from a later change to rules A2
+to A4, reviewed the same way.
 
 .. list-table::
    :header-rows: 1
@@ -581,12 +581,10 @@ to A4).
      - medium
      - A short record, which holds only a busy bit, the pass number, the
        skipped count and the record that it follows, takes a pass start
-       that opens no pass while the record taken last is held. The last
-       limit of rule A2 applies only while it is held, so a stream of
-       passes with usable CONFIGs costs one cycle a pass start (rule A5)
-       and a stream with one pass start never waits for credit. The cost
-       stays after a pass start that opened no pass, while the short
-       record is held.
+       that opens no pass while the record taken last is held. No credit
+       limit goes with it (R31), so a pass start whose CONFIG comes late
+       costs one cycle (rule A5), also right behind a closing pass, and a
+       stream with one pass start never waits for credit.
      - Bench run ``starts``, cases late_config_rate and short_record; the
        message model.
    * - R30
@@ -596,8 +594,9 @@ to A4).
      - medium
      - A number below the count, or more than 15 above it, makes the
        configuration invalid. Each such pass is reported invalid (bit 2)
-       under the count's number until the instance is reset, and no wrong
-       pass is reported valid. The integration notes give the host's
+       under the count's number, or gives no report while the short record
+       is held, until the instance is reset, and no wrong pass is reported
+       valid. The integration notes give the host's
        numbering duty.
      - Bench run ``starts``, case number_behind.
    * - R31
@@ -606,17 +605,24 @@ to A4).
        and a third pass start within the credit window finds both records
        held and gives no result (rule A4).
      - low
-     - A host duty: one closing pass ends a job, and the next job begins
-       with a pass with tiles. Where it is broken, the third pass start
-       leaves a gap and uses up its shard as after a loss, so no wrong
-       result is reported valid.
-     - Bench run ``starts``, case short_record, whose last part sends two
-       closing passes in a row. The specification (section Positions and
-       masking), the interface and the integration notes state the duty.
+     - A pass start that opens no pass while the short record is held
+       takes no record (ring link, rules A3 and A4), so the next record
+       stays free for the pass start that opens. The second closing pass
+       gives no report, its number is a gap and its shard is used up, and
+       the third pass start takes the next record and is reported valid.
+       The one-flit limit of rule A2 for the short record is gone, and
+       closing passes may follow each other. R34 gives the credit hold
+       that bounds the pass starts without a record.
+     - Bench run ``starts`` and run ``closing_pair`` alone (pass 0,
+       two closing passes and pass 3 at one flit a cycle, pass 3 valid as
+       number 3 on shard 3); case short_record, whose last part sends two
+       closing passes in a row; the message model, whose source sends
+       closing passes in a row.
    * - R32
      - A closing pass is lost together with the CONFIG right behind it.
        The next pass is reported invalid under the pass count's number,
-       which is the lost closing pass's number in the host's count.
+       which is the lost closing pass's number in the host's count, or,
+       while the short record is held, gives no report.
      - low
      - None needed. An invalid pass reports the count's number, which can
        be lower than the host's where pass starts were lost just before
@@ -636,3 +642,30 @@ to A4).
        its reset. One that the reset dropped then shows as a gap of one
        and uses up its shard (rule G3). The integration notes say so.
      - Bench run ``starts``, case reset_lost_start (the gap side).
+   * - R34
+     - A pass start takes no record while the short record is held (the
+       second of two pass starts in a row that open no pass), and no pass
+       start that takes a record is among the flits already granted: two
+       closing passes in a row with the next job's first KEY_PASS more
+       than D flits behind (for example behind the CONFIG flits of many
+       instances), or a closing pass right behind a pass that is not
+       configured at this instance while the pass before that drains.
+       The credit hold of rule A4 then grants nothing until the short
+       record is free, and the instances upstream stop by credit.
+     - low
+     - Accepted. The hold keeps the pass starts without a record between
+       two that take one within the D credits already out, which the 4-bit
+       skip count needs, and it lifts without any further flit, because
+       the short record is freed by its own drain. With ``host_out_ready``
+       high and the shards loaded in time, the wait is at most the rest of
+       the pass before the short record (at most two computed steps, one
+       for each fill bank), its drain and the short record's drain (4,188
+       to 4,195 cycles each, *ORUST-RAU interface*, section Host port). A
+       pass start among the flits already on their way that takes a record
+       ends the hold at once. The README lists the cost as a known
+       weakness.
+     - Bench run ``starts``, case closing_pair (the hold ends at pass 3's
+       KEY_PASS) and case skipped (its final closing pass holds the
+       credits until the short record is free); the message
+       model's liveness check, which shows that the hold always lifts. The
+       length of the wait is not measured by the bench.
