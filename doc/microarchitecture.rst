@@ -120,11 +120,16 @@ or ends quietly, the scheduler pulses ``q_release`` once for each of them,
 each time a shard is loaded.
 
 The short record takes a pass start that opens no pass while the record
-taken last is still held (rule A3). It holds only a busy bit, the pass
-number, the ``skipped`` count and which pass record it follows. The
+taken last is still held (rule A3). While it is busy, a pass start that
+opens no pass takes no record and is counted for the next record's
+``skipped`` field. While that count is not zero and the short record is
+busy, the ring port grants no credit. A pass start that takes a record
+clears the count (rule A4). The short record holds only a busy bit, the
+pass number, the ``skipped`` count and which pass record it follows. The
 scheduler drains it after that record's pass and before the next record's
-pass, as an invalid pass with no computed step, and its ``q_release``
-comes after that of the pass it follows.
+pass, as an invalid pass with no computed step. Its ``q_release`` pulses
+come after those of the pass it follows and before those that the next
+record's ``skipped`` count owes.
 
 In release 1.2 the scheduler sets its late framing flag on
 ``framing_error`` unless ``framing_pass`` marks record ``framing_slot``
