@@ -265,24 +265,25 @@ port.
 A4. A KEY_PASS flit takes no record when it opens no pass while the short
 record is held, or when it can open a pass and the next record is held. It
 is forwarded unwritten, so the instance gives no result and no status beat
-for that pass start. The first case holds whatever the reason that the pass
-start opens no pass (no or an invalid configuration, a gap out of range, a
-framing error at its KEY_PASS), so where the rules here say that such a
-pass start is reported invalid, it gives no report while the short record
-is held. It still clears the copy (rule G2) and takes a pass number, so
-the next result's pass number skips one and the host can see the missed
-pass. It also uses up the shard loaded for it, which is released
+for that pass start. It still clears the copy (rule G2) and takes a pass
+number, so the next result's pass number skips one and the host can see the
+missed pass. It also uses up the shard loaded for it, which is released
 once it is loaded and the next pass start that takes a record (the short
-record included) has arrived, before that pass reads Q. While the short
-record is held and a pass start has taken no record since the last pass
-start that took one (a KEY_PASS under this rule, or a KEY_TILE of rule F6),
-the receiver grants no credit. The hold ends when the short record is free
-or a pass start takes a record. With rule A2 it keeps the pass starts
-without a record between two that take one within the D credits already
-out, and it lifts without any further flit, because the short record is
-freed by its own drain. A pass start that can open a pass finds the next
-record held only after flits were lost upstream, since rules A2 and A5 hold
-the credits for it until the next record is free.
+record included) has arrived, before that pass reads Q. The first case
+applies whatever the reason that the pass start opens no pass (no or an
+invalid configuration, a gap out of range, a framing error at its
+KEY_PASS), so a pass start that the rules here report invalid gives no
+report while the short record is held. A pass start that can open a pass
+finds the next record held only after flits were lost upstream, since
+rules A2 and A5 hold the credits for it until the next record is free.
+
+While the short record is held and a pass start has taken no record since
+the last pass start that took one (a KEY_PASS under this rule, or a
+KEY_TILE of rule F6), the receiver grants no credit. The hold ends when the
+short record is free or a pass start takes a record. With rule A2 it keeps
+the pass starts without a record between two that take one within the D
+credits already out, and it lifts without any further flit, because the
+short record is freed by its own drain.
 
 A5. In a cycle in which a KEY_PASS flit or a framing error is in the input
 register, the receiver grants no credit. The admission limits of the next
