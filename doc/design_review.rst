@@ -518,8 +518,9 @@ error in a pass and bit 4 only errors between passes.
        longer be true, and a comment in the ring fill still says that a
        pass start with both records busy needs a loss upstream.
      - low
-     - The term and its framing slot port left the late framing patch; the
-       comment names the one case without a loss.
+     - The term and its framing slot port left the late framing patch. The
+       comment in the ring fill names the loss upstream as the only way
+       that a pass start that opens finds no record.
      - Equivalence of each late framing level's netlist with its patched
        RTL in the sign-off.
 

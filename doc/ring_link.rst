@@ -263,7 +263,7 @@ record is free again once its drain has handed its last beat to the host
 port.
 
 A4. A KEY_PASS flit takes no record when it opens no pass while the short
-record is held, or when it can open a pass and the next record is held. It
+record is held, or when rule A3 gives it the next record and that is held. It
 is forwarded unwritten, so the instance gives no result and no status beat
 for that pass start. It still clears the copy (rule G2) and takes a pass
 number, so the next result's pass number skips one and the host can see the
@@ -765,16 +765,20 @@ the short record (*ORUST-RAU design review*, R27 to R34).
      - Pass 1's CONFIG carries 1 against a pass count of 0, so shard 0 is
        used up. Pass 1 is reported valid as number 1, bit-exact on shard 1.
    * - number_behind
-     - G3, A3
+     - G3, A3, A4
      - No reset. From pass 2 on, the CONFIGs carry numbers one behind the
        host's rule (pass 2 carries 1, pass 3 carries 2), which leaves the
        pass count one ahead as a pass sent with one tile more than its
        steps does. Then this instance is reset and the numbering starts
        again from 0.
-     - Pass 2 and every later pass are reported invalid (bit 2) under the
-       pass count's numbers 2, 3 and on, each using up one shard in order,
-       and none is reported valid. After the reset the next pass is
-       reported valid as number 0.
+     - Pass 2 opens no pass and takes the short record behind pass 1, and
+       is reported invalid (bit 2) under the pass count's number 2. Pass 3
+       opens no pass either and comes while the short record is held, so
+       it takes no record and leaves number 3 as a gap (rule A4), and every
+       credit is held until pass 2 has drained. Pass 4 and the closing
+       pass are then reported invalid as numbers 4 and 5. Each pass start
+       uses up one shard in order, and none is reported valid. After the
+       reset the next pass is reported valid as number 0.
    * - late_config_rate
      - A2, A5
      - No reset, the next instance always grants, every credit home.
@@ -807,15 +811,23 @@ the short record (*ORUST-RAU design review*, R27 to R34).
        each pass start. Pass 0's CONFIG (number 0, causal, 2 steps,
        query_base 100,000, key_base 99,980, key_step 1,000), its KEY_PASS
        in cycle 32 and its two tiles at one flit a cycle. A closing pass
-       in cycle 545 and a second closing pass in cycle 549. Pass 3's CONFIG
-       (number 3, query_base 200,000) and KEY_PASS in cycle 553, with its
-       tiles. Pass 4's CONFIG (number 4, query_base 300,000) and KEY_PASS in
-       cycle 25,472, with its tiles, then a closing pass.
+       in cycle 545, three IDLE flits, and a second closing pass in cycle
+       549. Pass 3's CONFIG (number 3, query_base 200,000) with two CONFIGs
+       for other instances, then its KEY_PASS and its tiles. Pass 4's
+       CONFIG (number 4, query_base 300,000) and KEY_PASS in cycle 25,472,
+       with its tiles, then a closing pass. Cycles count from the ring's
+       reset and give the flit in the ring input register.
      - Passes 0, 3 and 4 reported valid under their own numbers, bit-exact
        on their own shards. Pass 1 takes the short record and is reported
        invalid (bit 2, steps 0) as number 1, in 529 beats after pass 0's
        and before pass 3's. Pass 2 takes no record and gives no result:
        number 2 is a gap and shard 2 is used up. Pass 3 takes record 1.
+       Its KEY_PASS arrives in cycle 554, one cycle later than it would
+       with a spare credit at the sender, since rule A5 held a credit at
+       pass 1's KEY_PASS. The last closing pass waits under rule A2 until
+       pass 3's record is free and arrives in cycle 46,006. Pass 1 has
+       drained by then and pass 4 holds its record, so the closing pass
+       takes the short record and is reported invalid as number 5.
    * - config_survives_ring_reset
      - C1, L6
      - Reset every instance at once, then send pass 0's CONFIG flits ahead
@@ -833,9 +845,13 @@ the short record (*ORUST-RAU design review*, R27 to R34).
      - A configuration with steps = 1.
      - The pass is forwarded unwritten and reported invalid.
 
-Case closing_pair runs in bench run ``starts`` and alone. In bench run
-``passes``, the invalid pass of case invalid_drains that comes while the
-short record is held gives no report.
+Case closing_pair runs last in bench run ``starts``, after a reset of the
+whole ring, and alone. In cases lost_computed_tile, closing_lost_start and
+both closing-pass parts of short_record, as in skipped_start_shard, the
+final closing pass comes while the short record is held and gives no
+report, and the bench checks on its arrival that the short record is held. In bench run ``passes``, case invalid_drains sends
+each invalid pass once the one before it has drained, so that none comes
+while the short record is held.
 
 The testbench also needs the cases that the models exercise without a failure:
 a lone reset of each neighbour while the downstream FIFO is full, while credits
