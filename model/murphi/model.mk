@@ -59,5 +59,5 @@ model:
 model-broken:
 	$(call model_broken,ring_link,ring_link_broken,BROKEN,credit pulse beyond depth)
 	$(call model_broken,ring_link,ring_link_number_broken,BROKEN_NUMBER,valid pass on another pass's shard)
-	$(call model_broken,ring_link,ring_link_deep_broken,DEEP BROKEN_CLOSE,pass start with no free pass record)
+	$(call model_broken,ring_link,ring_link_hold_broken,BROKEN_HOLD,skip count within the credits of its link)
 	$(call model_broken,ring_port,ring_port_broken,BROKEN,RESYNC changed a consistent credit count)

@@ -3,22 +3,28 @@
 const
   DEEP: 0;                -- 1: three credits between the instances, one reset of the second
   TWICE: 0;               -- 1: two lone resets, no closing pass, framing and numbers not judged
+  BROKEN: 0;              -- 1: a receiver grants before its RESYNC arrives
+  BROKEN_HOLD: 0;         -- 1: no credit hold while the short record is held and a start was skipped
+  BROKEN_NUMBER: 0;       -- 1: the CONFIG's number is ignored
+
   DEPTH: 1;               -- input FIFO entries, credits on the source and sink links
   INNER_DEPTH: 1 + 2 * DEEP;  -- the same between the two instances
   TILE: 2 + 2 * DEEP;     -- flits per tile, more than INNER_DEPTH
   STEPS: 2;               -- tiles per pass
   PASS_FLITS: STEPS * TILE;
   CLOSING: PASS_FLITS;    -- seq of a closing pass start
-  STREAM: PASS_FLITS + 2; -- source flits per pass, two CONFIG included
   CONFIG_AT: (STEPS - 1) * TILE;
   QUEUE: INNER_DEPTH + 1; -- flits in flight on one link, one RESYNC included
   RESETS: 1 + TWICE;      -- lone resets in one run
   RESET_SET: 3 - DEEP;    -- which instances may reset: 1, 2 or 3 for both
   NUMBERS: 8 - 6 * TWICE; -- pass numbers are kept modulo 8, parity only with two resets
   GAP_LIMIT: 3;           -- largest gap that a CONFIG's number may show
-  BROKEN: 0;              -- 1: a receiver grants before its RESYNC arrives
-  BROKEN_CLOSE: 0;        -- 1: no hold for a pass start that opens no pass
-  BROKEN_NUMBER: 0;       -- 1: the CONFIG's number is ignored
+
+  -- Runs of closing passes are longer than the credits between the
+  -- instances, so that the skip count reaches its bound.
+  RUN: 3 + DEEP;          -- most closing passes in a row
+  STREAM: PASS_FLITS + 2; -- source flits per pass, two CONFIG included
+  LONGEST: STREAM + RUN;  -- the same with the longest run of closing passes
 
 type
   node_t: 0..2;           -- 0 source, 1 and 2 instances
@@ -32,6 +38,7 @@ type
   banks_t: 0..2;
   number_t: 0..NUMBERS - 1;
   skipped_t: 0..31;
+  run_t: 0..RUN;
   kind_t: enum { KEY_PASS, KEY_TILE, KEY, VALUE, CONFIG, RESYNC };
   frame_t: enum { SEEK, WAIT_PASS, IN_PASS, FAULTED };
 
@@ -94,9 +101,9 @@ var
   short_after: array [instance_t] of banks_t;    -- records that drain ahead of the short record
 
   -- SOURCE AND SINK
-  source_position: 0..STREAM;
+  source_position: 0..LONGEST;
   source_parity: 0..1;                           -- parity of the source's pass number
-  source_closing: boolean;                       -- this pass ends with a closing pass
+  source_closes: run_t;                          -- closing passes that end this pass
   expect_valid: boolean;
   expect_seq: seq_t;
   expect_pass: number_t;
@@ -135,31 +142,31 @@ begin
 end;
 
 -- A pass carries the next pass's two CONFIG flits inside its last tile,
--- right after that tile's first flit. A pass that ends with a closing pass
--- (a KEY_PASS with no configuration and no tiles) has them behind the
--- closing pass instead. The source's own pass is number 0, the closing pass
--- number 1 and the pass after it number 2.
+-- right after that tile's first flit. A pass that ends with closing passes
+-- (KEY_PASS flits with no configuration and no tiles) has them behind the
+-- last closing pass instead. The source's own pass is number 0, its closing
+-- passes 1 and on, and the pass after them the next number.
 function source_flit(): flit_t;
 var
   f: flit_t;
   q: seq_t;
 begin
   undefine f;
-  if source_closing then
+  if source_closes > 0 then
     if source_position < PASS_FLITS then
       f.kind := expected_kind(source_position / TILE, source_position % TILE);
       f.seq := source_position;
       f.pass := 0;
       f.gap := false;
-    elsif source_position = PASS_FLITS then
+    elsif source_position < PASS_FLITS + source_closes then
       f.kind := KEY_PASS;
       f.seq := CLOSING;
-      f.pass := 1;
+      f.pass := source_position - PASS_FLITS + 1;
       f.gap := false;
     else
       f.kind := CONFIG;
-      f.hop := source_position - PASS_FLITS - 1;
-      f.pass := 2 % NUMBERS;
+      f.hop := source_position - PASS_FLITS - source_closes;
+      f.pass := (source_closes + 1) % NUMBERS;
     endif;
     return f;
   endif;
@@ -181,12 +188,16 @@ begin
   return f;
 end;
 
--- Number of the next pass start that the source sends.
+-- Number of the next pass start that the source sends, whether or not
+-- another closing pass follows.
 function source_next_start(): number_t;
 begin
-  if source_closing then
+  if source_closes > 0 then
     if source_position <= PASS_FLITS then return 1; endif;
-    return 2 % NUMBERS;
+    if source_position >= PASS_FLITS + source_closes then
+      return (source_closes + 1) % NUMBERS;
+    endif;
+    return source_position - PASS_FLITS + 1;
   endif;
   if source_position = 0 then return 0; endif;
   return 1;
@@ -263,12 +274,12 @@ end;
 -- Numbers are held relative to the source's pass, which stays 0. When the
 -- source begins a new pass every stored number moves down by the same step,
 -- so states that differ only by an offset are one state.
-procedure shift(var a: number_t; k: 1..2);
+procedure shift(var a: number_t; k: 1..RUN + 1);
 begin
   if !isundefined(a) then a := (a + NUMBERS - k) % NUMBERS; endif;
 end;
 
-procedure renumber(k: 1..2);
+procedure renumber(k: 1..RUN + 1);
 begin
   for n: node_t do
     for i: 0..QUEUE - 1 do
@@ -316,10 +327,10 @@ end;
 
 -- The run with two resets judges no framing, pass number or shard, since
 -- two resets can remove a whole pass. It keeps no counts (a valid copy opens
--- its pass whatever its number), and the values that only these checks read
--- stay undefined, to keep the state count down. Up to its second reset it
--- follows the run with one reset, where no CONFIG's number falls outside
--- the gap limit.
+-- its pass whatever its number) and of the skip count only whether a start
+-- was skipped, and the values that only these checks read stay undefined,
+-- to keep the state count down. Up to its second reset it follows the run
+-- with one reset, where no CONFIG's number falls outside the gap limit.
 function judged(): boolean;
 begin
   return TWICE = 0;
@@ -363,20 +374,21 @@ end;
 
 -- The next flit of the tile being filled needs no new bank or record, so
 -- credits are held back only beyond the flits of that tile still to come.
--- A pass start that the copy cannot open takes the short record, or a pass
--- record that it ends at once. While the short record is held and the other
--- record too, one flit past the last tile, or one flit at a time outside a
--- pass, keeps a second pass start from following it.
+-- While the short record is held and a pass start has taken no record since
+-- the last one that took one, no credit is granted, which bounds the skipped
+-- starts to the credits already out.
 function withholding(n: instance_t): boolean;
 var
   free_banks: banks_t;
   to_come: 0..TILE;
-  close_hold: boolean;
 begin
+  if BROKEN_HOLD = 0 & short_held[n] & skipped[n] > 0 then
+    return true;
+  endif;
+
   free_banks := 2 - banks_full[n] - (filling[n] ? 1 : 0);
-  close_hold := BROKEN_CLOSE = 0 & short_held[n] & !copy_opens(n) & free_records(n) < 2;
   if frame[n] != IN_PASS then
-    return free_banks = 0 | free_records(n) = 0 | close_hold & upstream[n] >= 1;
+    return free_banks = 0 | free_records(n) = 0;
   endif;
   to_come := TILE - index[n];
   if free_banks = 0 & (!filling[n] | upstream[n] >= to_come) then
@@ -385,8 +397,7 @@ begin
   if tile[n] != STEPS - 1 then
     return false;
   endif;
-  return free_records(n) = 0 & upstream[n] >= to_come
-         | close_hold & upstream[n] >= to_come + 1;
+  return free_records(n) = 0 & upstream[n] >= to_come;
 end;
 
 procedure begin_tile(n: instance_t; masked: boolean);
@@ -405,11 +416,14 @@ begin
 end;
 
 -- A pass start that takes no record uses up its shard with the next record.
+-- The run with two resets keeps only whether a start was skipped.
 procedure skip_start(n: instance_t);
 begin
   if judged() then
     count[n] := (count[n] + 1) % NUMBERS;
     skipped[n] := skipped[n] + 1;
+  else
+    skipped[n] := 1;
   endif;
 end;
 
@@ -418,12 +432,14 @@ begin
   if judged() then
     count[n] := (count[n] + 1) % NUMBERS;
     shard[n] := (shard[n] + skipped[n] + 1) % NUMBERS;
-    skipped[n] := 0;
   endif;
+  skipped[n] := 0;
 end;
 
 -- A pass start that arrives early, after flits were lost upstream, can find
 -- both records held. That pass is forwarded unwritten and reported missed.
+-- A pass start that opens no pass while the short record is held takes no
+-- record either, so that the next record stays free for the pass that opens.
 procedure start_pass(n: instance_t; f: flit_t; masked: boolean);
 var
   opens: boolean;
@@ -435,16 +451,17 @@ begin
     assert copy_gap(n) <= GAP_LIMIT "CONFIG number outside the gap limit";
     gap := copy_gap(n);
   endif;
-
-  -- pass starts lost with no trace
-  if judged() then
-    count[n] := (count[n] + gap) % NUMBERS;
-    skipped[n] := skipped[n] + gap;
-  endif;
+  assert ever_dropped | f.seq = CLOSING | opens & free_records(n) > 0
+    "pass with tiles gave no result with no flit lost";
 
   if opens & free_records(n) > 0 then
     assert !judged() | copy_pass[n] = f.pass "pass started with a stale configuration";
+
+    -- pass starts lost with no trace, counted only by a pass that takes a
+    -- record, as the ring port does; otherwise the next CONFIG shows them
     if judged() then
+      count[n] := (count[n] + gap) % NUMBERS;
+      skipped[n] := skipped[n] + gap;
       pass_number[n] := count[n];
       pass_shard[n] := (shard[n] + skipped[n]) % NUMBERS;
     endif;
@@ -460,6 +477,9 @@ begin
     take_record(n);
     short_held[n] := true;
     short_after[n] := draining[n];
+    frame[n] := FAULTED;
+  elsif !opens & short_held[n] then
+    skip_start(n);
     frame[n] := FAULTED;
   elsif !opens & free_records(n) > 0 then
     take_record(n);
@@ -575,22 +595,28 @@ end;
 -- SOURCE
 
 -- At the place of the first CONFIG flit the source may instead go on with
--- the last tile and close the pass with a closing pass. The run with two
--- resets sends no closing passes, to stay within the time limit.
+-- the last tile and close the pass with a closing pass, and at the place of
+-- the CONFIG behind a closing pass it may send another one, up to RUN in a
+-- row. The run with two resets sends no closing passes, to stay within the
+-- time limit.
 ruleset close: boolean do
   rule "source launches"
     credits[0] > 0 & link[0].length < queue_size(0)
-    & (close -> TWICE = 0 & !source_closing & source_position = CONFIG_AT + 1)
+    & (close -> TWICE = 0
+                & (source_closes = 0 & source_position = CONFIG_AT + 1
+                   | source_closes > 0 & source_closes < RUN
+                     & source_position = PASS_FLITS + source_closes))
   ==>
   begin
-    if close then source_closing := true; endif;
+    if close then source_closes := source_closes + 1; endif;
     push_link(0, source_flit());
     credits[0] := credits[0] - 1;
-    if source_closing & source_position = STREAM then
+    if source_closes > 0 & source_position = PASS_FLITS + source_closes + 1 then
       source_position := 0;
-      source_closing := false;
-      renumber(2);
-    elsif !source_closing & source_position = STREAM - 1 then
+      source_parity := (source_parity + source_closes + 1) % 2;
+      renumber(source_closes + 1);
+      source_closes := 0;
+    elsif source_closes = 0 & source_position = STREAM - 1 then
       source_position := 0;
       source_parity := 1 - source_parity;
       renumber(1);
@@ -868,8 +894,8 @@ ruleset n: instance_t; kept: 0..1 do
     if judged() then
       count[n] := first_start_upstream(n);
       shard[n] := count[n];
-      skipped[n] := 0;
     endif;
+    skipped[n] := 0;
   end;
 
   rule "instance reset released"
@@ -922,16 +948,19 @@ begin
     if judged() & !forwards_only(n) then
       count[n] := 1;
       shard[n] := 1;
-      skipped[n] := 0;
     else
       undefine count[n];
       undefine shard[n];
+    endif;
+    if forwards_only(n) then
       undefine skipped[n];
+    else
+      skipped[n] := 0;
     endif;
   endfor;
   source_position := CONFIG_AT + 1;
   source_parity := 1;
-  source_closing := false;
+  source_closes := 0;
   expect_valid := false;
   undefine expect_seq;
   undefine expect_pass;
@@ -945,6 +974,14 @@ invariant "no more flits and credits on a link than FIFO entries"
   forall n: node_t do
     in_reset[n]
     | credits[n] + wire[n] + flits_in_flight(n) + occupancy(n + 1) <= depth(n)
+  end;
+
+-- The ring port's skip count has four bits for D = 10. The credit holds
+-- keep the starts skipped since the last record within the credits that
+-- were out, so the count stays within the depth of the link.
+invariant "skip count within the credits of its link"
+  forall n: instance_t do
+    forwards_only(n) | skipped[n] <= depth(n - 1)
   end;
 
 invariant "credit conservation on each settled link"
