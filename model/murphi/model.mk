@@ -54,10 +54,13 @@ model:
 	$(call model_run,ring_link_twice,$(MODEL_BUILD)/ring_link_twice.m)
 	$(call model_variant,ring_link,ring_link_deep,DEEP)
 	$(call model_run,ring_link_deep,$(MODEL_BUILD)/ring_link_deep.m)
+	$(call model_variant,ring_link,ring_link_wide,WIDE)
+	$(call model_run,ring_link_wide,$(MODEL_BUILD)/ring_link_wide.m)
 	$(call model_run,ring_port,$(MODEL_DIR)/ring_port.m)
 
 model-broken:
 	$(call model_broken,ring_link,ring_link_broken,BROKEN,credit pulse beyond depth)
 	$(call model_broken,ring_link,ring_link_number_broken,BROKEN_NUMBER,valid pass on another pass's shard)
+	$(call model_broken,ring_link,ring_link_close_broken,WIDE BROKEN_CLOSE,pass with tiles gave no result with no flit lost)
 	$(call model_broken,ring_link,ring_link_hold_broken,BROKEN_HOLD,skip count within the credits of its link)
 	$(call model_broken,ring_port,ring_port_broken,BROKEN,RESYNC changed a consistent credit count)

@@ -2,27 +2,31 @@
 
 const
   DEEP: 0;                -- 1: three credits between the instances, one reset of the second
+  WIDE: 0;                -- 1: four credits between the instances, no reset
   TWICE: 0;               -- 1: two lone resets, no closing pass, framing and numbers not judged
   BROKEN: 0;              -- 1: a receiver grants before its RESYNC arrives
+  BROKEN_CLOSE: 0;        -- 1: the previous rule, a start that opens no pass takes the next record
   BROKEN_HOLD: 0;         -- 1: no credit hold while the short record is held and a start was skipped
   BROKEN_NUMBER: 0;       -- 1: the CONFIG's number is ignored
 
   DEPTH: 1;               -- input FIFO entries, credits on the source and sink links
-  INNER_DEPTH: 1 + 2 * DEEP;  -- the same between the two instances
-  TILE: 2 + 2 * DEEP;     -- flits per tile, more than INNER_DEPTH
+  INNER_DEPTH: 1 + 2 * DEEP + 3 * WIDE;  -- the same between the two instances
+  TILE: 2 + 2 * DEEP + 4 * WIDE;         -- flits per tile, more than INNER_DEPTH
   STEPS: 2;               -- tiles per pass
   PASS_FLITS: STEPS * TILE;
   CLOSING: PASS_FLITS;    -- seq of a closing pass start
   CONFIG_AT: (STEPS - 1) * TILE;
   QUEUE: INNER_DEPTH + 1; -- flits in flight on one link, one RESYNC included
-  RESETS: 1 + TWICE;      -- lone resets in one run
+  RESETS: (1 + TWICE) * (1 - WIDE);  -- lone resets in one run
   RESET_SET: 3 - DEEP;    -- which instances may reset: 1, 2 or 3 for both
   NUMBERS: 8 - 6 * TWICE; -- pass numbers are kept modulo 8, parity only with two resets
   GAP_LIMIT: 3;           -- largest gap that a CONFIG's number may show
 
   -- Runs of closing passes are longer than the credits between the
-  -- instances, so that the skip count reaches its bound.
-  RUN: 3 + DEEP;          -- most closing passes in a row
+  -- instances, so that the skip count reaches its bound. The previous rule
+  -- gets pairs only, because under it a third closing pass in a row found
+  -- no record, as rule A4 then allowed.
+  RUN: BROKEN_CLOSE = 1 ? 2 : 3 + DEEP + 2 * WIDE;  -- most closing passes in a row
   STREAM: PASS_FLITS + 2; -- source flits per pass, two CONFIG included
   LONGEST: STREAM + RUN;  -- the same with the longest run of closing passes
 
@@ -343,13 +347,13 @@ end;
 
 -- ADMISSION
 
--- In the deep size the first instance never resets and its source link has
--- one credit, where no admission limit holds a flit back that the rules'
--- free timing would not. It forwards only, which leaves the second
+-- In the deep and wide sizes the first instance never resets and its source
+-- link has one credit, where no admission limit holds a flit back that the
+-- rules' free timing would not. It forwards only, which leaves the second
 -- instance every arrival order and keeps its own state constant.
 function forwards_only(r: instance_t): boolean;
 begin
-  return DEEP = 1 & r = 1;
+  return (DEEP = 1 | WIDE = 1) & r = 1;
 end;
 
 function free_records(n: instance_t): banks_t;
@@ -381,14 +385,18 @@ function withholding(n: instance_t): boolean;
 var
   free_banks: banks_t;
   to_come: 0..TILE;
+  close_hold: boolean;
 begin
-  if BROKEN_HOLD = 0 & short_held[n] & skipped[n] > 0 then
+  if BROKEN_CLOSE = 0 & BROKEN_HOLD = 0 & short_held[n] & skipped[n] > 0 then
     return true;
   endif;
 
+  -- previous rule: one flit past the last tile, or one at a time outside a pass
+  close_hold := BROKEN_CLOSE = 1 & short_held[n] & !copy_opens(n) & free_records(n) < 2;
+
   free_banks := 2 - banks_full[n] - (filling[n] ? 1 : 0);
   if frame[n] != IN_PASS then
-    return free_banks = 0 | free_records(n) = 0;
+    return free_banks = 0 | free_records(n) = 0 | close_hold & upstream[n] >= 1;
   endif;
   to_come := TILE - index[n];
   if free_banks = 0 & (!filling[n] | upstream[n] >= to_come) then
@@ -397,7 +405,8 @@ begin
   if tile[n] != STEPS - 1 then
     return false;
   endif;
-  return free_records(n) = 0 & upstream[n] >= to_come;
+  return free_records(n) = 0 & upstream[n] >= to_come
+         | close_hold & upstream[n] >= to_come + 1;
 end;
 
 procedure begin_tile(n: instance_t; masked: boolean);
@@ -478,7 +487,7 @@ begin
     short_held[n] := true;
     short_after[n] := draining[n];
     frame[n] := FAULTED;
-  elsif !opens & short_held[n] then
+  elsif !opens & short_held[n] & BROKEN_CLOSE = 0 then
     skip_start(n);
     frame[n] := FAULTED;
   elsif !opens & free_records(n) > 0 then
