@@ -458,7 +458,7 @@ Protocol models
 ---------------
 
 Two Murphi models check these rules. ``make model`` builds and runs them under
-``build/model/`` with four threads, the message model at three sizes. It
+``build/model/`` with four threads, the message model at four sizes. It
 installs nothing, stops if rumur is not found, and fails on any error, on a
 time-out after 300 s, or on a log without the verifier's clean status. ``make
 model-broken`` runs the models with one rule broken on purpose and fails
@@ -484,13 +484,18 @@ and a sink. A message that a state does not expect is an error. It checks:
 * no pass start whose copy can open a pass finds the next record held unless
   flits were lost, also behind closing passes in a row, so no pass with tiles
   loses its result where no flit was lost;
+* the count of pass starts without a record since the last that took one
+  never exceeds the credits of the link into the instance (the RTL's count
+  has 4 bits for D = 10);
 * from every state the ring can return to idle with every credit home, which
   also excludes deadlock, lost credits and a credit hold that never lifts.
 
 Passes have two tiles. The source may end any pass with closing passes, a
 closing pass being a KEY_PASS with no configuration and no tiles, and may
-send them in a row. It then sends the next pass's CONFIG flits right behind
-the last of them. Otherwise the two CONFIG flits of the next pass sit inside
+send up to three in a row (four at the deep size, five at the wide size),
+more than the credits between the instances, so that the count of pass
+starts without a record reaches its bound. It then sends the next pass's
+CONFIG flits right behind the last of them. Otherwise the two CONFIG flits of the next pass sit inside
 the last tile, after its first flit. CONFIG flits pass the drop mode of rule
 L6.
 
@@ -523,6 +528,7 @@ Size                      D, source and sink  D, between  Tile   Lone resets    
 ring_link                 1                   1           2      either instance, one        yes
 ring_link, two resets     1                   1           2      either instance, two        no
 ring_link, deep           1                   3           4      the second instance, one    yes
+ring_link, wide           1                   4           6      none                        yes
 ========================  ==================  ==========  =====  ==========================  ==============
 
 With one credit a link no flit is on its way behind a pass start that takes
@@ -535,7 +541,13 @@ forwards (it consumes its CONFIG but has no copy, records, banks or
 framing). On its source link of one credit no admission limit holds back a
 flit that the free timing of the rules would not, so the second instance
 still sees every order of arrival. A lone reset of the first instance could
-drop two tile starts at this size, which tiles of 256 flits exclude.
+drop two tile starts at this size, which tiles of 256 flits exclude. The
+wide size gives the link between the instances four credits, enough for two
+closing passes, the next CONFIG and the next KEY_PASS to be on their way
+together, which is what the previous pass start rule needed to lose a pass.
+The first instance again only forwards. With a reset at four credits the
+run took 7.8 million states and 302 s, past the time limit, so the wide
+size has no reset.
 
 Two resets upstream can remove a whole pass, which neither framing nor the
 numbers can see (section Framing). The size with two resets therefore judges
@@ -544,7 +556,7 @@ It keeps only the pass parity, no count and no shard, and a valid copy opens
 its pass whatever its number. Since no CONFIG's number falls outside the gap
 limit with one reset, it behaves as the design up to its second reset. Its
 source sends no closing passes, which would take the run past the time
-limit. Closing passes and the short record are checked at the other two
+limit. Closing passes and the short record are checked at the other three
 sizes.
 
 The message model leaves out:
@@ -587,22 +599,29 @@ flit does).
 Runs
 ~~~~
 
-The pipeline model's figures come from ``make model`` and ``make
-model-broken`` at commit cd80718, on four threads of a machine shared with
-layout runs, so the times vary by some tens of percent. The D = 9 row is the
-pipeline model built and run by hand as ``make model`` builds it, from a
-copy with ``DEPTH: 9``. A trace's length is the number of rules that it
-fires.
+Every figure below comes from ``make model`` and ``make model-broken`` at
+commit 703f889, on four threads of a machine shared with layout runs, so the
+times vary by some tens of percent and so do the lengths of the traces. The
+D = 9 row is the pipeline model built and run by hand at commit cd80718 as
+``make model`` builds it, from a copy with ``DEPTH: 9``. A trace's length is
+the number of rules that it fires. Most of each message model run is the
+liveness check, which runs on one thread.
 
-=============================  ==============  =====  =========================================
+=============================  ==============  =====  ================================================
 Run                            States          Time   Result
-=============================  ==============  =====  =========================================
-ring_port                      17,295,237      171 s  no error
-ring_port, broken              20-step trace   < 1 s  RESYNC changed a consistent credit count
+=============================  ==============  =====  ================================================
+ring_link                      4,916,516       134 s  no error, liveness proved
+ring_link, two resets          4,412,959       115 s  no error, liveness proved
+ring_link, deep                4,456,674       163 s  no error, liveness proved
+ring_link, wide                868,292         31 s   no error, liveness proved
+ring_port                      17,295,237      158 s  no error
+ring_link, broken              3-step trace    < 1 s  credit pulse beyond depth
+ring_link, number ignored      50-step trace   1 s    valid pass on another pass's shard
+ring_link, previous rule       217-step trace  2 s    pass with tiles gave no result with no flit lost
+ring_link, no hold             80-step trace   < 1 s  skip count above the credits of its link
+ring_port, broken              18-step trace   < 1 s  RESYNC changed a consistent credit count
 ring_port, D = 9, by hand      20-step trace   44 s   full-rate stream starved of credit
-=============================  ==============  =====  =========================================
-
-@@MODEL_FIGURES@@
+=============================  ==============  =====  ================================================
 
 The broken variants:
 
@@ -618,8 +637,18 @@ The broken variants:
   of the first pass start after a reset in *ORUST-RAU design review*, R21.
   With the gap rule the model finds neither this trace nor those of R21 and
   R22 (70 and 83 steps in the previous design's model with counted numbers).
-* ring_link, deep, broken: the instances do not hold the credits of rule A4
-  while the short record is held and a pass start has taken no record.
+* ring_link, previous rule (wide size, closing passes in pairs only): a pass
+  start that opens no pass while the short record is held takes the next
+  record, if free, and the one-flit limit of the previous rule A2 holds the
+  credits. Pass 0 ends and holds record 0, the first closing pass takes the
+  short record and the second takes record 1. The next pass's CONFIG and
+  KEY_PASS are already on their way on the four credits, and the KEY_PASS
+  finds record 0 and the short record held, with no flit lost. Under that
+  rule a third closing pass in a row could find no record, as rule A4 then
+  allowed, so this variant sends pairs only.
+* ring_link, no hold (ring_link size): the instances do not hold the credits
+  of rule A4, and the count of pass starts without a record reaches 2 on a
+  link of one credit.
 * ring_port, broken: the receiver adds one grant too few on RESYNC (six
   history bits instead of seven).
 
