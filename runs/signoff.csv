@@ -50,17 +50,17 @@ rau_compact,wire_length_um,439725
 rau_eco,bench_lanes,16
 rau_eco,bench_masked_step_cycles,256
 rau_eco,bench_step_cycles,16384
-rau_eco,cell_area_um2,9948.56
+rau_eco,cell_area_um2,9890.71
 rau_eco,core_area_um2,40631.3
 rau_eco,die_area_um2,41559.5
-rau_eco,eco_cells_changed,69
+rau_eco,eco_cells_changed,65
 rau_eco,excepted_endpoints,0
 rau_eco,exceptions,3
-rau_eco,hold_slack_ns,0.009134
+rau_eco,hold_slack_ns,0.008398
 rau_eco,period_ns,0.943
-rau_eco,power_mw,24.5084
-rau_eco,setup_slack_ns,0.054955
+rau_eco,power_mw,24.1834
+rau_eco,setup_slack_ns,0.075317
 rau_eco,step_time_ratio,1
-rau_eco,synth_cells,51221
+rau_eco,synth_cells,51535
 rau_eco,timed_endpoints,75826
-rau_eco,wire_length_um,417469
+rau_eco,wire_length_um,407425
