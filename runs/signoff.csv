@@ -18,19 +18,19 @@ rau,wire_length_um,406556
 rau_1200,bench_lanes,16
 rau_1200,bench_masked_step_cycles,256
 rau_1200,bench_step_cycles,16384
-rau_1200,cell_area_um2,10587.9
+rau_1200,cell_area_um2,10293.4
 rau_1200,core_area_um2,40631.3
 rau_1200,die_area_um2,41559.5
 rau_1200,excepted_endpoints,0
 rau_1200,exceptions,3
-rau_1200,hold_slack_ns,0.008428
+rau_1200,hold_slack_ns,0.006135
 rau_1200,period_ns,0.833
-rau_1200,power_mw,28.363
-rau_1200,setup_slack_ns,0.02112
+rau_1200,power_mw,27.983
+rau_1200,setup_slack_ns,0.024653
 rau_1200,step_time_ratio,1
-rau_1200,synth_cells,52901
+rau_1200,synth_cells,51641
 rau_1200,timed_endpoints,75826
-rau_1200,wire_length_um,423108
+rau_1200,wire_length_um,429087
 rau_compact,bench_lanes,16
 rau_compact,bench_masked_step_cycles,256
 rau_compact,bench_step_cycles,16384
