@@ -37,6 +37,12 @@ pnr_run = @mkdir -p $(FLOW_DIR) && $(flow_env) $(3) $(PNR_TOOL) -threads $(THREA
 # buffers out, for one more level.
 TREE_OPTIONS ?= -max_skew 25 -sink_clustering_size 32 -sink_clustering_max_diameter 50
 
+# On the compact part's placement of fad6c17 the builder split its leaves at these options
+# (1,411 buffers, 13 registers a leaf, against 863 filled on the placement before). Leaves of up
+# to 24 registers within 40 um come out alike on every placement tried (979 buffers, 17 a leaf,
+# run compact-tree-trials), under the same skew bound.
+COMPACT_TREE_OPTIONS := -max_skew 25 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
 # HOLD REPAIR BEFORE ROUTING
 # The tree and global-route repairs work to margins that already hold the estimate's spread, so
 # laypnr pads no end that meets them.
