@@ -18,7 +18,8 @@ COMPACT_VIEW_SOURCES := $(VIEW_SOURCES) compact eco/source.py $(ECO_DIR)/rtl.pat
 compact_vars = SYNTH_DIR=$(COMPACT_BUILD)/synth FLOW_DIR=$(COMPACT_FLOW) VIEWS_DIR=$(COMPACT_BUILD)/views_written \
 	CHECKS_DIR=$(COMPACT_BUILD)/checks RTL_FILES="$(ECO_RTL)" LEVEL_SETTINGS=$(COMPACT_SETTINGS) LEVEL_INPUTS= \
 	VIEW_SOURCES="$(COMPACT_VIEW_SOURCES)" SIGNOFF_TOML=signoff/$(COMPACT_LEVEL).toml \
-	POWER_LIMITS=signoff/$(COMPACT_LEVEL).limits.toml UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT)
+	POWER_LIMITS=signoff/$(COMPACT_LEVEL).limits.toml UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT) \
+	TREE_OPTIONS="$(COMPACT_TREE_OPTIONS)"
 compact_make = $(MAKE) --no-print-directory $(compact_vars)
 
 .PHONY: compact-congestion-picture compact-check-floorplan compact-check-floorplan-test \
