@@ -34,19 +34,19 @@ rau_1200,wire_length_um,429087
 rau_compact,bench_lanes,16
 rau_compact,bench_masked_step_cycles,256
 rau_compact,bench_step_cycles,16384
-rau_compact,cell_area_um2,9990.9
+rau_compact,cell_area_um2,10120.3
 rau_compact,core_area_um2,32310.1
 rau_compact,die_area_um2,33138.2
 rau_compact,excepted_endpoints,0
 rau_compact,exceptions,3
-rau_compact,hold_slack_ns,0.008072
+rau_compact,hold_slack_ns,0.006884
 rau_compact,period_ns,0.943
-rau_compact,power_mw,25.1568
-rau_compact,setup_slack_ns,0.076046
+rau_compact,power_mw,25.0641
+rau_compact,setup_slack_ns,0.072358
 rau_compact,step_time_ratio,1
-rau_compact,synth_cells,51516
+rau_compact,synth_cells,51347
 rau_compact,timed_endpoints,76021
-rau_compact,wire_length_um,439725
+rau_compact,wire_length_um,455130
 rau_eco,bench_lanes,16
 rau_eco,bench_masked_step_cycles,256
 rau_eco,bench_step_cycles,16384
