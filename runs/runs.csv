@@ -95,3 +95,13 @@ number-record-eco,pass_number_repair.rst,ff8feca + late_framing,whole sign-off,5
 number-ci,pass_number_repair.rst,ff8feca,CI,,,,,,,,,".ci/run with an empty HOME on a clean clone of f2b39a8, beside the grade's sign-off: 25 of 25 steps passed in 11 minutes"
 number-record-grade,pass_number_repair.rst,ff8feca + late_framing,whole sign-off,64289,21.1,0.0,8.4,0,0,10588,285.01 x 142.56,"make grade-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of fd047b1, at 833 ps: SIGNOFF PASS rau_1200 (30 passed, frozen 4 of 4), 28.36 mW, drop 1.44% / 1.01%, every own check passed"
 number-record-compact,pass_number_repair.rst,ff8feca + late_framing,whole sign-off,59303,76.0,0.0,8.1,0,0,9991,254.07 x 127.17,"make compact-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 2d85304: SIGNOFF PASS rau_compact (29 passed), 25.16 mW, drop 0.99% / 0.94%, every own check and the spare cell check passed"
+closing-layouts,closing_pair.rst,fad6c17,final,57625,68.9,0.0,10.1,0,0,9878,285.01 x 142.56,"make views THREADS=6 on the working build of fad6c17 beside make grade-views THREADS=4, then eco-views THREADS=4 beside compact-views THREADS=6, figures from the flow's stage reports: rau_1200 +22.4 ps at 833 ps with 61,329 cells, rau_compact +60.7 ps with 59,664 cells, rau_eco +68.9 ps with 57,689 cells; the ECO's cone 63 gates, 64 cells added, 105 nets rerouted"
+closing-record-rau,closing_pair.rst,fad6c17,whole sign-off,57797,75.3,0.0,8.3,0,0,9885,285.01 x 142.56,"make signoff SIGNOFF_LEVEL=release SIGNOFF_FLAGS=--record THREADS=8 on the working build of 71a01aa: SIGNOFF PASS rau (29 passed), 24.18 mW, drop 0.92% / 1.22%, coverage 98.7% / 98.1%, mutants 29 of 30 and 18 of 20; every own check passed"
+closing-record-eco-stale,closing_pair.rst,fad6c17 + late_framing,whole sign-off,57860,75.3,0.0,8.4,0,0,9891,285.01 x 142.56,"make eco-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 3a71cd4 with the ECO's source copy made before the bench's change: SIGNOFF FAIL rau_eco (26 passed; bench, coverage, mutants and gatesim failed on runs starts and passes, whose old bench expects the previous rule); its figures were not kept"
+closing-ci,closing_pair.rst,fad6c17,CI,,,,,,,,,".ci/run with an empty HOME on a clean clone of 3a71cd4, beside the ECO's sign-off: 25 of 25 steps passed in 13 minutes"
+closing-record-eco,closing_pair.rst,fad6c17 + late_framing,whole sign-off,57860,75.3,0.0,8.4,0,0,9891,285.01 x 142.56,"make eco-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 928077d after make eco-source: SIGNOFF PASS rau_eco (30 passed, frozen 7 of 7), 65 cells changed (bound 80), 110 nets rerouted (bound 120), 24.18 mW; every own check, the locked bench and the patched model's self-check passed"
+closing-record-compact-split,closing_pair.rst,fad6c17 + late_framing,whole sign-off,59965,66.6,0.0,8.5,0,0,10125,254.07 x 127.17,"make compact-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 3f877e4: SIGNOFF FAIL rau_compact (28 passed; goals failed on power_mw 26.123, at most 26): the tree builder split its leaves (1,420 tree buffers, 4.41 mW against 3.35 mW with filled leaves); every own check passed; its figures were not kept in runs/signoff.csv"
+compact-tree-trials,closing_pair.rst,fad6c17 + late_framing,cts (tree alone),,,,,,,,254.07 x 127.17,"make tree-trial THREADS=2 with the compact level's variables on its placed database of fad6c17, three trials side by side: base options 1,411 buffers (13.0 registers a leaf, spread 9.1 ps at SS), leaves of 24 within 40 um 979 (17.1, 20.0 ps), -max_skew 26 806 (20.5, 16.8 ps); the second was taken"
+closing-record-compact-mixed,closing_pair.rst,fad6c17 + late_framing,whole sign-off (stopped),60705,,,,,,,254.07 x 127.17,"make compact-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of e922c18, stopped after equiv failed (1 of 14447 registers differ, u_sched.late_framing without a partner): a tree count started beside it without the level's RTL list had synthesized the base RTL into the compact folder; the synthesized netlist was rebuilt (SHA-256 db79ba427374 as before) and place and tree stages redone at their thread counts, which left the final DEF 463cd83e79c2 unchanged"
+closing-ci2,closing_pair.rst,fad6c17,CI,,,,,,,,,".ci/run with an empty HOME on a clean clone of e922c18, beside the compact part's sign-off: 25 of 25 steps passed in 12 minutes"
+closing-record-compact,closing_pair.rst,fad6c17 + late_framing,whole sign-off,61006,72.4,0.0,6.9,0,0,10120,254.07 x 127.17,"make compact-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of d504108 with leaves of 24 within 40 um: SIGNOFF PASS rau_compact (29 passed), 25.06 mW (goal 26.0), drop 0.91% / 1.01%, 1,029 tree buffers; every own check passed but clock_tree ss, where u_stat_rf rclk leads the mean register arrival by 28.7 ps (window 32 to 48 ps); the spare cell check passed"
