@@ -208,17 +208,16 @@ module rau_ring_fill
   end
 
   // BANK WRITES
-  // A key flit right after a key flit is either a framing error or a new
-  // pass, so the input register wins and the abandoned upper word is lost.
-  // The word multiplexers follow the flit type alone, which keeps the mask
-  // class out of the wide paths. A key flit that is not written can then
-  // steer a pending upper word to its own address, but only in a tile that
-  // a framing error has already abandoned.
+  // A pending upper word keeps its port. Written key and value flits
+  // alternate, so the flit that meets a pending upper word of its own port
+  // is never written, and it must not steer the port. The multiplexers read
+  // only the flit type and registers, which keeps the mask class out of the
+  // wide paths.
   logic key_flit;
   logic value_flit;
 
-  assign key_flit = flit_valid && !is_value;
-  assign value_flit = flit_valid && is_value;
+  assign key_flit = flit_valid && !is_value && !(hold_valid && !hold_value);
+  assign value_flit = flit_valid && is_value && !(hold_valid && hold_value);
 
   assign k_write = (write_flit && !flit_index[0]) || (hold_valid && !hold_value);
   assign k_write_bank = key_flit ? fill_bank : hold_bank;
