@@ -1683,6 +1683,7 @@ module rau_tb;
       "number_behind": number_behind();
       "late_config_rate": late_config_rate();
       "closing_pair": closing_pair();
+      "stray_value": stray_value();
       default: short_record();
     endcase
   endtask
@@ -2379,6 +2380,75 @@ module rau_tb;
     end
   endtask
 
+  // STRAY VALUE FLIT FROM A RESET
+  // A VALUE flit comes right behind the last value flit of a computed tile,
+  // in the cycle in which that flit's upper word is written. Behind the
+  // pass's last tile it is a framing error between passes and the pass stays
+  // valid. Behind tile 1 of three it is a framing error in the pass. Step 1
+  // starts at key position 99,990, so the last upper word (V of dimension
+  // 63, keys 48 to 63) reaches queries 38 to 63.
+  task automatic stray_value();
+    longint origin;
+    longint cycle[3];
+    longint planned[3];
+    string  flit_names[3];
+    flit_t  stray;
+    int     start;
+    bit     between;
+    planned = '{32, 544, 545};
+    flit_names = '{"KEY_PASS", "last value flit of tile 1", "stray value flit"};
+    for (int variant = 0; variant < 2; variant++) begin
+      between = variant == 0;
+      if (edge_count > 100) begin
+        settle();
+        apply_reset(1, 6);
+      end
+      origin = fall_edge - 1;
+      note($sformatf("value flit right behind the last value flit of a computed tile, %s, from a reset",
+                     between ? "between passes" : "inside the pass"));
+      timed_edges.delete();
+
+      // Step 0 masked, step 1 computed, step 2 masked
+      random_shard(3, 9);
+      load_shard();
+      send_config(make_config(100000, 300000, 16777216 - 200010, 0, between ? 2 : 3, 1), 0);
+      start_pass();
+      start = sender.pending.size();
+      send_random_tiles(2);
+      sender.pending[start].timed = 1;
+      sender.pending[sender.pending.size() - 1].timed = 1;
+      stray = make_flit(FLIT_VALUE, {random.word(3, 9), random.word(3, 9)});
+      stray.timed = 1;
+      push_flit(stray);
+      if (between) begin
+        end_pass();
+      end else begin
+        model.framing_error();
+        pass_damaged = 1;
+        send_random_tiles(1);
+        end_pass();
+      end
+
+      wait_timed(3, 2000);
+      if (timed_edges.size() == 3) begin
+        for (int i = 0; i < 3; i++) begin
+          cycle[i] = timed_edges[i] - origin;
+        end
+        note($sformatf("%s in cycle %0d, %s in cycle %0d, %s in cycle %0d", flit_names[0], cycle[0], flit_names[1],
+                       cycle[1], flit_names[2], cycle[2]));
+        for (int i = 0; i < 3; i++) begin
+          if (cycle[i] != planned[i]) begin
+            fail($sformatf("%s in cycle %0d, not %0d", flit_names[i], cycle[i], planned[i]));
+          end
+        end
+      end
+
+      // Closing pass once the pass has drained
+      wait_results(40000);
+      send_closing_pass();
+    end
+  endtask
+
   task automatic short_record();
     short_record_case(0, 100000);
     settle();
@@ -2392,7 +2462,7 @@ module rau_tb;
     longint edges;
     start_cases = '{"closing", "skipped", "lost_tile", "lost_start", "lost_between", "closing_lost_start", "closing_lost",
                     "reset_lost_start", "unopened_lost_start", "number_behind", "late_config_rate", "short_record",
-                    "closing_pair"};
+                    "stray_value", "closing_pair"};
     case (test_name)
       "basic": test_basic();
       "masked": test_masked();

@@ -134,7 +134,7 @@
      $display("summary: %0d passes checked, %0d flits forwarded, %0d edges", passes_checked,
               monitor.forwarded, edge_count);
      foreach (fail_kinds[kind]) begin
-@@ -1879,6 +1941,7 @@
+@@ -1880,6 +1942,7 @@
      start_pass();
      index = passes_expected;
      send_random_tiles(3);
@@ -142,7 +142,7 @@
      end_pass();
      lost = sender.pending.size();
      random_shard(3, 9);
-@@ -2156,6 +2219,7 @@
+@@ -2157,6 +2220,7 @@
        host_out_hold_until = edge_count + 3000;
        push_flit(make_flit(FLIT_KEY, {random.word(3, 9), random.word(3, 9)}));
        note($sformatf("tile flit between passes before the status of pass %0d", closing_index));
@@ -150,7 +150,15 @@
      end
      closing_shard = pass_index;
      send_closing_pass();
-@@ -2387,6 +2451,295 @@
+@@ -2421,6 +2485,7 @@
+       stray.timed = 1;
+       push_flit(stray);
+       if (between) begin
++        model.framing_error_between_passes();
+         end_pass();
+       end else begin
+         model.framing_error();
+@@ -2457,6 +2522,295 @@
      two_closing_passes();
    endtask
  
@@ -446,7 +454,7 @@
    task automatic run_test();
      string  names[$];
      longint edges;
-@@ -2404,6 +2757,7 @@
+@@ -2474,6 +2828,7 @@
        "wrap": test_wrap();
        "passes": test_passes();
        "workload": test_workload();
@@ -454,7 +462,7 @@
        default: begin
          names.delete();
          if (test_name == "starts") begin
-@@ -2461,6 +2815,11 @@
+@@ -2531,6 +2886,11 @@
      host_in_stall = 0;
      beats_taken = 0;
      q_taken_edge = -10;
