@@ -326,7 +326,9 @@ tile must be a KEY_PASS.
 
 F3. On a mismatch the instance marks the record of the open pass, if any,
 ended with the framing error bit, stops writing (the bank being filled is given up) and forwards
-every flit unwritten up to the next KEY_PASS. It clears the next-pass copy. A
+every flit unwritten up to the next KEY_PASS. A flit forwarded unwritten changes no word of either
+fill bank, also in the cycle right after the last written flit, in which that flit's upper word is
+written. It clears the next-pass copy. A
 step that is already computing may finish, and its result is discarded. If
 the flit that caused the error is a KEY_PASS, it is then judged as a pass
 start under rules A3 and A4. Since the copy was just cleared, that pass is
@@ -655,10 +657,12 @@ The broken variants:
 Counterexamples and bench cases
 -------------------------------
 
-Each finding below changed a rule, and each is a case for the testbench. The
+Each finding below changed a rule, or for stray_value the ring port's bank
+writes, and each is a case for the testbench. The
 first was found while choosing the mechanism, the others by the models, by
-comparing the rules with the RTL, or in the reviews of the pass numbers and
-the short record (*ORUST-RAU design review*, R27 to R34).
+comparing the rules with the RTL, in the reviews of the pass numbers and
+the short record (*ORUST-RAU design review*, R27 to R34), or, for
+stray_value, in a run with tile flits inserted on the link.
 
 .. list-table::
    :header-rows: 1
@@ -857,6 +861,21 @@ the short record (*ORUST-RAU design review*, R27 to R34).
        pass 3's record is free and arrives in cycle 46,006. Pass 1 has
        drained by then and pass 4 holds its record, so the closing pass
        takes the short record and is reported invalid as number 5.
+   * - stray_value
+     - F2, F3
+     - From a reset of the whole ring, the next instance always grants.
+       Pass 0's CONFIG (number 0, causal, 2 steps, query_base 100,000,
+       key_base 300,000, key_step 2^24 - 200,010), so step 0 is masked and
+       step 1 computed from key position 99,990. Its KEY_PASS in cycle 32,
+       its two tiles at one flit a cycle, the last VALUE in cycle 544 and
+       a stray VALUE in cycle 545. A closing pass once pass 0 has drained.
+       Then the same with 3 steps, where the stray takes the place of tile
+       2's KEY_TILE.
+     - With 2 steps, pass 0 reported valid and bit-exact, also in output
+       dimension 63 of queries 38 to 63, whose V word is the upper word of
+       the last value flit. In the late framing levels the stray is
+       reported in bit 4 of pass 0's status beat. With 3 steps the pass is
+       reported with bit 1, and no level sets bit 4.
    * - config_survives_ring_reset
      - C1, L6
      - Reset every instance at once, then send pass 0's CONFIG flits ahead
@@ -874,8 +893,8 @@ the short record (*ORUST-RAU design review*, R27 to R34).
      - A configuration with steps = 1.
      - The pass is forwarded unwritten and reported invalid.
 
-Case closing_pair runs last in bench run ``starts``, after a reset of the
-whole ring, and alone. In cases lost_computed_tile, closing_lost_start and
+Cases stray_value and closing_pair run last in bench run ``starts``, each
+after a reset of the whole ring, and each alone. In cases lost_computed_tile, closing_lost_start and
 both closing-pass parts of short_record, as in skipped_start_shard, the
 final closing pass comes while the short record is held and gives no
 report, and the bench checks on its arrival that the short record is held. In bench run ``passes``, case invalid_drains sends
