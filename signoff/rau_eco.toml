@@ -13,7 +13,7 @@ gds = "build/eco/late_framing/flow/final/rau.gds"
 start = "build/flow/final/rau.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_sched.drain_status[4]$_DFF_P__5465",  # tie cell of status bit 4's constant, dead once the flag drives it
+  "u_sched.drain_status[4]$_DFF_P__5230",  # tie cell of status bit 4's constant, dead once the flag drives it
   "u_sched.late_framing$_DFFE_PP_",        # the new flag register, a sink of the free clock tree
 ]
 reason = "a functional ECO keeps release 1.1's ports, pins, outline, placement and clock tree; the late framing flag adds one register to the free tree and removes the tie cell that held status bit 4 at 0"
