@@ -20,13 +20,6 @@ set macro_stack_rows 1
 # file, where M6 is the only horizontal layer, while M6 as a whole was 27% used.
 set route_adjustments {M2 0.15 M3-M5 0.2 M6 0.1 M7 0.2}
 
-# CLOCK TREE
-# The nine SRAM clock pins stand in one row, and with a tree net to each branch the early nets near
-# the row were taken by the neighbours. The V bank B branch was left on a net at 136 ps and led the
-# mean register arrival by 28.4 ps at SS after routing, against its window of 32 to 48 ps. A branch
-# may share a tree net with another as long as both stay within their windows.
-set macro_tap_sharing 1
-
 # ECO
 # The repaired RTL's routed layout read 27.8 ps of register skew at SS against the tree's bound of 25.
 set eco_skew_target 22.0         ;# ps at SS, under the tree's bound for what the new routes add

@@ -151,20 +151,6 @@ proc macro_clock_lead {pin target} {
     return [expr {$target + $::macro_clock_lead - [pin_arrival $pin ss]}]
 }
 
-# Whether every other SRAM branch that hangs on net still lies within its window.
-proc neighbours_within {branches buffer net target} {
-    foreach {term other_buffer} $branches {
-        if {$other_buffer eq $buffer || [[$other_buffer findITerm A] getNet] ne $net} {
-            continue
-        }
-        set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
-        if {abs([macro_clock_lead $pin $target] - $::macro_clock_lead) > $::macro_clock_window} {
-            return 0
-        }
-    }
-    return 1
-}
-
 # The wire to the SRAM is longer than its cost foretells, so each branch (an SRAM clock pin and its
 # buffer) that misses its window tries the best-ranked taps in turn, measured on estimated
 # parasitics, and keeps the one that brings the pin nearest the aimed lead.
@@ -179,13 +165,10 @@ proc tune_macro_clocks {branches trials parasitics} {
             continue
         }
         set delay [expr {[pin_arrival $pin ss] - [pin_arrival [get_pins [$buffer getName]/A] ss]}]
-        # No branch hangs on an SRAM branch net, its own included, which would close a loop. Where
-        # a level sets macro_tap_sharing, another branch's tap may serve as long as that branch
-        # stays within its window.
-        set sharing [expr {[info exists ::macro_tap_sharing] && $::macro_tap_sharing}]
+        # No branch hangs on an SRAM branch net, its own included, which would close a loop.
         set taken {}
         foreach {other other_buffer} $branches {
-            if {$other_buffer ne $buffer && !$sharing} {
+            if {$other_buffer ne $buffer} {
                 lappend taken [[$other_buffer findITerm A] getNet]
             }
             lappend taken [[$other_buffer findITerm Y] getNet]
@@ -194,7 +177,7 @@ proc tune_macro_clocks {branches trials parasitics} {
         foreach tap [lrange [ranked_taps $taps $target $pin_x $pin_y $delay $taken] 0 [expr {$trials - 1}]] {
             rehang_macro_buffer $buffer $tap $parasitics
             set error [expr {abs([macro_clock_lead $pin $target] - $::macro_clock_lead)}]
-            if {$error < $best_error && [neighbours_within $branches $buffer [lindex $tap 0] $target]} {
+            if {$error < $best_error} {
                 set best_error $error
                 set best $tap
             }
