@@ -2,19 +2,19 @@ name,figure,value
 rau,bench_lanes,16
 rau,bench_masked_step_cycles,256
 rau,bench_step_cycles,16384
-rau,cell_area_um2,9885.07
+rau,cell_area_um2,10065.2
 rau,core_area_um2,40631.3
 rau,die_area_um2,41559.5
 rau,excepted_endpoints,0
 rau,exceptions,3
-rau,hold_slack_ns,0.008252
+rau,hold_slack_ns,0.010032
 rau,period_ns,0.943
-rau,power_mw,24.1799
-rau,setup_slack_ns,0.075319
+rau,power_mw,25.5259
+rau,setup_slack_ns,0.066704
 rau,step_time_ratio,1
-rau,synth_cells,51301
+rau,synth_cells,51442
 rau,timed_endpoints,75819
-rau,wire_length_um,406556
+rau,wire_length_um,422332
 rau_1200,bench_lanes,16
 rau_1200,bench_masked_step_cycles,256
 rau_1200,bench_step_cycles,16384
