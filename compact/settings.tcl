@@ -20,6 +20,13 @@ set macro_stack_rows 1
 # file, where M6 is the only horizontal layer, while M6 as a whole was 27% used.
 set route_adjustments {M2 0.15 M3-M5 0.2 M6 0.1 M7 0.2}
 
+# CLOCK TREE
+# The SRAM clock branches start on BUFx8, so that their taps are chosen for a slower buffer and the
+# ECO can size a branch up as well as down once routing has moved its lead. With BUFx16f the ECO
+# could only delay a branch, and the V bank B branch, at 32.5 ps after global route, ended at
+# 28.4 ps against its window of 32 to 48 ps.
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+
 # ECO
 # The repaired RTL's routed layout read 27.8 ps of register skew at SS against the tree's bound of 25.
 set eco_skew_target 22.0         ;# ps at SS, under the tree's bound for what the new routes add
