@@ -24,7 +24,7 @@ set route_adjustments {M2 0.15 M3-M5 0.2 M6 0.1 M7 0.2}
 # The SRAM clock branches start on BUFx8, so that their taps are chosen for a slower buffer and the
 # ECO can size a branch up as well as down once routing has moved its lead. With BUFx16f the ECO
 # could only delay a branch, and the V bank B branch, at 32.5 ps after global route, ended at
-# 28.4 ps against its window of 32 to 48 ps.
+# 30.0 ps against its window of 32 to 48 ps.
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # ECO
