@@ -2394,6 +2394,7 @@ module rau_tb;
     string  flit_names[3];
     flit_t  stray;
     int     start;
+    int     index;
     bit     between;
     planned = '{32, 544, 545};
     flit_names = '{"KEY_PASS", "last value flit of tile 1", "stray value flit"};
@@ -2413,6 +2414,7 @@ module rau_tb;
       load_shard();
       send_config(make_config(100000, 300000, 16777216 - 200010, 0, between ? 2 : 3, 1), 0);
       start_pass();
+      index = passes_expected;
       start = sender.pending.size();
       send_random_tiles(2);
       sender.pending[start].timed = 1;
@@ -2421,6 +2423,7 @@ module rau_tb;
       stray.timed = 1;
       push_flit(stray);
       if (between) begin
+        note($sformatf("tile flit between passes before the status of pass %0d", index));
         end_pass();
       end else begin
         model.framing_error();

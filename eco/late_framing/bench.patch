@@ -150,15 +150,15 @@
      end
      closing_shard = pass_index;
      send_closing_pass();
-@@ -2421,6 +2485,7 @@
-       stray.timed = 1;
+@@ -2424,6 +2488,7 @@
        push_flit(stray);
        if (between) begin
+         note($sformatf("tile flit between passes before the status of pass %0d", index));
 +        model.framing_error_between_passes();
          end_pass();
        end else begin
          model.framing_error();
-@@ -2457,6 +2522,295 @@
+@@ -2460,6 +2525,295 @@
      two_closing_passes();
    endtask
  
@@ -454,7 +454,7 @@
    task automatic run_test();
      string  names[$];
      longint edges;
-@@ -2474,6 +2828,7 @@
+@@ -2477,6 +2831,7 @@
        "wrap": test_wrap();
        "passes": test_passes();
        "workload": test_workload();
@@ -462,7 +462,7 @@
        default: begin
          names.delete();
          if (test_name == "starts") begin
-@@ -2531,6 +2886,11 @@
+@@ -2534,6 +2889,11 @@
      host_in_stall = 0;
      beats_taken = 0;
      q_taken_edge = -10;
