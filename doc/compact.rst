@@ -124,15 +124,20 @@ that the Q channel carries its SRAM's wires alone.
 Clock
 -----
 
-The tree is built from the south-centre pin with release 1.1's options:
-leaves of at most 32 registers within 50 um, a skew bound of 25 ps and no
-slew aim of our own. The SRAM clock pins are hung on the register tree
-after it, with release 1.1's lead of 32 to 48 ps at SS. The tree builder
-either fills its leaves or splits them, by a rule that the skew bound and
-the placement flip, and release 1.1's 1,460 buffers came from split
-leaves. On this placement it fills them, about 19 registers a leaf, so we
-keep the options and read the leaves after every build (``make
-tree-leaves``).
+The tree is built from the south-centre pin with leaves of at most 24
+registers within 40 um, release 1.1's skew bound of 25 ps and no slew aim
+of our own. The tree builder either fills its leaves or splits them, by a
+rule that the skew bound and the placement flip. With release 1.1's leaves
+of 32 registers within 50 um it split them on a later placement (1,420
+buffers) and the part missed its power goal, while leaves of 24 within
+40 um stayed filled (run record *Closing passes in a row*). We read the
+leaves after every build (``make tree-leaves``).
+
+The SRAM clock pins are hung on the register tree after it, with release
+1.1's lead of 32 to 48 ps at SS. Each branch buffer starts as BUFx8
+rather than the release's BUFx16f, so that its tap is chosen for a slower
+buffer and the ECO stage can size it up as well as down once routing has
+moved its lead (run record *Stray tile flit behind a computed pass*).
 
 Spare cells
 -----------
@@ -140,7 +145,7 @@ Spare cells
 The floorplan places 65 groups of twelve RVT cells (a scan flop, NAND2,
 NOR2, AOI21, OAI21, XOR2, two inverters, two buffers, tie-low and tie-high)
 on a triangular lattice of 22 um, with more groups wherever a row lies
-farther than 15 um from one. The spare cells table (doc/spare_cells.rst)
+farther than 15 um from one. The table in *Spare cells*
 gives their connections and how each check treats them.
 
 Supply grid

@@ -520,8 +520,8 @@ Release 1.4 adds ``rau_compact``, a third part with release 1.2's function
 (status bit 4 included) at the base part's 943 ps, laid out in a smaller
 outline for a denser die. It is a footprint of its own, so the top places
 it from its own LEF and does not mix it with the base part's footprint in
-one ring row unless both outlines are planned for. The compact
-derivative notes (doc/compact.rst) derive the outline and floorplan.
+one ring row unless both outlines are planned for. *Compact derivative*
+derives the outline and floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -589,8 +589,8 @@ tie-low cell, and every output is open. The cells are named
 ``spare_<n>_<role>`` and appear in the netlist, the SPEF and the GDS like
 any other cell, and the top does nothing for them. Each spare flop is a
 sink of the free-running clock tree and stands in a scan chain, so it is
-timed and tested like every other register. The spare cells table
-(doc/spare_cells.rst) gives how each check treats them.
+timed and tested like every other register. The table in *Spare cells*
+gives how each check treats them.
 
 A change can be made in the metal layers alone, with every cell kept in
 place, when it needs only:
