@@ -105,3 +105,14 @@ compact-tree-trials,closing_pair.rst,fad6c17 + late_framing,cts (tree alone),,,,
 closing-record-compact-mixed,closing_pair.rst,fad6c17 + late_framing,whole sign-off (stopped),60705,,,,,,,254.07 x 127.17,"make compact-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of e922c18, stopped after equiv failed (1 of 14447 registers differ, u_sched.late_framing without a partner): a tree count started beside it without the level's RTL list had synthesized the base RTL into the compact folder; the synthesized netlist was rebuilt (SHA-256 db79ba427374 as before) and place and tree stages redone at their thread counts, which left the final DEF 463cd83e79c2 unchanged"
 closing-ci2,closing_pair.rst,fad6c17,CI,,,,,,,,,".ci/run with an empty HOME on a clean clone of e922c18, beside the compact part's sign-off: 25 of 25 steps passed in 12 minutes"
 closing-record-compact,closing_pair.rst,fad6c17 + late_framing,whole sign-off,61006,72.4,0.0,6.9,0,0,10120,254.07 x 127.17,"make compact-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of d504108 with leaves of 24 within 40 um: SIGNOFF PASS rau_compact (29 passed), 25.06 mW (goal 26.0), drop 0.91% / 1.01%, 1,029 tree buffers; every own check passed but clock_tree ss, where u_stat_rf rclk leads the mean register arrival by 28.7 ps (window 32 to 48 ps); the spare cell check passed"
+stray-layouts,stray_value.rst,0cecc67,final,59185,58.0,0.0,10.0,0,0,10058,285.01 x 142.56,"make views THREADS=6 on the working build of 0cecc67 beside make grade-views and compact-views THREADS=4, then eco-views THREADS=4; figures from the flow's stage reports: rau_eco +58.0 ps with 59,245 cells (60 added, 101 nets rerouted), rau_1200 +21.1 ps at 833 ps with 61,680 cells and one track of overflow on one M6 edge at global route, cleared by detailed route; rau_compact +60.2 ps with 59,286 cells in its layout of 67b3b01"
+stray-compact-first,stray_value.rst,0cecc67 + late_framing,final,,69.0,0.0,10.6,0,,,254.07 x 127.17,"make compact-views THREADS=4 on the working build of 0cecc67 with the compact settings before 7f80581: u_v_sram_b clock pin 30.0 ps ahead of the mean register arrival at SS after the ECO (BUFx12f), outside 32 to 48 ps; final DEF 31bf7eccd8c6, rebuilt at 6 threads to the same DEF"
+stray-compact-shared,stray_value.rst,0cecc67 + late_framing,final,,61.9,0.0,10.4,0,,,254.07 x 127.17,"make compact-views THREADS=4 with shared SRAM clock taps (7f80581): every lead 39.0 to 40.4 ps at global route, 31.0 to 43.6 ps at SS after the ECO, the register file's write clock at 31.0 ps outside its window; reverted in 0f60ad8"
+stray-compact-bufx8,stray_value.rst,0cecc67 + late_framing,final,59286,60.2,0.0,10.4,0,0,10092,254.07 x 127.17,"make compact-views THREADS=4 with SRAM clock branches started on BUFx8 (67b3b01): the ECO sized three branches, every lead 34.6 to 47.2 ps at SS; final DEF f1e784f9f096, the same after the comment change of f8a5779"
+stray-grade-threads,stray_value.rst,0cecc67 + late_framing,final,61680,21.1,0.0,9.3,1,0,10170,285.01 x 142.56,"make grade-views THREADS=6 with the scripts of 0f60ad8: final DEF c347edf85966, the same as at 4 threads"
+stray-record-rau,stray_value.rst,0cecc67,whole sign-off,59357,66.7,0.0,10.0,0,0,10065,285.01 x 142.56,"make signoff SIGNOFF_LEVEL=release SIGNOFF_FLAGS=--record THREADS=8 on the working build of d8efb41: SIGNOFF PASS rau (29 passed), 25.53 mW (1,479 tree buffers, 4.23 mW), drop 0.87% / 1.01%, coverage 98.7% / 98.1%, mutants 29 of 30 and 18 of 20; every own check passed"
+stray-release-refused,stray_value.rst,0cecc67,none,,,,,,,,,"make signoff SIGNOFF_FLAGS='--release --record' THREADS=8 on a clean clone of 8610432: the sign-off command refused the release run (a release compares its figures with the record, written in a run of its own); the build was stopped"
+stray-ci,stray_value.rst,0cecc67,CI,,,,,,,,,".ci/run with an empty HOME on a clean clone of 04a24ad, beside the ECO level's sign-off: 25 of 25 steps passed in 16 minutes"
+stray-record-eco,stray_value.rst,0cecc67 + late_framing,whole sign-off,59416,66.7,0.0,10.0,0,0,10070,285.01 x 142.56,"make eco-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 04a24ad: SIGNOFF PASS rau_eco (30 passed, frozen 7 of 7), 61 cells changed (bound 80), 111 nets rerouted (bound 120), 25.53 mW; own check eco-locked-bench failed (stray_value's status bit 4 without the bench's note), passed after 4e01bf7; every other own check passed"
+stray-record-grade,stray_value.rst,0cecc67 + late_framing,whole sign-off,61851,24.0,0.0,5.9,1,0,10178,285.01 x 142.56,"make grade-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 4e01bf7: SIGNOFF PASS rau_1200 (30 passed), +24.0 ps at 833 ps, 27.93 mW (goal 32.0), drop 1.37% / 1.39%; every own check passed"
+stray-record-compact,stray_value.rst,0cecc67 + late_framing,whole sign-off,59587,67.6,0.0,8.0,0,0,10105,254.07 x 127.17,"make compact-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of df3c0e7 with the SRAM clock branches started on BUFx8: SIGNOFF PASS rau_compact (29 passed), 25.36 mW (goal 26.0), drop 1.11% / 1.06%, 1,099 tree buffers; every own check passed, the clock tree check with SRAM clock leads of 34.6 to 47.2 ps at SS, and the spare cell check"
