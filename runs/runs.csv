@@ -116,3 +116,6 @@ stray-ci,stray_value.rst,0cecc67,CI,,,,,,,,,".ci/run with an empty HOME on a cle
 stray-record-eco,stray_value.rst,0cecc67 + late_framing,whole sign-off,59416,66.7,0.0,10.0,0,0,10070,285.01 x 142.56,"make eco-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 04a24ad: SIGNOFF PASS rau_eco (30 passed, frozen 7 of 7), 61 cells changed (bound 80), 111 nets rerouted (bound 120), 25.53 mW; own check eco-locked-bench failed (stray_value's status bit 4 without the bench's note), passed after 4e01bf7; every other own check passed"
 stray-record-grade,stray_value.rst,0cecc67 + late_framing,whole sign-off,61851,24.0,0.0,5.9,1,0,10178,285.01 x 142.56,"make grade-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of 4e01bf7: SIGNOFF PASS rau_1200 (30 passed), +24.0 ps at 833 ps, 27.93 mW (goal 32.0), drop 1.37% / 1.39%; every own check passed"
 stray-record-compact,stray_value.rst,0cecc67 + late_framing,whole sign-off,59587,67.6,0.0,8.0,0,0,10105,254.07 x 127.17,"make compact-signoff SIGNOFF_FLAGS=--record THREADS=8 on the working build of df3c0e7 with the SRAM clock branches started on BUFx8: SIGNOFF PASS rau_compact (29 passed), 25.36 mW (goal 26.0), drop 1.11% / 1.06%, 1,099 tree buffers; every own check passed, the clock tree check with SRAM clock leads of 34.6 to 47.2 ps at SS, and the spare cell check"
+stray-release-rau,stray_value.rst,0cecc67,whole sign-off,59357,66.7,0.0,10.0,0,0,10065,285.01 x 142.56,"make signoff SIGNOFF_LEVEL=release SIGNOFF_FLAGS=--release THREADS=8 on a clean clone of 17ff4d9 with its own empty build folder: final DEF 2aab05b16aa6 as on the working build; SIGNOFF PASS rau (30 passed, record 18 of 18) with the release bars; every own check passed"
+stray-release-eco,stray_value.rst,0cecc67 + late_framing,whole sign-off (unfinished),,,,,,,,285.01 x 142.56,make eco-signoff SIGNOFF_FLAGS=--release THREADS=8 in the same clone after stray-release-rau: every check up to power had passed when the record was written; no verdict recorded
+stray-ci2,stray_value.rst,0cecc67,CI,,,,,,,,,".ci/run with an empty HOME on a clean clone of 17ff4d9, beside the release run's build: 25 of 25 steps passed in 16 minutes"

@@ -280,14 +280,33 @@ CI
 --
 
 ``.ci/run`` with an empty HOME on a clean clone of 04a24ad passed 25 of 25
-steps in 16 minutes, beside the ECO level's sign-off run.
+steps in 16 minutes, beside the ECO level's sign-off run, and on a clean
+clone of 17ff4d9 in 16 minutes, beside the release run's build.
+
+Release run
+-----------
+
+A release run cannot write the record: started on 8610432 with
+``--release --record``, the sign-off command refused it, since a release
+compares its figures with a record written in a run of its own, and its
+build was stopped. After the record runs, ``make signoff
+SIGNOFF_LEVEL=release SIGNOFF_FLAGS=--release THREADS=8`` on a clean clone
+of 17ff4d9, with its own empty build folder, rebuilt ``rau`` to the same
+final DEF (2aab05b16aa6) and passed every release bar, the record
+included, and every own check (run stray-release-rau)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rau: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The ECO level followed in the same clone (``make eco-signoff
+SIGNOFF_FLAGS=--release``). It had passed every check up to power
+when this record was written, and its verdict is not in it.
 
 Not checked
 -----------
 
-* No release run from a clean checkout was made. One was started on
-  8610432 with ``--release --record``, and the sign-off command refused
-  it, since a release compares its figures with a record written in a run
-  of its own. Its build was stopped.
+* The ECO level's release run had not finished when this record was
+  written, and the grade and the compact part had no release run from a
+  clean checkout.
 * The bench cannot show the stray flit's lower word written to the other
   bank, nor the same steering of the K port.
